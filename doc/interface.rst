@@ -1,0 +1,206 @@
+Interface
+=========
+
+This document gives what you see at the ports and registers of ``pcec``, fully
+enough to verify the block from it. The function behind it is in
+``doc/plan.rst``.
+
+Ports
+-----
+
+=================  =====  =====  =======  ====================================================
+port               dir    bits   clock    function
+=================  =====  =====  =======  ====================================================
+``clk``            in     1               core clock, 116 MHz
+``rst_n``          in     1               core reset, active low, asynchronous assertion
+``pclk``           in     1               APB clock, 50 MHz, asynchronous to ``clk``
+``presetn``        in     1               APB reset, active low, asynchronous assertion
+``rx_valid``       in     1      clk      a received sample is on ``rx_i``, ``rx_q``
+``rx_i``           in     12     clk      received in-phase component, two's complement
+``rx_q``           in     12     clk      received quadrature component
+``rep_valid``      in     1      clk      a replica sample is on ``rep_i``, ``rep_q``
+``rep_i``          in     10     clk      replica in-phase component, two's complement
+``rep_q``          in     10     clk      replica quadrature component
+``rep_ready``      out    1      clk      the block takes the replica sample in this cycle
+``dly_valid``      out    1      clk      a delay request, one cycle
+``dly_value``      out    24     clk      the requested delay in samples
+``can_valid``      out    1      clk      a cancelled sample is on ``can_i``, ``can_q``
+``can_i``          out    12     clk      cancelled in-phase component
+``can_q``          out    12     clk      cancelled quadrature component
+``psel``           in     1      pclk     APB select
+``penable``        in     1      pclk     APB enable
+``pwrite``         in     1      pclk     APB write
+``paddr``          in     8      pclk     APB byte address, bits 1:0 ignored
+``pwdata``         in     32     pclk     APB write data
+``prdata``         out    32     pclk     APB read data
+``pready``         out    1      pclk     APB ready
+``pslverr``        out    1      pclk     APB error
+``irq``            out    1      pclk     interrupt, active high, level
+``test_mode``      in     1               0 in function, 1 in scan shift
+``scan_en``        in     1               scan enable
+``scan_in``        in     4               scan chain inputs
+``scan_out``       out    4               scan chain outputs
+=================  =====  =====  =======  ====================================================
+
+Every output is driven by a flop. The scan outputs are 0 in the RTL and are
+connected when the chains are stitched.
+
+Received samples
+----------------
+
+A sample is transferred in each cycle with ``rx_valid`` high. It is never
+stalled. Samples must come at least 8 cycles apart (one every 8 cycles is the
+full rate, 14.5 Msample/s). A sample less than 8 cycles after the previous
+accepted one is dropped and counted in ``ERR_COUNTS.RX_DROPS``, and the
+spacing is then measured from the accepted one.
+
+Cancelled samples
+-----------------
+
+Every accepted received sample produces exactly one cancelled sample, in
+order, with ``can_valid`` high for one cycle exactly ``LAT`` cycles after its
+``rx_valid``. ``LAT`` is fixed and is at most 20. While the block does not
+cancel (``IDLE``, acquisition, ``ERROR``, the first samples of a handover, an
+underflow in tracking) the cancelled sample equals the received one. While it
+cancels it is ``e(n)`` of ``doc/plan.rst``. While ``rst_n`` is asserted, and
+for the samples accepted before it, no cancelled sample is produced.
+
+Replica and delay request
+-------------------------
+
+The replica port is a valid/ready interface: a sample transfers in each cycle
+in which ``rep_valid`` and ``rep_ready`` are both high. The buffer may hold
+``rep_valid`` high with a sample that is not taken. ``rep_ready`` is low in
+``IDLE``, ``ERROR`` and during reset, and may be high in other states whenever
+the block's two-entry skid buffer has room.
+
+A delay request is ``dly_valid`` high for one cycle with ``dly_value``. It is
+raised only in a cycle in which ``rep_ready`` is low, and ``rep_ready`` stays
+low in that cycle. On ``dly_valid`` the buffer discards any sample that it is
+presenting and any it has queued, and the block empties its skid buffer. The
+first transfer after the request is the first sample of the new stream:
+replica sample ``i`` is the transmit sample sent ``dly_value`` samples before
+the ``i``-th received sample whose ``rx_valid`` comes after the request
+(``doc/plan.rst``, *Stream alignment*). The buffer must present replica sample
+0 within 16 cycles of the request and can then deliver one sample a cycle.
+``dly_value`` holds its value until the next request.
+
+A replica sample that is not in the skid buffer when a received sample needs
+it is an underflow. It is counted in ``ERR_COUNTS.UNDERFLOWS``. In acquisition
+it ends the acquisition with error code 4. In tracking the output falls back
+to pass-through and the block repeats the handover with the same delay and
+seeds.
+
+APB
+---
+
+The APB port follows AMBA APB with one wait-free access: ``pready`` is high in
+the access phase of every transfer. ``prdata`` and ``pslverr`` are valid in the
+access phase. An access to an address that is not in the register map, a write
+to a read-only register and an access to a ``clk``-domain register while the
+``clk`` domain is in reset complete with ``pslverr`` high and have no effect.
+Reads of unmapped addresses return 0.
+
+Registers
+~~~~~~~~~
+
+Offsets are byte addresses. Fields not listed read 0 and ignore writes.
+
+======  ===============  ======  =======  ===================================================
+offset  name             access  domain   fields
+======  ===============  ======  =======  ===================================================
+0x00    ``ID``           R       pclk     0x50434543
+0x04    ``CTRL``         W       clk      [0] START, [1] ABORT, [2] UPDATE: write 1 to send
+0x08    ``STATUS``       R       pclk     [0] START pending, [1] ABORT pending,
+                                          [2] UPDATE pending, [3] ``clk`` domain in reset
+0x0C    ``IRQ_ENABLE``   RW      pclk     [0] tracking, [1] error, [2] core reset
+0x10    ``IRQ_STATUS``   RW1C    pclk     [0] tracking entered, [1] error, [2] core reset seen
+0x14    ``ACQ_CFG``      RW      pclk     [2:0] FRAME_LOG2 (2 to 5, reset 5), [7:4] COARSE_PSHIFT,
+                                          [11:8] FINE_PSHIFT, [23:16] COARSE_THR, [31:24] FINE_THR
+0x18    ``ACQ_LEN``      RW      pclk     [15:0] K (coarse frames, 1 or more),
+                                          [31:16] L (fine samples a pass, 1 or more)
+0x1C    ``BASE_DELAY``   RW      pclk     [23:0] BASE, 68 or more
+0x20    ``SHIFTS``       RW      pclk     [3:0] RX_DSHIFT, [7:4] REP_DSHIFT, [12:8] RX_FSHIFT,
+                                          [20:16] REP_FSHIFT
+0x24    ``CANCEL_CFG``   RW      pclk     [4:0] CURSOR (0 to N_TAPS - 2), [12:8] MU_SHIFT,
+                                          [20:16] FT_SHIFT, [24] FT_ENABLE
+0x28    ``SEED_GAIN``    RW      pclk     [17:0] SEED_GAIN, signed, 1.0 is 0x08000
+0x40    ``CORE_STATE``   R       clk      [3:0] state, [7:4] error code, [8] saturation
+0x44    ``COARSE_RES``   R       clk      [10:0] bin, [28:12] peak magnitude
+0x48    ``FINE_RES``     R       clk      [6:0] tau0, [10:8] f (eighths), [28:12] peak magnitude
+0x4C    ``FINAL_DELAY``  R       clk      [23:0] Dfin
+0x50    ``FREQ``         R       clk      [23:0] the NCO's frequency word
+0x54    ``ERR_COUNTS``   R       clk      [15:0] RX_DROPS, [31:16] UNDERFLOWS, each saturating
+======  ===============  ======  =======  ===================================================
+
+Reset values are 0 except ``FRAME_LOG2`` (5), ``K`` (1), ``L`` (256),
+``BASE`` (68), ``COARSE_THR`` and ``FINE_THR`` (48, a ratio of 3),
+``COARSE_PSHIFT`` and ``FINE_PSHIFT`` (8) and ``MU_SHIFT`` (20).
+
+State codes: 0 ``IDLE``, 1 ``FILL``, 2 ``COARSE``, 3 ``FINE``, 4 ``DECIDE``,
+5 ``HANDOVER``, 6 ``TRACK``, 7 ``ERROR``. Error codes: 0 none, 1 no coarse
+peak, 2 no fine peak, 3 saturation, 4 replica underflow in acquisition.
+
+The ``clk``-domain registers are copies that the ``pclk`` side refreshes
+continuously through a handshake, so a read returns a value at most about
+12 ``pclk`` cycles old. ``irq`` is ``IRQ_STATUS & IRQ_ENABLE`` reduced by OR,
+from a flop.
+
+Configuration and commands
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration registers (0x14 to 0x28) live in ``pclk``. The ``clk``
+domain works from its own active copy, which it loads only on an UPDATE
+command. Writing CTRL with UPDATE copies all configuration registers into a
+holding register in the same cycle, and the ``clk`` side loads that holding
+register when the command arrives. START begins an acquisition with the active
+configuration, and ABORT returns the block to ``IDLE``. A command bit stays
+pending in ``STATUS`` until the ``clk`` side has taken it. Write UPDATE and
+wait until it is no longer pending before you write START.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+========================================  =========================================================
+case                                      outcome
+========================================  =========================================================
+a configuration write during an update    the update carries the values of its CTRL write; the new
+                                          write waits for the next UPDATE
+a CTRL write of a command still pending   the pending command is not repeated; the new bit is
+                                          dropped without error
+START and ABORT in one write              ABORT is taken first, then START
+START during an acquisition or tracking   a new acquisition starts from its first request
+ABORT in any state                        ``IDLE``; a request that is under way completes first
+a read and a write of one SRAM address    never happens in one cycle (design review R2); a read
+                                          follows the write by at least one cycle
+two lanes on one replica bank             never happens; the rotator gives each lane its own bank
+W1C write to IRQ_STATUS in the cycle      the set wins, so no event is lost
+an event sets the same bit
+========================================  =========================================================
+
+Resets
+------
+
+Each reset may be asserted alone, at any time, including in mid-traffic.
+
+``rst_n`` alone
+  The datapath, sequencer and SRAM interfaces stop at once. ``can_valid``,
+  ``rep_ready`` and ``dly_valid`` are low, and received and replica samples are
+  ignored. Samples accepted before the reset produce no output. After the
+  reset the state is ``IDLE``, with the active configuration at its reset
+  values and the error counts 0. The APB stays usable: configuration registers
+  keep their values, ``STATUS[3]`` is 1 while the reset lasts, and any access
+  to a ``clk``-domain register ends with ``pslverr``. The ``pclk`` side clears
+  every pending command when it sees the reset, so a command accepted just
+  before it is dropped and never started after it, and it sets
+  ``IRQ_STATUS[2]``. You must send UPDATE again before the next START. The
+  first received sample after the reset ends is accepted if it is sampled
+  in the cycle after ``rst_n`` has passed its synchronizer (two ``clk`` edges).
+
+``presetn`` alone
+  The APB registers return to their reset values, ``pready``, ``pslverr`` and
+  ``irq`` are low, and an access is not answered. The ``clk`` domain keeps its
+  active configuration and its state, and keeps cancelling. An UPDATE under way
+  when ``presetn`` falls loads nothing, because the ``clk`` side takes a
+  command only while ``presetn``, synchronized into ``clk``, is high. The first
+  access after the reset ends (two ``pclk`` edges later) completes normally.

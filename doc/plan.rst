@@ -1,0 +1,348 @@
+Paired-carrier echo canceller: specification
+============================================
+
+The ``pcec`` block removes the modem's own transmission from the received
+stream of a paired-carrier satellite link. The satellite returns that
+transmission with an unknown delay and a carrier frequency offset. The block
+finds the delay in two stages, a coarse cyclostationary correlation over 2,048
+delay bins and a fine differential correlation around the coarse peak, and
+then cancels the echo with a complex LMS filter fed by a frequency-rotated copy
+of the transmit signal (the replica).
+
+The two-stage search follows the method of *Robust Brute Force and Reduced
+Complexity Timing Synchronization (IEEE 802.11a/g)*, section III, and *Improvement
+of a Time Synchronization Algorithm (IEEE 802.11a/g)*, section II: a cheap
+correlation narrows the search, and a differential correlation, which is immune
+to a carrier offset, decides it.
+
+The block is implemented flat as one level named ``pcec`` on IHP SG13G2, with
+Metal1 to TopMetal1. Ports, registers and their behaviour are specified in
+``doc/interface.rst``. The sizes and margins of this document are derived here
+once and are used by the RTL, the reference model and the testbench.
+
+Clocks, modes and resets
+------------------------
+
+=========  ========  ============  ==============================================
+clock      port      period        domain
+=========  ========  ============  ==============================================
+``clk``    ``clk``   8.620 ns      every datapath, the SRAMs, the sequencer
+``pclk``   ``pclk``  20.0 ns       the APB register file, asynchronous to ``clk``
+=========  ========  ============  ==============================================
+
+In mode ``func`` the inputs ``test_mode`` and ``scan_en`` are 0. In mode
+``shift`` both are 1, and ``clk`` and ``pclk`` each run at 40 ns (25 MHz) as two
+clocks with the same waveform that are timed together.
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is
+asserted asynchronously and released through a two-flop reset synchronizer
+(``pcec_reset_sync``), which ``test_mode`` bypasses. What each reset does alone
+is given in ``doc/interface.rst``.
+
+Sample timing
+-------------
+
+A received sample is accepted in the cycle after ``rx_valid`` is sampled high
+(``pcec_rx_in``). That cycle is slot 0 of the sample's period, and slots 1 to 7
+follow it. At the full rate of 14.5 Msample/s a sample arrives every 8 cycles,
+so periods are back to back. At lower rates the slots after slot 7 are idle.
+Every unit counts slots from the accepted-sample strobe, never from a free
+running counter, so every rate with a spacing of 8 cycles or more gives the same
+results.
+
+Stream alignment
+----------------
+
+After a delay request of value ``D`` (``dly_valid`` high in cycle ``t``), the
+received samples whose ``rx_valid`` is sampled after cycle ``t`` are numbered
+``j = 0, 1, 2, ...``, and the replica samples transferred after cycle ``t`` are
+numbered ``i = 0, 1, 2, ...``. Replica sample ``i`` is the transmit sample sent
+``D`` samples before received sample ``i``. The block makes every request at a
+lead ``F``, so that replica sample ``i`` pairs with received sample ``j = i + G``
+where the phase starts. This keeps the pairing independent of the buffer's
+latency and of the received samples that arrive before the replica.
+
+=================  =====================  ==========  ==============================
+request            value sent             lead        first processed sample
+=================  =====================  ==========  ==============================
+acquisition        ``BASE - G``           ``G = 4``   ``j = 4`` pairs with ``i = 0``
+fine search        ``Dc - 64 - G``        ``G = 4``   ``j = 4`` pairs with ``i = 0``
+final (handover)   ``Dfin + N_TAPS + 1 - H``  ``H = 5``   ``j = 5``, line holds ``i = 0 .. N_TAPS + 1``
+=================  =====================  ==========  ==============================
+
+Here ``BASE`` is the register ``BASE_DELAY``, ``Dc`` the coarse delay and
+``Dfin`` the final delay. Values are taken modulo ``2**24``. Software keeps
+``BASE_DELAY`` at 68 or more so that no request goes negative.
+
+The delay buffer must present replica sample 0 within 16 cycles of
+``dly_valid``. At the full rate this leaves the handover fill time to pull
+``N_TAPS + 2`` samples back to back before received sample ``j = H`` arrives.
+A replica that is missing when a sample needs it is an underflow
+(``doc/interface.rst``).
+
+Feature extractors
+------------------
+
+Two instances of ``pcec_feature`` run in step, one on the received samples and
+one on the replica. The replica's 10-bit components are shifted left by 2 to
+12 bits first. Both are cleared at each acquisition request, so the sample
+index ``n`` counts from the first processed sample (``n = 0``). Within an
+extractor all arithmetic is two's complement on the widths given.
+
+1. Lag product, 25 bits a component, with ``s(-1) = 0``::
+
+     p_i(n) = s_i(n) s_i(n-1) + s_q(n) s_q(n-1)
+     p_q(n) = s_q(n) s_i(n-1) - s_i(n) s_q(n-1)
+
+2. Differential sample, the fine stage's input, 8 bits a component:
+   ``d(n) = sat8(p(n) >>> (8 + DSHIFT))``. ``>>>`` is an arithmetic shift,
+   which rounds toward minus infinity, and ``satW`` clamps to the signed range
+   of ``W`` bits.
+
+3. Mixing by the symbol-rate cycle frequency, which at two samples per symbol
+   is ``(-1)^n``: ``q(n) = sat16(p(n) >>> 8)``, and ``m(n) = q(n)`` for even
+   ``n`` and ``-q(n)`` for odd ``n`` (17 bits).
+
+4. Third-order CIC decimation by the frame length ``S = 2**(FRAME_LOG2 + 1)``
+   samples. Three integrators of 36 bits, which wrap, run at the sample rate:
+   ``I1 += m``, then ``I2 += I1``, then ``I3 += I2``, each from the values
+   after the previous step of the same sample. At the last sample of each frame
+   (``n mod S = S - 1``), three combs with a delay of one frame run:
+   ``c1 = I3 - I3'``, ``c2 = c1 - c1'``, ``c3 = c2 - c2'``, where the primed
+   values are those of the previous frame end (0 after a clear).
+
+5. Feature, 8 bits a component: ``f = sat8((c3 + 2**(FSHIFT-1)) >>> FSHIFT)``,
+   or ``sat8(c3)`` when ``FSHIFT`` is 0.
+
+The CIC is needed because the mixed lag product carries most of its power near
+half the sample rate. A plain 64-sample sum leaks that power at the frame
+edges, and features of frames that are offset by a fraction of a frame no
+longer correlate (design review R1). The reference model shows the coarse peak
+for every offset from 0 to 63 samples (``model/README.rst``).
+
+Correlator
+----------
+
+The correlator has four lanes (``pcec_lane``), each with its own accumulator
+SRAM (``RM_IHPSG13_2P_512x32_c2_bm_bist``, a word is ``{I[15:0], Q[15:0]}``),
+and four replica banks (``RM_IHPSG13_2P_512x16_c2_bm_bist``, a word is
+``{I[7:0], Q[7:0]}``). A 4x4 rotator (``pcec_rotator``) gives each lane one
+bank's read data. Every SRAM reads on port A and writes on port B. No cycle
+reads and writes one address of one SRAM, because the macro does not define the
+result (design review R2). Read data goes straight into a flop next to the
+macro's pins.
+
+Lane product
+~~~~~~~~~~~~
+
+A lane multiplies a received operand ``X`` by the conjugate of a replica
+operand ``T`` (both 8-bit I/Q), 17 bits a component::
+
+  P_i = X_i T_i + X_q T_q
+  P_q = X_q T_i - X_i T_q
+
+It then adds a uniform random value to each component and shifts it right by
+``PSHIFT`` (coarse or fine, 0 to 15)::
+
+  P'_i = (P_i + (r[15:0] & (2**PSHIFT - 1))) >>> PSHIFT
+  P'_q = (P_q + (r[31:16] & (2**PSHIFT - 1))) >>> PSHIFT
+
+Plain truncation would add a bias of half an LSB to every product, which at a
+large shift is larger than the correlation peak itself. ``r`` is the lane's
+32-bit Galois LFSR with the taps ``0x80200003`` (``r = (r >> 1) ^ (0x80200003 if
+r & 1 else 0)``), seeded with ``0x1D872B41 + l`` for lane ``l`` at each
+acquisition request and stepped once after every product of that lane. The
+accumulated value is ``A' = sat16(A + P')``, or ``sat16(P')`` for the first
+product into a location. Any saturation in any lane sets a sticky flag that
+ends the acquisition with a saturation error.
+
+A product of two full-scale operands reaches 32,768, so ``K`` coarse frames or
+``L`` fine samples fit without saturation only if ``K * 2**(15 - PSHIFT)`` or
+``L * 2**(15 - PSHIFT)`` is at most 32,767 (design review R3). Software sets
+the shifts so. The magnitude used for every peak is
+``mag = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)`` (17 bits, unsigned).
+
+Coarse search
+~~~~~~~~~~~~~
+
+A frame holds ``S`` samples. A lane sweeps ``B = 8 S`` bins a frame (512 at
+32-symbol frames), so the history has ``N = 4 B`` entries (2,048 bins). Frames
+are numbered ``k`` from the acquisition start. At the end of frame ``k`` the
+received feature ``Fr(k)`` is held for one sweep, and the replica feature
+``Ft(k)`` goes to history entry ``e = k mod N``, in bank ``e div B`` at address
+``e mod B``.
+
+The sweep of frame ``k`` starts in the cycle the features are ready (sweep
+cycle 0) and runs ``B`` cycles. In sweep cycle ``c``:
+
+* lane ``l`` computes bin ``b = B l + c`` as ``Fr(k) conj(Ft(k - b))``, adding
+  it at address ``c`` of its accumulator;
+* all four banks are read at address ``(k - c) mod B``, and lane ``l`` takes
+  bank ``(E - l) mod 4``, where ``E`` is the bank of entry ``(k - c) mod N``;
+* lane 0 in cycle 0 takes ``Ft(k)`` from its register, and ``Ft(k)`` is
+  written to its bank in cycle 1. The entry it replaces was read by lane 3 in
+  the last cycle of the previous sweep.
+
+Frames ``k < N - 1`` only fill the history. The sweeps of frames
+``k = N - 1 + a`` for ``a = 0 .. K - 1`` accumulate: ``a = 0`` writes, later
+frames add. During the last sweep each lane keeps its largest magnitude, the
+bin of it (the first on a tie) and the sum of all its magnitudes. At the full
+rate the sweeps run back to back. The whole coarse stage takes
+``(N - 1 + K) S`` samples after the first processed sample, 2.1 million cycles
+at 32-symbol frames and ``K = 1``.
+
+The decision takes the largest of the four lane maxima (the lowest lane on a
+tie) as the peak. It passes if ``16 peak >= COARSE_THR * (sum >> log2 N)``.
+The coarse delay is then ``Dc = BASE + S * bin``.
+
+The frame length is programmable (``FRAME_LOG2`` 2 to 5, that is 4 to 32
+symbols) so that short simulations run the same logic. 2,048 bins is the
+32-symbol setting, and 4-symbol frames give 256 bins.
+
+Fine search
+~~~~~~~~~~~
+
+The fine request offsets the replica to ``Df = Dc - 64``, and the 128
+hypotheses ``tau = 0 .. 127`` (plus or minus 32 symbols around the coarse
+delay) are the delays ``Df + tau``. ``Y(n)`` and ``A(n)`` are the received and
+replica differential samples, with ``n`` counted from the first processed
+sample of the fine phase. ``A(n)`` is written in slot 1 of its period to bank
+``(n mod 32) div 8`` at address ``(8 (n div 32) + n mod 8) mod 512``.
+
+The search runs four passes of ``L`` samples each after a warm-up of 128
+samples that only writes ``A``. Pass ``p`` covers
+``n = 128 + p L .. 128 + (p + 1) L - 1`` and computes::
+
+  M(tau) = sum Y(n) conj(A(n - tau)),   tau = 32 p + 8 l + s
+
+where lane ``l`` owns ``tau`` in slot ``s`` of each period. Each bank is read at
+its own address in this stage, and the rotator again gives every lane a bank
+of its own, because ``((n - s - 8 l) mod 32) div 8`` differs for each lane.
+``A(n)`` reaches ``tau = 0`` from its register. Each lane keeps its sum for
+``tau`` at address ``8 p + s`` of its accumulator, so all 128 sums are kept.
+The first sample of a pass writes and later ones add. A sum is read in slot
+``s`` and written back 5 cycles later, which fits in the 8-cycle period and
+never meets a read of the same address.
+
+After the last pass the sequencer reads the 128 sums. The peak ``tau0`` is the
+first largest magnitude, and it passes if ``16 mag(M(tau0)) >= FINE_THR *
+(sum of the 128 magnitudes >> 7)``. With ``m-``, ``m0`` and ``m+`` the
+magnitudes at ``tau0 - 1``, ``tau0`` and ``tau0 + 1`` (0 outside the range),
+the timing phase in eighths of a sample is::
+
+  num = 8 (m+ - m-)          den = 2 (2 m0 - m- - m+)
+  frac8 = sign(num) * min(4, floor((2 |num| + den) / (2 den)))   (0 if den <= 0)
+
+The echo delay is ``Df + tau0 + frac8 / 8``. It is split into an integer part
+``Dint`` and eighths ``f`` from 0 to 7 (``Dint = Df + tau0 - 1`` and
+``f = 8 + frac8`` when ``frac8 < 0``).
+
+The frequency comes from the phase of ``M(tau0)``. A lag product of a signal
+with carrier offset ``w`` radians a sample carries the constant phase ``w``,
+and the replica has none, so ``arg M(tau0) = w``. ``pcec_cordic`` computes
+that angle by vectoring (below), and the NCO's frequency word is the angle
+shifted left by 8.
+
+CORDIC
+~~~~~~
+
+Angles are 16-bit fractions of a turn. The input ``(x, y)`` is ``M(tau0)``
+sign-extended to 20 bits. If ``x < 0`` the vector is turned by half a turn
+first (``x = -x``, ``y = -y``, ``z = 0x8000``), else ``z = 0``. Then for
+``i = 0 .. 13``: if ``y >= 0``, ``x, y, z = x + (y >>> i), y - (x >>> i),
+z + a(i)``, else ``x, y, z = x - (y >>> i), y + (x >>> i), z - a(i)``, with
+``a(i) = round(65536 atan(2**-i) / (2 pi))``. ``z`` wraps at 16 bits. The table
+is generated by ``model/pcec_tables.py``.
+
+Handover
+--------
+
+The final delay places the main echo on the cursor tap ``c`` (``CURSOR``):
+``Dfin = Dint - c``. The sequencer sends the final request with the lead of
+the alignment table, pulls ``N_TAPS + 2`` replica samples back to back into the
+canceller's delay line through the NCO, seeds the taps and the NCO, and
+switches the output to cancelled samples from received sample ``j = H``. Seeds:
+
+* NCO phase 0 for the first sample pulled, frequency word ``angle << 8``;
+* tap ``c`` = ``SEED_GAIN * (8 - f) / 8`` and tap ``c + 1`` = ``SEED_GAIN * f / 8``
+  (real, rounded toward minus infinity), every other tap 0.
+
+Samples before ``j = H`` pass through uncancelled with the same latency, so no
+sample is dropped or repeated. At the full rate the first cancelled sample
+leaves at most 64 cycles after the first replica transfer (derived in
+*Budgets*).
+
+Canceller
+---------
+
+The replica rotator (``pcec_nco``) keeps a 24-bit phase ``phi`` and turns each
+replica sample by it::
+
+  k = phi[23:14],  C = round(2047 cos(2 pi k / 1024)),  Sn = round(2047 sin(2 pi k / 1024))
+  x_i = (r_i C - r_q Sn) >>> 10,    x_q = (r_i Sn + r_q C) >>> 10
+
+with ``r`` the 10-bit replica, and then adds the frequency word to ``phi``. The
+table comes from ``model/pcec_tables.py``. ``x`` fits in 12 bits.
+
+The FIR (``pcec_lms_fir``) keeps ``N_TAPS`` complex taps of 18 bits (1.0 is
+``2**15``) and a delay line of ``N_TAPS + 2`` samples (design review R4). For
+each received sample ``r(n)`` in tracking::
+
+  y(n) = (sum_k w_k x(n - k)) >>> 15           (complex, full precision inside)
+  e(n) = sat12(r(n) - y(n))                    the cancelled sample
+  w_k  = sat18(w_k + ((e(n) conj(x(n - k))) >>> MU_SHIFT))
+
+The update of ``e(n)`` is applied after the sum for ``n + 1`` has read each tap
+and before the sum for ``n + 2`` reads it, so exactly the taps of sample
+``n + 2`` are the first to use it, at every input rate. The sum takes two
+complex taps a cycle for 8 cycles (``ceil(N_TAPS / 2)`` cycles at other sizes)
+through 18-bit coefficient muxes and an adder tree.
+
+In tracking with ``FT_ENABLE`` set, the NCO frequency follows the phase drift
+of the cursor tap. Every 256 samples the canceller computes
+``d = (Re(w_ref) Im(w_c) - Im(w_ref) Re(w_c)) >>> FT_SHIFT`` from the 18-bit
+taps, adds ``sat24(d)`` to the frequency word, and sets ``w_ref = w_c``.
+``w_ref`` starts as the seeded cursor tap.
+
+Sequencer
+---------
+
+The sequencer (``pcec_sequencer``) runs the acquisition and tracking states:
+``IDLE``, ``FILL``, ``COARSE``, ``FINE``, ``DECIDE``, ``HANDOVER``, ``TRACK``
+and ``ERROR``, with the codes of ``doc/interface.rst``. A start command in any
+state begins a new acquisition with the active configuration. An abort returns
+to ``IDLE``. Errors (no coarse peak, no fine peak, saturation, replica
+underflow during acquisition) go to ``ERROR``, which passes samples through and
+raises the error interrupt. An underflow in tracking counts, switches the
+output to pass-through and starts the handover again with the same seeds.
+
+Budgets
+-------
+
+=====================================  ======================================================
+item                                   figure
+=====================================  ======================================================
+cells                                  about 32,000 at ``N_TAPS = 16``
+setup at the slow corner               8.62 ns less 0.26 ns, cells derated late by 1.12, nets by 1.05
+hold                                   0.05 ns, early derate 0.95, at slow and fast
+transition                             0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical)
+latency ``rx_valid`` to ``can_valid``  20 cycles at most, fixed, the same in pass-through
+LMS                                    the error of sample ``n`` updates the taps of ``n + 2``
+handover                               64 cycles at most from the first replica transfer
+throughput                             one cancelled sample per 8 cycles at the full rate
+SRAM read path                         7.4 ns derated access into a flop at the macro
+=====================================  ======================================================
+
+The handover budget at the full rate: the final request follows a sample, so
+received sample ``j = 0`` is sampled 1 to 8 cycles after ``dly_valid`` and
+``j = H = 5`` 41 to 48 cycles after it. The buffer's 16 cycles, the
+``N_TAPS + 2 = 18`` pulls and the NCO's 3-cycle pipeline fill the delay line by
+cycle 37, before that sample is accepted. The first replica transfer is no
+earlier than cycle 1, so the first cancelled sample leaves at most
+``48 - 1 + latency`` cycles after it. This holds the handover to 64 cycles for
+a latency of 17 cycles or less, which the canceller's pipeline must meet.
+
+Floorplan
+---------
+
+The floorplan is derived in ``doc/floorplan.rst``.

@@ -1,0 +1,93 @@
+// pcec parameters and codes
+
+package pcec_pkg;
+
+  // canceller size
+  localparam int N_TAPS = 16;
+  localparam int TAP_PAIRS = (N_TAPS + 1) / 2;
+  localparam int LINE_DEPTH = N_TAPS + 2;
+
+  // stream alignment leads
+  localparam int ACQ_LEAD = 4;
+  localparam int HANDOVER_LEAD = 5;
+
+  // fine search
+  localparam int FINE_HYPOTHESES = 128;
+  localparam int FINE_WARMUP = 128;
+  localparam int FINE_BACKOFF = 64;
+
+  // state codes
+  localparam logic [3:0] STATE_IDLE = 4'd0;
+  localparam logic [3:0] STATE_FILL = 4'd1;
+  localparam logic [3:0] STATE_COARSE = 4'd2;
+  localparam logic [3:0] STATE_FINE = 4'd3;
+  localparam logic [3:0] STATE_DECIDE = 4'd4;
+  localparam logic [3:0] STATE_HANDOVER = 4'd5;
+  localparam logic [3:0] STATE_TRACK = 4'd6;
+  localparam logic [3:0] STATE_ERROR = 4'd7;
+
+  // error codes
+  localparam logic [3:0] ERROR_NONE = 4'd0;
+  localparam logic [3:0] ERROR_NO_COARSE_PEAK = 4'd1;
+  localparam logic [3:0] ERROR_NO_FINE_PEAK = 4'd2;
+  localparam logic [3:0] ERROR_SATURATION = 4'd3;
+  localparam logic [3:0] ERROR_UNDERFLOW = 4'd4;
+
+  // active configuration, loaded by an UPDATE command
+  typedef struct packed {
+    logic [2:0] frame_log2;
+    logic [3:0] coarse_pshift;
+    logic [3:0] fine_pshift;
+    logic [7:0] coarse_thr;
+    logic [7:0] fine_thr;
+    logic [15:0] coarse_k;
+    logic [15:0] fine_l;
+    logic [23:0] base_delay;
+    logic [3:0] rx_dshift;
+    logic [3:0] rep_dshift;
+    logic [4:0] rx_fshift;
+    logic [4:0] rep_fshift;
+    logic [4:0] cursor;
+    logic [4:0] mu_shift;
+    logic [4:0] ft_shift;
+    logic ft_enable;
+    logic [17:0] seed_gain;
+  } config_t;
+
+  localparam config_t CONFIG_RESET = '{
+    frame_log2: 3'd5,
+    coarse_pshift: 4'd8,
+    fine_pshift: 4'd8,
+    coarse_thr: 8'd48,
+    fine_thr: 8'd48,
+    coarse_k: 16'd1,
+    fine_l: 16'd256,
+    base_delay: 24'd68,
+    rx_dshift: 4'd0,
+    rep_dshift: 4'd0,
+    rx_fshift: 5'd0,
+    rep_fshift: 5'd0,
+    cursor: 5'd0,
+    mu_shift: 5'd20,
+    ft_shift: 5'd0,
+    ft_enable: 1'b0,
+    seed_gain: 18'd0
+  };
+
+  // status published from clk to pclk
+  typedef struct packed {
+    logic [3:0] state;
+    logic [3:0] error_code;
+    logic saturation;
+    logic [10:0] coarse_bin;
+    logic [16:0] coarse_peak;
+    logic [6:0] fine_tau;
+    logic [2:0] fine_frac;
+    logic [16:0] fine_peak;
+    logic [23:0] final_delay;
+    logic [23:0] frequency;
+    logic [15:0] rx_drops;
+    logic [15:0] underflows;
+  } status_t;
+
+endpackage
