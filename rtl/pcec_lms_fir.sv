@@ -1,0 +1,530 @@
+// LMS filter and delay line
+
+module pcec_lms_fir
+  import pcec_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic smp_valid,
+  input  logic [11:0] smp_i,
+  input  logic [11:0] smp_q,
+  input  logic cancel_on,
+
+  input  logic line_push,
+  input  logic x_valid,
+  input  logic [11:0] x_i,
+  input  logic [11:0] x_q,
+
+  input  logic seed_load,
+  input  logic [4:0] seed_cursor,
+  input  logic [2:0] seed_frac,
+  input  logic [17:0] seed_gain,
+  output logic [17:0] seed_main,
+  input  logic [4:0] mu_shift,
+
+  output logic cursor_valid,
+  output logic [17:0] cursor_i,
+  output logic [17:0] cursor_q,
+
+  output logic can_valid,
+  output logic [11:0] can_i,
+  output logic [11:0] can_q
+);
+
+  // Taps are read in groups of TAP_LANES, oldest group first, so that the
+  // sum can start before the newest sample has left the rotator.
+  localparam int TAP_LANES = (N_TAPS + 7) / 8;
+  localparam int GROUPS = (N_TAPS + TAP_LANES - 1) / TAP_LANES;
+  localparam int SLOTS = GROUPS * TAP_LANES;
+  localparam int GROUP_BITS = (GROUPS > 1) ? $clog2(GROUPS) : 1;
+  localparam int LANE_BITS = (TAP_LANES > 1) ? $clog2(TAP_LANES) : 1;
+  localparam int ACC_BITS = 31 + $clog2(N_TAPS);
+  localparam logic [GROUP_BITS-1:0] FIRST_GROUP = GROUP_BITS'(GROUPS - 1);
+
+  typedef logic signed [11:0] sample_t;
+  typedef logic signed [17:0] coef_t;
+
+  function automatic logic signed [11:0] sat12(input logic signed [ACC_BITS-16:0] value);
+    if (value > 2047) begin
+      return 12'sd2047;
+    end
+    if (value < -2048) begin
+      return -12'sd2048;
+    end
+    return value[11:0];
+  endfunction
+
+  function automatic logic signed [17:0] sat18(input logic signed [25:0] value);
+    if (value > 131071) begin
+      return 18'sd131071;
+    end
+    if (value < -131072) begin
+      return -18'sd131072;
+    end
+    return value[17:0];
+  endfunction
+
+  // Count pushes as they are issued and as they land in the line. The push
+  // count taken with a sample then gives the offset of x(n) in the line at
+  // any later cycle, wherever the pushes fall.
+  logic [2:0] push_count;
+  logic [2:0] land_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_count <= '0;
+      land_count <= '0;
+    end else begin
+      if (line_push) begin
+        push_count <= push_count + 3'd1;
+      end
+      if (x_valid) begin
+        land_count <= land_count + 3'd1;
+      end
+    end
+  end
+
+  // shift the delay line
+  logic line_clk;
+  sample_t line_i [LINE_DEPTH];
+  sample_t line_q [LINE_DEPTH];
+
+  pcec_icg u_line_gate (
+    .clk(clk),
+    .enable(x_valid),
+    .scan_en(scan_en),
+    .gclk(line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_i[0] <= x_i;
+    line_q[0] <= x_q;
+    for (int p = 1; p < LINE_DEPTH; p++) begin
+      line_i[p] <= line_i[p-1];
+      line_q[p] <= line_q[p-1];
+    end
+  end
+
+  // take the seeds, to be written one group a cycle
+  logic signed [20:0] seed_product;
+  logic seed_clk;
+  coef_t seed_main_q;
+  coef_t seed_next_q;
+  logic [4:0] seed_cursor_q;
+  logic seed_run;
+  logic [GROUP_BITS-1:0] seed_group;
+  logic [GROUP_BITS-1:0] cursor_group;
+  logic [LANE_BITS-1:0] cursor_lane;
+
+  assign cursor_group = GROUP_BITS'(seed_cursor_q / TAP_LANES);
+  assign cursor_lane = LANE_BITS'(seed_cursor_q % TAP_LANES);
+
+  // Use floor(g (8 - f) / 8) = g - ceil(g f / 8), so that one product
+  // serves both seeded taps.
+  assign seed_product = $signed(seed_gain) * $signed({1'b0, seed_frac});
+  assign seed_main = 18'($signed(seed_gain) + ((-seed_product) >>> 3));
+
+  pcec_icg u_seed_gate (
+    .clk(clk),
+    .enable(seed_load),
+    .scan_en(scan_en),
+    .gclk(seed_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
+    seed_main_q <= seed_main;
+    seed_next_q <= 18'(seed_product >>> 3);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_cursor_q <= '0;
+      seed_run <= 1'b0;
+      seed_group <= '0;
+    end else if (seed_load) begin
+      seed_cursor_q <= seed_cursor;
+      seed_run <= 1'b1;
+      seed_group <= FIRST_GROUP;
+    end else if (seed_run) begin
+      seed_run <= seed_group != '0;
+      seed_group <= seed_group - GROUP_BITS'(1);
+    end
+  end
+
+  // taps
+  coef_t tap_i [SLOTS];
+  coef_t tap_q [SLOTS];
+
+  // step through the groups
+  logic m_run;
+  logic [GROUP_BITS-1:0] m_group_q;
+  logic [2:0] m_base_q;
+  logic m_cancel_q;
+  logic m_update_q;
+  logic m_active;
+  logic [GROUP_BITS-1:0] m_group;
+  logic [2:0] m_base;
+  logic m_cancel;
+  logic m_update;
+  logic update_due;
+
+  assign m_active = smp_valid || m_run;
+  assign m_group = smp_valid ? FIRST_GROUP : m_group_q;
+  assign m_base = smp_valid ? push_count + 3'(line_push) : m_base_q;
+  assign m_cancel = smp_valid ? cancel_on : m_cancel_q;
+  assign m_update = smp_valid ? update_due && !seed_load : m_update_q;
+
+  // A cancelled sample leaves its update due, and the next sample's sum
+  // carries it. seed_load drops it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_run <= 1'b0;
+      m_group_q <= '0;
+      m_base_q <= '0;
+      m_cancel_q <= 1'b0;
+      m_update_q <= 1'b0;
+      update_due <= 1'b0;
+    end else begin
+      if (m_active) begin
+        m_run <= m_group != '0;
+        m_group_q <= m_group - GROUP_BITS'(1);
+        m_base_q <= m_base;
+        m_cancel_q <= m_cancel;
+        m_update_q <= m_update && !seed_load;
+      end
+      if (seed_load) begin
+        update_due <= 1'b0;
+      end else if (smp_valid) begin
+        update_due <= cancel_on;
+      end
+    end
+  end
+
+  // hold the received sample
+  logic sample_clk;
+  sample_t r_i;
+  sample_t r_q;
+
+  pcec_icg u_sample_gate (
+    .clk(clk),
+    .enable(smp_valid),
+    .scan_en(scan_en),
+    .gclk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    r_i <= smp_i;
+    r_q <= smp_q;
+  end
+
+  // select taps and samples
+  function automatic int line_position(input int tap, input logic [2:0] land, input logic [2:0] base);
+    logic [2:0] offset;
+    offset = land - base;
+    return tap + int'($signed(offset));
+  endfunction
+
+  logic mux_clk;
+  coef_t mux_w_i [TAP_LANES];
+  coef_t mux_w_q [TAP_LANES];
+  sample_t mux_x_i [TAP_LANES];
+  sample_t mux_x_q [TAP_LANES];
+  sample_t tail_i;
+  sample_t tail_q;
+
+  pcec_icg u_mux_gate (
+    .clk(clk),
+    .enable(m_active && (m_cancel || m_update)),
+    .scan_en(scan_en),
+    .gclk(mux_clk)
+  );
+
+  // The tail register trails lane 0 by one group, and in the first step it
+  // takes the sample one past the last tap, which only the update needs.
+  always_ff @(posedge mux_clk) begin
+    for (int l = 0; l < TAP_LANES; l++) begin
+      automatic int tap = int'(m_group) * TAP_LANES + l;
+      automatic int position = line_position(tap, land_count, m_base);
+      mux_w_i[l] <= tap_i[tap];
+      mux_w_q[l] <= tap_q[tap];
+      mux_x_i[l] <= '0;
+      mux_x_q[l] <= '0;
+      for (int p = 0; p < LINE_DEPTH; p++) begin
+        if (position == p) begin
+          mux_x_i[l] <= line_i[p];
+          mux_x_q[l] <= line_q[p];
+        end
+      end
+    end
+    tail_i <= mux_x_i[0];
+    tail_q <= mux_x_q[0];
+    if (smp_valid) begin
+      automatic int position = line_position(SLOTS, land_count, m_base);
+      tail_i <= '0;
+      tail_q <= '0;
+      for (int p = SLOTS - 1; p < LINE_DEPTH; p++) begin
+        if (position == p) begin
+          tail_i <= line_i[p];
+          tail_q <= line_q[p];
+        end
+      end
+    end
+  end
+
+  // multiply
+  logic p_active;
+  logic [GROUP_BITS-1:0] p_group;
+  logic p_cancel;
+  logic p_update;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_active <= 1'b0;
+      p_group <= '0;
+      p_cancel <= 1'b0;
+      p_update <= 1'b0;
+    end else begin
+      p_active <= m_active;
+      p_group <= m_group;
+      p_cancel <= m_cancel;
+      p_update <= m_update && !seed_load;
+    end
+  end
+
+  assign cursor_valid = p_active && p_cancel && (p_group == cursor_group);
+  assign cursor_i = mux_w_i[cursor_lane];
+  assign cursor_q = mux_w_q[cursor_lane];
+
+  logic product_clk;
+  logic signed [30:0] product_i [TAP_LANES];
+  logic signed [30:0] product_q [TAP_LANES];
+
+  pcec_icg u_product_gate (
+    .clk(clk),
+    .enable(p_active && p_cancel),
+    .scan_en(scan_en),
+    .gclk(product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    for (int l = 0; l < TAP_LANES; l++) begin
+      product_i[l] <= mux_w_i[l] * mux_x_i[l] - mux_w_q[l] * mux_x_q[l];
+      product_q[l] <= mux_w_i[l] * mux_x_q[l] + mux_w_q[l] * mux_x_i[l];
+    end
+  end
+
+  // accumulate
+  logic a_active;
+  logic a_first;
+  logic a_last;
+  logic a_cancel;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_active <= 1'b0;
+      a_first <= 1'b0;
+      a_last <= 1'b0;
+      a_cancel <= 1'b0;
+    end else begin
+      a_active <= p_active;
+      a_first <= p_active && (p_group == FIRST_GROUP);
+      a_last <= p_active && (p_group == '0);
+      a_cancel <= p_cancel;
+    end
+  end
+
+  // The accumulator starts from r(n) scaled up with 2^15 - 1 added and
+  // subtracts the products, so its top bits give r(n) - floor(y / 2^15)
+  // directly. In pass-through no products are subtracted.
+  logic acc_clk;
+  logic signed [ACC_BITS-1:0] acc_i;
+  logic signed [ACC_BITS-1:0] acc_q;
+  logic signed [ACC_BITS-1:0] start_i;
+  logic signed [ACC_BITS-1:0] start_q;
+  logic signed [ACC_BITS-1:0] sum_i;
+  logic signed [ACC_BITS-1:0] sum_q;
+
+  assign start_i = a_first ? ACC_BITS'($signed({r_i, 15'h7fff})) : acc_i;
+  assign start_q = a_first ? ACC_BITS'($signed({r_q, 15'h7fff})) : acc_q;
+
+  always_comb begin
+    sum_i = start_i;
+    sum_q = start_q;
+    if (a_cancel) begin
+      for (int l = 0; l < TAP_LANES; l++) begin
+        sum_i = sum_i - ACC_BITS'(product_i[l]);
+        sum_q = sum_q - ACC_BITS'(product_q[l]);
+      end
+    end
+  end
+
+  pcec_icg u_acc_gate (
+    .clk(clk),
+    .enable(a_active && !a_last && (a_first || a_cancel)),
+    .scan_en(scan_en),
+    .gclk(acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    acc_i <= sum_i;
+    acc_q <= sum_q;
+  end
+
+  // register the cancelled sample
+  logic out_clk;
+
+  pcec_icg u_out_gate (
+    .clk(clk),
+    .enable(a_last),
+    .scan_en(scan_en),
+    .gclk(out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      can_i <= '0;
+      can_q <= '0;
+    end else begin
+      can_i <= sat12(sum_i[ACC_BITS-1:15]);
+      can_q <= sat12(sum_q[ACC_BITS-1:15]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      can_valid <= 1'b0;
+    end else begin
+      can_valid <= a_last;
+    end
+  end
+
+  // The update from e(n) runs one step behind the sum of n+1 and takes its
+  // samples from that sum's muxes, where x(n-k) sits one tap further on. Its
+  // writes therefore land after that sum has read each group and before the
+  // sum of n+2 reads it, at any sample spacing of 8 or more.
+  logic update_x_clk;
+  sample_t update_x_i [TAP_LANES];
+  sample_t update_x_q [TAP_LANES];
+
+  pcec_icg u_update_x_gate (
+    .clk(clk),
+    .enable(p_active && p_update),
+    .scan_en(scan_en),
+    .gclk(update_x_clk)
+  );
+
+  always_ff @(posedge update_x_clk) begin
+    for (int l = 0; l < TAP_LANES - 1; l++) begin
+      update_x_i[l] <= mux_x_i[l+1];
+      update_x_q[l] <= mux_x_q[l+1];
+    end
+    update_x_i[TAP_LANES-1] <= tail_i;
+    update_x_q[TAP_LANES-1] <= tail_q;
+  end
+
+  // track the update stages
+  logic u1_active;
+  logic [GROUP_BITS-1:0] u1_group;
+  logic u2_active;
+  logic [GROUP_BITS-1:0] u2_group;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      u1_active <= 1'b0;
+      u1_group <= '0;
+      u2_active <= 1'b0;
+      u2_group <= '0;
+    end else begin
+      u1_active <= !seed_load && p_active && p_update;
+      u1_group <= p_group;
+      u2_active <= !seed_load && u1_active;
+      u2_group <= u1_group;
+    end
+  end
+
+  // form e(n) conj(x(n-k)) from the output register
+  logic gradient_clk;
+  logic signed [24:0] gradient_i [TAP_LANES];
+  logic signed [24:0] gradient_q [TAP_LANES];
+  sample_t error_i;
+  sample_t error_q;
+
+  assign error_i = can_i;
+  assign error_q = can_q;
+
+  pcec_icg u_gradient_gate (
+    .clk(clk),
+    .enable(u1_active),
+    .scan_en(scan_en),
+    .gclk(gradient_clk)
+  );
+
+  always_ff @(posedge gradient_clk) begin
+    for (int l = 0; l < TAP_LANES; l++) begin
+      gradient_i[l] <= error_i * update_x_i[l] + error_q * update_x_q[l];
+      gradient_q[l] <= error_q * update_x_i[l] - error_i * update_x_q[l];
+    end
+  end
+
+  // scale, add and write, or write the seeds
+  logic [GROUP_BITS-1:0] write_group;
+  coef_t new_i [TAP_LANES];
+  coef_t new_q [TAP_LANES];
+
+  assign write_group = seed_run ? seed_group : u2_group;
+
+  always_comb begin
+    for (int l = 0; l < TAP_LANES; l++) begin
+      automatic int tap = int'(write_group) * TAP_LANES + l;
+      automatic logic signed [24:0] delta_i = gradient_i[l] >>> mu_shift;
+      automatic logic signed [24:0] delta_q = gradient_q[l] >>> mu_shift;
+      if (seed_run) begin
+        new_q[l] = '0;
+        if (tap == int'(seed_cursor_q)) begin
+          new_i[l] = seed_main_q;
+        end else if (tap == int'(seed_cursor_q) + 1) begin
+          new_i[l] = seed_next_q;
+        end else begin
+          new_i[l] = '0;
+        end
+      end else begin
+        new_i[l] = sat18(26'(tap_i[tap]) + 26'(delta_i));
+        new_q[l] = sat18(26'(tap_q[tap]) + 26'(delta_q));
+      end
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic group_clk;
+
+    pcec_icg u_tap_gate (
+      .clk(clk),
+      .enable((seed_run || u2_active) && (write_group == GROUP_BITS'(g))),
+      .scan_en(scan_en),
+      .gclk(group_clk)
+    );
+
+    for (genvar l = 0; l < TAP_LANES; l++) begin : g_lane
+      localparam int TAP = g * TAP_LANES + l;
+
+      if (TAP < N_TAPS) begin : g_tap
+        coef_t value_i;
+        coef_t value_q;
+
+        always_ff @(posedge group_clk) begin
+          value_i <= new_i[l];
+          value_q <= new_q[l];
+        end
+
+        assign tap_i[TAP] = value_i;
+        assign tap_q[TAP] = value_q;
+      end else begin : g_empty
+        assign tap_i[TAP] = '0;
+        assign tap_q[TAP] = '0;
+      end
+    end
+  end
+
+endmodule
