@@ -1,0 +1,376 @@
+#!/usr/bin/env python3
+"""pcec test case generator"""
+import argparse
+import math
+import os
+from dataclasses import dataclass, field, replace
+
+import numpy as np
+
+import pcec_model as model
+
+SAMPLE_RATE = 14.5e6
+ROLL_OFF = 0.35
+PULSE_SPAN = 8
+TX_RMS = 120.0
+ECHO_RMS = 420.0
+
+
+# transmit and echo signals
+
+def rrc_pulse(offset=0.0, roll_off=ROLL_OFF, span=PULSE_SPAN):
+    """Root-raised-cosine pulse at 2 samples a symbol, delayed by offset samples."""
+    time = (np.arange(-2 * span, 2 * span + 1) - offset) / 2.0
+    pulse = np.empty_like(time)
+    for index, t in enumerate(time):
+        if abs(t) < 1e-9:
+            pulse[index] = 1 - roll_off + 4 * roll_off / math.pi
+        elif abs(abs(t) - 1 / (4 * roll_off)) < 1e-9:
+            pulse[index] = roll_off / math.sqrt(2) * (
+                (1 + 2 / math.pi) * math.sin(math.pi / (4 * roll_off))
+                + (1 - 2 / math.pi) * math.cos(math.pi / (4 * roll_off)))
+        else:
+            pulse[index] = (math.sin(math.pi * t * (1 - roll_off))
+                            + 4 * roll_off * t * math.cos(math.pi * t * (1 + roll_off))) / (
+                math.pi * t * (1 - (4 * roll_off * t) ** 2))
+    return pulse / math.sqrt(np.sum(pulse ** 2))
+
+
+def qpsk_symbols(rng, count):
+    return (rng.choice([-1.0, 1.0], count) + 1j * rng.choice([-1.0, 1.0], count)) / math.sqrt(2)
+
+
+def shaped(symbols, offset=0.0):
+    """Pulse-shaped samples; sample n is centred on symbol n / 2 delayed by offset."""
+    upsampled = np.zeros(2 * len(symbols), dtype=complex)
+    upsampled[::2] = symbols
+    return np.convolve(upsampled, rrc_pulse(offset))[2 * PULSE_SPAN:2 * PULSE_SPAN + len(upsampled)]
+
+
+def quantize(values, bits):
+    high = 2 ** (bits - 1) - 1
+    i = np.clip(np.round(values.real), -high - 1, high).astype(np.int64)
+    q = np.clip(np.round(values.imag), -high - 1, high).astype(np.int64)
+    return i, q
+
+
+@dataclass
+class Channel:
+    delay: int
+    fraction: float = 0.0
+    taps: dict = field(default_factory=lambda: {-4: 0.04, 6: 0.12, 8: 0.08, 10: 0.05})
+    echo_rms: float = ECHO_RMS
+    offset_hz: float = 50e3
+    far_db: float = -25.0
+    far_offset_hz: float = -120e3
+    noise_db: float = -40.0
+
+
+def make_streams(channel, nrx, origin, seed):
+    """Transmit samples t(m), m = -origin .. nrx - 1, and the received stream."""
+    rng = np.random.default_rng(seed)
+    total = origin + nrx
+    symbols = qpsk_symbols(rng, total // 2 + PULSE_SPAN + 1)
+    scale = TX_RMS / math.sqrt(np.mean(np.abs(shaped(symbols)) ** 2) / 2)
+
+    # transmit replica, 10 bits with headroom
+    tx = scale * shaped(symbols)[:total]
+    tx_i, tx_q = quantize(tx, 10)
+
+    # echo taps with random phases around a real main tap
+    echo = np.zeros(nrx, dtype=complex)
+    analog = scale * shaped(symbols, channel.fraction)[:total]
+    gains = {0: 1.0}
+    for lag, gain in channel.taps.items():
+        gains[lag] = gain * np.exp(2j * math.pi * rng.random())
+    n = np.arange(nrx)
+    for lag, gain in gains.items():
+        start = origin - channel.delay - lag
+        echo += gain * analog[start:start + nrx]
+    echo *= channel.echo_rms / math.sqrt(np.mean(np.abs(echo) ** 2) / 2)
+    w = 2 * math.pi * channel.offset_hz / SAMPLE_RATE
+    echo *= np.exp(1j * (w * n + 2 * math.pi * rng.random()))
+
+    # far-end signal and noise
+    far = shaped(qpsk_symbols(rng, nrx // 2 + 1))[:nrx]
+    far *= channel.echo_rms * 10 ** (channel.far_db / 20) / math.sqrt(np.mean(np.abs(far) ** 2) / 2)
+    far *= np.exp(1j * 2 * math.pi * channel.far_offset_hz / SAMPLE_RATE * n)
+    noise = (rng.standard_normal(nrx) + 1j * rng.standard_normal(nrx)) * channel.echo_rms * 10 ** (channel.noise_db / 20)
+
+    rx_i, rx_q = quantize(echo + far + noise, 12)
+    streams = model.Streams(rx_i, rx_q, tx_i, tx_q, origin)
+    streams.echo = echo
+    streams.far = far + noise
+    return streams
+
+
+# register settings from the signal levels
+
+def smallest_pshift(count):
+    for pshift in range(16):
+        if count * 2 ** (15 - pshift) <= 32767:
+            return pshift
+    raise ValueError("no product shift bounds %d sums" % count)
+
+
+def level_shift(rms, target):
+    return max(0, int(round(math.log2(max(rms, 1.0) / target))))
+
+
+def fit_shifts(cfg, streams, n0, feature_rms=32.0, differential_rms=40.0):
+    """Pick the feature and differential shifts from the case's own levels."""
+    count = model.coarse_samples(cfg)
+    r_i, r_q = streams.received(n0 + model.ACQ_LEAD, count)
+    t_i, t_q = streams.replica(cfg.base_delay - model.ACQ_LEAD, n0, count)
+    frame = cfg.frame_samples
+    levels = {}
+    for name, (s_i, s_q) in (("rx", (r_i, r_q)), ("rep", (t_i << 2, t_q << 2))):
+        p_i, p_q = model.lag_products(s_i, s_q)
+        c3 = model.cic_decimate(model.mixed_samples(p_i), frame)[4:]
+        levels[name] = (level_shift(np.std(c3), feature_rms),
+                        min(15, level_shift(np.std(p_i) / 256, differential_rms)))
+    return replace(cfg, rx_fshift=levels["rx"][0], rx_dshift=levels["rx"][1],
+                   rep_fshift=levels["rep"][0], rep_dshift=levels["rep"][1])
+
+
+# cases
+
+OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+START_SAMPLE = 16
+TRACK_TARGET_DB = 15.0
+MARGIN_DB = 6.0
+ANGLE_TOLERANCE = 128
+
+
+@dataclass
+class Case:
+    name: str
+    frame_log2: int = 2
+    coarse_k: int = 128
+    fine_l: int = 256
+    base_delay: int = 100
+    bin: int = 40
+    offset: int = 0
+    fraction: float = 0.0
+    tracking: int = 2400
+    spacing: int = 8
+    latency: int = 4
+    seed: int = 1
+    state: int = model.STATE_TRACK
+    error: int = model.ERROR_NONE
+    exact_bin: bool = False
+    restarts: tuple = ()
+    overrides: dict = field(default_factory=dict)
+    channel: dict = field(default_factory=dict)
+    levels: dict = field(default_factory=dict)
+
+    @property
+    def delay(self):
+        return self.base_delay + 2 ** (self.frame_log2 + 1) * self.bin + self.offset
+
+
+CASES = [
+    Case("full32", frame_log2=5, coarse_k=64, bin=5, offset=10, tracking=3000, latency=2, exact_bin=True),
+    Case("offset0", offset=0, exact_bin=True),
+    Case("offset_quarter", offset=2, fraction=0.375, spacing=10, latency=7),
+    Case("offset_half", offset=4, latency=12),
+    Case("bin_first", base_delay=68, bin=0, offset=1, latency=16, exact_bin=True,
+         overrides=dict(seed_gain=0x6000, ft_enable=0)),
+    Case("bin_last", bin=255, offset=1, fraction=0.25, latency=3, exact_bin=True),
+    Case("max_kl", coarse_k=511, fine_l=255, offset=1, latency=5, exact_bin=True,
+         channel=dict(echo_rms=640.0), levels=dict(feature_rms=110.0, differential_rms=100.0)),
+    Case("saturate", coarse_k=64, offset=1, tracking=200, state=model.STATE_ERROR,
+         error=model.ERROR_SATURATION, overrides=dict(coarse_pshift=0),
+         channel=dict(echo_rms=640.0), levels=dict(feature_rms=110.0, differential_rms=100.0)),
+    Case("workload", bin=20, offset=3, tracking=4000, latency=1, exact_bin=True),
+    Case("reacquire", bin=30, offset=1, tracking=2400, latency=16, exact_bin=True,
+         restarts=(400, 1200, 2400, 4400)),
+    Case("resets", bin=60, offset=0, tracking=2400, spacing=9, latency=9, exact_bin=True,
+         restarts=(400, 1200, 2400, 4400)),
+]
+
+
+def case_config(case, streams=None):
+    cfg = model.Config(frame_log2=case.frame_log2, coarse_k=case.coarse_k, fine_l=case.fine_l,
+                       base_delay=case.base_delay, coarse_thr=48, fine_thr=24,
+                       mu_shift=8, ft_shift=18, ft_enable=1, seed_gain=0, cursor=4)
+    cfg.coarse_pshift = smallest_pshift(cfg.coarse_k)
+    cfg.fine_pshift = smallest_pshift(cfg.fine_l)
+    cfg = replace(cfg, **case.overrides)
+    if streams is not None:
+        cfg = fit_shifts(cfg, streams, START_SAMPLE, **case.levels)
+    return cfg
+
+
+def case_length(case, cfg):
+    n0_fine, n0_final = model.nominal_requests(cfg, START_SAMPLE + max((0,) + case.restarts))
+    if case.state == model.STATE_ERROR:
+        return n0_fine + case.tracking
+    return n0_final + model.HANDOVER_LEAD + case.tracking
+
+
+def build(case, seed):
+    cfg = case_config(case)
+    nrx = case_length(case, cfg)
+    origin = (case.delay + 64) // 64 * 64 + 64
+    channel = Channel(delay=case.delay, fraction=case.fraction, **case.channel)
+    streams = make_streams(channel, nrx, origin, seed)
+    return case_config(case, streams), streams
+
+
+def variants(case):
+    """Request times that the decisions must not depend on."""
+    shifts = [(0, 0, 0), (-16, 0, 0), (-5, 3, -2), (7, -4, 3), (24, 2, 4), (3, -1, -4)]
+    for restart in case.restarts:
+        shifts.append((restart, 0, 0))
+    return shifts
+
+
+def same_decisions(first, second, tolerance):
+    if first["state"] == model.STATE_ERROR:
+        return (first["state"], first["error"]) == (second["state"], second["error"])
+    for key in ("bin", "dc", "tau0", "frac8", "dint", "f", "dfin", "state", "error"):
+        if first[key] != second[key]:
+            return False
+    if first["angle"] is None or second["angle"] is None:
+        return first["angle"] == second["angle"]
+    return abs(((first["angle"] - second["angle"] + 0x8000) & 0xFFFF) - 0x8000) <= tolerance
+
+
+def evaluate(case, cfg, streams):
+    """Run the case at its nominal request times and the shifted ones."""
+    nominal = model.run(streams, cfg, START_SAMPLE)
+    decisions = nominal.decisions()
+    spread = 0
+    for acq, fine, final in variants(case)[1:]:
+        n0_acq = START_SAMPLE + acq
+        n0_fine, n0_final = model.nominal_requests(cfg, n0_acq)
+        other = model.run(streams, cfg, n0_acq, n0_fine + fine, n0_final + final)
+        if not same_decisions(decisions, other.decisions(), ANGLE_TOLERANCE - 32):
+            return nominal, None
+        if other.angle is not None:
+            spread = max(spread, abs(((other.angle - nominal.angle + 0x8000) & 0xFFFF) - 0x8000))
+    return nominal, spread
+
+
+def acceptable(case, streams, result):
+    if result.state != case.state or result.error != case.error:
+        return False
+    if case.state == model.STATE_ERROR:
+        return True
+    lowest = case.bin
+    highest = case.bin + (1 if case.offset or case.fraction else 0)
+    if case.exact_bin:
+        highest = lowest
+    if not lowest <= result.coarse.bin <= highest:
+        return False
+    estimate = result.dint + result.f / 8
+    if abs(estimate - case.delay - case.fraction) > 5 / 8:
+        return False
+    tail = len(streams.rx_i) - 1000
+    return 10 * math.log10(model.cancellation_ratio(streams, result, tail)) >= TRACK_TARGET_DB
+
+
+# vector files
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def params_lines(case, cfg, streams, result, spread):
+    ratio = model.cancellation_ratio(streams, result)
+    tracking = result.state == model.STATE_TRACK
+    values = [
+        len(streams.rx_i),
+        streams.origin,
+        len(streams.tx_i),
+        cfg.acq_cfg(),
+        cfg.acq_len(),
+        cfg.base_delay,
+        cfg.shifts(),
+        cfg.cancel_cfg(),
+        cfg.seed_gain_register(),
+        result.coarse.bin if tracking else 0,
+        result.tau0 if tracking else 0,
+        result.f if tracking else 0,
+        result.dfin if tracking else 0,
+        result.frequency if tracking else 0,
+        max(ANGLE_TOLERANCE, spread + 32) << 8 if tracking else 0,
+        result.state,
+        result.error,
+        int(100 * ratio / 10 ** (MARGIN_DB / 10)),
+        case.delay,
+        case.spacing,
+        case.latency,
+        1 if result.fine_valid and tracking else 0,
+    ]
+    values += [0] * (32 - len(values))
+    return ["%08x" % (value & 0xFFFFFFFF) for value in values]
+
+
+def write_case(case, cfg, streams, result, spread, root):
+    folder = os.path.join(root, case.name)
+    os.makedirs(folder, exist_ok=True)
+    write_lines(os.path.join(folder, "rx.mem"),
+                ["%03x%03x" % (i & 0xFFF, q & 0xFFF) for i, q in zip(streams.rx_i, streams.rx_q)])
+    write_lines(os.path.join(folder, "tx.mem"),
+                ["%05x" % ((i & 0x3FF) << 10 | (q & 0x3FF)) for i, q in zip(streams.tx_i, streams.tx_q)])
+    write_lines(os.path.join(folder, "params.mem"), params_lines(case, cfg, streams, result, spread))
+
+
+def read_case(folder):
+    """Streams, configuration and expected results of a written case."""
+    def read(name):
+        with open(os.path.join(folder, name)) as handle:
+            return [int(line, 16) for line in handle if line.strip()]
+
+    params = read("params.mem")
+    rx = read("rx.mem")
+    tx = read("tx.mem")
+    rx_i = [model.wrap(word >> 12, 12) for word in rx]
+    rx_q = [model.wrap(word, 12) for word in rx]
+    tx_i = [model.wrap(word >> 10, 10) for word in tx]
+    tx_q = [model.wrap(word, 10) for word in tx]
+    cfg = model.Config.from_registers(*params[3:9])
+    return cfg, model.Streams(rx_i, rx_q, tx_i, tx_q, params[1]), params
+
+
+def generate(case, root, attempts=60):
+    for seed in range(case.seed, case.seed + attempts):
+        cfg, streams = build(case, seed)
+        result, spread = evaluate(case, cfg, streams)
+        if spread is None:
+            print("  seed %d: decisions move with the request times" % seed)
+            continue
+        if not acceptable(case, streams, result):
+            print("  seed %d: state %d error %d bin %s, not the intended outcome"
+                  % (seed, result.state, result.error, result.coarse.bin))
+            continue
+        write_case(case, cfg, streams, result, spread, root)
+        return seed, cfg, streams, result, spread
+    raise RuntimeError("%s: no seed gives the intended outcome" % case.name)
+
+
+def summary_row(case, seed, cfg, streams, result):
+    ratio = 10 * math.log10(model.cancellation_ratio(streams, result))
+    return ("%-15s seed %3d  NRX %6d  D %5d  bin %4s  tau0 %4s  f %s  Dfin %5s  angle %5s  "
+            "state %d/%d  ratio %5.1f dB"
+            % (case.name, seed, len(streams.rx_i), case.delay, result.coarse.bin, result.tau0,
+               result.f, result.dfin, result.angle, result.state, result.error, ratio))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the bench vectors of pcec.")
+    parser.add_argument("cases", nargs="*", help="case names, all when none are given")
+    parser.add_argument("--output", default=OUTPUT)
+    args = parser.parse_args()
+    chosen = [case for case in CASES if not args.cases or case.name in args.cases]
+    for case in chosen:
+        print("case %s" % case.name, flush=True)
+        seed, cfg, streams, result, spread = generate(case, args.output)
+        print("  " + summary_row(case, seed, cfg, streams, result), flush=True)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,188 @@
+#!/usr/bin/env python3
+"""pcec model self-checks"""
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_cases  # noqa: E402
+import pcec_model as model  # noqa: E402
+from pcec_tables import nco_cos, nco_sin  # noqa: E402
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
+def test_helpers():
+    assert model.wrap(2 ** 35, 36) == -2 ** 35
+    assert model.wrap(-2 ** 35 - 1, 36) == 2 ** 35 - 1
+    assert model.sat(40000, 16) == 32767
+    assert model.sat(-40000, 16) == -32768
+    assert model.magnitude(-32768, 0) == 32768
+    assert model.magnitude(3, -5) == 6
+
+
+def test_lfsr():
+    lfsr = model.Lfsr(2)
+    first = lfsr.step()
+    assert first == 0x1D872B43
+    assert lfsr.state == (first >> 1) ^ 0x80200003
+    assert lfsr.step() == (first >> 1) ^ 0x80200003
+
+
+def test_cic_against_sample_loop():
+    rng = np.random.default_rng(7)
+    frame = 8
+    m = rng.integers(-65536, 65536, 40 * frame)
+    integrators = [0, 0, 0]
+    combs = [0, 0, 0]
+    expected = []
+    for n, value in enumerate(m):
+        integrators[0] = model.wrap(integrators[0] + int(value), 36)
+        integrators[1] = model.wrap(integrators[1] + integrators[0], 36)
+        integrators[2] = model.wrap(integrators[2] + integrators[1], 36)
+        if n % frame == frame - 1:
+            c1 = model.wrap(integrators[2] - combs[0], 36)
+            c2 = model.wrap(c1 - combs[1], 36)
+            c3 = model.wrap(c2 - combs[2], 36)
+            combs = [integrators[2], c1, c2]
+            expected.append(c3)
+    assert list(model.cic_decimate(m, frame)) == expected
+
+
+def test_cordic_quadrants():
+    for degrees in range(0, 360, 7):
+        x = round(20000 * math.cos(math.radians(degrees)))
+        y = round(20000 * math.sin(math.radians(degrees)))
+        angle = model.cordic_angle(x, y)
+        exact = round(65536 * degrees / 360) & 0xFFFF
+        assert abs(((angle - exact + 0x8000) & 0xFFFF) - 0x8000) <= 3, (degrees, angle, exact)
+
+
+def test_timing_phase():
+    assert model.timing_phase(100, 200, 100) == 0
+    assert model.timing_phase(0, 200, 200) == 4
+    assert model.timing_phase(200, 200, 0) == -4
+    assert model.timing_phase(100, 200, 150) == 1
+    assert model.timing_phase(0, 0, 0) == 0
+
+
+def test_lane_product_without_shift():
+    p_i, p_q = model.lane_products(-128, -128, np.array([-128]), np.array([-128]), 0, np.array([0xFFFFFFFF]))
+    assert (p_i[0], p_q[0]) == (32768, 0)
+    p_i, p_q = model.lane_products(3, 4, np.array([5]), np.array([-2]), 1, np.array([0x00010001]))
+    assert (p_i[0], p_q[0]) == ((7 + 1) >> 1, (26 + 1) >> 1)
+
+
+def reference_cancel(rx_i, rx_q, rep_i, rep_q, taps, word, cfg, n_taps):
+    """Canceller written from the tap history: w(n) holds the updates of e(0) .. e(n - 2)."""
+    history = [[list(tap) for tap in taps]]
+    reference = list(taps[cfg.cursor])
+    phases = [0]
+    words = {}
+    x = []
+    errors = []
+    for m in range(len(rx_i)):
+        while len(x) <= m + n_taps + 1:
+            index = len(x)
+            k = (phases[index] >> 14) & 0x3FF
+            x.append(((int(rep_i[index]) * nco_cos(k) - int(rep_q[index]) * nco_sin(k)) >> 10,
+                      (int(rep_i[index]) * nco_sin(k) + int(rep_q[index]) * nco_cos(k)) >> 10))
+            word = words.get(index, word)
+            phases.append((phases[index] + word) & 0xFFFFFF)
+        if m >= 2:
+            previous = history[-1]
+            e_i, e_q = errors[m - 2]
+            updated = []
+            for k in range(n_taps):
+                x_i, x_q = x[m - 2 + n_taps + 1 - k]
+                updated.append([model.sat(previous[k][0] + ((e_i * x_i + e_q * x_q) >> cfg.mu_shift), 18),
+                                model.sat(previous[k][1] + ((e_q * x_i - e_i * x_q) >> cfg.mu_shift), 18)])
+            history.append(updated)
+        elif m:
+            history.append(history[-1])
+        current = history[-1]
+        if cfg.ft_enable and m and m % 256 == 0:
+            tap = current[cfg.cursor]
+            d = (reference[0] * tap[1] - reference[1] * tap[0]) >> cfg.ft_shift
+            words[m + 2 + n_taps + 1] = (word + model.sat(d, 24)) & 0xFFFFFF
+            reference = list(tap)
+        y_i = sum(current[k][0] * x[m + n_taps + 1 - k][0] - current[k][1] * x[m + n_taps + 1 - k][1]
+                  for k in range(n_taps)) >> 15
+        y_q = sum(current[k][0] * x[m + n_taps + 1 - k][1] + current[k][1] * x[m + n_taps + 1 - k][0]
+                  for k in range(n_taps)) >> 15
+        errors.append((model.sat(int(rx_i[m]) - y_i, 12), model.sat(int(rx_q[m]) - y_q, 12)))
+    return errors
+
+
+def test_canceller_against_tap_history():
+    rng = np.random.default_rng(3)
+    count = 700
+    n_taps = model.N_TAPS
+    rep = rng.integers(-300, 300, (2, count + n_taps + 1))
+    cfg = model.Config(cursor=4, mu_shift=9, ft_shift=17, ft_enable=1, seed_gain=0x5000)
+
+    # echo of the replica two samples after the cursor, turning slowly
+    echo = np.zeros(count, dtype=complex)
+    phase = np.exp(1j * 0.002 * np.arange(count))
+    echo += 1.4 * (rep[0, n_taps - 5:n_taps - 5 + count] + 1j * rep[1, n_taps - 5:n_taps - 5 + count]) * phase
+    rx_i = np.round(echo.real).astype(np.int64)
+    rx_q = np.round(echo.imag).astype(np.int64)
+
+    taps = model.seed_taps(cfg, 3, n_taps)
+    expected = reference_cancel(rx_i, rx_q, rep[0], rep[1], [list(tap) for tap in taps], 5340, cfg, n_taps)
+    out_i, out_q, _ = model.cancel(rx_i, rx_q, rep[0], rep[1], taps, 5340, cfg, n_taps)
+    assert list(zip(out_i, out_q)) == expected
+    tail = slice(count - 100, None)
+    depth = np.sum(np.abs(echo[tail]) ** 2) / max(1, np.sum(np.abs(np.array(out_i[tail]) + 1j * np.array(out_q[tail])) ** 2))
+    assert depth > 100, depth
+
+
+def case_folders():
+    if not os.path.isdir(CASES):
+        return []
+    return sorted(name for name in os.listdir(CASES) if os.path.isfile(os.path.join(CASES, name, "params.mem")))
+
+
+def check_case(name):
+    cfg, streams, params = gen_cases.read_case(os.path.join(CASES, name))
+    assert len(streams.rx_i) == params[0] and len(streams.tx_i) == params[2]
+    n0 = gen_cases.START_SAMPLE
+    n0_fine, n0_final = model.nominal_requests(cfg, n0)
+    for acq, fine, final in ((0, 0, 0), (-3, 0, 0), (2, -2, 3), (5, 4, -3)):
+        result = model.run(streams, cfg, n0 + acq, n0_fine + acq + fine, n0_final + acq + final)
+        assert (result.state, result.error) == (params[15], params[16]), (name, acq, result.decisions())
+        if result.state != model.STATE_TRACK:
+            continue
+        found = (result.coarse.bin, result.tau0, result.f, result.dfin, result.frequency)
+        assert found[:4] == tuple(params[9:13]), (name, acq, fine, final, found)
+        difference = ((found[4] - params[13] + 0x800000) & 0xFFFFFF) - 0x800000
+        assert abs(difference) <= params[14], (name, acq, fine, final, difference)
+        assert result.fine_valid == bool(params[21])
+        if (acq, fine, final) == (0, 0, 0):
+            assert 100 * model.cancellation_ratio(streams, result) >= params[17]
+
+
+def test_cases_do_not_depend_on_request_times():
+    names = case_folders()
+    assert names, "no cases in tests/cases; run model/gen_cases.py"
+    for name in names:
+        print("  case %s" % name, flush=True)
+        check_case(name)
+
+
+if __name__ == "__main__":
+    failures = 0
+    for name, function in sorted(globals().items()):
+        if name.startswith("test_") and callable(function):
+            print("%s ..." % name, flush=True)
+            try:
+                function()
+                print("%s passed" % name, flush=True)
+            except AssertionError as error:
+                failures += 1
+                print("%s FAILED %s" % (name, error), flush=True)
+    print("%d failed" % failures if failures else "all passed")
+    sys.exit(1 if failures else 0)
