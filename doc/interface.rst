@@ -133,9 +133,10 @@ offset  name             access  domain   fields
 0x54    ``ERR_COUNTS``   R       clk      [15:0] RX_DROPS, [31:16] UNDERFLOWS, each saturating
 ======  ===============  ======  =======  ===================================================
 
-Reset values are 0 except ``FRAME_LOG2`` (5), ``K`` (1), ``L`` (256),
-``BASE`` (68), ``COARSE_THR`` and ``FINE_THR`` (48, a ratio of 3),
-``COARSE_PSHIFT`` and ``FINE_PSHIFT`` (8) and ``MU_SHIFT`` (20).
+Reset values are 0 except ``FRAME_LOG2`` (5), ``K`` (64), ``L`` (255),
+``BASE`` (68), ``COARSE_THR`` (48, a ratio of 3), ``FINE_THR`` (24, a ratio of
+1.5), ``COARSE_PSHIFT`` and ``FINE_PSHIFT`` (8) and ``MU_SHIFT`` (8). With
+these values ``K`` and ``L`` keep to the shift bounds of ``doc/plan.rst``.
 
 State codes: 0 ``IDLE``, 1 ``FILL``, 2 ``COARSE``, 3 ``FINE``, 4 ``DECIDE``,
 5 ``HANDOVER``, 6 ``TRACK``, 7 ``ERROR``. Error codes: 0 none, 1 no coarse
@@ -189,8 +190,10 @@ Each reset may be asserted alone, at any time, including in mid-traffic.
   ignored. Samples accepted before the reset produce no output. After the
   reset the state is ``IDLE``, with the active configuration at its reset
   values and the error counts 0. The APB stays usable: configuration registers
-  keep their values, ``STATUS[3]`` is 1 while the reset lasts, and any access
-  to a ``clk``-domain register ends with ``pslverr``. The ``pclk`` side clears
+  keep their values, ``STATUS[3]`` is 1 while the reset lasts and for a few
+  ``pclk`` cycles after it, until the ``pclk`` side has seen the ``clk`` side
+  leave reset, and in that time any access to a ``clk``-domain register ends
+  with ``pslverr``. The ``pclk`` side clears
   every pending command when it sees the reset, so a command accepted just
   before it is dropped and never started after it, and it sets
   ``IRQ_STATUS[2]``. You must send UPDATE again before the next START. The

@@ -150,8 +150,9 @@ It then adds a uniform random value to each component and shifts it right by
 Plain truncation would add a bias of half an LSB to every product, which at a
 large shift is larger than the correlation peak itself. ``r`` is the lane's
 32-bit Galois LFSR with the taps ``0x80200003`` (``r = (r >> 1) ^ (0x80200003 if
-r & 1 else 0)``), seeded with ``0x1D872B41 + l`` for lane ``l`` at each
-acquisition request and stepped once after every product of that lane. The
+r & 1 else 0)``), seeded with ``0x1D872B41 + l`` for lane ``l`` at the
+acquisition request and again at the fine request, and stepped once after
+every product of that lane (the product uses the value before the step). The
 accumulated value is ``A' = sat16(A + P')``, or ``sat16(P')`` for the first
 product into a location. Any saturation in any lane sets a sticky flag that
 ends the acquisition with a saturation error.
@@ -294,9 +295,13 @@ each received sample ``r(n)`` in tracking::
 
 The update of ``e(n)`` is applied after the sum for ``n + 1`` has read each tap
 and before the sum for ``n + 2`` reads it, so exactly the taps of sample
-``n + 2`` are the first to use it, at every input rate. The sum takes two
-complex taps a cycle for 8 cycles (``ceil(N_TAPS / 2)`` cycles at other sizes)
-through 18-bit coefficient muxes and an adder tree.
+``n + 2`` are the first to use it, at every input rate. The sum reads
+``ceil(N_TAPS / 8)`` complex taps a cycle (two at 16 taps) for 8 cycles,
+oldest first, through 18-bit coefficient muxes and an adder tree. Reading the
+oldest taps first lets the sum start in the sample's own slot 0, while the
+newest replica sample is still in the NCO, and gives a latency from
+``rx_valid`` to ``can_valid`` of the sum's cycle count plus 3 (11 cycles at 16
+and at 24 taps, 9 at 12).
 
 In tracking with ``FT_ENABLE`` set, the NCO frequency follows the phase drift
 of the cursor tap. Every 256 samples the canceller computes

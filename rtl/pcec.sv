@@ -90,6 +90,7 @@ module pcec
   pcec_rep_in u_rep_in (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .rep_valid(rep_valid),
     .rep_i(rep_i),
     .rep_q(rep_q),

@@ -3,6 +3,7 @@
 module pcec_rep_in (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic rep_valid,
   input  logic [9:0] rep_i,
@@ -55,20 +56,43 @@ module pcec_rep_in (
     end
   end
 
-  // The entries hold through a feedback mux instead of a clock gate,
-  // because this unit has no scan enable to drive the gate's test pin.
-  always_ff @(posedge clk) begin
-    if (take && (!head_valid || (pop && !second_valid))) begin
-      head_i <= rep_i;
-      head_q <= rep_q;
-    end else if (pop && second_valid) begin
+  // entry loads
+  logic head_load;
+  logic second_load;
+  logic head_clk;
+  logic second_clk;
+
+  assign head_load = (take && (!head_valid || (pop && !second_valid))) || (pop && second_valid);
+  assign second_load = take && head_valid && !pop;
+
+  pcec_icg u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .scan_en(scan_en),
+    .gclk(head_clk)
+  );
+
+  pcec_icg u_second_gate (
+    .clk(clk),
+    .enable(second_load),
+    .scan_en(scan_en),
+    .gclk(second_clk)
+  );
+
+  // shift the second entry forward on a pop
+  always_ff @(posedge head_clk) begin
+    if (pop && second_valid) begin
       head_i <= second_i;
       head_q <= second_q;
+    end else begin
+      head_i <= rep_i;
+      head_q <= rep_q;
     end
-    if (take && head_valid && !pop) begin
-      second_i <= rep_i;
-      second_q <= rep_q;
-    end
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_i <= rep_i;
+    second_q <= rep_q;
   end
 
 endmodule
