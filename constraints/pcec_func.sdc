@@ -28,3 +28,13 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set reset_ports [get_ports {rst_n presetn}]
 set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
+
+# scan lockup latches
+# A lockup latch feeds only the scan input of the next flop, which this mode
+# never selects, so its path from pclk into clk carries no data here. The
+# bound of one pclk period keeps that scan input constrained. The latches
+# exist once the chains are stitched.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+  set_max_delay 20.0 -ignore_clock_latency -from $lockup_latches
+}

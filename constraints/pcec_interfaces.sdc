@@ -59,17 +59,17 @@ set_output_delay {*}$pclk_reference -max 9.0 $apb_outputs
 set_output_delay {*}$pclk_reference -min 0.0 $apb_outputs
 
 # scan
-# A chain may start or end on either clock, so each scan port is timed
-# against both, at 40% of each clock's period.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# Chain 3 starts with the pclk flops and crosses into clk through a lockup
+# latch, and every chain ends on a clk flop, so scan_in[3] is timed against
+# pclk and the other scan ports against clk, at 40% of the clock's period.
 set clk_scan_budget [expr {0.4 * [get_property [get_clocks clk] period]}]
 set pclk_scan_budget [expr {0.4 * [get_property [get_clocks pclk] period]}]
-set_input_delay {*}$clk_reference -max $clk_scan_budget $scan_inputs
-set_input_delay {*}$clk_reference -min 0.0 $scan_inputs
-set_input_delay {*}$pclk_reference -max $pclk_scan_budget -add_delay $scan_inputs
-set_input_delay {*}$pclk_reference -min 0.0 -add_delay $scan_inputs
+set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set pclk_scan_inputs [get_ports {scan_in[3]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$clk_reference -max $clk_scan_budget $clk_scan_inputs
+set_input_delay {*}$clk_reference -min 0.0 $clk_scan_inputs
+set_input_delay {*}$pclk_reference -max $pclk_scan_budget $pclk_scan_inputs
+set_input_delay {*}$pclk_reference -min 0.0 $pclk_scan_inputs
 set_output_delay {*}$clk_reference -max $clk_scan_budget $scan_outputs
 set_output_delay {*}$clk_reference -min 0.0 $scan_outputs
-set_output_delay {*}$pclk_reference -max $pclk_scan_budget -add_delay $scan_outputs
-set_output_delay {*}$pclk_reference -min 0.0 -add_delay $scan_outputs

@@ -1,0 +1,153 @@
+# pcec implementation
+
+include tools/tools.mk
+
+TOP = pcec
+BUILD = build/$(TOP)
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEF = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+SYNTH_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+
+RTL_UNITS = pcec_pkg pcec_tables_pkg pcec_icg pcec_sync pcec_reset_sync \
+  pcec_acc_ram pcec_rep_ram pcec_rx_in pcec_rep_in pcec_feature pcec_corr \
+  pcec_lane pcec_rotator pcec_peak pcec_canceller pcec_nco pcec_lms_fir \
+  pcec_sequencer pcec_cordic pcec_apb_regs pcec_cdc pcec
+RTL_FILES ?= $(foreach unit,$(RTL_UNITS),rtl/$(unit).sv)
+FUNC_SDC = constraints/pcec_func.sdc
+SHIFT_SDC = constraints/pcec_shift.sdc
+SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/pcec_interfaces.sdc
+SDC_HELPER_DIR = /opt/signoff
+
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/base
+LOGS = $(BUILD)/logs/ihp-sg13g2/$(TOP)/base
+REPORTS = $(BUILD)/reports
+HASHES = $(BUILD)/hash
+FLOORPLAN_SCRIPTS = flow/config.mk flow/geometry.tcl flow/tracks.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+  flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/write_views.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/check_place.tcl
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+  NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS)
+VIEW_ENV = RESULTS=$(RESULTS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF="$(SRAM_LEF)"
+CHECK_ENV = RESULTS=$(RESULTS) LOGS=$(LOGS) REPORTS=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  LIB_FILES="$(SYNTH_LIBERTY)"
+OPENROAD_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
+
+.PHONY: all synth die-size floorplan place equivalence check-floorplan picture test-checks \
+  ci-flow early clean FORCE
+all: ci-flow
+
+# Remove a stage's database when its step or checks fail, so that the next
+# run repeats them
+.DELETE_ON_ERROR:
+
+# Write a stage's input hash, and touch the file only when the hash changes,
+# so that a stage reruns on new content and never on a new date alone
+define input_hash
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) | sed 's|  .*/|  |'; printf '%s\n' '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(notdir $@)) changed"; fi
+endef
+
+# Synthesis
+$(HASHES)/synth.sha: FORCE
+	$(call input_hash,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(SYNTH_LIBERTY) $(SYNTH_DONT_USE))
+
+$(SYNTH_NETLIST): $(HASHES)/synth.sha
+	@echo "Synthesis of $(TOP)"
+	@mkdir -p $(SYNTH_DIR)
+	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+
+$(HASHES)/netlist.sha: FORCE $(SYNTH_NETLIST)
+	$(call input_hash,$(SYNTH_NETLIST) $(SDC_FILES),)
+
+$(RESULTS)/1_synth.odb: $(HASHES)/netlist.sha
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/$(FUNC_SDC)" > $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth
+
+synth: $(RESULTS)/1_synth.odb
+
+# Die size from the synthesized netlist
+die-size: $(SYNTH_NETLIST)
+	python3 flow/die_size.py $(SYNTH_NETLIST) $(SYNTH_LIBERTY)
+
+# Floorplan: outline, keep-out, scan flops, macros, rows, power grid
+$(HASHES)/floorplan.sha: FORCE $(RESULTS)/1_synth.odb
+	$(call input_hash,$(HASHES)/netlist.sha $(FLOORPLAN_SCRIPTS),$(FLOW_TOOL_VARS))
+
+$(RESULTS)/2_floorplan.odb: $(HASHES)/floorplan.sha
+	$(FLOW) do-floorplan
+	$(VIEW_ENV) STAGE=2_floorplan $(LAYOUT_RUN) flow/write_views.tcl
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# Placement, scan stitching and the checks that hold the flow
+$(HASHES)/place.sha: FORCE $(RESULTS)/2_floorplan.odb
+	$(call input_hash,$(HASHES)/floorplan.sha $(PLACE_SCRIPTS),)
+
+$(RESULTS)/3_place.odb: $(HASHES)/place.sha
+	$(FLOW) do-place
+	$(VIEW_ENV) STAGE=3_place $(LAYOUT_RUN) flow/write_views.tcl
+	@mkdir -p $(REPORTS)
+	$(CHECK_ENV) MODE=func SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/check_place.tcl
+	$(CHECK_ENV) MODE=shift SDC=$(SHIFT_SDC) $(LAYOUT_RUN) flow/check_place.tcl
+
+place: $(RESULTS)/3_place.odb
+
+# Equivalence of the placed netlist with the RTL, in functional mode
+EQUIV_DIR = $(BUILD)/equivalence
+equivalence: $(RESULTS)/3_place.odb
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REF_RUN) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES)
+	python3 flow/remove_port.py scan_out $(RESULTS)/3_place.v $(EQUIV_DIR)/in/$(TOP).v
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+	sed -e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBERTY),'$(lib)',)|; s|,]|]|; s|@THREADS@|$(THREADS)|" \
+	  $(EQUIV_TEMPLATE) > $(EQUIV_DIR)/job.yaml
+	cd "$$(readlink -f $(EQUIV_DIR))" && $(EQUIV_RUN)
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(RESULTS)/3_place.odb
+	$(VIEW_ENV) DEF=$(RESULTS)/3_place.def CONFIG=flow/config.mk \
+	  $(OPENROAD_RUN) flow/check_floorplan.tcl
+
+# The own checks on broken copies of the placed design
+test-checks: $(RESULTS)/3_place.odb
+	$(VIEW_ENV) DEF=$(RESULTS)/3_place.def OPENROAD_RUN="$(OPENROAD_RUN)" \
+	  tests/check_floorplan_test.sh $(BUILD)/tests/floorplan
+	$(CHECK_ENV) FUNC_SDC=$(FUNC_SDC) LAYOUT_RUN="$(LAYOUT_RUN)" \
+	  tests/check_place_test.sh $(BUILD)/tests/place
+
+# Layout picture
+picture: $(RESULTS)/3_place.odb
+	@mkdir -p $(REPORTS)
+	$(VIEW_ENV) DEF=$(RESULTS)/3_place.def PICTURE=$(REPORTS)/pcec_placed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl
+
+# Sign-off's early checks on the placed DEF
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def --out build/flow/early
+
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) equivalence
+	$(MAKE) check-floorplan
+	$(MAKE) picture
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

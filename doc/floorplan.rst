@@ -1,0 +1,176 @@
+Floorplan
+=========
+
+The ``pcec`` block is a 2,090.40 x 1,606.50 um rectangle. The eight SRAMs fill
+the western two thirds in four rows around the process monitor's keep-out,
+and the canceller takes the eastern third next to the output edge. The
+scripts in ``flow/`` compute every position from the die size, so you change
+the outline in ``flow/config.mk`` and nothing else.
+
+Die size
+--------
+
+The outline is sized from the first synthesis of the complete RTL, counting
+the scan netlist's cells and the macros over the core at 52% utilization. Each
+flop grows by the area of its scan twin (``sg13g2_dfrbpq_1`` to
+``sg13g2_sdfrbpq_1``, 14.5 um2). ``flow/die_size.py`` prints these figures
+from a netlist (``make die-size``).
+
+=================================  ==============
+item                               figure
+=================================  ==============
+standard cells                     48,787
+standard cells without buffers     47,132
+flops                              5,602
+cell area                          685,315 um2
+scan growth of the flops           81,873 um2
+macros (4 x 512x32, 4 x 512x16)    956,527 um2
+core at 52%                        3,314,836 um2
+=================================  ==============
+
+A 1.3:1 die with a core inset by 10 sites (4.80 um) at the sides and two rows
+(7.56 um) at the top and bottom gives a core of 4,335 sites by 421 rows, that
+is 2,080.80 x 1,591.38 um, and a die of 2,090.40 x 1,606.50 um (1.301:1). The
+core then holds 52.05% of cells and macros. Port buffers, tie cells and
+placement repair bring the placed design to about 53%. The floorplan check
+holds the placed utilization to 52% within 2 points.
+
+The figures are re-derived when the RTL is frozen. A new synthesis changes
+``DIE_AREA`` and ``CORE_AREA`` only.
+
+Bands
+-----
+
+The macros' pins lie on one long edge (Metal2), and the macros block Metal1
+to Metal4. Every macro is therefore placed with its pin edge towards the
+middle of the die: the south rows are mirrored (``MX``) so that their pins face
+north, and the north rows are unrotated (``R0``) with their pins facing south.
+No macro is turned by 90 degrees.
+
+===============  ====================  ===============================================================
+band             y (um)                contents
+===============  ====================  ===============================================================
+south macro row  7.56 to 227.33        accumulators 0 and 1 (``MX``), x 4.88 to 1,415.65
+lane channel     227.33 to 347.76      lanes 0 and 1 under their accumulators' pins
+replica row      347.76 to 567.53      replica banks 0 and 1 (``MX``), either side of the keep-out
+middle band      567.53 to 1,035.72    received input and features, keep-out, rotator, peak, sequencer
+replica row      1,035.72 to 1,255.49  replica banks 2 and 3 (``R0``)
+lane channel     1,255.49 to 1,375.92  lanes 2 and 3
+north macro row  1,375.92 to 1,595.69  accumulators 2 and 3 (``R0``)
+east region      x 1,455.57 and up     canceller and NCO, replica input, delay request, APB registers
+===============  ====================  ===============================================================
+
+The accumulators sit flush with the west edge of the core, 40 um apart. The
+east region starts one halo (40 um) east of accumulator 1 and is 630 um wide
+over the full height, about 1.0 mm2 for the canceller's 17,000 cells.
+
+The replica banks flank the keep-out: banks 0 and 2 end at its west edge and
+banks 1 and 3 start at its east edge, so the gap under the keep-out is its own
+width. The rotator's outputs reach the lane channels through this gap and
+through the 214 um west of the banks and the 281 um between the banks and the
+east region.
+
+Rows are snapped to the row grid (3.78 um) and columns to the site grid
+(0.48 um). The placement tool then moves each macro by up to 0.08 um to bring
+a few of its pins onto the Metal2 tracks. The routing tracks of Metal1 to
+Metal5 follow the cells' grid, 0.48 um across and 0.42 um along the rows.
+
+Channels and halos
+------------------
+
+Each macro keeps cells 40 um off its three edges without pins, except where
+that edge is the core boundary. The pin edge has no halo, so the flops that
+take an SRAM's read data sit right at its pins. The halos are placement
+blockages. They cover the 40 um gap between the accumulators completely, so
+that gap carries wires and the clock only.
+
+A lane channel is 120 um high. The replica banks' halo takes 40 um of it,
+which leaves 80 um (21 rows) beside the accumulator pins for each lane's read
+and write registers. No region holds the lanes there: at placement 61 to 73%
+of each lane's registers lie in its channel, and the rest in the middle band
+next to the rotator.
+
+Keep-out
+--------
+
+The process monitor needs 150 x 150 um at half the die height, centred a third
+of the way in from the west edge: (621.80, 728.25) to (771.80, 878.25). It has
+a placement blockage, no rows (41 rows are cut around it), and routing
+blockages on Metal1, Metal2 and Metal3. The Metal1 rails stop at its edges,
+and the grid puts no via stack into it, because via stacks land only on rails.
+Metal4 and above may cross it, so the TopMetal1 straps run over it.
+
+Pins
+----
+
+=====  ===========================================  ====  ======  ===================================
+edge   ports                                        pins  layer   span
+=====  ===========================================  ====  ======  ===================================
+west   ``rx_valid``, ``rx_i``, ``rx_q``             25    Metal3  middle band, y 567.53 to 1,035.72
+east   ``can_valid``, ``can_i``, ``can_q``          25    Metal3  full height
+north  ``rep_*``, ``dly_*``                         47    Metal2  east region, x 1,455.57 to 2,090.40
+south  APB, scan, ``rst_n``, ``pclk``, ``presetn``  91    Metal2  east region, x 1,455.57 to 2,090.40
+south  ``clk``                                      1     Metal2  gap between accumulators, x 710.40
+=====  ===========================================  ====  ======  ===================================
+
+The 189 signal pins stay off the edges that macros cover, where a wire could
+reach a pin only on Metal5 or above. The busiest stretch is the south edge of
+the east region, 635 um for 91 pins (7.0 um a pin). The pin placer orders the
+pins within each span by the placed cells. The clock pin is fixed under the
+gap between accumulators 0 and 1, so that its trunk runs north beside the
+keep-out.
+
+Power grid
+----------
+
+================  =========  ========  =============================  ================================
+layer             width      pitch     direction                      role
+================  =========  ========  =============================  ================================
+Metal1            0.44 um    3.78 um   horizontal, under every row    cell rails
+Metal5            2.4 um     25.2 um   horizontal, over each SRAM     reach the SRAMs' Metal4 pins
+TopMetal1         3.28 um    75.6 um   vertical, full height          block supply pins (VDD, VSS)
+================  =========  ========  =============================  ================================
+
+The pitch is the distance between two straps of one net. VDD and VSS straps
+alternate, so TopMetal1 has a strap every 37.8 um and Metal5 one every
+12.6 um. Via stacks join the Metal1 rails to TopMetal1 at every crossing. Over
+the SRAMs, vias join the Metal4 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) to the
+Metal5 straps, and the Metal5 straps to TopMetal1. ``VDD!`` covers only 47 um
+of a macro's height, and a 25.2 um pitch puts at least one VDD strap across
+it in either orientation. Nothing of the block lies on TopMetal2, which
+belongs to the chip, and the router's top layer is TopMetal1.
+
+The IR-drop limit is 3% (36 mV), shared with the chip's grid above. The
+placed design draws about 180 mW at 1.2 V (150 mA), as estimated at the
+typical corner with an input activity of 0.2, 0.05 uA/um2 on average and
+about three times that in the canceller. The drop then splits as follows:
+
+- A Metal1 rail (0.31 ohm/um) serves 7.56 um of height and runs 75.6 um
+  between via stacks. At 0.15 uA/um2 its drop is 1.1 uA/um x 0.31 ohm/um x
+  (75.6 um)^2 / 8, or 0.25 mV.
+- A TopMetal1 strap (6.4 mohm/um) collects 75.6 um of width, 11 uA/um in the
+  canceller. Fed only at both ends of the block it would drop 23 mV at mid
+  height. The chip feeds each strap where a TopMetal2 strap crosses it, and at
+  a crossing pitch of 200 um the drop falls to 0.4 mV.
+
+With feeds at 200 um or closer the block keeps under 1 mV of the 36 mV,
+which leaves the rest to the chip. Sign-off's static IR-drop analysis on the
+routed block replaces these estimates.
+
+Scan
+----
+
+Every flop is replaced by its scan twin after the floorplan and before the
+grid, since the kit's scan replacement is known to fail once a grid exists. After
+the first global placement the flops are ordered along a serpentine through 24
+horizontal bands of the die and cut into four chains of equal length. The 479
+``pclk`` flops form the first segment of chain 3, which enters the ``clk``
+flops through a lockup latch (``sg13g2_dllrq_1``, clocked by the last
+``pclk`` flop's clock). No chain ends on the first stage of a synchronizer
+(``stage1`` of ``pcec_sync`` or ``pcec_reset_sync``). Each scan output is
+driven from its chain's last flop in place of the RTL's constant.
+
+The floorplan check (``make check-floorplan``) traces each chain from
+``scan_in`` to ``scan_out`` through the buffers and inverters of placement
+repair, and requires all scan flops in four chains whose lengths differ by 3
+or less.

@@ -1,0 +1,57 @@
+# pcec layout settings
+
+export DESIGN_NAME = pcec
+export DESIGN_NICKNAME = pcec
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+
+# Inputs
+# The synthesized netlist and its constraints are put in place by the project
+# Makefile, which runs synthesis itself.
+export SDC_FILE = $(PROJECT_DIR)/constraints/pcec_func.sdc
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+# Corners
+# Placement repairs setup only, so the stages up to placement read the slow
+# corner alone. The clock tree and later stages set CORNERS = slow fast.
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS ?=
+export HOLD_SLACK_MARGIN = 0.1
+
+# Layers
+# TopMetal2 belongs to the chip, so signals and supply pins stop at TopMetal1.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export IO_PLACER_V = Metal2
+export IO_PLACER_H = Metal3
+
+# Floorplan
+# Die and core from the first synthesis (Floorplan, "Die size"). The
+# core is inset by ten sites and two rows on each side.
+export DIE_AREA = 0 0 2090.40 1606.50
+export CORE_AREA = 4.80 7.56 2085.60 1598.94
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+# Scan chains are stitched after the first placement, so that each chain
+# follows the flops' positions.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
