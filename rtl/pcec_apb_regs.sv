@@ -473,13 +473,17 @@ module pcec_apb_regs
 
   pcec_icg u_copy_gate (
     .clk(pclk),
-    .enable(status_arrived | in_reset),
+    .enable(status_arrived | in_reset | core_reset_seen),
     .scan_en(scan_en),
     .gclk(copy_clk)
   );
 
+  // Clear the copy while the clk domain is in reset, because the first
+  // snapshot after the reset arrives only some cycles after STATUS[3] clears.
   always_ff @(posedge copy_clk or negedge prst_n) begin
     if (!prst_n) begin
+      status_copy <= '0;
+    end else if (core_reset_seen) begin
       status_copy <= '0;
     end else begin
       status_copy <= status_hold;
