@@ -58,7 +58,7 @@ def quantize(values, bits):
 class Channel:
     delay: int
     fraction: float = 0.0
-    taps: dict = field(default_factory=lambda: {-4: 0.04, 6: 0.12, 8: 0.08, 10: 0.05})
+    taps: dict = field(default_factory=lambda: {-4: 0.04, 2: 0.12, 4: 0.08, 6: 0.05})
     echo_rms: float = ECHO_RMS
     offset_hz: float = 50e3
     far_db: float = -25.0
@@ -242,12 +242,15 @@ def evaluate(case, cfg, streams):
     nominal = model.run(streams, cfg, START_SAMPLE)
     decisions = nominal.decisions()
     spread = 0
+    nominal.lowest_ratio = model.cancellation_ratio(streams, nominal)
     for acq, fine, final in variants(case)[1:]:
         n0_acq = START_SAMPLE + acq
         n0_fine, n0_final = model.nominal_requests(cfg, n0_acq)
         other = model.run(streams, cfg, n0_acq, n0_fine + fine, n0_final + final)
         if not same_decisions(decisions, other.decisions(), ANGLE_TOLERANCE - 32):
             return nominal, None
+        if other.state == model.STATE_TRACK and abs(acq) < min(case.restarts, default=100):
+            nominal.lowest_ratio = min(nominal.lowest_ratio, model.cancellation_ratio(streams, other))
         if other.angle is not None:
             spread = max(spread, abs(((other.angle - nominal.angle + 0x8000) & 0xFFFF) - 0x8000))
     return nominal, spread
@@ -279,7 +282,8 @@ def write_lines(path, lines):
 
 
 def params_lines(case, cfg, streams, result, spread):
-    ratio = model.cancellation_ratio(streams, result)
+    # hold the ratio that every allowed request time reaches
+    ratio = getattr(result, "lowest_ratio", model.cancellation_ratio(streams, result))
     tracking = result.state == model.STATE_TRACK
     values = [
         len(streams.rx_i),

@@ -5,7 +5,7 @@ import numpy as np
 
 from pcec_tables import cordic_angles, nco_cos, nco_sin
 
-N_TAPS = 16
+N_TAPS = 12
 ACQ_LEAD = 4
 HANDOVER_LEAD = 5
 FINE_HYPOTHESES = 128

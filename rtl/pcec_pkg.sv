@@ -3,7 +3,7 @@
 package pcec_pkg;
 
   // canceller size
-  localparam int N_TAPS = 16;
+  localparam int N_TAPS = 12;
   localparam int TAP_PAIRS = (N_TAPS + 1) / 2;
   localparam int LINE_DEPTH = N_TAPS + 2;
 
