@@ -26,27 +26,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.62, "target_ns": 8.62},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.62,
+      "target_ns": 8.62
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pcec_tb",
-    "files": ["tb/pcec_tb.sv"],
+    "files": [
+      "tb/pcec_tb_apb.sv",
+      "tb/pcec_tb_replica.sv",
+      "tb/pcec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=full32"]
+    "plusargs": [
+      "+test=full32",
+      "+test=offsets",
+      "+test=bins",
+      "+test=limits",
+      "+test=workload",
+      "+test=rates",
+      "+test=resets",
+      "+test=errors"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/pcec_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pcec_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_output", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "Robust Brute Force and Reduced Complexity Timing Synchronization (IEEE 802.11a/g)",
-    "Improvement of a Time Synchronization Algorithm (IEEE 802.11a/g)"
-  ]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/pcec_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_output",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Robust Brute Force and Reduced Complexity Timing Synchronization (IEEE 802.11a/g)",
+      "Improvement of a Time Synchronization Algorithm (IEEE 802.11a/g)"
+    ]
+  }
 }
