@@ -39,6 +39,7 @@ module pcec_lms_fir
   localparam int GROUPS = (N_TAPS + TAP_LANES - 1) / TAP_LANES;
   localparam int SLOTS = GROUPS * TAP_LANES;
   localparam int GROUP_BITS = (GROUPS > 1) ? $clog2(GROUPS) : 1;
+  localparam int ADDRESSED_SLOTS = (1 << GROUP_BITS) * TAP_LANES;
   localparam int LANE_BITS = (TAP_LANES > 1) ? $clog2(TAP_LANES) : 1;
   localparam int ACC_BITS = 31 + $clog2(N_TAPS);
   localparam logic [GROUP_BITS-1:0] FIRST_GROUP = GROUP_BITS'(GROUPS - 1);
@@ -154,8 +155,8 @@ module pcec_lms_fir
   end
 
   // taps
-  coef_t tap_i [SLOTS];
-  coef_t tap_q [SLOTS];
+  coef_t tap_i [ADDRESSED_SLOTS];
+  coef_t tap_q [ADDRESSED_SLOTS];
 
   // step through the groups
   logic m_run;
@@ -525,6 +526,13 @@ module pcec_lms_fir
         assign tap_q[TAP] = '0;
       end
     end
+  end
+
+  // Read the group codes past the last group as zero taps, so that no
+  // index leaves the array.
+  for (genvar t = SLOTS; t < ADDRESSED_SLOTS; t++) begin : g_unused
+    assign tap_i[t] = '0;
+    assign tap_q[t] = '0;
   end
 
 endmodule
