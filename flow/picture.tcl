@@ -7,5 +7,5 @@ foreach lef $env(SRAM_LEF) {
 }
 read_def $env(DEF)
 
-save_image -resolution 1.5 $env(PICTURE)
+save_image -resolution 2.6 $env(PICTURE)
 puts "Picture: $env(PICTURE)"
