@@ -175,7 +175,7 @@ CASES = [
     Case("offset_quarter", offset=2, fraction=0.375, spacing=10, latency=7),
     Case("offset_half", offset=4, latency=12),
     Case("bin_first", base_delay=68, bin=0, offset=1, latency=16, exact_bin=True,
-         overrides=dict(seed_gain=0x6000, ft_enable=0)),
+         overrides=dict(seed_gain=0x6000)),
     Case("bin_last", bin=255, offset=1, fraction=0.25, latency=3, exact_bin=True),
     Case("max_kl", coarse_k=511, fine_l=255, offset=1, latency=5, exact_bin=True,
          channel=dict(echo_rms=640.0), levels=dict(feature_rms=110.0, differential_rms=100.0)),
@@ -308,6 +308,8 @@ def params_lines(case, cfg, streams, result, spread):
         case.spacing,
         case.latency,
         1 if result.fine_valid and tracking else 0,
+        result.coarse.peak if tracking else 0,
+        result.fine.peak if tracking else 0,
     ]
     values += [0] * (32 - len(values))
     return ["%08x" % (value & 0xFFFFFFFF) for value in values]

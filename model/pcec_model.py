@@ -476,10 +476,13 @@ def nominal_requests(cfg, n0_acq):
     """Received sample numbers n0 that follow each request in a full-rate run.
 
     The coarse decision follows the last sweep, one frame after the last
-    coarse sample, and the fine decision follows the readout of 128 sums.
+    coarse sample, and the fine decision follows the readout of 128 sums. The
+    offsets are the RTL's at the full rate (the feature pipeline, the sweep,
+    the decision and the request protocol), so that a full-rate run of the
+    testbench makes its requests at exactly these samples.
     """
-    n0_fine = n0_acq + ACQ_LEAD + coarse_samples(cfg) + cfg.frame_samples + 1
-    n0_final = n0_fine + ACQ_LEAD + fine_samples(cfg) + 24
+    n0_fine = n0_acq + ACQ_LEAD + coarse_samples(cfg) + cfg.frame_samples + 4
+    n0_final = n0_fine + ACQ_LEAD + fine_samples(cfg) + 26
     return n0_fine, n0_final
 
 

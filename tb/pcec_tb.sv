@@ -221,6 +221,8 @@ module pcec_tb;
   int expect_error;
   int min_ratio;
   int case_spacing;
+  int expect_coarse_peak;
+  int expect_fine_peak;
   int case_latency;
   bit expect_fine;
 
@@ -892,6 +894,8 @@ module pcec_tb;
     case_spacing = int'(params[19]);
     case_latency = int'(params[20]);
     expect_fine = params[21] != 0;
+    expect_coarse_peak = int'(params[22]);
+    expect_fine_peak = int'(params[23]);
     if (case_nrx <= ACQ_START || case_nrx > RX_WORDS || case_ntx <= 0 || case_ntx > TX_WORDS) begin
       fail($sformatf("case %s: sizes %0d and %0d do not fit", name, case_nrx, case_ntx));
       case_nrx = 0;
@@ -1006,12 +1010,18 @@ module pcec_tb;
       note($sformatf("COARSE_RES bin %0d peak %0d", data[10:0], data[28:12]));
       if (int'(data[10:0]) != expect_bin)
         fail($sformatf("coarse bin %0d, expected %0d", data[10:0], expect_bin));
+      // compare the peak only where the acquisition started where the model's did
+      if (nominal_start && expect_coarse_peak != 0 && int'(data[28:12]) != expect_coarse_peak)
+        fail($sformatf("coarse peak %0d, expected %0d", data[28:12], expect_coarse_peak));
     end
     if (expect_fine) begin
       read_register(FINE_RES, data);
       note($sformatf("FINE_RES tau0 %0d f %0d peak %0d", data[6:0], data[10:8], data[28:12]));
       if (int'(data[6:0]) != expect_tau0 || int'(data[10:8]) != expect_f)
         fail($sformatf("tau0 %0d f %0d, expected %0d and %0d", data[6:0], data[10:8], expect_tau0, expect_f));
+      // the fine request falls on the model's sample only at the full rate
+      if (nominal_start && rx_spacing == 8 && expect_fine_peak != 0 && int'(data[28:12]) != expect_fine_peak)
+        fail($sformatf("fine peak %0d, expected %0d", data[28:12], expect_fine_peak));
       expect_register(FINAL_DELAY, 32'h00FFFFFF, expect_dfin, "FINAL_DELAY");
       if (!seed_known) begin
         fail("the frequency word was not read after the handover");
@@ -1269,6 +1279,23 @@ module pcec_tb;
     write_register(ID, 32'h0, 1'b1);
     write_register(COARSE_RES, 32'h0, 1'b1);
     expect_register(ID, 32'hFFFFFFFF, ID_VALUE, "ID");
+
+    // check that test mode takes presetn straight to the registers
+    test_mode = 1'b1;
+    note("test mode on");
+    wait_cycles(8);
+    write_register(SEED_GAIN, 32'h00001234);
+    expect_register(SEED_GAIN, 32'h0003FFFF, 32'h00001234, "SEED_GAIN in test mode");
+    @(negedge pclk);
+    presetn = 1'b0;
+    #30;
+    presetn = 1'b1;
+    @(posedge pclk);
+    expect_register(SEED_GAIN, 32'h0003FFFF, 32'h0, "SEED_GAIN after presetn in test mode");
+    test_mode = 1'b0;
+    note("test mode off");
+    wait_cycles(8);
+    expect_register(ID, 32'hFFFFFFFF, ID_VALUE, "ID after test mode");
   endtask
 
   task automatic run_errors();
