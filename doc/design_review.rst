@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show. A second reading of the
+plan and the requirements added the cases S1 to S5, and the project's own
+work found F1 to F5. Each row gives the failing case, its severity, the fix in
+the specification, and the test or run that covers it, with its outcome at the
+current commit.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 26 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A plain 64-sample decimator: with the echo 10 samples off a frame
+       boundary the features no longer correlate (0.00 against 0.96 with a
+       third-order CIC), so the coarse search misses at 63 of 64 offsets.
+     - Third-order CIC decimation (``doc/plan.rst``, *Feature extractors*).
+     - ``model/study_offsets.py``: at ``K`` 256 the CIC finds the echo at
+       all 64 offsets, the plain sum at 5. Bench run ``offsets`` (offsets 0, a
+       quarter and a half frame): passes.
+   * - R2
+     - high
+     - Back-to-back sweeps: lane 3 reads the oldest history entry in the last
+       cycle of a sweep while the new feature overwrites it, one address read
+       and written in one cycle. The kit's model hides it.
+     - Lane 0 takes the new feature from its register in cycle 0 and the
+       write follows in cycle 1. The same for ``A(n)`` at ``tau = 0``.
+     - Assertion in ``pcec_acc_ram`` and ``pcec_rep_ram`` in every run; bench
+       run ``bins`` (echo in bin 0 and in bin 255): passes.
+   * - R3
+     - high
+     - 16-bit sums saturate: one full-scale product is 32,768, so ``K = 4``
+       clips at half scale, and a clipped fine sum gives a frequency 346 kHz
+       off.
+     - Product shift set over the APB, bounds on ``K`` and ``L``, and a sticky
+       saturation flag that ends acquisition with error 3.
+     - Bench run ``limits`` (case ``max_kl``, the largest ``K`` and ``L``
+       with full-scale inputs, no error; case ``saturate``, error 3): passes.
+   * - R4
+     - medium
+     - A delay line of ``N_TAPS`` samples: the update of the last tap pair
+       needs samples that have already left the line.
+     - A line of ``N_TAPS + 2`` samples, filled at the handover.
+     - The testbench compares every cancelled sample with its own canceller
+       model, written from the specification, in every run that reaches
+       tracking, at spacings of 8, 9, 10 and 13 cycles: passes.
+   * - R5
+     - low
+     - ``Dc = base + 64 bin`` at every frame length misses the echo with short
+       frames.
+     - ``Dc = BASE + S bin`` with ``S`` samples a frame.
+     - Every bench run but ``full32`` uses 4-symbol frames, and checks the
+       fine request's value: passes.
+   * - R6
+     - medium
+     - ``presetn`` just after an update: the ``clk`` side loads reset values in
+       mid-tracking.
+     - Holding registers that ``presetn`` does not clear, and capture only
+       while ``presetn`` synchronized into ``clk`` is high.
+     - Bench run ``resets`` (``presetn`` 5 ns after an UPDATE in tracking,
+       and alone in tracking, output checked against the model): passes.
+   * - R7
+     - medium
+     - ``rst_n`` just after a start command: acquisition starts by itself when
+       the reset ends.
+     - ``rst_n`` synchronized into ``pclk`` clears pending commands and sets a
+       status bit.
+     - Bench run ``resets`` (``rst_n`` 5 ns after START, in the coarse
+       search and in tracking, an access in the first cycle after each reset
+       ends): passes.
+   * - R8
+     - medium
+     - A replica sample of the old delay is presented at the request and
+       cannot be withdrawn, so the stream slips by one sample.
+     - ``dly_valid`` only while ``rep_ready`` is low, the buffer discards on
+       ``dly_valid``, the skid buffer is emptied.
+     - The bench's delay buffer holds a stale sample at every request, in
+       every run: passes.
+   * - R9
+     - medium
+     - One ``sg13g2_slgcp_1`` driving 8 flops over 100 um gives 164 ps of
+       clock slew at the typical corner, over the 150 ps bound.
+     - Budget 150 ps at typical; a gate drives a buffer unless its flops sit
+       close.
+     - Not run yet: sign-off ``clocks`` and ``electrical`` at the first clock
+       tree.
+   * - S1
+     - high
+     - Tracking never corrects the replica delay. A range rate of 2 m/s moves
+       the echo one tap about every 10 s, and out of the filter in minutes,
+       with no error.
+     - Open. The specification needs a tap-walk rule: when the energy centre
+       moves one sample off the cursor, take one replica sample more or fewer
+       and shift the taps by one in the same period.
+     - Not built yet; listed in ``signoff/pending``.
+   * - S2
+     - high
+     - An arithmetic shift of each product adds a bias of half an LSB, which at
+       ``L = 1,024`` and a shift of 10 is larger than the correlation peak.
+     - A uniform random value from 0 to ``2**s - 1`` is added before the shift
+       (the lane LFSR of ``doc/plan.rst``, *Lane product*).
+     - ``model/study_dither.py``: truncation lets a wrong delay win in 20 of
+       20 trials, the dither lets the right one win in 20 of 20. Every bench
+       acquisition runs with the dither.
+   * - S3
+     - medium
+     - The request value assumes the buffer answers before the next received
+       sample; a slow buffer shifts the echo by whole samples.
+     - Received samples are counted from ``dly_valid`` and every phase starts
+       at a fixed lead (``doc/plan.rst``, *Stream alignment*), with a buffer
+       latency of at most 16 cycles.
+     - Bench runs ``rates`` and ``errors`` (buffer latencies of 1 and 16
+       cycles and spacings of 8, 9 and 13 give the same decisions): pass.
+   * - S4
+     - medium
+     - With a replica sampled off the symbol centres the feature has a mean
+       that fills every coarse bin and hides the peak.
+     - Open. Subtract a running mean from the replica feature before rounding.
+     - Not built yet; listed in ``signoff/pending``.
+   * - S5
+     - medium
+     - A real seed of the right size but the wrong carrier phase doubles the
+       echo until the LMS converges.
+     - Partly: ``SEED_GAIN`` resets to 0, so the first cancelled samples equal
+       the received ones and never hold more echo. The complex-gain seed is
+       open.
+     - Not built yet; listed in ``signoff/pending``.
+   * - F1
+     - medium
+     - The reset value ``K = 1``: one product's magnitude is ``|Fr| |Ft|``, so
+       the coarse peak lands on a random bin and still passes a ratio of 3.
+     - ``K`` resets to 64.
+     - Reference model (``model/README.rst``); every bench case sets its own
+       ``K``.
+   * - F2
+     - medium
+     - The lag products have a mean, so every ``M(tau)`` carries the same
+       floor and the fine peak-to-mean stays near 2. A ``FINE_THR`` of 48 (a
+       ratio of 3) always fails.
+     - ``FINE_THR`` resets to 24 (1.5). Removing the mean is open with S4.
+     - Reference model; every bench case at 24.
+   * - F3
+     - low
+     - The reset values ``L = 256`` and ``FINE_PSHIFT = 8`` break the R3
+       bound by one (32,768 against 32,767).
+     - ``L`` resets to 255.
+     - ``model/test_model.py`` checks the bound of every case.
+   * - F4
+     - medium
+     - After ``rst_n`` in the coarse search, the first ``CORE_STATE`` read
+       once ``STATUS[3]`` cleared returned the state from before the reset.
+     - The ``pclk`` copy of the core status is cleared while the core is in
+       reset.
+     - Bench run ``resets``: failed before the fix, passes
+       (``runs/function-02.rst``).
+   * - F5
+     - medium
+     - The scan ports were timed against both clocks in functional mode, so a
+       ``clk`` flop driving ``scan_out`` fell under the bound between the
+       clocks with no time left (-0.85 ns).
+     - Each scan port is timed against the clock of its chain end.
+     - Run place-02 (``runs/place-01.rst``): functional mode met.

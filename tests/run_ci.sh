@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# run one named step and count it
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# check the sign-off verdict of a partial run
+signoff_partial() {
+  local out=$1
+  shift
+  signoff run signoff/pcec.toml "$@" --out "$out" | tee "$out.log"
+  local status=${PIPESTATUS[0]}
+  tail -n 1 "$out.log" | grep -q "SIGNOFF PARTIAL\|SIGNOFF PASS" && [ "$status" -eq 0 ]
+}
+
+mkdir -p build/ci
+step model python3 model/test_model.py
+step signoff-function signoff_partial build/ci/function --only lock,design,bench,mutants
+step flow make ci-flow
+step own-checks make test-checks
+step signoff-early signoff_partial build/ci/early --early build/pcec/results/ihp-sg13g2/pcec/base/3_place.def
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

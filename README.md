@@ -1,0 +1,88 @@
+# pcec: paired-carrier echo canceller
+
+`pcec` removes a satellite modem's own transmission from its received stream.
+Both ends of the link share one carrier, and the satellite returns the
+modem's signal with a long delay and a carrier frequency offset. The block
+finds the delay with a coarse cyclostationary correlation over 2,048 bins
+(four correlator lanes on eight SRAMs) and a fine differential correlation
+around the coarse peak, then cancels the echo with a 12-tap complex LMS filter
+fed by an NCO-rotated replica. It is one flat level on IHP SG13G2 at 116 MHz
+(`clk`) with an APB register file at 50 MHz (`pclk`).
+
+![Placed layout](doc/pcec_placed.png)
+
+The picture shows run `place-04` (commit `b22186c`, `runs/README.rst`): the
+eight SRAMs in four rows around the process monitor's keep-out, the lanes in
+the channels between them, and the canceller in the eastern third.
+
+**Status: not signed off.** The design is placed, not routed. Clock tree,
+routing, GDS and the whole sign-off run are the next work (see *Open items*).
+
+## Targets and results
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | placed, setup slack +0.53 ns on `clk` (ideal clocks) | `place-04`, `b22186c` |
+| APB clock | 20 ns | placed, setup slack +6.60 ns on `pclk` | `place-04`, `b22186c` |
+| scan shift | 40 ns | placed, setup slack +18.3 ns | `place-04`, `b22186c` |
+| hold (slow and fast) | 0.05 ns | not measured before the clock tree | |
+| max transition | 0.6 ns data, 0.35 ns clock | not measured before the clock tree | |
+| skew, insertion delay | 0.6 ns, 2.7 ns | no clock tree yet | |
+| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles | bench, `function-03`, `99b08ea` |
+| throughput | 8 cycles per output | 8.00 | bench `workload`, `function-03`, `99b08ea` |
+| handover | 64 cycles | 53 worst | bench, `function-03`, `99b08ea` |
+| LMS update | error of `n` updates the taps of `n + 2` | every checked sample bit-exact against the bench's model, spacings 8 to 13 | bench, `function-03`, `99b08ea` |
+| cells | about 32,000 (the specification's limit: 64,000 planned) | 46,525 (synthesis, 12 taps) | `place-04`, `b22186c` |
+| utilization | 52% at the floorplan | 52.05% at synthesis, 54% placed | `place-04`, `b22186c` |
+| static IR drop | 3% per rail | not run | |
+| keep-out, pin sides, macro orientation, chains | as planned | all pass (`make check-floorplan`) | `place-04`, `b22186c` |
+| equivalence, placed netlist against RTL | equal | equal | `place-04`, `b22186c` |
+
+## Building and testing
+
+You need the tools listed in `tools/README.rst` (synthesis, layout,
+simulation and equivalence) and the sign-off command `signoff`, with the IHP
+SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-scripts in `$FLOW_HOME`. Python 3
+with NumPy runs the reference model.
+
+The test command, which CI runs on every landing, is:
+
+    make ci
+
+It runs the model's self-checks, the sign-off function checks on the RTL
+(`signoff run signoff/pcec.toml --only lock,design,bench,mutants`), the flow
+through global placement with its checks (`make ci-flow`: synthesis, floorplan,
+placement, the placed-design checks in both modes, the equivalence proof of the
+placed netlist against the RTL, the floorplan check and the picture), the own
+checks against broken inputs (`make test-checks`), and the sign-off early
+checks on the placed DEF. It ends with a line `N passed, N failed`.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make equivalence`,
+`make check-floorplan`, `make picture`, `make die-size`, `make early`.
+`python3 model/gen_cases.py` regenerates the test vectors in `tests/cases/`.
+
+`build/` holds every output. Point it at a cache folder if you want results to
+survive a fresh checkout.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with clocking and the derived budgets.
+- `doc/interface.rst`: ports, registers, resets and error cases.
+- `doc/floorplan.rst`: the floorplan, derived from the first synthesis.
+- `doc/design_review.rst`: the review findings and the test or run for each.
+- `model/README.rst`: the reference model and its studies.
+- `tb/README.rst`: the testbench runs.
+- `runs/README.rst`: the table of runs and their records.
+- `tools/README.rst`: tool versions and which tool runs each step.
+
+## Open items
+
+- Clock tree, routing, antenna repair, GDS and the ECO stage are not built.
+  `signoff/pending` lists every check that cannot pass before them.
+- Design review cases S1 (no delay tracking in tracking), S4 (mean of the
+  replica feature) and S5 (complex-gain seed) are not built.
+- The cell count is 46,525 at 12 taps, above the 32,000 that the requirements
+  expect. 12 taps is the smallest allowed size, and the taps set only a small
+  part of the area (46,747 cells at 16 taps), because the canceller's
+  multipliers stay the same (`runs/place-03.rst`).
+- Coverage is not yet in CI.
