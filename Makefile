@@ -42,7 +42,7 @@ CHECK_ENV = RESULTS=$(RESULTS) LOGS=$(LOGS) REPORTS=$(REPORTS) PLATFORM_DIR=$(PL
 OPENROAD_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
 
 .PHONY: all synth die-size floorplan place equivalence check-floorplan picture test-checks \
-  ci-flow early clean FORCE
+  ci ci-flow early clean FORCE
 all: ci-flow
 
 # Remove a stage's database when its step or checks fail, so that the next
@@ -138,6 +138,10 @@ picture: $(RESULTS)/3_place.odb
 # Sign-off's early checks on the placed DEF
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def --out build/flow/early
+
+# Checks of every landing
+ci:
+	tests/run_ci.sh
 
 ci-flow:
 	$(MAKE) synth
