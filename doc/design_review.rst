@@ -127,8 +127,15 @@ Findings
      - medium
      - With a replica sampled off the symbol centres the feature has a mean
        that fills every coarse bin and hides the peak.
-     - Open. Subtract a running mean from the replica feature before rounding.
-     - Not built yet; listed in ``signoff/pending``.
+     - Both feature extractors subtract a running mean, a leaky integrator
+       with a time constant of 32 frames, from ``c3`` before rounding
+       (``doc/plan.rst``, *Feature extractors*, step 5). On the replica
+       alone, the received mean builds a false peak in the highest bins.
+     - ``model/study_feature_mean.py`` at roll-off 0.2, a quarter symbol off
+       the centres: found in 0 of 8 seeds before (ratios 1.04 to 1.07 at
+       32-symbol frames) and 8 of 8 after (13.90 or more). Bench run
+       ``offsets``, case ``feature_mean``, which ends in ``ERROR`` without the
+       removal (``model/test_model.py``): passes.
    * - S5
      - medium
      - A real seed of the right size but the wrong carrier phase doubles the
@@ -149,7 +156,9 @@ Findings
      - The lag products have a mean, so every ``M(tau)`` carries the same
        floor and the fine peak-to-mean stays near 2. A ``FINE_THR`` of 48 (a
        ratio of 3) always fails.
-     - ``FINE_THR`` resets to 24 (1.5). Removing the mean is open with S4.
+     - ``FINE_THR`` resets to 24 (1.5). The fix of S4 removes the mean from
+       the coarse features only, and removing it from the differential
+       samples is open.
      - Reference model; every bench case at 24.
    * - F3
      - low

@@ -111,14 +111,47 @@ extractor all arithmetic is two's complement on the widths given.
    ``c1 = I3 - I3'``, ``c2 = c1 - c1'``, ``c3 = c2 - c2'``, where the primed
    values are those of the previous frame end (0 after a clear).
 
-5. Feature, 8 bits a component: ``f = sat8((c3 + 2**(FSHIFT-1)) >>> FSHIFT)``,
-   or ``sat8(c3)`` when ``FSHIFT`` is 0.
+5. Mean removal. Each component keeps a running mean in a 41-bit register
+   ``avg``, which holds 32 times the mean and is 0 after a clear. At each frame
+   end, after the combs::
+
+     v   = wrap36(c3 - (avg >>> MEAN_SHIFT))
+     avg = wrap41(avg + v)
+
+   with ``MEAN_SHIFT = 5``. This is the leaky integrator
+   ``mean += (c3 - mean) / 32`` with five fraction bits, a time constant of 32
+   frames. Neither wrap is ever reached, because ``|c3|`` is at most
+   ``2**33``.
+
+6. Feature, 8 bits a component: ``f = sat8((v + 2**(FSHIFT-1)) >>> FSHIFT)``,
+   or ``sat8(v)`` when ``FSHIFT`` is 0.
 
 The CIC is needed because the mixed lag product carries most of its power near
 half the sample rate. A plain 64-sample sum leaks that power at the frame
 edges, and features of frames that are offset by a fraction of a frame no
 longer correlate (design review R1). The reference model shows the coarse peak
 for every offset from 0 to 63 samples (``model/README.rst``).
+
+The mean removal is needed because a lag product at the cycle frequency has a
+constant part unless the samples sit symmetrically about the symbol centres.
+With a roll-off of 0.2 and samples a quarter symbol off the centres, that part
+is 3.4 times the rms of the random part after the CIC at 32-symbol frames (1.2
+times at 4-symbol frames). It fills every coarse bin, so the peak is only
+about 5% above the mean (design review S4). Echo taps at odd lags from each
+other give the received features a constant part in the same way.
+
+The first frames after a clear keep most of their mean. Frame ``k`` keeps
+about ``(31/32)**k`` of it, which is all of it in frame 0, a third after 32
+frames and less than 0.1% after 221 frames. The received features are first
+used at frame ``N - 1`` (255 at 4-symbol frames, 2,047 at 32-symbol frames),
+when none is left. The replica feature of frame ``j`` is read only into bins
+``N - 1 - j`` and above, where it meets received features without a mean, so
+the early frames add a little noise to the highest bins and no peak. Both
+extractors remove the mean because, with the replica alone, the received mean
+meets what remains in the replica's first frames and builds a false peak in
+the highest bins (2,045 to 2,047 of 2,048 in the study of
+``model/README.rst``). The differential samples of step 2 keep the mean of the
+lag product (design review F2).
 
 Correlator
 ----------
@@ -221,9 +254,9 @@ its own address in this stage, and the rotator again gives every lane a bank
 of its own, because ``((n - s - 8 l) mod 32) div 8`` differs for each lane.
 ``A(n)`` reaches ``tau = 0`` from its register. Each lane keeps its sum for
 ``tau`` at address ``8 p + s`` of its accumulator, so all 128 sums are kept.
-The first sample of a pass writes and later ones add. A sum is read in slot
-``s`` and written back 5 cycles later, which fits in the 8-cycle period and
-never meets a read of the same address.
+The first sample of a pass writes and later ones add. The sum of slot ``s`` is
+read two cycles into the slot and written back three cycles after the read,
+which fits in the 8-cycle period and never meets a read of the same address.
 
 After the last pass the sequencer reads the 128 sums. The peak ``tau0`` is the
 first largest magnitude, and it passes if ``16 mag(M(tau0)) >= FINE_THR *
@@ -309,6 +342,43 @@ of the cursor tap. Every 256 samples the canceller computes
 taps, adds ``sat24(d)`` to the frequency word, and sets ``w_ref = w_c``.
 ``w_ref`` starts as the seeded cursor tap.
 
+Delay tracking
+--------------
+
+The echo's delay drifts in tracking. A daily range rate of 1 m/s changes the
+two-way path by 6.7 ns a second, so the echo moves by one sample (69 ns) about
+every 10 s and would leave a 12-tap window within a minute or two. The
+canceller must therefore walk its window with the echo:
+
+* Every 4,096 tracking samples the canceller compares the energy of the taps
+  before and after the cursor, ``Eb = sum |w_k|^2`` for ``k < CURSOR`` and
+  ``Ea`` for ``k > CURSOR + 1``, with ``|w|^2`` taken from the top 12 bits of
+  each component.
+* If ``Ea > 2 Eb + |w_c|^2 / 4``, the echo has moved one sample later. The
+  canceller takes one replica sample fewer in the next period (the delay line
+  does not shift), moves every tap one place towards higher ``k`` and clears
+  tap 0. If ``Eb > 2 Ea + |w_c|^2 / 4``, it takes one replica sample more (two
+  pushes in one period), moves every tap towards lower ``k`` and clears the
+  last tap.
+* ``FINAL_DELAY`` follows each step, and the output stays cancelled.
+
+This rule is not in the RTL yet (design review S1). The testbench case that
+will cover it is a 30-minute drift compressed into a received stream whose
+echo delay grows by one sample every 2,000 samples.
+
+Handover seed gain
+------------------
+
+A real seed of the right size but the wrong carrier phase doubles the echo at
+the first cancelled samples (design review S5). ``SEED_GAIN`` therefore resets
+to 0, which makes the first cancelled samples equal to the received ones, and
+the LMS converges from there. The complex seed that would cancel from the first
+sample is the correlation of the received samples with the rotated replica at
+the final delay, over the 64 samples before the final request. It is not in the
+RTL yet. The testbench case that will cover it checks that the first 16
+cancelled samples hold less echo power than the received ones, for echo phases
+of 0, 90, 180 and 270 degrees.
+
 Sequencer
 ---------
 
@@ -320,6 +390,46 @@ to ``IDLE``. Errors (no coarse peak, no fine peak, saturation, replica
 underflow during acquisition) go to ``ERROR``, which passes samples through and
 raises the error interrupt. An underflow in tracking counts, switches the
 output to pass-through and starts the handover again with the same seeds.
+
+Cycle schedule
+--------------
+
+The units hand samples to each other with one-cycle strobes, so each schedule
+counts from the strobe that starts it (cycle ``t``). These are the RTL's fixed
+latencies, which the testbench and the model's request times rely on.
+
+========================================================  ===================
+event                                                     cycle
+========================================================  ===================
+``rx_valid`` at the port                                  ``t``
+sample accepted, slot 0 (``smp_valid``)                   ``t + 1``
+differential sample ready (``diff_valid``)                ``t + 7``
+feature of a frame's last sample ready (``feat_valid``)   ``t + 13``
+cancelled sample at the port (``can_valid``), 12 taps     ``t + 9``
+========================================================  ===================
+
+Coarse sweep, from ``feat_valid`` in cycle ``t``: the banks are read for sweep
+cycle ``c`` in ``t + 1 + c``, ``Ft(k)`` is written in ``t + 2``, and the
+accumulator of bin ``c`` is read in ``t + 3 + c`` and written in ``t + 6 + c``.
+``coarse_done`` follows the last sweep in ``t + B + 7``.
+
+Fine pass, from ``diff_valid`` in cycle ``t``: the banks are read for slot ``s``
+in ``t + 1 + s``, ``A(n)`` is written in ``t + 2``, and the accumulator of slot
+``s`` is read in ``t + 3 + s`` and written in ``t + 6 + s``. ``fine_done``
+follows the last sample in ``t + 14``. A readout request gives its sum 4 cycles
+later.
+
+Delay request: ``rep_enable`` falls at least 3 cycles before ``dly_valid``, so
+that ``rep_ready`` is low in the request cycle, and the skid buffer is emptied
+in that cycle. Received sample ``j = 0`` is the first accepted two or more
+cycles after ``dly_valid``.
+
+LMS loop at 12 taps, from ``smp_valid`` of sample ``n`` in cycle ``t``: the sum
+reads tap pair ``g`` (oldest first) in ``t + g`` for ``g = 0 .. 5``, and
+``e(n)`` is at the port in ``t + 8``. The update of ``e(n)`` runs two cycles
+behind the sum of ``n + 1`` and writes each pair three cycles after that sum
+has read it. At the full rate the sum of ``n + 2`` reads the same pair four
+cycles after the write, which is the loop's spare time.
 
 Budgets
 -------

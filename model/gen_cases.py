@@ -40,11 +40,12 @@ def qpsk_symbols(rng, count):
     return (rng.choice([-1.0, 1.0], count) + 1j * rng.choice([-1.0, 1.0], count)) / math.sqrt(2)
 
 
-def shaped(symbols, offset=0.0):
+def shaped(symbols, offset=0.0, roll_off=ROLL_OFF):
     """Pulse-shaped samples; sample n is centred on symbol n / 2 delayed by offset."""
     upsampled = np.zeros(2 * len(symbols), dtype=complex)
     upsampled[::2] = symbols
-    return np.convolve(upsampled, rrc_pulse(offset))[2 * PULSE_SPAN:2 * PULSE_SPAN + len(upsampled)]
+    pulse = rrc_pulse(offset, roll_off)
+    return np.convolve(upsampled, pulse)[2 * PULSE_SPAN:2 * PULSE_SPAN + len(upsampled)]
 
 
 def quantize(values, bits):
@@ -64,6 +65,8 @@ class Channel:
     far_db: float = -25.0
     far_offset_hz: float = -120e3
     noise_db: float = -40.0
+    roll_off: float = ROLL_OFF
+    phase: float = 0.0
 
 
 def make_streams(channel, nrx, origin, seed):
@@ -71,15 +74,16 @@ def make_streams(channel, nrx, origin, seed):
     rng = np.random.default_rng(seed)
     total = origin + nrx
     symbols = qpsk_symbols(rng, total // 2 + PULSE_SPAN + 1)
-    scale = TX_RMS / math.sqrt(np.mean(np.abs(shaped(symbols)) ** 2) / 2)
+    sampled = shaped(symbols, channel.phase, channel.roll_off)
+    scale = TX_RMS / math.sqrt(np.mean(np.abs(sampled) ** 2) / 2)
 
-    # transmit replica, 10 bits with headroom
-    tx = scale * shaped(symbols)[:total]
+    # transmit replica, 10 bits with headroom, both streams sampled at the same phase
+    tx = scale * sampled[:total]
     tx_i, tx_q = quantize(tx, 10)
 
     # echo taps with random phases around a real main tap
     echo = np.zeros(nrx, dtype=complex)
-    analog = scale * shaped(symbols, channel.fraction)[:total]
+    analog = scale * shaped(symbols, channel.fraction + channel.phase, channel.roll_off)[:total]
     gains = {0: 1.0}
     for lag, gain in channel.taps.items():
         gains[lag] = gain * np.exp(2j * math.pi * rng.random())
@@ -187,6 +191,7 @@ CASES = [
          restarts=(400, 1200, 2400, 4400)),
     Case("resets", bin=60, offset=0, tracking=2400, spacing=9, latency=9, exact_bin=True,
          restarts=(400, 1200, 2400, 4400)),
+    Case("feature_mean", bin=90, offset=2, latency=6, channel=dict(roll_off=0.2, phase=0.5)),
 ]
 
 

@@ -15,6 +15,7 @@ FINE_PASSES = 4
 LANES = 4
 SLOTS = 8
 TRACK_INTERVAL = 256
+MEAN_SHIFT = 5
 
 LFSR_TAPS = 0x80200003
 LFSR_SEED = 0x1D872B41
@@ -202,18 +203,31 @@ def boxcar_decimate(m, frame):
     return m[:count * frame].reshape(count, frame).sum(axis=1)
 
 
+def remove_mean(c, shift=MEAN_SHIFT):
+    mean = 0
+    residual = np.empty(len(c), dtype=np.int64)
+    for k, value in enumerate(c):
+        d = wrap(int(value) - (mean >> shift), 36)
+        mean = wrap(mean + d, 36 + shift)
+        residual[k] = d
+    return residual
+
+
 def round_feature(c, fshift):
     if fshift == 0:
         return sat_array(c, 8)
     return sat_array((c + (1 << (fshift - 1))) >> fshift, 8)
 
 
-def features(s_i, s_q, frame_log2, fshift, decimator=cic_decimate):
+def features(s_i, s_q, frame_log2, fshift, decimator=cic_decimate, mean_shift=MEAN_SHIFT):
     p_i, p_q = lag_products(s_i, s_q)
     frame = 2 ** (frame_log2 + 1)
-    f_i = round_feature(decimator(mixed_samples(p_i), frame), fshift)
-    f_q = round_feature(decimator(mixed_samples(p_q), frame), fshift)
-    return f_i, f_q
+    c_i = decimator(mixed_samples(p_i), frame)
+    c_q = decimator(mixed_samples(p_q), frame)
+    if mean_shift is not None:
+        c_i = remove_mean(c_i, mean_shift)
+        c_q = remove_mean(c_q, mean_shift)
+    return round_feature(c_i, fshift), round_feature(c_q, fshift)
 
 
 # coarse search

@@ -76,6 +76,20 @@ def test_lane_product_without_shift():
     assert (p_i[0], p_q[0]) == ((7 + 1) >> 1, (26 + 1) >> 1)
 
 
+def test_mean_removal():
+    c = np.full(300, 6400, dtype=np.int64)
+    residual = model.remove_mean(c, 5)
+    assert residual[0] == 6400 and residual[1] == 6400 - 200
+    assert abs(int(residual[-1])) <= 1
+
+    # full-scale CIC outputs of alternating sign never wrap
+    swing = np.array([2 ** 33 - 1, -2 ** 33] * 100, dtype=np.int64)
+    mean = 0
+    for value, d in zip(swing, model.remove_mean(swing, 5)):
+        assert d == int(value) - (mean >> 5)
+        mean += int(d)
+
+
 def reference_cancel(rx_i, rx_q, rep_i, rep_q, taps, word, cfg, n_taps):
     """Canceller written from the tap history: w(n) holds the updates of e(0) .. e(n - 2)."""
     history = [[list(tap) for tap in taps]]
@@ -163,6 +177,26 @@ def check_case(name):
         assert result.fine_valid == bool(params[21])
         if (acq, fine, final) == (0, 0, 0):
             assert 100 * model.cancellation_ratio(streams, result) >= params[17]
+
+
+def test_feature_mean_case_needs_the_removal():
+    folder = os.path.join(CASES, "feature_mean")
+    assert os.path.isdir(folder), "no case feature_mean; run model/gen_cases.py"
+    cfg, streams, params = gen_cases.read_case(folder)
+    n0 = gen_cases.START_SAMPLE
+    count = model.coarse_samples(cfg)
+    r_i, r_q = streams.received(n0 + model.ACQ_LEAD, count)
+    t_i, t_q = streams.replica(cfg.base_delay - model.ACQ_LEAD, n0, count)
+    t_i = model.shift_replica(t_i)
+    t_q = model.shift_replica(t_q)
+    outcomes = []
+    for mean_shift in (None, model.MEAN_SHIFT):
+        fr = model.features(r_i, r_q, cfg.frame_log2, cfg.rx_fshift, mean_shift=mean_shift)
+        ft = model.features(t_i, t_q, cfg.frame_log2, cfg.rep_fshift, mean_shift=mean_shift)
+        result = model.coarse_search(*fr, *ft, cfg, [model.Lfsr(lane) for lane in range(model.LANES)])
+        print("    mean shift %s: ratio %.2f, bin %d" % (mean_shift, result.ratio, result.bin))
+        outcomes.append(result.passed and result.bin == params[9])
+    assert outcomes == [False, True], outcomes
 
 
 def test_cases_do_not_depend_on_request_times():

@@ -219,17 +219,11 @@ module pcec_feature (
   logic comb2_clk;
   logic [35:0] comb1_head;
   logic [35:0] comb1_tail;
-  logic [35:0] comb2_head;
-  logic [35:0] comb2_tail;
   logic [35:0] comb1_out;
-  logic [35:0] comb2_out;
-  logic signed [36:0] comb2_double;
-  logic signed [36:0] comb2_scaled;
+  logic [35:0] residual;
+  logic signed [36:0] residual_double;
+  logic signed [36:0] residual_scaled;
   logic signed [9:0] scaled;
-
-  assign comb2_out = comb1_out - (primed ? comb2_head : 36'd0);
-  assign comb2_double = {comb2_out, 1'b0};
-  assign comb2_scaled = comb2_double >>> fshift;
 
   pcec_icg u_icg_comb1 (
     .clk(clk),
@@ -251,12 +245,62 @@ module pcec_feature (
     comb1_out <= integ3_tail - (primed ? comb1_head : 36'd0);
   end
 
+  // The last comb and the mean removal share one subtraction. The base holds
+  // c2 of the previous frame plus the integer part of the running mean.
+  localparam int MEAN_SHIFT = 5;
+  localparam int MEAN_WIDTH = 36 + MEAN_SHIFT;
+
+  logic mean_clk;
+  logic base_clk;
+  logic [MEAN_WIDTH-1:0] mean_head;
+  logic [MEAN_WIDTH-1:0] mean_tail;
+  logic [35:0] base_head;
+  logic [35:0] base_tail;
+
+  assign residual = comb1_out - base_head;
+  assign residual_double = {residual, 1'b0};
+  assign residual_scaled = residual_double >>> fshift;
+
   // Scale by 2 / 2**FSHIFT here and round in the next cycle, which gives the
   // rounded shift for every FSHIFT and the plain value for FSHIFT = 0.
   always_ff @(posedge comb2_clk) begin
-    comb2_head <= comb2_tail;
-    comb2_tail <= comb1_out;
-    scaled <= sat10_37(comb2_scaled);
+    scaled <= sat10_37(residual_scaled);
+  end
+
+  // update the running mean of I, then Q
+  pcec_icg u_icg_mean (
+    .clk(clk),
+    .enable(clear | tail[8] | tail[10]),
+    .scan_en(scan_en),
+    .gclk(mean_clk)
+  );
+
+  always_ff @(posedge mean_clk) begin
+    if (clear) begin
+      mean_head <= '0;
+      mean_tail <= '0;
+    end else begin
+      mean_head <= mean_tail;
+      mean_tail <= mean_head + MEAN_WIDTH'(signed'(residual));
+    end
+  end
+
+  // form the next frame's base one cycle after each mean update
+  pcec_icg u_icg_base (
+    .clk(clk),
+    .enable(clear | tail[9] | tail[11]),
+    .scan_en(scan_en),
+    .gclk(base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    if (clear) begin
+      base_head <= '0;
+      base_tail <= '0;
+    end else begin
+      base_head <= base_tail;
+      base_tail <= comb1_out + mean_tail[MEAN_WIDTH-1:MEAN_SHIFT];
+    end
   end
 
   // round and saturate the feature

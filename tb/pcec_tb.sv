@@ -1035,6 +1035,10 @@ module pcec_tb;
         if (difference > freq_tolerance || difference < -freq_tolerance)
           fail($sformatf("frequency word %0d after the handover, expected %0d within %0d", seed_frequency,
                          expect_freq, freq_tolerance));
+        // at the model's own request times the word must match exactly
+        if (nominal_start && rx_spacing == 8 && difference != 0)
+          fail($sformatf("frequency word %0d after the handover, expected exactly %0d", seed_frequency,
+                         expect_freq));
       end
       read_register(FREQ, data);
       note($sformatf("FREQ now %0d", data[23:0]));
@@ -1510,7 +1514,7 @@ module pcec_tb;
 
     case (test_name)
       "full32": plan = '{"full32"};
-      "offsets": plan = '{"offset0", "offset_quarter", "offset_half"};
+      "offsets": plan = '{"offset0", "offset_quarter", "offset_half", "feature_mean"};
       "bins": plan = '{"bin_first", "bin_last"};
       "limits": plan = '{"max_kl", "saturate"};
       "workload": plan = '{"workload"};

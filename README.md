@@ -79,8 +79,8 @@ survive a fresh checkout.
 
 - Clock tree, routing, antenna repair, GDS and the ECO stage are not built.
   `signoff/pending` lists every check that cannot pass before them.
-- Design review cases S1 (no delay tracking in tracking), S4 (mean of the
-  replica feature) and S5 (complex-gain seed) are not built.
+- Design review cases S1 (no delay tracking in tracking) and S5
+  (complex-gain seed) are not built.
 - The cell count is 46,525 at 12 taps, above the 32,000 that the requirements
   expect. 12 taps is the smallest allowed size, and the taps set only a small
   part of the area (46,747 cells at 16 taps), because the canceller's
