@@ -181,3 +181,13 @@ Findings
        clocks with no time left (-0.85 ns).
      - Each scan port is timed against the clock of its chain end.
      - Run place-02 (``runs/place-01.rst``): functional mode met.
+   * - F6
+     - high
+     - The frequency seed from ``arg M(tau0)`` is biased by echo taps within
+       two samples of the main tap: on the cases' channel it is off by -87 to
+       +66 kHz, and frequency tracking pulls in only errors below about
+       28 kHz, so 11 of 12 acquisitions stay under 15 dB of cancellation.
+     - Open. A longer-lag frequency estimate, or one from the phase of the
+       seeded cursor tap after a first LMS phase, is needed.
+     - ``model/study_depth.py`` shows it; listed in ``signoff/pending``. The
+       bench cases use channels whose seeds reach 15 dB.

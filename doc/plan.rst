@@ -336,6 +336,13 @@ newest replica sample is still in the NCO, and gives a latency from
 ``rx_valid`` to ``can_valid`` of the sum's cycle count plus 3 (11 cycles at 16
 and at 24 taps, 9 at 12).
 
+On the test cases' echo channel (a main tap and taps at -4, 2, 4 and 6
+samples with gains 0.04, 0.12, 0.08 and 0.05), with a 50 kHz carrier offset,
+the far end 25 dB and noise 40 dB below the echo, the true delay and the exact
+frequency word, the canceller reaches 31.4 dB of cancellation at ``MU_SHIFT``
+8 (``model/study_depth.py``). Through a whole acquisition the frequency seed
+limits it (design review F6).
+
 In tracking with ``FT_ENABLE`` set, the NCO frequency follows the phase drift
 of the cursor tap. Every 256 samples the canceller computes
 ``d = (Re(w_ref) Im(w_c) - Im(w_ref) Re(w_c)) >>> FT_SHIFT`` from the 18-bit
