@@ -22,21 +22,21 @@ routing, GDS and the whole sign-off run are the next work (see *Open items*).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | placed, setup slack +0.53 ns on `clk` (ideal clocks) | `place-04`, `b22186c` |
-| APB clock | 20 ns | placed, setup slack +6.60 ns on `pclk` | `place-04`, `b22186c` |
-| scan shift | 40 ns | placed, setup slack +18.3 ns | `place-04`, `b22186c` |
+| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | placed, setup slack +0.52 ns on `clk` (ideal clocks) | `place-05`, `7ddda9d` |
+| APB clock | 20 ns | placed, setup slack +6.36 ns on `pclk` | `place-05`, `7ddda9d` |
+| scan shift | 40 ns | placed, setup slack +18.3 ns | `place-05`, `7ddda9d` |
 | hold (slow and fast) | 0.05 ns | not measured before the clock tree | |
 | max transition | 0.6 ns data, 0.35 ns clock | not measured before the clock tree | |
 | skew, insertion delay | 0.6 ns, 2.7 ns | no clock tree yet | |
-| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles | bench, `function-03`, `99b08ea` |
+| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles | bench, CI run of `7ddda9d` |
 | throughput | 8 cycles per output | 8.00 | bench `workload`, `function-03`, `99b08ea` |
-| handover | 64 cycles | 53 worst | bench, `function-03`, `99b08ea` |
-| LMS update | error of `n` updates the taps of `n + 2` | every checked sample bit-exact against the bench's model, spacings 8 to 13 | bench, `function-03`, `99b08ea` |
-| cells | about 32,000 (the specification's limit: 64,000 planned) | 46,525 (synthesis, 12 taps) | `place-04`, `b22186c` |
-| utilization | 52% at the floorplan | 52.05% at synthesis, 54% placed | `place-04`, `b22186c` |
+| handover | 64 cycles | 53 worst | bench, CI run of `7ddda9d` |
+| LMS update | error of `n` updates the taps of `n + 2` | every checked sample bit-exact against the bench's model, spacings 8 to 13 | bench, CI run of `7ddda9d` |
+| cells | about 32,000 (the specification's limit: 64,000 planned) | 47,964 (synthesis, 12 taps) | `place-05`, `7ddda9d` |
+| utilization | 52% at the floorplan | 53% placed (outline from the 12-tap synthesis before S4) | `place-05`, `7ddda9d` |
 | static IR drop | 3% per rail | not run | |
-| keep-out, pin sides, macro orientation, chains | as planned | all pass (`make check-floorplan`) | `place-04`, `b22186c` |
-| equivalence, placed netlist against RTL | equal | equal | `place-04`, `b22186c` |
+| keep-out, pin sides, macro orientation, chains | as planned | all pass (`make check-floorplan`) | `place-05`, `7ddda9d` |
+| equivalence, placed netlist against RTL | equal | equal | `place-05`, `7ddda9d` |
 
 ## Building and testing
 
@@ -81,8 +81,9 @@ survive a fresh checkout.
   `signoff/pending` lists every check that cannot pass before them.
 - Design review cases S1 (no delay tracking in tracking) and S5
   (complex-gain seed) are not built.
-- The cell count is 46,525 at 12 taps, above the 32,000 that the requirements
+- The cell count is 47,964 at 12 taps, above the 32,000 that the requirements
   expect. 12 taps is the smallest allowed size, and the taps set only a small
   part of the area (46,747 cells at 16 taps), because the canceller's
   multipliers stay the same (`runs/place-03.rst`).
-- Coverage is not yet in CI.
+- Coverage is not yet in CI. Mutants are: 26 of 30 caught over all modules and
+  17 of 20 in control logic (`runs/README.rst`).
