@@ -30,3 +30,12 @@ EQUIV_RUN = $(EQUIV_EXE) --config job.yaml
 # same tool reads its databases, so other tools get DEF.
 FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
 LAYOUT_RUN = $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(THREADS)
+
+# Clock tree
+# The tree builder spends skew on setup unless a bound is given. 0.4 ns
+# leaves room in the 0.6 ns limit for routing and the SRAM clock pins.
+CTS_TOOL_ARGS = -max_skew 0.4
+
+# Routing
+# The layout tool holds single nets to a layer range by a command of its own.
+ROUTE_TOOL_VARS = TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl
