@@ -32,6 +32,9 @@ HASHES = $(BUILD)/hash
 FLOORPLAN_SCRIPTS = flow/config.mk flow/geometry.tcl flow/tracks.tcl flow/floorplan.tcl flow/scan_swap.tcl \
   flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/write_views.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/check_place.tcl
+CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_SCRIPTS = flow/route_pre.tcl flow/clock_nets.tcl flow/check_route.tcl tools/trunk_layers.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/clock_nets.tcl
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
@@ -41,8 +44,17 @@ CHECK_ENV = RESULTS=$(RESULTS) LOGS=$(LOGS) REPORTS=$(REPORTS) PLATFORM_DIR=$(PL
   LIB_FILES="$(SYNTH_LIBERTY)"
 OPENROAD_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
 
+# The clock tree and later stages time both corners
+LATE_FLOW = $(FLOW) CORNERS="slow fast" CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" $(ROUTE_TOOL_VARS)
+ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/eco
+FINAL_DIR = $(BUILD)/final
+CORNER_ENV = $(CHECK_ENV) SLOW_LIB_FILES="$(SLOW_LIBERTY)" FAST_LIB_FILES="$(FAST_LIBERTY)"
+SLOW_LIBERTY = $(SYNTH_LIBERTY)
+FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
 .PHONY: all synth die-size floorplan place equivalence check-floorplan picture test-checks \
-  ci ci-flow early clean FORCE
+  ci ci-flow early clean FORCE cts grt route final eco trunk-report clock-report test-clock-checks test-route-checks final-picture
 all: ci-flow
 
 # Remove a stage's database when its step or checks fail, so that the next
@@ -106,6 +118,85 @@ $(RESULTS)/3_place.odb: $(HASHES)/place.sha
 
 place: $(RESULTS)/3_place.odb
 
+# Clock tree, with the SRAMs on the register tree and timing repaired
+# against the port budgets of the built tree
+$(HASHES)/cts.sha: FORCE $(RESULTS)/3_place.odb
+	$(call input_hash,$(HASHES)/place.sha $(CTS_SCRIPTS),$(CTS_TOOL_ARGS))
+
+$(RESULTS)/4_cts.odb: $(HASHES)/cts.sha
+	$(LATE_FLOW) do-cts
+	$(VIEW_ENV) STAGE=4_cts $(LAYOUT_RUN) flow/write_views.tcl
+
+cts: $(RESULTS)/4_cts.odb
+
+# Global routing, which stops the flow on overflow before detailed routing
+$(HASHES)/grt.sha: FORCE $(RESULTS)/4_cts.odb
+	$(call input_hash,$(HASHES)/cts.sha $(ROUTE_SCRIPTS),)
+
+$(RESULTS)/5_1_grt.odb: $(HASHES)/grt.sha
+	$(LATE_FLOW) do-5_1_grt
+	$(CORNER_ENV) STAGE=5_1_grt MODE=func SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/check_route.tcl
+	$(CORNER_ENV) STAGE=5_1_grt MODE=shift SDC=$(SHIFT_SDC) $(LAYOUT_RUN) flow/check_route.tcl
+
+grt: $(RESULTS)/5_1_grt.odb
+
+# Detailed routing and fill cells
+$(HASHES)/route.sha: FORCE $(RESULTS)/5_1_grt.odb
+	$(call input_hash,$(HASHES)/grt.sha,)
+
+$(RESULTS)/5_route.odb: $(HASHES)/route.sha
+	$(LATE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(CORNER_ENV) STAGE=5_route MODE=func SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/check_route.tcl
+	$(CORNER_ENV) STAGE=5_route MODE=shift SDC=$(SHIFT_SDC) $(LAYOUT_RUN) flow/check_route.tcl
+
+route: $(RESULTS)/5_route.odb
+
+# Final database, GDS merge, and the DEF and GDS that sign-off reads
+$(HASHES)/final.sha: FORCE $(RESULTS)/5_route.odb
+	$(call input_hash,$(HASHES)/route.sha flow/write_final.tcl,)
+
+$(RESULTS)/6_final.gds: $(HASHES)/final.sha
+	$(LATE_FLOW) do-final
+	$(LATE_FLOW) do-gds
+	@mkdir -p $(FINAL_DIR)
+	DATABASE=$(RESULTS)/6_final.odb DEF=$(FINAL_DIR)/$(TOP).def $(LAYOUT_RUN) flow/write_final.tcl
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
+	cp $@ $(FINAL_DIR)/$(TOP).gds
+
+final: $(RESULTS)/6_final.gds
+
+# ECO on the routed database, to the slack margins ECO_SETUP_MARGIN and
+# ECO_HOLD_MARGIN if given. Its DEF and GDS replace those of the final stage
+# in build/pcec/final.
+$(HASHES)/eco.sha: FORCE $(RESULTS)/6_final.gds
+	$(call input_hash,$(HASHES)/final.sha $(ECO_SCRIPTS) flow/write_final.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(ECO_RESULTS)/6_final.gds: $(HASHES)/eco.sha
+	@rm -f $(ECO_RESULTS)/6_1_fill.odb
+	$(LATE_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE=$(CURDIR)/$(RESULTS)/6_final.odb run
+	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "The ECO wrote no database"; exit 1; }
+	$(LATE_FLOW) FLOW_VARIANT=eco do-6_report
+	$(LATE_FLOW) FLOW_VARIANT=eco do-gds
+	DATABASE=$(ECO_RESULTS)/6_final.odb DEF=$(FINAL_DIR)/$(TOP).def $(LAYOUT_RUN) flow/write_final.tcl
+	cp $(ECO_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
+	cp $@ $(FINAL_DIR)/$(TOP).gds
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+# Clock trunk report of the final layout: layers, width and spacing of every
+# net from the clock root to the last buffer level
+trunk-report: $(RESULTS)/6_final.gds
+	@mkdir -p $(REPORTS)
+	$(VIEW_ENV) DEF=$(FINAL_DIR)/$(TOP).def REPORT=$(REPORTS)/clock_trunks.rpt \
+	  $(LAYOUT_RUN) flow/trunk_report.tcl
+
+# Skew and insertion delay of the final layout at the slow corner
+clock-report: $(RESULTS)/6_final.gds
+	@mkdir -p $(REPORTS)
+	$(VIEW_ENV) $(CHECK_ENV) DEF=$(FINAL_DIR)/$(TOP).def SDC=$(FUNC_SDC) REPORT=$(REPORTS)/clock_arrivals.rpt \
+	  $(LAYOUT_RUN) flow/clock_report.tcl
+
 # Equivalence of the placed netlist with the RTL, in functional mode
 EQUIV_DIR = $(BUILD)/equivalence
 equivalence: $(RESULTS)/3_place.odb
@@ -129,10 +220,26 @@ test-checks: $(RESULTS)/3_place.odb
 	$(CHECK_ENV) FUNC_SDC=$(FUNC_SDC) LAYOUT_RUN="$(LAYOUT_RUN)" \
 	  tests/check_place_test.sh $(BUILD)/tests/place
 
+# The routed stage checks on broken copies of the global routes
+test-route-checks: $(RESULTS)/5_1_grt.odb
+	$(CORNER_ENV) FUNC_SDC=$(FUNC_SDC) LAYOUT_RUN="$(LAYOUT_RUN)" \
+	  tests/check_route_test.sh $(BUILD)/tests/route
+
+# The clock checks on broken copies of the final layout
+test-clock-checks: $(RESULTS)/6_final.gds
+	$(VIEW_ENV) $(CHECK_ENV) DEF=$(FINAL_DIR)/$(TOP).def SDC=$(FUNC_SDC) LAYOUT_RUN="$(LAYOUT_RUN)" \
+	  tests/clock_checks_test.sh $(BUILD)/tests/clock
+
 # Layout picture
 picture: $(RESULTS)/3_place.odb
 	@mkdir -p $(REPORTS)
 	$(VIEW_ENV) DEF=$(RESULTS)/3_place.def PICTURE=$(REPORTS)/pcec_placed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl
+
+# Picture of the final layout
+final-picture: $(RESULTS)/6_final.gds
+	@mkdir -p $(REPORTS)
+	$(VIEW_ENV) DEF=$(FINAL_DIR)/$(TOP).def PICTURE=$(REPORTS)/pcec_routed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl
 
 # Sign-off's early checks on the placed DEF

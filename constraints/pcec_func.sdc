@@ -34,7 +34,7 @@ set_false_path -hold -from $reset_ports
 # never selects, so its path from pclk into clk carries no data here. The
 # bound of one pclk period keeps that scan input constrained. The latches
 # exist once the chains are stitched.
-set lockup_latches [get_cells -quiet scan_lockup_*]
+set lockup_latches [get_cells -quiet -filter "ref_name == sg13g2_dllrq_1" scan_lockup_*]
 if {[llength $lockup_latches]} {
   set_max_delay 20.0 -ignore_clock_latency -from $lockup_latches
 }

@@ -94,8 +94,10 @@ Findings
        clock slew at the typical corner, over the 150 ps bound.
      - Budget 150 ps at typical; a gate drives a buffer unless its flops sit
        close.
-     - Not run yet: sign-off ``clocks`` and ``electrical`` at the first clock
-       tree.
+     - Sign-off ``clocks`` and ``electrical`` on the routed layout (run
+       ``route-01``): passes, worst clock-pin slew 79 ps at typical. All 100
+       clock gates drive a buffer. ``make clock-report``: insertion delay
+       2.05 ns on ``clk`` and 2.10 ns on ``pclk`` at the slow corner.
    * - S1
      - high
      - Tracking never corrects the replica delay. A range rate of 2 m/s moves

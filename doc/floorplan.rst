@@ -174,3 +174,132 @@ The floorplan check (``make check-floorplan``) traces each chain from
 ``scan_in`` to ``scan_out`` through the buffers and inverters of placement
 repair, and requires all scan flops in four chains whose lengths differ by 3
 or less.
+
+Clock tree
+----------
+
+The clock tree is built after placement (``make cts``) from ``flow/cts_pre.tcl``
+and ``flow/cts_post.tcl``. ``clk`` enters under the gap between accumulators 0
+and 1 and drives a ``sg13g2_buf_16`` root. The trunk is built from
+``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` with up to 600 um
+between levels, and every leaf drives 8 pins at most, the library's fanout
+limit, which holds on clock nets too. Every clock gate drives one buffer
+of its own, so no ``sg13g2_slgcp_1`` drives flops directly (design review R9).
+
+=====================================  ============  ======================================
+item                                   limit         how the tree keeps it
+=====================================  ============  ======================================
+skew, registers and SRAM clock pins    0.6 ns        tree built to 0.4 ns, 0.2 ns left for
+                                                     routing and the SRAMs' own buffers
+insertion delay at the slow corner     2.7 ns        trunk levels up to 600 um apart
+slew at register clock pins (typical)  150 ps        leaves aim at 167 ps at the slow corner
+trunk nets                             Metal4 and    rule ``CLOCK_TRUNK``, layers held to
+                                       Metal5, 2x    Metal4 and Metal5
+                                       width, 2x
+                                       spacing
+=====================================  ============  ======================================
+
+The 0.4 ns bound matters because the tree builder otherwise spends skew on
+setup, up to a tenth of the period (0.86 ns). With 600 um between levels a
+register is 9 or 10 cells from the ``clk`` port, a clock gate included, and
+its late arrival at the slow corner, derates included, is about 2.05 ns.
+
+**SRAMs.** Left on the clock net, the SRAM clock pins get a tree of their own
+from the tree builder, clocked up to 0.8 ns ahead of the registers, which
+alone breaks the 0.6 ns skew limit. The SRAM clock pins are therefore taken
+off the clock net before the tree is built. Afterwards each SRAM gets a leaf
+buffer of its own beside its pins, a copy of the leaf buffer of the nearest
+registers that take its read data or drive its inputs (within 150 um, else
+of the nearest leaf), fed from the same parent net. The SRAM is then clocked
+at the level of the flops at its pins, and no leaf goes over its fanout.
+
+**``pclk``.** In scan shift both clocks come from one tester clock and are
+timed together, so every path between them is checked for hold, the
+functional crossings too, because a scan flop's hold check on ``D`` does not
+depend on ``scan_en``. The ``pclk`` tree alone is about 1 ns shorter than the
+``clk`` tree, which missed hold by 0.63 ns at global routing (TNS -71.5 ns at
+the slow corner). Buffers (``sg13g2_buf_8``) are therefore added at the
+``pclk`` root until its mean arrival is within 0.1 ns of that of ``clk``.
+This takes 9 buffers and brings the ``pclk`` insertion delay to about
+2.1 ns, inside the 2.7 ns limit.
+
+**Timing repair.** The constraints are read again once the tree is built,
+so that the port budgets count from its mean arrival. ``scan_en`` is then left
+free for the rest of the flow. Repair then buffers its tree for slew, which
+case analysis would hide, and mends hold on the scan paths. Sign-off holds
+``scan_en`` by case analysis in each mode, but it still judges the slew on the
+scan enable nets (1.47 ns at the slow corner before this change). Hold is
+repaired with a margin of 0.1 ns at both corners, which the SRAM inputs need.
+
+You can check a finished layout with two targets. ``make clock-report`` times
+the final DEF at the slow corner on extracted wires and fails if a clock's
+skew over its register and SRAM clock pins exceeds 0.6 ns or its latest
+arrival exceeds 2.7 ns. ``make trunk-report`` writes
+``build/pcec/reports/clock_trunks.rpt``, one line for every trunk net with its
+length on each layer, its narrowest wire on Metal4 and Metal5 and its closest
+neighbour, and fails on any net off the rule.
+
+A trunk net is a clock net whose loads all pass the clock on (buffers and
+clock gates), from the root down to the last buffer level. A net with a
+register or SRAM clock pin among its loads is a leaf. The rule allows one
+exception: the router tapers a trunk to the default width, and may leave
+Metal4 and Metal5, on its way into a cell pin. Such a segment must be 3 um
+long at most and end within 3 um of a pin of the net. Spacing is measured
+from every wire of the rule's width to the metal of other nets, supply straps
+and SRAM pins and obstructions included.
+
+Routing
+-------
+
+Signals are routed on Metal2 to TopMetal1, and Metal1 carries only the cells'
+pins and rails. Nothing of the block lies on TopMetal2. Global routing
+(``make grt``, ``flow/route_pre.tcl``) takes capacity off the crowded lower
+layers:
+
+=============  ==========  ==============================================
+layer          adjustment  reason
+=============  ==========  ==============================================
+Metal2         0.5         at 0.65 one edge at the pins of replica bank 0
+                           overflowed
+Metal3         0.5         carries, with Metal2, most ways into cell pins
+Metal4 and up  0.15        detailed routing finds room there
+=============  ==========  ==============================================
+
+The clock trunks get the rule ``CLOCK_TRUNK`` (0.40 um wide, 0.42 um apart on
+Metal4 and Metal5) and are held to those two layers. The router's own range
+for clock layers leaves out the nets that feed clock gates and the short nets
+inside one routing cell, so each trunk net also gets its layers one by one.
+
+The stage checks (``flow/check_route.tcl``) run after global and after
+detailed routing, in both modes. They report setup and hold at the slow and
+the fast corner, and stop the flow on any global-route overflow, any unrouted
+net, or a slew violation on the scan enable tree. Detailed routing follows
+only once global routing has no overflow. Antennas are repaired after global
+routing with diodes and metal jumpers, and again after detailed routing. The
+rows are then filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only, because
+decap cells break rule M1.b.
+
+``make final`` writes the final database, merges the GDS, and puts
+``pcec.def``, ``pcec.gds`` and ``pcec.v`` into ``build/pcec/final``, which
+sign-off reads. The DEF is written from the database, so it keeps the
+keep-out's routing blockages.
+
+``make test-clock-checks`` and ``make test-route-checks`` run the clock
+reports and the routed stage checks on broken copies of the layout (a trunk
+without its rule, on Metal3, or beside a strap, a slow leaf or root, an
+overflow, and scan enable pins moved off their tree) and expect each to fail.
+
+ECO
+---
+
+``make eco`` runs ``flow/eco.tcl`` on the final database. It extracts the
+wires, times them against the built tree, and counts setup, hold, slew,
+capacitance and fanout violations. With none it writes the database
+unchanged. Otherwise it removes the fill cells, repairs inside an
+incremental global route, takes the wires off every net whose cells are new,
+resized or moved, routes those nets again in detail, fills the rows and times
+the result. New trunk nets get the trunk rule and layers. The ECO's DEF, GDS
+and netlist then replace those of the final stage in ``build/pcec/final``.
+
+The environment variables ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` (ns) set
+the slack that the ECO judges and repairs to. Both default to 0.

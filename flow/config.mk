@@ -39,8 +39,8 @@ export IO_PLACER_H = Metal3
 # Floorplan
 # Die and core from the first synthesis (Floorplan, "Die size"). The
 # core is inset by ten sites and two rows on each side.
-export DIE_AREA = 0 0 2090.40 1606.50
-export CORE_AREA = 4.80 7.56 2085.60 1598.94
+export DIE_AREA = 0 0 2081.76 1598.94
+export CORE_AREA = 4.80 7.56 2076.96 1591.38
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
@@ -55,3 +55,24 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+
+# Clock tree
+# Leaves drive 8 pins at most, the library's fanout limit, which holds on
+# clock nets too. A distance of 600 um keeps the trunk to a few strong levels
+# and the insertion delay inside 2.7 ns (Floorplan, "Clock tree").
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 600
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUFFER) -apply_ndr none $(CTS_TOOL_ARGS)
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/pcec_func.sdc
+
+# Routing
+export CLOCK_TRUNK_LAYERS = Metal4-Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

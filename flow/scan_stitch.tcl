@@ -134,12 +134,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$previous_clock ne "" && $clock ne $previous_clock} {
       set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain\_$lockups"]
       set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$chain\_$lockups"]
-      set tie_net [odb::dbNet_create $block "scan_lockup_tie_$chain\_$lockups"]
+      # Name the nets apart from their cells: a netlist cannot hold a wire and a
+      # cell of one name.
+      set tie_net [odb::dbNet_create $block "scan_lockup_tie_$chain\_$lockups\_net"]
       [$tie findITerm L_HI] connect $tie_net
       [$lockup findITerm RESET_B] connect $tie_net
       [$lockup findITerm D] connect $previous_net
       [$lockup findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
-      set previous_net [odb::dbNet_create $block "scan_lockup_$chain\_$lockups"]
+      set previous_net [odb::dbNet_create $block "scan_lockup_$chain\_$lockups\_net"]
       [$lockup findITerm Q] connect $previous_net
       lassign [$previous_inst getLocation] x y
       foreach cell [list $lockup $tie] {

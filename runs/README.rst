@@ -3,9 +3,9 @@ Runs
 
 Every run that decided something is listed here, failed ones too. Timing is
 at the slow corner with the SDC's derates and uncertainty, with ideal clocks
-before the tree. WNS is the worst setup slack of the mode (a positive figure
-is the worst slack of the ``clk`` group). Hold, overflow and DRC count need a
-clock tree and routing, which no run has reached yet.
+before the tree and propagated clocks after it. WNS is the worst setup slack
+of the mode (a positive figure is the worst slack of the ``clk`` group). Hold
+is the worst hold slack over both modes and corners.
 
 =============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
 run            commit      stage reached   WNS func   TNS func   WNS    hold      over-  DRC           area (cells, macros, um2)
@@ -17,6 +17,8 @@ place-02       e943c7d     placement       +0.324     0          met    --      
 place-03       32f4ead     placement       +0.527     0          met    --        --     --            1,742,561 (54%)
 place-04       b22186c     placement       +0.525     0          met    --        --     --            46,525 cells, 1,745,087 (54%)
 place-05       7ddda9d     placement       +0.523     0          met    --        --     --            47,964 cells, 1,766,900 (53%)
+cts-01         --          global route    +0.441     0          met    -0.633    0      --            --
+route-01       --          final, ECO      +0.444     0          met    +0.060    0      0             57,012 cells, 1,793,181 (55%)
 =============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
 
 Run place-05 is the flow of a CI run from a fresh clone (``make ci``, 12
@@ -28,6 +30,12 @@ divider, the frequency-tracking reference gate, the core-reset echo of the
 register file's handshake (two mutants), the LFSR clock gate of lane 2, a
 sequencer step compare and a seed gate in the canceller.
 
+Runs cts-01 and route-01 used the RTL of ``7ddda9d`` with the clock tree,
+routing, final and ECO stages. The figures of route-01 are sign-off's
+(``--only slack,electrical,clocks,placement,routing,antenna``, all six pass)
+on the final DEF. The hold figure of cts-01 is scan shift at global routing,
+before the ``pclk`` tree was balanced.
+
 The synthesis figure in parentheses is the synthesis tool's own estimate of
 the layout, not a placed timing.
 
@@ -38,3 +46,5 @@ Records
 - ``place-03.rst``: twelve taps, and the outline derived again.
 - ``function-02.rst``: the testbench on the RTL, and the faults it found.
 - ``equivalence-01.rst``: the proof that ran out at 12 taps.
+- ``cts-01.rst``: the SRAMs on the register tree, and ``pclk`` balanced for scan shift.
+- ``route-01.rst``: trunk layers, and the scan enable tree that case analysis hid.
