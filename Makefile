@@ -54,7 +54,7 @@ FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
 .PHONY: all synth die-size floorplan place equivalence check-floorplan picture test-checks \
-  ci ci-flow early clean FORCE cts grt route final eco trunk-report clock-report test-clock-checks test-route-checks final-picture
+  ci ci-flow early clean FORCE cts grt route final eco power-sources trunk-report clock-report test-clock-checks test-route-checks final-picture
 all: ci-flow
 
 # Remove a stage's database when its step or checks fail, so that the next
@@ -186,6 +186,10 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 # Clock trunk report of the final layout: layers, width and spacing of every
 # net from the clock root to the last buffer level
+# Feed points of the IR-drop check, where the chip's TopMetal2 straps cross
+power-sources: $(RESULTS)/6_final.gds
+	python3 flow/power_sources.py $(FINAL_DIR)/$(TOP).def signoff/$(TOP)_power.toml
+
 trunk-report: $(RESULTS)/6_final.gds
 	@mkdir -p $(REPORTS)
 	$(VIEW_ENV) DEF=$(FINAL_DIR)/$(TOP).def REPORT=$(REPORTS)/clock_trunks.rpt \
