@@ -243,7 +243,7 @@ picture: $(RESULTS)/3_place.odb
 # Picture of the final layout
 final-picture: $(RESULTS)/6_final.gds
 	@mkdir -p $(REPORTS)
-	$(VIEW_ENV) DEF=$(FINAL_DIR)/$(TOP).def PICTURE=$(REPORTS)/pcec_routed.png \
+	$(VIEW_ENV) DEF=$(FINAL_DIR)/$(TOP).def PICTURE=$(REPORTS)/pcec_routed.png PICTURE_RESOLUTION=3.6 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl
 
 # Sign-off's early checks on the placed DEF

@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The ``pcec`` block is a 2,065.92 x 1,587.60 um rectangle. The eight SRAMs fill
+The ``pcec`` block is a 2,081.76 x 1,598.94 um rectangle. The eight SRAMs fill
 the western two thirds in four rows around the process monitor's keep-out,
 and the canceller takes the eastern third next to the output edge. The
 scripts in ``flow/`` compute every position from the die size, so you change
@@ -10,7 +10,8 @@ the outline in ``flow/config.mk`` and nothing else.
 Die size
 --------
 
-The outline is sized from the synthesis of the complete RTL at ``N_TAPS = 12``, counting
+The outline is sized from the synthesis of the complete RTL at ``N_TAPS = 12``
+with the mean removal of the feature extractors, counting
 the scan netlist's cells and the macros over the core at 52% utilization. Each
 flop grows by the area of its scan twin (``sg13g2_dfrbpq_1`` to
 ``sg13g2_sdfrbpq_1``, 14.5 um2). ``flow/die_size.py`` prints these figures
@@ -19,19 +20,19 @@ from a netlist (``make die-size``).
 =================================  ==============
 item                               figure
 =================================  ==============
-standard cells                     46,281
-standard cells without buffers     45,023
-flops                              5,278
-cell area                          649,250 um2
-scan growth of the flops           77,185 um2
+standard cells                     47,956
+standard cells without buffers     46,617
+flops                              5,442
+cell area                          672,589 um2
+scan growth of the flops           79,834 um2
 macros (4 x 512x32, 4 x 512x16)    956,527 um2
-core at 52%                        3,236,465 um2
+core at 52%                        3,286,442 um2
 =================================  ==============
 
 A 1.3:1 die with a core inset by 10 sites (4.80 um) at the sides and two rows
-(7.56 um) at the top and bottom gives a core of 4,284 sites by 416 rows, that
-is 2,056.32 x 1,572.48 um, and a die of 2,065.92 x 1,587.60 um (1.301:1). The
-core then holds 52.05% of cells and macros. Port buffers, tie cells and
+(7.56 um) at the top and bottom gives a core of 4,317 sites by 419 rows, that
+is 2,072.16 x 1,583.82 um, and a die of 2,081.76 x 1,598.94 um (1.302:1). The
+core then holds 52.07% of cells and macros. Port buffers, tie cells and
 placement repair bring the placed design to about 53%. The floorplan check
 holds the placed utilization to 52% within 2 points.
 
@@ -53,16 +54,16 @@ band             y (um)                contents
 south macro row  7.56 to 227.33        accumulators 0 and 1 (``MX``), x 4.88 to 1,415.65
 lane channel     227.33 to 347.76      lanes 0 and 1 under their accumulators' pins
 replica row      347.76 to 567.53      replica banks 0 and 1 (``MX``), either side of the keep-out
-middle band      567.53 to 1,016.82    received input and features, keep-out, rotator, peak, sequencer
-replica row      1,016.82 to 1,236.59  replica banks 2 and 3 (``R0``)
-lane channel     1,236.59 to 1,357.02  lanes 2 and 3
-north macro row  1,357.02 to 1,576.79  accumulators 2 and 3 (``R0``)
+middle band      567.53 to 1,028.16    received input and features, keep-out, rotator, peak, sequencer
+replica row      1,028.16 to 1,247.93  replica banks 2 and 3 (``R0``)
+lane channel     1,247.93 to 1,368.36  lanes 2 and 3
+north macro row  1,368.36 to 1,588.13  accumulators 2 and 3 (``R0``)
 east region      x 1,455.65 and up     canceller and NCO, replica input, delay request, APB registers
 ===============  ====================  ===============================================================
 
 The accumulators sit flush with the west edge of the core, 40 um apart. The
-east region starts one halo (40 um) east of accumulator 1 and is 610 um wide
-over the full height, about 0.97 mm2 for the canceller's 20,000 or so cells.
+east region starts one halo (40 um) east of accumulator 1 and is 626 um wide
+over the full height, about 1.0 mm2 for the canceller's 20,000 or so cells.
 
 The replica banks flank the keep-out: banks 0 and 2 end at its west edge and
 banks 1 and 3 start at its east edge, so the gap under the keep-out is its own
@@ -94,7 +95,7 @@ Keep-out
 --------
 
 The process monitor needs 150 x 150 um at half the die height, centred a third
-of the way in from the west edge: (613.64, 718.80) to (763.64, 868.80). It has
+of the way in from the west edge: (618.92, 724.47) to (768.92, 874.47). It has
 a placement blockage, no rows (41 rows are cut around it), and routing
 blockages on Metal1, Metal2 and Metal3. The Metal1 rails stop at its edges,
 and the grid puts no via stack into it, because via stacks land only on rails.
@@ -106,10 +107,10 @@ Pins
 =====  ===========================================  ====  ======  ===================================
 edge   ports                                        pins  layer   span
 =====  ===========================================  ====  ======  ===================================
-west   ``rx_valid``, ``rx_i``, ``rx_q``             25    Metal3  middle band, y 567.53 to 1,016.82
+west   ``rx_valid``, ``rx_i``, ``rx_q``             25    Metal3  middle band, y 567.53 to 1,028.16
 east   ``can_valid``, ``can_i``, ``can_q``          25    Metal3  full height
-north  ``rep_*``, ``dly_*``                         47    Metal2  east region, x 1,455.65 to 2,065.92
-south  APB, scan, ``rst_n``, ``pclk``, ``presetn``  91    Metal2  east region, x 1,455.65 to 2,065.92
+north  ``rep_*``, ``dly_*``                         47    Metal2  east region, x 1,455.65 to 2,081.76
+south  APB, scan, ``rst_n``, ``pclk``, ``presetn``  91    Metal2  east region, x 1,455.65 to 2,081.76
 south  ``clk``                                      1     Metal2  gap between accumulators, x 710.40
 =====  ===========================================  ====  ======  ===================================
 

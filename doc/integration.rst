@@ -2,20 +2,20 @@ Integration notes
 =================
 
 These notes are for you if you place ``pcec`` in the modem chip. The block is
-one flat hard macro, 2,065.92 x 1,587.60 um, on IHP SG13G2 with Metal1 to
+one flat hard macro, 2,081.76 x 1,598.94 um, on IHP SG13G2 with Metal1 to
 TopMetal1. Its function, ports and registers are in ``doc/plan.rst`` and
 ``doc/interface.rst``, and its floorplan in ``doc/floorplan.rst``.
 
 Views
 -----
 
-``make final`` writes the hand-off views under ``build/pcec/final/``: the GDS,
-the netlist, the DEF, and ``make views`` the LEF abstract, a Liberty timing
-view for each corner and the SPEF. The constraints are
+``make final`` and ``make eco`` write the hand-off views under
+``build/pcec/final/``: the GDS, the netlist and the DEF. The constraints are
 ``constraints/pcec_func.sdc`` and ``constraints/pcec_shift.sdc``, which source
-``constraints/pcec_interfaces.sdc``. Each Liberty view is written in a
-session with only its own corner loaded, so that the fast view carries the
-fast clock-to-output delays.
+``constraints/pcec_interfaces.sdc``. The LEF abstract, the Liberty timing views
+and the SPEF are not built yet. When they are, each Liberty view must be
+written in a session with only its own corner loaded, so that the fast view
+carries the fast clock-to-output delays.
 
 Pins and keep-out
 -----------------
@@ -29,8 +29,8 @@ north      ``rep_*``, ``dly_*``                                     Metal2
 south      APB, scan, ``clk``, ``rst_n``, ``pclk``, ``presetn``     Metal2
 =========  =======================================================  =========================
 
-The process and aging monitor's keep-out lies at (613.64, 718.80) to
-(763.64, 868.80) um in the block's coordinates. It is free of cells and of
+The process and aging monitor's keep-out lies at (618.92, 724.47) to
+(768.92, 874.47) um in the block's coordinates. It is free of cells and of
 Metal1 to Metal3. The block's own wires cross it on Metal4 and above.
 
 Clocks and resets

@@ -7,5 +7,10 @@ foreach lef $env(SRAM_LEF) {
 }
 read_def $env(DEF)
 
-save_image -resolution 2.6 $env(PICTURE)
+# Draw at 2.6 um a pixel unless the caller asks for another scale
+set resolution 2.6
+if {[info exists env(PICTURE_RESOLUTION)]} {
+  set resolution $env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $env(PICTURE)
 puts "Picture: $env(PICTURE)"
