@@ -28,6 +28,9 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS ?=
 export HOLD_SLACK_MARGIN = 0.1
+# Repair slew to 10% under the limit. Sign-off extracts the wires afresh and
+# read 0.610 ns on two nets that the flow's own extraction had at 0.6.
+export SLEW_MARGIN = 10
 
 # Layers
 # TopMetal2 belongs to the chip, so signals and supply pins stop at TopMetal1.

@@ -34,6 +34,27 @@ proc net_driver {net} {
   return ""
 }
 
+# Return 1 if a clock gate drives the net through buffers. An SRAM must never
+# hang on such a leaf: its reads and writes would then stop with the gate.
+proc behind_clock_gate {net} {
+  for {set level 0} {$level < 64} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master findMTerm GATE] ne "NULL"} {
+      return 1
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 1
+}
+
 # Group the SRAM clock pins by SRAM
 set fanout_limit 8
 set sram_reach 150.0
@@ -85,6 +106,7 @@ dict for {sram_name iterms} $sram_pins {
     dict for {name leaf_clock} $leaf_nets {
       if {$leaf_clock ne $clock} continue
       if {$pass eq "own" && ![dict exists $own $name]} continue
+      if {[behind_clock_gate [$block findNet $name]]} continue
       set driver [net_driver [$block findNet $name]]
       if {$driver eq ""} continue
       set input [[$driver getInst] findITerm A]
