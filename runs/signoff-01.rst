@@ -1,7 +1,7 @@
 signoff-01: SRAMs on gated clock leaves
 =======================================
 
-The first whole sign-off run (commit ``9c2c2e5`` and the layout of
+The first whole sign-off run (configuration of commit ``51245e1``, layout of
 ``2b478d4``) passed lock, design, size, placement, bench, antenna, slack and
 clocks, but the workload failed on the final netlist, which stopped the power
 and IR-drop checks::

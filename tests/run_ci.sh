@@ -34,7 +34,7 @@ signoff_partial() {
 
 mkdir -p build/ci
 step model python3 model/test_model.py
-step signoff-function signoff_partial build/ci/function --only lock,design,bench,mutants
+step signoff-function signoff_partial build/ci/function --only lock,design,bench,coverage,mutants
 step flow make ci-flow
 step own-checks make test-checks
 step signoff-early signoff_partial build/ci/early --early build/pcec/results/ihp-sg13g2/pcec/base/3_place.def

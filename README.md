@@ -54,7 +54,7 @@ The test command, which CI runs on every landing, is:
     make ci
 
 It runs the model's self-checks, the sign-off function checks on the RTL
-(`signoff run signoff/pcec.toml --only lock,design,bench,mutants`), the flow
+(`signoff run signoff/pcec.toml --only lock,design,bench,coverage,mutants`), the flow
 through global placement with its checks (`make ci-flow`: synthesis, floorplan,
 placement, the placed-design checks in both modes, the equivalence proof of the
 placed netlist against the RTL, the floorplan check and the picture), the own
