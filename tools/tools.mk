@@ -39,3 +39,10 @@ CTS_TOOL_ARGS = -max_skew 0.4
 # Routing
 # The layout tool holds single nets to a layer range by a command of its own.
 ROUTE_TOOL_VARS = TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl
+
+# Simulation
+# The kit's cell models run without their timing, and the SRAM models need
+# FUNCTIONAL and a timescale, which they do not set. $(call SIM_RUN,TOP) is
+# followed by an argument file of sources and plusargs.
+SIM_THREADS ?= 4
+SIM_RUN = $(SIM_EXE) sim -nospecify --timescale 1ns/10ps -DFUNCTIONAL --threads $(SIM_THREADS) --top $(1) -f
