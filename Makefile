@@ -54,7 +54,8 @@ FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
 .PHONY: all synth die-size floorplan place equivalence check-floorplan picture test-checks \
-  ci ci-flow early clean FORCE cts grt route final eco power-sources trunk-report clock-report test-clock-checks test-route-checks final-picture
+  ci ci-flow early signoff clean FORCE cts grt route final eco power-sources trunk-report clock-report test-clock-checks test-route-checks final-picture \
+  scan-sim reset-sim test-sim-checks
 all: ci-flow
 
 # Remove a stage's database when its step or checks fail, so that the next
@@ -234,6 +235,28 @@ test-clock-checks: $(RESULTS)/6_final.gds
 	$(VIEW_ENV) $(CHECK_ENV) DEF=$(FINAL_DIR)/$(TOP).def SDC=$(FUNC_SDC) LAYOUT_RUN="$(LAYOUT_RUN)" \
 	  tests/clock_checks_test.sh $(BUILD)/tests/clock
 
+# Simulations of the final netlist, with the kit's cell and SRAM models
+CELL_MODELS = $(foreach f,sg13g2_udp sg13g2_stdcell,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/$(f).v)
+SRAM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(m).v)
+SIM_ENV = SIM_MODELS="$(CELL_MODELS) $(SRAM_MODELS)"
+SIM_BUILD = build/scan
+FINAL_NETLIST = $(FINAL_DIR)/$(TOP).v
+
+# Scan shift through the four chains
+scan-sim: $(FINAL_NETLIST)
+	$(SIM_ENV) SIM_RUN="$(call SIM_RUN,scan_shift_tb)" tests/scan_shift.sh $(FINAL_NETLIST) $(SIM_BUILD)/shift
+
+# Both resets from an unknown state, on the final netlist and on the RTL
+reset-sim: $(FINAL_NETLIST)
+	$(SIM_ENV) SIM_RUN="$(call SIM_RUN,reset_x_tb)" tests/reset_x.sh $(SIM_BUILD)/reset_netlist $(FINAL_NETLIST)
+	$(SIM_ENV) SIM_RUN="$(call SIM_RUN,reset_x_tb)" tests/reset_x.sh $(SIM_BUILD)/reset_rtl $(RTL_FILES)
+
+# The simulation checks on broken copies of the final netlist and the RTL
+test-sim-checks: $(FINAL_NETLIST)
+	$(SIM_ENV) SHIFT_RUN="$(call SIM_RUN,scan_shift_tb)" RESET_RUN="$(call SIM_RUN,reset_x_tb)" \
+	  RTL_FILES="$(RTL_FILES)" tests/sim_checks_test.sh $(FINAL_NETLIST) $(SIM_BUILD)/tests
+
 # Layout picture
 picture: $(RESULTS)/3_place.odb
 	@mkdir -p $(REPORTS)
@@ -261,6 +284,18 @@ ci-flow:
 	$(MAKE) equivalence
 	$(MAKE) check-floorplan
 	$(MAKE) picture
+
+# Whole sign-off from a clean checkout: the flow to GDS and its ECO, the own
+# checks that sign-off does not make, then the sign-off command itself
+signoff:
+	$(MAKE) ci-flow
+	$(MAKE) eco
+	$(MAKE) power-sources
+	$(MAKE) trunk-report
+	$(MAKE) clock-report
+	$(MAKE) scan-sim
+	$(MAKE) reset-sim
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
 
 clean:
 	rm -rf $(BUILD)
