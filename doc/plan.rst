@@ -464,6 +464,16 @@ earlier than cycle 1, so the first cancelled sample leaves at most
 ``48 - 1 + latency`` cycles after it. This holds the handover to 64 cycles for
 a latency of 17 cycles or less, which the canceller's pipeline must meet.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``7ddda9d``. The outline that 52% utilization
+gives from its netlist (47,956 cells with the scan flops, and the eight
+macros) is a die of 2,081.76 x 1,598.94 um (1.302:1), 3.329 mm2, with a core of
+2,072.16 x 1,583.82 um. From here on an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit. The open
+review findings S1, S5 and F6 (``doc/design_review.rst``) are such reasons.
+
 Floorplan
 ---------
 
