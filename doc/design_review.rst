@@ -95,9 +95,10 @@ Findings
      - Budget 150 ps at typical; a gate drives a buffer unless its flops sit
        close.
      - Sign-off ``clocks`` and ``electrical`` on the routed layout (run
-       ``route-01``): passes, worst clock-pin slew 79 ps at typical. All 100
-       clock gates drive a buffer. ``make clock-report``: insertion delay
-       2.05 ns on ``clk`` and 2.10 ns on ``pclk`` at the slow corner.
+       ``signoff-02``): pass. All 100 clock gates drive a buffer.
+       ``make clock-report`` (run ``route-02``): skew 0.275 ns and insertion
+       delay 2.14 ns on ``clk``, 0.191 ns and 2.03 ns on ``pclk``, at the slow
+       corner.
    * - S1
      - high
      - Tracking never corrects the replica delay. A range rate of 2 m/s moves

@@ -11,36 +11,44 @@ fed by an NCO-rotated replica. It is one flat level on IHP SG13G2 at 116 MHz
 
 ![Routed layout](doc/pcec_routed.png)
 
-The picture shows the routed layout of run `route-01` (`runs/README.rst`):
-the eight SRAMs in four rows around the process monitor's keep-out, the lanes
-in the channels between them, and the canceller in the eastern third.
+The picture shows the routed layout of run `route-02` (commit `0db0dad`,
+`runs/README.rst`): the eight SRAMs in four rows around the process monitor's
+keep-out, the lanes in the channels between them, and the canceller in the
+eastern third.
 
-**Status: not signed off.** The design is routed to GDS, and sign-off's
-placement, routing, antenna, slack, electrical and clock checks pass on it.
-The whole sign-off run, with DRC, LVS and IR drop, is the next work (see
-*Open items*).
+**Status: not signed off.** The whole sign-off run `signoff-02` on the routed
+layout passed every check, DRC and LVS included, but gave no SIGNOFF PASS:
+its pending list still held rows for checks that now pass, and the record of
+main figures (`runs/signoff.csv`) did not exist yet. The design review
+findings S1, S5 and F6 are functional gaps that stay open (see *Open items*).
 
 ## Targets and results
 
-| target | limit | measured | run, commit |
+Figures of the routed layout are sign-off's own, from run `signoff-02`
+(layout of commit `0db0dad`) unless the row names another run.
+
+| target | limit | measured | run |
 |---|---|---|---|
-| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | routed, setup slack +0.444 ns (sign-off) | `route-01` |
-| APB clock | 20 ns | routed, met (worst slack of all clocks +0.444 ns) | `route-01` |
-| scan shift | 40 ns | routed, setup slack +18.45 ns | `route-01` |
-| hold (slow and fast) | 0.05 ns | routed, +0.060 ns worst (fast corner, both modes) | `route-01` |
-| max transition | 0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical) | routed, 0.582 ns worst data (slow); 79 ps at clock pins (typical) | `route-01` |
-| skew, insertion delay | 0.6 ns, 2.7 ns | `clk` 0.196 ns and 2.05 ns, `pclk` 0.161 ns and 2.10 ns (`make clock-report`, slow corner) | `route-01` |
-| clock trunks | Metal4 and Metal5, double width and spacing | 361 trunk nets, none off the rule (`make trunk-report`) | `route-01` |
-| routing | no overflow, no DRC or antenna violation | 0, 0 and 0 (sign-off routing and antenna checks) | `route-01` |
-| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles | bench, CI run of `7ddda9d` |
-| throughput | 8 cycles per output | 8.00 | bench `workload`, `function-03`, `99b08ea` |
-| handover | 64 cycles | 53 worst | bench, CI run of `7ddda9d` |
-| LMS update | error of `n` updates the taps of `n + 2` | every checked sample bit-exact against the bench's model, spacings 8 to 13 | bench, CI run of `7ddda9d` |
-| cells | about 32,000 (the specification's limit: 64,000 planned) | 47,964 (synthesis, 12 taps), 57,012 routed without fill | `place-05`, `7ddda9d`; `route-01` |
-| utilization | 52% at the floorplan | 53% placed (outline from the 12-tap synthesis before S4), 55.5% routed | `place-05`, `7ddda9d`; `route-01` |
-| static IR drop | 3% per rail | not run by sign-off; the flow's estimate with its default feeds is 3.4% (VDD) and 4.4% (VSS) | `route-01` |
-| keep-out, pin sides, macro orientation, chains | as planned | all pass (`make check-floorplan`) | `place-05`, `7ddda9d` |
-| equivalence, placed netlist against RTL | equal | equal | `place-05`, `7ddda9d` |
+| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | setup slack +0.327 ns (func, slow) | `signoff-02` |
+| APB clock | 20 ns | met in the same run (worst of all clocks +0.327 ns) | `signoff-02` |
+| scan shift | 40 ns | setup slack +18.45 ns | `signoff-02` |
+| hold (slow and fast) | 0.05 ns uncertainty | +0.079 ns worst (fast corner, both modes) | `signoff-02` |
+| max transition | 0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical) | electrical and clocks checks pass; 65 ps at clock pins (typical) | `signoff-02` |
+| skew, insertion delay | 0.6 ns, 2.7 ns | `clk` 0.275 ns and 2.14 ns, `pclk` 0.191 ns and 2.03 ns (`make clock-report`, slow corner) | `route-02` |
+| clock trunks | Metal4 and Metal5, double width and spacing | 371 trunk nets, none off the rule (`make trunk-report`) | `route-02` |
+| routing | no overflow, no DRC or antenna violation | overflow 0; routing and antenna checks pass | `signoff-02` |
+| static IR drop | 3% per rail | 0.045% (0.54 mV), fed at 200 um crossings; power 20.1 mW on the workload | `signoff-02` |
+| DRC, LVS | clean | DRC 0 violations (kit deck with extra rules); LVS passes | `signoff-02` |
+| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles, also on both netlists | `signoff-02` |
+| throughput | 8 cycles per output | 8.00 | bench `workload`, `signoff-02` |
+| handover | 64 cycles | 53 worst | `signoff-02` |
+| LMS update | error of `n` updates the taps of `n + 2` | every checked sample bit-exact against the bench's model, spacings 8 to 13 | `signoff-02` |
+| cells | about 32,000 (the specification's limit: 64,000 planned) | 47,956 synthesized (12 taps), 57,248 routed without fill | `route-02` |
+| utilization | 52% at the floorplan | 52.07% at the floorplan, 55% routed | `route-02` |
+| keep-out, pin sides, macro orientation, chains | as planned | all pass (`make check-floorplan`); chains of 1,361, 1,361, 1,361 and 1,359 flops shift bit for bit (`make scan-sim`) | `route-02` |
+| no unknown output after reset | four-state | none on the final netlist and the RTL (`make reset-sim`) | `route-02` |
+| equivalence | equal | placed netlist proved equal to the RTL; final netlist passes sign-off's equiv and rtl checks | `route-02`, `signoff-02` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 97.3% and 96.0%; 26 of 30 and 17 of 20 caught | `signoff-02` |
 
 ## Building and testing
 
@@ -77,6 +85,15 @@ and insertion delay, `make test-clock-checks` runs both checks on broken
 copies, `make test-route-checks` does the same for the routed stage checks,
 and `make final-picture` draws the layout. The clock tree, routing
 and ECO are described in `doc/floorplan.rst`.
+`make scan-sim` shifts a pattern through every scan chain of the final
+netlist, `make reset-sim` runs the four-state reset simulation, and
+`make test-sim-checks` shows both failing on broken inputs. `make power-sources`
+writes the IR-drop feed points (`signoff/pcec_power.toml`) from the final DEF.
+
+`make signoff` rebuilds everything from a clean checkout to GDS, with the ECO,
+runs these scripts and then the whole sign-off run (about 30 minutes). It is
+not part of CI.
+
 `python3 model/gen_cases.py` regenerates the test vectors in `tests/cases/`.
 
 `build/` holds every output. Point it at a cache folder if you want results to
@@ -93,15 +110,24 @@ survive a fresh checkout.
 - `runs/README.rst`: the table of runs and their records.
 - `tools/README.rst`: tool versions and which tool runs each step.
 
+## RTL freeze
+
+The RTL is frozen at commit `7ddda9d` (`doc/plan.rst`, *RTL freeze*). The
+outline that 52% gives from its netlist is 2,081.76 x 1,598.94 um (1.302:1),
+3.329 mm2. A later RTL change names its reason (a report, a review finding or
+a failing test) in its commit.
+
 ## Open items
 
-- Sign-off's DRC, LVS, IR drop, power, grid, macros and the netlist checks
-  have not run on the routed layout yet. `signoff/pending` lists them.
-- Design review cases S1 (no delay tracking in tracking) and S5
-  (complex-gain seed) are not built.
-- The cell count is 47,964 at 12 taps, above the 32,000 that the requirements
+- Design review findings S1 (no delay tracking in tracking), S5 (complex-gain
+  seed at the handover) and F6 (frequency seed biased by echo taps near the
+  main tap) are open, and stand in `signoff/pending`. Each needs an RTL change
+  under the freeze rule.
+- The cell count is 47,956 at 12 taps, above the 32,000 that the requirements
   expect. 12 taps is the smallest allowed size, and the taps set only a small
   part of the area (46,747 cells at 16 taps), because the canceller's
   multipliers stay the same (`runs/place-03.rst`).
-- Coverage is not yet in CI. Mutants are: 26 of 30 caught over all modules and
-  17 of 20 in control logic (`runs/README.rst`).
+- No LEF abstract, Liberty timing views or SPEF are written yet for the
+  hand-off (`doc/integration.rst`).
+- The record check needs `runs/signoff.csv`, which a whole run with
+  `--record` writes; none has been recorded yet.
