@@ -55,7 +55,7 @@ FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 .PHONY: all synth die-size floorplan place equivalence check-floorplan picture test-checks \
   ci ci-flow early signoff clean FORCE cts grt route final eco power-sources trunk-report clock-report test-clock-checks test-route-checks final-picture \
-  scan-sim reset-sim test-sim-checks
+  scan-sim reset-sim test-sim-checks views
 all: ci-flow
 
 # Remove a stage's database when its step or checks fail, so that the next
@@ -201,6 +201,30 @@ clock-report: $(RESULTS)/6_final.gds
 	@mkdir -p $(REPORTS)
 	$(VIEW_ENV) $(CHECK_ENV) DEF=$(FINAL_DIR)/$(TOP).def SDC=$(FUNC_SDC) REPORT=$(REPORTS)/clock_arrivals.rpt \
 	  $(LAYOUT_RUN) flow/clock_report.tcl
+
+# Hand-off views of the final layout: abstract, parasitics, a timing view of
+# each corner in a session of its own, and copies of the netlist, GDS and
+# constraints. The timing views read the functional constraints without their
+# input driving cell, which would otherwise be counted into every arc. The
+# newer of the final and ECO databases is the one that the final folder holds.
+VIEWS_DIR = $(BUILD)/views
+VIEWS_SDC_DIR = $(BUILD)/views_sdc
+FINAL_DATABASE = $(firstword $(shell ls -t $(ECO_RESULTS)/6_final.odb $(RESULTS)/6_final.odb 2>/dev/null))
+TYP_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+HANDOFF_ENV = TOP=$(TOP) DATABASE=$(FINAL_DATABASE) VIEWS=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SDC=$(VIEWS_SDC_DIR)/$(notdir $(FUNC_SDC))
+
+views: $(RESULTS)/6_final.gds
+	@rm -rf $(VIEWS_DIR) $(VIEWS_SDC_DIR)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_SDC_DIR)
+	for sdc in $(SDC_FILES); do sed '/set_driving_cell/d' $$sdc > $(VIEWS_SDC_DIR)/$$(basename $$sdc); done
+	$(HANDOFF_ENV) $(LAYOUT_RUN) flow/write_handoff_layout.tcl
+	$(HANDOFF_ENV) CORNER=slow_1p08V_125C LIB_FILES="$(SLOW_LIBERTY)" $(LAYOUT_RUN) flow/write_handoff_timing.tcl
+	$(HANDOFF_ENV) CORNER=typ_1p20V_25C LIB_FILES="$(TYP_LIBERTY)" $(LAYOUT_RUN) flow/write_handoff_timing.tcl
+	$(HANDOFF_ENV) CORNER=fast_1p32V_m40C LIB_FILES="$(FAST_LIBERTY)" $(LAYOUT_RUN) flow/write_handoff_timing.tcl
+	cp $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).gds $(SDC_FILES) $(VIEWS_DIR)/
+	@ls -l $(VIEWS_DIR)
 
 # Equivalence of the placed netlist with the RTL, in functional mode
 EQUIV_DIR = $(BUILD)/equivalence

@@ -9,13 +9,49 @@ TopMetal1. Its function, ports and registers are in ``doc/plan.rst`` and
 Views
 -----
 
-``make final`` and ``make eco`` write the hand-off views under
-``build/pcec/final/``: the GDS, the netlist and the DEF. The constraints are
-``constraints/pcec_func.sdc`` and ``constraints/pcec_shift.sdc``, which source
-``constraints/pcec_interfaces.sdc``. The LEF abstract, the Liberty timing views
-and the SPEF are not built yet. When they are, each Liberty view must be
-written in a session with only its own corner loaded, so that the fast view
-carries the fast clock-to-output delays.
+``make views`` writes the hand-off views of the final layout into
+``build/pcec/views/``. It reads the newer of the final databases of
+``make final`` and ``make eco``, which is the layout in ``build/pcec/final/``,
+and takes about a minute.
+
+=================================================  ======================================================
+file                                               content
+=================================================  ======================================================
+``pcec.lef``                                       abstract: the 2,081.76 x 1,598.94 um outline, the 191
+                                                   pins with their shapes, and obstructions on Metal1 to
+                                                   TopMetal1
+``pcec_slow_1p08V_125C.lib``                       timing view at the slow corner
+``pcec_typ_1p20V_25C.lib``                         timing view at the typical corner
+``pcec_fast_1p32V_m40C.lib``                       timing view at the fast corner
+``pcec.spef``                                      extracted parasitics of the routed layout
+``pcec.v``                                         final netlist
+``pcec.gds``                                       final GDS
+``pcec_func.sdc``, ``pcec_shift.sdc``              constraints of the functional and scan shift modes
+``pcec_interfaces.sdc``                            port budgets and limits, which both modes source
+=================================================  ======================================================
+
+Each Liberty view is written in a session with only its own corner's cell
+and SRAM libraries loaded, so that the fast view carries the fast
+clock-to-output delays. From ``clk`` to ``can_i[0]``, at the smallest slew and
+load, the slow view gives 2.57 ns, the typical view 1.63 ns and the fast view
+1.09 ns. The views hold the functional mode with the built clock tree and
+the extracted wires, and only the slow view carries the 7% aging derate. They
+are written from a copy of the constraints without ``set_driving_cell``,
+because the model would otherwise count the driving cell into every arc.
+Your own constraints set the drivers at the chip. The views leave out the
+exceptions between ``clk`` and ``pclk``, so they can be tighter than the
+block's own constraints on paths that cross between the two clocks.
+
+The kit's extraction rules hold one model, so the one SPEF serves all three
+corners.
+
+The abstract leaves Metal1 to Metal3 open over the keep-out, so that you can
+reach the monitor there. The block's routing blockages on those layers are
+taken out of the abstract only. Metal4, Metal5 and TopMetal1 are obstructed
+over most of it by the block's own wires and straps.
+
+``pcec_interfaces.sdc`` sources the sign-off helper ``/opt/signoff/sdc.tcl``
+for the mean clock arrival that the port budgets count from.
 
 Pins and keep-out
 -----------------

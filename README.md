@@ -89,6 +89,10 @@ and ECO are described in `doc/floorplan.rst`.
 netlist, `make reset-sim` runs the four-state reset simulation, and
 `make test-sim-checks` shows both failing on broken inputs. `make power-sources`
 writes the IR-drop feed points (`signoff/pcec_power.toml`) from the final DEF.
+`make views` writes the hand-off views of the final layout (LEF abstract,
+Liberty timing views at the slow, typical and fast corners, SPEF, netlist,
+GDS and constraints) into `build/pcec/views/`, as `doc/integration.rst`
+describes.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the ECO,
 runs these scripts and then the whole sign-off run (about 30 minutes). It is
@@ -127,7 +131,5 @@ a failing test) in its commit.
   expect. 12 taps is the smallest allowed size, and the taps set only a small
   part of the area (46,747 cells at 16 taps), because the canceller's
   multipliers stay the same (`runs/place-03.rst`).
-- No LEF abstract, Liberty timing views or SPEF are written yet for the
-  hand-off (`doc/integration.rst`).
 - The record check needs `runs/signoff.csv`, which a whole run with
   `--record` writes; none has been recorded yet.
