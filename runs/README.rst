@@ -21,6 +21,8 @@ cts-01         --          global route    +0.441     0          met    -0.633  
 route-01       --          final, ECO      +0.444     0          met    +0.060    0      0             57,012 cells, 1,793,181 (55%)
 signoff-01     2b478d4     whole sign-off  --         --         --     --        --     --            stopped: SRAMs on gated clock leaves
 route-02       0db0dad     final, ECO      +0.327     0          +18.4  +0.079    0      0             57,248 cells, 1,795,859 (55%)
+signoff-02     0db0dad     whole sign-off  +0.327     0          +18.4  +0.079    0      0             all checks pass; stale pending rows
+signoff-03     a151142     whole sign-off  +0.327     0          +18.4  +0.079    0      0             29 pass; record lacked 4 figures
 =============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
 
 Run place-05 is the flow of a CI run from a fresh clone (``make ci``, 12
@@ -50,5 +52,6 @@ Records
 - ``equivalence-01.rst``: the proof that ran out at 12 taps.
 - ``signoff-01.rst``: SRAMs hung on gated clock leaves, found by the workload on the final netlist.
 - ``signoff-02.rst``: the whole sign-off run of the routed layout.
+- ``signoff-03.rst``: every check passes but the record.
 - ``cts-01.rst``: the SRAMs on the register tree, and ``pclk`` balanced for scan shift.
 - ``route-01.rst``: trunk layers, and the scan enable tree that case analysis hid.

@@ -16,11 +16,12 @@ The picture shows the routed layout of run `route-02` (commit `0db0dad`,
 keep-out, the lanes in the channels between them, and the canceller in the
 eastern third.
 
-**Status: not signed off.** The whole sign-off run `signoff-02` on the routed
-layout passed every check, DRC and LVS included, but gave no SIGNOFF PASS:
-its pending list still held rows for checks that now pass, and the record of
-main figures (`runs/signoff.csv`) did not exist yet. The design review
-findings S1, S5 and F6 are functional gaps that stay open (see *Open items*).
+**Status: not signed off.** The last whole sign-off run, `signoff-03`,
+passed all 29 checks that apply, DRC and LVS included, and failed only the
+record check, because `runs/signoff.csv` lacked four figures of the
+constraint checks. Those have since been recorded, and no whole run has been
+made after that. The design review findings S1, S5 and F6 are functional gaps
+that stay open (see *Open items*).
 
 ## Targets and results
 
@@ -131,5 +132,6 @@ a failing test) in its commit.
   expect. 12 taps is the smallest allowed size, and the taps set only a small
   part of the area (46,747 cells at 16 taps), because the canceller's
   multipliers stay the same (`runs/place-03.rst`).
-- The record check needs `runs/signoff.csv`, which a whole run with
-  `--record` writes; none has been recorded yet.
+- The next whole run (`make signoff`) should end in SIGNOFF PASS at the
+  specification's limits; it has not been run since the record was completed
+  (`runs/signoff-03.rst`).
