@@ -81,3 +81,9 @@ max = 20
 [[goal]]
 figure = "bench_max_handover_cycles"
 max = 64
+
+# Outline frozen with the RTL: 2,081.76 x 1,598.94 um, 1.3:1 at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3328600
+max = 3328610
