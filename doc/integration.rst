@@ -2,96 +2,321 @@ Integration notes
 =================
 
 These notes are for you if you place ``pcec`` in the modem chip. The block is
-one flat hard macro, 2,081.76 x 1,598.94 um, on IHP SG13G2 with Metal1 to
-TopMetal1. Its function, ports and registers are in ``doc/plan.rst`` and
-``doc/interface.rst``, and its floorplan in ``doc/floorplan.rst``.
+one flat hard macro, 2,081.76 x 1,598.94 um, on IHP SG13G2. It uses Metal1 to
+TopMetal1, and TopMetal2 is left to the chip. Its function, ports and
+registers are in ``doc/plan.rst`` and ``doc/interface.rst``, and its
+floorplan in ``doc/floorplan.rst``.
+
+The figures below come from run ``views-01``, which wrote the views from the
+routed layout of commit ``0db0dad`` (run ``route-02``), unless another run is
+named. They will change when the layout is rebuilt, and ``make views`` writes
+them again.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the final layout into
-``build/pcec/views/``. It reads the newer of the final databases of
-``make final`` and ``make eco``, which is the layout in ``build/pcec/final/``,
-and takes about a minute.
+``build/pcec/views/`` in about a minute. It reads the newer of the final
+databases of ``make final`` and ``make eco``, which is the layout in
+``build/pcec/final/``.
 
-=================================================  ======================================================
-file                                               content
-=================================================  ======================================================
-``pcec.lef``                                       abstract: the 2,081.76 x 1,598.94 um outline, the 191
-                                                   pins with their shapes, and obstructions on Metal1 to
-                                                   TopMetal1
-``pcec_slow_1p08V_125C.lib``                       timing view at the slow corner
-``pcec_typ_1p20V_25C.lib``                         timing view at the typical corner
-``pcec_fast_1p32V_m40C.lib``                       timing view at the fast corner
-``pcec.spef``                                      extracted parasitics of the routed layout
-``pcec.v``                                         final netlist
-``pcec.gds``                                       final GDS
-``pcec_func.sdc``, ``pcec_shift.sdc``              constraints of the functional and scan shift modes
-``pcec_interfaces.sdc``                            port budgets and limits, which both modes source
-=================================================  ======================================================
+===================================  =============================================================
+file                                 content
+===================================  =============================================================
+``pcec.lef``                         abstract: outline, 189 signal pins, the supply straps as
+                                     pins, obstructions on Metal1 to TopMetal1
+``pcec_slow_1p08V_125C.lib``         timing view at the slow corner
+``pcec_typ_1p20V_25C.lib``           timing view at the typical corner
+``pcec_fast_1p32V_m40C.lib``         timing view at the fast corner
+``pcec_func_CORNER.sdc``             constraints of the functional mode at each of the three
+                                     corners
+``pcec_shift_CORNER.sdc``            constraints of the scan shift mode at the slow and fast
+                                     corners
+``pcec.spef``                        extracted parasitics of the routed layout
+``pcec.v``                           final netlist
+``pcec.gds``                         final GDS
+``clock_trunks.rpt``                 layers, width and spacing of every clock trunk net
+``pins.rst``                         the pin tables of this document, from the database
+===================================  =============================================================
 
-Each Liberty view is written in a session with only its own corner's cell
-and SRAM libraries loaded, so that the fast view carries the fast
-clock-to-output delays. From ``clk`` to ``can_i[0]``, at the smallest slew and
-load, the slow view gives 2.57 ns, the typical view 1.63 ns and the fast view
-1.09 ns. The views hold the functional mode with the built clock tree and
-the extracted wires, and only the slow view carries the 7% aging derate. They
-are written from a copy of the constraints without ``set_driving_cell``,
-because the model would otherwise count the driving cell into every arc.
-Your own constraints set the drivers at the chip. The views leave out the
-exceptions between ``clk`` and ``pclk``, so they can be tighter than the
-block's own constraints on paths that cross between the two clocks.
+``make update-views`` also copies the abstract and the three timing views to
+``views/``, where they are committed. Their first line names the script and
+the last commit that changed the layout's inputs (``rtl``, ``constraints``,
+``flow``, ``tools`` and the Makefile). Where the layout was built from an
+older checkout, give its commit with ``LAYOUT_COMMIT``::
 
-The kit's extraction rules hold one model, so the one SPEF serves all three
-corners.
+  make update-views LAYOUT_COMMIT=0db0dad
 
-The abstract leaves Metal1 to Metal3 open over the keep-out, so that you can
-reach the monitor there. The block's routing blockages on those layers are
-taken out of the abstract only. Metal4, Metal5 and TopMetal1 are obstructed
-over most of it by the block's own wires and straps.
+Sign-off compares the committed views with the ones in ``build/pcec/views/``
+(its ``rebuilt`` check), so the views must be written again and committed
+whenever the layout changes.
 
-``pcec_interfaces.sdc`` sources the sign-off helper ``/opt/signoff/sdc.tcl``
-for the mean clock arrival that the port budgets count from.
+Timing views
+~~~~~~~~~~~~
 
-Pins and keep-out
------------------
+Each timing view is written in a session with only its own corner's cell
+and SRAM libraries loaded, so the fast view carries the fast delays. The
+views hold the functional mode with the built clock tree and the extracted
+wires. They are written without the input driving cell, which the model
+would otherwise count into every arc, so your own constraints set the
+drivers.
 
-=========  =======================================================  =========================
-edge       pins                                                     layer
-=========  =======================================================  =========================
-west       ``rx_valid``, ``rx_i``, ``rx_q``                         Metal3
-east       ``can_valid``, ``can_i``, ``can_q``                      Metal3
-north      ``rep_*``, ``dly_*``                                     Metal2
-south      APB, scan, ``clk``, ``rst_n``, ``pclk``, ``presetn``     Metal2
-=========  =======================================================  =========================
+Every delay and check in the views already carries the block's derates. Late
+delays are multiplied by 1.12 at the slow corner (5% on-chip variation and
+7% end-of-life aging) and by 1.05 at the typical and fast corners, and early
+delays by 0.95. Set the derate of the ``pcec`` instance to 1.0 in your own
+timing to avoid counting them twice. The setup and hold values leave out
+clock uncertainty, which your constraints add.
 
-The process and aging monitor's keep-out lies at (618.92, 724.47) to
-(768.92, 874.47) um in the block's coordinates. It is free of cells and of
-Metal1 to Metal3. The block's own wires cross it on Metal4 and above.
+The views differ from the functional mode in three places:
 
-Clocks and resets
------------------
+- ``scan_en`` is timed as a signal, because it switches between shift and
+  capture while the clocks run. ``test_mode`` is held at 0 and has no arc.
+- ``rst_n`` and ``presetn`` have recovery and removal arcs at their reset
+  synchronizers in place of the block's 8 ns bound on the reset wires.
+- The bounds on the paths between ``clk`` and ``pclk`` are left out, so the
+  views can be tighter than the block's constraints on paths that cross.
+
+``paddr[1:0]`` are not read, because the registers are word-aligned, and have
+no arc either. The kit's extraction rules hold one model, so one SPEF serves
+all three corners.
+
+``make views`` reads each view back and fails if a port lacks an arc of its
+kind: setup and hold for an input, clock to output for an output, recovery
+and removal for a reset and the insertion delay for a clock. It then checks
+that the same test refuses a copy of the slow view without the hold arc of
+``rx_valid``.
+
+Constraints
+~~~~~~~~~~~
+
+The hand-off constraints stand alone. They hold the block's clocks,
+uncertainty, case analysis, drivers, loads, transition limits, derates,
+port budgets and exceptions for one mode and one corner, as the timer holds
+them on the final layout. Each budget counts from the clock arrival at a
+reference register that the block's own constraints pick on the built tree,
+near the mean of that clock's registers. The file names that register and
+gives its arrival at the corner. ``make views`` times every port with the
+block's constraints and with the hand-off file, and fails on any difference
+over 0.5 ps. In ``views-01`` all 187 timed ports agreed at every mode and
+corner, with a largest difference of 0.0000 ns.
+
+Ports
+-----
+
+Pins
+~~~~
+
+The pins below are those of the ``views-01`` layout. Their placement along
+each edge will change before the layout is frozen, so take the current table
+from ``make pin-table``, which prints it from the final database.
+
+=================  ====  =====  ======  ======================  =====================
+interface          pins  edge   layer   span (um)               pitch (um)
+=================  ====  =====  ======  ======================  =====================
+received samples   25    west   Metal3  y 677.46 to 842.10      0.84 min, 1.68 median
+cancelled samples  25    east   Metal3  y 691.74 to 797.58      0.84 min, 0.84 median
+replica            22    north  Metal2  x 1,468.32 to 1,634.40  0.96 min, 2.88 median
+delay request      25    north  Metal2  x 1,455.84 to 1,479.84  0.96 min, 0.96 median
+APB                78    south  Metal2  x 1,455.84 to 2,076.96  0.96 min, 0.96 median
+scan               10    south  Metal2  x 1,531.68 to 2,014.56  0.96 min, 0.96 median
+clocks and resets  4     south  Metal2  x 710.40 to 1,530.72    21.12 min, 34.56 median
+=================  ====  =====  ======  ======================  =====================
+
+=======  =====  ======  ================
+pin      edge   layer   centre (um)
+=======  =====  ======  ================
+clk      south  Metal2  (710.40, 1.00)
+rst_n    south  Metal2  (1,530.72, 0.36)
+pclk     south  Metal2  (1,475.04, 0.36)
+presetn  south  Metal2  (1,496.16, 0.36)
+=======  =====  ======  ================
+
+``clk`` enters under the gap between accumulators 0 and 1, so its trunk runs
+north beside the keep-out. Every other pin lies on the part of an edge that
+no macro covers.
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+The table gives the worst arc of each interface in the ``views-01`` views, at
+the smallest slew and load of each table. Setup and hold are times before and
+after the clock edge at the block's clock pin. Clock to output counts from
+that edge, late for your setup and early for your hold.
+
+====================================  ======  =============  =========  =========  =========
+ports                                 clock   arc            slow (ns)  typ (ns)   fast (ns)
+====================================  ======  =============  =========  =========  =========
+``rx_*``                              clk     setup          0.118      0.008      -0.006
+``rx_*``                              clk     hold           1.362      0.786      0.528
+``rep_valid``, ``rep_i``, ``rep_q``   clk     setup          0.266      0.114      0.058
+``rep_valid``, ``rep_i``, ``rep_q``   clk     hold           1.159      0.677      0.451
+``rep_ready``                         clk     output, late   2.805      1.656      1.101
+``rep_ready``                         clk     output, early  2.344      1.477      0.981
+``dly_*``                             clk     output, late   3.049      1.808      1.200
+``dly_*``                             clk     output, early  2.130      1.353      0.903
+``can_*``                             clk     output, late   3.642      2.166      1.434
+``can_*``                             clk     output, early  2.142      1.362      0.910
+APB inputs                            pclk    setup          2.139      1.211      0.761
+APB inputs                            pclk    hold           1.290      0.752      0.513
+APB outputs                           pclk    output, late   2.509      1.478      0.999
+APB outputs                           pclk    output, early  1.905      1.198      0.812
+``scan_en``                           clk     setup          4.920      2.944      1.929
+``scan_en``, ``scan_in``              clk     hold           1.220      0.714      0.491
+``scan_en``                           pclk    setup          4.578      2.722      1.769
+``scan_in[3]``                        pclk    hold           1.137      0.660      0.455
+``scan_out``                          clk     output, late   3.462      2.061      1.373
+``scan_out``                          clk     output, early  2.462      1.559      1.037
+``rst_n``                             clk     recovery       -1.066     -0.691     -0.468
+``rst_n``                             clk     removal        1.387      0.821      0.555
+``presetn``                           pclk    recovery       -0.976     -0.632     -0.441
+``presetn``                           pclk    removal        1.291      0.760      0.527
+====================================  ======  =============  =========  =========  =========
+
+A negative recovery time means that a release may come that long after the
+edge. A release must therefore avoid the window from 1.066 to 1.387 ns after
+each ``clk`` edge at the slow corner. The block does not depend on it,
+because both resets are released through synchronizers, and a release inside
+the window only delays the end of reset by one cycle.
+
+Clocks
+------
 
 ``clk`` (116 MHz) and ``pclk`` (50 MHz) are asynchronous. Every crossing
-between them is synchronized inside the block. ``rst_n`` and ``presetn`` may be
-asserted asynchronously and are released through synchronizers. In scan shift
-(``test_mode`` and ``scan_en`` at 1) both clocks run at 25 MHz from the same
-source and both resets are held high. Four scan chains run from
-``scan_in[3:0]`` to ``scan_out[3:0]``. Chain 3 starts with the ``pclk`` flops,
-so ``scan_in[3]`` is timed against ``pclk`` and the other scan ports against
-``clk``.
+between them is synchronized inside the block.
 
-Port budgets count from the mean clock arrival at the block's registers. The
-block's insertion delay at the slow corner must be added to the chip's own
-clock latency when you balance the block against its neighbours.
+==============================  ==============  ==============  ==============
+figure                          slow            typical         fast
+==============================  ==============  ==============  ==============
+``clk`` insertion, min to max   1.395 to 1.973  0.889 to 1.173  0.596 to 0.783
+``pclk`` insertion, min to max  1.405 to 1.902  0.888 to 1.142  0.608 to 0.766
+``clk`` mean arrival            1.805           1.111           0.740
+``pclk`` mean arrival           1.818           1.115           0.754
+==============================  ==============  ==============  ==============
+
+All figures are in ns. The insertion delays are the views' clock tree arcs at
+the smallest input slew. The mean arrivals are those over each clock's
+registers in the functional constraints, derates included. At the slow
+corner ``make clock-report`` measured a skew of 0.275 ns over the 4,979
+clock pins of ``clk`` (16 of them SRAMs), and 0.191 ns over the 480 of
+``pclk``, with the latest late arrival at 2.135 ns. Sign-off run
+``signoff-02`` gave a skew of 0.250 ns and a latency of 1.857 ns. The limits
+are 0.6 ns and 2.7 ns.
+
+The port budgets of ``doc/plan.rst`` count from the clock arrival at the
+block's registers, not from the clock pin. Balance your tree so that your
+registers that face the block see the edge when the block's registers do,
+that is, give the ``pcec`` clock pins the block's insertion delay as latency.
+A budget is then the time between your launching edge and the block's pin
+(3.9 ns for received samples, 4.3 ns for the replica, 3.5 ns for cancelled
+samples, 3.9 ns for the delay request and ``rep_ready``, 9 ns each way on
+APB).
+
+Resets and modes
+----------------
+
+===========  =============  ===========  ==============================  ==========================
+mode         ``test_mode``  ``scan_en``  clocks                          resets
+===========  =============  ===========  ==============================  ==========================
+functional   0              0            116 and 50 MHz, asynchronous    asserted at any time,
+                                                                         released through
+                                                                         synchronizers
+scan shift   1              1            both 25 MHz from one source     both held high
+===========  =============  ===========  ==============================  ==========================
+
+In the functional mode you may assert ``rst_n`` and ``presetn`` at any time,
+alone or together, without a clock. Each is released through a two-flop
+synchronizer on its own clock, so the domain leaves reset two edges after the
+release. The first received sample is accepted in the cycle after that, and
+the first APB access completes normally two ``pclk`` edges after
+``presetn`` rises. ``doc/interface.rst`` says what each reset does alone.
+Hold ``test_mode`` at 0 throughout.
+
+For scan shift, set ``test_mode`` and ``scan_en`` to 1 and hold both resets
+high before you start the clocks. ``test_mode`` bypasses the reset
+synchronizers, so the reset pins reach every flop directly. Both clocks must
+come from one tester clock with one waveform, because chain 3 passes from
+``pclk`` to ``clk`` flops through a lockup latch.
+
+=================  ==================  =====  ==========================================
+in                 out                 flops  order
+=================  ==================  =====  ==========================================
+``scan_in[0]``     ``scan_out[0]``     1,361  ``clk`` flops
+``scan_in[1]``     ``scan_out[1]``     1,361  ``clk`` flops
+``scan_in[2]``     ``scan_out[2]``     1,361  ``clk`` flops
+``scan_in[3]``     ``scan_out[3]``     1,359  479 ``pclk`` flops, a lockup latch, then
+                                              ``clk`` flops
+=================  ==================  =====  ==========================================
+
+The lengths are traced from the final netlist of ``0db0dad`` by
+``tests/scan_chains.tcl``. Every chain ends on a ``clk`` flop, so
+``scan_in[3]`` is timed against ``pclk`` and the other scan ports against
+``clk``.
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are vertical TopMetal1 straps, 3.28 um
-wide, one pair every 75.6 um across the whole height. The chip's TopMetal2
-straps must cross them horizontally at a pitch of 200 um or less, with a via
-at every crossing. The block's static IR-drop budget is 1 mV of the 36 mV
-(3%) that the specification allows, derived in ``doc/floorplan.rst``. The
-rest belongs to the chip's grid. Sign-off's IR-drop check feeds the block at
-exactly those crossings.
+The supply pins are vertical TopMetal1 straps over the full height of the
+block.
+
+===  =========  ======  ==========  ==========  ===================
+pin  layer      straps  width (um)  pitch (um)  span (um)
+===  =========  ======  ==========  ==========  ===================
+VDD  TopMetal1  27      3.28        75.60       x 61.50 to 2,027.10
+VSS  TopMetal1  28      3.28        75.60       x 23.70 to 2,064.90
+===  =========  ======  ==========  ==========  ===================
+
+Each strap also has a short piece at the top and bottom edges, and VDD has
+two short straps over the gaps between accumulators 0 and 1 and between
+accumulators 2 and 3. The chip's TopMetal2 straps must cross
+the block's straps horizontally at a pitch of 200 um or less, with a via at
+every crossing. The static IR-drop limit of 3% (36 mV) is shared between the
+levels, and the block takes 1 mV of it, as derived in ``doc/floorplan.rst``.
+The rest, 35 mV, belongs to the chip's grid. Sign-off's IR-drop analysis
+feeds the block at those crossings, and in ``signoff-02`` the block dropped
+0.54 mV (0.045%).
+
+Keep-out
+--------
+
+The process and aging monitor's keep-out lies at (618.92, 724.47) to
+(768.92, 874.47) um in the block's coordinates. The block has no cells there,
+and its routing blockages keep it free of Metal1 to Metal3. You may place the
+monitor's cells there and route Metal1 to Metal3 inside it. The abstract
+leaves those three layers open over the keep-out, and ``make views`` fails if
+any obstruction on them overlaps it.
+
+The block's own wires and the TopMetal1 straps cross the keep-out on Metal4
+and above. The abstract obstructs TopMetal1 over the whole keep-out and
+Metal4 and Metal5 over most of it, so a wire from above cannot reach the
+monitor. Around the keep-out the abstract obstructs Metal1 and parts of
+Metal2 and Metal3, and no route from the block's edge to the monitor has been
+checked. A connection to the monitor therefore needs an opening that you
+agree with the block's owner.
+
+Clock trunks
+------------
+
+``make views`` runs ``make trunk-report`` and copies its report. In
+``views-01`` all 371 trunk nets from the ``clk`` and ``pclk`` roots to the
+last buffer level had the rule ``CLOCK_TRUNK`` (0.40 um wide, 0.42 um
+apart) on Metal4 and Metal5, and none was off the rule. The narrowest trunk
+wire is 0.40 um wide on both layers, and no other metal comes closer to a
+trunk wire than the rule's 0.42 um. The trunks run 39,486 um on Metal4 and
+43,706 um on Metal5. Wire off those layers, 273 um in all on 252 nets, lies
+only on the way into a cell pin, in pieces of 3 um or less that end within
+3 um of the pin.
+
+What is not covered
+-------------------
+
+- Capture-mode patterns and ATPG. Only shifting through the four chains is
+  simulated.
+- Timing views of the scan shift mode. Its constraints are handed off, but
+  its arcs are not in the views.
+- Wires at the corners' extreme RC. Sign-off extracts the slow corner with
+  maximum and the fast corner with minimum RC, and the views use the one
+  nominal extraction at every corner.
+- The paths between ``clk`` and ``pclk`` in the views, as described above.
+- A flat timing run of the chip with the block's netlist and SPEF.
+- A route for wires to the monitor, as described under Keep-out.

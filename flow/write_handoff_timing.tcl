@@ -1,24 +1,184 @@
 # Hand-off timing view of one corner
 
-# Read the corner's libraries and the final database
+# Read the corner's libraries, the final layout and its wires
 set corner $env(CORNER)
 foreach lib $env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $env(DATABASE)
+read_spef $env(SPEF)
 puts "Corner $corner, layout $env(DATABASE)"
 
-# Read the functional constraints against the built tree
-# The interface constraints pick the late derate by corner from this role.
-set ::SIGNOFF_ROLE [lindex [split $corner _] 0]
-set ::clock_tree_built 1
-source $env(SDC)
-set_propagated_clock [all_clocks]
+# Read the hand-off constraints of the functional mode without input drivers
+# The model would otherwise count the driving cell into every arc. The chip's
+# own constraints set the drivers.
+set channel [open $env(SDC)]
+set commands {}
+set command ""
+foreach line [split [read $channel] \n] {
+  append command $line \n
+  if {![info complete $command] || [string index [string trimright $line] end] eq "\\"} continue
+  if {![string match "set_driving_cell *" $command]} {
+    lappend commands [string trimright $command]
+  }
+  set command ""
+}
+close $channel
+set sdc $env(VIEWS)/[file tail [file rootname $env(SDC)]]_view.sdc
+set channel [open $sdc w]
+puts $channel [join $commands \n]
+close $channel
+read_sdc $sdc
+file delete $sdc
+read_spef $env(SPEF)
 
-# Read the extracted wires
-read_spef $env(VIEWS)/$env(TOP).spef
+# Take the largest late and the smallest early derate of the constraints
+set late_derate 1.0
+set early_derate 1.0
+foreach command $commands {
+  if {![string match "set_timing_derate *" $command]} continue
+  if {"-late" in $command} {
+    set late_derate [expr {max($late_derate, [lindex $command end])}]
+  }
+  if {"-early" in $command} {
+    set early_derate [expr {min($early_derate, [lindex $command end])}]
+  }
+}
+puts "Derates: late $late_derate, early $early_derate"
+
+# Time scan_en as a signal
+# It switches between shift and capture while the clocks run, so the chip
+# times it into the block. test_mode stays at 0, because it is static for a
+# whole test.
+unset_case_analysis [get_ports scan_en]
+
+# Time the reset releases as recovery and removal
+# The block's own constraints bound the reset wires with a maximum delay only,
+# because each reset is released through a synchronizer. The view gives the
+# release window at the synchronizer's flops instead, for a chip that
+# releases the resets on a clock edge.
+set reset_ports [get_ports $env(RESET_PORTS)]
+unset_path_exceptions -from $reset_ports
 
 # Write the timing view
 set view $env(VIEWS)/$env(TOP)_$corner.lib
 write_timing_model -library_name $env(TOP)_$corner -cell_name $env(TOP) $view
+
+# Check that every path from a reset port ends at a recovery or removal check
+# The reset ports have no input delay of their own, so one is set against
+# every clock, after the view is written.
+foreach port $reset_ports {
+  foreach clock [all_clocks] {
+    set_input_delay 0 -clock $clock -add_delay $port
+  }
+}
+foreach port $reset_ports {
+  set name [get_full_name $port]
+  foreach side {max min} check {recovery removal} {
+    with_output_to_variable text {
+      report_checks -from $port -path_delay $side -group_path_count 1000 -endpoint_path_count 1
+    }
+    set endpoints [regexp -all {Endpoint:} $text]
+    set checks [regexp -all "\\($check check against" $text]
+    if {$endpoints == 0 || $checks != $endpoints} {
+      puts "FAIL: $name reaches $endpoints endpoints on $side paths, of which $checks are $check checks"
+      file delete $view
+      exit 1
+    }
+    puts "$name: $endpoints $check checks"
+  }
+}
+
+# Read the view back without the writer's own first line
+set channel [open $view]
+set text [read $channel]
+close $channel
+regsub {^/\*[^\n]*\*/\n} $text "" text
+
+# Name the reset arcs
+# The model writer gives every check at an input as setup or hold.
+foreach port $reset_ports {
+  set start [string first "pin(\"[get_full_name $port]\") \{" $text]
+  set end [string first "\n    pin(" $text [expr {$start + 1}]]
+  if {$end < 0} {
+    set end [string first "\n  \}" $text [expr {$start + 1}]]
+  }
+  if {$start < 0 || $end < 0} {
+    puts "FAIL: no pin group of [get_full_name $port] in $view"
+    exit 1
+  }
+  set group [string range $text $start [expr {$end - 1}]]
+  set group [string map {"timing_type : setup_rising" "timing_type : recovery_rising"
+    "timing_type : hold_rising" "timing_type : removal_rising"} $group]
+  set text [string replace $text $start [expr {$end - 1}] $group]
+}
+
+# Derate the delay arcs as the constraints do
+# The model writer applies the derates to the setup, hold, recovery and
+# removal arcs only. Delays of the late arcs are scaled by the largest late
+# derate, which is that of the cells and a little pessimistic for the wires,
+# and those of the early arcs, which carry an sdf_cond, by the early derate.
+# Transition tables stay as they are.
+
+# Return the index of the brace that closes the group starting at start
+proc group_end {text start} {
+  set depth 0
+  set index [string first "\{" $text $start]
+  while {$index >= 0} {
+    if {[string index $text $index] eq "\{"} {
+      incr depth
+    } else {
+      incr depth -1
+      if {$depth == 0} {
+        return $index
+      }
+    }
+    set next_open [string first "\{" $text [expr {$index + 1}]]
+    set next_close [string first "\}" $text [expr {$index + 1}]]
+    set index [expr {$next_open >= 0 && $next_open < $next_close ? $next_open : $next_close}]
+  }
+  error "unbalanced braces after character $start"
+}
+
+# Return a table group with its values multiplied by factor
+proc scale_values {table factor} {
+  regexp {values\((.*)\)} $table -> values
+  set scaled [regsub -all {[-0-9.eE+]+} $values "\[format %.6g \[expr {\\0 * $factor}\]\]"]
+  return [string map [list $values [subst -nobackslashes -novariables $scaled]] $table]
+}
+
+set derated 0
+set start [string first "timing() \{" $text]
+while {$start >= 0} {
+  set end [group_end $text $start]
+  set group [string range $text $start $end]
+  set type combinational
+  regexp {timing_type : (\w+)} $group -> type
+  set factor ""
+  if {$type in {rising_edge falling_edge combinational max_clock_tree_path}} {
+    set factor [expr {[string match "*sdf_cond*" $group] ? $early_derate : $late_derate}]
+  } elseif {$type eq "min_clock_tree_path"} {
+    set factor $early_derate
+  }
+  if {$factor ne ""} {
+    foreach kind {cell_rise cell_fall} {
+      set table_start [string first "$kind\(" $group]
+      if {$table_start < 0} continue
+      set table_end [group_end $group $table_start]
+      set table [scale_values [string range $group $table_start $table_end] $factor]
+      set group [string replace $group $table_start $table_end $table]
+    }
+    set text [string replace $text $start $end $group]
+    set end [expr {$start + [string length $group] - 1}]
+    incr derated
+  }
+  set start [string first "timing() \{" $text [expr {$end + 1}]]
+}
+puts "Derated the delays of $derated arcs"
+
+# Write the view under the generator's own first line
+set channel [open $view w]
+puts $channel "/* $env(HEADER) */"
+puts -nonewline $channel $text
+close $channel
 puts "Timing view: $view"

@@ -80,3 +80,19 @@ scheme = "qualified"
 from = ["u_apb_regs.u_cdc.event_hold"]
 to = ["u_apb_regs.irq_status"]
 reason = "interrupt events held with the status snapshot and taken in pclk with it"
+
+[[rebuilt]]
+committed = "views/pcec.lef"
+built = "build/pcec/views/pcec.lef"
+
+[[rebuilt]]
+committed = "views/pcec_slow_1p08V_125C.lib"
+built = "build/pcec/views/pcec_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/pcec_typ_1p20V_25C.lib"
+built = "build/pcec/views/pcec_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/pcec_fast_1p32V_m40C.lib"
+built = "build/pcec/views/pcec_fast_1p32V_m40C.lib"
