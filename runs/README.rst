@@ -23,6 +23,7 @@ signoff-01     2b478d4     whole sign-off  --         --         --     --      
 route-02       0db0dad     final, ECO      +0.327     0          +18.4  +0.079    0      0             57,248 cells, 1,795,859 (55%)
 signoff-02     0db0dad     whole sign-off  +0.327     0          +18.4  +0.079    0      0             all checks pass; stale pending rows
 signoff-03     a151142     whole sign-off  +0.327     0          +18.4  +0.079    0      0             29 pass; record lacked 4 figures
+signoff-04     9ea0458     whole sign-off  +0.327     0          +18.4  +0.079    0      0             SIGNOFF PASS, from a clean clone
 =============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
 
 Run place-05 is the flow of a CI run from a fresh clone (``make ci``, 12
@@ -53,5 +54,7 @@ Records
 - ``signoff-01.rst``: SRAMs hung on gated clock leaves, found by the workload on the final netlist.
 - ``signoff-02.rst``: the whole sign-off run of the routed layout.
 - ``signoff-03.rst``: every check passes but the record.
+- ``signoff-04.rst``: the first whole run that passes, from a clean clone.
+- ``views-01.rst``: the hand-off views that stand alone.
 - ``cts-01.rst``: the SRAMs on the register tree, and ``pclk`` balanced for scan shift.
 - ``route-01.rst``: trunk layers, and the scan enable tree that case analysis hid.
