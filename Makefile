@@ -55,7 +55,7 @@ FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 .PHONY: all synth die-size floorplan place equivalence check-floorplan picture test-checks \
   ci ci-flow early signoff clean FORCE cts grt route final eco power-sources trunk-report clock-report test-clock-checks test-route-checks final-picture \
-  scan-sim reset-sim test-sim-checks views update-views pin-table
+  scan-sim reset-sim test-sim-checks views update-views pin-table cell-classes path-lists
 all: ci-flow
 
 # Remove a stage's database when its step or checks fail, so that the next
@@ -195,6 +195,19 @@ trunk-report: $(RESULTS)/6_final.gds
 	@mkdir -p $(REPORTS)
 	$(VIEW_ENV) DEF=$(FINAL_DIR)/$(TOP).def REPORT=$(REPORTS)/clock_trunks.rpt \
 	  $(LAYOUT_RUN) flow/trunk_report.tcl
+
+# Cells that the layout added to the synthesized netlist, by class
+cell-classes: $(RESULTS)/6_final.gds
+	@mkdir -p $(REPORTS)
+	DATABASE=$(FINAL_DATABASE) NETLIST=$(SYNTH_NETLIST) REPORT=$(REPORTS)/cell_classes.rpt \
+	  $(LAYOUT_RUN) flow/cell_classes.tcl
+
+# Five worst setup paths at the slow corner and hold paths at the fast
+# corner of the final layout in functional mode, on extracted wires
+path-lists: $(RESULTS)/6_final.gds
+	@mkdir -p $(REPORTS)
+	$(CORNER_ENV) DATABASE=$(FINAL_DATABASE) SDC=$(FUNC_SDC) REPORT=$(REPORTS)/path_lists.rpt \
+	  $(LAYOUT_RUN) flow/path_lists.tcl
 
 # Skew and insertion delay of the final layout at the slow corner
 clock-report: $(RESULTS)/6_final.gds

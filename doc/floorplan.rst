@@ -48,6 +48,19 @@ middle of the die: the south rows are mirrored (``MX``) so that their pins face
 north, and the north rows are unrotated (``R0``) with their pins facing south.
 No macro is turned by 90 degrees.
 
+The floorplan scripts read the macro sizes from the SRAM masters, and the site
+size from the core rows, so every position below follows from the kit's views:
+
+=======================================  ============  ==========
+master                                   width (um)    height (um)
+=======================================  ============  ==========
+``RM_IHPSG13_2P_512x32_c2_bm_bist``      685.49        219.77
+``RM_IHPSG13_2P_512x16_c2_bm_bist``      402.61        219.77
+=======================================  ============  ==========
+
+Both masters must have the same height, because each macro row of the band
+table below is one macro high. The floorplan stops with an error otherwise.
+
 ===============  ====================  ===============================================================
 band             y (um)                contents
 ===============  ====================  ===============================================================
@@ -104,22 +117,49 @@ Metal4 and above may cross it, so the TopMetal1 straps run over it.
 Pins
 ----
 
-=====  ===========================================  ====  ======  ===================================
-edge   ports                                        pins  layer   span
-=====  ===========================================  ====  ======  ===================================
-west   ``rx_valid``, ``rx_i``, ``rx_q``             25    Metal3  middle band, y 567.53 to 1,028.16
-east   ``can_valid``, ``can_i``, ``can_q``          25    Metal3  full height
-north  ``rep_*``, ``dly_*``                         47    Metal2  east region, x 1,455.65 to 2,081.76
-south  APB, scan, ``rst_n``, ``pclk``, ``presetn``  91    Metal2  east region, x 1,455.65 to 2,081.76
-south  ``clk``                                      1     Metal2  gap between accumulators, x 710.40
-=====  ===========================================  ====  ======  ===================================
+=====  ==============================================  ====  ======  ======================  ====================
+edge   ports, in order                                 pins  layer   pin centres (um)        pitch
+=====  ==============================================  ====  ======  ======================  ====================
+west   ``rx_valid``, ``rx_i``, ``rx_q``                25    Metal3  y 581.28 to 1,014.72    18.06 um (43 tracks)
+east   ``can_valid``, ``can_i``, ``can_q``             25    Metal3  y 581.28 to 1,014.72    18.06 um (43 tracks)
+north  ``rep_valid``, ``rep_ready``, ``rep_i``,        47    Metal2  x 1,468.32 to 2,064.48  12.96 um (27 tracks)
+       ``rep_q``, ``dly_valid``, ``dly_value``
+south  ``rst_n``, ``test_mode``, ``scan_en``,          91    Metal2  x 1,464.00 to 2,068.80  6.72 um (14 tracks)
+       ``scan_in``, ``scan_out``, ``presetn``,
+       ``pclk``, ``psel``, ``penable``, ``pwrite``,
+       ``paddr``, ``pwdata``, ``prdata``, ``pready``,
+       ``pslverr``, ``irq``
+south  ``clk``                                         1     Metal2  x 710.40                --
+=====  ==============================================  ====  ======  ======================  ====================
 
 The 189 signal pins stay off the edges that macros cover, where a wire could
-reach a pin only on Metal5 or above. The busiest stretch is the south edge of
-the east region, 635 um for 91 pins (7.0 um a pin). The pin placer orders the
-pins within each span by the placed cells. The clock pin is fixed under the
-gap between accumulators 0 and 1, so that its trunk runs north beside the
-keep-out.
+reach a pin only on Metal5 or above. The received samples enter in the middle
+band of the west edge (y 567.53 to 1,028.16), and the cancelled samples leave
+at the same height on the east edge, so the sample path crosses the chip in a
+straight line. The replica, delay request, APB and scan pins use the north and
+south edges of the east region (x 1,455.65 to 2,076.96).
+
+Each edge carries its buses in the order of the table, every bus from bit 0
+upwards, west to east or south to north. The pins of an edge are spread
+evenly over its span at the largest whole number of tracks that fits them,
+and centred in the span. Metal2 tracks are 0.48 um apart and Metal3 tracks
+0.42 um. On the south edge, for example, 91 pins in 621.31 um leave 6.83 um a
+pin, which rounds down to 14 tracks (6.72 um).
+
+At these pitches the chip's router reaches every pin straight along the pin's
+own track. Between two pins lie 13 or more free tracks, which leave room for
+the via that brings each wire down from the chip's routing layers beside its
+pin, and for the chip's own wires along the edge. The pin placer had packed
+87 of the 91 south pins at two tracks (0.96 um) into 83 um of the edge, and
+their wires would need more than half of the Metal2 tracks outside that
+stretch.
+
+``flow/pins.tcl`` places the pins just before the pin placement step of the
+flow, after the first global placement. The flow skips that placement once
+every pin is fixed, and the scan chains are stitched from its positions. The
+clock pin is fixed under the gap between accumulators 0 and 1, so that its
+trunk runs north beside the keep-out. The floorplan check holds each edge to
+the order of the table and to no less than its pitch.
 
 Power grid
 ----------
@@ -210,9 +250,19 @@ from the tree builder, clocked up to 0.8 ns ahead of the registers, which
 alone breaks the 0.6 ns skew limit. The SRAM clock pins are therefore taken
 off the clock net before the tree is built. Afterwards each SRAM gets a leaf
 buffer of its own beside its pins, a copy of the leaf buffer of the nearest
-registers that take its read data or drive its inputs (within 150 um, else
-of the nearest leaf), fed from the same parent net. The SRAM is then clocked
-at the level of the flops at its pins, and no leaf goes over its fanout.
+registers that take its read data or drive its inputs, traced through the
+buffers of placement repair (within 150 um, else of the nearest leaf). It is
+fed from the same parent net, so the SRAM is clocked at the level of those
+registers, and no leaf goes over its fanout.
+
+The registers at the accumulators and at two replica banks sit behind clock
+gates, and an SRAM must never stop with a gate. For these SRAMs a second copy
+of the leaf buffer, placed beside the gate, feeds the SRAM's buffer from the
+gate's clock input. The SRAM is then clocked about one stage ahead of its
+registers, which saves delay cells on its inputs (its hold time is about
+0.3 ns at the fast corner) and gives its read paths the same time. The skew
+over register and SRAM clock pins rose from 0.28 to 0.44 ns at the slow
+corner with this change.
 
 **``pclk``.** In scan shift both clocks come from one tester clock and are
 timed together, so every path between them is checked for hold, the

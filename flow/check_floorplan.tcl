@@ -35,6 +35,13 @@ set pin_sides {
   dly_* north
   * south
 }
+set pin_order {
+  west Metal3 18.06 {rx_valid rx_i* rx_q*}
+  east Metal3 18.06 {can_valid can_i* can_q*}
+  north Metal2 12.96 {rep_valid rep_ready rep_i* rep_q* dly_valid dly_value*}
+  south Metal2 6.72 {rst_n test_mode scan_en scan_in* scan_out*
+    presetn pclk psel penable pwrite paddr* pwdata* prdata* pready pslverr irq}
+}
 
 # Read the layout
 read_lef $env(TECH_LEF)
@@ -234,6 +241,57 @@ if {$pin_count != $signal_pin_count} {
   fail "$pin_count signal pins, not $signal_pin_count"
 }
 puts "Pins: $pin_count signal pins checked"
+
+# Pin order: each edge's buses in the listed order and each bus by bit, west
+# to east or south to north, on the edge's layer and no closer than its pitch
+set pitch_slack [expr {0.005 * $dbu}]
+foreach {edge layer pitch patterns} $pin_order {
+  set ordered {}
+  foreach pattern $patterns {
+    set keyed {}
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} continue
+      set bit -1
+      regexp {\[([0-9]+)\]$} [$bterm getName] -> bit
+      lappend keyed [list $bit $bterm]
+    }
+    if {[llength $keyed] == 0} {
+      fail "no pin matches $pattern"
+    }
+    foreach item [lsort -integer -index 0 $keyed] {
+      lappend ordered [lindex $item 1]
+    }
+  }
+  set previous ""
+  set closest ""
+  foreach bterm $ordered {
+    set bpin [lindex [$bterm getBPins] 0]
+    if {$bpin eq ""} continue
+    set box [$bpin getBBox]
+    set along [expr {$edge in {north south} ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    if {[[lindex [$bpin getBoxes] 0] getTechLayer] ne [$tech findLayer $layer]} {
+      fail "pin [$bterm getName] is not on $layer"
+    }
+    if {$previous ne ""} {
+      lassign $previous previous_name previous_along
+      set gap [expr {$along - $previous_along}]
+      if {$gap <= 0} {
+        fail "pin [$bterm getName] lies before $previous_name on the $edge edge"
+      } elseif {$gap < $pitch * $dbu - $pitch_slack} {
+        fail [format "pins %s and %s are %.2f um apart, under the %s pitch of %.2f um" \
+          $previous_name [$bterm getName] [expr {double($gap) / $dbu}] $edge $pitch]
+      }
+      if {$closest eq "" || $gap < $closest} {
+        set closest $gap
+      }
+    }
+    set previous [list [$bterm getName] $along]
+  }
+  if {$closest ne ""} {
+    puts [format "Pins %s: %d in order, closest %.2f um apart (pitch %.2f um)" $edge \
+      [llength $ordered] [expr {double($closest) / $dbu}] $pitch]
+  }
+}
 
 # Macros: all present, never turned by 90 degrees, pins facing the middle
 set placed_macros {}

@@ -46,15 +46,16 @@ export DIE_AREA = 0 0 2081.76 1598.94
 export CORE_AREA = 4.80 7.56 2076.96 1591.38
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
-export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
 # Scan chains are stitched after the first placement, so that each chain
-# follows the flops' positions.
+# follows the flops' positions. The pins are placed only after that, because
+# the flow skips the first placement once every pin has its place.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1

@@ -55,6 +55,58 @@ proc behind_clock_gate {net} {
   return 1
 }
 
+# Return the registers that a net reaches through buffers and inverters,
+# towards its loads or towards its driver
+proc register_neighbours {net downstream {depth 0}} {
+  set found {}
+  if {$depth > 16} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {$downstream ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]} {
+      lappend found $inst
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set next [expr {$downstream ? [output_net_of $inst] : [[$inst findITerm A] getNet]}]
+      if {$next ne "NULL"} {
+        lappend found {*}[register_neighbours $next $downstream [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+# Return the net on the output of a buffer or inverter
+proc output_net_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Return the first clock gate above a net, or "" for none
+proc clock_gate_above {net} {
+  for {set level 0} {$level < 64} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[[[$driver getInst] getMaster] findMTerm GATE] ne "NULL"} {
+      return [$driver getInst]
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # Group the SRAM clock pins by SRAM
 set fanout_limit 8
 set sram_reach 150.0
@@ -69,7 +121,11 @@ foreach entry $::sram_clock_pins {
 # leaf buffer of the nearest registers that take its read data or drive its
 # inputs (within 150 um, else of the nearest leaf), fed from the same parent
 # net. The SRAM is then clocked at the level of those flops, and the leaves
-# keep their fanout.
+# keep their fanout. Where those registers sit behind a clock gate, a second
+# copy beside the gate feeds the buffer from the gate's clock input, so that
+# the SRAM runs free of the gate about one stage ahead of them. Without it the
+# accumulators, whose registers are all gated, took a free leaf 270 to 650 um
+# away, were clocked late and needed two delay cells on most inputs.
 set index 0
 dict for {sram_name iterms} $sram_pins {
   set sram [$block findInst $sram_name]
@@ -84,15 +140,14 @@ dict for {sram_name iterms} $sram_pins {
   set x [expr {$x / [llength $iterms]}]
   set y [expr {$y / [llength $iterms]}]
 
-  # Leaves of the registers that take the SRAM's read data or drive its inputs
+  # Leaves of the registers that take the SRAM's read data or drive its
+  # inputs, through the buffers and inverters of placement repair
   set own {}
   foreach data_iterm [$sram getITerms] {
     set net [$data_iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    foreach other [$net getITerms] {
-      if {[$other getInst] eq $sram} continue
-      if {[$data_iterm isOutputSignal] == [$other isOutputSignal]} continue
-      set flop_clock [[$other getInst] findITerm CLK]
+    foreach flop [register_neighbours $net [$data_iterm isOutputSignal]] {
+      set flop_clock [$flop findITerm CLK]
       if {$flop_clock ne "NULL" && [$flop_clock getNet] ne "NULL"} {
         dict set own [[$flop_clock getNet] getName] 1
       }
@@ -106,17 +161,30 @@ dict for {sram_name iterms} $sram_pins {
     dict for {name leaf_clock} $leaf_nets {
       if {$leaf_clock ne $clock} continue
       if {$pass eq "own" && ![dict exists $own $name]} continue
-      if {[behind_clock_gate [$block findNet $name]]} continue
-      set driver [net_driver [$block findNet $name]]
+      set leaf [$block findNet $name]
+      set driver [net_driver $leaf]
       if {$driver eq ""} continue
       set input [[$driver getInst] findITerm A]
       if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
-      if {[llength [[$input getNet] getITerms]] > $fanout_limit} continue
-      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set feed [$input getNet]
+      set source [$driver getInst]
+      set gated 0
+      if {[behind_clock_gate $leaf]} {
+        set gated 1
+        if {$pass ne "own"} continue
+        set source [clock_gate_above $leaf]
+        if {$source eq ""} continue
+        set feed [[$source findITerm CLK] getNet]
+      }
+      if {[llength [$feed getITerms]] > $fanout_limit} continue
+      lassign [$source getLocation] driver_x driver_y
       set distance [distance_um $x $y $driver_x $driver_y]
       if {$pass eq "own" && $distance > $sram_reach} continue
       if {$distance < $best_distance} {
         set best $driver
+        set best_feed $feed
+        set best_source $source
+        set best_gated $gated
         set best_distance $distance
       }
     }
@@ -126,20 +194,31 @@ dict for {sram_name iterms} $sram_pins {
     utl::error FLW 931 "no leaf of the clock tree can feed $sram_name"
   }
 
-  # Copy the leaf buffer beside the SRAM's pins
+  # Copy the leaf buffer beside the gate and beside the SRAM's pins
   set leaf_buffer [$best getInst]
+  if {$best_gated} {
+    set stage [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_buffer_${index}_gate"]
+    set stage_net [odb::dbNet_create $block "sram_clock_${index}_gate"]
+    $stage_net setSigType CLOCK
+    [$stage findITerm A] connect $best_feed
+    [$stage findITerm X] connect $stage_net
+    lassign [$best_source getLocation] gate_x gate_y
+    $stage setLocation $gate_x $gate_y
+    $stage setPlacementStatus PLACED
+    set best_feed $stage_net
+  }
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm A] connect $best_feed
   [$buffer findITerm X] connect $net
   foreach iterm $iterms {
     $iterm connect $net
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "SRAM %s: %s beside its pins, a copy of %s (%s, %.0f um)" $sram_name \
-    [$buffer getName] [$leaf_buffer getName] $pass $best_distance]
+  puts [format "SRAM %s: %s beside its pins, a copy of %s (%s, %.0f um), fed from %s" $sram_name \
+    [$buffer getName] [$leaf_buffer getName] $pass $best_distance [$best_feed getName]]
   incr index
 }
 global_connect

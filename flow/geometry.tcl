@@ -26,15 +26,22 @@ namespace eval fp {
   variable core_x1 [um [$core_rect xMax]]
   variable core_y1 [um [$core_rect yMax]]
 
-  variable site_w 0.48
-  variable row_h 3.78
+  # Site of the core rows
+  variable site [[lindex [$block getRows] 0] getSite]
+  variable site_w [um [$site getWidth]]
+  variable row_h [um [$site getHeight]]
 
   # Macros and their spacing
   variable acc_master RM_IHPSG13_2P_512x32_c2_bm_bist
   variable rep_master RM_IHPSG13_2P_512x16_c2_bm_bist
-  variable acc_w 685.49
-  variable rep_w 402.61
-  variable macro_h 219.77
+  variable acc_w [um [[[ord::get_db] findMaster $acc_master] getWidth]]
+  variable rep_w [um [[[ord::get_db] findMaster $rep_master] getWidth]]
+  variable macro_h [um [[[ord::get_db] findMaster $acc_master] getHeight]]
+
+  # The macro rows assume one height for both masters
+  if {[um [[[ord::get_db] findMaster $rep_master] getHeight]] != $macro_h} {
+    utl::error FLW 905 "$rep_master and $acc_master differ in height"
+  }
   variable halo 40.0
   variable lane_channel 120.0
   variable acc_gap 40.0

@@ -39,11 +39,33 @@ run_case placed "$DEF" flow/config.mk pass ""
 # Move a received-sample pin from the west edge to the east edge
 edit_def pin_side '
 die_x = int(re.search(r"DIEAREA \( 0 0 \) \( (\d+) \d+ \)", text).group(1))
-pin = re.compile(r"(- rx_valid \+ NET .*?\+ PLACED \( )\d+( \d+ \) )N ;", re.S)
+pin = re.compile(r"(- rx_valid \+ NET .*?\+ (?:PLACED|FIXED) \( )\d+( \d+ \) )N ;", re.S)
 text, count = pin.subn(lambda m: m.group(1) + str(die_x - 360) + m.group(2) + "S ;", text)
 assert count == 1
 '
 run_case pin_side "$work/pin_side.def" flow/config.mk fail "pin rx_valid is on the east edge"
+
+# Move paddr[1] to two tracks beside paddr[0]
+edit_def pin_pitch '
+def pin(name):
+    return re.compile(r"(- " + re.escape(name) + r" \+ NET .*?\+ (?:PLACED|FIXED) \( )(\d+) (\d+)( \) \w+ ;)", re.S)
+x = int(pin("paddr[0]").search(text).group(2))
+text, count = pin("paddr[1]").subn(lambda m: m.group(1) + f"{x + 960} " + m.group(3) + m.group(4), text)
+assert count == 1
+'
+run_case pin_pitch "$work/pin_pitch.def" flow/config.mk fail "pins paddr\[0\] and paddr\[1\] are 0.96 um apart"
+
+# Swap the received-sample pins of bits 0 and 1
+edit_def pin_order '
+def pin(name):
+    return re.compile(r"(- " + re.escape(name) + r" \+ NET .*?\+ (?:PLACED|FIXED) \( )(\d+) (\d+)( \) \w+ ;)", re.S)
+y0 = pin("rx_i[0]").search(text).group(3)
+y1 = pin("rx_i[1]").search(text).group(3)
+text, count0 = pin("rx_i[0]").subn(lambda m: m.group(1) + m.group(2) + " " + y1 + m.group(4), text)
+text, count1 = pin("rx_i[1]").subn(lambda m: m.group(1) + m.group(2) + " " + y0 + m.group(4), text)
+assert count0 == 1 and count1 == 1
+'
+run_case pin_order "$work/pin_order.def" flow/config.mk fail "pin rx_i\[1\] lies before rx_i\[0\]"
 
 # Turn a replica bank by 90 degrees
 edit_def macro_turned '
