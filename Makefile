@@ -16,7 +16,7 @@ SYNTH_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 RTL_UNITS = pcec_pkg pcec_tables_pkg pcec_icg pcec_sync pcec_reset_sync \
   pcec_acc_ram pcec_rep_ram pcec_rx_in pcec_rep_in pcec_feature pcec_corr \
   pcec_lane pcec_rotator pcec_peak pcec_canceller pcec_nco pcec_lms_fir \
-  pcec_sequencer pcec_cordic pcec_apb_regs pcec_cdc pcec
+  pcec_sequencer pcec_cordic pcec_seed pcec_apb_regs pcec_cdc pcec
 RTL_FILES ?= $(foreach unit,$(RTL_UNITS),rtl/$(unit).sv)
 FUNC_SDC = constraints/pcec_func.sdc
 SHIFT_SDC = constraints/pcec_shift.sdc

@@ -19,6 +19,7 @@
     "rtl/pcec_lms_fir.sv",
     "rtl/pcec_canceller.sv",
     "rtl/pcec_cordic.sv",
+    "rtl/pcec_seed.sv",
     "rtl/pcec_sequencer.sv",
     "rtl/pcec_cdc.sv",
     "rtl/pcec_apb_regs.sv",

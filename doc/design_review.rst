@@ -104,10 +104,19 @@ Findings
      - Tracking never corrects the replica delay. A range rate of 2 m/s moves
        the echo one tap about every 10 s, and out of the filter in minutes,
        with no error.
-     - Open. The specification needs a tap-walk rule: when the energy centre
-       moves one sample off the cursor, take one replica sample more or fewer
-       and shift the taps by one in the same period.
-     - Not built yet; listed in ``signoff/pending``.
+     - Tap walk (``doc/plan.rst``, *Delay tracking*). Every 512 tracking
+       samples the tap energy before, in and after the cursor pair decides a
+       step of one sample. The line then takes no replica sample or two in one
+       period, the taps move with it, and ``FINAL_DELAY`` follows. A step that
+       would leave the coarse search's delays, or an earlier step without two
+       replica samples waiting, is not taken and is flagged in ``WALK``.
+     - ``model/study_walk.py``: with the echo moving one sample every 2,000
+       samples, six times each way, the window stays within one sample of the
+       echo in 16 of 16 runs, and blocks without a drift keep 25.0 dB or more,
+       against 0.7 to 18.3 dB at the end without the walk.
+       ``model/test_model.py`` checks the steps, the range limits and the
+       bench cases ``walk_later`` and ``walk_earlier``. The testbench does not
+       run these two cases yet; listed in ``signoff/pending``.
    * - S2
      - high
      - An arithmetic shift of each product adds a bias of half an LSB, which at
@@ -143,10 +152,16 @@ Findings
      - medium
      - A real seed of the right size but the wrong carrier phase doubles the
        echo until the LMS converges.
-     - Partly: ``SEED_GAIN`` resets to 0, so the first cancelled samples equal
-       the received ones and never hold more echo. The complex-gain seed is
-       open.
-     - Not built yet; listed in ``signoff/pending``.
+     - The seed is the complex gain of the main echo, measured on the last
+       fine block and turned on to the handover by the measured offset
+       (``doc/plan.rst``, *Frequency and gain seed*). ``SEED_GAIN`` is
+       removed, and ``SEED_I`` and ``SEED_Q`` show the measured gain. A
+       repeated handover after an underflow keeps the old seed, whose phase
+       no longer matches.
+     - ``model/study_seed.py``: the first 16 cancelled samples hold at least
+       5.1 dB less echo than the received ones on all 72 channels, at carrier
+       phases of 0, 90, 180 and 270 degrees. Bench cases carry the seeds
+       (``params.mem`` lines 26 to 28).
    * - F1
      - medium
      - The reset value ``K = 1``: one product's magnitude is ``|Fr| |Ft|``, so
@@ -158,11 +173,14 @@ Findings
      - medium
      - The lag products have a mean, so every ``M(tau)`` carries the same
        floor and the fine peak-to-mean stays near 2. A ``FINE_THR`` of 48 (a
-       ratio of 3) always fails.
-     - ``FINE_THR`` resets to 24 (1.5). The fix of S4 removes the mean from
-       the coarse features only, and removing it from the differential
-       samples is open.
-     - Reference model; every bench case at 24.
+       ratio of 3) always fails, and noise alone reaches the ratio of an echo.
+     - Both differential streams lose their mean through a running mean of
+       16 samples (``doc/plan.rst``, *Feature extractors*, step 2).
+       ``FINE_THR`` resets to 96 (a ratio of 6).
+     - ``model/study_fine_threshold.py`` at ``L`` 256: streams without an
+       echo reach 69.5 at most (200 streams), echoes 139.6 at least (72).
+       Case ``no_echo`` (``COARSE_THR`` 0) must end in error 2, and every
+       echo case passes at 96.
    * - F3
      - low
      - The reset values ``L = 256`` and ``FINE_PSHIFT = 8`` break the R3
@@ -190,7 +208,11 @@ Findings
        two samples of the main tap: on the cases' channel it is off by -87 to
        +66 kHz, and frequency tracking pulls in only errors below about
        28 kHz, so 11 of 12 acquisitions stay under 15 dB of cancellation.
-     - Open. A longer-lag frequency estimate, or one from the phase of the
-       seeded cursor tap after a first LMS phase, is needed.
-     - ``model/study_depth.py`` shows it; listed in ``signoff/pending``. The
-       bench cases use channels whose seeds reach 15 dB.
+     - The word comes from the phase steps between five 64-sample block
+       correlations of the raw samples at the found delay, which every tap
+       changes alike (``doc/plan.rst``, *Frequency and gain seed*). Blocks of
+       16 samples over 64 were tried first and left errors up to 46 kHz with
+       strong taps near the main echo.
+     - ``model/study_seed.py``: the seed is within 2.36 kHz on all 72
+       channels, and every acquisition reaches 25 dB within 832 samples. The
+       bench cases take their channels from that set.

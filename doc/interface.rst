@@ -83,9 +83,14 @@ replica sample ``i`` is the transmit sample sent ``dly_value`` samples before
 the ``i``-th received sample whose ``rx_valid`` comes after the request
 (``doc/plan.rst``, *Stream alignment*). The buffer must present replica sample
 0 within 16 cycles of the request and can then deliver one sample a cycle.
-``dly_value`` holds its value until the next request.
+``dly_value`` holds its value until the next request. The final request of an
+acquisition follows exactly 144 received samples after the last sample of the
+fine phase (received sample ``j = 4 + 128 + 4 L + 143`` after the fine
+request), at every sample rate.
 
-A replica sample that is not in the skid buffer when a received sample needs
+In tracking each received sample takes one replica sample, except at a walk
+step of *Delay tracking* (``doc/plan.rst``), where it takes none or two. A
+replica sample that is not in the skid buffer when a received sample needs
 it is an underflow. It is counted in ``ERR_COUNTS.UNDERFLOWS``. In acquisition
 it ends the acquisition with error code 4. In tracking the output falls back
 to pass-through and the block repeats the handover with the same delay and
@@ -123,24 +128,40 @@ offset  name             access  domain   fields
 0x20    ``SHIFTS``       RW      pclk     [3:0] RX_DSHIFT, [7:4] REP_DSHIFT, [12:8] RX_FSHIFT,
                                           [20:16] REP_FSHIFT
 0x24    ``CANCEL_CFG``   RW      pclk     [4:0] CURSOR (0 to N_TAPS - 2), [12:8] MU_SHIFT,
-                                          [20:16] FT_SHIFT, [24] FT_ENABLE
-0x28    ``SEED_GAIN``    RW      pclk     [17:0] SEED_GAIN, signed, 1.0 is 0x08000
+                                          [20:16] FT_SHIFT, [24] FT_ENABLE, [25] WALK_ENABLE
 0x40    ``CORE_STATE``   R       clk      [3:0] state, [7:4] error code, [8] saturation
 0x44    ``COARSE_RES``   R       clk      [10:0] bin, [28:12] peak magnitude
 0x48    ``FINE_RES``     R       clk      [6:0] tau0, [10:8] f (eighths), [28:12] peak magnitude
-0x4C    ``FINAL_DELAY``  R       clk      [23:0] Dfin
+0x4C    ``FINAL_DELAY``  R       clk      [23:0] Dfin, moved by each walk step
 0x50    ``FREQ``         R       clk      [23:0] the NCO's frequency word
 0x54    ``ERR_COUNTS``   R       clk      [15:0] RX_DROPS, [31:16] UNDERFLOWS, each saturating
+0x58    ``WALK``         R       clk      [7:0] LATER, [15:8] EARLIER (steps taken, each
+                                          saturating), [16] LIMIT, [17] SHORT
+0x5C    ``SEED_I``       R       clk      [17:0] in-phase part of the seed gain ``g``, signed,
+                                          1.0 is 0x08000
+0x60    ``SEED_Q``       R       clk      [17:0] quadrature part of the seed gain ``g``
 ======  ===============  ======  =======  ===================================================
 
 Reset values are 0 except ``FRAME_LOG2`` (5), ``K`` (64), ``L`` (255),
-``BASE`` (68), ``COARSE_THR`` (48, a ratio of 3), ``FINE_THR`` (24, a ratio of
-1.5), ``COARSE_PSHIFT`` and ``FINE_PSHIFT`` (8) and ``MU_SHIFT`` (8). With
+``BASE`` (68), ``COARSE_THR`` (48, a ratio of 3), ``FINE_THR`` (96, a ratio of
+6), ``COARSE_PSHIFT`` and ``FINE_PSHIFT`` (8) and ``MU_SHIFT`` (8). With
 these values ``K`` and ``L`` keep to the shift bounds of ``doc/plan.rst``.
+``FINE_THR`` 96 tells an echo from a stream without one at ``L`` of 256, and
+the seed uses the last 320 fine samples, so ``L`` should be 80 or more.
+
+``FREQ`` shows the seeded word from the final request on, and the tracked word
+later. ``SEED_I`` and ``SEED_Q`` hold the gain measured in the last ``DECIDE``,
+which the canceller splits between the cursor tap and the next one.
 
 State codes: 0 ``IDLE``, 1 ``FILL``, 2 ``COARSE``, 3 ``FINE``, 4 ``DECIDE``,
 5 ``HANDOVER``, 6 ``TRACK``, 7 ``ERROR``. Error codes: 0 none, 1 no coarse
 peak, 2 no fine peak, 3 saturation, 4 replica underflow in acquisition.
+
+``WALK`` counts the walk steps of *Delay tracking* in ``doc/plan.rst`` since
+the last final request, which clears it. ``LIMIT`` is set when a step was not
+taken because it would leave the delays of the coarse search, and ``SHORT``
+when an earlier step was not taken because the skid buffer held fewer than two
+replica samples. Both stay set until the next final request.
 
 The ``clk``-domain registers are copies that the ``pclk`` side refreshes
 continuously through a handshake, so a read returns a value at most about
@@ -150,7 +171,7 @@ from a flop.
 Configuration and commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The configuration registers (0x14 to 0x28) live in ``pclk``. The ``clk``
+The configuration registers (0x14 to 0x24) live in ``pclk``. The ``clk``
 domain works from its own active copy, which it loads only on an UPDATE
 command. Writing CTRL with UPDATE copies all configuration registers into a
 holding register in the same cycle, and the ``clk`` side loads that holding

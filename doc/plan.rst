@@ -94,10 +94,18 @@ extractor all arithmetic is two's complement on the widths given.
      p_i(n) = s_i(n) s_i(n-1) + s_q(n) s_q(n-1)
      p_q(n) = s_q(n) s_i(n-1) - s_i(n) s_q(n-1)
 
-2. Differential sample, the fine stage's input, 8 bits a component:
-   ``d(n) = sat8(p(n) >>> (8 + DSHIFT))``. ``>>>`` is an arithmetic shift,
-   which rounds toward minus infinity, and ``satW`` clamps to the signed range
-   of ``W`` bits.
+2. Differential sample, the fine stage's input, 8 bits a component. Each
+   component of ``u(n) = p(n) >>> 8`` loses its mean through a running mean
+   in a 22-bit register ``dmean``, which holds 16 times the mean and is 0
+   after a clear::
+
+     v(n)  = u(n) - (dmean >>> 4)          18 bits
+     dmean = dmean + v(n)
+     d(n)  = sat8(v(n) >>> DSHIFT)
+
+   ``>>>`` is an arithmetic shift, which rounds toward minus infinity, and
+   ``satW`` clamps to the signed range of ``W`` bits. Neither sum ever wraps,
+   because ``|u|`` is at most ``2**15``.
 
 3. Mixing by the symbol-rate cycle frequency, which at two samples per symbol
    is ``(-1)^n``: ``q(n) = sat16(p(n) >>> 8)``, and ``m(n) = q(n)`` for even
@@ -150,8 +158,15 @@ the early frames add a little noise to the highest bins and no peak. Both
 extractors remove the mean because, with the replica alone, the received mean
 meets what remains in the replica's first frames and builds a false peak in
 the highest bins (2,045 to 2,047 of 2,048 in the study of
-``model/README.rst``). The differential samples of step 2 keep the mean of the
-lag product (design review F2).
+``model/README.rst``).
+
+The differential samples carry the same constant part, about 0.6 of the
+signal power at a roll-off of 0.35. It gives every fine sum ``M(tau)`` the
+same floor, so the fine peak stands only about twice above the mean and no
+threshold separates an echo from a stream without one (design review F2).
+Step 2 removes it with a time constant of 16 samples. The extractors are
+cleared at the fine request, and sample ``n`` keeps ``(15/16)**n`` of the
+mean, which is 0.03% when the fine passes start after the 128 warm-up samples.
 
 Correlator
 ----------
@@ -241,7 +256,19 @@ hypotheses ``tau = 0 .. 127`` (plus or minus 32 symbols around the coarse
 delay) are the delays ``Df + tau``. ``Y(n)`` and ``A(n)`` are the received and
 replica differential samples, with ``n`` counted from the first processed
 sample of the fine phase. ``A(n)`` is written in slot 1 of its period to bank
-``(n mod 32) div 8`` at address ``(8 (n div 32) + n mod 8) mod 512``.
+``(n mod 32) div 8`` at address ``8 ((n div 32) mod 8) + n mod 8``, a ring of
+256 samples in addresses 0 to 63 of the four banks. The oldest sample that a
+pass reads is ``A(n - 127)``.
+
+The same banks keep the raw samples for the seed (*Frequency and gain seed*).
+In slot 0 of the period of ``n`` the raw received sample ``r(n)`` and the raw
+replica sample ``a(n)`` are written to all four banks at address
+``(n - E) mod 512``, where ``E = 128 + 4 L`` is the number of fine samples:
+bank 0 takes ``r_i``, bank 1 ``r_q``, bank 2 ``a_i`` and bank 3 ``a_q``, each
+zero-extended to 16 bits. The write is left out when that address is below
+64, so the raw samples ``n = E - 448 .. E - 1`` stand in addresses 64 to 511
+at the end of the fine phase and never touch the ring of ``A``. Port A reads
+only the ring in slot 0, so no address is read and written in one cycle.
 
 The search runs four passes of ``L`` samples each after a warm-up of 128
 samples that only writes ``A``. Pass ``p`` covers
@@ -260,7 +287,8 @@ which fits in the 8-cycle period and never meets a read of the same address.
 
 After the last pass the sequencer reads the 128 sums. The peak ``tau0`` is the
 first largest magnitude, and it passes if ``16 mag(M(tau0)) >= FINE_THR *
-(sum of the 128 magnitudes >> 7)``. With ``m-``, ``m0`` and ``m+`` the
+(sum of the 128 magnitudes >> 7)``. ``FINE_THR`` resets to 96, a ratio of 6
+(*Fine threshold* below). With ``m-``, ``m0`` and ``m+`` the
 magnitudes at ``tau0 - 1``, ``tau0`` and ``tau0 + 1`` (0 outside the range),
 the timing phase in eighths of a sample is::
 
@@ -271,22 +299,84 @@ The echo delay is ``Df + tau0 + frac8 / 8``. It is split into an integer part
 ``Dint`` and eighths ``f`` from 0 to 7 (``Dint = Df + tau0 - 1`` and
 ``f = 8 + frac8`` when ``frac8 < 0``).
 
-The frequency comes from the phase of ``M(tau0)``. A lag product of a signal
-with carrier offset ``w`` radians a sample carries the constant phase ``w``,
-and the replica has none, so ``arg M(tau0) = w``. ``pcec_cordic`` computes
-that angle by vectoring (below), and the NCO's frequency word is the angle
-shifted left by 8.
+Fine threshold
+~~~~~~~~~~~~~~
+
+``model/study_fine_threshold.py`` measures the ratio ``16 mag(M(tau0)) /
+(sum >> 7)`` at ``L`` 256 on 200 streams without an echo (a far-end signal at
+the echo's level with noise, or noise alone) and on the 72 echoes of the seed
+study. Without the mean removal of step 2 the ranges overlap (noise up to 54,
+echoes from 19.6). With it, no stream without an echo exceeds 69.5 and no echo
+falls below 139.6. The reset value 96 stands 2.8 dB above the first and
+3.3 dB below the second. The echo's ratio grows with the square root of
+``L`` and the noise's does not, so at ``L`` 64 the two ranges touch (65.4 and
+67.2), and a fine pass that short cannot tell an echo from its absence.
+
+Frequency and gain seed
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The carrier offset and the complex gain of the main echo are measured during
+``DECIDE`` from the raw samples of the last ``W = 320`` fine samples, so that
+the handover needs no time of its own. ``tau = Dint - Df`` pairs received
+sample ``n`` with replica sample ``n - tau``, and a raw sample with a negative
+index counts as 0. The window splits into five blocks ``b = 0 .. 4`` of 64
+samples, ``n = E - 320 + 64 b + k`` for ``k = 0 .. 63``::
+
+  G_b = sum r(n) conj(a(n - tau))                  29 bits a component, exact
+  P   = sum |a(n - tau)|**2  over block 4          26 bits
+
+Every block sees the same channel, so taps near the main echo change the size
+and phase of each ``G_b`` alike, and the phase steps between blocks carry only
+the carrier offset (design review F6). With ``theta_b`` the angle of ``G_b``
+from the CORDIC (16-bit turns)::
+
+  steps = sum over b = 0 .. 3 of wrap16(theta_(b+1) - theta_b)      18 bits
+  word  = steps mod 2**24                                           NCO frequency word
+
+``steps`` is 256 times the offset in 16-bit turns a sample, which is the NCO's
+word directly. Each step spans 64 samples, so offsets up to ``fs / 128``
+(113 kHz at 14.5 Msample/s) are unambiguous.
+
+The gain is the last block's correlation over its power, divided by about the
+CORDIC gain (1.6468) because the rotation below multiplies by it::
+
+  D   = P + (P >> 1) + (P >> 3) + (P >> 6)
+  q_x = sign(G_4x) * min(floor(|G_4x| * 2**14 / D), 2**17 - 1)      x = i, q  (0 when D = 0)
+
+The scale ``2**14`` is 1.0 of the taps over the NCO's gain of 2. The phase of
+``G_4`` belongs to the middle of block 4. The cursor tap first pairs with a
+received sample ``Q + c + H + 31.5 - N_TAPS`` samples later (168.5 + ``c`` at
+12 taps, with ``Q = 144`` from *Handover* and ``c`` the cursor), so the gain
+is turned on by that many samples of the measured offset::
+
+  half    = 2 Q + 2 c + 2 H + 63 - 2 N_TAPS                          (337 + 2 c at 12 taps)
+  advance = wrap16(((steps >>> 6) * half) >>> 3)
+  g       = sat18(rotate(q, advance))
+
+The seed unit (``pcec_seed``) reads one sample pair from the banks every 2
+cycles (3 in block 4, which adds ``P``), with two 12 x 10-bit multipliers, and
+turns each ``G_b`` into its angle while the next block accumulates. The
+division is a restoring division of 17 steps for each component. The seed is
+ready 766 cycles after the sequencer starts it (*Cycle schedule*).
 
 CORDIC
 ~~~~~~
 
-Angles are 16-bit fractions of a turn. The input ``(x, y)`` is ``M(tau0)``
-sign-extended to 20 bits. If ``x < 0`` the vector is turned by half a turn
-first (``x = -x``, ``y = -y``, ``z = 0x8000``), else ``z = 0``. Then for
-``i = 0 .. 13``: if ``y >= 0``, ``x, y, z = x + (y >>> i), y - (x >>> i),
-z + a(i)``, else ``x, y, z = x - (y >>> i), y + (x >>> i), z - a(i)``, with
-``a(i) = round(65536 atan(2**-i) / (2 pi))``. ``z`` wraps at 16 bits. The table
-is generated by ``model/pcec_tables.py``.
+``pcec_cordic`` turns vectors with 30-bit ``x`` and ``y``, and angles ``z`` are
+16-bit fractions of a turn that wrap. With ``a(i) = round(65536 atan(2**-i) /
+(2 pi))`` for ``i = 0 .. 13`` (generated by ``model/pcec_tables.py``), a step
+turns by ``+a(i)`` as ``x, y, z = x - (y >>> i), y + (x >>> i), z - a(i)``, or
+by ``-a(i)`` as ``x, y, z = x + (y >>> i), y - (x >>> i), z + a(i)``.
+
+* Vectoring (the angle of ``G_b``): if ``x < 0`` the vector is first turned
+  by half a turn (``x = -x``, ``y = -y``, ``z = 0x8000``), else ``z = 0``.
+  Each step turns by ``-a(i)`` when ``y >= 0`` and by ``+a(i)`` otherwise.
+  The result is ``z``.
+* Rotation (the seed gain): ``z`` starts at the angle. If ``z`` is a quarter
+  turn or more away from 0 (its top two bits differ), the vector is first
+  turned by half a turn and ``z`` flips its top bit. Each step turns by
+  ``+a(i)`` when ``z >= 0`` and by ``-a(i)`` otherwise. The result is ``x``
+  and ``y``, 1.6468 times the turned vector.
 
 Handover
 --------
@@ -297,9 +387,15 @@ the alignment table, pulls ``N_TAPS + 2`` replica samples back to back into the
 canceller's delay line through the NCO, seeds the taps and the NCO, and
 switches the output to cancelled samples from received sample ``j = H``. Seeds:
 
-* NCO phase 0 for the first sample pulled, frequency word ``angle << 8``;
-* tap ``c`` = ``SEED_GAIN * (8 - f) / 8`` and tap ``c + 1`` = ``SEED_GAIN * f / 8``
-  (real, rounded toward minus infinity), every other tap 0.
+* NCO phase 0 for the first sample pulled, frequency word ``word``;
+* tap ``c`` = ``g * (8 - f) / 8`` and tap ``c + 1`` = ``g * f / 8``, each
+  component rounded toward minus infinity, every other tap 0.
+
+The sequencer sends the final request after exactly ``Q = 144`` received
+samples have followed the last fine sample, at every sample rate, so that
+the advance of the seed's phase is a constant. ``DECIDE`` ends well before
+that at the full rate (*Cycle schedule*), and the samples in between pass
+through.
 
 Samples before ``j = H`` pass through uncancelled with the same latency, so no
 sample is dropped or repeated. At the full rate the first cancelled sample
@@ -340,51 +436,211 @@ On the test cases' echo channel (a main tap and taps at -4, 2, 4 and 6
 samples with gains 0.04, 0.12, 0.08 and 0.05), with a 50 kHz carrier offset,
 the far end 25 dB and noise 40 dB below the echo, the true delay and the exact
 frequency word, the canceller reaches 31.4 dB of cancellation at ``MU_SHIFT``
-8 (``model/study_depth.py``). Through a whole acquisition the frequency seed
-limits it (design review F6).
+8 (``model/study_depth.py``). *Performance* gives what a whole acquisition
+reaches.
 
 In tracking with ``FT_ENABLE`` set, the NCO frequency follows the phase drift
 of the cursor tap. Every 256 samples the canceller computes
 ``d = (Re(w_ref) Im(w_c) - Im(w_ref) Re(w_c)) >>> FT_SHIFT`` from the 18-bit
 taps, adds ``sat24(d)`` to the frequency word, and sets ``w_ref = w_c``.
-``w_ref`` starts as the seeded cursor tap.
+``w_ref`` starts as the seeded cursor tap, and a step of the delay tracking
+loads it again.
 
 Delay tracking
 --------------
 
-The echo's delay drifts in tracking. A daily range rate of 1 m/s changes the
+The echo's delay drifts in tracking. A range rate of 1 m/s changes the
 two-way path by 6.7 ns a second, so the echo moves by one sample (69 ns) about
-every 10 s and would leave a 12-tap window within a minute or two. The
-canceller must therefore walk its window with the echo:
+every 10 s, or every 145,000 samples, and would leave a 12-tap window within a
+minute or two. With ``WALK_ENABLE`` set, the canceller walks its window with
+the echo. It moves the taps and the replica stream by one sample together, so
+the filter that the taps describe does not change at the step.
 
-* Every 4,096 tracking samples the canceller compares the energy of the taps
-  before and after the cursor, ``Eb = sum |w_k|^2`` for ``k < CURSOR`` and
-  ``Ea`` for ``k > CURSOR + 1``, with ``|w|^2`` taken from the top 12 bits of
-  each component.
-* If ``Ea > 2 Eb + |w_c|^2 / 4``, the echo has moved one sample later. The
-  canceller takes one replica sample fewer in the next period (the delay line
-  does not shift), moves every tap one place towards higher ``k`` and clears
-  tap 0. If ``Eb > 2 Ea + |w_c|^2 / 4``, it takes one replica sample more (two
-  pushes in one period), moves every tap towards lower ``k`` and clears the
-  last tap.
-* ``FINAL_DELAY`` follows each step, and the output stays cancelled.
+Tap k multiplies the replica sample that was sent ``Dfin + k`` samples before
+the received sample, because the line takes one replica sample a period. If
+the echo moves one sample later, its main tap moves from ``c`` to ``c + 1``.
+When the line takes no replica sample in one period, entry ``k`` then holds
+the sample that entry ``k + 1`` would have held, so the same filter needs
+``w'_k = w_(k+1)``, and the replica stream is one sample later
+(``Dfin + 1``). The main tap is back on ``c``. An echo that moves earlier is
+followed the same way with two replica samples in one period.
 
-This rule is not in the RTL yet (design review S1). The testbench case that
-will cover it is a 30-minute drift compressed into a received stream whose
-echo delay grows by one sample every 2,000 samples.
+Decision
+~~~~~~~~
 
-Handover seed gain
-------------------
+Tracking samples are numbered ``m`` from the first cancelled sample
+(``m = 0`` is received sample ``j = H``). Every ``WALK_INTERVAL = 512``
+samples the canceller reads the taps, one a sample: at ``m = 512 i + k``, for
+``i >= 1`` and ``k = 0 .. N_TAPS - 1``, it takes tap ``k`` as the sum for
+``y(m)`` reads it and forms::
 
-A real seed of the right size but the wrong carrier phase doubles the echo at
-the first cancelled samples (design review S5). ``SEED_GAIN`` therefore resets
-to 0, which makes the first cancelled samples equal to the received ones, and
-the LMS converges from there. The complex seed that would cancel from the first
-sample is the correlation of the received samples with the rotated replica at
-the final delay, over the 64 samples before the final request. It is not in the
-RTL yet. The testbench case that will cover it checks that the first 16
-cancelled samples hold less echo power than the received ones, for echo phases
-of 0, 90, 180 and 270 degrees.
+  E_k = (Re(w_k) >>> 8)^2 + (Im(w_k) >>> 8)^2
+
+After tap ``N_TAPS - 1`` it sums the energy before the cursor pair
+(``A``, ``k < c``), in the pair (``P``, ``k = c`` and ``c + 1``) and after it
+(``B``, ``k > c + 1``), and decides:
+
+=================================  ====================================
+condition                          step
+=================================  ====================================
+``B > A + (P >> 1)``               +1, the echo has moved a sample later
+``A > B + (P >> 1)``               -1, the echo has moved a sample earlier
+otherwise                          none
+=================================  ====================================
+
+The window between the two thresholds is the hysteresis. An estimate with the
+band-limited interpolator of a roll-off of 0.35 at two samples a symbol puts a
+step where the main echo is about 0.85 samples past the centre of the pair.
+The step leaves it about 0.15 samples on the other side, 0.7 samples from the
+opposite threshold. An echo between two taps therefore never makes the window move
+back and forth. The part of the handover seed that lies outside the signal's
+band is never adapted by the LMS and stays in the pair, which is why ``P``
+counts half. A drift in whole samples, as in the test cases, can leave the
+window one sample behind the echo until the next drift, because an echo on
+tap ``c + 1`` is inside the hysteresis.
+
+Step
+~~~~
+
+A decision of +1 or -1 is taken in tracking sample ``p = 512 i + N_TAPS + 1``,
+the second sample after the last tap was read:
+
+===============================  =========================  =========================
+                                 +1 (later)                 -1 (earlier)
+===============================  =========================  =========================
+replica samples pushed for p     none                       two
+taps read by the sum of p        ``w'_k = w_(k+1)``,        ``w'_k = w_(k-1)``,
+                                 ``w'_(N_TAPS-1) = 0``      ``w'_0 = 0``
+``FINAL_DELAY``                  ``Dfin + 1``               ``Dfin - 1``
+``w_ref``                        ``w'_c``                   ``w'_c``
+===============================  =========================  =========================
+
+The taps move after the update of ``e(p - 2)`` has been applied to them in the
+old order. The update of ``e(p - 1)`` is formed from the line of period ``p``
+one tap further on (``x(p)`` at position ``k + 1``), which is where
+``x(p - 1 - k)`` sits in a normal period, so after a step it is already in the
+new order. No update is lost, and the error of sample ``n`` still updates the
+taps of ``n + 2``. After a -1 step the cleared tap 0 takes ``e(p - 1)`` times
+the conjugate of the first of the two new replica samples.
+
+The NCO turns each pushed replica sample and then adds the frequency word. In
+a period without a push its phase does not advance, and in a period with two
+pushes it advances twice, so every replica sample is turned by the phase that
+it would have had without the step.
+
+Frequency tracking reads ``w_c`` at ``m = 256, 512, ...``, which never falls
+on a step sample. At a step ``w_ref`` is loaded with the moved cursor tap as
+the sum of ``p`` reads it, so the next frequency step measures the phase drift
+from ``p`` on and never sees the jump of the tap's content.
+
+Limits
+~~~~~~
+
+A step is not taken, and the sticky bit ``WALK.LIMIT`` is set, when it would
+take ``Dint = FINAL_DELAY + CURSOR`` outside the delays that the coarse search
+covered, ``BASE`` to ``BASE + S N - 1``. Because ``BASE`` is 68 or more, the
+final request ``Dfin + N_TAPS + 1 - H`` then never goes negative.
+
+A -1 step needs two replica samples in one period. The buffer presents a
+sample at most 16 cycles after a request and then one a cycle while
+``rep_ready`` is high, which keeps the skid buffer full between received
+samples. The step is taken only if the skid buffer holds two samples in the
+cycle in which the taps move. Otherwise it is not taken, ``WALK.SHORT`` is
+set, and the next decision, 512 samples later, can take it. A step never
+causes an underflow.
+
+After an underflow in tracking the handover is repeated at the moved
+``FINAL_DELAY`` with the seeds of the acquisition. ``WALK`` is cleared by each
+final request, so its counts and bits cover the tracking since the last
+handover.
+
+The taps move in a single cycle, with the write of the last tap group of the
+update of ``e(p - 2)``. At 12 taps that write falls in cycle ``t + 8`` of
+sample ``p - 1`` (*Cycle schedule*), which at the full rate is the cycle in
+which the sum of ``p`` reads its first group, so that group is read moved.
+This holds for at most six groups (up to 12 taps at two a group, or 18 at
+three). A larger filter would have to read its first two or three groups moved
+as well.
+
+Figures
+~~~~~~~
+
+``model/study_walk.py`` runs the canceller on the test cases' channel with
+the echo moving by one sample every 2,000 samples, six times, later in one run
+and earlier in another. The canceller starts at the true delay and frequency
+with all taps 0, at echo fractions of 0 and 0.625 of a sample (later) or 0 and
+0.375 (earlier), seeds 1 to 4. The window stays within one sample of the echo
+in all 16 runs, with no step in the wrong direction. Without the walk the
+depth of the last 1,000 samples is 15.4 to 18.3 dB (later) and 0.7 to 2.3 dB
+(earlier). With it every 1,000-sample block without a drift instant keeps
+25.0 dB or more, and the blocks in which the echo jumps drop to 14.1 to
+14.9 dB while the LMS follows the jump. The study also runs the test cases
+``walk_later`` and ``walk_earlier`` through the whole acquisition, where the
+window likewise stays within one sample of the echo.
+
+The two cases drift by four samples, at 2,000, 4,000, 6,000 and 8,000 samples
+after tracking starts, with 4-symbol frames, ``K`` 64 and ``L`` 256, on
+channels of the seed study's set (``close_large_+0.0k_180`` and
+``cases_small_+72.5k_90``). ``L`` 256 is the shortest fine pass at which
+``FINE_THR`` separates noise from an echo (*Fine search*). The acquisition
+then takes 3,873 samples from the request at sample 16, so a case has 13,889
+samples, about 111,000 cycles at the full rate. The echo moves in whole samples, as in the
+requirement's test, rather than continuously.
+
+Performance
+-----------
+
+The canceller must reach the figures below after every acquisition within
+these conditions. Each has its reason:
+
+* Carrier offset up to plus or minus 72.5 kHz (0.5% of the sample rate). The
+  offset is the sum of the errors of the satellite's translation oscillator and
+  of the terminal's own up- and down-converters, a few ppm each at Ku band, and
+  the Doppler shift of a geostationary link, which stays well under 1 kHz. The
+  seed resolves 113 kHz, so the range keeps a margin for noise in the block
+  phases.
+* Echo spread of 12 samples (6 symbols, half as many symbols as the 12 taps),
+  from 4 samples before the main echo to 7 after it with ``CURSOR`` 4. Taps
+  within two samples of the main echo are allowed at any strength up to 0.4 of
+  it, because the seed does not depend on them.
+* Echo of 105 to 640 LSB rms a component, with the replica at 120 LSB rms. The
+  far end 25 dB and the noise 40 dB below the echo.
+* ``MU_SHIFT`` 8, ``FT_ENABLE`` 1, and ``FT_SHIFT`` set from the ratio of the
+  received to the replica level, ``round(log2(g**2 * 2 pi * 256 / 2**24))``
+  with ``g = 2**14 * rx_rms / replica_rms`` (14 for the smallest echo, 20 for
+  the largest). This holds the gain of the frequency tracking loop near 1.
+
+=======================================  ===========  ===========================
+figure                                   required     worst of 72 acquisitions
+=======================================  ===========  ===========================
+frequency seed error                     28 kHz       2.36 kHz
+echo in the first 16 cancelled samples   -3 dB        -5.1 dB
+depth after convergence                  25 dB        27.7 dB
+cancelled samples to reach 25 dB         1,000        832
+=======================================  ===========  ===========================
+
+Depth is the echo power over the residual echo power (the cancelled samples
+less the far end and the noise), over the last 2,000 of 4,000 tracking
+samples. A depth is reached at the first 256-sample window that holds it. The
+frequency seed must stay within the 28 kHz that the tracking loop pulls in
+(half a turn in 256 samples). The first cancelled samples must hold less echo
+than the received ones, because a seed with the wrong phase adds echo instead
+of removing it (design review S5).
+
+``model/study_seed.py`` runs the whole acquisition of the model on a fixed set
+of 72 channels: offsets of -72.5, 0 and +72.5 kHz, carrier phases of 0, 90,
+180 and 270 degrees, echoes of 105 and 640 LSB rms, and three echo shapes:
+
+=========  ==========================================  ==================
+shape      taps against the main echo (lag: gain)      delay fraction
+=========  ==========================================  ==================
+cases      -4: 0.04, 2: 0.12, 4: 0.08, 6: 0.05         0
+close      -2: 0.2, -1: 0.3, 1: 0.25, 2: 0.15          3/8
+late       1: 0.4, 2: 0.2, 4: 0.1, 6: 0.05             1/2
+=========  ==========================================  ==================
+
+The taps have random phases. Every acquisition meets every figure, and the
+study exits with an error when one does not.
 
 Sequencer
 ---------
@@ -397,6 +653,15 @@ to ``IDLE``. Errors (no coarse peak, no fine peak, saturation, replica
 underflow during acquisition) go to ``ERROR``, which passes samples through and
 raises the error interrupt. An underflow in tracking counts, switches the
 output to pass-through and starts the handover again with the same seeds.
+
+In ``DECIDE`` the sequencer reads the 128 fine sums, tests the threshold,
+computes the timing phase and the final delay, and then starts the seed unit
+with ``tau``. It counts the received samples that follow the last fine sample
+and starts the final request in the cycle in which the 144th is accepted,
+once the seed is ready. A repeated handover after an underflow starts the NCO
+at phase 0 again with the old seed, whose phase then no longer matches the
+echo, so its first cancelled samples may hold more echo than the received
+ones until the LMS has converged.
 
 Cycle schedule
 --------------
@@ -422,9 +687,16 @@ accumulator of bin ``c`` is read in ``t + 3 + c`` and written in ``t + 6 + c``.
 
 Fine pass, from ``diff_valid`` in cycle ``t``: the banks are read for slot ``s``
 in ``t + 1 + s``, ``A(n)`` is written in ``t + 2``, and the accumulator of slot
-``s`` is read in ``t + 3 + s`` and written in ``t + 6 + s``. ``fine_done``
-follows the last sample in ``t + 14``. A readout request gives its sum 4 cycles
-later.
+``s`` is read in ``t + 3 + s`` and written in ``t + 6 + s``. The raw samples
+of ``n`` are written in ``t + 1``. ``fine_done`` follows the last sample in
+``t + 14``. A readout request gives its sum 4 cycles later.
+
+Decision and seed, from ``diff_valid`` of the last fine sample in cycle ``t``:
+the seed unit starts in ``t + 162`` and reads the banks for window sample
+``k`` in ``t + 163 + 2 k`` (``t + 675 + 3 (k - 256)`` in block 4), and the
+seed is ready in ``t + 928``. At the full rate the 144th following sample is
+accepted in ``t + 1146``, 218 cycles later, and ``dly_valid`` of the final
+request follows in ``t + 1149``.
 
 Delay request: ``rep_enable`` falls at least 3 cycles before ``dly_valid``, so
 that ``rep_ready`` is low in the request cycle, and the skid buffer is emptied
@@ -437,6 +709,13 @@ reads tap pair ``g`` (oldest first) in ``t + g`` for ``g = 0 .. 5``, and
 behind the sum of ``n + 1`` and writes each pair three cycles after that sum
 has read it. At the full rate the sum of ``n + 2`` reads the same pair four
 cycles after the write, which is the loop's spare time.
+
+Walk step at 12 taps, from ``smp_valid`` of sample ``p - 1`` in cycle ``t``:
+the update of ``e(p - 2)`` writes its last pair, and every tap moves, at the
+end of cycle ``t + 8``. The skid buffer's two entries are tested in that cycle,
+and ``FINAL_DELAY`` changes one cycle later. Sample ``p`` pushes no replica
+sample (+1), or pushes one in the cycle of its ``smp_valid`` and one in the
+cycle after (-1).
 
 Budgets
 -------

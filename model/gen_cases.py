@@ -67,6 +67,18 @@ class Channel:
     noise_db: float = -40.0
     roll_off: float = ROLL_OFF
     phase: float = 0.0
+    carrier_degrees: float = None
+    echo_gain: float = 1.0
+    drift_start: int = 0
+    drift_interval: int = 2000
+    drift_steps: int = 0
+
+    def drift(self, n):
+        """Whole samples added to the delay by received sample n."""
+        if not self.drift_steps:
+            return np.zeros(len(n), dtype=np.int64)
+        passed = np.clip((n - self.drift_start) // self.drift_interval + 1, 0, abs(self.drift_steps))
+        return np.sign(self.drift_steps) * passed
 
 
 def make_streams(channel, nrx, origin, seed):
@@ -87,13 +99,17 @@ def make_streams(channel, nrx, origin, seed):
     gains = {0: 1.0}
     for lag, gain in channel.taps.items():
         gains[lag] = gain * np.exp(2j * math.pi * rng.random())
+    # The delay grows or shrinks by whole samples at the drift instants.
     n = np.arange(nrx)
+    moved = n - channel.drift(n)
     for lag, gain in gains.items():
-        start = origin - channel.delay - lag
-        echo += gain * analog[start:start + nrx]
+        echo += gain * analog[origin - channel.delay - lag + moved]
     echo *= channel.echo_rms / math.sqrt(np.mean(np.abs(echo) ** 2) / 2)
     w = 2 * math.pi * channel.offset_hz / SAMPLE_RATE
-    echo *= np.exp(1j * (w * n + 2 * math.pi * rng.random()))
+    carrier = 2 * math.pi * rng.random()
+    if channel.carrier_degrees is not None:
+        carrier = math.radians(channel.carrier_degrees)
+    echo *= np.exp(1j * (w * n + carrier))
 
     # far-end signal and noise
     far = shaped(qpsk_symbols(rng, nrx // 2 + 1))[:nrx]
@@ -101,6 +117,7 @@ def make_streams(channel, nrx, origin, seed):
     far *= np.exp(1j * 2 * math.pi * channel.far_offset_hz / SAMPLE_RATE * n)
     noise = (rng.standard_normal(nrx) + 1j * rng.standard_normal(nrx)) * channel.echo_rms * 10 ** (channel.noise_db / 20)
 
+    echo *= channel.echo_gain
     rx_i, rx_q = quantize(echo + far + noise, 12)
     streams = model.Streams(rx_i, rx_q, tx_i, tx_q, origin)
     streams.echo = echo
@@ -133,8 +150,13 @@ def fit_shifts(cfg, streams, n0, feature_rms=32.0, differential_rms=40.0):
         c3 = model.cic_decimate(model.mixed_samples(p_i), frame)[4:]
         levels[name] = (level_shift(np.std(c3), feature_rms),
                         min(15, level_shift(np.std(p_i) / 256, differential_rms)))
-    return replace(cfg, rx_fshift=levels["rx"][0], rx_dshift=levels["rx"][1],
-                   rep_fshift=levels["rep"][0], rep_dshift=levels["rep"][1])
+    cfg = replace(cfg, rx_fshift=levels["rx"][0], rx_dshift=levels["rx"][1],
+                  rep_fshift=levels["rep"][0], rep_dshift=levels["rep"][1])
+
+    # frequency tracking gain near 1 for a cursor tap of 2**14 times the level ratio
+    tap = 2 ** 14 * math.sqrt(np.mean(r_i.astype(float) ** 2) / max(np.mean(t_i.astype(float) ** 2), 1.0))
+    loop = tap ** 2 * 2 * math.pi * model.TRACK_INTERVAL / 2 ** 24
+    return replace(cfg, ft_shift=min(31, max(0, int(round(math.log2(max(loop, 1.0)))))))
 
 
 # cases
@@ -143,7 +165,10 @@ OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
 START_SAMPLE = 16
 TRACK_TARGET_DB = 15.0
 MARGIN_DB = 6.0
-ANGLE_TOLERANCE = 128
+WORD_TOLERANCE = 4096
+SEED_TOLERANCE = 1024
+FINE_THR = 96
+DRIFT_INTERVAL = 2000
 
 
 @dataclass
@@ -164,6 +189,8 @@ class Case:
     error: int = model.ERROR_NONE
     exact_bin: bool = False
     restarts: tuple = ()
+    drift: int = 0
+    study: str = None
     overrides: dict = field(default_factory=dict)
     channel: dict = field(default_factory=dict)
     levels: dict = field(default_factory=dict)
@@ -173,32 +200,42 @@ class Case:
         return self.base_delay + 2 ** (self.frame_log2 + 1) * self.bin + self.offset
 
 
+# Each echo case takes its channel from the seed study's set, fixed here.
 CASES = [
-    Case("full32", frame_log2=5, coarse_k=64, bin=5, offset=10, tracking=3000, latency=2, exact_bin=True),
-    Case("offset0", offset=0, exact_bin=True),
-    Case("offset_quarter", offset=2, fraction=0.375, spacing=10, latency=7),
-    Case("offset_half", offset=4, latency=12),
+    Case("full32", frame_log2=5, coarse_k=64, bin=5, offset=10, tracking=3000, latency=2, exact_bin=True,
+         study="cases_small_+0.0k_270"),
+    Case("offset0", offset=0, exact_bin=True, study="cases_large_-72.5k_0"),
+    Case("offset_quarter", offset=2, fraction=0.375, spacing=10, latency=7, study="close_small_+72.5k_90"),
+    Case("offset_half", offset=4, latency=12, study="late_large_+0.0k_180"),
     Case("bin_first", base_delay=68, bin=0, offset=1, latency=16, exact_bin=True,
-         overrides=dict(seed_gain=0x6000)),
-    Case("bin_last", bin=255, offset=1, fraction=0.25, latency=3, exact_bin=True),
+         study="close_large_-72.5k_270"),
+    Case("bin_last", bin=255, offset=1, fraction=0.25, latency=3, exact_bin=True, study="late_small_+72.5k_0"),
     Case("max_kl", coarse_k=511, fine_l=255, offset=1, latency=5, exact_bin=True,
-         channel=dict(echo_rms=640.0), levels=dict(feature_rms=110.0, differential_rms=100.0)),
+         levels=dict(feature_rms=110.0, differential_rms=100.0), study="cases_large_+72.5k_180"),
     Case("saturate", coarse_k=64, offset=1, tracking=200, state=model.STATE_ERROR,
          error=model.ERROR_SATURATION, overrides=dict(coarse_pshift=0),
-         channel=dict(echo_rms=640.0), levels=dict(feature_rms=110.0, differential_rms=100.0)),
-    Case("workload", bin=20, offset=3, tracking=4000, latency=1, exact_bin=True),
+         levels=dict(feature_rms=110.0, differential_rms=100.0), study="close_large_+0.0k_90"),
+    Case("workload", bin=20, offset=3, tracking=4000, latency=1, exact_bin=True, study="late_large_-72.5k_90"),
     Case("reacquire", bin=30, offset=1, tracking=2400, latency=16, exact_bin=True,
-         restarts=(400, 1200, 2400, 4400)),
+         restarts=(400, 1200, 2400, 4400), study="cases_small_-72.5k_180"),
     Case("resets", bin=60, offset=0, tracking=2400, spacing=9, latency=9, exact_bin=True,
-         restarts=(400, 1200, 2400, 4400)),
-    Case("feature_mean", bin=90, offset=2, latency=6, channel=dict(roll_off=0.2, phase=0.5)),
+         restarts=(400, 1200, 2400, 4400), study="close_small_+0.0k_0"),
+    Case("feature_mean", bin=90, offset=2, latency=6, channel=dict(roll_off=0.2, phase=0.5),
+         study="late_small_-72.5k_270"),
+    Case("no_echo", bin=40, offset=2, tracking=1400, seed=1000, state=model.STATE_ERROR,
+         error=model.ERROR_NO_FINE_PEAK, overrides=dict(coarse_thr=0),
+         channel=dict(echo_gain=0.0, far_db=0.0)),
+    Case("walk_later", coarse_k=64, bin=40, offset=1, fraction=0.625, tracking=10000,
+         drift=4, overrides=dict(walk_enable=1), study="close_large_+0.0k_180"),
+    Case("walk_earlier", coarse_k=64, bin=70, offset=3, fraction=0.375, tracking=10000,
+         spacing=9, latency=5, drift=-4, overrides=dict(walk_enable=1), study="cases_small_+72.5k_90"),
 ]
 
 
 def case_config(case, streams=None):
     cfg = model.Config(frame_log2=case.frame_log2, coarse_k=case.coarse_k, fine_l=case.fine_l,
-                       base_delay=case.base_delay, coarse_thr=48, fine_thr=24,
-                       mu_shift=8, ft_shift=18, ft_enable=1, seed_gain=0, cursor=4)
+                       base_delay=case.base_delay, coarse_thr=48, fine_thr=FINE_THR,
+                       mu_shift=8, ft_shift=18, ft_enable=1, cursor=4)
     cfg.coarse_pshift = smallest_pshift(cfg.coarse_k)
     cfg.fine_pshift = smallest_pshift(cfg.fine_l)
     cfg = replace(cfg, **case.overrides)
@@ -214,11 +251,29 @@ def case_length(case, cfg):
     return n0_final + model.HANDOVER_LEAD + case.tracking
 
 
+def study_channel(case):
+    """Channel settings and generator seed of the case's channel in the seed study."""
+    if case.study is None:
+        return dict(case.channel), case.seed
+    import study_seed
+    for name, _, channel, seed in study_seed.study_channels():
+        if name == case.study:
+            return dict(channel, **case.channel), seed
+    raise KeyError("%s: no study channel %s" % (case.name, case.study))
+
+
 def build(case, seed):
     cfg = case_config(case)
     nrx = case_length(case, cfg)
     origin = (case.delay + 64) // 64 * 64 + 64
-    channel = Channel(delay=case.delay, fraction=case.fraction, **case.channel)
+    settings, _ = study_channel(case)
+    channel = Channel(delay=case.delay, fraction=case.fraction, **settings)
+
+    # move the echo by one sample every DRIFT_INTERVAL samples of nominal tracking
+    if case.drift:
+        track_start = model.nominal_requests(cfg, START_SAMPLE)[1] + model.HANDOVER_LEAD
+        channel = replace(channel, drift_start=track_start + DRIFT_INTERVAL,
+                          drift_interval=DRIFT_INTERVAL, drift_steps=case.drift)
     streams = make_streams(channel, nrx, origin, seed)
     return case_config(case, streams), streams
 
@@ -237,9 +292,18 @@ def same_decisions(first, second, tolerance):
     for key in ("bin", "dc", "tau0", "frac8", "dint", "f", "dfin", "state", "error"):
         if first[key] != second[key]:
             return False
-    if first["angle"] is None or second["angle"] is None:
-        return first["angle"] == second["angle"]
-    return abs(((first["angle"] - second["angle"] + 0x8000) & 0xFFFF) - 0x8000) <= tolerance
+    if first["frequency"] is None or second["frequency"] is None:
+        return first["frequency"] == second["frequency"]
+    return abs(word_difference(first["frequency"], second["frequency"])) <= tolerance
+
+
+def seed_size(result):
+    """Magnitude of the seed gain, which unlike its phase does not turn with the request times."""
+    return int(round(math.hypot(result.seed_i, result.seed_q)))
+
+
+def word_difference(first, second):
+    return ((first - second + 0x800000) & 0xFFFFFF) - 0x800000
 
 
 def evaluate(case, cfg, streams):
@@ -247,17 +311,19 @@ def evaluate(case, cfg, streams):
     nominal = model.run(streams, cfg, START_SAMPLE)
     decisions = nominal.decisions()
     spread = 0
+    nominal.seed_spread = 0
     nominal.lowest_ratio = model.cancellation_ratio(streams, nominal)
     for acq, fine, final in variants(case)[1:]:
         n0_acq = START_SAMPLE + acq
         n0_fine, n0_final = model.nominal_requests(cfg, n0_acq)
         other = model.run(streams, cfg, n0_acq, n0_fine + fine, n0_final + final)
-        if not same_decisions(decisions, other.decisions(), ANGLE_TOLERANCE - 32):
+        if not same_decisions(decisions, other.decisions(), WORD_TOLERANCE):
             return nominal, None
         if other.state == model.STATE_TRACK and abs(acq) < min(case.restarts, default=100):
             nominal.lowest_ratio = min(nominal.lowest_ratio, model.cancellation_ratio(streams, other))
-        if other.angle is not None:
-            spread = max(spread, abs(((other.angle - nominal.angle + 0x8000) & 0xFFFF) - 0x8000))
+        if other.frequency is not None:
+            spread = max(spread, abs(word_difference(other.frequency, nominal.frequency)))
+            nominal.seed_spread = max(nominal.seed_spread, abs(seed_size(other) - seed_size(nominal)))
     return nominal, spread
 
 
@@ -275,7 +341,11 @@ def acceptable(case, streams, result):
     estimate = result.dint + result.f / 8
     if abs(estimate - case.delay - case.fraction) > 5 / 8:
         return False
+    if case.study is not None:
+        return True
     tail = len(streams.rx_i) - 1000
+    if case.drift and [step.direction for step in result.walks] != [1 if case.drift > 0 else -1] * abs(case.drift):
+        return False
     return 10 * math.log10(model.cancellation_ratio(streams, result, tail)) >= TRACK_TARGET_DB
 
 
@@ -290,6 +360,7 @@ def params_lines(case, cfg, streams, result, spread):
     # hold the ratio that every allowed request time reaches
     ratio = getattr(result, "lowest_ratio", model.cancellation_ratio(streams, result))
     tracking = result.state == model.STATE_TRACK
+    walked = sum(step.direction for step in result.walks if step.taken)
     values = [
         len(streams.rx_i),
         streams.origin,
@@ -299,13 +370,13 @@ def params_lines(case, cfg, streams, result, spread):
         cfg.base_delay,
         cfg.shifts(),
         cfg.cancel_cfg(),
-        cfg.seed_gain_register(),
+        0,
         result.coarse.bin if tracking else 0,
         result.tau0 if tracking else 0,
         result.f if tracking else 0,
         result.dfin if tracking else 0,
         result.frequency if tracking else 0,
-        max(ANGLE_TOLERANCE, spread + 32) << 8 if tracking else 0,
+        max(WORD_TOLERANCE, 2 * spread) if tracking else 0,
         result.state,
         result.error,
         int(100 * ratio / 10 ** (MARGIN_DB / 10)),
@@ -315,6 +386,11 @@ def params_lines(case, cfg, streams, result, spread):
         1 if result.fine_valid and tracking else 0,
         result.coarse.peak if tracking else 0,
         result.fine.peak if tracking else 0,
+        walked if tracking else 0,
+        (result.dfin + walked) % 2 ** 24 if tracking else 0,
+        result.seed_i & 0x3FFFF if tracking else 0,
+        result.seed_q & 0x3FFFF if tracking else 0,
+        max(SEED_TOLERANCE, 2 * result.seed_spread) if tracking else 0,
     ]
     values += [0] * (32 - len(values))
     return ["%08x" % (value & 0xFFFFFFFF) for value in values]
@@ -343,12 +419,17 @@ def read_case(folder):
     rx_q = [model.wrap(word, 12) for word in rx]
     tx_i = [model.wrap(word >> 10, 10) for word in tx]
     tx_q = [model.wrap(word, 10) for word in tx]
-    cfg = model.Config.from_registers(*params[3:9])
+    cfg = model.Config.from_registers(*params[3:8])
     return cfg, model.Streams(rx_i, rx_q, tx_i, tx_q, params[1]), params
 
 
 def generate(case, root, attempts=60):
-    for seed in range(case.seed, case.seed + attempts):
+    # An error case keeps its seed. Other cases try further seeds only until the
+    # decisions stay put when the request times move, never for their depth.
+    first = study_channel(case)[1]
+    if case.state == model.STATE_ERROR:
+        attempts = 1
+    for seed in range(first, first + attempts):
         cfg, streams = build(case, seed)
         result, spread = evaluate(case, cfg, streams)
         if spread is None:
@@ -365,10 +446,11 @@ def generate(case, root, attempts=60):
 
 def summary_row(case, seed, cfg, streams, result):
     ratio = 10 * math.log10(model.cancellation_ratio(streams, result))
-    return ("%-15s seed %3d  NRX %6d  D %5d  bin %4s  tau0 %4s  f %s  Dfin %5s  angle %5s  "
+    return ("%-15s seed %3d  NRX %6d  D %5d  bin %4s  tau0 %4s  f %s  Dfin %5s  word %8s  seed %s %s  "
             "state %d/%d  ratio %5.1f dB"
             % (case.name, seed, len(streams.rx_i), case.delay, result.coarse.bin, result.tau0,
-               result.f, result.dfin, result.angle, result.state, result.error, ratio))
+               result.f, result.dfin, result.frequency, result.seed_i, result.seed_q, result.state,
+               result.error, ratio))
 
 
 def main():

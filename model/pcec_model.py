@@ -15,7 +15,15 @@ FINE_PASSES = 4
 LANES = 4
 SLOTS = 8
 TRACK_INTERVAL = 256
+WALK_INTERVAL = 512
+WALK_SHIFT = 8
 MEAN_SHIFT = 5
+DIFF_MEAN_SHIFT = 4
+SEED_WINDOW = 320
+SEED_BLOCK = 64
+SEED_GAIN_SHIFT = 14
+DECIDE_SAMPLES = 144
+CORDIC_WIDTH = 30
 
 LFSR_TAPS = 0x80200003
 LFSR_SEED = 0x1D872B41
@@ -71,7 +79,7 @@ class Config:
     coarse_pshift: int = 8
     fine_pshift: int = 8
     coarse_thr: int = 48
-    fine_thr: int = 48
+    fine_thr: int = 96
     coarse_k: int = 1
     fine_l: int = 256
     base_delay: int = 68
@@ -83,7 +91,7 @@ class Config:
     mu_shift: int = 20
     ft_shift: int = 0
     ft_enable: int = 0
-    seed_gain: int = 0
+    walk_enable: int = 0
 
     @property
     def frame_samples(self):
@@ -98,8 +106,7 @@ class Config:
         return LANES * self.sweep_cycles
 
     @classmethod
-    def from_registers(cls, acq_cfg, acq_len, base, shifts, cancel_cfg, seed_gain):
-        gain = seed_gain & 0x3FFFF
+    def from_registers(cls, acq_cfg, acq_len, base, shifts, cancel_cfg):
         return cls(frame_log2=acq_cfg & 7, coarse_pshift=acq_cfg >> 4 & 15,
                    fine_pshift=acq_cfg >> 8 & 15, coarse_thr=acq_cfg >> 16 & 255,
                    fine_thr=acq_cfg >> 24 & 255, coarse_k=acq_len & 0xFFFF,
@@ -108,7 +115,7 @@ class Config:
                    rx_fshift=shifts >> 8 & 31, rep_fshift=shifts >> 16 & 31,
                    cursor=cancel_cfg & 31, mu_shift=cancel_cfg >> 8 & 31,
                    ft_shift=cancel_cfg >> 16 & 31, ft_enable=cancel_cfg >> 24 & 1,
-                   seed_gain=gain - (1 << 18) if gain >> 17 else gain)
+                   walk_enable=cancel_cfg >> 25 & 1)
 
     def acq_cfg(self):
         return (self.frame_log2 | self.coarse_pshift << 4 | self.fine_pshift << 8
@@ -121,10 +128,8 @@ class Config:
         return self.rx_dshift | self.rep_dshift << 4 | self.rx_fshift << 8 | self.rep_fshift << 16
 
     def cancel_cfg(self):
-        return self.cursor | self.mu_shift << 8 | self.ft_shift << 16 | self.ft_enable << 24
-
-    def seed_gain_register(self):
-        return self.seed_gain & 0x3FFFF
+        return (self.cursor | self.mu_shift << 8 | self.ft_shift << 16 | self.ft_enable << 24
+                | self.walk_enable << 25)
 
     def within_product_bounds(self):
         coarse = self.coarse_k * 2 ** (15 - self.coarse_pshift) <= 32767
@@ -177,9 +182,23 @@ def lag_products(s_i, s_q):
     return s_i * prev_i + s_q * prev_q, s_q * prev_i - s_i * prev_q
 
 
-def differential_samples(p_i, p_q, dshift):
-    shift = 8 + dshift
-    return sat_array(p_i >> shift, 8), sat_array(p_q >> shift, 8)
+def remove_differential_mean(u, shift=DIFF_MEAN_SHIFT):
+    mean = 0
+    residual = np.empty(len(u), dtype=np.int64)
+    for n, value in enumerate(u):
+        v = wrap(int(value) - (mean >> shift), 18)
+        mean = wrap(mean + v, 18 + shift)
+        residual[n] = v
+    return residual
+
+
+def differential_samples(p_i, p_q, dshift, mean_shift=DIFF_MEAN_SHIFT):
+    u_i = np.asarray(p_i, dtype=np.int64) >> 8
+    u_q = np.asarray(p_q, dtype=np.int64) >> 8
+    if mean_shift is not None:
+        u_i = remove_differential_mean(u_i, mean_shift)
+        u_q = remove_differential_mean(u_q, mean_shift)
+    return sat_array(u_i >> dshift, 8), sat_array(u_q >> dshift, 8)
 
 
 def mixed_samples(p):
@@ -347,8 +366,8 @@ def fine_search(y_i, y_q, a_i, a_q, cfg, lfsrs):
 # CORDIC vectoring
 
 def cordic_angle(x, y):
-    x = wrap(x, 20)
-    y = wrap(y, 20)
+    x = wrap(x, CORDIC_WIDTH)
+    y = wrap(y, CORDIC_WIDTH)
     z = 0
     if x < 0:
         x, y, z = -x, -y, 0x8000
@@ -357,10 +376,95 @@ def cordic_angle(x, y):
             x, y, z = x + (y >> i), y - (x >> i), z + angle
         else:
             x, y, z = x - (y >> i), y + (x >> i), z - angle
-        x = wrap(x, 20)
-        y = wrap(y, 20)
+        x = wrap(x, CORDIC_WIDTH)
+        y = wrap(y, CORDIC_WIDTH)
         z &= 0xFFFF
     return z
+
+
+def cordic_rotate(x, y, angle):
+    """Turn (x, y) by angle (16-bit turns); the result carries the CORDIC gain."""
+    x = wrap(x, CORDIC_WIDTH)
+    y = wrap(y, CORDIC_WIDTH)
+    z = wrap(angle, 16)
+    if z >= 0x4000 or z < -0x4000:
+        x, y, z = -x, -y, wrap(z - 0x8000, 16)
+    for i, step in enumerate(cordic_angles()):
+        if z >= 0:
+            x, y, z = x - (y >> i), y + (x >> i), z - step
+        else:
+            x, y, z = x + (y >> i), y - (x >> i), z + step
+        x = wrap(x, CORDIC_WIDTH)
+        y = wrap(y, CORDIC_WIDTH)
+        z = wrap(z, 16)
+    return x, y
+
+
+# frequency and gain seed
+
+@dataclass
+class Seed:
+    angles: list
+    steps: int
+    word: int
+    advance: int
+    power: int
+    quotient_i: int
+    quotient_q: int
+    gain_i: int
+    gain_q: int
+    sums_i: list
+    sums_q: list
+
+
+def seed_divide(value, divisor):
+    """|value| 2**14 / divisor, truncated, held below 2**17, with the sign of value."""
+    if divisor == 0:
+        return 0
+    quotient = min((abs(value) << SEED_GAIN_SHIFT) // divisor, 2 ** 17 - 1)
+    return -quotient if value < 0 else quotient
+
+
+def seed_advance(steps, half_samples):
+    """Phase advance of steps / 256 (16-bit turns a sample) over half_samples / 2 samples."""
+    return wrap(((steps >> 6) * half_samples) >> 3, 16)
+
+
+def seed_estimate(r_i, r_q, a_i, a_q, end, tau, half_samples):
+    """Block correlations of the last SEED_WINDOW fine samples before end.
+
+    r holds the raw received and a the raw replica samples of the fine phase;
+    received sample n pairs with replica sample n - tau. Samples before the
+    fine phase (a short L) count as 0.
+    """
+    sums_i = []
+    sums_q = []
+    power = 0
+    for block in range(SEED_WINDOW // SEED_BLOCK):
+        g_i = 0
+        g_q = 0
+        power = 0
+        for k in range(SEED_BLOCK):
+            n = end - SEED_WINDOW + SEED_BLOCK * block + k
+            x_i, x_q = (int(r_i[n]), int(r_q[n])) if n >= 0 else (0, 0)
+            t_i, t_q = (int(a_i[n - tau]), int(a_q[n - tau])) if n - tau >= 0 else (0, 0)
+            g_i += x_i * t_i + x_q * t_q
+            g_q += x_q * t_i - x_i * t_q
+            power += t_i * t_i + t_q * t_q
+        sums_i.append(g_i)
+        sums_q.append(g_q)
+    angles = [cordic_angle(g_i, g_q) for g_i, g_q in zip(sums_i, sums_q)]
+    steps = sum(wrap(angles[block + 1] - angles[block], 16) for block in range(len(angles) - 1))
+    word = steps & 0xFFFFFF
+
+    # gain of the last block, divided by about the CORDIC gain
+    divisor = power + (power >> 1) + (power >> 3) + (power >> 6)
+    quotient_i = seed_divide(sums_i[-1], divisor)
+    quotient_q = seed_divide(sums_q[-1], divisor)
+    advance = seed_advance(steps, half_samples)
+    gain_i, gain_q = cordic_rotate(quotient_i, quotient_q, advance)
+    return Seed(angles, steps, word, advance, power, quotient_i, quotient_q,
+                sat(gain_i, 18), sat(gain_q, 18), sums_i, sums_q)
 
 
 # canceller
@@ -372,29 +476,71 @@ def nco_rotate(r_i, r_q, phase):
     return (r_i * cos - r_q * sin) >> 10, (r_i * sin + r_q * cos) >> 10
 
 
-def seed_taps(cfg, f, n_taps):
+def seed_taps(cfg, f, n_taps, gain_i=0, gain_q=0):
     taps = [[0, 0] for _ in range(n_taps)]
-    taps[cfg.cursor][0] = (cfg.seed_gain * (8 - f)) >> 3
-    taps[cfg.cursor + 1][0] = (cfg.seed_gain * f) >> 3
+    taps[cfg.cursor] = [(gain_i * (8 - f)) >> 3, (gain_q * (8 - f)) >> 3]
+    taps[cfg.cursor + 1] = [(gain_i * f) >> 3, (gain_q * f) >> 3]
     return taps
 
 
-def cancel(rx_i, rx_q, rep_i, rep_q, taps, frequency, cfg, n_taps=N_TAPS):
+@dataclass
+class WalkStep:
+    sample: int
+    direction: int
+    taken: bool
+    dint: int
+
+
+def tap_energy(tap):
+    i = tap[0] >> WALK_SHIFT
+    q = tap[1] >> WALK_SHIFT
+    return i * i + q * q
+
+
+def walk_direction(energies, cursor):
+    """+1 when the echo has moved a sample later, -1 when earlier, else 0."""
+    before = sum(energies[:cursor])
+    half_pair = (energies[cursor] + energies[cursor + 1]) >> 1
+    after = sum(energies[cursor + 2:])
+    if after > before + half_pair:
+        return 1
+    if before > after + half_pair:
+        return -1
+    return 0
+
+
+def walk_allowed(cfg, dint, direction):
+    if dint is None:
+        return True
+    moved = dint + direction
+    return cfg.base_delay <= moved <= cfg.base_delay + cfg.bins * cfg.frame_samples - 1
+
+
+def cancel(rx_i, rx_q, rep_i, rep_q, taps, frequency, cfg, n_taps=N_TAPS, dint=None, walks=None):
     """Return cancelled samples and frequency words for rx samples j = H, H+1, ...
 
-    rep holds replica samples i = 0, 1, ... of the final request.
+    rep holds replica samples i = 0, 1, ... of the final request, a few more
+    than the received samples when the window walks towards earlier delays.
+    dint is the integer delay of the handover, which bounds the walk, and
+    walks collects every walk decision.
     """
     count = len(rx_i)
-    line_i = [0] * (count + n_taps + 1)
-    line_q = [0] * (count + n_taps + 1)
+    line_i = {}
+    line_q = {}
     phase = 0
     word = frequency
     pending_word = None
     out_i = []
     out_q = []
     words = []
-    pending = []
+    update = None
+    last_error = None
     reference = list(taps[cfg.cursor])
+    energies = [0] * n_taps
+    step_sample = None
+    step_direction = 0
+    if walks is None:
+        walks = []
 
     def rotate(index):
         nonlocal phase
@@ -404,23 +550,43 @@ def cancel(rx_i, rx_q, rep_i, rep_q, taps, frequency, cfg, n_taps=N_TAPS):
     # fill the line with replica samples 0 .. N_TAPS + 1
     for index in range(n_taps + 2):
         rotate(index)
+    newest = n_taps + 1
 
     for m in range(count):
-        newest = m + n_taps + 1
+        stepping = m == step_sample
 
         # a corrected word is first added after the rotation for y(m + 2)
         if pending_word is not None and m == pending_word[0]:
             word = pending_word[1]
             pending_word = None
+
+        # push one replica sample, or none or two in a step period
         if m:
-            rotate(newest)
+            pushes = 1 - step_direction if stepping else 1
+            for _ in range(pushes):
+                newest += 1
+                rotate(newest)
+            for index in [key for key in line_i if key < newest - n_taps - 2]:
+                del line_i[index]
+                del line_q[index]
 
         # apply the update of e(m - 2)
-        if len(pending) == 2:
-            update = pending.pop(0)
+        if update is not None:
             for k in range(n_taps):
                 taps[k][0] = sat(taps[k][0] + update[k][0], 18)
                 taps[k][1] = sat(taps[k][1] + update[k][1], 18)
+            update = None
+
+        # move the taps with the line, and restart the phase reference
+        if stepping:
+            if step_direction > 0:
+                taps[:] = [list(tap) for tap in taps[1:]] + [[0, 0]]
+            else:
+                taps[:] = [[0, 0]] + [list(tap) for tap in taps[:-1]]
+            reference = list(taps[cfg.cursor])
+            dint = None if dint is None else dint + step_direction
+            step_sample = None
+            step_direction = 0
 
         # frequency tracking from the cursor tap this sum reads
         if cfg.ft_enable and m and m % TRACK_INTERVAL == 0:
@@ -429,7 +595,20 @@ def cancel(rx_i, rx_q, rep_i, rep_q, taps, frequency, cfg, n_taps=N_TAPS):
             pending_word = (m + 2, (word + sat(d, 24)) & 0xFFFFFF)
             reference = list(current)
 
-        # sum, error and update
+        # read one tap a sample for the walk, and decide after the last
+        position = m % WALK_INTERVAL
+        if cfg.walk_enable and m >= WALK_INTERVAL and position < n_taps:
+            energies[position] = tap_energy(taps[position])
+            if position == n_taps - 1:
+                direction = walk_direction(energies, cfg.cursor)
+                if direction:
+                    taken = walk_allowed(cfg, dint, direction)
+                    walks.append(WalkStep(m + 2, direction, taken, dint))
+                    if taken:
+                        step_sample = m + 2
+                        step_direction = direction
+
+        # sum and error
         acc_i = 0
         acc_q = 0
         for k in range(n_taps):
@@ -442,13 +621,18 @@ def cancel(rx_i, rx_q, rep_i, rep_q, taps, frequency, cfg, n_taps=N_TAPS):
         out_i.append(e_i)
         out_q.append(e_q)
         words.append(word)
-        update = []
-        for k in range(n_taps):
-            x_i = line_i[newest - k]
-            x_q = line_q[newest - k]
-            update.append(((e_i * x_i + e_q * x_q) >> cfg.mu_shift,
-                           (e_q * x_i - e_i * x_q) >> cfg.mu_shift))
-        pending.append(update)
+
+        # Form the update of e(m - 1) from this sample's line, one tap on, so
+        # that it follows a step of the line in the same period.
+        if last_error is not None:
+            error_i, error_q = last_error
+            update = []
+            for k in range(n_taps):
+                x_i = line_i[newest - k - 1]
+                x_q = line_q[newest - k - 1]
+                update.append(((error_i * x_i + error_q * x_q) >> cfg.mu_shift,
+                               (error_q * x_i - error_i * x_q) >> cfg.mu_shift))
+        last_error = (e_i, e_q)
 
     return out_i, out_q, words
 
@@ -490,13 +674,14 @@ def nominal_requests(cfg, n0_acq):
     """Received sample numbers n0 that follow each request in a full-rate run.
 
     The coarse decision follows the last sweep, one frame after the last
-    coarse sample, and the fine decision follows the readout of 128 sums. The
-    offsets are the RTL's at the full rate (the feature pipeline, the sweep,
-    the decision and the request protocol), so that a full-rate run of the
-    testbench makes its requests at exactly these samples.
+    coarse sample. The offsets are the RTL's at the full rate (the feature
+    pipeline, the sweep, the decision and the request protocol), so that a
+    full-rate run of the testbench makes its requests at exactly these samples.
+    The final request follows exactly DECIDE_SAMPLES received samples after
+    the last fine sample at every rate.
     """
     n0_fine = n0_acq + ACQ_LEAD + coarse_samples(cfg) + cfg.frame_samples + 4
-    n0_final = n0_fine + ACQ_LEAD + fine_samples(cfg) + 26
+    n0_final = n0_fine + ACQ_LEAD + fine_samples(cfg) + DECIDE_SAMPLES
     return n0_fine, n0_final
 
 
@@ -511,14 +696,17 @@ class Result:
     frac8: int = None
     dint: int = None
     f: int = None
-    angle: int = None
+    seed: Seed = None
     frequency: int = None
+    seed_i: int = None
+    seed_q: int = None
     dfin: int = None
     requests: list = field(default_factory=list)
     can_i: np.ndarray = None
     can_q: np.ndarray = None
     words: list = field(default_factory=list)
     track_start: int = None
+    walks: list = field(default_factory=list)
 
     @property
     def fine_valid(self):
@@ -526,8 +714,9 @@ class Result:
 
     def decisions(self):
         return dict(bin=self.coarse.bin if self.coarse else None, dc=self.dc, tau0=self.tau0,
-                    frac8=self.frac8, dint=self.dint, f=self.f, angle=self.angle,
-                    frequency=self.frequency, dfin=self.dfin, state=self.state, error=self.error)
+                    frac8=self.frac8, dint=self.dint, f=self.f, frequency=self.frequency,
+                    seed_i=self.seed_i, seed_q=self.seed_q, dfin=self.dfin, state=self.state,
+                    error=self.error)
 
 
 def shift_replica(values):
@@ -594,8 +783,15 @@ def run(streams, cfg, n0_acq, n0_fine=None, n0_final=None, n_taps=N_TAPS):
     else:
         result.dint = df + fine.tau0
         result.f = fine.frac8
-    result.angle = cordic_angle(fine.sums_i[fine.tau0], fine.sums_q[fine.tau0])
-    result.frequency = (result.angle << 8) & 0xFFFFFF
+
+    # frequency and gain seed from the raw samples of the fine phase
+    end = fine_samples(cfg)
+    half_samples = (2 * (n0_final - n0_fine - end) + 2 * (HANDOVER_LEAD - n_taps - 1 + cfg.cursor - ACQ_LEAD)
+                    + SEED_BLOCK + 1)
+    result.seed = seed_estimate(r_i, r_q, t_i, t_q, end, result.dint - df, half_samples)
+    result.frequency = result.seed.word
+    result.seed_i = result.seed.gain_i
+    result.seed_q = result.seed.gain_q
 
     # handover and tracking
     result.dfin = (result.dint - cfg.cursor) % 2 ** 24
@@ -604,9 +800,10 @@ def run(streams, cfg, n0_acq, n0_fine=None, n0_final=None, n_taps=N_TAPS):
     start = n0_final + HANDOVER_LEAD
     count = len(streams.rx_i) - start
     r_i, r_q = streams.received(start, count)
-    t_i, t_q = streams.replica(value, n0_final, count + n_taps + 1)
-    taps = seed_taps(cfg, result.f, n_taps)
-    out_i, out_q, words = cancel(r_i, r_q, t_i, t_q, taps, result.frequency, cfg, n_taps)
+    t_i, t_q = streams.replica(value, n0_final, count + n_taps + 2 + count // WALK_INTERVAL)
+    taps = seed_taps(cfg, result.f, n_taps, result.seed_i, result.seed_q)
+    out_i, out_q, words = cancel(r_i, r_q, t_i, t_q, taps, result.frequency, cfg, n_taps,
+                                 result.dint, result.walks)
     result.can_i[start:] = out_i
     result.can_q[start:] = out_q
     result.words = words

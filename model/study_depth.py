@@ -51,9 +51,9 @@ def full_acquisition(seed):
     result = model.run(streams, cfg, gen_cases.START_SAMPLE)
     if result.state != model.STATE_TRACK:
         return None, None, result
-    error = ((result.angle - round(OFFSET_HZ / gen_cases.SAMPLE_RATE * 65536) + 0x8000) & 0xFFFF) - 0x8000
+    error = ((result.frequency - ideal_word() + 0x800000) & 0xFFFFFF) - 0x800000
     cancelled = result.can_i + 1j * result.can_q
-    return error * gen_cases.SAMPLE_RATE / 65536, depth_db(streams, cancelled, len(streams.rx_i) - MEASURED), result
+    return error * gen_cases.SAMPLE_RATE / 2 ** 24, depth_db(streams, cancelled, len(streams.rx_i) - MEASURED), result
 
 
 def main():

@@ -61,6 +61,51 @@ def test_cordic_quadrants():
         assert abs(((angle - exact + 0x8000) & 0xFFFF) - 0x8000) <= 3, (degrees, angle, exact)
 
 
+def test_cordic_rotation():
+    for degrees in range(-180, 180, 11):
+        x, y = model.cordic_rotate(30000, -12000, round(65536 * degrees / 360))
+        exact = 1.64676 * complex(30000, -12000) * complex(math.cos(math.radians(degrees)),
+                                                           math.sin(math.radians(degrees)))
+        assert abs(complex(x, y) - exact) < 20, (degrees, x, y, exact)
+
+
+def test_differential_mean():
+    u = np.full(200, 1000, dtype=np.int64)
+    v = model.remove_differential_mean(u, 4)
+    assert v[0] == 1000 and v[1] == 1000 - 62
+    assert abs(int(v[-1])) <= 16
+
+
+def test_seed_divide():
+    assert model.seed_divide(1000, 16384) == 1000
+    assert model.seed_divide(-1000, 16384) == -1000
+    assert model.seed_divide(10 ** 9, 3) == 2 ** 17 - 1
+    assert model.seed_divide(123, 0) == 0
+
+
+def test_seed_of_a_known_channel():
+    rng = np.random.default_rng(11)
+    count = 700
+    a = rng.integers(-300, 300, (2, count))
+    gain = 2.5 * np.exp(0.7j)
+    w = 2 * math.pi * 40e3 / 14.5e6
+    tau = 9
+    n = np.arange(count)
+    shifted = np.zeros(count, dtype=complex)
+    shifted[tau:] = a[0, :count - tau] + 1j * a[1, :count - tau]
+    r = gain * np.exp(1j * w * n) * shifted
+    seed = model.seed_estimate(np.round(r.real).astype(int), np.round(r.imag).astype(int), a[0], a[1],
+                               count, tau, 201)
+    word = model.wrap(seed.word, 24)
+    assert abs(word - w / (2 * math.pi) * 2 ** 24) < 2300, word
+    # a block of 64 samples turns by 64 w, which lowers its sum by the factor below
+    block = model.SEED_BLOCK
+    coherence = math.sin(block * w / 2) / (block * math.sin(w / 2))
+    expected = 2 ** 14 * gain * coherence * np.exp(1j * w * (count - block / 2 - 0.5 + 100.5))
+    assert abs(complex(seed.gain_i, seed.gain_q) - expected) < 0.03 * abs(expected), (seed.gain_i, seed.gain_q,
+                                                                                      expected)
+
+
 def test_timing_phase():
     assert model.timing_phase(100, 200, 100) == 0
     assert model.timing_phase(0, 200, 200) == 4
@@ -136,7 +181,7 @@ def test_canceller_against_tap_history():
     count = 700
     n_taps = model.N_TAPS
     rep = rng.integers(-300, 300, (2, count + n_taps + 1))
-    cfg = model.Config(cursor=4, mu_shift=9, ft_shift=17, ft_enable=1, seed_gain=0x5000)
+    cfg = model.Config(cursor=4, mu_shift=9, ft_shift=17, ft_enable=1)
 
     # echo of the replica two samples after the cursor, turning slowly
     echo = np.zeros(count, dtype=complex)
@@ -145,7 +190,7 @@ def test_canceller_against_tap_history():
     rx_i = np.round(echo.real).astype(np.int64)
     rx_q = np.round(echo.imag).astype(np.int64)
 
-    taps = model.seed_taps(cfg, 3, n_taps)
+    taps = model.seed_taps(cfg, 3, n_taps, 0x5000, -0x1800)
     expected = reference_cancel(rx_i, rx_q, rep[0], rep[1], [list(tap) for tap in taps], 5340, cfg, n_taps)
     out_i, out_q, _ = model.cancel(rx_i, rx_q, rep[0], rep[1], taps, 5340, cfg, n_taps)
     assert list(zip(out_i, out_q)) == expected
@@ -175,8 +220,13 @@ def check_case(name):
         difference = ((found[4] - params[13] + 0x800000) & 0xFFFFFF) - 0x800000
         assert abs(difference) <= params[14], (name, acq, fine, final, difference)
         assert result.fine_valid == bool(params[21])
+        seeds = (result.seed_i & 0x3FFFF, result.seed_q & 0x3FFFF)
         if (acq, fine, final) == (0, 0, 0):
             assert 100 * model.cancellation_ratio(streams, result) >= params[17]
+            assert (found[4], seeds) == (params[13], tuple(params[26:28])), (name, found[4], seeds)
+        else:
+            expected = math.hypot(model.wrap(params[26], 18), model.wrap(params[27], 18))
+            assert abs(gen_cases.seed_size(result) - expected) <= params[28] + 1, (name, acq, seeds)
 
 
 def test_feature_mean_case_needs_the_removal():
@@ -205,6 +255,67 @@ def test_cases_do_not_depend_on_request_times():
     for name in names:
         print("  case %s" % name, flush=True)
         check_case(name)
+
+
+def drifting_echo(count, move_at, direction, n_taps, cursor, seed=5):
+    """Replica and an echo that leaves the cursor pair by direction at sample move_at."""
+    rng = np.random.default_rng(seed)
+    rep = rng.integers(-300, 300, (2, count + n_taps + 2 + count // model.WALK_INTERVAL))
+    x = rep[0] + 1j * rep[1]
+    newest = np.arange(count) + n_taps + 1
+    delay = cursor + (direction > 0) + np.where(np.arange(count) >= move_at, direction, 0)
+    echo = 1.4 * np.exp(0.4j) * x[newest - delay]
+    return rep, np.round(echo.real).astype(np.int64), np.round(echo.imag).astype(np.int64)
+
+
+def walk_run(direction, dint, walk_enable=1, count=2600, move_at=1100):
+    n_taps = model.N_TAPS
+    cfg = model.Config(cursor=4, mu_shift=9, ft_shift=17, ft_enable=0, walk_enable=walk_enable,
+                       frame_log2=2, base_delay=100)
+    rep, rx_i, rx_q = drifting_echo(count, move_at, direction, n_taps, cfg.cursor)
+    taps = model.seed_taps(cfg, 0, n_taps)
+    walks = []
+    out_i, out_q, _ = model.cancel(rx_i, rx_q, rep[0], rep[1], taps, 0, cfg, n_taps, dint, walks)
+    return walks, taps, np.array(out_i) + 1j * np.array(out_q), rx_i + 1j * rx_q
+
+
+def test_walk_follows_the_echo():
+    for direction in (1, -1):
+        walks, taps, cancelled, received = walk_run(direction, 500)
+        print("    direction %+d: steps %s" % (direction, [(step.sample, step.direction, step.taken)
+                                                           for step in walks]))
+        assert [(step.direction, step.taken) for step in walks] == [(direction, True)], walks
+        assert walks[0].sample == 1536 + model.N_TAPS + 1
+        magnitudes = [abs(complex(*tap)) for tap in taps]
+        assert max(range(model.N_TAPS), key=lambda k: magnitudes[k]) == 4 + (direction > 0), magnitudes
+        tail = slice(-300, None)
+        assert np.sum(np.abs(received[tail]) ** 2) > 1000 * np.sum(np.abs(cancelled[tail]) ** 2)
+
+
+def test_walk_stops_at_the_search_range():
+    cfg = model.Config(frame_log2=2, base_delay=100)
+    highest = cfg.base_delay + cfg.bins * cfg.frame_samples - 1
+    for direction, dint in ((1, highest), (-1, cfg.base_delay)):
+        walks, _, cancelled, _ = walk_run(direction, dint)
+        _, _, still, _ = walk_run(direction, dint, walk_enable=0)
+        assert walks and not any(step.taken for step in walks), walks
+        assert np.array_equal(cancelled, still)
+    walks, _, _, _ = walk_run(1, highest - 1)
+    assert walks[0].taken and walks[0].dint == highest - 1
+
+
+def test_walk_cases():
+    for name, direction in (("walk_later", 1), ("walk_earlier", -1)):
+        folder = os.path.join(CASES, name)
+        assert os.path.isdir(folder), "no case %s; run model/gen_cases.py" % name
+        cfg, streams, params = gen_cases.read_case(folder)
+        assert cfg.walk_enable == 1
+        result = model.run(streams, cfg, gen_cases.START_SAMPLE)
+        walked = sum(step.direction for step in result.walks if step.taken)
+        print("    %s: %d steps, FINAL_DELAY %d" % (name, walked, (result.dfin + walked) % 2 ** 24))
+        assert all(step.direction == direction and step.taken for step in result.walks)
+        assert abs(walked) >= 4
+        assert (walked & 0xFFFFFFFF, (result.dfin + walked) % 2 ** 24) == tuple(params[24:26])
 
 
 if __name__ == "__main__":

@@ -86,6 +86,7 @@ module pcec
   logic head_valid;
   logic [9:0] head_i;
   logic [9:0] head_q;
+  logic replica_pair;
 
   pcec_rep_in u_rep_in (
     .clk(clk),
@@ -100,7 +101,8 @@ module pcec
     .pop(rep_pop),
     .head_valid(head_valid),
     .head_i(head_i),
-    .head_q(head_q)
+    .head_q(head_q),
+    .pair_valid(replica_pair)
   );
 
   // feature extractors
@@ -119,6 +121,10 @@ module pcec
   logic rep_feat_valid;
   logic [7:0] rep_feat_i;
   logic [7:0] rep_feat_q;
+  logic [11:0] rx_raw_i;
+  logic [11:0] rx_raw_q;
+  logic [11:0] rep_raw_i;
+  logic [11:0] rep_raw_q;
 
   pcec_feature u_feat_rx (
     .clk(clk),
@@ -131,6 +137,8 @@ module pcec
     .frame_log2(active_config.frame_log2),
     .dshift(active_config.rx_dshift),
     .fshift(active_config.rx_fshift),
+    .raw_i(rx_raw_i),
+    .raw_q(rx_raw_q),
     .diff_valid(rx_diff_valid),
     .diff_i(rx_diff_i),
     .diff_q(rx_diff_q),
@@ -150,6 +158,8 @@ module pcec
     .frame_log2(active_config.frame_log2),
     .dshift(active_config.rep_dshift),
     .fshift(active_config.rep_fshift),
+    .raw_i(rep_raw_i),
+    .raw_q(rep_raw_q),
     .diff_valid(rep_diff_valid),
     .diff_i(rep_diff_i),
     .diff_q(rep_diff_q),
@@ -166,7 +176,15 @@ module pcec
   logic [16:0] coarse_peak_mag;
   logic [10:0] coarse_peak_bin;
   logic [27:0] coarse_mag_sum;
+  logic fine_last;
   logic fine_done;
+  logic seed_raw_rd;
+  logic [8:0] seed_rx_addr;
+  logic [8:0] seed_rep_addr;
+  logic [11:0] seed_rx_i;
+  logic [11:0] seed_rx_q;
+  logic [9:0] seed_rep_i;
+  logic [9:0] seed_rep_q;
   logic corr_rd_req;
   logic [6:0] corr_rd_tau;
   logic corr_rd_valid;
@@ -195,12 +213,24 @@ module pcec
     .diff_rx_q(rx_diff_q),
     .diff_rep_i(rep_diff_i),
     .diff_rep_q(rep_diff_q),
+    .raw_rx_i(rx_raw_i),
+    .raw_rx_q(rx_raw_q),
+    .raw_rep_i(rep_raw_i[11:2]),
+    .raw_rep_q(rep_raw_q[11:2]),
     .accumulating(corr_accumulating),
     .coarse_done(coarse_done),
     .coarse_peak_mag(coarse_peak_mag),
     .coarse_peak_bin(coarse_peak_bin),
     .coarse_mag_sum(coarse_mag_sum),
+    .fine_last(fine_last),
     .fine_done(fine_done),
+    .raw_rd(seed_raw_rd),
+    .raw_rd_rx_addr(seed_rx_addr),
+    .raw_rd_rep_addr(seed_rep_addr),
+    .seed_rx_i(seed_rx_i),
+    .seed_rx_q(seed_rx_q),
+    .seed_rep_i(seed_rep_i),
+    .seed_rep_q(seed_rep_q),
     .rd_req(corr_rd_req),
     .rd_tau(corr_rd_tau),
     .rd_valid(corr_rd_valid),
@@ -213,10 +243,44 @@ module pcec
   logic line_push;
   logic nco_load;
   logic [23:0] seed_frequency;
+  logic seed_start;
+  logic [6:0] seed_tau;
+  logic seed_ready;
+  logic [17:0] seed_gain_i;
+  logic [17:0] seed_gain_q;
+
+  // frequency and gain seed
+  pcec_seed u_seed (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .start(seed_start),
+    .tau(seed_tau),
+    .fine_l(active_config.fine_l),
+    .cursor(active_config.cursor),
+    .raw_rd(seed_raw_rd),
+    .raw_rd_rx_addr(seed_rx_addr),
+    .raw_rd_rep_addr(seed_rep_addr),
+    .seed_rx_i(seed_rx_i),
+    .seed_rx_q(seed_rx_q),
+    .seed_rep_i(seed_rep_i),
+    .seed_rep_q(seed_rep_q),
+    .ready(seed_ready),
+    .word(seed_frequency),
+    .gain_i(seed_gain_i),
+    .gain_q(seed_gain_q)
+  );
   logic seed_load;
   logic [2:0] seed_frac;
   logic cancel_on;
   logic [23:0] track_frequency;
+  logic walk_allow_later;
+  logic walk_allow_earlier;
+  logic walk_step;
+  logic walk_later;
+  logic walk_hold;
+  logic walk_second;
+  logic [17:0] walk_status;
 
   pcec_canceller u_canceller (
     .clk(clk),
@@ -233,12 +297,22 @@ module pcec
     .seed_load(seed_load),
     .seed_cursor(active_config.cursor),
     .seed_frac(seed_frac),
-    .seed_gain(active_config.seed_gain),
+    .seed_gain_i(seed_gain_i),
+    .seed_gain_q(seed_gain_q),
     .cancel_on(cancel_on),
     .mu_shift(active_config.mu_shift),
     .ft_shift(active_config.ft_shift),
     .ft_enable(active_config.ft_enable),
     .frequency(track_frequency),
+    .walk_enable(active_config.walk_enable),
+    .walk_allow_later(walk_allow_later),
+    .walk_allow_earlier(walk_allow_earlier),
+    .replica_pair(replica_pair),
+    .walk_step(walk_step),
+    .walk_later(walk_later),
+    .walk_hold(walk_hold),
+    .walk_second(walk_second),
+    .walk_status(walk_status),
     .can_valid(can_valid),
     .can_i(can_i),
     .can_q(can_q)
@@ -275,6 +349,7 @@ module pcec
     .coarse_peak_mag(coarse_peak_mag),
     .coarse_peak_bin(coarse_peak_bin),
     .coarse_mag_sum(coarse_mag_sum),
+    .fine_last(fine_last),
     .fine_done(fine_done),
     .corr_rd_req(corr_rd_req),
     .corr_rd_tau(corr_rd_tau),
@@ -283,12 +358,23 @@ module pcec
     .corr_rd_q(corr_rd_q),
     .corr_saturated(corr_saturated),
     .line_push(line_push),
+    .seed_start(seed_start),
+    .seed_tau(seed_tau),
+    .seed_ready(seed_ready),
+    .seed_gain_i(seed_gain_i),
+    .seed_gain_q(seed_gain_q),
     .nco_load(nco_load),
-    .seed_frequency(seed_frequency),
     .seed_load(seed_load),
     .seed_frac(seed_frac),
     .cancel_on(cancel_on),
     .track_frequency(track_frequency),
+    .walk_step(walk_step),
+    .walk_later(walk_later),
+    .walk_hold(walk_hold),
+    .walk_second(walk_second),
+    .walk_status(walk_status),
+    .walk_allow_later(walk_allow_later),
+    .walk_allow_earlier(walk_allow_earlier),
     .status(core_status),
     .event_track(event_track),
     .event_error(event_error)

@@ -36,13 +36,15 @@ module pcec_apb_regs
   localparam logic [5:0] WORD_BASE_DELAY = 6'h07;
   localparam logic [5:0] WORD_SHIFTS = 6'h08;
   localparam logic [5:0] WORD_CANCEL_CFG = 6'h09;
-  localparam logic [5:0] WORD_SEED_GAIN = 6'h0A;
   localparam logic [5:0] WORD_CORE_STATE = 6'h10;
   localparam logic [5:0] WORD_COARSE_RES = 6'h11;
   localparam logic [5:0] WORD_FINE_RES = 6'h12;
   localparam logic [5:0] WORD_FINAL_DELAY = 6'h13;
   localparam logic [5:0] WORD_FREQ = 6'h14;
   localparam logic [5:0] WORD_ERR_COUNTS = 6'h15;
+  localparam logic [5:0] WORD_WALK = 6'h16;
+  localparam logic [5:0] WORD_SEED_I = 6'h17;
+  localparam logic [5:0] WORD_SEED_Q = 6'h18;
 
   localparam logic [31:0] ID_VALUE = 32'h5043_4543;
 
@@ -114,7 +116,7 @@ module pcec_apb_regs
   logic [4:0] mu_shift;
   logic [4:0] ft_shift;
   logic ft_enable;
-  logic [17:0] seed_gain;
+  logic walk_enable;
 
   // interrupt and command state
   logic [2:0] irq_enable;
@@ -164,11 +166,7 @@ module pcec_apb_regs
       end
       WORD_CANCEL_CFG: begin
         writable = 1'b1;
-        read_value = {7'd0, ft_enable, 3'd0, ft_shift, 3'd0, mu_shift, 3'd0, cursor};
-      end
-      WORD_SEED_GAIN: begin
-        writable = 1'b1;
-        read_value = {14'd0, seed_gain};
+        read_value = {6'd0, walk_enable, ft_enable, 3'd0, ft_shift, 3'd0, mu_shift, 3'd0, cursor};
       end
       WORD_CORE_STATE: begin
         core_side = 1'b1;
@@ -193,6 +191,18 @@ module pcec_apb_regs
       WORD_ERR_COUNTS: begin
         core_side = 1'b1;
         read_value = {status_copy.underflows, status_copy.rx_drops};
+      end
+      WORD_WALK: begin
+        core_side = 1'b1;
+        read_value = {14'd0, status_copy.walk};
+      end
+      WORD_SEED_I: begin
+        core_side = 1'b1;
+        read_value = {14'd0, status_copy.seed_i};
+      end
+      WORD_SEED_Q: begin
+        core_side = 1'b1;
+        read_value = {14'd0, status_copy.seed_q};
       end
       default: begin
         mapped = 1'b0;
@@ -230,7 +240,6 @@ module pcec_apb_regs
   logic write_base_delay;
   logic write_shifts;
   logic write_cancel_cfg;
-  logic write_seed_gain;
 
   assign write_strobe = write_accepted & psel & penable;
   assign write_ctrl = write_strobe & word == WORD_CTRL;
@@ -241,7 +250,6 @@ module pcec_apb_regs
   assign write_base_delay = write_strobe & word == WORD_BASE_DELAY;
   assign write_shifts = write_strobe & word == WORD_SHIFTS;
   assign write_cancel_cfg = write_strobe & word == WORD_CANCEL_CFG;
-  assign write_seed_gain = write_strobe & word == WORD_SEED_GAIN;
 
   // ACQ_CFG
   logic acq_cfg_clk;
@@ -347,29 +355,13 @@ module pcec_apb_regs
       mu_shift <= CONFIG_RESET.mu_shift;
       ft_shift <= CONFIG_RESET.ft_shift;
       ft_enable <= CONFIG_RESET.ft_enable;
+      walk_enable <= CONFIG_RESET.walk_enable;
     end else begin
       cursor <= pwdata[4:0];
       mu_shift <= pwdata[12:8];
       ft_shift <= pwdata[20:16];
       ft_enable <= pwdata[24];
-    end
-  end
-
-  // SEED_GAIN
-  logic seed_gain_clk;
-
-  pcec_icg u_seed_gain_gate (
-    .clk(pclk),
-    .enable(write_seed_gain | in_reset),
-    .scan_en(scan_en),
-    .gclk(seed_gain_clk)
-  );
-
-  always_ff @(posedge seed_gain_clk or negedge prst_n) begin
-    if (!prst_n) begin
-      seed_gain <= CONFIG_RESET.seed_gain;
-    end else begin
-      seed_gain <= pwdata[17:0];
+      walk_enable <= pwdata[25];
     end
   end
 
@@ -393,7 +385,7 @@ module pcec_apb_regs
     mu_shift: mu_shift,
     ft_shift: ft_shift,
     ft_enable: ft_enable,
-    seed_gain: seed_gain
+    walk_enable: walk_enable
   };
 
   // commands: pending from the CTRL write until the core side acknowledges

@@ -21,12 +21,24 @@ module pcec_corr (
   input  logic [7:0] diff_rx_q,
   input  logic [7:0] diff_rep_i,
   input  logic [7:0] diff_rep_q,
+  input  logic [11:0] raw_rx_i,
+  input  logic [11:0] raw_rx_q,
+  input  logic [9:0] raw_rep_i,
+  input  logic [9:0] raw_rep_q,
   output logic accumulating,
   output logic coarse_done,
   output logic [16:0] coarse_peak_mag,
   output logic [10:0] coarse_peak_bin,
   output logic [27:0] coarse_mag_sum,
+  output logic fine_last,
   output logic fine_done,
+  input  logic raw_rd,
+  input  logic [8:0] raw_rd_rx_addr,
+  input  logic [8:0] raw_rd_rep_addr,
+  output logic [11:0] seed_rx_i,
+  output logic [11:0] seed_rx_q,
+  output logic [9:0] seed_rep_i,
+  output logic [9:0] seed_rep_q,
   input  logic rd_req,
   input  logic [6:0] rd_tau,
   output logic rd_valid,
@@ -103,6 +115,8 @@ module pcec_corr (
     endcase
     start_run = start_run & start;
   end
+
+  assign fine_last = start_run & start_final & fine;
 
   pcec_icg u_icg_count (
     .clk(clk),
@@ -215,7 +229,7 @@ module pcec_corr (
   assign next_final = start_run ? start_final : run_final;
   assign next_pass = start_run ? pass : run_pass;
   assign next_last_column = next_column == column_mask;
-  assign next_rotation = entry_bank(next_entry, fine, block_log2);
+  assign next_rotation = raw_rd ? 2'd0 : entry_bank(next_entry, fine, block_log2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -265,7 +279,7 @@ module pcec_corr (
 
   always_ff @(posedge clk) begin
     rotation <= {rotation[1:0], next_rotation};
-    bypass <= {bypass[1:0], next_column == 9'd0 && next_pass == 2'd0};
+    bypass <= {bypass[1:0], next_column == 9'd0 && next_pass == 2'd0 && !raw_rd};
     head <= {head[4:0], next_column == 9'd0};
     first <= {first[3:0], next_first};
     track <= {track[4:0], next_track};
@@ -274,14 +288,29 @@ module pcec_corr (
   end
 
   // In the fine stage a lane whose entry lies in an earlier 32-sample row
-  // reads its bank one row lower.
+  // reads its bank one row lower. The rows form a ring of eight in addresses
+  // 0 to 63. A seed read takes the raw received sample from banks 0 and 1 and
+  // the raw replica sample from banks 2 and 3.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (fine) begin
-        bank_rd_addr[bank] <= {next_entry[10:5] - 6'(next_rotation < 2'(bank)), next_entry[2:0]};
+      if (raw_rd) begin
+        bank_rd_addr[bank] <= bank < 2 ? raw_rd_rx_addr : raw_rd_rep_addr;
+      end else if (fine) begin
+        bank_rd_addr[bank] <= {3'd0, next_entry[7:5] - 3'(next_rotation < 2'(bank)), next_entry[2:0]};
       end else begin
         bank_rd_addr[bank] <= next_entry[8:0] & block_mask;
       end
+    end
+  end
+
+  // pipe the seed reads past the lanes, which they leave alone
+  logic [2:0] raw_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_stage <= '0;
+    end else begin
+      raw_stage <= {raw_stage[1:0], raw_rd};
     end
   end
 
@@ -293,19 +322,48 @@ module pcec_corr (
 
   assign hist_bank = entry_bank(hist, fine, block_log2);
 
+  // In the fine stage the raw samples of n go to all banks in slot 0, at
+  // (n - E) mod 512 with E = 128 + 4 L, unless that falls into the ring below 64.
+  logic [8:0] raw_offset;
+  logic [8:0] raw_wr_addr;
+  logic raw_wr_start;
+  logic raw_writing;
+
+  assign raw_offset = {7'd96 - fine_l[6:0], 2'b00};
+  assign raw_wr_addr = hist[8:0] + raw_offset;
+  assign raw_wr_start = start & fine & (raw_wr_addr[8:6] != 3'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_wr_en <= '0;
+      raw_writing <= 1'b0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
-        bank_wr_en[bank] <= wr_pending && !clear && hist_bank == 2'(bank);
+        bank_wr_en[bank] <= (wr_pending && !clear && hist_bank == 2'(bank)) || (raw_wr_start && !clear);
       end
+      raw_writing <= raw_wr_start && !clear;
     end
   end
 
   always_ff @(posedge clk) begin
-    bank_wr_addr <= fine ? {hist[10:5], hist[2:0]} : hist[8:0] & block_mask;
+    if (start & fine) begin
+      bank_wr_addr <= raw_wr_addr;
+    end else if (fine) begin
+      bank_wr_addr <= {3'd0, hist[7:5], hist[2:0]};
+    end else begin
+      bank_wr_addr <= hist[8:0] & block_mask;
+    end
   end
+
+  logic [15:0] bank0_wr_data;
+  logic [15:0] bank1_wr_data;
+  logic [15:0] bank2_wr_data;
+  logic [15:0] bank3_wr_data;
+
+  assign bank0_wr_data = raw_writing ? {4'd0, raw_rx_i} : rep_data;
+  assign bank1_wr_data = raw_writing ? {4'd0, raw_rx_q} : rep_data;
+  assign bank2_wr_data = raw_writing ? {6'd0, raw_rep_i} : rep_data;
+  assign bank3_wr_data = raw_writing ? {6'd0, raw_rep_q} : rep_data;
 
   // read and write the replica banks
   logic [15:0] bank0_data;
@@ -315,42 +373,42 @@ module pcec_corr (
 
   pcec_rep_ram u_bank0 (
     .clk(clk),
-    .rd_en(valid[0]),
+    .rd_en(valid[0] | raw_stage[0]),
     .rd_addr(bank_rd_addr[0]),
     .rd_data(bank0_data),
     .wr_en(bank_wr_en[0]),
     .wr_addr(bank_wr_addr),
-    .wr_data(rep_data)
+    .wr_data(bank0_wr_data)
   );
 
   pcec_rep_ram u_bank1 (
     .clk(clk),
-    .rd_en(valid[0]),
+    .rd_en(valid[0] | raw_stage[0]),
     .rd_addr(bank_rd_addr[1]),
     .rd_data(bank1_data),
     .wr_en(bank_wr_en[1]),
     .wr_addr(bank_wr_addr),
-    .wr_data(rep_data)
+    .wr_data(bank1_wr_data)
   );
 
   pcec_rep_ram u_bank2 (
     .clk(clk),
-    .rd_en(valid[0]),
+    .rd_en(valid[0] | raw_stage[0]),
     .rd_addr(bank_rd_addr[2]),
     .rd_data(bank2_data),
     .wr_en(bank_wr_en[2]),
     .wr_addr(bank_wr_addr),
-    .wr_data(rep_data)
+    .wr_data(bank2_wr_data)
   );
 
   pcec_rep_ram u_bank3 (
     .clk(clk),
-    .rd_en(valid[0]),
+    .rd_en(valid[0] | raw_stage[0]),
     .rd_addr(bank_rd_addr[3]),
     .rd_data(bank3_data),
     .wr_en(bank_wr_en[3]),
     .wr_addr(bank_wr_addr),
-    .wr_data(rep_data)
+    .wr_data(bank3_wr_data)
   );
 
   // rotate the bank data to the lanes
@@ -362,12 +420,12 @@ module pcec_corr (
   pcec_rotator u_rotator (
     .clk(clk),
     .scan_en(scan_en),
-    .capture(valid[1]),
+    .capture(valid[1] | raw_stage[1]),
     .bank0_data(bank0_data),
     .bank1_data(bank1_data),
     .bank2_data(bank2_data),
     .bank3_data(bank3_data),
-    .rotate(valid[2]),
+    .rotate(valid[2] | raw_stage[2]),
     .rotation(rotation[2]),
     .bypass(bypass[2]),
     .bypass_data(rep_data),
@@ -376,6 +434,13 @@ module pcec_corr (
     .lane2_data(lane2_replica),
     .lane3_data(lane3_replica)
   );
+
+  // Seed reads use rotation 0, so lane 0 holds bank 0, lane 3 bank 1, lane 2
+  // bank 2 and lane 1 bank 3.
+  assign seed_rx_i = lane0_replica[11:0];
+  assign seed_rx_q = lane3_replica[11:0];
+  assign seed_rep_i = lane2_replica[9:0];
+  assign seed_rep_q = lane1_replica[9:0];
 
   // hold the received operand for the sweep
   logic received_clk;

@@ -11,6 +11,8 @@ module pcec_feature (
   input  logic [2:0] frame_log2,
   input  logic [3:0] dshift,
   input  logic [4:0] fshift,
+  output logic [11:0] raw_i,
+  output logic [11:0] raw_q,
   output logic diff_valid,
   output logic [7:0] diff_i,
   output logic [7:0] diff_q,
@@ -96,6 +98,9 @@ module pcec_feature (
     last_q <= sample_q;
   end
 
+  assign raw_i = sample_i;
+  assign raw_q = sample_q;
+
   // form the lag product, one real product a cycle
   logic lag_clk;
   logic lag_enable;
@@ -128,19 +133,47 @@ module pcec_feature (
 
   // Saturate the differential sample and the mixer input. I comes in step 3
   // and moves to diff_i when Q comes in step 5.
+  localparam int DIFF_MEAN_SHIFT = 4;
+  localparam int DIFF_MEAN_WIDTH = 18 + DIFF_MEAN_SHIFT;
+
   logic post_clk;
   logic post_enable;
   logic signed [16:0] lag_high;
-  logic signed [16:0] diff_shifted;
+  logic signed [DIFF_MEAN_WIDTH-1:0] diff_mean_head;
+  logic signed [DIFF_MEAN_WIDTH-1:0] diff_mean_tail;
+  logic signed [17:0] diff_residual;
+  logic signed [17:0] diff_shifted;
   logic signed [7:0] diff_next;
   logic signed [15:0] mix_next;
   logic signed [15:0] mix;
 
   assign post_enable = step[3] | step[5];
   assign lag_high = lag[24:8];
-  assign diff_shifted = lag_high >>> dshift;
-  assign diff_next = sat8_17(diff_shifted);
+  assign diff_residual = 18'(lag_high) - 18'(diff_mean_head >>> DIFF_MEAN_SHIFT);
+  assign diff_shifted = diff_residual >>> dshift;
+  assign diff_next = sat8_18(diff_shifted);
   assign mix_next = sat16_17(lag_high);
+
+  // The running mean of the differential samples rotates like the
+  // integrators, so its head holds the mean of the component in the lag.
+  logic diff_mean_clk;
+
+  pcec_icg u_icg_diff_mean (
+    .clk(clk),
+    .enable(clear | post_enable),
+    .scan_en(scan_en),
+    .gclk(diff_mean_clk)
+  );
+
+  always_ff @(posedge diff_mean_clk) begin
+    if (clear) begin
+      diff_mean_head <= '0;
+      diff_mean_tail <= '0;
+    end else begin
+      diff_mean_head <= diff_mean_tail;
+      diff_mean_tail <= diff_mean_head + DIFF_MEAN_WIDTH'(diff_residual);
+    end
+  end
 
   pcec_icg u_icg_post (
     .clk(clk),
@@ -322,11 +355,11 @@ module pcec_feature (
   end
 
   // clamp to a signed width
-  function automatic logic [7:0] sat8_17(input logic signed [16:0] value);
-    if (value > 17'sd127) begin
+  function automatic logic [7:0] sat8_18(input logic signed [17:0] value);
+    if (value > 18'sd127) begin
       return 8'h7f;
     end
-    if (value < -17'sd128) begin
+    if (value < -18'sd128) begin
       return 8'h80;
     end
     return value[7:0];

@@ -20,13 +20,26 @@ module pcec_lms_fir
   input  logic seed_load,
   input  logic [4:0] seed_cursor,
   input  logic [2:0] seed_frac,
-  input  logic [17:0] seed_gain,
-  output logic [17:0] seed_main,
+  input  logic [17:0] seed_gain_i,
+  input  logic [17:0] seed_gain_q,
+  output logic [17:0] seed_main_i,
+  output logic [17:0] seed_main_q,
   input  logic [4:0] mu_shift,
+
+  input  logic walk_request,
+  input  logic walk_later,
+  input  logic walk_move,
+  input  logic walk_double,
+  output logic walk_point,
 
   output logic cursor_valid,
   output logic [17:0] cursor_i,
   output logic [17:0] cursor_q,
+
+  input  logic [4:0] probe_tap,
+  output logic probe_valid,
+  output logic [17:0] probe_i,
+  output logic [17:0] probe_q,
 
   output logic can_valid,
   output logic [11:0] can_i,
@@ -109,10 +122,13 @@ module pcec_lms_fir
   end
 
   // take the seeds, to be written one group a cycle
-  logic signed [20:0] seed_product;
+  logic signed [20:0] seed_product_i;
+  logic signed [20:0] seed_product_q;
   logic seed_clk;
-  coef_t seed_main_q;
-  coef_t seed_next_q;
+  coef_t seed_first_i;
+  coef_t seed_first_q;
+  coef_t seed_second_i;
+  coef_t seed_second_q;
   logic [4:0] seed_cursor_q;
   logic seed_run;
   logic [GROUP_BITS-1:0] seed_group;
@@ -124,8 +140,10 @@ module pcec_lms_fir
 
   // Use floor(g (8 - f) / 8) = g - ceil(g f / 8), so that one product
   // serves both seeded taps.
-  assign seed_product = $signed(seed_gain) * $signed({1'b0, seed_frac});
-  assign seed_main = 18'($signed(seed_gain) + ((-seed_product) >>> 3));
+  assign seed_product_i = $signed(seed_gain_i) * $signed({1'b0, seed_frac});
+  assign seed_product_q = $signed(seed_gain_q) * $signed({1'b0, seed_frac});
+  assign seed_main_i = 18'($signed(seed_gain_i) + ((-seed_product_i) >>> 3));
+  assign seed_main_q = 18'($signed(seed_gain_q) + ((-seed_product_q) >>> 3));
 
   pcec_icg u_seed_gate (
     .clk(clk),
@@ -135,8 +153,10 @@ module pcec_lms_fir
   );
 
   always_ff @(posedge seed_clk) begin
-    seed_main_q <= seed_main;
-    seed_next_q <= 18'(seed_product >>> 3);
+    seed_first_i <= seed_main_i;
+    seed_first_q <= seed_main_q;
+    seed_second_i <= 18'(seed_product_i >>> 3);
+    seed_second_q <= 18'(seed_product_q >>> 3);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -169,13 +189,16 @@ module pcec_lms_fir
   logic [2:0] m_base;
   logic m_cancel;
   logic m_update;
+  logic m_walk_q;
+  logic m_walk;
   logic update_due;
 
   assign m_active = smp_valid || m_run;
   assign m_group = smp_valid ? FIRST_GROUP : m_group_q;
-  assign m_base = smp_valid ? push_count + 3'(line_push) : m_base_q;
+  assign m_base = smp_valid ? push_count + 3'(line_push) + 3'(walk_double) : m_base_q;
   assign m_cancel = smp_valid ? cancel_on : m_cancel_q;
   assign m_update = smp_valid ? update_due && !seed_load : m_update_q;
+  assign m_walk = smp_valid ? walk_request : m_walk_q;
 
   // A cancelled sample leaves its update due, and the next sample's sum
   // carries it. seed_load drops it.
@@ -186,6 +209,7 @@ module pcec_lms_fir
       m_base_q <= '0;
       m_cancel_q <= 1'b0;
       m_update_q <= 1'b0;
+      m_walk_q <= 1'b0;
       update_due <= 1'b0;
     end else begin
       if (m_active) begin
@@ -194,6 +218,7 @@ module pcec_lms_fir
         m_base_q <= m_base;
         m_cancel_q <= m_cancel;
         m_update_q <= m_update && !seed_load;
+        m_walk_q <= m_walk;
       end
       if (seed_load) begin
         update_due <= 1'b0;
@@ -242,6 +267,26 @@ module pcec_lms_fir
     .gclk(mux_clk)
   );
 
+  // The taps move at the end of the cycle in which, at the full rate, the
+  // next sample reads its first group, so that group is read as moved.
+  coef_t first_moved_i [TAP_LANES];
+  coef_t first_moved_q [TAP_LANES];
+
+  always_comb begin
+    for (int l = 0; l < TAP_LANES; l++) begin
+      automatic int tap = int'(FIRST_GROUP) * TAP_LANES + l;
+      first_moved_i[l] = '0;
+      first_moved_q[l] = '0;
+      if (walk_later && tap + 1 < N_TAPS) begin
+        first_moved_i[l] = tap_i[(tap + 1) % ADDRESSED_SLOTS];
+        first_moved_q[l] = tap_q[(tap + 1) % ADDRESSED_SLOTS];
+      end else if (!walk_later && tap >= 1 && tap - 1 < N_TAPS) begin
+        first_moved_i[l] = tap_i[(tap + ADDRESSED_SLOTS - 1) % ADDRESSED_SLOTS];
+        first_moved_q[l] = tap_q[(tap + ADDRESSED_SLOTS - 1) % ADDRESSED_SLOTS];
+      end
+    end
+  end
+
   // The tail register trails lane 0 by one group, and in the first step it
   // takes the sample one past the last tap, which only the update needs.
   always_ff @(posedge mux_clk) begin
@@ -250,6 +295,10 @@ module pcec_lms_fir
       automatic int position = line_position(tap, land_count, m_base);
       mux_w_i[l] <= tap_i[tap];
       mux_w_q[l] <= tap_q[tap];
+      if (smp_valid && walk_move) begin
+        mux_w_i[l] <= first_moved_i[l];
+        mux_w_q[l] <= first_moved_q[l];
+      end
       mux_x_i[l] <= '0;
       mux_x_q[l] <= '0;
       for (int p = 0; p < LINE_DEPTH; p++) begin
@@ -265,7 +314,7 @@ module pcec_lms_fir
       automatic int position = line_position(SLOTS, land_count, m_base);
       tail_i <= '0;
       tail_q <= '0;
-      for (int p = SLOTS - 1; p < LINE_DEPTH; p++) begin
+      for (int p = SLOTS - 2; p < LINE_DEPTH; p++) begin
         if (position == p) begin
           tail_i <= line_i[p];
           tail_q <= line_q[p];
@@ -279,6 +328,7 @@ module pcec_lms_fir
   logic [GROUP_BITS-1:0] p_group;
   logic p_cancel;
   logic p_update;
+  logic p_walk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -286,17 +336,29 @@ module pcec_lms_fir
       p_group <= '0;
       p_cancel <= 1'b0;
       p_update <= 1'b0;
+      p_walk <= 1'b0;
     end else begin
       p_active <= m_active;
       p_group <= m_group;
       p_cancel <= m_cancel;
       p_update <= m_update && !seed_load;
+      p_walk <= m_walk;
     end
   end
 
   assign cursor_valid = p_active && p_cancel && (p_group == cursor_group);
   assign cursor_i = mux_w_i[cursor_lane];
   assign cursor_q = mux_w_q[cursor_lane];
+
+  // read one tap for the walk decision
+  logic [GROUP_BITS-1:0] probe_group;
+  logic [LANE_BITS-1:0] probe_lane;
+
+  assign probe_group = GROUP_BITS'(probe_tap / TAP_LANES);
+  assign probe_lane = LANE_BITS'(probe_tap % TAP_LANES);
+  assign probe_valid = p_active && p_cancel && (p_group == probe_group);
+  assign probe_i = mux_w_i[probe_lane];
+  assign probe_q = mux_w_q[probe_lane];
 
   logic product_clk;
   logic signed [30:0] product_i [TAP_LANES];
@@ -428,22 +490,31 @@ module pcec_lms_fir
   // track the update stages
   logic u1_active;
   logic [GROUP_BITS-1:0] u1_group;
+  logic u1_walk;
   logic u2_active;
   logic [GROUP_BITS-1:0] u2_group;
+  logic u2_walk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       u1_active <= 1'b0;
       u1_group <= '0;
+      u1_walk <= 1'b0;
       u2_active <= 1'b0;
       u2_group <= '0;
+      u2_walk <= 1'b0;
     end else begin
       u1_active <= !seed_load && p_active && p_update;
       u1_group <= p_group;
+      u1_walk <= p_walk;
       u2_active <= !seed_load && u1_active;
       u2_group <= u1_group;
+      u2_walk <= u1_walk;
     end
   end
+
+  // A walk pass moves the taps with the write of its last group.
+  assign walk_point = u2_active && u2_walk && (u2_group == '0);
 
   // form e(n) conj(x(n-k)) from the output register
   logic gradient_clk;
@@ -482,17 +553,49 @@ module pcec_lms_fir
       automatic logic signed [24:0] delta_i = gradient_i[l] >>> mu_shift;
       automatic logic signed [24:0] delta_q = gradient_q[l] >>> mu_shift;
       if (seed_run) begin
-        new_q[l] = '0;
         if (tap == int'(seed_cursor_q)) begin
-          new_i[l] = seed_main_q;
+          new_i[l] = seed_first_i;
+          new_q[l] = seed_first_q;
         end else if (tap == int'(seed_cursor_q) + 1) begin
-          new_i[l] = seed_next_q;
+          new_i[l] = seed_second_i;
+          new_q[l] = seed_second_q;
         end else begin
           new_i[l] = '0;
+          new_q[l] = '0;
         end
       end else begin
         new_i[l] = sat18(26'(tap_i[tap]) + 26'(delta_i));
         new_q[l] = sat18(26'(tap_q[tap]) + 26'(delta_q));
+      end
+    end
+  end
+
+  // Group 0 is written in the cycle the taps move, so its neighbours take
+  // the values being written rather than the registers.
+  coef_t settled_i [N_TAPS];
+  coef_t settled_q [N_TAPS];
+  coef_t moved_i [N_TAPS];
+  coef_t moved_q [N_TAPS];
+
+  always_comb begin
+    for (int k = 0; k < N_TAPS; k++) begin
+      if (k < TAP_LANES) begin
+        settled_i[k] = new_i[k % TAP_LANES];
+        settled_q[k] = new_q[k % TAP_LANES];
+      end else begin
+        settled_i[k] = tap_i[k];
+        settled_q[k] = tap_q[k];
+      end
+    end
+    for (int k = 0; k < N_TAPS; k++) begin
+      moved_i[k] = '0;
+      moved_q[k] = '0;
+      if (walk_later && k + 1 < N_TAPS) begin
+        moved_i[k] = settled_i[(k + 1) % N_TAPS];
+        moved_q[k] = settled_q[(k + 1) % N_TAPS];
+      end else if (!walk_later && k >= 1) begin
+        moved_i[k] = settled_i[(k + N_TAPS - 1) % N_TAPS];
+        moved_q[k] = settled_q[(k + N_TAPS - 1) % N_TAPS];
       end
     end
   end
@@ -502,7 +605,7 @@ module pcec_lms_fir
 
     pcec_icg u_tap_gate (
       .clk(clk),
-      .enable((seed_run || u2_active) && (write_group == GROUP_BITS'(g))),
+      .enable(((seed_run || u2_active) && (write_group == GROUP_BITS'(g))) || walk_move),
       .scan_en(scan_en),
       .gclk(group_clk)
     );
@@ -515,8 +618,13 @@ module pcec_lms_fir
         coef_t value_q;
 
         always_ff @(posedge group_clk) begin
-          value_i <= new_i[l];
-          value_q <= new_q[l];
+          if (walk_move) begin
+            value_i <= moved_i[TAP];
+            value_q <= moved_q[TAP];
+          end else begin
+            value_i <= new_i[l];
+            value_q <= new_q[l];
+          end
         end
 
         assign tap_i[TAP] = value_i;

@@ -16,6 +16,11 @@ package pcec_pkg;
   localparam int FINE_WARMUP = 128;
   localparam int FINE_BACKOFF = 64;
 
+  // frequency and gain seed
+  localparam int SEED_BLOCKS = 5;
+  localparam int SEED_BLOCK_LOG2 = 6;
+  localparam int DECIDE_SAMPLES = 144;
+
   // state codes
   localparam logic [3:0] STATE_IDLE = 4'd0;
   localparam logic [3:0] STATE_FILL = 4'd1;
@@ -51,7 +56,7 @@ package pcec_pkg;
     logic [4:0] mu_shift;
     logic [4:0] ft_shift;
     logic ft_enable;
-    logic [17:0] seed_gain;
+    logic walk_enable;
   } config_t;
 
   localparam config_t CONFIG_RESET = '{
@@ -59,7 +64,7 @@ package pcec_pkg;
     coarse_pshift: 4'd8,
     fine_pshift: 4'd8,
     coarse_thr: 8'd48,
-    fine_thr: 8'd24,
+    fine_thr: 8'd96,
     coarse_k: 16'd64,
     fine_l: 16'd255,
     base_delay: 24'd68,
@@ -71,7 +76,7 @@ package pcec_pkg;
     mu_shift: 5'd8,
     ft_shift: 5'd0,
     ft_enable: 1'b0,
-    seed_gain: 18'd0
+    walk_enable: 1'b0
   };
 
   // status published from clk to pclk
@@ -88,6 +93,9 @@ package pcec_pkg;
     logic [23:0] frequency;
     logic [15:0] rx_drops;
     logic [15:0] underflows;
+    logic [17:0] walk;
+    logic [17:0] seed_i;
+    logic [17:0] seed_q;
   } status_t;
 
 endpackage

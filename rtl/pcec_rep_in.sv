@@ -15,7 +15,8 @@ module pcec_rep_in (
   input  logic pop,
   output logic head_valid,
   output logic [9:0] head_i,
-  output logic [9:0] head_q
+  output logic [9:0] head_q,
+  output logic pair_valid
 );
 
   logic second_valid;
@@ -26,6 +27,7 @@ module pcec_rep_in (
   logic second_valid_next;
 
   assign take = rep_valid && rep_ready;
+  assign pair_valid = second_valid;
 
   // find the occupancy after this cycle
   always_comb begin

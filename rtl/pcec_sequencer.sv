@@ -26,6 +26,7 @@ module pcec_sequencer
   input  logic [16:0] coarse_peak_mag,
   input  logic [10:0] coarse_peak_bin,
   input  logic [27:0] coarse_mag_sum,
+  input  logic fine_last,
   input  logic fine_done,
   output logic corr_rd_req,
   output logic [6:0] corr_rd_tau,
@@ -33,13 +34,24 @@ module pcec_sequencer
   input  logic [15:0] corr_rd_i,
   input  logic [15:0] corr_rd_q,
   input  logic corr_saturated,
+  output logic seed_start,
+  output logic [6:0] seed_tau,
+  input  logic seed_ready,
+  input  logic [17:0] seed_gain_i,
+  input  logic [17:0] seed_gain_q,
   output logic line_push,
   output logic nco_load,
-  output logic [23:0] seed_frequency,
   output logic seed_load,
   output logic [2:0] seed_frac,
   output logic cancel_on,
   input  logic [23:0] track_frequency,
+  input  logic walk_step,
+  input  logic walk_later,
+  input  logic walk_hold,
+  input  logic walk_second,
+  input  logic [17:0] walk_status,
+  output logic walk_allow_later,
+  output logic walk_allow_earlier,
   output status_t status,
   output logic event_track,
   output logic event_error
@@ -57,11 +69,10 @@ module pcec_sequencer
   localparam logic [3:0] STEP_MULTIPLY = 4'd1;
   localparam logic [3:0] STEP_COMPARE = 4'd2;
   localparam logic [3:0] STEP_READ = 4'd3;
-  localparam logic [3:0] STEP_PEAK_REQUEST = 4'd4;
-  localparam logic [3:0] STEP_PEAK_WAIT = 4'd5;
+  localparam logic [3:0] STEP_LOAD = 4'd4;
   localparam logic [3:0] STEP_DIVIDE = 4'd6;
   localparam logic [3:0] STEP_DELAY = 4'd7;
-  localparam logic [3:0] STEP_ANGLE = 4'd8;
+  localparam logic [3:0] STEP_SEED = 4'd8;
 
   // request offsets
   localparam logic [23:0] ACQUIRE_OFFSET = 24'(ACQ_LEAD);
@@ -131,10 +142,10 @@ module pcec_sequencer
   assign acquire_underflow = streaming & smp_valid & ~head_valid;
   assign fill_done = fill_count == FILL_LENGTH;
   assign fill_push = in_handover & running & ~fill_done & head_valid;
-  assign track_pop = in_track & smp_valid & head_valid;
+  assign track_pop = in_track & ((smp_valid & head_valid & ~walk_hold) | walk_second);
   assign handover_sample = in_handover & running & smp_valid & sample_index == CANCEL_START;
   assign handover_underflow = handover_sample & ~fill_done;
-  assign track_underflow = in_track & smp_valid & ~head_valid;
+  assign track_underflow = in_track & smp_valid & ~head_valid & ~walk_hold;
   assign underflow = acquire_underflow | handover_underflow | track_underflow;
 
   assign feat_in_valid = feed;
@@ -142,7 +153,7 @@ module pcec_sequencer
   assign rep_pop = feed | line_push;
 
   // A sample without its replica must pass through, so cancel_on follows head_valid in the same cycle.
-  assign cancel_on = (in_handover & running & sample_index == CANCEL_START & fill_done) | (in_track & (head_valid | ~smp_valid));
+  assign cancel_on = (in_handover & running & sample_index == CANCEL_START & fill_done) | (in_track & (head_valid | ~smp_valid | walk_hold));
 
   // request strobes
   logic request_send;
@@ -180,7 +191,7 @@ module pcec_sequencer
   assign coarse_capture = in_coarse & running & step == STEP_STREAM & coarse_done & ~acquire_underflow & ~take_command;
   assign coarse_shift = {1'b0, cfg.frame_log2} + 4'd6;
   assign coarse_mean = 20'(coarse_mag_sum >> coarse_shift);
-  assign multiply_load = coarse_capture | (step == STEP_PEAK_WAIT & corr_rd_valid);
+  assign multiply_load = coarse_capture | (in_decide & step == STEP_LOAD);
   assign multiply_run = step == STEP_MULTIPLY;
   assign load_multiplier = in_coarse ? cfg.coarse_thr : cfg.fine_thr;
   assign load_multiplicand = in_coarse ? coarse_mean : {3'b000, magnitude_sum[23:7]};
@@ -192,25 +203,24 @@ module pcec_sequencer
   assign compared_peak = in_coarse ? coarse_peak : peak_magnitude;
   assign threshold_pass = {7'd0, compared_peak, 4'd0} >= product;
 
-  // cordic
-  logic cordic_start;
-  logic cordic_busy;
-  logic [15:0] cordic_angle;
+  // received samples since the last fine sample, held at their maximum
+  localparam logic [7:0] HANDOVER_SAMPLE = 8'(DECIDE_SAMPLES - 1);
 
-  assign cordic_start = in_decide & step == STEP_PEAK_WAIT & corr_rd_valid;
+  logic [7:0] decide_samples;
+  logic handover_due;
 
-  pcec_cordic u_cordic (
-    .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .start(cordic_start),
-    .in_x(corr_rd_i),
-    .in_y(corr_rd_q),
-    .busy(cordic_busy),
-    .angle(cordic_angle)
-  );
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_samples <= '0;
+    end else if (fine_last) begin
+      decide_samples <= '0;
+    end else if (smp_valid && decide_samples != 8'hff) begin
+      decide_samples <= decide_samples + 8'd1;
+    end
+  end
 
-  assign seed_frequency = {cordic_angle, 8'h00};
+  // The final request follows the 144th sample after the last fine sample.
+  assign handover_due = seed_ready & smp_valid & (decide_samples >= HANDOVER_SAMPLE);
 
   // divider result
   logic [2:0] quotient;
@@ -359,17 +369,12 @@ module pcec_sequencer
             case (step)
               STEP_READ: begin
                 if (readout_done) begin
-                  step <= STEP_PEAK_REQUEST;
+                  step <= STEP_LOAD;
                 end
               end
-              STEP_PEAK_REQUEST: begin
-                step <= STEP_PEAK_WAIT;
-              end
-              STEP_PEAK_WAIT: begin
-                if (corr_rd_valid) begin
-                  step <= STEP_MULTIPLY;
-                  step_count <= '0;
-                end
+              STEP_LOAD: begin
+                step <= STEP_MULTIPLY;
+                step_count <= '0;
               end
               STEP_MULTIPLY: begin
                 if (step_count == 3'd7) begin
@@ -394,10 +399,10 @@ module pcec_sequencer
                 end
               end
               STEP_DELAY: begin
-                step <= STEP_ANGLE;
+                step <= STEP_SEED;
               end
-              STEP_ANGLE: begin
-                if (!cordic_busy) begin
+              STEP_SEED: begin
+                if (handover_due) begin
                   state <= STATE_HANDOVER[2:0];
                   request_phase <= REQUEST_DRAIN;
                   step <= STEP_STREAM;
@@ -465,7 +470,7 @@ module pcec_sequencer
   always_comb begin
     if ((request_send & in_fine) | in_decide) begin
       delay_base = coarse_delay;
-    end else if (request_send & in_handover) begin
+    end else if ((request_send & in_handover) | in_track) begin
       delay_base = final_delay;
     end else begin
       delay_base = cfg.base_delay;
@@ -478,6 +483,8 @@ module pcec_sequencer
       delay_offset = -ACQUIRE_OFFSET;
     end else if (in_coarse) begin
       delay_offset = bin_offset;
+    end else if (in_track) begin
+      delay_offset = walk_later ? 24'd1 : 24'hFFFFFF;
     end else begin
       delay_offset = 24'(final_offset);
     end
@@ -580,9 +587,6 @@ module pcec_sequencer
     end else if (in_decide && step == STEP_READ && corr_rd_req) begin
       corr_rd_req <= corr_rd_tau != 7'd127;
       corr_rd_tau <= corr_rd_tau + 7'd1;
-    end else if (in_decide && step == STEP_PEAK_REQUEST) begin
-      corr_rd_req <= 1'b1;
-      corr_rd_tau <= peak_tau;
     end else begin
       corr_rd_req <= 1'b0;
     end
@@ -724,7 +728,7 @@ module pcec_sequencer
 
   pcec_icg u_final_gate (
     .clk(clk),
-    .enable(final_load | in_reset),
+    .enable(final_load | (in_track & walk_step) | in_reset),
     .scan_en(scan_en),
     .gclk(final_clk)
   );
@@ -733,13 +737,36 @@ module pcec_sequencer
     if (!rst_n) begin
       final_delay <= '0;
       fine_frac <= '0;
-    end else begin
+    end else if (final_load) begin
       final_delay <= delay_sum;
       fine_frac <= frac_eighths;
+    end else begin
+      final_delay <= delay_sum;
+    end
+  end
+
+  // The walk keeps Dint within the delays of the coarse search, BASE to BASE + S N - 1.
+  logic [23:0] walk_position;
+  logic [23:0] walk_span;
+
+  assign walk_position = final_delay + 24'(cfg.cursor) - cfg.base_delay;
+  assign walk_span = 24'd1 << (5'({cfg.frame_log2, 1'b0}) + 5'd7);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_allow_later <= 1'b0;
+      walk_allow_earlier <= 1'b0;
+    end else begin
+      walk_allow_later <= $signed(walk_position) < $signed(walk_span - 24'd1);
+      walk_allow_earlier <= ($signed(walk_position) >= 24'sd1) && ($signed(walk_position) <= $signed(walk_span));
     end
   end
 
   assign seed_frac = fine_frac;
+
+  // start the seed with the delay of the main echo from Df
+  assign seed_start = final_load;
+  assign seed_tau = peak_tau - {6'd0, frac_below};
 
   // error counters, saturating
   logic drops_clk;
@@ -790,5 +817,8 @@ module pcec_sequencer
   assign status.frequency = track_frequency;
   assign status.rx_drops = rx_drops;
   assign status.underflows = underflows;
+  assign status.seed_i = seed_gain_i;
+  assign status.seed_q = seed_gain_q;
+  assign status.walk = walk_status;
 
 endmodule
