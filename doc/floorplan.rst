@@ -33,11 +33,16 @@ A 1.3:1 die with a core inset by 10 sites (4.80 um) at the sides and two rows
 (7.56 um) at the top and bottom gives a core of 4,317 sites by 419 rows, that
 is 2,072.16 x 1,583.82 um, and a die of 2,081.76 x 1,598.94 um (1.302:1). The
 core then holds 52.07% of cells and macros. Port buffers, tie cells and
-placement repair bring the placed design to about 53%. The floorplan check
-holds the placed utilization to 52% within 2 points.
+placement repair brought the placed design of the frozen RTL to about 53%.
 
-The figures are re-derived when the RTL is frozen. A new synthesis changes
-``DIE_AREA`` and ``CORE_AREA`` only.
+The outline was frozen with the RTL at ``7ddda9d``. The changes that design
+review findings S1, S5, F6 and F2 asked for later (the tap walk, the seed
+unit and the differential mean) keep it, and bring the synthesized netlist to
+56,910 cells with 6,350 flops (793,237 um2 of cells and 92,665 um2 of scan
+growth), which fill the core to 56.1% before placement and about 58% placed.
+The floorplan check holds the die to the frozen outline and the placed
+utilization between 50% and 60%. The ceiling stops the flow for a new outline
+once the logic grows by more than about 3% again.
 
 Bands
 -----

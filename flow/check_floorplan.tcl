@@ -10,8 +10,9 @@ proc fail {message} {
 }
 
 # Targets
-set target_utilization 52.0
-set utilization_tolerance 2.0
+set frozen_die {2081.76 1598.94}
+set utilization_floor 50.0
+set utilization_ceiling 60.0
 set keepout_size 150.0
 set chain_count 4
 set chain_spread 3
@@ -106,10 +107,17 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "Utilization: %.1f um2 of cells and %.1f um2 of macros over %.1f um2 is %.2f%%" \
   $cell_area $macro_area $core_area $utilization]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-  fail [format "utilization %.2f%% is more than %.1f points from %.1f%%" \
-    $utilization $utilization_tolerance $target_utilization]
+if {$utilization < $utilization_floor || $utilization > $utilization_ceiling} {
+  fail [format "utilization %.2f%% lies outside %.0f%% to %.0f%%" \
+    $utilization $utilization_floor $utilization_ceiling]
 }
+
+# Outline frozen with the RTL
+set die_size [list [format %.2f [expr {double([$die dx]) / $dbu}]] [format %.2f [expr {double([$die dy]) / $dbu}]]]
+if {$die_size ne $frozen_die} {
+  fail "the die is [join $die_size { x }] um, not the frozen outline [join $frozen_die { x }] um"
+}
+puts "Outline: [join $die_size { x }] um"
 set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - 1.3) > 0.01} {
   fail [format "the die is %.3f:1, not 1.3:1" $aspect]

@@ -115,6 +115,13 @@ run_case top_layer "$DEF" "$work/top_layer.mk" fail "the router's top layer is T
 head -c 200000 "$DEF" > "$work/truncated.def"
 run_case truncated "$work/truncated.def" flow/config.mk fail "cannot be read"
 
+# Widen the die by one site
+edit_def die_size '
+text, count = re.subn(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", lambda m: "DIEAREA ( 0 0 ) ( %d %s )" % (int(m.group(1)) + 480, m.group(2)), text)
+assert count == 1
+'
+run_case die_size "$work/die_size.def" flow/config.mk fail "not the frozen outline"
+
 if [[ $failures -ne 0 ]]; then
   echo "Floorplan check tests: $failures failed"
   exit 1
