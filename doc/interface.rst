@@ -91,10 +91,20 @@ request), at every sample rate.
 In tracking each received sample takes one replica sample, except at a walk
 step of *Delay tracking* (``doc/plan.rst``), where it takes none or two. A
 replica sample that is not in the skid buffer when a received sample needs
-it is an underflow. It is counted in ``ERR_COUNTS.UNDERFLOWS``. In acquisition
-it ends the acquisition with error code 4. In tracking the output falls back
-to pass-through and the block repeats the handover with the same delay and
-seeds.
+it is an underflow. It is counted in ``ERR_COUNTS.UNDERFLOWS``. In ``FILL``,
+``COARSE`` and ``FINE`` it ends the acquisition with error code 4. In
+``TRACK`` the output falls back to pass-through and the block repeats the
+handover. The new final request is made for the current ``FINAL_DELAY``,
+which includes the walk steps taken before the underflow, and the taps and
+the NCO are seeded again from ``SEED_I``, ``SEED_Q``, ``f`` and the seeded
+frequency word, with the NCO phase at 0.
+
+In ``HANDOVER`` an underflow is a fill that holds fewer than ``N_TAPS + 2``
+replica samples when received sample ``j = H`` is accepted. It is counted and
+repeats the handover in the same way, and it never ends in ``ERROR``. A
+buffer that stays starved therefore keeps the block sending final requests
+and passing samples through, until the buffer recovers or you send START or
+ABORT.
 
 APB
 ---
@@ -127,8 +137,9 @@ offset  name             access  domain   fields
 0x1C    ``BASE_DELAY``   RW      pclk     [23:0] BASE, 68 or more
 0x20    ``SHIFTS``       RW      pclk     [3:0] RX_DSHIFT, [7:4] REP_DSHIFT, [12:8] RX_FSHIFT,
                                           [20:16] REP_FSHIFT
-0x24    ``CANCEL_CFG``   RW      pclk     [4:0] CURSOR (0 to N_TAPS - 2), [12:8] MU_SHIFT,
-                                          [20:16] FT_SHIFT, [24] FT_ENABLE, [25] WALK_ENABLE
+0x24    ``CANCEL_CFG``   RW      pclk     [4:0] CURSOR (0 to N_TAPS - 2, and 1 to N_TAPS - 3
+                                          with WALK_ENABLE), [12:8] MU_SHIFT, [20:16] FT_SHIFT,
+                                          [24] FT_ENABLE, [25] WALK_ENABLE
 0x40    ``CORE_STATE``   R       clk      [3:0] state, [7:4] error code, [8] saturation
 0x44    ``COARSE_RES``   R       clk      [10:0] bin, [28:12] peak magnitude
 0x48    ``FINE_RES``     R       clk      [6:0] tau0, [10:8] f (eighths), [28:12] peak magnitude
@@ -146,12 +157,16 @@ Reset values are 0 except ``FRAME_LOG2`` (5), ``K`` (64), ``L`` (255),
 ``BASE`` (68), ``COARSE_THR`` (48, a ratio of 3), ``FINE_THR`` (96, a ratio of
 6), ``COARSE_PSHIFT`` and ``FINE_PSHIFT`` (8) and ``MU_SHIFT`` (8). With
 these values ``K`` and ``L`` keep to the shift bounds of ``doc/plan.rst``.
-``FINE_THR`` 96 tells an echo from a stream without one at ``L`` of 256, and
-the seed uses the last 320 fine samples, so ``L`` should be 80 or more.
+The fine decision tells an echo from a stream without one only for ``L`` of
+128 or more, with ``FINE_THR`` set as *Fine threshold* in ``doc/plan.rst``
+gives (96 for ``L`` of 255 or more, 88 from 160 and 84 from 128). A shorter
+``L`` runs the same logic. The figures of *Performance* there hold at ``L``
+255 and 256.
 
 ``FREQ`` shows the seeded word from the final request on, and the tracked word
-later. ``SEED_I`` and ``SEED_Q`` hold the gain measured in the last ``DECIDE``,
-which the canceller splits between the cursor tap and the next one.
+later. ``SEED_I`` and ``SEED_Q`` hold the gain of the last seed that
+completed in ``DECIDE``, which the canceller splits between the cursor tap and
+the next one. They are 0 after ``rst_n``.
 
 State codes: 0 ``IDLE``, 1 ``FILL``, 2 ``COARSE``, 3 ``FINE``, 4 ``DECIDE``,
 5 ``HANDOVER``, 6 ``TRACK``, 7 ``ERROR``. Error codes: 0 none, 1 no coarse
@@ -159,9 +174,12 @@ peak, 2 no fine peak, 3 saturation, 4 replica underflow in acquisition.
 
 ``WALK`` counts the walk steps of *Delay tracking* in ``doc/plan.rst`` since
 the last final request, which clears it. ``LIMIT`` is set when a step was not
-taken because it would leave the delays of the coarse search, and ``SHORT``
-when an earlier step was not taken because the skid buffer held fewer than two
-replica samples. Both stay set until the next final request.
+taken because it would leave the delays of the coarse search or move further
+away from them, and ``SHORT`` when an earlier step was not taken because the
+skid buffer held fewer than two replica samples. Both stay set until the next
+final request. With ``CURSOR`` 0 the walk can never step earlier, and with
+``N_TAPS - 2`` never later, because the taps on that side of the cursor pair
+are missing.
 
 The ``clk``-domain registers are copies that the ``pclk`` side refreshes
 continuously through a handshake, so a read returns a value at most about
@@ -175,8 +193,13 @@ The configuration registers (0x14 to 0x24) live in ``pclk``. The ``clk``
 domain works from its own active copy, which it loads only on an UPDATE
 command. Writing CTRL with UPDATE copies all configuration registers into a
 holding register in the same cycle, and the ``clk`` side loads that holding
-register when the command arrives. START begins an acquisition with the active
-configuration, and ABORT returns the block to ``IDLE``. A command bit stays
+register when the command arrives. START begins an acquisition and copies the
+acquisition fields of the active configuration: all of ``ACQ_CFG``,
+``ACQ_LEN``, ``BASE_DELAY`` and ``SHIFTS``, and ``CURSOR``. The acquisition
+and the tracking that follows it use that copy until the next START. The other
+fields of ``CANCEL_CFG`` act as soon as an UPDATE is taken. You can therefore
+load the next configuration during an acquisition or in tracking without
+disturbing it. ABORT returns the block to ``IDLE``. A command bit stays
 pending in ``STATUS`` until the ``clk`` side has taken it. Write UPDATE and
 wait until it is no longer pending before you write START.
 
@@ -198,6 +221,19 @@ a read and a write of one SRAM address    never happens in one cycle (design rev
 two lanes on one replica bank             never happens; the rotator gives each lane its own bank
 W1C write to IRQ_STATUS in the cycle      the set wins, so no event is lost
 an event sets the same bit
+UPDATE after START, in any state          the fields that START copies keep their values until the
+                                          next START. ``MU_SHIFT``, ``FT_SHIFT``, ``FT_ENABLE`` and
+                                          ``WALK_ENABLE`` change in the ``clk`` cycle after the
+                                          UPDATE is taken, and which sample first uses them is free
+START or ABORT in ``DECIDE``              the seed unit stops in the cycle the command is taken and
+                                          reads no SRAM after it. ``SEED_I``, ``SEED_Q`` and
+                                          ``FREQ`` keep their values, ``FINE_RES`` and
+                                          ``FINAL_DELAY`` keep what the stopped ``DECIDE`` had
+                                          reached, and the new acquisition proceeds as after a
+                                          START in ``IDLE``
+UPDATE of ``CURSOR`` after START          the acquisition and its tracking, with every repeated
+                                          handover, keep the ``CURSOR`` of START. The new value
+                                          applies from the next START.
 ========================================  =========================================================
 
 Resets

@@ -85,9 +85,11 @@ Feature extractors
 
 Two instances of ``pcec_feature`` run in step, one on the received samples and
 one on the replica. The replica's 10-bit components are shifted left by 2 to
-12 bits first. Both are cleared at each acquisition request, so the sample
-index ``n`` counts from the first processed sample (``n = 0``). Within an
-extractor all arithmetic is two's complement on the widths given.
+12 bits first. Both are cleared by the acquisition request and again by the
+fine request, so in each phase the sample index ``n`` counts from the first
+processed sample (``n = 0``), and ``s(-1)``, ``dmean``, the CIC and ``avg``
+start from 0. Within an extractor all arithmetic is two's complement on the
+widths given.
 
 1. Lag product, 25 bits a component, with ``s(-1) = 0``::
 
@@ -164,9 +166,10 @@ The differential samples carry the same constant part, about 0.6 of the
 signal power at a roll-off of 0.35. It gives every fine sum ``M(tau)`` the
 same floor, so the fine peak stands only about twice above the mean and no
 threshold separates an echo from a stream without one (design review F2).
-Step 2 removes it with a time constant of 16 samples. The extractors are
-cleared at the fine request, and sample ``n`` keeps ``(15/16)**n`` of the
-mean, which is 0.03% when the fine passes start after the 128 warm-up samples.
+Step 2 removes it with a time constant of 16 samples. Sample ``n`` of the
+fine phase keeps ``(15/16)**n`` of the mean. The oldest sample that a pass
+reads is ``A(97)`` (pass 0 at ``n = 128`` and ``tau = 31``), which keeps
+0.19%, and ``Y(128)`` keeps 0.03%.
 
 Correlator
 ----------
@@ -255,20 +258,24 @@ The fine request offsets the replica to ``Df = Dc - 64``, and the 128
 hypotheses ``tau = 0 .. 127`` (plus or minus 32 symbols around the coarse
 delay) are the delays ``Df + tau``. ``Y(n)`` and ``A(n)`` are the received and
 replica differential samples, with ``n`` counted from the first processed
-sample of the fine phase. ``A(n)`` is written in slot 1 of its period to bank
+sample of the fine phase. In this stage the slots of sample ``n`` count from
+the cycle after its ``diff_valid``, so fine slot ``s`` is slot ``(s + 7) mod 8``
+of *Sample timing*. ``A(n)`` is written in fine slot 1 of its period to bank
 ``(n mod 32) div 8`` at address ``8 ((n div 32) mod 8) + n mod 8``, a ring of
 256 samples in addresses 0 to 63 of the four banks. The oldest sample that a
 pass reads is ``A(n - 127)``.
 
 The same banks keep the raw samples for the seed (*Frequency and gain seed*).
-In slot 0 of the period of ``n`` the raw received sample ``r(n)`` and the raw
+In fine slot 0 of the period of ``n`` the raw received sample ``r(n)`` and the raw
 replica sample ``a(n)`` are written to all four banks at address
 ``(n - E) mod 512``, where ``E = 128 + 4 L`` is the number of fine samples:
 bank 0 takes ``r_i``, bank 1 ``r_q``, bank 2 ``a_i`` and bank 3 ``a_q``, each
 zero-extended to 16 bits. The write is left out when that address is below
 64, so the raw samples ``n = E - 448 .. E - 1`` stand in addresses 64 to 511
 at the end of the fine phase and never touch the ring of ``A``. Port A reads
-only the ring in slot 0, so no address is read and written in one cycle.
+only the ring in fine slot 0, so no address is read and written in one cycle.
+Port B writes the raw samples of ``n`` in fine slot 0 and ``A(n)`` in fine
+slot 1, one cycle apart at every rate.
 
 The search runs four passes of ``L`` samples each after a warm-up of 128
 samples that only writes ``A``. Pass ``p`` covers
@@ -303,14 +310,30 @@ Fine threshold
 ~~~~~~~~~~~~~~
 
 ``model/study_fine_threshold.py`` measures the ratio ``16 mag(M(tau0)) /
-(sum >> 7)`` at ``L`` 256 on 200 streams without an echo (a far-end signal at
-the echo's level with noise, or noise alone) and on the 72 echoes of the seed
-study. Without the mean removal of step 2 the ranges overlap (noise up to 54,
-echoes from 19.6). With it, no stream without an echo exceeds 69.5 and no echo
-falls below 139.6. The reset value 96 stands 2.8 dB above the first and
-3.3 dB below the second. The echo's ratio grows with the square root of
-``L`` and the noise's does not, so at ``L`` 64 the two ranges touch (65.4 and
-67.2), and a fine pass that short cannot tell an echo from its absence.
+(sum >> 7)`` on 200 streams without an echo (a far-end signal at the echo's
+level with noise, or noise alone) and on the 72 echoes of the seed study. It
+runs each ``L`` with the smallest ``FINE_PSHIFT`` that keeps the bound of
+design review R3 (8 from ``L`` 128 to 255, 7 below). Without the mean
+removal of step 2 the ranges overlap at ``L`` 255 (noise up to 55.7, echoes
+from 20.2). With it they stand apart down to ``L`` 128:
+
+=====  =====================  ==================  ============
+``L``  highest without echo   lowest with echo    ``FINE_THR``
+=====  =====================  ==================  ============
+255    66.0                   138.8               96
+192    69.5                   109.3               88
+160    71.7                   111.2               88
+128    69.5                   102.2               84
+96     74.7                   86.6                none
+64     65.4                   67.2                none
+=====  =====================  ==================  ============
+
+The echo's ratio grows with ``L`` and the noise's does not. Software sets
+``FINE_THR`` from ``L``: 96, the reset value, for ``L`` of 255 or more, 88 for
+160 to 254, and 84 for 128 to 159. Each of these stands at least 1.6 dB from
+both ranges, and the study exits with an error if one of them passes a stream
+without an echo or fails an echo. Software keeps ``L`` at 128 or more, because
+at 96 the ranges come within 1.3 dB of each other and at 64 they touch.
 
 Frequency and gain seed
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,8 +448,9 @@ each received sample ``r(n)`` in tracking::
 The update of ``e(n)`` is applied after the sum for ``n + 1`` has read each tap
 and before the sum for ``n + 2`` reads it, so exactly the taps of sample
 ``n + 2`` are the first to use it, at every input rate. The sum reads
-``ceil(N_TAPS / 8)`` complex taps a cycle (two at 16 taps) for 8 cycles,
-oldest first, through 18-bit coefficient muxes and an adder tree. Reading the
+``ceil(N_TAPS / 8)`` complex taps a cycle, oldest first, through 18-bit
+coefficient muxes and an adder tree. That is two taps a cycle for 6 cycles at
+12 taps, two for 8 cycles at 16 taps and three for 8 cycles at 24. Reading the
 oldest taps first lets the sum start in the sample's own slot 0, while the
 newest replica sample is still in the NCO, and gives a latency from
 ``rx_valid`` to ``can_valid`` of the sum's cycle count plus 3 (11 cycles at 16
@@ -537,9 +561,15 @@ Limits
 ~~~~~~
 
 A step is not taken, and the sticky bit ``WALK.LIMIT`` is set, when it would
-take ``Dint = FINAL_DELAY + CURSOR`` outside the delays that the coarse search
-covered, ``BASE`` to ``BASE + S N - 1``. Because ``BASE`` is 68 or more, the
-final request ``Dfin + N_TAPS + 1 - H`` then never goes negative.
+take ``Dint = FINAL_DELAY + CURSOR`` out of the delays that the coarse search
+covered, ``BASE`` to ``BASE + S N - 1``, or further away from them. A +1 step
+is refused when ``Dint`` is ``BASE + S N - 1`` or more, and a -1 step when
+``Dint`` is ``BASE`` or less. The acquired ``Dint`` can lie up to 64 samples
+below the range (bin 0) or above it (the last bin), and a step back towards
+the range is always allowed, so the walk never freezes there. ``Dint`` thus
+never falls below ``BASE - 64``, and the final request
+``Dint - CURSOR + N_TAPS + 1 - H`` stays at ``BASE - 66`` or more, which is
+positive because ``BASE`` is 68 or more.
 
 A -1 step needs two replica samples in one period. The buffer presents a
 sample at most 16 cycles after a request and then one a cycle while
@@ -549,18 +579,30 @@ cycle in which the taps move. Otherwise it is not taken, ``WALK.SHORT`` is
 set, and the next decision, 512 samples later, can take it. A step never
 causes an underflow.
 
-After an underflow in tracking the handover is repeated at the moved
-``FINAL_DELAY`` with the seeds of the acquisition. ``WALK`` is cleared by each
-final request, so its counts and bits cover the tracking since the last
-handover.
+After an underflow in tracking the handover is repeated at the current
+``FINAL_DELAY``, which includes every step taken before the underflow, with
+the seeds of the acquisition. A step of sample ``p`` counts when sample
+``p - 1`` came before the underflow, because its taps and ``FINAL_DELAY`` move
+with the update pass of ``p - 1``. ``WALK`` is cleared by each final request,
+so its counts and bits cover the tracking since the last handover.
 
-The taps move in a single cycle, with the write of the last tap group of the
-update of ``e(p - 2)``. At 12 taps that write falls in cycle ``t + 8`` of
-sample ``p - 1`` (*Cycle schedule*), which at the full rate is the cycle in
-which the sum of ``p`` reads its first group, so that group is read moved.
-This holds for at most six groups (up to 12 taps at two a group, or 18 at
-three). A larger filter would have to read its first two or three groups moved
-as well.
+An underflow in ``HANDOVER``, in the first handover or a repeated one,
+repeats the handover in the same way and never ends in ``ERROR``
+(``doc/interface.rst``, *Replica and delay request*).
+
+The taps move in a single cycle, with the write of the last tap pair of the
+update of ``e(p - 2)``. The sum of ``p`` reads every tap moved, as the table of
+*Step* gives, at every sample rate. At 12 taps the move falls at the end of
+cycle ``t + 8`` of sample ``p - 1`` (*Cycle schedule*). At the full rate the
+sum of ``p`` reads its first pair, taps 10 and 11, in that same cycle, while
+the tap registers still hold ``w_10`` and ``w_11``. The canceller therefore
+gives that read the moved values directly: ``w_11`` and 0 for +1, ``w_9`` and
+``w_10`` for -1, each with the update of ``e(p - 2)``. A plain read of the
+registers would give taps 10 and 11 the old ``w_10`` and ``w_11`` and a
+different ``e(p)``. The forwarding covers one group of taps, which is enough
+for six groups (12 taps at two a cycle, or 18 at three). With eight groups
+(16 or 24 taps) the sum of ``p`` would read three groups before the move, and
+all three would need it.
 
 Figures
 ~~~~~~~
@@ -581,8 +623,8 @@ window likewise stays within one sample of the echo.
 The two cases drift by four samples, at 2,000, 4,000, 6,000 and 8,000 samples
 after tracking starts, with 4-symbol frames, ``K`` 64 and ``L`` 256, on
 channels of the seed study's set (``close_large_+0.0k_180`` and
-``cases_small_+72.5k_90``). ``L`` 256 is the shortest fine pass at which
-``FINE_THR`` separates noise from an echo (*Fine search*). The acquisition
+``cases_small_+72.5k_90``). ``L`` 256 lets them keep ``FINE_THR`` at its
+reset value of 96 (*Fine search*). The acquisition
 then takes 3,873 samples from the request at sample 16, so a case has 13,889
 samples, about 111,000 cycles at the full rate. The echo moves in whole samples, as in the
 requirement's test, rather than continuously.
@@ -602,13 +644,25 @@ these conditions. Each has its reason:
 * Echo spread of 12 samples (6 symbols, half as many symbols as the 12 taps),
   from 4 samples before the main echo to 7 after it with ``CURSOR`` 4. Taps
   within two samples of the main echo are allowed at any strength up to 0.4 of
-  it, because the seed does not depend on them.
+  it. The frequency seed does not depend on them, because every block sees
+  the same channel. The gain seed does, since ``G_4`` also collects the
+  neighbours through the pulse's correlation, and the LMS then corrects the
+  taps.
 * Echo of 105 to 640 LSB rms a component, with the replica at 120 LSB rms. The
   far end 25 dB and the noise 40 dB below the echo.
 * ``MU_SHIFT`` 8, ``FT_ENABLE`` 1, and ``FT_SHIFT`` set from the ratio of the
   received to the replica level, ``round(log2(g**2 * 2 pi * 256 / 2**24))``
-  with ``g = 2**14 * rx_rms / replica_rms`` (14 for the smallest echo, 20 for
-  the largest). This holds the gain of the frequency tracking loop near 1.
+  with ``g = 2**14 * rx_rms / replica_rms``, both measured over the samples of
+  the coarse stage. The smallest echo gives 14. The largest lies at 19.5, so
+  its measured level gives 19 or 20. This holds the gain of the frequency
+  tracking loop between 0.7 and 1.4.
+* The acquisition registers of the study: ``FRAME_LOG2`` 2, ``K`` 128,
+  ``COARSE_PSHIFT`` 8, ``COARSE_THR`` 48, ``L`` 256, ``FINE_PSHIFT`` 9,
+  ``FINE_THR`` 96 and ``BASE_DELAY`` 100, with the echo 322 samples after
+  ``BASE``. The shifts are set from the levels of each stream, for features
+  of about 32 LSB rms and differential samples of about 40
+  (``model/gen_cases.py``), which gives ``RX_DSHIFT`` 0 to 6, ``REP_DSHIFT``
+  4, ``RX_FSHIFT`` 5 to 13 and ``REP_FSHIFT`` 10. ``WALK_ENABLE`` is 0.
 
 =======================================  ===========  ===========================
 figure                                   required     worst of 72 acquisitions
@@ -616,12 +670,14 @@ figure                                   required     worst of 72 acquisitions
 frequency seed error                     28 kHz       2.36 kHz
 echo in the first 16 cancelled samples   -3 dB        -5.1 dB
 depth after convergence                  25 dB        27.7 dB
-cancelled samples to reach 25 dB         1,000        832
+cancelled samples to reach 25 dB         1,500        1,088
 =======================================  ===========  ===========================
 
 Depth is the echo power over the residual echo power (the cancelled samples
 less the far end and the noise), over the last 2,000 of 4,000 tracking
-samples. A depth is reached at the first 256-sample window that holds it. The
+samples. The samples to reach 25 dB are counted from the first cancelled
+sample to the end of the first 256-sample window that holds 25 dB, with the
+windows starting every 16 samples from the first cancelled sample. The
 frequency seed must stay within the 28 kHz that the tracking loop pulls in
 (half a turn in 256 samples). The first cancelled samples must hold less echo
 than the received ones, because a seed with the wrong phase adds echo instead
@@ -639,8 +695,15 @@ close      -2: 0.2, -1: 0.3, 1: 0.25, 2: 0.15          3/8
 late       1: 0.4, 2: 0.2, 4: 0.1, 6: 0.05             1/2
 =========  ==========================================  ==================
 
-The taps have random phases. Every acquisition meets every figure, and the
-study exits with an error when one does not.
+The taps have random phases. The study exits with an error when an
+acquisition misses a figure, and all 72 meet every figure. The slowest,
+``close_small_+0.0k_180``, reaches 25 dB after 1,088 samples, so the
+requirement of 1,500 samples (103 us at the full rate) keeps a margin of a
+third. With ``L`` 255 and ``FINE_PSHIFT`` 8 (the reset values,
+``model/study_seed.py --fine-l 255``) the worst figures are 2.70 kHz,
+-4.0 dB, 28.3 dB and 1,040 samples. With ``L`` 128 and ``FINE_THR`` 84 four
+channels take 1,216 to 3,024 samples to reach 25 dB and one stays at
+24.1 dB, so the figures are given for ``L`` 255 and 256 only.
 
 Sequencer
 ---------
@@ -648,17 +711,31 @@ Sequencer
 The sequencer (``pcec_sequencer``) runs the acquisition and tracking states:
 ``IDLE``, ``FILL``, ``COARSE``, ``FINE``, ``DECIDE``, ``HANDOVER``, ``TRACK``
 and ``ERROR``, with the codes of ``doc/interface.rst``. A start command in any
-state begins a new acquisition with the active configuration. An abort returns
-to ``IDLE``. Errors (no coarse peak, no fine peak, saturation, replica
+state begins a new acquisition. The sequencer then copies the acquisition
+fields of the active configuration (``FRAME_LOG2``, the PSHIFTs, the
+thresholds, ``K``, ``L``, ``BASE``, the DSHIFTs, the FSHIFTs and ``CURSOR``,
+106 flops), and the feature extractors, the correlator, the seed unit, the
+handover and the walk limits work from that copy until the next start. An
+update during an acquisition therefore cannot change ``E = 128 + 4 L``, the
+raw-sample addresses or a pass length in the middle of the fine phase, and the
+walk keeps to the delays that its own coarse search covered. ``MU_SHIFT``,
+``FT_SHIFT``, ``FT_ENABLE`` and ``WALK_ENABLE`` are not copied and act as soon
+as an update is taken. An abort returns to ``IDLE``. Errors (no coarse peak, no fine peak, saturation, replica
 underflow during acquisition) go to ``ERROR``, which passes samples through and
-raises the error interrupt. An underflow in tracking counts, switches the
-output to pass-through and starts the handover again with the same seeds.
+raises the error interrupt. An underflow in tracking or in ``HANDOVER``
+counts, switches the output to pass-through and starts the handover again at
+the current ``FINAL_DELAY`` with the same seeds (*Limits* of *Delay
+tracking*).
 
 In ``DECIDE`` the sequencer reads the 128 fine sums, tests the threshold,
 computes the timing phase and the final delay, and then starts the seed unit
 with ``tau``. It counts the received samples that follow the last fine sample
 and starts the final request in the cycle in which the 144th is accepted,
-once the seed is ready. A repeated handover after an underflow starts the NCO
+once the seed is ready. A start or abort taken in ``DECIDE`` stops the seed
+unit in the same cycle. It makes no further bank read, so its port-A reads
+never meet the writes of the next acquisition, and it loads neither the seed
+gain nor the frequency word. Those keep the values of the last seed that
+completed, or 0 after reset. A repeated handover after an underflow starts the NCO
 at phase 0 again with the old seed, whose phase then no longer matches the
 echo, so its first cancelled samples may hold more echo than the received
 ones until the LMS has converged.
@@ -712,7 +789,8 @@ cycles after the write, which is the loop's spare time.
 
 Walk step at 12 taps, from ``smp_valid`` of sample ``p - 1`` in cycle ``t``:
 the update of ``e(p - 2)`` writes its last pair, and every tap moves, at the
-end of cycle ``t + 8``. The skid buffer's two entries are tested in that cycle,
+end of cycle ``t + 8``, in which the sum of ``p`` reads its first pair at the
+full rate (*Limits*). The skid buffer's two entries are tested in that cycle,
 and ``FINAL_DELAY`` changes one cycle later. Sample ``p`` pushes no replica
 sample (+1), or pushes one in the cycle of its ``smp_valid`` and one in the
 cycle after (-1).
@@ -745,8 +823,11 @@ synthesis settings alone move a count by half.
 The handover budget at the full rate: the final request follows a sample, so
 received sample ``j = 0`` is sampled 1 to 8 cycles after ``dly_valid`` and
 ``j = H = 5`` 41 to 48 cycles after it. The buffer's 16 cycles, the
-``N_TAPS + 2 = 18`` pulls and the NCO's 3-cycle pipeline fill the delay line by
-cycle 37, before that sample is accepted. The first replica transfer is no
+``N_TAPS + 2 = 14`` pulls and the NCO's 3-cycle pipeline fill the delay line by
+cycle 33, before that sample is accepted. The fill takes ``N_TAPS + 21``
+cycles, so it fits in the 41 cycles up to 20 taps. At 24 taps it would take
+45 cycles, and a larger filter needs a buffer that answers sooner than 16
+cycles. The first replica transfer is no
 earlier than cycle 1, so the first cancelled sample leaves at most
 ``48 - 1 + latency`` cycles after it. This holds the handover to 64 cycles for
 a latency of 17 cycles or less, which the canceller's pipeline must meet.

@@ -1,5 +1,5 @@
 """pcec reference model"""
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
@@ -135,6 +135,16 @@ class Config:
         coarse = self.coarse_k * 2 ** (15 - self.coarse_pshift) <= 32767
         fine = self.fine_l * 2 ** (15 - self.fine_pshift) <= 32767
         return coarse and fine
+
+
+# fields that START takes from the active configuration
+START_FIELDS = ("frame_log2", "coarse_pshift", "fine_pshift", "coarse_thr", "fine_thr", "coarse_k", "fine_l",
+                "base_delay", "rx_dshift", "rep_dshift", "rx_fshift", "rep_fshift", "cursor")
+
+
+def config_in_effect(started, active):
+    """The acquisition fields of START, and the others as the last UPDATE left them."""
+    return replace(active, **{name: getattr(started, name) for name in START_FIELDS})
 
 
 # lane dither
@@ -510,10 +520,16 @@ def walk_direction(energies, cursor):
 
 
 def walk_allowed(cfg, dint, direction):
+    """Refuse only a step that leaves the coarse range or moves further outside it.
+
+    An acquired delay can lie up to 64 samples outside the range, and a step
+    towards the range must still be taken.
+    """
     if dint is None:
         return True
-    moved = dint + direction
-    return cfg.base_delay <= moved <= cfg.base_delay + cfg.bins * cfg.frame_samples - 1
+    if direction > 0:
+        return dint < cfg.base_delay + cfg.bins * cfg.frame_samples - 1
+    return dint > cfg.base_delay
 
 
 def cancel(rx_i, rx_q, rep_i, rep_q, taps, frequency, cfg, n_taps=N_TAPS, dint=None, walks=None):
@@ -701,6 +717,7 @@ class Result:
     seed_i: int = None
     seed_q: int = None
     dfin: int = None
+    final_delay: int = None
     requests: list = field(default_factory=list)
     can_i: np.ndarray = None
     can_q: np.ndarray = None
@@ -723,11 +740,13 @@ def shift_replica(values):
     return np.asarray(values, dtype=np.int64) << 2
 
 
-def run(streams, cfg, n0_acq, n0_fine=None, n0_final=None, n_taps=N_TAPS):
+def run(streams, cfg, n0_acq, n0_fine=None, n0_final=None, n_taps=N_TAPS, repeats=()):
     """Run one acquisition and the tracking that follows it.
 
     n0_* is the first received sample after each request. The cancelled
-    stream covers every received sample of the case.
+    stream covers every received sample of the case. repeats lists pairs
+    (underflow, n0): a replica underflow at received sample underflow in
+    tracking, and the first received sample after the repeated final request.
     """
     nominal_fine, nominal_final = nominal_requests(cfg, n0_acq)
     if n0_fine is None:
@@ -795,19 +814,31 @@ def run(streams, cfg, n0_acq, n0_fine=None, n0_final=None, n_taps=N_TAPS):
 
     # handover and tracking
     result.dfin = (result.dint - cfg.cursor) % 2 ** 24
-    value = (result.dfin + n_taps + 1 - HANDOVER_LEAD) % 2 ** 24
-    result.requests.append((n0_final, value))
-    start = n0_final + HANDOVER_LEAD
-    count = len(streams.rx_i) - start
-    r_i, r_q = streams.received(start, count)
-    t_i, t_q = streams.replica(value, n0_final, count + n_taps + 2 + count // WALK_INTERVAL)
-    taps = seed_taps(cfg, result.f, n_taps, result.seed_i, result.seed_q)
-    out_i, out_q, words = cancel(r_i, r_q, t_i, t_q, taps, result.frequency, cfg, n_taps,
-                                 result.dint, result.walks)
-    result.can_i[start:] = out_i
-    result.can_q[start:] = out_q
-    result.words = words
-    result.track_start = start
+    result.final_delay = result.dfin
+    handovers = [n0_final] + [n0 for _, n0 in repeats]
+    ends = [underflow for underflow, _ in repeats] + [len(streams.rx_i)]
+    for n0, end in zip(handovers, ends):
+        value = (result.final_delay + n_taps + 1 - HANDOVER_LEAD) % 2 ** 24
+        result.requests.append((n0, value))
+        start = n0 + HANDOVER_LEAD
+        count = end - start
+        r_i, r_q = streams.received(start, count)
+        t_i, t_q = streams.replica(value, n0, count + n_taps + 2 + count // WALK_INTERVAL)
+        taps = seed_taps(cfg, result.f, n_taps, result.seed_i, result.seed_q)
+        walks = []
+        dint = (result.final_delay + cfg.cursor) % 2 ** 24
+        out_i, out_q, words = cancel(r_i, r_q, t_i, t_q, taps, result.frequency, cfg, n_taps, dint, walks)
+        result.can_i[start:end] = out_i
+        result.can_q[start:end] = out_q
+
+        # Keep the steps that move FINAL_DELAY before the underflow or the end
+        # of the stream. A step of sample p moves it with the update pass of
+        # sample p - 1, so p may be the first sample that never comes.
+        result.walks = [step for step in walks if step.sample <= count]
+        walked = sum(step.direction for step in result.walks if step.taken)
+        result.final_delay = (result.final_delay + walked) % 2 ** 24
+        result.words = words
+        result.track_start = start
     result.state = STATE_TRACK
     return result
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Fine peak ratio on streams without an echo and with one"""
+import math
 import sys
 from dataclasses import replace
 
@@ -10,9 +11,11 @@ import pcec_model as model
 import study_seed
 
 NOISE_TRIALS = 100
-LENGTHS = (256, 64)
+LENGTHS = (255, 192, 160, 128, 96, 64)
 TAU_SPREAD = 3
-CHOSEN_THR = 96
+
+# FINE_THR for each L that software may use; shorter passes are reported only
+THRESHOLDS = {255: 96, 192: 88, 160: 88, 128: 84}
 
 
 def differential_shift(s_i, s_q):
@@ -44,8 +47,8 @@ def stream_set():
     return sets
 
 
-def survey(length):
-    """Ratios of every stream at one fine length, with and without the mean removal."""
+def survey(length, compare, threshold):
+    """Ratios of every stream at one fine length, without the mean removal too when compare is set."""
     cfg = model.Config(frame_log2=2, fine_l=length, fine_pshift=gen_cases.smallest_pshift(length), coarse_k=128)
     n0 = gen_cases.START_SAMPLE
     rng = np.random.default_rng(5)
@@ -62,7 +65,8 @@ def survey(length):
         fitted = replace(cfg, rx_dshift=differential_shift(streams.rx_i, streams.rx_q),
                          rep_dshift=differential_shift(streams.tx_i << 2, streams.tx_q << 2))
         df = delay - 64 + int(rng.integers(-TAU_SPREAD, TAU_SPREAD + 1))
-        for mean_shift, key in ((None, "kept"), (model.DIFF_MEAN_SHIFT, "removed")):
+        means = ((None, "kept"),) if compare else ()
+        for mean_shift, key in means + ((model.DIFF_MEAN_SHIFT, "removed"),):
             ratio, _ = fine_ratio(streams, fitted, n0, df, mean_shift)
             ratios.setdefault((label, key), []).append(ratio)
     print("%-18s %-8s %6s %8s %8s %8s" % ("streams", "mean", "count", "lowest", "median", "highest"))
@@ -72,24 +76,39 @@ def survey(length):
     noise = [v for (label, key), values in ratios.items() if key == "removed" and "no echo" in label for v in values]
     echo = [v for (label, key), values in ratios.items() if key == "removed" and label.startswith("echo")
             for v in values]
-    false_alarms = sum(v >= CHOSEN_THR for v in noise)
-    misses = sum(v < CHOSEN_THR for v in echo)
+    false_alarms = sum(v >= threshold for v in noise)
+    misses = sum(v < threshold for v in echo)
     print("L %d, mean removed: highest without an echo %.1f, lowest with one %.1f" % (length, max(noise), min(echo)))
     print("L %d, FINE_THR %d: %d of %d streams without an echo pass, %d of %d echoes fail"
-          % (length, CHOSEN_THR, false_alarms, len(noise), misses, len(echo)))
+          % (length, threshold, false_alarms, len(noise), misses, len(echo)))
     print()
-    return false_alarms, misses
+    return max(noise), min(echo), false_alarms, misses
 
 
 def main():
     print("ratio = 16 peak / (sum of 128 magnitudes >> 7), the FINE_THR that just passes")
     print()
+    rows = []
     failures = 0
     for length in LENGTHS:
-        false_alarms, misses = survey(length)
-        if length == max(LENGTHS):
-            failures = false_alarms + misses
-    print("FINE_THR %d is held to L %d; shorter passes are reported only" % (CHOSEN_THR, max(LENGTHS)))
+        threshold = THRESHOLDS.get(length, THRESHOLDS[min(THRESHOLDS)])
+        highest, lowest, false_alarms, misses = survey(length, length == LENGTHS[0], threshold)
+        rows.append((length, threshold, highest, lowest, false_alarms + misses))
+        if length in THRESHOLDS:
+            failures += false_alarms + misses
+
+    # The middle threshold stands equally far in dB from both ranges.
+    print("%5s %10s %10s %10s %10s %9s %9s %10s" % ("L", "no echo", "echo", "middle", "FINE_THR", "above",
+                                                  "below", "outcome"))
+    for length, threshold, highest, lowest, wrong in rows:
+        verdict = "separates" if not wrong else "%d wrong" % wrong
+        if length not in THRESHOLDS:
+            verdict += ", reported only"
+        print("%5d %10.1f %10.1f %10d %10d %6.1f dB %6.1f dB %s"
+              % (length, highest, lowest, round(math.sqrt(highest * lowest)), threshold,
+                 20 * math.log10(threshold / highest), 20 * math.log10(lowest / threshold), verdict))
+    print()
+    print("FINE_THR is held at L %s; shorter passes are reported only" % ", ".join(map(str, THRESHOLDS)))
     return 1 if failures else 0
 
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Frequency and gain seed over the fixed channel set"""
+import argparse
 import math
 import sys
 
@@ -21,7 +22,7 @@ MEASURED = 2000
 WINDOW = 256
 FIRST = 16
 TARGET_DB = 25.0
-SETTLE_SAMPLES = 1000
+SETTLE_SAMPLES = 1500
 FIRST_TARGET_DB = 3.0
 
 
@@ -38,9 +39,9 @@ def study_channels():
     return channels
 
 
-def study_case(name, fraction, channel, seed, tracking=TRACKING):
+def study_case(name, fraction, channel, seed, tracking=TRACKING, fine_l=256, fine_thr=gen_cases.FINE_THR):
     return gen_cases.Case(name, bin=40, offset=2, fraction=fraction, tracking=tracking, seed=seed,
-                          channel=channel)
+                          fine_l=fine_l, overrides=dict(fine_thr=fine_thr), channel=channel)
 
 
 def power(values):
@@ -53,11 +54,11 @@ def depth_db(streams, cancelled, start, stop):
     return 10 * math.log10(power(echo) / max(power(residual), 1e-12))
 
 
-def acquire(name, fraction, channel, seed):
-    case = study_case(name, fraction, channel, seed)
+def acquire(name, fraction, channel, seed, fine_l=256, fine_thr=gen_cases.FINE_THR):
+    case = study_case(name, fraction, channel, seed, fine_l=fine_l, fine_thr=fine_thr)
     cfg, streams = gen_cases.build(case, seed)
     result = model.run(streams, cfg, gen_cases.START_SAMPLE)
-    outcome = dict(name=name, state=result.state, error=result.error)
+    outcome = dict(name=name, state=result.state, error=result.error, cfg=cfg)
     if result.state != model.STATE_TRACK:
         return outcome
     exact = channel["offset_hz"] / gen_cases.SAMPLE_RATE * 2 ** 24
@@ -69,11 +70,12 @@ def acquire(name, fraction, channel, seed):
     # first cancelled samples against the received ones (design review S5)
     first = depth_db(streams, cancelled, start, start + FIRST)
 
-    # first window that reaches the target depth
+    # Count the cancelled samples up to the end of the first window that
+    # reaches the target depth. Windows start every 16 samples.
     reached = None
     for begin in range(start, stop - WINDOW + 1, 16):
         if depth_db(streams, cancelled, begin, begin + WINDOW) >= TARGET_DB:
-            reached = begin - start
+            reached = begin + WINDOW - start
             break
 
     # seed against the echo's own gain at the handover
@@ -85,22 +87,38 @@ def acquire(name, fraction, channel, seed):
     return outcome
 
 
+def register_values(outcomes):
+    """Each register field of the study, with the range of the fitted ones."""
+    fields = ("frame_log2", "coarse_k", "coarse_pshift", "coarse_thr", "fine_l", "fine_pshift", "fine_thr",
+              "base_delay", "rx_dshift", "rep_dshift", "rx_fshift", "rep_fshift", "cursor", "mu_shift",
+              "ft_shift", "ft_enable", "walk_enable")
+    values = []
+    for name in fields:
+        seen = sorted({getattr(outcome["cfg"], name) for outcome in outcomes})
+        values.append("%s %s" % (name.upper(), seen[0] if len(seen) == 1 else "%d to %d" % (seen[0], seen[-1])))
+    return values
+
+
 def main():
+    parser = argparse.ArgumentParser(description="Run the seed study's acquisitions.")
+    parser.add_argument("--fine-l", type=int, default=256, help="L, fine samples a pass")
+    parser.add_argument("--fine-thr", type=int, default=gen_cases.FINE_THR, help="FINE_THR")
+    args = parser.parse_args()
     channels = study_channels()
     print("%d channels: offsets %s kHz, carrier phases %s degrees, shapes %s, echo rms %s"
           % (len(channels), [x / 1e3 for x in OFFSETS_HZ], list(CARRIER_DEGREES),
              [shape[0] for shape in SHAPES], [gain[1] for gain in ECHO_GAINS]))
-    print("far end 25 dB and noise 40 dB below the echo, N_TAPS %d, CURSOR 4, MU_SHIFT 8, FT_SHIFT 18"
-          % model.N_TAPS)
-    print("depth over the last %d of %d tracking samples; reached: first %d-sample window at %.0f dB or more"
-          % (MEASURED, TRACKING, WINDOW, TARGET_DB))
+    print("far end 25 dB and noise 40 dB below the echo, N_TAPS %d" % model.N_TAPS)
+    print("depth over the last %d of %d tracking samples; reached: cancelled samples up to the end of the first"
+          % (MEASURED, TRACKING))
+    print("%d-sample window at %.0f dB or more, windows every 16 samples" % (WINDOW, TARGET_DB))
     print()
     print("%-26s %6s %6s %9s %7s %7s %7s %9s %15s" % ("channel", "state", "ratio", "freq kHz", "delay",
                                                        "first", "depth", "reached", "seed"))
     misses = []
     outcomes = []
     for name, fraction, channel, seed in channels:
-        outcome = acquire(name, fraction, channel, seed)
+        outcome = acquire(name, fraction, channel, seed, args.fine_l, args.fine_thr)
         outcomes.append(outcome)
         if outcome["state"] != model.STATE_TRACK:
             print("%-26s  state %d error %d" % (name, outcome["state"], outcome["error"]), flush=True)
@@ -117,6 +135,7 @@ def main():
 
     tracked = [outcome for outcome in outcomes if outcome["state"] == model.STATE_TRACK]
     print()
+    print("registers: " + ", ".join(register_values(outcomes)))
     if tracked:
         print("frequency error: worst %.2f kHz" % max(abs(o["frequency_hz"]) / 1e3 for o in tracked))
         print("first %d cancelled samples: echo %.1f dB or more below the received (S5)"

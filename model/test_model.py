@@ -3,6 +3,7 @@
 import math
 import os
 import sys
+from dataclasses import replace
 
 import numpy as np
 
@@ -316,6 +317,151 @@ def test_walk_cases():
         assert all(step.direction == direction and step.taken for step in result.walks)
         assert abs(walked) >= 4
         assert (walked & 0xFFFFFFFF, (result.dfin + walked) % 2 ** 24) == tuple(params[24:26])
+
+
+def reference_walk(rx_i, rx_q, rep_i, rep_q, cfg, n_taps, steps, first_pair_moved=True):
+    """Canceller at frequency 0 with the steps {p: direction}, written from Delay tracking.
+
+    With first_pair_moved False the sum of p reads taps N_TAPS - 2 and
+    N_TAPS - 1 as they were before the move, which the text must rule out.
+    """
+    taps = [[0, 0] for _ in range(n_taps)]
+    newest = [n_taps + 1]
+    errors = []
+
+    def x(index):
+        return model.nco_rotate(int(rep_i[index]), int(rep_q[index]), 0)
+
+    for m in range(len(rx_i)):
+        if m:
+            newest.append(newest[-1] + 1 - steps.get(m, 0))
+
+        # apply the update of e(m - 2), formed one tap on in the line of m - 1
+        if m >= 2:
+            e_i, e_q = errors[m - 2]
+            for k in range(n_taps):
+                x_i, x_q = x(newest[m - 1] - 1 - k)
+                taps[k][0] = model.sat(taps[k][0] + ((e_i * x_i + e_q * x_q) >> cfg.mu_shift), 18)
+                taps[k][1] = model.sat(taps[k][1] + ((e_q * x_i - e_i * x_q) >> cfg.mu_shift), 18)
+
+        # move the taps
+        read = taps
+        if steps.get(m, 0):
+            before = [list(tap) for tap in taps]
+            if steps[m] > 0:
+                taps = before[1:] + [[0, 0]]
+            else:
+                taps = [[0, 0]] + before[:-1]
+            read = [list(tap) for tap in taps]
+            if not first_pair_moved:
+                read[n_taps - 2:] = before[n_taps - 2:]
+
+        acc_i = 0
+        acc_q = 0
+        for k in range(n_taps):
+            x_i, x_q = x(newest[m] - k)
+            acc_i += read[k][0] * x_i - read[k][1] * x_q
+            acc_q += read[k][0] * x_q + read[k][1] * x_i
+        errors.append((model.sat(int(rx_i[m]) - (acc_i >> 15), 12), model.sat(int(rx_q[m]) - (acc_q >> 15), 12)))
+    return errors
+
+
+def test_step_sum_reads_moved_taps():
+    count = 1700
+    for direction in (1, -1):
+        n_taps = model.N_TAPS
+        cfg = model.Config(cursor=4, mu_shift=9, walk_enable=1)
+        rep, rx_i, rx_q = drifting_echo(count, 1100, direction, n_taps, cfg.cursor)
+        walks = []
+        out_i, out_q, _ = model.cancel(rx_i, rx_q, rep[0], rep[1], model.seed_taps(cfg, 0, n_taps), 0, cfg,
+                                       n_taps, None, walks)
+        steps = {step.sample: step.direction for step in walks if step.taken}
+        assert list(steps.values()) == [direction], walks
+        step = walks[0].sample
+        expected = reference_walk(rx_i, rx_q, rep[0], rep[1], cfg, n_taps, steps)
+        assert list(zip(out_i, out_q)) == expected
+        other = reference_walk(rx_i, rx_q, rep[0], rep[1], cfg, n_taps, steps, first_pair_moved=False)
+        print("    direction %+d: e(p) at p = %d is %s, %s with the last pair read unmoved"
+              % (direction, step, expected[step], other[step]))
+        assert other[:step] == expected[:step]
+
+        # The +1 step of this channel gives a different e(p) when the last pair is read unmoved.
+        if direction > 0:
+            assert other[step] != expected[step]
+
+
+def test_walk_enters_the_search_range():
+    cfg = model.Config(frame_log2=2, base_delay=100)
+    highest = cfg.base_delay + cfg.bins * cfg.frame_samples - 1
+    for direction, dint in ((1, cfg.base_delay - 3), (-1, highest + 3)):
+        walks, _, _, _ = walk_run(direction, dint)
+        assert [(step.direction, step.taken, step.dint) for step in walks] == [(direction, True, dint)], walks
+    for direction, dint in ((-1, cfg.base_delay - 3), (1, highest + 3)):
+        walks, _, _, _ = walk_run(direction, dint)
+        assert walks and not any(step.taken for step in walks), walks
+
+
+def test_walk_case_below_the_search_range():
+    folder = os.path.join(CASES, "walk_later")
+    assert os.path.isdir(folder), "no case walk_later; run model/gen_cases.py"
+    cfg, streams, _ = gen_cases.read_case(folder)
+    nominal = model.run(streams, cfg, gen_cases.START_SAMPLE)
+    below = model.run(streams, replace(cfg, base_delay=nominal.dint + 3), gen_cases.START_SAMPLE)
+    print("    BASE %d, Dint %d, steps %s" % (nominal.dint + 3, below.dint,
+                                             [(step.sample, step.direction, step.taken) for step in below.walks]))
+    assert below.state == model.STATE_TRACK and below.dint == nominal.dint
+    assert len(below.walks) >= 4 and all(step.direction == 1 and step.taken for step in below.walks)
+
+
+def test_repeated_handover_at_the_moved_delay():
+    folder = os.path.join(CASES, "walk_later")
+    assert os.path.isdir(folder), "no case walk_later; run model/gen_cases.py"
+    cfg, streams, _ = gen_cases.read_case(folder)
+    nominal = model.run(streams, cfg, gen_cases.START_SAMPLE)
+    walked = sum(step.direction for step in nominal.walks if step.taken)
+    underflow = nominal.track_start + nominal.walks[-1].sample + 300
+    repeated = model.run(streams, cfg, gen_cases.START_SAMPLE, repeats=[(underflow, underflow + 1)])
+    value = (nominal.dfin + walked + model.N_TAPS + 1 - model.HANDOVER_LEAD) % 2 ** 24
+    print("    %d steps, underflow at sample %d, repeated request %d" % (walked, underflow, repeated.requests[-1][1]))
+    assert walked == 4
+    assert repeated.requests[-1] == (underflow + 1, value)
+    assert np.array_equal(repeated.can_i[:underflow], nominal.can_i[:underflow])
+    assert np.array_equal(repeated.can_i[underflow:underflow + 1 + model.HANDOVER_LEAD],
+                          streams.rx_i[underflow:underflow + 1 + model.HANDOVER_LEAD])
+    assert not repeated.walks and repeated.final_delay == nominal.final_delay
+    tail = slice(len(streams.rx_i) - 500, None)
+    depth = (np.sum(streams.rx_i[tail].astype(float) ** 2) / np.sum(repeated.can_i[tail].astype(float) ** 2))
+    assert depth > 100, depth
+
+
+def test_walk_cursor_at_the_edges():
+    n_taps = model.N_TAPS
+    rng = np.random.default_rng(11)
+    for _ in range(2000):
+        energies = [int(value) for value in rng.integers(0, 1 << 16, n_taps)]
+        assert model.walk_direction(energies, 0) != -1
+        assert model.walk_direction(energies, n_taps - 2) != 1
+
+def test_reset_lengths_keep_the_product_bound():
+    reset = model.Config(frame_log2=5, coarse_k=64, coarse_pshift=8, fine_l=255, fine_pshift=8)
+    assert reset.within_product_bounds()
+    assert not model.Config(coarse_k=64, coarse_pshift=8, fine_l=256, fine_pshift=8).within_product_bounds()
+
+
+def test_update_during_acquisition_applies_at_the_next_start():
+    folder = os.path.join(CASES, "reacquire")
+    assert os.path.isdir(folder), "no case reacquire; run model/gen_cases.py"
+    started, streams, params = gen_cases.read_case(folder)
+    active = replace(started, fine_l=128, fine_thr=84, fine_pshift=8, base_delay=started.base_delay + 8,
+                           cursor=6)
+    expected = tuple(params[9:14]) + (params[23],)
+    outcomes = []
+    for cfg in (model.config_in_effect(started, active), active):
+        result = model.run(streams, cfg, gen_cases.START_SAMPLE)
+        found = (result.coarse.bin, result.tau0, result.f, result.dfin, result.frequency, result.fine.peak)
+        print("    L %d, BASE %d, CURSOR %d: %s" % (cfg.fine_l, cfg.base_delay, cfg.cursor, found))
+        outcomes.append(found == expected)
+    assert outcomes == [True, False], outcomes
 
 
 if __name__ == "__main__":

@@ -107,6 +107,7 @@ module pcec
 
   // feature extractors
   config_t active_config;
+  config_t acquisition_config;
   logic feat_clear;
   logic feat_in_valid;
   logic rx_diff_valid;
@@ -134,9 +135,9 @@ module pcec
     .in_valid(feat_in_valid),
     .in_i(smp_i),
     .in_q(smp_q),
-    .frame_log2(active_config.frame_log2),
-    .dshift(active_config.rx_dshift),
-    .fshift(active_config.rx_fshift),
+    .frame_log2(acquisition_config.frame_log2),
+    .dshift(acquisition_config.rx_dshift),
+    .fshift(acquisition_config.rx_fshift),
     .raw_i(rx_raw_i),
     .raw_q(rx_raw_q),
     .diff_valid(rx_diff_valid),
@@ -155,9 +156,9 @@ module pcec
     .in_valid(feat_in_valid),
     .in_i({head_i, 2'b00}),
     .in_q({head_q, 2'b00}),
-    .frame_log2(active_config.frame_log2),
-    .dshift(active_config.rep_dshift),
-    .fshift(active_config.rep_fshift),
+    .frame_log2(acquisition_config.frame_log2),
+    .dshift(acquisition_config.rep_dshift),
+    .fshift(acquisition_config.rep_fshift),
     .raw_i(rep_raw_i),
     .raw_q(rep_raw_q),
     .diff_valid(rep_diff_valid),
@@ -198,11 +199,11 @@ module pcec
     .scan_en(scan_en),
     .clear(corr_clear),
     .fine(corr_fine),
-    .frame_log2(active_config.frame_log2),
-    .coarse_k(active_config.coarse_k),
-    .fine_l(active_config.fine_l),
-    .coarse_pshift(active_config.coarse_pshift),
-    .fine_pshift(active_config.fine_pshift),
+    .frame_log2(acquisition_config.frame_log2),
+    .coarse_k(acquisition_config.coarse_k),
+    .fine_l(acquisition_config.fine_l),
+    .coarse_pshift(acquisition_config.coarse_pshift),
+    .fine_pshift(acquisition_config.fine_pshift),
     .feat_valid(rx_feat_valid),
     .feat_rx_i(rx_feat_i),
     .feat_rx_q(rx_feat_q),
@@ -244,6 +245,7 @@ module pcec
   logic nco_load;
   logic [23:0] seed_frequency;
   logic seed_start;
+  logic seed_stop;
   logic [6:0] seed_tau;
   logic seed_ready;
   logic [17:0] seed_gain_i;
@@ -255,9 +257,10 @@ module pcec
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .start(seed_start),
+    .stop(seed_stop),
     .tau(seed_tau),
-    .fine_l(active_config.fine_l),
-    .cursor(active_config.cursor),
+    .fine_l(acquisition_config.fine_l),
+    .cursor(acquisition_config.cursor),
     .raw_rd(seed_raw_rd),
     .raw_rd_rx_addr(seed_rx_addr),
     .raw_rd_rep_addr(seed_rep_addr),
@@ -295,7 +298,7 @@ module pcec
     .nco_load(nco_load),
     .seed_frequency(seed_frequency),
     .seed_load(seed_load),
-    .seed_cursor(active_config.cursor),
+    .seed_cursor(acquisition_config.cursor),
     .seed_frac(seed_frac),
     .seed_gain_i(seed_gain_i),
     .seed_gain_q(seed_gain_q),
@@ -329,7 +332,8 @@ module pcec
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .cfg(active_config),
+    .active_config(active_config),
+    .cfg(acquisition_config),
     .cmd_start(cmd_start),
     .cmd_abort(cmd_abort),
     .smp_valid(smp_valid),
@@ -359,6 +363,7 @@ module pcec
     .corr_saturated(corr_saturated),
     .line_push(line_push),
     .seed_start(seed_start),
+    .seed_stop(seed_stop),
     .seed_tau(seed_tau),
     .seed_ready(seed_ready),
     .seed_gain_i(seed_gain_i),

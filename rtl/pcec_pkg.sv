@@ -79,6 +79,30 @@ package pcec_pkg;
     walk_enable: 1'b0
   };
 
+  // acquisition fields of the configuration, taken at START
+  typedef struct packed {
+    logic [2:0] frame_log2;
+    logic [3:0] coarse_pshift;
+    logic [3:0] fine_pshift;
+    logic [7:0] coarse_thr;
+    logic [7:0] fine_thr;
+    logic [15:0] coarse_k;
+    logic [15:0] fine_l;
+    logic [23:0] base_delay;
+    logic [3:0] rx_dshift;
+    logic [3:0] rep_dshift;
+    logic [4:0] rx_fshift;
+    logic [4:0] rep_fshift;
+    logic [4:0] cursor;
+  } acquisition_t;
+
+  function automatic acquisition_t acquisition_fields(input config_t full);
+    return '{frame_log2: full.frame_log2, coarse_pshift: full.coarse_pshift, fine_pshift: full.fine_pshift,
+             coarse_thr: full.coarse_thr, fine_thr: full.fine_thr, coarse_k: full.coarse_k, fine_l: full.fine_l,
+             base_delay: full.base_delay, rx_dshift: full.rx_dshift, rep_dshift: full.rep_dshift,
+             rx_fshift: full.rx_fshift, rep_fshift: full.rep_fshift, cursor: full.cursor};
+  endfunction
+
   // status published from clk to pclk
   typedef struct packed {
     logic [3:0] state;

@@ -7,6 +7,7 @@ module pcec_seed
   input  logic rst_n,
   input  logic scan_en,
   input  logic start,
+  input  logic stop,
   input  logic [6:0] tau,
   input  logic [15:0] fine_l,
   input  logic [4:0] cursor,
@@ -65,6 +66,8 @@ module pcec_seed
       reading <= 1'b0;
       sample <= '0;
       beat <= '0;
+    end else if (stop) begin
+      reading <= 1'b0;
     end else if (start) begin
       reading <= 1'b1;
       sample <= '0;
@@ -107,7 +110,8 @@ module pcec_seed
   assign rep_before = short_pass & rep_index[10];
 
   // The read data arrives 4 cycles after the read, so the products follow the
-  // reads through a 4-stage tag pipeline.
+  // reads through a 4-stage tag pipeline. A stop empties it, so that no block
+  // completes and no result is stored after a START or ABORT.
   logic [3:0] op_valid;
   logic [3:0][1:0] op_beat;
   logic [3:0] op_first;
@@ -118,6 +122,8 @@ module pcec_seed
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      op_valid <= '0;
+    end else if (stop) begin
       op_valid <= '0;
     end else begin
       op_valid <= {op_valid[2:0], reading};
@@ -216,7 +222,7 @@ module pcec_seed
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= op_valid[3];
+      product_valid <= op_valid[3] & ~stop;
     end
   end
 
@@ -260,6 +266,9 @@ module pcec_seed
   // waits for its power as well.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      block_done <= 1'b0;
+      power_done <= 1'b0;
+    end else if (stop) begin
       block_done <= 1'b0;
       power_done <= 1'b0;
     end else begin
@@ -448,7 +457,7 @@ module pcec_seed
       tail <= TAIL_IDLE;
       divide_count <= '0;
       cordic_turn <= 1'b0;
-    end else if (start) begin
+    end else if (start | stop) begin
       tail <= TAIL_IDLE;
       divide_count <= '0;
       cordic_turn <= 1'b0;

@@ -6,7 +6,8 @@ module pcec_sequencer
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  config_t cfg,
+  input  config_t active_config,
+  output config_t cfg,
   input  logic cmd_start,
   input  logic cmd_abort,
   input  logic smp_valid,
@@ -35,6 +36,7 @@ module pcec_sequencer
   input  logic [15:0] corr_rd_q,
   input  logic corr_saturated,
   output logic seed_start,
+  output logic seed_stop,
   output logic [6:0] seed_tau,
   input  logic seed_ready,
   input  logic [17:0] seed_gain_i,
@@ -124,6 +126,44 @@ module pcec_sequencer
   assign take_start = running & start_wanted;
   assign take_abort = running & ~start_wanted & (cmd_abort | abort_pending);
   assign take_command = take_start | take_abort;
+
+  // Take the acquisition fields at START, so that an UPDATE during an
+  // acquisition first applies to the next one. The tracking fields stay live.
+  logic start_clk;
+  acquisition_t acquisition;
+
+  pcec_icg u_start_gate (
+    .clk(clk),
+    .enable(take_start | in_reset),
+    .scan_en(scan_en),
+    .gclk(start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acquisition <= acquisition_fields(CONFIG_RESET);
+    end else begin
+      acquisition <= acquisition_fields(active_config);
+    end
+  end
+
+  // configuration in effect
+  always_comb begin
+    cfg = active_config;
+    cfg.frame_log2 = acquisition.frame_log2;
+    cfg.coarse_pshift = acquisition.coarse_pshift;
+    cfg.fine_pshift = acquisition.fine_pshift;
+    cfg.coarse_thr = acquisition.coarse_thr;
+    cfg.fine_thr = acquisition.fine_thr;
+    cfg.coarse_k = acquisition.coarse_k;
+    cfg.fine_l = acquisition.fine_l;
+    cfg.base_delay = acquisition.base_delay;
+    cfg.rx_dshift = acquisition.rx_dshift;
+    cfg.rep_dshift = acquisition.rep_dshift;
+    cfg.rx_fshift = acquisition.rx_fshift;
+    cfg.rep_fshift = acquisition.rep_fshift;
+    cfg.cursor = acquisition.cursor;
+  end
 
   // replica use per received sample
   logic streaming;
@@ -722,7 +762,7 @@ module pcec_sequencer
   logic [2:0] frac_eighths;
   logic [2:0] fine_frac;
 
-  assign final_load = in_decide & step == STEP_DELAY;
+  assign final_load = in_decide & step == STEP_DELAY & ~take_command;
   assign frac_eighths = frac_zero ? 3'd0 : (frac_below ? 3'(4'd8 - {1'b0, frac_size}) : frac_size);
   assign final_offset = signed'({3'd0, peak_tau}) - 10'sd64 - (frac_below ? 10'sd1 : 10'sd0) - signed'({5'd0, cfg.cursor});
 
@@ -745,7 +785,8 @@ module pcec_sequencer
     end
   end
 
-  // The walk keeps Dint within the delays of the coarse search, BASE to BASE + S N - 1.
+  // Refuse only a step that leaves the delays of the coarse search, BASE to BASE + S N - 1, or moves
+  // further outside them. The acquired Dint can lie up to 64 samples outside, and may walk back in.
   logic [23:0] walk_position;
   logic [23:0] walk_span;
 
@@ -758,7 +799,7 @@ module pcec_sequencer
       walk_allow_earlier <= 1'b0;
     end else begin
       walk_allow_later <= $signed(walk_position) < $signed(walk_span - 24'd1);
-      walk_allow_earlier <= ($signed(walk_position) >= 24'sd1) && ($signed(walk_position) <= $signed(walk_span));
+      walk_allow_earlier <= $signed(walk_position) >= 24'sd1;
     end
   end
 
@@ -766,6 +807,9 @@ module pcec_sequencer
 
   // start the seed with the delay of the main echo from Df
   assign seed_start = final_load;
+
+  // A START or ABORT stops the seed, so that it neither reads the banks nor changes SEED_I and SEED_Q later.
+  assign seed_stop = take_command;
   assign seed_tau = peak_tau - {6'd0, frac_below};
 
   // error counters, saturating
