@@ -19,6 +19,11 @@ set spef $env(RESULTS_DIR)/eco.spef
 set setup_margin [expr {[info exists env(ECO_SETUP_MARGIN)] ? $env(ECO_SETUP_MARGIN) : 0.0}]
 set hold_margin [expr {[info exists env(ECO_HOLD_MARGIN)] ? $env(ECO_HOLD_MARGIN) : 0.0}]
 
+# Sign-off's extraction gave two long nets 4% more transition than this one
+# (0.627 against a limit of 0.6 ns, run route-03), so the ECO repairs every
+# net within the flow's slew margin of its limit
+set slew_margin $env(SLEW_MARGIN)
+
 # Extract the routed wires and time them against the built tree
 proc time_layout {} {
   global rules spef env
@@ -50,19 +55,6 @@ proc violations {} {
 
 time_layout
 set before [violations]
-set repair 0
-dict for {kind count} $before {
-  incr repair $count
-}
-
-# Write the database unchanged when nothing is violated
-if {!$repair} {
-  puts "ECO: nothing to repair"
-  write_db $env(RESULTS_DIR)/6_1_fill.odb
-  write_sdc $env(RESULTS_DIR)/6_1_fill.sdc
-  file delete $spef
-  exit 0
-}
 
 # Return a net's pins as one sorted list
 proc net_pins {net} {
@@ -89,9 +81,7 @@ foreach net [$block getNets] {
 
 # Repair on the extracted wires
 global_route -start_incremental
-if {[dict get $before slew] || [dict get $before capacitance] || [dict get $before fanout]} {
-  repair_design
-}
+repair_design -slew_margin $slew_margin
 if {[dict get $before setup]} {
   repair_timing -setup -setup_margin $setup_margin
 }
@@ -127,6 +117,17 @@ dict for {name net} $touched {
   }
 }
 puts "ECO: [dict size $touched] nets touched"
+
+# Write the database unchanged when nothing was repaired
+if {[dict size $touched] == 0} {
+  puts "ECO: nothing to repair"
+  filler_placement $env(FILL_CELLS)
+  global_connect
+  write_db $env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc $env(RESULTS_DIR)/6_1_fill.sdc
+  file delete $spef
+  exit 0
+}
 
 # Give new trunk nets their rule and layers
 set trunks {}
