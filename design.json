@@ -70,7 +70,9 @@
       "+test=workload",
       "+test=rates",
       "+test=resets",
-      "+test=errors"
+      "+test=errors",
+      "+test=walk_later",
+      "+test=walk_earlier"
     ]
   },
   "spec": "doc/interface.rst",

@@ -115,8 +115,10 @@ Findings
        echo in 16 of 16 runs, and blocks without a drift keep 25.0 dB or more,
        against 0.7 to 18.3 dB at the end without the walk.
        ``model/test_model.py`` checks the steps, the range limits and the
-       bench cases ``walk_later`` and ``walk_earlier``. The testbench does not
-       run these two cases yet; listed in ``signoff/pending``.
+       bench cases ``walk_later`` and ``walk_earlier``. Bench runs
+       ``walk_later`` and ``walk_earlier`` (four steps each way with every
+       cancelled sample against the bench's model, a step refused at the lower
+       limit and a step back into the range from below it): pass.
    * - S2
      - high
      - An arithmetic shift of each product adds a bias of half an LSB, which at
@@ -216,3 +218,73 @@ Findings
      - ``model/study_seed.py``: the seed is within 2.36 kHz on all 72
        channels, and every acquisition reaches 25 dB within 832 samples. The
        bench cases take their channels from that set.
+
+Review of the closure changes
+-----------------------------
+
+The changes for S1, S5, F6 and F2 were reviewed in the same way by a reader
+who had no part in them and was given only the requirements,
+``doc/plan.rst`` and ``doc/interface.rst``. The reader worked one acquisition
+at the full rate, then the limits, errors and mode changes, and stopped at
+five faults (C1 to C5). Lesser wording faults were fixed in the same pass and
+are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 26 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - medium
+     - At the full rate the sum of sample ``p`` reads taps 10 and 11 in the
+       cycle in which a walk step moves the taps. A plain register read then
+       gives an ``e(p)`` other than the model's.
+     - The specification states that the sum of ``p`` reads every tap moved,
+       at every rate, the first pair forwarded (``doc/plan.rst``, *Delay
+       tracking*). Model and RTL were already so.
+     - ``model/test_model.py`` (``test_step_sum_reads_moved_taps``); bench
+       run ``walk_later`` at the full rate, bit for bit.
+   * - C2
+     - medium
+     - At ``L`` 80 to 120 with ``FINE_THR`` 96 a weak echo ends in error 2,
+       and the performance figures named no acquisition register values.
+       ``L`` 256 also broke the R3 bound at ``FINE_PSHIFT`` 8.
+     - *Performance* lists every register value of the study. The threshold
+       study runs at ``L`` 255 and shorter, and the documents give
+       ``FINE_THR`` by ``L`` (96 from 255, 88 from 160, 84 from 128) with
+       ``L`` of 128 or more.
+     - ``model/study_fine_threshold.py``; ``model/study_seed.py --fine-l 255``.
+   * - C3
+     - medium
+     - After two later walk steps and an underflow, the plan repeated the
+       handover at the moved delay and the interface at the first one. An
+       underflow within a repeated handover had no stated outcome.
+     - Both documents repeat the handover at the current ``FINAL_DELAY``. An
+       underflow in ``HANDOVER`` counts and repeats the handover, and never
+       gives error 4.
+     - ``model/test_model.py`` (``test_repeated_handover_at_the_moved_delay``).
+   * - C4
+     - medium
+     - With the acquired delay 3 samples below ``BASE`` and an echo moving
+       later, every later step was refused, because it still ended outside
+       the coarse search's range.
+     - A step is refused only when it leaves the range or moves further out
+       of it (specification, model and RTL).
+     - ``model/test_model.py`` (``test_walk_enters_the_search_range``,
+       ``test_walk_case_below_the_search_range``).
+   * - C5
+     - medium
+     - A START or ABORT in ``DECIDE`` left the seed unit reading the SRAMs
+       into the next acquisition and writing ``SEED_*`` later. An UPDATE of
+       ``L`` in ``FINE`` changed the raw-sample addresses in mid-phase, and
+       an UPDATE of ``CURSOR`` in ``TRACK`` moved the main tap into the
+       taps before the cursor.
+     - START copies the acquisition fields and ``CURSOR`` (106 flops), and
+       an UPDATE takes effect in them at the next START. START and ABORT stop
+       the seed unit (``doc/interface.rst``, *Where requests meet*).
+     - ``model/test_model.py``
+       (``test_update_during_acquisition_applies_at_the_next_start``).

@@ -468,7 +468,10 @@ of the cursor tap. Every 256 samples the canceller computes
 ``d = (Re(w_ref) Im(w_c) - Im(w_ref) Re(w_c)) >>> FT_SHIFT`` from the 18-bit
 taps, adds ``sat24(d)`` to the frequency word, and sets ``w_ref = w_c``.
 ``w_ref`` starts as the seeded cursor tap, and a step of the delay tracking
-loads it again.
+loads it again. ``w_c`` is the cursor tap that the sum of tracking sample
+``m`` reads, for ``m`` = 256, 512 and so on. The NCO first adds the corrected
+word to its phase after it has rotated the replica sample that enters the line
+for sample ``m + 2``, so that sample is still rotated with the old phase.
 
 Delay tracking
 --------------

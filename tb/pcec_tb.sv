@@ -8,6 +8,8 @@ module pcec_tb;
   localparam int HANDOVER_LEAD = 5;
   localparam int FINE_BACKOFF = 64;
   localparam int TRACK_INTERVAL = 256;
+  localparam int WALK_INTERVAL = 512;
+  localparam int FINAL_SAMPLES = 144;
   localparam int MAX_LATENCY = 20;
   localparam int MAX_HANDOVER = 64;
   localparam int RX_WORDS = 262144;
@@ -31,16 +33,19 @@ module pcec_tb;
   localparam logic [7:0] BASE_DELAY  = 8'h1C;
   localparam logic [7:0] SHIFTS      = 8'h20;
   localparam logic [7:0] CANCEL_CFG  = 8'h24;
-  localparam logic [7:0] SEED_GAIN   = 8'h28;
+  localparam logic [7:0] UNMAPPED    = 8'h28;
   localparam logic [7:0] CORE_STATE  = 8'h40;
   localparam logic [7:0] COARSE_RES  = 8'h44;
   localparam logic [7:0] FINE_RES    = 8'h48;
   localparam logic [7:0] FINAL_DELAY = 8'h4C;
   localparam logic [7:0] FREQ        = 8'h50;
   localparam logic [7:0] ERR_COUNTS  = 8'h54;
+  localparam logic [7:0] WALK        = 8'h58;
+  localparam logic [7:0] SEED_I      = 8'h5C;
+  localparam logic [7:0] SEED_Q      = 8'h60;
 
   localparam logic [31:0] ID_VALUE = 32'h50434543;
-  localparam logic [31:0] ACQ_CFG_RESET = 32'h18300885;
+  localparam logic [31:0] ACQ_CFG_RESET = 32'h60300885;
   localparam logic [31:0] ACQ_LEN_RESET = 32'h00FF0040;
   localparam logic [31:0] CANCEL_CFG_RESET = 32'h00000800;
   localparam logic [31:0] START = 32'h1;
@@ -210,7 +215,6 @@ module pcec_tb;
   logic [31:0] case_base;
   logic [31:0] case_shifts;
   logic [31:0] case_cancel;
-  logic [31:0] case_seed_gain;
   int expect_bin;
   int expect_tau0;
   int expect_f;
@@ -223,7 +227,13 @@ module pcec_tb;
   int case_spacing;
   int expect_coarse_peak;
   int expect_fine_peak;
+  int expect_walked;
+  int expect_final_delay;
+  int expect_seed_i;
+  int expect_seed_q;
+  int seed_tolerance;
   int case_latency;
+  bit case_synthetic;
   bit expect_fine;
 
   function automatic logic [19:0] transmit(int line);
@@ -243,13 +253,13 @@ module pcec_tb;
   logic [31:0] active_acq_cfg;
   logic [31:0] active_base;
   logic [31:0] active_cancel;
-  logic [31:0] active_seed_gain;
+  logic [31:0] active_acq_len;
 
   task automatic reset_active_config();
     active_acq_cfg = ACQ_CFG_RESET;
     active_base = 32'd68;
     active_cancel = CANCEL_CFG_RESET;
-    active_seed_gain = 32'h0;
+    active_acq_len = ACQ_LEN_RESET;
   endtask
 
   // errors and figures
@@ -264,6 +274,8 @@ module pcec_tb;
   bit check_counts;
   bit seed_known;
   int seed_frequency;
+  int seed_value_i;
+  int seed_value_q;
   string test_name;
 
   function automatic void fail(string message);
@@ -381,6 +393,8 @@ module pcec_tb;
   bit expect_no_ready;
   bit stall_used;
   int request_number;
+  int fine_first;
+  int walked_total;
   int requests;
   int stale_requests;
   int segment;
@@ -403,7 +417,12 @@ module pcec_tb;
   int segment_base [SEGMENTS];
   int segment_acquisition [SEGMENTS];
   logic [31:0] segment_cancel [SEGMENTS];
-  logic [31:0] segment_seed_gain [SEGMENTS];
+  logic [31:0] segment_acq_cfg [SEGMENTS];
+  logic [23:0] segment_base_delay [SEGMENTS];
+  int segment_dfin [SEGMENTS];
+  bit segment_first [SEGMENTS];
+  int seed_gain_i [SEGMENTS];
+  int seed_gain_q [SEGMENTS];
   bit seeds_known [SEGMENTS];
   int seed_word [SEGMENTS];
   int seed_f [SEGMENTS];
@@ -487,8 +506,6 @@ module pcec_tb;
       record.j = handover_j;
       if (handover_j >= HANDOVER_LEAD)
         record.check = CHECK_MODEL;
-      if (segment_cancel[segment % SEGMENTS][24] && handover_j - HANDOVER_LEAD >= TRACK_INTERVAL)
-        record.check = CHECK_NONE;
       handover_j++;
     end
     if (free_window)
@@ -522,20 +539,31 @@ module pcec_tb;
         frame = 2 ** (active_acq_cfg[2:0] + 1);
         expected = active_base[23:0] + 24'(frame * expect_bin) - 24'(FINE_BACKOFF + ACQ_LEAD);
         note($sformatf("fine request %0d before sample %0d", dly_value, next_sample));
+        fine_first = next_sample;
+        if (case_synthetic)
+          place_synthetic(next_sample, dly_value);
         if (expect_state == ERROR && expect_error == 1)
           fail("fine request after a coarse search that should find no peak");
         if (expect_state != TRACK)
           expected = dly_value;
       end else begin
-        expected = 24'(expect_dfin + N_TAPS + 1 - HANDOVER_LEAD);
+        expected = 24'(expect_dfin + walked_total + N_TAPS + 1 - HANDOVER_LEAD);
         note($sformatf("final request %0d before sample %0d", dly_value, next_sample));
         if (!expect_fine)
           fail("final request in a case that should end in an error");
+        if (request_number == 3 && next_sample - fine_first != ACQ_LEAD + 128 + 4 * int'(active_acq_len[31:16]) +
+            FINAL_SAMPLES)
+          fail($sformatf("final request %0d received samples after the fine request, expected %0d",
+                         next_sample - fine_first,
+                         ACQ_LEAD + 128 + 4 * int'(active_acq_len[31:16]) + FINAL_SAMPLES));
         segment++;
         segment_base[segment % SEGMENTS] = next_sample - int'(dly_value) + case_tx_origin;
         segment_acquisition[segment % SEGMENTS] = acquisition;
         segment_cancel[segment % SEGMENTS] = active_cancel;
-        segment_seed_gain[segment % SEGMENTS] = active_seed_gain;
+        segment_acq_cfg[segment % SEGMENTS] = active_acq_cfg;
+        segment_base_delay[segment % SEGMENTS] = active_base[23:0];
+        segment_dfin[segment % SEGMENTS] = int'(dly_value) - (N_TAPS + 1 - HANDOVER_LEAD);
+        segment_first[segment % SEGMENTS] = request_number == 3 && !case_synthetic;
         handover_active = 1'b1;
         handover_j = 0;
         free_window = 1'b0;
@@ -602,12 +630,38 @@ module pcec_tb;
   int model_phase;
   int model_mismatches;
   int model_checked;
+  int steps_checked;
   longint tap_re [N_TAPS];
   longint tap_im [N_TAPS];
   longint line_re [RING];
   longint line_im [RING];
-  longint error_re [4];
-  longint error_im [4];
+  longint reference_re;
+  longint reference_im;
+  longint update_re [N_TAPS];
+  longint update_im [N_TAPS];
+  bit update_due;
+  bit error_known;
+  longint last_error_re;
+  longint last_error_im;
+  int model_word;
+  int word_due;
+  int word_pending;
+  int model_dfin;
+  int line_offset;
+  longint walk_energy [N_TAPS];
+  int walk_due;
+  int walk_direction;
+  int walk_later;
+  int walk_earlier;
+  bit walk_limit;
+  int walk_refused;
+  real first_received;
+  real first_cancelled;
+  int first_checked;
+  int first_mark;
+  bit step_known [SEGMENTS];
+  bit step_checked [SEGMENTS];
+  int step_word [SEGMENTS];
 
   initial begin
     for (int k = 0; k < 1024; k++) begin
@@ -634,25 +688,48 @@ module pcec_tb;
     int slot;
     int cursor;
     int f;
-    longint gain;
+    longint gain_i;
+    longint gain_q;
 
     slot = number % SEGMENTS;
     cursor = int'(segment_cancel[slot][4:0]);
     f = seed_f[slot];
-    gain = longint'($signed(segment_seed_gain[slot][17:0]));
+    gain_i = longint'(seed_gain_i[slot]);
+    gain_q = longint'(seed_gain_q[slot]);
     for (int k = 0; k < N_TAPS; k++) begin
       tap_re[k] = 0;
       tap_im[k] = 0;
     end
-    tap_re[cursor] = (gain * (8 - f)) >>> 3;
-    if (cursor + 1 < N_TAPS)
-      tap_re[cursor + 1] = (gain * f) >>> 3;
+    tap_re[cursor] = (gain_i * (8 - f)) >>> 3;
+    tap_im[cursor] = (gain_q * (8 - f)) >>> 3;
+    if (cursor + 1 < N_TAPS) begin
+      tap_re[cursor + 1] = (gain_i * f) >>> 3;
+      tap_im[cursor + 1] = (gain_q * f) >>> 3;
+    end
+    reference_re = tap_re[cursor];
+    reference_im = tap_im[cursor];
+    step_known[slot] = 1'b0;
+    step_checked[slot] = 1'b0;
     model_segment = number;
     model_j = HANDOVER_LEAD;
     model_rotated = 0;
     model_phase = 0;
+    model_word = seed_word[slot];
+    model_dfin = segment_dfin[slot];
+    word_due = -1;
+    update_due = 1'b0;
+    error_known = 1'b0;
+    line_offset = 0;
+    walk_due = -1;
+    walk_later = 0;
+    walk_earlier = 0;
+    walk_limit = 1'b0;
+    walk_refused = 0;
+    first_received = 0.0;
+    first_cancelled = 0.0;
   endfunction
 
+  // Rotate the next replica sample into the line, then advance the phase.
   function automatic void rotate_replica();
     logic [19:0] word;
     longint r_i;
@@ -667,11 +744,62 @@ module pcec_tb;
     k = (model_phase >> 14) & 1023;
     line_re[model_rotated % RING] = (r_i * cos_table[k] - r_q * sin_table[k]) >>> 10;
     line_im[model_rotated % RING] = (r_i * sin_table[k] + r_q * cos_table[k]) >>> 10;
-    model_phase = (model_phase + seed_word[slot]) & 24'hFFFFFF;
+    model_phase = (model_phase + model_word) & 24'hFFFFFF;
     model_rotated++;
   endfunction
 
+  // Decide a walk step from the tap energies read at m = 512 i + k.
+  function automatic void walk_decision(int m, int slot);
+    int cursor;
+    int direction;
+    int dint;
+    int frame;
+    int lowest;
+    int highest;
+    longint earlier;
+    longint pair_energy;
+    longint later;
+
+    cursor = int'(segment_cancel[slot][4:0]);
+    earlier = 0;
+    pair_energy = 0;
+    later = 0;
+    for (int k = 0; k < N_TAPS; k++) begin
+      if (k < cursor)
+        earlier += walk_energy[k];
+      else if (k <= cursor + 1)
+        pair_energy += walk_energy[k];
+      else
+        later += walk_energy[k];
+    end
+    direction = 0;
+    if (later > earlier + (pair_energy >>> 1))
+      direction = 1;
+    else if (earlier > later + (pair_energy >>> 1))
+      direction = -1;
+    if (direction == 0)
+      return;
+
+    // refuse a step out of the delays of the coarse search (N = 32 S bins)
+    // or further away from them
+    frame = 2 ** (segment_acq_cfg[slot][2:0] + 1);
+    lowest = int'(segment_base_delay[slot]);
+    highest = lowest + frame * 32 * frame - 1;
+    dint = model_dfin + cursor;
+    if ((direction > 0 && dint >= highest) || (direction < 0 && dint <= lowest)) begin
+      walk_limit = 1'b1;
+      walk_refused++;
+      note($sformatf("walk step %0d at m = %0d refused at Dint %0d", direction, m + 2, dint));
+      return;
+    end
+    walk_due = m + 2;
+    walk_direction = direction;
+  endfunction
+
   function automatic void model_step(record_t record);
+    int slot;
+    int m;
+    int cursor;
     int newest;
     int mu;
     int index;
@@ -681,6 +809,9 @@ module pcec_tb;
     longint e_im;
     longint x_re;
     longint x_im;
+    longint drift;
+    longint part_re;
+    longint part_im;
 
     if (record.segment != model_segment)
       seed_model(record.segment);
@@ -689,24 +820,75 @@ module pcec_tb;
       seed_model(record.segment);
       model_j = record.j;
     end
-    mu = int'(segment_cancel[model_segment % SEGMENTS][12:8]);
+    slot = model_segment % SEGMENTS;
+    m = record.j - HANDOVER_LEAD;
+    cursor = int'(segment_cancel[slot][4:0]);
+    mu = int'(segment_cancel[slot][12:8]);
 
-    // rotate the replica up to x(n)
-    newest = record.j + N_TAPS + 1 - HANDOVER_LEAD;
+    // take a tracked frequency word from the rotation for y(m) on
+    if (m == word_due)
+      model_word = word_pending;
+
+    // push no replica sample or two at a walk step
+    if (m == walk_due)
+      line_offset -= walk_direction;
+    newest = record.j + N_TAPS + 1 - HANDOVER_LEAD + line_offset;
     while (model_rotated <= newest)
       rotate_replica();
 
-    // apply the update of e(n - 2)
-    if (record.j - 2 >= HANDOVER_LEAD) begin
-      e_re = error_re[(record.j - 2) % 4];
-      e_im = error_im[(record.j - 2) % 4];
+    // apply the update of e(m - 2)
+    if (update_due) begin
       for (int k = 0; k < N_TAPS; k++) begin
-        index = (newest - 2 - k) % RING;
-        x_re = line_re[index];
-        x_im = line_im[index];
-        tap_re[k] = saturate(tap_re[k] + ((e_re * x_re + e_im * x_im) >>> mu), 18);
-        tap_im[k] = saturate(tap_im[k] + ((e_im * x_re - e_re * x_im) >>> mu), 18);
+        tap_re[k] = saturate(tap_re[k] + update_re[k], 18);
+        tap_im[k] = saturate(tap_im[k] + update_im[k], 18);
       end
+      update_due = 1'b0;
+    end
+
+    // move the taps with the line
+    if (m == walk_due) begin
+      if (walk_direction > 0) begin
+        for (int k = 0; k < N_TAPS; k++) begin
+          tap_re[k] = k + 1 < N_TAPS ? tap_re[k + 1] : 0;
+          tap_im[k] = k + 1 < N_TAPS ? tap_im[k + 1] : 0;
+        end
+        walk_later++;
+      end else begin
+        for (int k = N_TAPS - 1; k >= 0; k--) begin
+          tap_re[k] = k > 0 ? tap_re[k - 1] : 0;
+          tap_im[k] = k > 0 ? tap_im[k - 1] : 0;
+        end
+        walk_earlier++;
+      end
+      reference_re = tap_re[cursor];
+      reference_im = tap_im[cursor];
+      model_dfin += walk_direction;
+      walked_total += walk_direction;
+      note($sformatf("walk step %0d at m = %0d, Dfin %0d", walk_direction, m, model_dfin));
+      walk_due = -1;
+    end
+
+    // step the frequency word from the cursor tap
+    if (segment_cancel[slot][24] && m > 0 && m % TRACK_INTERVAL == 0) begin
+      drift = (reference_re * tap_im[cursor] - reference_im * tap_re[cursor]) >>> int'(segment_cancel[slot][20:16]);
+      word_pending = int'((longint'(model_word) + saturate(drift, 24)) & 24'hFFFFFF);
+      word_due = m + 2;
+      reference_re = tap_re[cursor];
+      reference_im = tap_im[cursor];
+      if (m == TRACK_INTERVAL) begin
+        step_word[slot] = word_pending;
+        step_known[slot] = 1'b1;
+      end
+    end
+
+    // read one tap a sample for the walk
+    if (segment_cancel[slot][25] && m >= WALK_INTERVAL && m % WALK_INTERVAL < N_TAPS) begin
+      index = m % WALK_INTERVAL;
+      part_re = tap_re[index] >>> 8;
+      part_im = tap_im[index] >>> 8;
+      walk_energy[index] = part_re * part_re + part_im * part_im;
+      if (index == N_TAPS - 1)
+        walk_decision(m, slot);
     end
 
     // form the sum and the error
@@ -719,9 +901,30 @@ module pcec_tb;
     end
     e_re = saturate(longint'($signed(record.i)) - (sum_re >>> 15), 12);
     e_im = saturate(longint'($signed(record.q)) - (sum_im >>> 15), 12);
-    error_re[record.j % 4] = e_re;
-    error_im[record.j % 4] = e_im;
+
+    // form the update of e(m - 1) from this line, one tap on
+    if (error_known) begin
+      for (int k = 0; k < N_TAPS; k++) begin
+        index = (newest - k - 1) % RING;
+        x_re = line_re[index];
+        x_im = line_im[index];
+        update_re[k] = (last_error_re * x_re + last_error_im * x_im) >>> mu;
+        update_im[k] = (last_error_im * x_re - last_error_re * x_im) >>> mu;
+      end
+      update_due = 1'b1;
+    end
+    last_error_re = e_re;
+    last_error_im = e_im;
+    error_known = 1'b1;
     model_j++;
+
+    // weigh the echo in the first 16 cancelled samples of an acquisition
+    if (segment_first[slot] && m < 16) begin
+      first_received += power(record.i, record.q);
+      first_cancelled += power(record.out_i, record.out_q);
+      if (m == 15)
+        check_first_samples();
+    end
 
     model_checked++;
     if (record.out_i !== 12'(e_re) || record.out_q !== 12'(e_im)) begin
@@ -730,6 +933,20 @@ module pcec_tb;
         fail($sformatf("sample %0d (j = %0d) cancelled to %0d %0d, model %0d %0d", record.sample, record.j,
                        $signed(record.out_i), $signed(record.out_q), e_re, e_im));
     end
+  endfunction
+
+  // Hold the first 16 cancelled samples 3 dB below the received ones, the
+  // echo bound of the performance figures. The far end and the noise lie
+  // 25 dB down, so total power stands in for echo power.
+  function automatic void check_first_samples();
+    real ratio_db;
+
+    ratio_db = 10.0 * $log10((first_cancelled > 1.0 ? first_cancelled : 1.0) /
+                             (first_received > 1.0 ? first_received : 1.0));
+    first_checked++;
+    note($sformatf("first 16 cancelled samples at %0.1f dB of the received power", ratio_db));
+    if (ratio_db > -3.0)
+      fail($sformatf("first 16 cancelled samples at %0.1f dB of the received power, at most -3 dB", ratio_db));
   endfunction
 
   always @(posedge clk) begin
@@ -797,13 +1014,14 @@ module pcec_tb;
     end
   endtask
 
-  // Read the frequency word and timing phase of a new handover for the
-  // canceller model, once the block has seeded them.
+  // Read the frequency word, timing phase and seed gain of a new handover
+  // for the canceller model, once the block has seeded them.
   task automatic service();
     logic [31:0] data;
     int slot;
 
     slot = segment % SEGMENTS;
+    check_step();
     if (!handover_active || seeds_known[slot] || handover_j < HANDOVER_LEAD + 8 || free_window)
       return;
     for (int earlier = segment - 1; earlier >= 0 && earlier > segment - SEGMENTS; earlier--) begin
@@ -812,6 +1030,8 @@ module pcec_tb;
       if (seeds_known[earlier % SEGMENTS]) begin
         seed_word[slot] = seed_word[earlier % SEGMENTS];
         seed_f[slot] = seed_f[earlier % SEGMENTS];
+        seed_gain_i[slot] = seed_gain_i[earlier % SEGMENTS];
+        seed_gain_q[slot] = seed_gain_q[earlier % SEGMENTS];
         seeds_known[slot] = 1'b1;
         return;
       end
@@ -820,10 +1040,38 @@ module pcec_tb;
     seed_word[slot] = int'(data[23:0]);
     read_register(FINE_RES, data);
     seed_f[slot] = int'(data[10:8]);
+    read_register(SEED_I, data);
+    seed_gain_i[slot] = int'($signed(data[17:0]));
+    read_register(SEED_Q, data);
+    seed_gain_q[slot] = int'($signed(data[17:0]));
     seeds_known[slot] = 1'b1;
     seed_frequency = seed_word[slot];
+    seed_value_i = seed_gain_i[slot];
+    seed_value_q = seed_gain_q[slot];
     seed_known = 1'b1;
-    note($sformatf("handover seeds: frequency word %0d, f %0d", seed_word[slot], seed_f[slot]));
+    note($sformatf("handover seeds: frequency word %0d, f %0d, gain %0d %0d", seed_word[slot], seed_f[slot],
+                   seed_gain_i[slot], seed_gain_q[slot]));
+  endtask
+
+  // Read FREQ between the first and the second tracking step, at least 44
+  // samples after the first, and compare it with the model's step.
+  task automatic check_step();
+    logic [31:0] data;
+    int slot;
+    int m;
+
+    slot = segment % SEGMENTS;
+    m = handover_j - HANDOVER_LEAD;
+    if (!handover_active || free_window || !step_known[slot] || step_checked[slot] || m < 300 || m > 480)
+      return;
+    step_checked[slot] = 1'b1;
+    read_register(FREQ, data);
+    if (free_window || handover_j - HANDOVER_LEAD >= 2 * TRACK_INTERVAL)
+      return;
+    steps_checked++;
+    note($sformatf("FREQ after the first tracking step %0d, model %0d", data[23:0], step_word[slot]));
+    if (int'(data[23:0]) != step_word[slot])
+      fail($sformatf("FREQ %0d after the first tracking step, expected %0d", data[23:0], step_word[slot]));
   endtask
 
   task automatic wait_cycles(int count);
@@ -864,10 +1112,412 @@ module pcec_tb;
       fail($sformatf("%0d samples without output", in_flight.size()));
   endtask
 
+  // synthetic fine cases
+  // The bench builds these streams itself. They are zero up to the fine
+  // request, so every coarse bin is 0 and the coarse stage ends in bin 0.
+  localparam int FINE_SPAN = 128 + 4 * 128;
+
+  int synthetic_length;
+  int synthetic_tau;
+  int synthetic_move;
+  int synthetic_shift;
+
+  // Keep these loop bounds in variables. Constant bounds let the simulator's
+  // compiler unroll the nested loops, which made the build several times longer.
+  int passes = 4;
+  int lanes = 4;
+  int slots = 8;
+  int cordic_iterations = 14;
+  int seed_blocks = 5;
+  int block_samples = 64;
+  int fine_rx_i [FINE_SPAN];
+  int fine_rx_q [FINE_SPAN];
+  int fine_tx_i [FINE_SPAN];
+  int fine_tx_q [FINE_SPAN];
+
+  // Give a transmit component from -60 to 60 for sample i of the echo cases.
+  function automatic int synthetic_transmit(int i, int component);
+    int unsigned hash;
+    hash = (i * 2 + component + 1) * 32'h9E3779B1;
+    hash = hash ^ (hash >> 15);
+    hash = hash * 32'h85EBCA77;
+    hash = hash ^ (hash >> 13);
+    return int'(hash % 121) - 60;
+  endfunction
+
+  function automatic logic [31:0] lfsr_step(logic [31:0] value);
+    return (value >> 1) ^ (value[0] ? 32'h80200003 : 32'h0);
+  endfunction
+
+  function automatic longint magnitude(longint i, longint q);
+    longint a;
+    longint b;
+    a = i < 0 ? -i : i;
+    b = q < 0 ? -q : q;
+    return a >= b ? a + (b >>> 1) : b + (a >>> 1);
+  endfunction
+
+  // Remove the running mean from u = p >>> 8 and scale to 8 bits.
+  function automatic longint differential(longint u, inout longint mean, input int shift);
+    longint v;
+    v = u - (mean >>> 4);
+    mean += v;
+    return saturate(v >>> shift, 8);
+  endfunction
+
+  // Compute the fine decision of the synthetic streams: lag products,
+  // differential samples, four passes with the lane dither, and the peak
+  // with its timing phase.
+  function automatic void fine_expectation(int length, int rx_dshift, int rep_dshift, int pshift, int threshold,
+                                           int fine_base);
+    longint y_i [FINE_SPAN];
+    longint y_q [FINE_SPAN];
+    longint a_i [FINE_SPAN];
+    longint a_q [FINE_SPAN];
+    longint sum_i [128];
+    longint sum_q [128];
+    longint mag [128];
+    logic [31:0] lfsr [4];
+    longint dmean [4];
+    longint previous_i;
+    longint previous_q;
+    longint s_i;
+    longint s_q;
+    longint p_i;
+    longint p_q;
+    longint mask;
+    longint total;
+    longint num;
+    longint den;
+    longint minus;
+    longint plus;
+    int n;
+    int tau;
+    int tau0;
+    int frac8;
+
+    // differential samples of both streams, each without its running mean
+    for (int component = 0; component < 4; component++)
+      dmean[component] = 0;
+    for (int k = 0; k < FINE_SPAN; k++) begin
+      previous_i = k > 0 ? fine_rx_i[k-1] : 0;
+      previous_q = k > 0 ? fine_rx_q[k-1] : 0;
+      s_i = fine_rx_i[k];
+      s_q = fine_rx_q[k];
+      y_i[k] = differential((s_i * previous_i + s_q * previous_q) >>> 8, dmean[0], rx_dshift);
+      y_q[k] = differential((s_q * previous_i - s_i * previous_q) >>> 8, dmean[1], rx_dshift);
+      previous_i = k > 0 ? 4 * fine_tx_i[k-1] : 0;
+      previous_q = k > 0 ? 4 * fine_tx_q[k-1] : 0;
+      s_i = 4 * fine_tx_i[k];
+      s_q = 4 * fine_tx_q[k];
+      a_i[k] = differential((s_i * previous_i + s_q * previous_q) >>> 8, dmean[2], rep_dshift);
+      a_q[k] = differential((s_q * previous_i - s_i * previous_q) >>> 8, dmean[3], rep_dshift);
+    end
+
+    // accumulate the passes
+    mask = (longint'(1) <<< pshift) - 1;
+    for (int lane = 0; lane < 4; lane++)
+      lfsr[lane] = 32'h1D872B41 + lane;
+    for (int pass = 0; pass < passes; pass++) begin
+      for (int k = 0; k < length; k++) begin
+        n = 128 + pass * length + k;
+        for (int lane = 0; lane < lanes; lane++) begin
+          for (int slot = 0; slot < slots; slot++) begin
+            tau = 32 * pass + 8 * lane + slot;
+            p_i = y_i[n] * a_i[n-tau] + y_q[n] * a_q[n-tau];
+            p_q = y_q[n] * a_i[n-tau] - y_i[n] * a_q[n-tau];
+            p_i = (p_i + (longint'(lfsr[lane][15:0]) & mask)) >>> pshift;
+            p_q = (p_q + (longint'(lfsr[lane][31:16]) & mask)) >>> pshift;
+            lfsr[lane] = lfsr_step(lfsr[lane]);
+            sum_i[tau] = saturate((k == 0 ? 0 : sum_i[tau]) + p_i, 16);
+            sum_q[tau] = saturate((k == 0 ? 0 : sum_q[tau]) + p_q, 16);
+          end
+        end
+      end
+    end
+
+    // peak, threshold and timing phase
+    tau0 = 0;
+    total = 0;
+    for (int k = 0; k < 128; k++) begin
+      mag[k] = magnitude(sum_i[k], sum_q[k]);
+      total += mag[k];
+      if (mag[k] > mag[tau0])
+        tau0 = k;
+    end
+    if (16 * mag[tau0] < threshold * (total >>> 7))
+      fail("bench: the synthetic fine peak does not pass its threshold");
+    minus = tau0 > 0 ? mag[tau0-1] : 0;
+    plus = tau0 < 127 ? mag[tau0+1] : 0;
+    num = 8 * (plus - minus);
+    den = 2 * (2 * mag[tau0] - minus - plus);
+    frac8 = 0;
+    if (den > 0) begin
+      frac8 = int'((2 * (num < 0 ? -num : num) + den) / (2 * den));
+      if (frac8 > 4)
+        frac8 = 4;
+      if (num < 0)
+        frac8 = -frac8;
+    end
+    expect_tau0 = tau0;
+    expect_fine_peak = int'(mag[tau0]);
+    expect_f = frac8 < 0 ? 8 + frac8 : frac8;
+    expect_dfin = fine_base + tau0 - (frac8 < 0 ? 1 : 0) - int'(case_cancel[4:0]);
+    note($sformatf("synthetic fine peak %0d at tau %0d, neighbours %0d and %0d, phase %0d eighths", mag[tau0],
+                   tau0, minus, plus, frac8));
+  endfunction
+
+  // CORDIC of the seed unit, with 30-bit vectors and 16-bit angles
+  int cordic_step [14];
+
+  initial begin
+    for (int i = 0; i < 14; i++)
+      cordic_step[i] = nearest(65536.0 * $atan(2.0 ** (-i)) / (2.0 * 3.14159265358979323846));
+  end
+
+  function automatic longint wrap(longint value, int bits);
+    longint span;
+    span = longint'(1) <<< bits;
+    value = value & (span - 1);
+    return value >= (span >>> 1) ? value - span : value;
+  endfunction
+
+  function automatic longint vector_angle(longint x, longint y);
+    longint z;
+    longint turned;
+
+    x = wrap(x, 30);
+    y = wrap(y, 30);
+    z = 0;
+    if (x < 0) begin
+      x = -x;
+      y = -y;
+      z = 32768;
+    end
+    for (int i = 0; i < cordic_iterations; i++) begin
+      if (y >= 0) begin
+        turned = x + (y >>> i);
+        y = y - (x >>> i);
+        z = z + cordic_step[i];
+      end else begin
+        turned = x - (y >>> i);
+        y = y + (x >>> i);
+        z = z - cordic_step[i];
+      end
+      x = wrap(turned, 30);
+      y = wrap(y, 30);
+      z = z & 65535;
+    end
+    return z;
+  endfunction
+
+  function automatic void rotate_vector(inout longint x, inout longint y, input longint angle);
+    longint z;
+    longint turned;
+
+    x = wrap(x, 30);
+    y = wrap(y, 30);
+    z = wrap(angle, 16);
+    if (z >= 16384 || z < -16384) begin
+      x = -x;
+      y = -y;
+      z = wrap(z - 32768, 16);
+    end
+    for (int i = 0; i < cordic_iterations; i++) begin
+      if (z >= 0) begin
+        turned = x - (y >>> i);
+        y = y + (x >>> i);
+        z = z - cordic_step[i];
+      end else begin
+        turned = x + (y >>> i);
+        y = y - (x >>> i);
+        z = z + cordic_step[i];
+      end
+      x = wrap(turned, 30);
+      y = wrap(y, 30);
+      z = wrap(z, 16);
+    end
+  endfunction
+
+  function automatic longint seed_quotient(longint value, longint divisor);
+    longint quotient;
+    if (divisor == 0)
+      return 0;
+    quotient = ((value < 0 ? -value : value) <<< 14) / divisor;
+    if (quotient > 131071)
+      quotient = 131071;
+    return value < 0 ? -quotient : quotient;
+  endfunction
+
+  // Compute the frequency word and the gain of the seed from the raw samples
+  // of the last 320 fine samples, five blocks of 64.
+  function automatic void seed_expectation(int length, int tau, int cursor);
+    longint sum_i [5];
+    longint sum_q [5];
+    longint angle [5];
+    longint power;
+    longint divisor;
+    longint steps;
+    longint half;
+    longint advance;
+    longint gain_i;
+    longint gain_q;
+    longint x_i;
+    longint x_q;
+    longint t_i;
+    longint t_q;
+    int last;
+    int n;
+
+    last = 128 + 4 * length;
+    for (int block = 0; block < seed_blocks; block++) begin
+      sum_i[block] = 0;
+      sum_q[block] = 0;
+      power = 0;
+      for (int k = 0; k < block_samples; k++) begin
+        n = last - 320 + 64 * block + k;
+        x_i = n >= 0 ? fine_rx_i[n] : 0;
+        x_q = n >= 0 ? fine_rx_q[n] : 0;
+        t_i = n - tau >= 0 ? fine_tx_i[n - tau] : 0;
+        t_q = n - tau >= 0 ? fine_tx_q[n - tau] : 0;
+        sum_i[block] += x_i * t_i + x_q * t_q;
+        sum_q[block] += x_q * t_i - x_i * t_q;
+        power += t_i * t_i + t_q * t_q;
+      end
+      angle[block] = vector_angle(sum_i[block], sum_q[block]);
+    end
+
+    // frequency word from the phase steps
+    steps = 0;
+    for (int block = 0; block < 4; block++)
+      steps += wrap(angle[block + 1] - angle[block], 16);
+    expect_freq = int'(steps & 24'hFFFFFF);
+
+    // gain of the last block, turned on to the handover
+    divisor = power + (power >>> 1) + (power >>> 3) + (power >>> 6);
+    gain_i = seed_quotient(sum_i[4], divisor);
+    gain_q = seed_quotient(sum_q[4], divisor);
+    half = 2 * FINAL_SAMPLES + 2 * cursor + 2 * HANDOVER_LEAD + 63 - 2 * N_TAPS;
+    advance = wrap(((steps >>> 6) * half) >>> 3, 16);
+    rotate_vector(gain_i, gain_q, advance);
+    expect_seed_i = int'(saturate(gain_i, 18));
+    expect_seed_q = int'(saturate(gain_q, 18));
+    note($sformatf("synthetic seed: word %0d, block 4 sum %0d %0d over power %0d, gain %0d %0d", expect_freq,
+                   sum_i[4], sum_q[4], power, expect_seed_i, expect_seed_q));
+  endfunction
+
+  // Set up a synthetic case. In timing_phase each pass takes one sample,
+  // and the peak and its earlier neighbour nearly tie, so the phase is -4
+  // eighths (f = 4, one sample before tau0). In lane_dither the echo is a
+  // copy of the replica, its peak sits in lane 2 and every product of the
+  // peak carries dither. In walk_limit the same echo lies at Dint = BASE and
+  // moves one sample earlier at the final request, so the walk reaches the
+  // lower limit. In walk_entry it lies three samples below BASE and moves two
+  // samples later, so the walk steps back into the search range.
+  task automatic synthetic_case(string name);
+    int frame;
+    int base;
+    int fine_base;
+
+    case_synthetic = 1'b1;
+    case_name = name;
+    case_nrx = name == "timing_phase" ? 2450 : name == "lane_dither" ? 3800 : 3500;
+    synthetic_tau = name == "lane_dither" ? 84 : name == "walk_entry" ? 61 : 64;
+    synthetic_shift = name == "walk_limit" ? -1 : name == "walk_entry" ? 2 : 0;
+    case_ntx = case_nrx;
+    case_tx_origin = 0;
+    for (int line = 0; line < case_nrx; line++) begin
+      rx_mem[line] = 24'h0;
+      tx_mem[line] = 20'h0;
+    end
+    for (int k = 0; k < FINE_SPAN; k++) begin
+      fine_rx_i[k] = 0;
+      fine_rx_q[k] = 0;
+      fine_tx_i[k] = 0;
+      fine_tx_q[k] = 0;
+    end
+    base = 68;
+    frame = 8;
+    case_base = base;
+    case_cancel = synthetic_shift != 0 ? 32'h02120704 : 32'h00120804;
+    case_spacing = 8;
+    case_latency = 4;
+    if (name == "timing_phase") begin
+      synthetic_length = 1;
+      case_acq_cfg = {8'd24, 8'd48, 4'd0, 4'd1, 4'd1, 4'd2};
+      case_shifts = 32'h0;
+      fine_rx_i[127] = 1;
+      fine_rx_i[128] = 158;
+      fine_rx_i[129] = 128;
+      fine_rx_i[130] = 168;
+      fine_tx_i[64] = 2;
+      fine_tx_i[65] = 16;
+      fine_tx_i[66] = 16;
+    end else begin
+      synthetic_length = 128;
+      case_acq_cfg = {8'd24, 8'd48, 4'd0, 4'd8, 4'd1, 4'd2};
+      case_shifts = 32'h00000033;
+      for (int k = 0; k < FINE_SPAN; k++) begin
+        fine_tx_i[k] = synthetic_transmit(k, 0);
+        fine_tx_q[k] = synthetic_transmit(k, 1);
+        if (k >= synthetic_tau) begin
+          fine_rx_i[k] = 4 * synthetic_transmit(k - synthetic_tau, 0);
+          fine_rx_q[k] = 4 * synthetic_transmit(k - synthetic_tau, 1);
+        end
+      end
+    end
+    case_acq_len = {16'(synthetic_length), 16'd1};
+    expect_bin = 0;
+    expect_coarse_peak = 0;
+    expect_state = TRACK;
+    expect_error = 0;
+    expect_fine = 1'b1;
+    freq_tolerance = 0;
+    seed_tolerance = 0;
+    min_ratio = 0;
+    fine_base = base + frame * expect_bin - FINE_BACKOFF;
+    fine_expectation(synthetic_length, int'(case_shifts[3:0]), int'(case_shifts[7:4]), int'(case_acq_cfg[11:8]),
+                     int'(case_acq_cfg[31:24]), fine_base);
+    seed_expectation(synthetic_length, expect_dfin + int'(case_cancel[4:0]) - fine_base, int'(case_cancel[4:0]));
+    note($sformatf("case %s: %0d received samples, synthetic, expect tau0 %0d f %0d Dfin %0d", name, case_nrx,
+                   expect_tau0, expect_f, expect_dfin));
+  endtask
+
+  // Place the synthetic streams at the fine request: received sample
+  // j = n + 4 and replica sample i = n. The echo cases go on to the end of
+  // the file.
+  function automatic void place_synthetic(int first, logic [23:0] value);
+    int tx_line;
+    int rx_line;
+    int delay;
+
+    tx_line = first - int'(value) + case_tx_origin;
+    rx_line = first + ACQ_LEAD;
+    for (int k = 0; k < FINE_SPAN; k++) begin
+      if (rx_line + k < case_nrx)
+        rx_mem[rx_line + k] = {12'(fine_rx_i[k]), 12'(fine_rx_q[k])};
+      if (tx_line + k >= 0 && tx_line + k < case_ntx)
+        tx_mem[tx_line + k] = {10'(fine_tx_i[k]), 10'(fine_tx_q[k])};
+    end
+    if (case_name != "timing_phase") begin
+      synthetic_move = 128 + 4 * synthetic_length + FINAL_SAMPLES;
+      for (int k = FINE_SPAN; rx_line + k < case_nrx; k++) begin
+        delay = synthetic_tau + (k >= synthetic_move ? synthetic_shift : 0);
+        tx_mem[tx_line + k] = {10'(synthetic_transmit(k, 0)), 10'(synthetic_transmit(k, 1))};
+        rx_mem[rx_line + k] = {12'(4 * synthetic_transmit(k - delay, 0)), 12'(4 * synthetic_transmit(k - delay, 1))};
+      end
+    end
+  endfunction
+
   // case files
   task automatic load_case(string name);
     string folder;
 
+    if (name == "timing_phase" || name == "lane_dither" || name == "walk_limit" || name == "walk_entry") begin
+      synthetic_case(name);
+      return;
+    end
+    case_synthetic = 1'b0;
     folder = {"tests/cases/", name};
     case_name = name;
     for (int index = 0; index < 32; index++)
@@ -881,7 +1531,6 @@ module pcec_tb;
     case_base = params[5];
     case_shifts = params[6];
     case_cancel = params[7];
-    case_seed_gain = params[8];
     expect_bin = int'(params[9]);
     expect_tau0 = int'(params[10]);
     expect_f = int'(params[11]);
@@ -896,6 +1545,11 @@ module pcec_tb;
     expect_fine = params[21] != 0;
     expect_coarse_peak = int'(params[22]);
     expect_fine_peak = int'(params[23]);
+    expect_walked = int'(params[24]);
+    expect_final_delay = int'(params[25]);
+    expect_seed_i = int'($signed(params[26][17:0]));
+    expect_seed_q = int'($signed(params[27][17:0]));
+    seed_tolerance = int'(params[28]);
     if (case_nrx <= ACQ_START || case_nrx > RX_WORDS || case_ntx <= 0 || case_ntx > TX_WORDS) begin
       fail($sformatf("case %s: sizes %0d and %0d do not fit", name, case_nrx, case_ntx));
       case_nrx = 0;
@@ -915,20 +1569,18 @@ module pcec_tb;
     write_register(BASE_DELAY, case_base);
     write_register(SHIFTS, case_shifts);
     write_register(CANCEL_CFG, case_cancel);
-    write_register(SEED_GAIN, case_seed_gain);
     write_register(IRQ_ENABLE, 32'h3);
     expect_register(ACQ_CFG, 32'hFFFF0FF7, case_acq_cfg, "ACQ_CFG");
     expect_register(ACQ_LEN, 32'hFFFFFFFF, case_acq_len, "ACQ_LEN");
     expect_register(BASE_DELAY, 32'h00FFFFFF, case_base, "BASE_DELAY");
     expect_register(SHIFTS, 32'h001F1FFF, case_shifts, "SHIFTS");
-    expect_register(CANCEL_CFG, 32'h011F1F1F, case_cancel, "CANCEL_CFG");
-    expect_register(SEED_GAIN, 32'h0003FFFF, case_seed_gain, "SEED_GAIN");
+    expect_register(CANCEL_CFG, 32'h031F1F1F, case_cancel, "CANCEL_CFG");
     write_register(CTRL, UPDATE);
     wait_register(STATUS, 32'h4, 32'h0, 20, "UPDATE");
     active_acq_cfg = case_acq_cfg;
     active_base = case_base;
     active_cancel = case_cancel;
-    active_seed_gain = case_seed_gain;
+    active_acq_len = case_acq_len;
   endtask
 
   // Send START (or START with ABORT) so that the request is followed by
@@ -949,6 +1601,8 @@ module pcec_tb;
     irq_events = 1'b1;
     nominal_start = restart == 0;
     seed_known = 1'b0;
+    walked_total = 0;
+    first_mark = first_checked;
     ratio_start = case_nrx - case_nrx / 4;
     ratio_received = 0.0;
     ratio_cancelled = 0.0;
@@ -1022,7 +1676,8 @@ module pcec_tb;
       // the fine request falls on the model's sample only at the full rate
       if (nominal_start && rx_spacing == 8 && expect_fine_peak != 0 && int'(data[28:12]) != expect_fine_peak)
         fail($sformatf("fine peak %0d, expected %0d", data[28:12], expect_fine_peak));
-      expect_register(FINAL_DELAY, 32'h00FFFFFF, expect_dfin, "FINAL_DELAY");
+      check_walk();
+      check_seed();
       if (!seed_known) begin
         fail("the frequency word was not read after the handover");
       end else begin
@@ -1045,6 +1700,8 @@ module pcec_tb;
       if (dly_value !== 24'(expect_dfin + N_TAPS + 1 - HANDOVER_LEAD))
         fail($sformatf("dly_value %0d after the final request", dly_value));
     end
+    if (expect_state == TRACK && !case_synthetic && first_checked == first_mark)
+      fail("the first 16 cancelled samples of the acquisition were not weighed");
     if (expect_state == TRACK) begin
       ratio = ratio_received / (ratio_cancelled > 1.0 ? ratio_cancelled : 1.0);
       note($sformatf("cancellation ratio %0.2f over samples %0d to %0d, %0d samples checked against the model",
@@ -1077,6 +1734,54 @@ module pcec_tb;
       note($sformatf("%0.2f cycles per output over %0d samples", cycles_per_output, stream_outputs));
       if (cycles_per_output > worst_cycles_per_output)
         worst_cycles_per_output = cycles_per_output;
+    end
+  endtask
+
+  // Compare FINAL_DELAY and WALK with the steps of the canceller model, and
+  // at the model's own request times with the case.
+  task automatic check_walk();
+    logic [31:0] data;
+
+    expect_register(FINAL_DELAY, 32'h00FFFFFF, 32'(expect_dfin + walked_total), "FINAL_DELAY");
+    read_register(WALK, data);
+    note($sformatf("WALK later %0d earlier %0d limit %0d short %0d, %0d steps in the model", data[7:0], data[15:8],
+                   data[16], data[17], walked_total));
+    if (int'(data[7:0]) != (walk_later > 255 ? 255 : walk_later) ||
+        int'(data[15:8]) != (walk_earlier > 255 ? 255 : walk_earlier) || data[16] !== walk_limit || data[17] !== 1'b0)
+      fail($sformatf("WALK reads %h, model later %0d earlier %0d limit %0d", data, walk_later, walk_earlier,
+                     walk_limit));
+    if (case_name == "walk_limit" && (walk_refused == 0 || walked_total != 0))
+      fail($sformatf("walk_limit: %0d steps refused and %0d taken, expected one or more refused and none taken",
+                     walk_refused, walked_total));
+    if (case_name == "walk_entry" && (walk_refused != 0 || walked_total < 1))
+      fail($sformatf("walk_entry: %0d steps refused and %0d taken, expected one or more taken and none refused",
+                     walk_refused, walked_total));
+    if (nominal_start && !case_synthetic && walked_total != expect_walked)
+      fail($sformatf("%0d walk steps, the case expects %0d", walked_total, expect_walked));
+    if (nominal_start && !case_synthetic && expect_dfin + walked_total != expect_final_delay)
+      fail($sformatf("final delay %0d after the walk, the case expects %0d", expect_dfin + walked_total,
+                     expect_final_delay));
+  endtask
+
+  // Compare the seed gain read at the handover with the case: exactly at the
+  // model's request times, else its size within the case's tolerance.
+  task automatic check_seed();
+    real size;
+    real expected;
+
+    if (!seed_known)
+      return;
+    note($sformatf("seed gain %0d %0d, the case has %0d %0d", seed_value_i, seed_value_q, expect_seed_i,
+                   expect_seed_q));
+    if (nominal_start && rx_spacing == 8) begin
+      if (seed_value_i != expect_seed_i || seed_value_q != expect_seed_q)
+        fail($sformatf("seed gain %0d %0d, expected exactly %0d %0d", seed_value_i, seed_value_q, expect_seed_i,
+                       expect_seed_q));
+    end else begin
+      size = $sqrt(real'(seed_value_i) ** 2 + real'(seed_value_q) ** 2);
+      expected = $sqrt(real'(expect_seed_i) ** 2 + real'(expect_seed_q) ** 2);
+      if (size - expected > real'(seed_tolerance) || expected - size > real'(seed_tolerance))
+        fail($sformatf("seed gain of size %0.0f, expected %0.0f within %0d", size, expected, seed_tolerance));
     end
   endtask
 
@@ -1154,6 +1859,9 @@ module pcec_tb;
     wait_register(STATUS, 32'h8, 32'h0, 5, "rst_n release");
     expect_register(CORE_STATE, 32'h1FF, IDLE, "CORE_STATE after rst_n");
     expect_register(ERR_COUNTS, 32'hFFFFFFFF, 32'h0, "ERR_COUNTS after rst_n");
+    expect_register(WALK, 32'hFFFFFFFF, 32'h0, "WALK after rst_n");
+    expect_register(SEED_I, 32'hFFFFFFFF, 32'h0, "SEED_I after rst_n");
+    expect_register(SEED_Q, 32'hFFFFFFFF, 32'h0, "SEED_Q after rst_n");
     expect_register(IRQ_STATUS, 32'h4, 32'h4, "IRQ_STATUS core reset");
     write_register(IRQ_STATUS, 32'h4);
     expect_register(IRQ_STATUS, 32'h4, 32'h0, "IRQ_STATUS core reset after clearing");
@@ -1208,7 +1916,6 @@ module pcec_tb;
     expect_register(BASE_DELAY, 32'hFFFFFFFF, 32'd68, "BASE_DELAY reset value");
     expect_register(SHIFTS, 32'hFFFFFFFF, 32'h0, "SHIFTS reset value");
     expect_register(CANCEL_CFG, 32'hFFFFFFFF, CANCEL_CFG_RESET, "CANCEL_CFG reset value");
-    expect_register(SEED_GAIN, 32'hFFFFFFFF, 32'h0, "SEED_GAIN reset value");
   endtask
 
   // runs
@@ -1258,7 +1965,6 @@ module pcec_tb;
     start_acquisition(RESTARTS[0]);
     wait_tracking(40, case_nrx * rx_spacing);
     write_register(CANCEL_CFG, {case_cancel[31:13], 5'd2, case_cancel[7:0]});
-    write_register(SEED_GAIN, 32'h10000);
     write_register(CTRL, UPDATE);
     #5;
     apb_reset(47.3, "5 ns after UPDATE");
@@ -1280,6 +1986,9 @@ module pcec_tb;
     if (data !== 32'h0)
       fail($sformatf("unmapped read gave %h", data));
     write_register(8'h3C, 32'hFFFFFFFF, 1'b1);
+    read_register(UNMAPPED, data, 1'b1);
+    write_register(UNMAPPED, 32'h0, 1'b1);
+    write_register(WALK, 32'h0, 1'b1);
     write_register(ID, 32'h0, 1'b1);
     write_register(COARSE_RES, 32'h0, 1'b1);
     expect_register(ID, 32'hFFFFFFFF, ID_VALUE, "ID");
@@ -1288,14 +1997,17 @@ module pcec_tb;
     test_mode = 1'b1;
     note("test mode on");
     wait_cycles(8);
-    write_register(SEED_GAIN, 32'h00001234);
-    expect_register(SEED_GAIN, 32'h0003FFFF, 32'h00001234, "SEED_GAIN in test mode");
+    write_register(BASE_DELAY, 32'h00001234);
+    expect_register(BASE_DELAY, 32'h00FFFFFF, 32'h00001234, "BASE_DELAY in test mode");
+    // Release presetn in the low phase of pclk. In test mode it reaches the
+    // flops without its synchronizer, and a release at the rising edge would
+    // break their recovery time.
     @(negedge pclk);
     presetn = 1'b0;
-    #30;
+    #25;
     presetn = 1'b1;
     @(posedge pclk);
-    expect_register(SEED_GAIN, 32'h0003FFFF, 32'h0, "SEED_GAIN after presetn in test mode");
+    expect_register(BASE_DELAY, 32'h00FFFFFF, 32'd68, "BASE_DELAY after presetn in test mode");
     test_mode = 1'b0;
     note("test mode off");
     wait_cycles(8);
@@ -1382,6 +2094,9 @@ module pcec_tb;
     finish_stream();
     check_decisions();
     abort_to_idle();
+
+    // find no fine peak in a stream without an echo
+    acquire("no_echo");
   endtask
 
   // watchdog
@@ -1449,6 +2164,7 @@ module pcec_tb;
     case_nrx = 0;
     case_ntx = 0;
     case_tx_origin = 0;
+    case_synthetic = 1'b0;
     expect_state = IDLE;
     expect_error = 0;
     expect_fine = 1'b0;
@@ -1488,8 +2204,13 @@ module pcec_tb;
     model_j = 0;
     model_mismatches = 0;
     model_checked = 0;
+    steps_checked = 0;
+    first_checked = 0;
+    walked_total = 0;
     for (int slot = 0; slot < SEGMENTS; slot++) begin
       seeds_known[slot] = 1'b0;
+      step_known[slot] = 1'b0;
+      step_checked[slot] = 1'b0;
       segment_acquisition[slot] = -1;
       segment_cancel[slot] = 32'h0;
     end
@@ -1514,13 +2235,15 @@ module pcec_tb;
 
     case (test_name)
       "full32": plan = '{"full32"};
-      "offsets": plan = '{"offset0", "offset_quarter", "offset_half", "feature_mean"};
-      "bins": plan = '{"bin_first", "bin_last"};
+      "offsets": plan = '{"offset0", "offset_quarter", "offset_half", "feature_mean", "timing_phase"};
+      "bins": plan = '{"bin_first", "bin_last", "lane_dither"};
       "limits": plan = '{"max_kl", "saturate"};
       "workload": plan = '{"workload"};
       "rates": plan = '{"reacquire 1 8 4400", "reacquire 16 9 4400", "reacquire 1 13 4400"};
       "resets": run_resets();
       "errors": run_errors();
+      "walk_later": plan = '{"walk_later", "walk_entry"};
+      "walk_earlier": plan = '{"walk_earlier", "walk_limit"};
       default: fail($sformatf("no test named %s", test_name));
     endcase
     foreach (plan[step]) begin
@@ -1533,6 +2256,8 @@ module pcec_tb;
     // report
     note($sformatf("%0d requests, %0d with a stale replica sample; %0d outputs; %0d checked against the model",
                    requests, stale_requests, output_count, model_checked));
+    note($sformatf("%0d first tracking steps checked, %0d first 16 cancelled samples weighed", steps_checked,
+                   first_checked));
     if (requests > 0 && stale_requests == 0)
       fail("no request met a stale replica sample");
     if (output_count == 0)
