@@ -24,6 +24,7 @@ route-02       0db0dad     final, ECO      +0.327     0          +18.4  +0.079  
 signoff-02     0db0dad     whole sign-off  +0.327     0          +18.4  +0.079    0      0             all checks pass; stale pending rows
 signoff-03     a151142     whole sign-off  +0.327     0          +18.4  +0.079    0      0             29 pass; record lacked 4 figures
 signoff-04     9ea0458     whole sign-off  +0.327     0          +18.4  +0.079    0      0             SIGNOFF PASS, from a clean clone
+route-03       d973afe     final, ECO      +0.451     0          met    +0.050    0      --            67,293 cells, 59.0% (closure RTL)
 =============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
 
 Run place-05 is the flow of a CI run from a fresh clone (``make ci``, 12
@@ -56,5 +57,8 @@ Records
 - ``signoff-03.rst``: every check passes but the record.
 - ``signoff-04.rst``: the first whole run that passes, from a clean clone.
 - ``views-01.rst``: the hand-off views that stand alone.
+- ``pins-01.rst``: the pins spread over their edges.
+- ``cells-01.rst``: where the added cells come from, and the SRAM hold buffers.
+- ``route-03.rst``: the closure RTL in the frozen outline, and the slew fix of the ECO stage.
 - ``cts-01.rst``: the SRAMs on the register tree, and ``pclk`` balanced for scan shift.
 - ``route-01.rst``: trunk layers, and the scan enable tree that case analysis hid.
