@@ -7,8 +7,8 @@ TopMetal1, and TopMetal2 is left to the chip. Its function, ports and
 registers are in ``doc/plan.rst`` and ``doc/interface.rst``, and its
 floorplan in ``doc/floorplan.rst``.
 
-The figures below come from run ``views-01``, which wrote the views from the
-routed layout of commit ``0db0dad`` (run ``route-02``), unless another run is
+The figures below come from run ``views-02``, which wrote the views from the
+closing layout of commit ``d973afe`` (run ``route-03``), unless another run is
 named. They will change when the layout is rebuilt, and ``make views`` writes
 them again.
 
@@ -45,7 +45,7 @@ the last commit that changed the layout's inputs (``rtl``, ``constraints``,
 ``flow``, ``tools`` and the Makefile). Where the layout was built from an
 older checkout, give its commit with ``LAYOUT_COMMIT``::
 
-  make update-views LAYOUT_COMMIT=0db0dad
+  make update-views LAYOUT_COMMIT=d973afe
 
 Sign-off compares the committed views with the ones in ``build/pcec/views/``
 (its ``rebuilt`` check), so the views must be written again and committed
@@ -98,7 +98,7 @@ reference register that the block's own constraints pick on the built tree,
 near the mean of that clock's registers. The file names that register and
 gives its arrival at the corner. ``make views`` times every port with the
 block's constraints and with the hand-off file, and fails on any difference
-over 0.5 ps. In ``views-01`` all 187 timed ports agreed at every mode and
+over 0.5 ps. In ``views-02`` all 187 timed ports agreed at every mode and
 corner, with a largest difference of 0.0000 ns.
 
 Ports
@@ -107,29 +107,30 @@ Ports
 Pins
 ~~~~
 
-The pins below are those of the ``views-01`` layout. Their placement along
-each edge will change before the layout is frozen, so take the current table
-from ``make pin-table``, which prints it from the final database.
+The pins below are those of the ``views-02`` layout. Each edge carries its
+buses in bit order at one pitch, as ``doc/floorplan.rst`` gives it. If the
+layout is rebuilt, take the current table from ``make pin-table``, which
+prints it from the final database.
 
-=================  ====  =====  ======  ======================  =====================
+=================  ====  =====  ======  ======================  =======================
 interface          pins  edge   layer   span (um)               pitch (um)
-=================  ====  =====  ======  ======================  =====================
-received samples   25    west   Metal3  y 677.46 to 842.10      0.84 min, 1.68 median
-cancelled samples  25    east   Metal3  y 691.74 to 797.58      0.84 min, 0.84 median
-replica            22    north  Metal2  x 1,468.32 to 1,634.40  0.96 min, 2.88 median
-delay request      25    north  Metal2  x 1,455.84 to 1,479.84  0.96 min, 0.96 median
-APB                78    south  Metal2  x 1,455.84 to 2,076.96  0.96 min, 0.96 median
-scan               10    south  Metal2  x 1,531.68 to 2,014.56  0.96 min, 0.96 median
-clocks and resets  4     south  Metal2  x 710.40 to 1,530.72    21.12 min, 34.56 median
-=================  ====  =====  ======  ======================  =====================
+=================  ====  =====  ======  ======================  =======================
+received samples   25    west   Metal3  y 581.28 to 1,014.72    18.06 min, 18.06 median
+cancelled samples  25    east   Metal3  y 581.28 to 1,014.72    18.06 min, 18.06 median
+replica            22    north  Metal2  x 1,468.32 to 1,740.48  12.96 min, 12.96 median
+delay request      25    north  Metal2  x 1,753.44 to 2,064.48  12.96 min, 12.96 median
+APB                78    south  Metal2  x 1,551.36 to 2,068.80  6.72 min, 6.72 median
+scan               10    south  Metal2  x 1,470.72 to 1,531.20  6.72 min, 6.72 median
+clocks and resets  4     south  Metal2  x 710.40 to 1,544.64    6.72 min, 73.92 median
+=================  ====  =====  ======  ======================  =======================
 
 =======  =====  ======  ================
 pin      edge   layer   centre (um)
 =======  =====  ======  ================
 clk      south  Metal2  (710.40, 1.00)
-rst_n    south  Metal2  (1,530.72, 0.36)
-pclk     south  Metal2  (1,475.04, 0.36)
-presetn  south  Metal2  (1,496.16, 0.36)
+rst_n    south  Metal2  (1,464.00, 0.36)
+pclk     south  Metal2  (1,544.64, 0.36)
+presetn  south  Metal2  (1,537.92, 0.36)
 =======  =====  ======  ================
 
 ``clk`` enters under the gap between accumulators 0 and 1, so its trunk runs
@@ -139,7 +140,7 @@ no macro covers.
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
-The table gives the worst arc of each interface in the ``views-01`` views, at
+The table gives the worst arc of each interface in the ``views-02`` views, at
 the smallest slew and load of each table. Setup and hold are times before and
 after the clock edge at the block's clock pin. Clock to output counts from
 that edge, late for your setup and early for your hold.
@@ -147,34 +148,34 @@ that edge, late for your setup and early for your hold.
 ====================================  ======  =============  =========  =========  =========
 ports                                 clock   arc            slow (ns)  typ (ns)   fast (ns)
 ====================================  ======  =============  =========  =========  =========
-``rx_*``                              clk     setup          0.118      0.008      -0.006
-``rx_*``                              clk     hold           1.362      0.786      0.528
-``rep_valid``, ``rep_i``, ``rep_q``   clk     setup          0.266      0.114      0.058
-``rep_valid``, ``rep_i``, ``rep_q``   clk     hold           1.159      0.677      0.451
-``rep_ready``                         clk     output, late   2.805      1.656      1.101
-``rep_ready``                         clk     output, early  2.344      1.477      0.981
-``dly_*``                             clk     output, late   3.049      1.808      1.200
-``dly_*``                             clk     output, early  2.130      1.353      0.903
-``can_*``                             clk     output, late   3.642      2.166      1.434
-``can_*``                             clk     output, early  2.142      1.362      0.910
-APB inputs                            pclk    setup          2.139      1.211      0.761
-APB inputs                            pclk    hold           1.290      0.752      0.513
-APB outputs                           pclk    output, late   2.509      1.478      0.999
-APB outputs                           pclk    output, early  1.905      1.198      0.812
-``scan_en``                           clk     setup          4.920      2.944      1.929
-``scan_en``, ``scan_in``              clk     hold           1.220      0.714      0.491
-``scan_en``                           pclk    setup          4.578      2.722      1.769
-``scan_in[3]``                        pclk    hold           1.137      0.660      0.455
-``scan_out``                          clk     output, late   3.462      2.061      1.373
-``scan_out``                          clk     output, early  2.462      1.559      1.037
-``rst_n``                             clk     recovery       -1.066     -0.691     -0.468
-``rst_n``                             clk     removal        1.387      0.821      0.555
-``presetn``                           pclk    recovery       -0.976     -0.632     -0.441
-``presetn``                           pclk    removal        1.291      0.760      0.527
+``rx_*``                              clk     setup          0.006      -0.041     -0.018
+``rx_*``                              clk     hold           1.271      0.734      0.491
+``rep_valid``, ``rep_i``, ``rep_q``   clk     setup          0.434      0.213      0.125
+``rep_valid``, ``rep_i``, ``rep_q``   clk     hold           1.121      0.653      0.443
+``rep_ready``                         clk     output, late   2.408      1.428      0.950
+``rep_ready``                         clk     output, early  2.037      1.286      0.856
+``dly_*``                             clk     output, late   3.238      1.918      1.266
+``dly_*``                             clk     output, early  2.194      1.392      0.925
+``can_*``                             clk     output, late   3.321      1.974      1.302
+``can_*``                             clk     output, early  2.173      1.377      0.915
+APB inputs                            pclk    setup          2.107      1.187      0.742
+APB inputs                            pclk    hold           1.208      0.697      0.477
+APB outputs                           pclk    output, late   2.629      1.556      1.043
+APB outputs                           pclk    output, early  1.905      1.208      0.816
+``scan_en``                           clk     setup          4.118      2.447      1.608
+``scan_en``, ``scan_in``              clk     hold           1.241      0.721      0.482
+``scan_en``                           pclk    setup          3.098      1.828      1.192
+``scan_en``, ``scan_in[3]``           pclk    hold           0.959      0.549      0.377
+``scan_out``                          clk     output, late   3.561      2.117      1.399
+``scan_out``                          clk     output, early  2.256      1.425      0.946
+``rst_n``                             clk     recovery       -0.980     -0.633     -0.426
+``rst_n``                             clk     removal        1.283      0.757      0.507
+``presetn``                           pclk    recovery       -0.916     -0.592     -0.412
+``presetn``                           pclk    removal        1.244      0.731      0.504
 ====================================  ======  =============  =========  =========  =========
 
 A negative recovery time means that a release may come that long after the
-edge. A release must therefore avoid the window from 1.066 to 1.387 ns after
+edge. A release must therefore avoid the window from 0.980 to 1.283 ns after
 each ``clk`` edge at the slow corner. The block does not depend on it,
 because both resets are released through synchronizers, and a release inside
 the window only delays the end of reset by one cycle.
@@ -188,20 +189,26 @@ between them is synchronized inside the block.
 ==============================  ==============  ==============  ==============
 figure                          slow            typical         fast
 ==============================  ==============  ==============  ==============
-``clk`` insertion, min to max   1.395 to 1.973  0.889 to 1.173  0.596 to 0.783
-``pclk`` insertion, min to max  1.405 to 1.902  0.888 to 1.142  0.608 to 0.766
-``clk`` mean arrival            1.805           1.111           0.740
-``pclk`` mean arrival           1.818           1.115           0.754
+``clk`` insertion, min to max   1.033 to 1.814  0.658 to 1.086  0.440 to 0.724
+``pclk`` insertion, min to max  1.315 to 1.692  0.830 to 1.015  0.568 to 0.682
+``clk`` mean arrival            1.714           1.054           0.699
+``pclk`` mean arrival           1.694           1.041           0.700
+``clk`` sign-off latency        1.753           1.072           0.715
+``pclk`` sign-off latency       1.718           1.056           0.715
 ==============================  ==============  ==============  ==============
 
 All figures are in ns. The insertion delays are the views' clock tree arcs at
 the smallest input slew. The mean arrivals are those over each clock's
 registers in the functional constraints, derates included. At the slow
-corner ``make clock-report`` measured a skew of 0.275 ns over the 4,979
-clock pins of ``clk`` (16 of them SRAMs), and 0.191 ns over the 480 of
-``pclk``, with the latest late arrival at 2.135 ns. Sign-off run
-``signoff-02`` gave a skew of 0.250 ns and a latency of 1.857 ns. The limits
-are 0.6 ns and 2.7 ns.
+corner ``make clock-report`` measured a skew of 0.538 ns over the 5,867
+clock pins of ``clk`` (16 of them SRAMs), and 0.123 ns over the 500 of
+``pclk``, with the latest late arrival at 1.946 ns. The earliest ``clk`` pin
+is an accumulator SRAM, which is clocked from its own clock gate. Sign-off
+on the closing layout gave the latencies in the table and a skew of
+0.204 ns. It times the layout with its own extraction and timer, and its
+latencies lie up to 0.04 ns above the mean arrivals. These sign-off figures
+come from a run that left out the bench, DRC and LVS, and the whole sign-off
+run will confirm them. The limits are 0.6 ns and 2.7 ns.
 
 The port budgets of ``doc/plan.rst`` count from the clock arrival at the
 block's registers, not from the clock pin. Balance your tree so that your
@@ -241,14 +248,14 @@ come from one tester clock with one waveform, because chain 3 passes from
 =================  ==================  =====  ==========================================
 in                 out                 flops  order
 =================  ==================  =====  ==========================================
-``scan_in[0]``     ``scan_out[0]``     1,361  ``clk`` flops
-``scan_in[1]``     ``scan_out[1]``     1,361  ``clk`` flops
-``scan_in[2]``     ``scan_out[2]``     1,361  ``clk`` flops
-``scan_in[3]``     ``scan_out[3]``     1,359  479 ``pclk`` flops, a lockup latch, then
+``scan_in[0]``     ``scan_out[0]``     1,588  ``clk`` flops
+``scan_in[1]``     ``scan_out[1]``     1,588  ``clk`` flops
+``scan_in[2]``     ``scan_out[2]``     1,588  ``clk`` flops
+``scan_in[3]``     ``scan_out[3]``     1,586  499 ``pclk`` flops, a lockup latch, then
                                               ``clk`` flops
 =================  ==================  =====  ==========================================
 
-The lengths are traced from the final netlist of ``0db0dad`` by
+The lengths are traced from the final netlist of ``d973afe`` by
 ``tests/scan_chains.tcl``. Every chain ends on a ``clk`` flop, so
 ``scan_in[3]`` is timed against ``pclk`` and the other scan ports against
 ``clk``.
@@ -273,8 +280,10 @@ the block's straps horizontally at a pitch of 200 um or less, with a via at
 every crossing. The static IR-drop limit of 3% (36 mV) is shared between the
 levels, and the block takes 1 mV of it, as derived in ``doc/floorplan.rst``.
 The rest, 35 mV, belongs to the chip's grid. Sign-off's IR-drop analysis
-feeds the block at those crossings, and in ``signoff-02`` the block dropped
-0.54 mV (0.045%).
+feeds the block at those crossings. On the closing layout the block dropped
+0.351 mV (0.029%) on each rail, at a power of 21.7 mW on the sustained
+workload (functional mode, typical corner). The whole sign-off run will
+confirm both figures.
 
 Keep-out
 --------
@@ -298,12 +307,12 @@ Clock trunks
 ------------
 
 ``make views`` runs ``make trunk-report`` and copies its report. In
-``views-01`` all 371 trunk nets from the ``clk`` and ``pclk`` roots to the
+``views-02`` all 431 trunk nets from the ``clk`` and ``pclk`` roots to the
 last buffer level had the rule ``CLOCK_TRUNK`` (0.40 um wide, 0.42 um
 apart) on Metal4 and Metal5, and none was off the rule. The narrowest trunk
 wire is 0.40 um wide on both layers, and no other metal comes closer to a
-trunk wire than the rule's 0.42 um. The trunks run 39,486 um on Metal4 and
-43,706 um on Metal5. Wire off those layers, 273 um in all on 252 nets, lies
+trunk wire than the rule's 0.42 um. The trunks run 44,634 um on Metal4 and
+51,275 um on Metal5. Wire off those layers, 327 um in all on 294 nets, lies
 only on the way into a cell pin, in pieces of 3 um or less that end within
 3 um of the pin.
 

@@ -60,5 +60,6 @@ Records
 - ``pins-01.rst``: the pins spread over their edges.
 - ``cells-01.rst``: where the added cells come from, and the SRAM hold buffers.
 - ``route-03.rst``: the closure RTL in the frozen outline, and the slew fix of the ECO stage.
+- ``views-02.rst``: the hand-off views of the closure layout.
 - ``cts-01.rst``: the SRAMs on the register tree, and ``pclk`` balanced for scan shift.
 - ``route-01.rst``: trunk layers, and the scan enable tree that case analysis hid.

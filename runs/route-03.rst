@@ -5,8 +5,9 @@ The flow ran from synthesis to the ECO stage on the RTL of ``a5dd8cc`` (the
 tap walk, the seed unit, the differential mean and the fixes of the closure
 review) with the flow of ``d973afe``, 8 threads, in ``build/pcec``. Each stage
 took under two minutes and the whole flow 8 minutes. The figures below are
-the flow's own unless they name sign-off's run ``lead_so1`` (``--only``,
-everything but the bench, DRC and LVS, on the layout before the ECO change).
+the flow's own unless they say sign-off, whose figures come from a partial
+run (``--only``, every check but the bench, DRC and LVS) on the layout before
+the ECO change.
 
 =================================  ===============  ===============
 figure                             frozen RTL       closure RTL
