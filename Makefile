@@ -220,13 +220,13 @@ clock-report: $(RESULTS)/6_final.gds
 # view of each corner in a session of its own, the clock trunk report, and
 # copies of the netlist and GDS. The abstract and the timing views are also
 # copied to views/ for commit. Their first lines name the last commit that
-# changed the layout's inputs, so that a later commit of documents or of the
-# views themselves rebuilds them byte for byte. The newer of the final and ECO
+# changed the layout's inputs (their .rst files aside), so that a later
+# commit of documents or of the views themselves rebuilds them byte for byte. The newer of the final and ECO
 # databases is the one that the final folder holds.
 VIEWS_DIR = $(BUILD)/views
 VIEWS_CHECK_DIR = $(BUILD)/views_check
 LAYOUT_INPUTS = rtl constraints flow tools Makefile
-LAYOUT_COMMIT ?= $(shell git log -1 --format=%h -- $(LAYOUT_INPUTS))
+LAYOUT_COMMIT ?= $(shell git log -1 --format=%h -- $(LAYOUT_INPUTS) ':(exclude)*.rst')
 FINAL_DATABASE = $(firstword $(shell ls -t $(ECO_RESULTS)/6_final.odb $(RESULTS)/6_final.odb 2>/dev/null))
 TYP_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)

@@ -42,7 +42,7 @@ file                                 content
 ``make update-views`` also copies the abstract and the three timing views to
 ``views/``, where they are committed. Their first line names the script and
 the last commit that changed the layout's inputs (``rtl``, ``constraints``,
-``flow``, ``tools`` and the Makefile). Where the layout was built from an
+``flow``, ``tools`` and the Makefile, their ``.rst`` files aside). Where the layout was built from an
 older checkout, give its commit with ``LAYOUT_COMMIT``::
 
   make update-views LAYOUT_COMMIT=d973afe
