@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. A second reading of the
 plan and the requirements added the cases S1 to S5, and the project's own
-work found F1 to F5. Each row gives the failing case, its severity, the fix in
+work found F1 to F6. Each row gives the failing case, its severity, the fix in
 the specification, and the test or run that covers it, with its outcome at the
 current commit.
 
@@ -162,8 +162,10 @@ Findings
        no longer matches.
      - ``model/study_seed.py``: the first 16 cancelled samples hold at least
        5.1 dB less echo than the received ones on all 72 channels, at carrier
-       phases of 0, 90, 180 and 270 degrees. Bench cases carry the seeds
-       (``params.mem`` lines 26 to 28).
+       phases of 0, 90, 180 and 270 degrees. The bench checks the seed gain
+       exactly and the first 16 cancelled samples of every acquisition at
+       least 3 dB below the received ones, over cases at all four phases and
+       both echo gains (-5.3 to -16 dB measured): pass.
    * - F1
      - medium
      - The reset value ``K = 1``: one product's magnitude is ``|Fr| |Ft|``, so
@@ -181,8 +183,8 @@ Findings
        ``FINE_THR`` resets to 96 (a ratio of 6).
      - ``model/study_fine_threshold.py`` at ``L`` 256: streams without an
        echo reach 69.5 at most (200 streams), echoes 139.6 at least (72).
-       Case ``no_echo`` (``COARSE_THR`` 0) must end in error 2, and every
-       echo case passes at 96.
+       Bench run ``errors`` runs case ``no_echo`` (``COARSE_THR`` 0), which
+       ends in error 2, and every echo case passes at 96: pass.
    * - F3
      - low
      - The reset values ``L = 256`` and ``FINE_PSHIFT = 8`` break the R3
@@ -216,8 +218,11 @@ Findings
        16 samples over 64 were tried first and left errors up to 46 kHz with
        strong taps near the main echo.
      - ``model/study_seed.py``: the seed is within 2.36 kHz on all 72
-       channels, and every acquisition reaches 25 dB within 832 samples. The
-       bench cases take their channels from that set.
+       channels, and every acquisition reaches 25 dB within 1,088 samples.
+       The bench cases take their channels from that set, fixed before any
+       run, and every bench run checks the frequency word exactly at the
+       nominal request times and every cancelled sample against the bench's
+       own canceller: pass.
 
 Review of the closure changes
 -----------------------------

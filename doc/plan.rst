@@ -804,7 +804,7 @@ Budgets
 =====================================  ======================================================
 item                                   figure
 =====================================  ======================================================
-cells                                  about 48,000 at ``N_TAPS = 12``, planned ceiling 64,000
+cells                                  about 57,000 at ``N_TAPS = 12``, planned ceiling 64,000
 setup at the slow corner               8.62 ns less 0.26 ns, cells derated late by 1.12, nets by 1.05
 hold                                   0.05 ns, early derate 0.95, at slow and fast
 transition                             0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical)
@@ -819,9 +819,11 @@ The planned size was first estimated at 32,000 cells at 16 taps. The first
 synthesis measured 48,787 at 16 taps and 46,281 at 12 (``runs/place-03.rst``),
 because the canceller's complex multipliers, the four lanes and the scan flops
 do not shrink with the tap count, so the plan is corrected to the measured size
-of about 48,000 cells at ``N_TAPS = 12``. The specification's cell limit of
-64,000 is the ceiling of planned cells, twice the first estimate, because
-synthesis settings alone move a count by half.
+of about 48,000 cells at ``N_TAPS = 12``. The seed unit, the tap walk and the
+configuration copy that design review findings S1, S5, F6 and C5 added bring
+it to 56,910 (``runs/route-03.rst``), so the plan now holds about 57,000. The
+specification's cell limit of 64,000 is the ceiling of planned cells, twice
+the first estimate, because synthesis settings alone move a count by half.
 
 The handover budget at the full rate: the final request follows a sample, so
 received sample ``j = 0`` is sampled 1 to 8 cycles after ``dly_valid`` and

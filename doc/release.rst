@@ -1,0 +1,50 @@
+Release 1.0
+===========
+
+Release 1.0 of ``pcec`` is the layout of commit ``e2f7f11`` (RTL of
+``a5dd8cc``) with its figures at commit ``9f5e4d1``. It is the hard macro that
+the chip team places: GDS, netlist, SPEF and stand-alone constraints are built
+by ``make views``, and the LEF abstract and the Liberty views at the slow,
+typical and fast corners are committed under ``views/``.
+``doc/integration.rst`` tells you how to place it.
+
+Verdict
+-------
+
+@VERDICT@
+
+What 1.0 closes
+---------------
+
+- The full function of the specification: coarse and fine delay search, the
+  frequency seed from block phases, which the echo taps near the main one do
+  not bias (design review F6), the complex gain seed measured before the
+  handover (S5), the differential mean with a fine threshold that rejects
+  noise (F2), and the tap walk that follows a drifting echo delay (S1).
+- The fixes of the review of those changes (C1 to C5): the acquisition
+  fields are copied at START, START and ABORT stop the seed unit, and the
+  walk may enter the search range.
+- The cancellation figures of ``doc/plan.rst``, *Performance*: 25 dB within
+  1,500 samples over a carrier offset of +/-72.5 kHz, met on all 72 channels
+  of ``model/study_seed.py``.
+- The layout in the frozen outline with every sign-off check passed, the
+  pins spread over their edges, and the gated SRAMs clocked from their own
+  gate's leaf.
+- Hand-off views that stand alone: constraints without the sign-off tool's
+  helper file, derated timing views with reset arcs, and an abstract that
+  leaves Metal1 to Metal3 open over the keep-out.
+
+What stays open
+---------------
+
+- No capture-mode scan patterns or ATPG. The chains are checked by shifting
+  a pattern through each of them.
+- No timing view of the scan shift mode, and no simulation of the shift with
+  delays. Sign-off times the shift mode at 25 MHz.
+- The block's Metal4, Metal5 and TopMetal1 cover the keep-out, so the
+  monitor's connections from above need an opening agreed with the chip.
+- The bench does not cover the walk's ``SHORT`` flag, the walk's upper range
+  limit, a walk step together with an underflow, or requests during
+  ``DECIDE`` and ``FINE``. The model's own tests cover them.
+- The cell count is 56,910 against the first estimate of 32,000, within the
+  specification's ceiling of 64,000 (``doc/plan.rst``, *Budgets*).

@@ -5,51 +5,50 @@ Both ends of the link share one carrier, and the satellite returns the
 modem's signal with a long delay and a carrier frequency offset. The block
 finds the delay with a coarse cyclostationary correlation over 2,048 bins
 (four correlator lanes on eight SRAMs) and a fine differential correlation
-around the coarse peak, then cancels the echo with a 12-tap complex LMS filter
-fed by an NCO-rotated replica. It is one flat level on IHP SG13G2 at 116 MHz
-(`clk`) with an APB register file at 50 MHz (`pclk`).
+around the coarse peak. It seeds the frequency and the complex echo gain from
+block correlations of the raw samples at the found delay, then cancels the
+echo with a 12-tap complex LMS filter fed by an NCO-rotated replica, and walks
+its tap window as the echo's delay drifts. It is one flat level on IHP SG13G2
+at 116 MHz (`clk`) with an APB register file at 50 MHz (`pclk`).
 
 ![Routed layout](doc/pcec_routed.png)
 
-The picture shows the routed layout of run `route-02` (commit `0db0dad`,
-`runs/README.rst`): the eight SRAMs in four rows around the process monitor's
-keep-out, the lanes in the channels between them, and the canceller in the
-eastern third.
+The picture shows the routed layout of run `signoff-05` (layout commit
+`e2f7f11`, figures at commit `9f5e4d1`, `runs/README.rst`): the eight SRAMs
+in four rows around the process monitor's keep-out, the lanes in the channels
+between them, the canceller and the seed unit in the eastern third, and the
+pins spread along their edges.
 
-**Status: not signed off.** The last whole sign-off run, `signoff-03`,
-passed all 29 checks that apply, DRC and LVS included, and failed only the
-record check, because `runs/signoff.csv` lacked four figures of the
-constraint checks. Those have since been recorded, and no whole run has been
-made after that. The design review findings S1, S5 and F6 are functional gaps
-that stay open (see *Open items*).
+**Status: @STATUS@**
 
 ## Targets and results
 
-Figures of the routed layout are sign-off's own, from run `signoff-02`
-(layout of commit `0db0dad`) unless the row names another run.
+Figures are sign-off's own, from the whole run `signoff-05` of a clean
+checkout of commit `9f5e4d1`, unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | setup slack +0.327 ns (func, slow) | `signoff-02` |
-| APB clock | 20 ns | met in the same run (worst of all clocks +0.327 ns) | `signoff-02` |
-| scan shift | 40 ns | setup slack +18.45 ns | `signoff-02` |
-| hold (slow and fast) | 0.05 ns uncertainty | +0.079 ns worst (fast corner, both modes) | `signoff-02` |
-| max transition | 0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical) | electrical and clocks checks pass; 65 ps at clock pins (typical) | `signoff-02` |
-| skew, insertion delay | 0.6 ns, 2.7 ns | `clk` 0.275 ns and 2.14 ns, `pclk` 0.191 ns and 2.03 ns (`make clock-report`, slow corner) | `route-02` |
-| clock trunks | Metal4 and Metal5, double width and spacing | 371 trunk nets, none off the rule (`make trunk-report`) | `route-02` |
-| routing | no overflow, no DRC or antenna violation | overflow 0; routing and antenna checks pass | `signoff-02` |
-| static IR drop | 3% per rail | 0.045% (0.54 mV), fed at 200 um crossings; power 20.1 mW on the workload | `signoff-02` |
-| DRC, LVS | clean | DRC 0 violations (kit deck with extra rules); LVS passes | `signoff-02` |
-| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles, also on both netlists | `signoff-02` |
-| throughput | 8 cycles per output | 8.00 | bench `workload`, `signoff-02` |
-| handover | 64 cycles | 53 worst | `signoff-02` |
-| LMS update | error of `n` updates the taps of `n + 2` | every checked sample bit-exact against the bench's model, spacings 8 to 13 | `signoff-02` |
-| cells | about 32,000 (the specification's limit: 64,000 planned) | 47,956 synthesized (12 taps), 57,248 routed without fill | `route-02` |
-| utilization | 52% at the floorplan | 52.07% at the floorplan, 55% routed | `route-02` |
-| keep-out, pin sides, macro orientation, chains | as planned | all pass (`make check-floorplan`); chains of 1,361, 1,361, 1,361 and 1,359 flops shift bit for bit (`make scan-sim`) | `route-02` |
-| no unknown output after reset | four-state | none on the final netlist and the RTL (`make reset-sim`) | `route-02` |
-| equivalence | equal | placed netlist proved equal to the RTL; final netlist passes sign-off's equiv and rtl checks | `route-02`, `signoff-02` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 97.3% and 96.0%; 26 of 30 and 17 of 20 caught | `signoff-02` |
+| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | setup slack +0.451 ns (func, slow) | `signoff-05` |
+| APB clock | 20 ns | met in the same run (worst of all clocks +0.451 ns) | `signoff-05` |
+| scan shift | 40 ns | setup slack +18.31 ns | `signoff-05` |
+| hold (slow and fast) | 0.05 ns uncertainty | +0.050 ns worst (fast corner, both modes) | `signoff-05` |
+| max transition | 0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical) | electrical and clocks checks pass; 77 ps at clock pins (typical) | `signoff-05` |
+| skew, insertion delay | 0.6 ns, 2.7 ns | sign-off 0.204 ns and 1.75 ns; with the SRAM clock pins `clk` 0.538 ns and 1.95 ns, `pclk` 0.123 ns and 1.86 ns (`make clock-report`, slow corner) | `signoff-05`, `route-03` |
+| clock trunks | Metal4 and Metal5, double width and spacing | 431 trunk nets, none off the rule (`make trunk-report`) | `route-03` |
+| routing | no overflow, no DRC or antenna violation | overflow 0; routing and antenna checks pass | `signoff-05` |
+| static IR drop | 3% per rail | 0.030% (0.36 mV), fed at 200 um crossings; power 21.7 mW on the workload | `signoff-05` |
+| DRC, LVS | clean | DRC 0 violations (kit deck with extra rules); LVS passes | `signoff-05` |
+| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles, also on both netlists | `signoff-05` |
+| throughput | 8 cycles per output | 8.00 | bench `workload`, `signoff-05` |
+| handover | 64 cycles | 51 worst | `signoff-05` |
+| LMS update | error of `n` updates the taps of `n + 2` | every cancelled sample bit-exact against the bench's model, through frequency tracking and tap-walk steps | `signoff-05` |
+| cancellation | 25 dB within 1,500 samples, over an offset of +/-72.5 kHz (`doc/plan.rst`, *Performance*) | worst of 72 model acquisitions 27.7 dB, 1,088 samples, frequency seed within 2.36 kHz | `model/study_seed.py` |
+| cells | about 57,000 planned at 12 taps (`doc/plan.rst`, *Budgets*; first estimate 32,000, ceiling 64,000) | 56,910 synthesized (12 taps), 54,893 logic cells, 67,293 placed without fill | `signoff-05` |
+| utilization | 52% at the floorplan, outline frozen | 52.07% for the frozen RTL; 56.1% for the closure RTL in the same outline, 59.0% placed | `route-03` |
+| keep-out, pin sides and pitch, macro orientation, chains | as planned | all pass (`make check-floorplan`); chains of 1,588, 1,588, 1,588 and 1,586 flops shift bit for bit (`make scan-sim`) | `route-03` |
+| no unknown output after reset | four-state | none on the final netlist and the RTL (`make reset-sim`) | `route-03` |
+| equivalence | equal | placed netlist proved equal to the RTL; final netlist passes sign-off's equiv and rtl checks | `signoff-05` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.2% and 98.1%; 26 of 30 and 20 of 20 caught | `signoff-05` |
 
 ## Building and testing
 
@@ -90,14 +89,19 @@ and ECO are described in `doc/floorplan.rst`.
 netlist, `make reset-sim` runs the four-state reset simulation, and
 `make test-sim-checks` shows both failing on broken inputs. `make power-sources`
 writes the IR-drop feed points (`signoff/pcec_power.toml`) from the final DEF.
-`make views` writes the hand-off views of the final layout (LEF abstract,
-Liberty timing views at the slow, typical and fast corners, SPEF, netlist,
-GDS and constraints) into `build/pcec/views/`, as `doc/integration.rst`
-describes.
+`make views` writes the hand-off views of the final layout into
+`build/pcec/views/`: the LEF abstract, Liberty timing views at the slow,
+typical and fast corners, stand-alone constraints for each mode and corner,
+SPEF, netlist, GDS and the clock trunk report. `make update-views` also copies
+the abstract and the Liberty views to `views/`, where they are committed, and
+sign-off checks that the committed copies equal the ones just built.
+`doc/integration.rst` is the guide for the engineer who places the block.
+`make cell-classes` and `make path-lists` account for the cells that the
+layout adds and list the worst setup and hold paths.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the ECO,
-runs these scripts and then the whole sign-off run (about 30 minutes). It is
-not part of CI.
+runs these scripts, writes the views and then runs the whole sign-off (about
+70 minutes with 8 threads, most of it DRC). It is not part of CI.
 
 `python3 model/gen_cases.py` regenerates the test vectors in `tests/cases/`.
 
@@ -110,6 +114,8 @@ survive a fresh checkout.
 - `doc/interface.rst`: ports, registers, resets and error cases.
 - `doc/floorplan.rst`: the floorplan, derived from the first synthesis, and the clock tree, routing and ECO.
 - `doc/design_review.rst`: the review findings and the test or run for each.
+- `doc/integration.rst`: how to place the block: pins, supply, clocks, resets, scan, views.
+- `doc/release.rst`: what release 1.0 holds and what stays open.
 - `model/README.rst`: the reference model and its studies.
 - `tb/README.rst`: the testbench runs.
 - `runs/README.rst`: the table of runs and their records.
@@ -117,21 +123,26 @@ survive a fresh checkout.
 
 ## RTL freeze
 
-The RTL is frozen at commit `7ddda9d` (`doc/plan.rst`, *RTL freeze*). The
+The RTL was frozen at commit `7ddda9d` (`doc/plan.rst`, *RTL freeze*). The
 outline that 52% gives from its netlist is 2,081.76 x 1,598.94 um (1.302:1),
-3.329 mm2. A later RTL change names its reason (a report, a review finding or
-a failing test) in its commit.
+3.329 mm2, and the specification holds it as a goal. Later RTL changes name
+their reason in their commit: the tap walk (design review S1), the frequency
+and complex gain seed (F6, S5), the differential mean (F2) and the fixes of
+the closure review (C1 to C5, `doc/design_review.rst`). They fill the same
+outline to 59% placed.
 
 ## Open items
 
-- Design review findings S1 (no delay tracking in tracking), S5 (complex-gain
-  seed at the handover) and F6 (frequency seed biased by echo taps near the
-  main tap) are open, and stand in `signoff/pending`. Each needs an RTL change
-  under the freeze rule.
-- The cell count is 47,956 at 12 taps, above the 32,000 that the requirements
-  expect. 12 taps is the smallest allowed size, and the taps set only a small
-  part of the area (46,747 cells at 16 taps), because the canceller's
-  multipliers stay the same (`runs/place-03.rst`).
-- The next whole run (`make signoff`) should end in SIGNOFF PASS at the
-  specification's limits; it has not been run since the record was completed
-  (`runs/signoff-03.rst`).
+- Capture-mode scan patterns and ATPG are not written. Scan is checked by
+  shifting every chain (`make scan-sim`).
+- The Liberty views cover the functional mode only, and the scan shift mode
+  is timed by sign-off but not simulated with delays.
+- The keep-out is free of cells and of Metal1 to Metal3, but the block's
+  Metal4, Metal5 and TopMetal1 cover it, so a connection to the monitor from
+  above needs an opening agreed with the chip (`doc/integration.rst`,
+  *Keep-out*).
+- Four mutants survive in `signoff-05`; `tb/README.rst` gives the reasoning
+  for each as equivalent at the ports.
+- The bench does not cover the walk's `SHORT` flag, the walk's upper range
+  limit, a walk step together with an underflow, or the requests during
+  `DECIDE` and `FINE` of review finding C5; the model's tests cover those.
