@@ -11,6 +11,9 @@ they were written again.
 ``route-03`` in ``build/pcec``, in about 65 s, and copied the abstract and the
 three timing views to ``views/`` (commit ``cedf41c``). Every file names the
 layout of ``d973afe`` in its first line. Every check in the target passed.
+A later change of the Makefile (``e2f7f11``) moved the layout commit that the
+views name, so they were written once more, and only their first lines
+changed (commit ``f22c33b``).
 
 =======================================  ======================  ======================
 figure                                   views-01 (``0db0dad``)  views-02 (``d973afe``)
