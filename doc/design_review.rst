@@ -94,14 +94,15 @@ Findings
        clock slew at the typical corner, over the 150 ps bound.
      - Budget 150 ps at typical; a gate drives a buffer unless its flops sit
        close.
-     - Sign-off ``clocks`` and ``electrical`` on the routed layout (run
-       ``signoff-02``): pass. All 100 clock gates drive a buffer.
-       ``make clock-report`` (run ``route-02``): skew 0.275 ns and insertion
-       delay 2.14 ns on ``clk``, 0.191 ns and 2.03 ns on ``pclk``, at the slow
-       corner.
+     - Sign-off ``clocks`` and ``electrical`` on the closure layout (the
+       partial run recorded at ``9f5e4d1``): pass, 77 ps at the clock pins.
+       All 112 clock gates of the final netlist drive only buffers.
+       ``make clock-report`` (run ``route-03``): skew 0.538 ns and latest
+       arrival 1.946 ns on ``clk``, 0.123 ns and 1.862 ns on ``pclk``, at the
+       slow corner.
    * - S1
      - high
-     - Tracking never corrects the replica delay. A range rate of 2 m/s moves
+     - Tracking never corrects the replica delay. A range rate of 1 m/s moves
        the echo one tap about every 10 s, and out of the filter in minutes,
        with no error.
      - Tap walk (``doc/plan.rst``, *Delay tracking*). Every 512 tracking
@@ -156,8 +157,8 @@ Findings
        echo until the LMS converges.
      - The seed is the complex gain of the main echo, measured on the last
        fine block and turned on to the handover by the measured offset
-       (``doc/plan.rst``, *Frequency and gain seed*). ``SEED_GAIN`` is
-       removed, and ``SEED_I`` and ``SEED_Q`` show the measured gain. A
+       (``doc/plan.rst``, *Frequency and gain seed*). ``SEED_I`` and
+       ``SEED_Q`` show the measured gain, which software no longer writes. A
        repeated handover after an underflow keeps the old seed, whose phase
        no longer matches.
      - ``model/study_seed.py``: the first 16 cancelled samples hold at least
@@ -181,8 +182,8 @@ Findings
      - Both differential streams lose their mean through a running mean of
        16 samples (``doc/plan.rst``, *Feature extractors*, step 2).
        ``FINE_THR`` resets to 96 (a ratio of 6).
-     - ``model/study_fine_threshold.py`` at ``L`` 256: streams without an
-       echo reach 69.5 at most (200 streams), echoes 139.6 at least (72).
+     - ``model/study_fine_threshold.py`` at ``L`` 255: streams without an
+       echo reach 66.0 at most (200 streams), echoes 138.8 at least (72).
        Bench run ``errors`` runs case ``no_echo`` (``COARSE_THR`` 0), which
        ends in error 2, and every echo case passes at 96: pass.
    * - F3

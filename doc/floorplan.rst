@@ -10,24 +10,24 @@ the outline in ``flow/config.mk`` and nothing else.
 Die size
 --------
 
-The outline is sized from the synthesis of the complete RTL at ``N_TAPS = 12``
-with the mean removal of the feature extractors, counting
+The outline is sized from the synthesis of the RTL frozen at ``7ddda9d``
+(``N_TAPS = 12``, with the mean removal of the feature extractors), counting
 the scan netlist's cells and the macros over the core at 52% utilization. Each
 flop grows by the area of its scan twin (``sg13g2_dfrbpq_1`` to
 ``sg13g2_sdfrbpq_1``, 14.5 um2). ``flow/die_size.py`` prints these figures
 from a netlist (``make die-size``).
 
-=================================  ==============
-item                               figure
-=================================  ==============
-standard cells                     47,956
-standard cells without buffers     46,617
-flops                              5,442
-cell area                          672,589 um2
-scan growth of the flops           79,834 um2
-macros (4 x 512x32, 4 x 512x16)    956,527 um2
-core at 52%                        3,286,442 um2
-=================================  ==============
+=================================  ===============  ===============
+item                               frozen RTL       closure RTL
+=================================  ===============  ===============
+standard cells                     47,956           56,910
+standard cells without buffers     46,617           --
+flops                              5,442            6,350
+cell area                          672,589 um2      793,237 um2
+scan growth of the flops           79,834 um2       92,665 um2
+macros (4 x 512x32, 4 x 512x16)    956,527 um2      956,527 um2
+core at 52%                        3,286,442 um2    --
+=================================  ===============  ===============
 
 A 1.3:1 die with a core inset by 10 sites (4.80 um) at the sides and two rows
 (7.56 um) at the top and bottom gives a core of 4,317 sites by 419 rows, that
@@ -37,10 +37,9 @@ placement repair brought the placed design of the frozen RTL to about 53%.
 
 The outline was frozen with the RTL at ``7ddda9d``. The changes that design
 review findings S1, S5, F6 and F2 asked for later (the tap walk, the seed
-unit and the differential mean) keep it, and bring the synthesized netlist to
-56,910 cells with 6,350 flops (793,237 um2 of cells and 92,665 um2 of scan
-growth), which fill the core to 56.1% before placement and about 58% placed.
-The floorplan check holds the die to the frozen outline and the placed
+unit and the differential mean), with the fixes C1 to C5, keep it. Their
+netlist (``a5dd8cc``, the closure RTL of the table) fills the core to 56.1%
+before placement and 59.0% placed (``runs/route-03.rst``). The floorplan check holds the die to the frozen outline and the placed
 utilization between 50% and 60%. The ceiling stops the flow for a new outline
 once the logic grows by more than about 3% again.
 
@@ -209,7 +208,7 @@ Scan
 Every flop is replaced by its scan twin after the floorplan and before the
 grid, since the kit's scan replacement is known to fail once a grid exists. After
 the first global placement the flops are ordered along a serpentine through 24
-horizontal bands of the die and cut into four chains of equal length. The 479
+horizontal bands of the die and cut into four chains of equal length. The 499
 ``pclk`` flops form the first segment of chain 3, which enters the ``clk``
 flops through a lockup latch (``sg13g2_dllrq_1``, clocked by the last
 ``pclk`` flop's clock). No chain ends on the first stage of a synchronizer
@@ -350,11 +349,15 @@ ECO
 
 ``make eco`` runs ``flow/eco.tcl`` on the final database. It extracts the
 wires, times them against the built tree, and counts setup, hold, slew,
-capacitance and fanout violations. With none it writes the database
-unchanged. Otherwise it removes the fill cells, repairs inside an
-incremental global route, takes the wires off every net whose cells are new,
-resized or moved, routes those nets again in detail, fills the rows and times
-the result. New trunk nets get the trunk rule and layers. The ECO's DEF, GDS
+capacitance and fanout violations. It then removes the fill cells and, inside
+an incremental global route, repairs every net within the flow's slew margin
+(``SLEW_MARGIN``, 10%) of its limit, and setup and hold where they miss their
+margins. Sign-off's extraction gives some long nets a few percent more
+transition than the flow's, so the ECO repairs nets that the flow still
+passes (``runs/route-03.rst``). If no cell changed, it fills the rows again
+and writes the database unchanged. Otherwise it takes the wires off every net
+whose cells are new, resized or moved, routes those nets again in detail,
+fills the rows and times the result. New trunk nets get the trunk rule and layers. The ECO's DEF, GDS
 and netlist then replace those of the final stage in ``build/pcec/final``.
 
 The environment variables ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` (ns) set

@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-These notes are for you if you place ``pcec`` in the modem chip. The block is
-one flat hard macro, 2,081.76 x 1,598.94 um, on IHP SG13G2. It uses Metal1 to
+``pcec`` is one flat hard macro, 2,081.76 x 1,598.94 um, on IHP SG13G2, and
+these notes tell you how to place it in the modem chip. It uses Metal1 to
 TopMetal1, and TopMetal2 is left to the chip. Its function, ports and
 registers are in ``doc/plan.rst`` and ``doc/interface.rst``, and its
 floorplan in ``doc/floorplan.rst``.
@@ -207,8 +207,9 @@ is an accumulator SRAM, which is clocked from its own clock gate. Sign-off
 on the closing layout gave the latencies in the table and a skew of
 0.204 ns. It times the layout with its own extraction and timer, and its
 latencies lie up to 0.04 ns above the mean arrivals. These sign-off figures
-come from a run that left out the bench, DRC and LVS, and the whole sign-off
-run will confirm them. The limits are 0.6 ns and 2.7 ns.
+come from partial runs that left out DRC and LVS, the last of them on the
+layout after the ECO stage (recorded at commit ``9f5e4d1``), and no whole
+sign-off run of this layout has finished yet. The limits are 0.6 ns and 2.7 ns.
 
 The port budgets of ``doc/plan.rst`` count from the clock arrival at the
 block's registers, not from the clock pin. Balance your tree so that your
@@ -280,10 +281,10 @@ the block's straps horizontally at a pitch of 200 um or less, with a via at
 every crossing. The static IR-drop limit of 3% (36 mV) is shared between the
 levels, and the block takes 1 mV of it, as derived in ``doc/floorplan.rst``.
 The rest, 35 mV, belongs to the chip's grid. Sign-off's IR-drop analysis
-feeds the block at those crossings. On the closing layout the block dropped
-0.351 mV (0.029%) on each rail, at a power of 21.7 mW on the sustained
-workload (functional mode, typical corner). The whole sign-off run will
-confirm both figures.
+feeds the block at those crossings. On the closing layout after the ECO stage
+the block dropped 0.355 mV (0.030%) on each rail, at a power of 21.7 mW on
+the sustained workload (functional mode, typical corner), in the partial run
+that left out DRC and LVS.
 
 Keep-out
 --------

@@ -1,9 +1,11 @@
 Interface
 =========
 
-This document gives what you see at the ports and registers of ``pcec``, fully
-enough to verify the block from it. The function behind it is in
-``doc/plan.rst``.
+``pcec`` takes a received sample stream and a replica stream, sends the delay
+buffer its delay requests, and returns one cancelled sample for every received
+one. An APB register file configures it and reports its decisions. What you
+see at these ports and registers is given here, fully enough to verify the
+block from it, and the function behind it is in ``doc/plan.rst``.
 
 Ports
 -----

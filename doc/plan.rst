@@ -58,17 +58,17 @@ received samples whose ``rx_valid`` is sampled after cycle ``t`` are numbered
 ``j = 0, 1, 2, ...``, and the replica samples transferred after cycle ``t`` are
 numbered ``i = 0, 1, 2, ...``. Replica sample ``i`` is the transmit sample sent
 ``D`` samples before received sample ``i``. The block makes every request at a
-lead ``F``, so that replica sample ``i`` pairs with received sample ``j = i + G``
-where the phase starts. This keeps the pairing independent of the buffer's
+lead (``G`` or ``H`` in the table), so that replica sample ``i`` pairs with
+received sample ``j = i`` plus the lead where the phase starts. This keeps the pairing independent of the buffer's
 latency and of the received samples that arrive before the replica.
 
-=================  =====================  ==========  ==============================
-request            value sent             lead        first processed sample
-=================  =====================  ==========  ==============================
-acquisition        ``BASE - G``           ``G = 4``   ``j = 4`` pairs with ``i = 0``
-fine search        ``Dc - 64 - G``        ``G = 4``   ``j = 4`` pairs with ``i = 0``
-final (handover)   ``Dfin + N_TAPS + 1 - H``  ``H = 5``   ``j = 5``, line holds ``i = 0 .. N_TAPS + 1``
-=================  =====================  ==========  ==============================
+=================  =============================  ==========  ===============================================
+request            value sent                     lead        first processed sample
+=================  =============================  ==========  ===============================================
+acquisition        ``BASE - G``                   ``G = 4``   ``j = 4`` pairs with ``i = 0``
+fine search        ``Dc - 64 - G``                ``G = 4``   ``j = 4`` pairs with ``i = 0``
+final (handover)   ``Dfin + N_TAPS + 1 - H``      ``H = 5``   ``j = 5``, line holds ``i = 0 .. N_TAPS + 1``
+=================  =============================  ==========  ===============================================
 
 Here ``BASE`` is the register ``BASE_DELAY``, ``Dc`` the coarse delay and
 ``Dfin`` the final delay. Values are taken modulo ``2**24``. Software keeps
@@ -841,11 +841,13 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``7ddda9d``. The outline that 52% utilization
-gives from its netlist (47,956 cells with the scan flops, and the eight
-macros) is a die of 2,081.76 x 1,598.94 um (1.302:1), 3.329 mm2, with a core of
+gives from the frozen netlist (47,956 cells with the scan flops, and the
+eight macros) is a die of 2,081.76 x 1,598.94 um (1.302:1), 3.329 mm2, with a core of
 2,072.16 x 1,583.82 um. From here on an RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit. The open
-review findings S1, S5 and F6 (``doc/design_review.rst``) are such reasons.
+report, a review finding or a failing test, named in its commit. The tap
+walk, the seed unit and the differential mean of review findings S1, S5, F6
+and F2, and the fixes C1 to C5 (``doc/design_review.rst``), were built under
+this rule in the same outline (``doc/floorplan.rst``, *Die size*).
 
 Floorplan
 ---------

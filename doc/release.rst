@@ -27,9 +27,9 @@ What 1.0 closes
 - The cancellation figures of ``doc/plan.rst``, *Performance*: 25 dB within
   1,500 samples over a carrier offset of +/-72.5 kHz, met on all 72 channels
   of ``model/study_seed.py``.
-- The layout in the frozen outline with every sign-off check passed, the
-  pins spread over their edges, and the gated SRAMs clocked from their own
-  gate's leaf.
+- The layout in the frozen outline, judged by the whole sign-off run of the
+  verdict above, with the pins spread over their edges and the gated SRAMs
+  clocked from their own gate's leaf.
 - Hand-off views that stand alone: constraints without the sign-off tool's
   helper file, derated timing views with reset arcs, and an abstract that
   leaves Metal1 to Metal3 open over the keep-out.
@@ -45,6 +45,8 @@ What stays open
   monitor's connections from above need an opening agreed with the chip.
 - The bench does not cover the walk's ``SHORT`` flag, the walk's upper range
   limit, a walk step together with an underflow, or requests during
-  ``DECIDE`` and ``FINE``. The model's own tests cover them.
+  ``DECIDE`` and ``FINE``. The model's tests cover the upper limit, the
+  repeated handover after walk steps and an UPDATE during ``FINE``, and no
+  test covers ``SHORT`` or a START or ABORT in ``DECIDE``.
 - The cell count is 56,910 against the first estimate of 32,000, within the
   specification's ceiling of 64,000 (``doc/plan.rst``, *Budgets*).

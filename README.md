@@ -145,4 +145,7 @@ outline to 59% placed.
   for each as equivalent at the ports.
 - The bench does not cover the walk's `SHORT` flag, the walk's upper range
   limit, a walk step together with an underflow, or the requests during
-  `DECIDE` and `FINE` of review finding C5; the model's tests cover those.
+  `DECIDE` and `FINE` of review finding C5. The model's tests cover the upper
+  limit, the repeated handover after walk steps and an UPDATE during `FINE`.
+  No test covers `SHORT` or a START or ABORT in `DECIDE`, because the model
+  has no cycles or skid buffer.
