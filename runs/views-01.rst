@@ -140,8 +140,9 @@ metal of another net was 0.447 um away (``clknet_0__000429_`` and
 Not run or not covered
 ----------------------
 
-- A whole sign-off run on these views. ``make signoff`` does not run
-  ``make views``, so ``rebuilt`` fails there unless ``make views`` ran first.
+- A whole sign-off run on these views. ``make signoff`` did not yet run
+  ``make views``, so ``rebuilt`` would have failed there. It runs it since
+  commit ``b0da8c3``.
 - Timing views of the scan shift mode, and the paths between ``clk`` and
   ``pclk`` in the functional views.
 - Corner RC in the views. One nominal extraction serves all three corners.
