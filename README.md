@@ -19,7 +19,11 @@ in four rows around the process monitor's keep-out, the lanes in the channels
 between them, the canceller and the seed unit in the eastern third, and the
 pins spread along their edges.
 
-**Status: @STATUS@**
+**Status: signed off.** The whole sign-off run `signoff-05`, `make signoff`
+from a clean clone of commit `9f5e4d1`, ended in SIGNOFF PASS with 30 checks
+passed, DRC and LVS among them, an empty pending list, and the own scripts
+passing (scan shift, four-state reset, clock and trunk reports, floorplan
+check). Release 1.0 is described in `doc/release.rst`.
 
 ## Targets and results
 
