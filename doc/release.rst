@@ -11,7 +11,13 @@ typical and fast corners are committed under ``views/``.
 Verdict
 -------
 
-@VERDICT@
+Release 1.0 is signed off. ``make signoff`` from a clean clone of commit
+``9f5e4d1`` ended in SIGNOFF PASS with 30 checks passed and an empty pending
+list (``runs/signoff-05.rst``), and ``signoff run signoff/pcec.toml
+--release`` on the same build passed the release bars too
+(``runs/release-01.rst``). The own scripts passed in the same run: scan shift
+through all four chains, the four-state reset simulation, the clock and trunk
+reports, and the floorplan check. The main figures are in the README's table.
 
 What 1.0 closes
 ---------------

@@ -26,6 +26,7 @@ signoff-03     a151142     whole sign-off  +0.327     0          +18.4  +0.079  
 signoff-04     9ea0458     whole sign-off  +0.327     0          +18.4  +0.079    0      0             SIGNOFF PASS, from a clean clone
 route-03       d973afe     final, ECO      +0.451     0          met    +0.050    0      --            67,293 cells, 59.0% (closure RTL)
 signoff-05     9f5e4d1     whole sign-off  +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS, empty pending list
+release-01     9f5e4d1     release         +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS at the release bars
 =============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
 
 Run place-05 is the flow of a CI run from a fresh clone (``make ci``, 12
@@ -63,5 +64,6 @@ Records
 - ``route-03.rst``: the closure RTL in the frozen outline, and the slew fix of the ECO stage.
 - ``views-02.rst``: the hand-off views of the closure layout.
 - ``signoff-05.rst``: the closure layout signs off from a clean clone.
+- ``release-01.rst``: the release run of 1.0.
 - ``cts-01.rst``: the SRAMs on the register tree, and ``pclk`` balanced for scan shift.
 - ``route-01.rst``: trunk layers, and the scan enable tree that case analysis hid.

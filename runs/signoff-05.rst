@@ -27,22 +27,22 @@ run with ``--record`` in the project's folder at the same limits. DRC notes
 that density was not checked. The ``FAIL`` line that ``make views`` prints
 is its own check refusing a view with an arc removed, as it must.
 
-==================================  ============  ============
-figure                              signoff-04    signoff-05
-==================================  ============  ============
-RTL                                 7ddda9d       a5dd8cc
-synthesized cells                   47,956        56,910
-placed cells, utilization           57,253, 54.7% 67,293, 59.0%
-setup, func, slow                   +0.327 ns     +0.451 ns
-setup, shift, slow                  +18.45 ns     +18.31 ns
-hold, fast                          +0.079 ns     +0.050 ns
-clock skew, latency (sign-off)      0.250, 1.86   0.204, 1.75 ns
-IR drop, power                      0.045%, 20.1  0.030%, 21.7 mW
-lines, branches covered             97.3, 96.0%   98.2, 98.1%
-mutants, control                    86.7, 85%     86.7, 100%
-handover, latency                   53, 9         51, 9 cycles
-DRC, LVS                            0, pass       0, pass
-==================================  ============  ============
+==================================  ================  ================
+figure                              signoff-04        signoff-05
+==================================  ================  ================
+RTL                                 7ddda9d           a5dd8cc
+synthesized cells                   47,956            56,910
+placed cells, utilization           57,253, 54.7%     67,293, 59.0%
+setup, func, slow                   +0.327 ns         +0.451 ns
+setup, shift, slow                  +18.45 ns         +18.31 ns
+hold, fast                          +0.079 ns         +0.050 ns
+clock skew, latency (sign-off)      0.250, 1.86 ns    0.204, 1.75 ns
+IR drop, power                      0.045%, 20.1 mW   0.030%, 21.7 mW
+lines, branches covered             97.3%, 96.0%      98.2%, 98.1%
+mutants, control                    86.7%, 85%        86.7%, 100%
+handover, latency (cycles)          53, 9             51, 9
+DRC, LVS                            0, pass           0, pass
+==================================  ================  ================
 
 Every figure lay within 2% of ``runs/signoff.csv``, so the layout rebuilt
 from a clean checkout is the one whose figures were recorded, and the views
