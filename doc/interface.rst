@@ -99,7 +99,16 @@ it is an underflow. It is counted in ``ERR_COUNTS.UNDERFLOWS``. In ``FILL``,
 handover. The new final request is made for the current ``FINAL_DELAY``,
 which includes the walk steps taken before the underflow, and the taps and
 the NCO are seeded again from ``SEED_I``, ``SEED_Q``, ``f`` and the seeded
-frequency word, with the NCO phase at 0.
+frequency word, with the NCO phase at 0. The request clears ``WALK``, and
+``ERR_COUNTS.UNDERFLOWS`` rises by one for each underflow.
+
+A walk step of sample ``p`` moves ``FINAL_DELAY`` and the taps with the
+update pass of sample ``p - 1``. It counts when ``p - 1`` took its replica
+sample, and is not taken when ``p - 1`` is the sample that underflows. A
+later step's sample ``p`` takes no replica sample and cannot underflow, so
+an underflow at ``p + 1`` repeats the handover at ``Dfin + 1``. An earlier
+step needs both its samples in the skid buffer before the taps move, and is
+short otherwise (``WALK``), so it never causes an underflow itself.
 
 In ``HANDOVER`` an underflow is a fill that holds fewer than ``N_TAPS + 2``
 replica samples when received sample ``j = H`` is accepted. It is counted and
@@ -175,13 +184,69 @@ State codes: 0 ``IDLE``, 1 ``FILL``, 2 ``COARSE``, 3 ``FINE``, 4 ``DECIDE``,
 peak, 2 no fine peak, 3 saturation, 4 replica underflow in acquisition.
 
 ``WALK`` counts the walk steps of *Delay tracking* in ``doc/plan.rst`` since
-the last final request, which clears it. ``LIMIT`` is set when a step was not
-taken because it would leave the delays of the coarse search or move further
-away from them, and ``SHORT`` when an earlier step was not taken because the
-skid buffer held fewer than two replica samples. Both stay set until the next
-final request. With ``CURSOR`` 0 the walk can never step earlier, and with
-``N_TAPS - 2`` never later, because the taps on that side of the cursor pair
-are missing.
+the last final request, which clears it together with both flags. A walk
+decision of +1 or -1 for tracking sample ``p`` ends in one of the ways below,
+where ``Dint`` is ``FINAL_DELAY + CURSOR`` before the step and ``S N`` is the
+span of the coarse search (2,048 samples at 4-symbol frames, 131,072 at
+32-symbol frames):
+
+=================  ==============================================  ===========  ======================  ===========
+outcome            condition                                       replica      taps and                ``WALK``
+                                                                   samples of   ``FINAL_DELAY``
+                                                                   ``p``
+=================  ==============================================  ===========  ======================  ===========
+later step         +1 and ``Dint < BASE + S N - 1``                none         moved, ``Dfin + 1``     LATER + 1
+earlier step       -1, ``Dint > BASE`` and two replica samples     two          moved, ``Dfin - 1``     EARLIER + 1
+                   in the skid buffer when the taps move
+refused            +1 and ``Dint >= BASE + S N - 1``, or -1 and    one          unchanged               LIMIT set
+                   ``Dint <= BASE``
+short              -1, ``Dint > BASE`` and fewer than two          one          unchanged               SHORT set
+                   replica samples in the skid buffer when the
+                   taps would move
+=================  ==============================================  ===========  ======================  ===========
+
+A refused or short decision leaves the cancelled samples as in a period
+without a decision, and the next decision, 512 samples later, is made afresh
+from the taps. ``LIMIT`` and ``SHORT`` stay set until the next final request,
+which can be one that an underflow repeats. An acquired ``Dint`` above
+``BASE + S N - 1`` (an echo in the last coarse bin) can therefore only step
+earlier, back towards the search range, and one below ``BASE`` (bin 0) only
+later. The taps move at the end of cycle ``t + 8`` of sample ``p - 1``
+(``doc/plan.rst``, *Cycle schedule*). With ``CURSOR`` 0 the walk can never
+step earlier, and with ``N_TAPS - 2`` never later, because the taps on that
+side of the cursor pair are missing.
+
+Results of an acquisition
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fine results are formed in ``DECIDE``. The readout of the 128 fine sums
+comes first, then the threshold and the timing phase, and the decision cycle
+follows (``t + 162`` of *Cycle schedule* in ``doc/plan.rst``), in which the
+seed unit starts. Until then the registers hold what the previous acquisition
+left (0 after ``rst_n``), and a new START changes none of them:
+
+=====================================  =========================================================
+field                                  value
+=====================================  =========================================================
+``FINE_RES`` tau0 and peak magnitude   during the readout, the largest magnitude read so far and
+                                       its tau. A read in this time returns a value that depends
+                                       on when the ``pclk`` side took its copy, so it is not
+                                       defined. After the readout, the acquisition's values, also
+                                       when it ends in error 2
+``FINE_RES`` f and ``FINAL_DELAY``     the previous values up to the decision cycle, the new ones
+                                       from it on. An acquisition that ends in error 2 leaves the
+                                       previous values. In tracking ``FINAL_DELAY`` follows every
+                                       walk step
+``SEED_I``, ``SEED_Q``                 the previous values until the seed completes, late in
+                                       ``DECIDE``
+``FREQ``                               the previous word until the final request
+=====================================  =========================================================
+
+A START or ABORT taken in ``DECIDE`` before the decision cycle, or in it, leaves
+``FINE_RES`` f and ``FINAL_DELAY`` at their previous values. Taken after it, it
+leaves the new ones. ``SEED_I``, ``SEED_Q`` and ``FREQ`` keep their values in
+both cases, and tau0 and the peak magnitude keep what the readout had reached
+(defined once the readout is complete).
 
 The ``clk``-domain registers are copies that the ``pclk`` side refreshes
 continuously through a handshake, so a read returns a value at most about
@@ -228,11 +293,13 @@ UPDATE after START, in any state          the fields that START copies keep thei
                                           ``WALK_ENABLE`` change in the ``clk`` cycle after the
                                           UPDATE is taken, and which sample first uses them is free
 START or ABORT in ``DECIDE``              the seed unit stops in the cycle the command is taken and
-                                          reads no SRAM after it. ``SEED_I``, ``SEED_Q`` and
-                                          ``FREQ`` keep their values, ``FINE_RES`` and
-                                          ``FINAL_DELAY`` keep what the stopped ``DECIDE`` had
-                                          reached, and the new acquisition proceeds as after a
-                                          START in ``IDLE``
+                                          reads no SRAM after it. The registers keep the values
+                                          that *Results of an acquisition* gives, and the new
+                                          acquisition proceeds as after a START in ``IDLE``
+UPDATE of ``K`` or ``L`` during an        the acquisition keeps the ``K`` and ``L`` of START, so the
+acquisition                               final request still follows ``4 + 128 + 4 L + 144``
+                                          received samples after the fine request. The new values
+                                          apply from the next START
 UPDATE of ``CURSOR`` after START          the acquisition and its tracking, with every repeated
                                           handover, keep the ``CURSOR`` of START. The new value
                                           applies from the next START.

@@ -72,9 +72,13 @@ class Channel:
     drift_start: int = 0
     drift_interval: int = 2000
     drift_steps: int = 0
+    drift_pattern: tuple = ()
 
     def drift(self, n):
         """Whole samples added to the delay by received sample n."""
+        if self.drift_pattern:
+            passed = np.clip((n - self.drift_start) // self.drift_interval + 1, 0, len(self.drift_pattern))
+            return np.concatenate(([0], np.cumsum(self.drift_pattern)))[passed]
         if not self.drift_steps:
             return np.zeros(len(n), dtype=np.int64)
         passed = np.clip((n - self.drift_start) // self.drift_interval + 1, 0, abs(self.drift_steps))
@@ -190,6 +194,8 @@ class Case:
     exact_bin: bool = False
     restarts: tuple = ()
     drift: int = 0
+    drift_pattern: tuple = ()
+    drift_interval: int = DRIFT_INTERVAL
     study: str = None
     overrides: dict = field(default_factory=dict)
     channel: dict = field(default_factory=dict)
@@ -229,6 +235,9 @@ CASES = [
          drift=4, overrides=dict(walk_enable=1), study="close_large_+0.0k_180"),
     Case("walk_earlier", coarse_k=64, bin=70, offset=3, fraction=0.375, tracking=10000,
          spacing=9, latency=5, drift=-4, overrides=dict(walk_enable=1), study="cases_small_+72.5k_90"),
+    Case("walk_upper", coarse_k=64, fine_l=128, bin=255, offset=8, fraction=0.375, tracking=2800, latency=3,
+         drift_pattern=(-1, 1), drift_interval=850, overrides=dict(walk_enable=1, fine_thr=84),
+         study="late_large_+72.5k_270"),
 ]
 
 
@@ -270,10 +279,11 @@ def build(case, seed):
     channel = Channel(delay=case.delay, fraction=case.fraction, **settings)
 
     # move the echo by one sample every DRIFT_INTERVAL samples of nominal tracking
-    if case.drift:
+    if case.drift or case.drift_pattern:
         track_start = model.nominal_requests(cfg, START_SAMPLE)[1] + model.HANDOVER_LEAD
-        channel = replace(channel, drift_start=track_start + DRIFT_INTERVAL,
-                          drift_interval=DRIFT_INTERVAL, drift_steps=case.drift)
+        channel = replace(channel, drift_start=track_start + case.drift_interval,
+                          drift_interval=case.drift_interval, drift_steps=case.drift,
+                          drift_pattern=case.drift_pattern)
     streams = make_streams(channel, nrx, origin, seed)
     return case_config(case, streams), streams
 
@@ -341,6 +351,13 @@ def acceptable(case, streams, result):
     estimate = result.dint + result.f / 8
     if abs(estimate - case.delay - case.fraction) > 5 / 8:
         return False
+    # a walk pattern must show each of its moves in order, whether taken or refused
+    if case.drift_pattern:
+        directions = [step.direction for step in result.walks]
+        moves = [direction for index, direction in enumerate(directions)
+                 if index == 0 or direction != directions[index - 1]]
+        if moves != list(case.drift_pattern):
+            return False
     if case.study is not None:
         return True
     tail = len(streams.rx_i) - 1000

@@ -319,6 +319,21 @@ def test_walk_cases():
         assert (walked & 0xFFFFFFFF, (result.dfin + walked) % 2 ** 24) == tuple(params[24:26])
 
 
+def test_walk_upper_case():
+    folder = os.path.join(CASES, "walk_upper")
+    assert os.path.isdir(folder), "no case walk_upper; run model/gen_cases.py"
+    cfg, streams, params = gen_cases.read_case(folder)
+    result = model.run(streams, cfg, gen_cases.START_SAMPLE)
+    highest = cfg.base_delay + cfg.bins * cfg.frame_samples - 1
+    steps = [(step.direction, step.taken, step.dint) for step in result.walks]
+    print("    walk_upper: Dint %d, upper limit %d, steps %s" % (result.dint, highest, steps))
+    assert result.dint > highest
+    assert steps[0] == (-1, True, result.dint)
+    assert len(steps) > 1 and all(step == (1, False, highest) for step in steps[1:])
+    walked = sum(step.direction for step in result.walks if step.taken)
+    assert (walked & 0xFFFFFFFF, (result.dfin + walked) % 2 ** 24) == tuple(params[24:26])
+
+
 def reference_walk(rx_i, rx_q, rep_i, rep_q, cfg, n_taps, steps, first_pair_moved=True):
     """Canceller at frequency 0 with the steps {p: direction}, written from Delay tracking.
 
