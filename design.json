@@ -72,7 +72,9 @@
       "+test=resets",
       "+test=errors",
       "+test=walk_later",
-      "+test=walk_earlier"
+      "+test=walk_earlier",
+      "+test=walk_upper",
+      "+test=decide"
     ]
   },
   "spec": "doc/interface.rst",

@@ -63,6 +63,15 @@ module pcec_tb;
   localparam int CHECK_MODEL = 1;
   localparam int CHECK_NONE = 2;
 
+  // walk steering of run decide
+  localparam int STEER_OFF = 0;
+  localparam int STEER_SHORT = 1;
+  localparam int STEER_AFTER = 2;
+  localparam int STEER_BEFORE = 3;
+  localparam int STEER_TAKEN = 4;
+  localparam int STEER_DONE = 5;
+  localparam int NO_CAP = 32'h7FFFFFFF;
+
   typedef struct {
     longint cycle;
     logic [11:0] i;
@@ -188,6 +197,7 @@ module pcec_tb;
   logic rep_gaps;
   int rep_line;
   int case_tx_origin;
+  int rep_cap;
 
   pcec_tb_replica replica (
     .clk(clk),
@@ -199,6 +209,7 @@ module pcec_tb;
     .latency(rep_latency),
     .stall(rep_stall),
     .gaps(rep_gaps),
+    .cap(rep_cap),
     .rep_valid(rep_valid),
     .line(rep_line)
   );
@@ -399,6 +410,22 @@ module pcec_tb;
   int stale_requests;
   int segment;
   int acquisition;
+  int final_dfin;
+  int pass_from_j;
+  longint accept_cycle [RING];
+  longint command_cycle;
+
+  // walk steering: the stage, the next decision sample p of the segment,
+  // and what the next final request and the register reads must show
+  int steer_stage;
+  int steer_p;
+  bit steer_planned;
+  int steer_dfin;
+  int steer_underflows;
+  int steer_release_j;
+  int steer_read_item;
+  int steer_read_j;
+  int steer_items;
   bit first_transfer_due;
   longint first_transfer_cycle;
   logic [23:0] last_dly_value;
@@ -506,6 +533,9 @@ module pcec_tb;
       record.j = handover_j;
       if (handover_j >= HANDOVER_LEAD)
         record.check = CHECK_MODEL;
+      if (handover_j >= pass_from_j)
+        record.check = CHECK_PASS;
+      accept_cycle[handover_j % RING] = cycle;
       handover_j++;
     end
     if (free_window)
@@ -548,7 +578,9 @@ module pcec_tb;
           expected = dly_value;
       end else begin
         expected = 24'(expect_dfin + walked_total + N_TAPS + 1 - HANDOVER_LEAD);
+        final_dfin = expect_dfin + walked_total;
         note($sformatf("final request %0d before sample %0d", dly_value, next_sample));
+        steer_request();
         if (!expect_fine)
           fail("final request in a case that should end in an error");
         if (request_number == 3 && next_sample - fine_first != ACQ_LEAD + 128 + 4 * int'(active_acq_len[31:16]) +
@@ -654,7 +686,11 @@ module pcec_tb;
   int walk_later;
   int walk_earlier;
   bit walk_limit;
+  bit walk_short;
+  bit walk_above;
   int walk_refused;
+  int later_refused;
+  int steps_from_above;
   real first_received;
   real first_cancelled;
   int first_checked;
@@ -724,6 +760,8 @@ module pcec_tb;
     walk_later = 0;
     walk_earlier = 0;
     walk_limit = 1'b0;
+    walk_short = 1'b0;
+    walk_above = 1'b0;
     walk_refused = 0;
     first_received = 0.0;
     first_cancelled = 0.0;
@@ -789,11 +827,14 @@ module pcec_tb;
     if ((direction > 0 && dint >= highest) || (direction < 0 && dint <= lowest)) begin
       walk_limit = 1'b1;
       walk_refused++;
+      if (direction > 0)
+        later_refused++;
       note($sformatf("walk step %0d at m = %0d refused at Dint %0d", direction, m + 2, dint));
       return;
     end
     walk_due = m + 2;
     walk_direction = direction;
+    walk_above = direction < 0 && dint > highest;
   endfunction
 
   function automatic void model_step(record_t record);
@@ -859,6 +900,8 @@ module pcec_tb;
           tap_im[k] = k > 0 ? tap_im[k - 1] : 0;
         end
         walk_earlier++;
+        if (walk_above)
+          steps_from_above++;
       end
       reference_re = tap_re[cursor];
       reference_im = tap_im[cursor];
@@ -887,8 +930,10 @@ module pcec_tb;
       part_re = tap_re[index] >>> 8;
       part_im = tap_im[index] >>> 8;
       walk_energy[index] = part_re * part_re + part_im * part_im;
-      if (index == N_TAPS - 1)
+      if (index == N_TAPS - 1) begin
         walk_decision(m, slot);
+        steer_replica(m);
+      end
     end
 
     // form the sum and the error
@@ -1121,6 +1166,14 @@ module pcec_tb;
   int synthetic_tau;
   int synthetic_move;
   int synthetic_shift;
+  bit synthetic_split;
+
+  // fine results of the short acquisitions of run decide
+  localparam int DECIDE_SHORT_L = 80;
+  int short_tau0;
+  int short_f;
+  int short_dfin;
+  int short_peak;
 
   // Keep these loop bounds in variables. Constant bounds let the simulator's
   // compiler unroll the nested loops, which made the build several times longer.
@@ -1143,6 +1196,17 @@ module pcec_tb;
     hash = hash * 32'h85EBCA77;
     hash = hash ^ (hash >> 13);
     return int'(hash % 121) - 60;
+  endfunction
+
+  // Give a received component k of an echo at delay. A split echo has half
+  // the gain at delay and half at delay + 1, which gives a timing phase.
+  function automatic int synthetic_echo(int k, int delay, int component);
+    if (k < delay)
+      return 0;
+    if (!synthetic_split)
+      return 4 * synthetic_transmit(k - delay, component);
+    return 2 * synthetic_transmit(k - delay, component) +
+           (k > delay ? 2 * synthetic_transmit(k - delay - 1, component) : 0);
   endfunction
 
   function automatic logic [31:0] lfsr_step(logic [31:0] value);
@@ -1413,7 +1477,8 @@ module pcec_tb;
   // peak carries dither. In walk_limit the same echo lies at Dint = BASE and
   // moves one sample earlier at the final request, so the walk reaches the
   // lower limit. In walk_entry it lies three samples below BASE and moves two
-  // samples later, so the walk steps back into the search range.
+  // samples later, so the walk steps back into the search range. In decide
+  // a split echo lies two samples above BASE and moves two samples earlier.
   task automatic synthetic_case(string name);
     int frame;
     int base;
@@ -1421,9 +1486,10 @@ module pcec_tb;
 
     case_synthetic = 1'b1;
     case_name = name;
-    case_nrx = name == "timing_phase" ? 2450 : name == "lane_dither" ? 3800 : 3500;
-    synthetic_tau = name == "lane_dither" ? 84 : name == "walk_entry" ? 61 : 64;
-    synthetic_shift = name == "walk_limit" ? -1 : name == "walk_entry" ? 2 : 0;
+    case_nrx = name == "timing_phase" ? 2450 : name == "lane_dither" ? 3800 : name == "decide" ? 6500 : 3500;
+    synthetic_tau = name == "lane_dither" ? 84 : name == "walk_entry" ? 61 : name == "decide" ? 66 : 64;
+    synthetic_shift = name == "walk_limit" ? -1 : name == "walk_entry" ? 2 : name == "decide" ? -2 : 0;
+    synthetic_split = name == "decide";
     case_ntx = case_nrx;
     case_tx_origin = 0;
     for (int line = 0; line < case_nrx; line++) begin
@@ -1460,10 +1526,8 @@ module pcec_tb;
       for (int k = 0; k < FINE_SPAN; k++) begin
         fine_tx_i[k] = synthetic_transmit(k, 0);
         fine_tx_q[k] = synthetic_transmit(k, 1);
-        if (k >= synthetic_tau) begin
-          fine_rx_i[k] = 4 * synthetic_transmit(k - synthetic_tau, 0);
-          fine_rx_q[k] = 4 * synthetic_transmit(k - synthetic_tau, 1);
-        end
+        fine_rx_i[k] = synthetic_echo(k, synthetic_tau, 0);
+        fine_rx_q[k] = synthetic_echo(k, synthetic_tau, 1);
       end
     end
     case_acq_len = {16'(synthetic_length), 16'd1};
@@ -1476,6 +1540,14 @@ module pcec_tb;
     seed_tolerance = 0;
     min_ratio = 0;
     fine_base = base + frame * expect_bin - FINE_BACKOFF;
+    if (name == "decide") begin
+      fine_expectation(DECIDE_SHORT_L, int'(case_shifts[3:0]), int'(case_shifts[7:4]), int'(case_acq_cfg[11:8]),
+                       int'(case_acq_cfg[31:24]), fine_base);
+      short_tau0 = expect_tau0;
+      short_f = expect_f;
+      short_dfin = expect_dfin;
+      short_peak = expect_fine_peak;
+    end
     fine_expectation(synthetic_length, int'(case_shifts[3:0]), int'(case_shifts[7:4]), int'(case_acq_cfg[11:8]),
                      int'(case_acq_cfg[31:24]), fine_base);
     seed_expectation(synthetic_length, expect_dfin + int'(case_cancel[4:0]) - fine_base, int'(case_cancel[4:0]));
@@ -1504,7 +1576,7 @@ module pcec_tb;
       for (int k = FINE_SPAN; rx_line + k < case_nrx; k++) begin
         delay = synthetic_tau + (k >= synthetic_move ? synthetic_shift : 0);
         tx_mem[tx_line + k] = {10'(synthetic_transmit(k, 0)), 10'(synthetic_transmit(k, 1))};
-        rx_mem[rx_line + k] = {12'(4 * synthetic_transmit(k - delay, 0)), 12'(4 * synthetic_transmit(k - delay, 1))};
+        rx_mem[rx_line + k] = {12'(synthetic_echo(k, delay, 0)), 12'(synthetic_echo(k, delay, 1))};
       end
     end
   endfunction
@@ -1513,7 +1585,8 @@ module pcec_tb;
   task automatic load_case(string name);
     string folder;
 
-    if (name == "timing_phase" || name == "lane_dither" || name == "walk_limit" || name == "walk_entry") begin
+    if (name == "timing_phase" || name == "lane_dither" || name == "walk_limit" || name == "walk_entry" ||
+        name == "decide") begin
       synthetic_case(name);
       return;
     end
@@ -1608,6 +1681,7 @@ module pcec_tb;
     ratio_cancelled = 0.0;
     stream_outputs = 0;
     write_register(CTRL, command);
+    command_cycle = cycle;
     what = command == START ? "START" : "START and ABORT";
     note($sformatf("%s %s from sample %0d", what, case_name, acq_first));
 
@@ -1697,7 +1771,7 @@ module pcec_tb;
       end
       read_register(FREQ, data);
       note($sformatf("FREQ now %0d", data[23:0]));
-      if (dly_value !== 24'(expect_dfin + N_TAPS + 1 - HANDOVER_LEAD))
+      if (dly_value !== 24'(final_dfin + N_TAPS + 1 - HANDOVER_LEAD))
         fail($sformatf("dly_value %0d after the final request", dly_value));
     end
     if (expect_state == TRACK && !case_synthetic && first_checked == first_mark)
@@ -1747,12 +1821,16 @@ module pcec_tb;
     note($sformatf("WALK later %0d earlier %0d limit %0d short %0d, %0d steps in the model", data[7:0], data[15:8],
                    data[16], data[17], walked_total));
     if (int'(data[7:0]) != (walk_later > 255 ? 255 : walk_later) ||
-        int'(data[15:8]) != (walk_earlier > 255 ? 255 : walk_earlier) || data[16] !== walk_limit || data[17] !== 1'b0)
-      fail($sformatf("WALK reads %h, model later %0d earlier %0d limit %0d", data, walk_later, walk_earlier,
-                     walk_limit));
+        int'(data[15:8]) != (walk_earlier > 255 ? 255 : walk_earlier) || data[16] !== walk_limit ||
+        data[17] !== walk_short)
+      fail($sformatf("WALK reads %h, model later %0d earlier %0d limit %0d short %0d", data, walk_later,
+                     walk_earlier, walk_limit, walk_short));
     if (case_name == "walk_limit" && (walk_refused == 0 || walked_total != 0))
       fail($sformatf("walk_limit: %0d steps refused and %0d taken, expected one or more refused and none taken",
                      walk_refused, walked_total));
+    if (case_name == "walk_upper" && (steps_from_above == 0 || later_refused == 0))
+      fail($sformatf("walk_upper: %0d earlier steps from above the search range and %0d later steps refused, %s",
+                     steps_from_above, later_refused, "expected one or more of each"));
     if (case_name == "walk_entry" && (walk_refused != 0 || walked_total < 1))
       fail($sformatf("walk_entry: %0d steps refused and %0d taken, expected one or more taken and none refused",
                      walk_refused, walked_total));
@@ -2099,6 +2177,312 @@ module pcec_tb;
     acquire("no_echo");
   endtask
 
+  // walk steering
+  // The model decides the step of sample p = 512 i + 13 at m = p - 2. The
+  // replica buffer is capped ahead of each decision, in transfers since the
+  // last request, and the cap is raised as soon as the decision is known to
+  // need no hold. Sample m pushes replica sample m + 13 plus the line offset.
+  function automatic int pushed(int m, int offset);
+    return m + N_TAPS + 1 + offset;
+  endfunction
+
+  function automatic int steer_cap(int p, int offset);
+    case (steer_stage)
+      STEER_SHORT: return pushed(p - 1, offset) + 2;
+      STEER_AFTER: return pushed(p - 1, offset) + 3;
+      STEER_BEFORE: return pushed(p - 2, offset) + 1;
+      default: return NO_CAP;
+    endcase
+  endfunction
+
+  // Act on the model's decision for sample p = m + 2.
+  function automatic void steer_replica(int m);
+    int p;
+    int last_j;
+    bit earlier;
+
+    if (steer_stage == STEER_OFF || steer_stage == STEER_DONE || steer_planned)
+      return;
+    p = m + 2;
+    if (p != steer_p)
+      fail($sformatf("bench: walk decision for m = %0d, steering expects %0d", p, steer_p));
+    last_j = (steer_stage == STEER_BEFORE ? p - 1 : p + 1) + HANDOVER_LEAD;
+    if (handover_j > last_j)
+      fail($sformatf("bench: the walk decision for m = %0d came too late to steer the replica", p));
+    earlier = walk_due == p && walk_direction < 0;
+
+    // raise the cap to the next decision
+    if (!earlier) begin
+      steer_p = p + WALK_INTERVAL;
+      rep_cap = steer_cap(steer_p, line_offset - (walk_due == p ? walk_direction : 0));
+      return;
+    end
+
+    case (steer_stage)
+      STEER_SHORT: begin
+        walk_due = -1;
+        walk_short = 1'b1;
+        steer_release_j = p - 1 + HANDOVER_LEAD;
+        steer_p = p + WALK_INTERVAL;
+        steer_stage = STEER_AFTER;
+        steer_items++;
+        steer_read_item = 1;
+        steer_read_j = p + HANDOVER_LEAD + 16;
+        note($sformatf("walk step -1 at m = %0d must be short: replica sample %0d held back", p,
+                       pushed(p - 1, line_offset) + 2));
+      end
+      STEER_AFTER: begin
+        pass_from_j = p + 1 + HANDOVER_LEAD;
+        steer_planned = 1'b1;
+        steer_dfin = model_dfin - 1;
+        stall_used = 1'b1;
+        note($sformatf("walk step -1 at m = %0d, then an underflow at m = %0d", p, p + 1));
+      end
+      STEER_BEFORE: begin
+        pass_from_j = p - 1 + HANDOVER_LEAD;
+        steer_planned = 1'b1;
+        steer_dfin = model_dfin;
+        stall_used = 1'b1;
+        note($sformatf("walk step -1 at m = %0d after an underflow at m = %0d", p, p - 1));
+      end
+      default: begin
+        steer_dfin = model_dfin - 1;
+        steer_stage = STEER_DONE;
+        steer_items++;
+        steer_read_item = 4;
+        steer_read_j = p + HANDOVER_LEAD + 16;
+        note($sformatf("walk step -1 at m = %0d with a full replica buffer", p));
+      end
+    endcase
+  endfunction
+
+  // Check a final request against the planned underflow and cap the
+  // replica for the first decision of the new handover.
+  function automatic void steer_request();
+    pass_from_j = NO_CAP;
+    if (steer_stage == STEER_OFF) begin
+      rep_cap = NO_CAP;
+      return;
+    end
+    if (steer_planned) begin
+      if (int'(dly_value) != steer_dfin + N_TAPS + 1 - HANDOVER_LEAD)
+        fail($sformatf("final request %0d after the underflow, expected %0d for FINAL_DELAY %0d", dly_value,
+                       steer_dfin + N_TAPS + 1 - HANDOVER_LEAD, steer_dfin));
+      steer_planned = 1'b0;
+      steer_underflows++;
+      steer_items++;
+      steer_read_item = steer_stage == STEER_AFTER ? 2 : 3;
+      steer_read_j = HANDOVER_LEAD + 16;
+      steer_stage++;
+    end else if (request_number > 3 && steer_stage != STEER_DONE) begin
+      fail("final request without a planned underflow");
+    end
+    steer_p = WALK_INTERVAL + N_TAPS + 1;
+    rep_cap = steer_cap(steer_p, 0);
+  endfunction
+
+  // Raise the cap of a short step two cycles after the taps would have
+  // moved, which is at the end of cycle 9 after the rx_valid of p - 1.
+  always @(posedge clk) begin
+    if (steer_release_j >= 0 && handover_active && handover_j > steer_release_j &&
+        cycle >= accept_cycle[steer_release_j % RING] + 11) begin
+      rep_cap = steer_cap(steer_p, line_offset);
+      steer_release_j = -1;
+    end
+    if (rst_n && rep_valid && rep_ready === 1'b1 && replica.index >= rep_cap)
+      fail($sformatf("bench: replica transfer %0d beyond the cap", replica.index));
+
+    // Space the samples before a decision that may stop p - 1 by 16 cycles.
+    // The model decides 9 cycles after the rx_valid of p - 2, too late at the
+    // full rate to raise the cap for p - 1.
+    if (steer_stage == STEER_BEFORE)
+      rx_spacing = !steer_planned && handover_active && handover_j >= steer_p - 6 + HANDOVER_LEAD ? 16 : 8;
+  end
+
+  // Read the registers after each step of the scenario.
+  task automatic steer_reads();
+    logic [31:0] data;
+    logic [31:0] walk;
+    int item;
+    int dfin;
+
+    item = steer_read_item;
+    steer_read_item = 0;
+    walk = item == 1 ? 32'h00020000 : item == 4 ? 32'h00000100 : 32'h0;
+    dfin = expect_dfin - (item == 1 ? 0 : item == 4 ? 2 : 1);
+    read_register(ERR_COUNTS, data);
+    note($sformatf("walk item %0d: UNDERFLOWS %0d, RX_DROPS %0d", item, data[31:16], data[15:0]));
+    if (data !== {16'(steer_underflows), 16'h0})
+      fail($sformatf("ERR_COUNTS %h after walk item %0d, expected %0d underflows", data, item, steer_underflows));
+    expect_register(FINAL_DELAY, 32'h00FFFFFF, 32'(dfin), $sformatf("FINAL_DELAY after walk item %0d", item));
+    expect_register(WALK, 32'hFFFFFFFF, walk, $sformatf("WALK after walk item %0d", item));
+
+    // restart the output timing once the samples are back at the full rate
+    if (item == 3)
+      stream_outputs = 0;
+  endtask
+
+  // run decide
+  // Cycles of DECIDE from the diff_valid of the last fine sample (t), which
+  // comes 7 cycles after its rx_valid.
+  localparam int DIFF_DELAY = 7;
+  localparam int DECISION_CYCLE = 162;
+  localparam int SEED_READY = 928;
+  localparam int FINAL_REQUEST = 1149;
+  localparam int DECIDE_OTHER_L = 200;
+
+  int watch_line;
+  longint watch_cycle;
+
+  always @(posedge clk)
+    if (rst_n && rx_valid && !rx_close && watch_line >= 0 && rx_sample == watch_line)
+      watch_cycle = cycle;
+
+  // Wait for the last fine sample of the running acquisition and give t.
+  task automatic wait_last_fine(int length, output longint t);
+    longint stop;
+
+    stop = cycle + 40000;
+    while (request_number < 2 && cycle < stop)
+      @(posedge clk);
+    watch_line = fine_first + ACQ_LEAD + 128 + 4 * length - 1;
+    watch_cycle = -1;
+    while (watch_cycle < 0 && cycle < stop)
+      @(posedge clk);
+    t = watch_cycle + DIFF_DELAY;
+    if (watch_cycle < 0)
+      fail($sformatf("received sample %0d, the last fine sample, not sent", watch_line));
+    else
+      note($sformatf("last fine sample %0d, diff_valid in cycle %0d", watch_line, t));
+    watch_line = -1;
+  endtask
+
+  task automatic wait_until(longint when);
+    while (cycle < when)
+      @(posedge clk);
+  endtask
+
+  // Check what a stopped DECIDE leaves: no seed and no final request.
+  task automatic check_no_seed(longint t, int requests_before);
+    wait_until(t + FINAL_REQUEST + 150);
+    expect_register(SEED_I, 32'hFFFFFFFF, 32'h0, "SEED_I after a stopped DECIDE");
+    expect_register(SEED_Q, 32'hFFFFFFFF, 32'h0, "SEED_Q after a stopped DECIDE");
+    expect_register(FREQ, 32'hFFFFFFFF, 32'h0, "FREQ after a stopped DECIDE");
+    if (requests != requests_before)
+      fail($sformatf("%0d requests after a stopped DECIDE, expected %0d", requests, requests_before));
+  endtask
+
+  task automatic run_decide();
+    logic [31:0] data;
+    longint t;
+    longint stop;
+    int requests_before;
+    int item;
+
+    load_case("decide");
+    rep_latency = case_latency;
+    rx_spacing = case_spacing;
+    check_counts = 1'b0;
+    case_acq_len = {16'(DECIDE_SHORT_L), 16'd1};
+    configure();
+
+    // attempt 1: ABORT during the readout, where tau0 and the peak
+    // magnitude of FINE_RES are not defined and are not read
+    start_acquisition(0);
+    wait_last_fine(DECIDE_SHORT_L, t);
+    requests_before = requests;
+    do
+      read_register(CORE_STATE, data);
+    while (data[3:0] != 4'd4 && cycle < t + DECISION_CYCLE);
+    note($sformatf("CORE_STATE reads %0d at t + %0d", data[3:0], cycle - t));
+    if (data[3:0] != 4'd4)
+      fail("CORE_STATE did not read DECIDE before the decision cycle");
+    read_register(FINAL_DELAY, data);
+    note($sformatf("FINAL_DELAY %0d in DECIDE at t + %0d", data[23:0], cycle - t));
+    if (data[23:0] != 24'd0 && data[23:0] != 24'(short_dfin))
+      fail($sformatf("FINAL_DELAY %0d in DECIDE, expected 0 or %0d", data[23:0], short_dfin));
+    read_register(FINE_RES, data);
+    note($sformatf("FINE_RES f %0d in DECIDE at t + %0d", data[10:8], cycle - t));
+    if (data[10:8] != 3'd0 && data[10:8] != 3'(short_f))
+      fail($sformatf("FINE_RES f %0d in DECIDE, expected 0 or %0d", data[10:8], short_f));
+
+    // Write ABORT between t + 50 and t + 110. Its write then ends 52 cycles
+    // (22 pclk cycles) or more before the decision cycle, which leaves room
+    // for the command's crossing into clk.
+    wait_until(t + 50);
+    write_register(CTRL, ABORT);
+    note($sformatf("ABORT written at t + %0d", cycle - t));
+    if (cycle > t + 110)
+      fail($sformatf("bench: ABORT written at t + %0d, planned by t + 110", cycle - t));
+    wait_register(CORE_STATE, 32'hF, IDLE, 20, "ABORT in DECIDE");
+    expect_no_ready = 1'b1;
+    preroll_request = 1'b1;
+    expect_register(FINAL_DELAY, 32'h00FFFFFF, 32'h0, "FINAL_DELAY after ABORT before the decision cycle");
+    expect_register(FINE_RES, 32'h00000700, 32'h0, "FINE_RES f after ABORT before the decision cycle");
+    check_no_seed(t, requests_before);
+
+    // attempt 2: START after the decision cycle
+    start_acquisition(0);
+    write_register(ACQ_LEN, {16'(synthetic_length), 16'd1});
+    write_register(CTRL, UPDATE);
+    wait_register(STATUS, 32'h4, 32'h0, 20, "UPDATE of L");
+    wait_last_fine(DECIDE_SHORT_L, t);
+    requests_before = requests;
+
+    // Write START from t + 420 on. It then ends more than 250 cycles after
+    // the decision cycle and more than 400 before the seed is ready.
+    wait_until(t + 420);
+    active_acq_len = {16'(synthetic_length), 16'd1};
+    start_acquisition(0);
+    note($sformatf("START written at t + %0d", command_cycle - t));
+    if (command_cycle < t + DECISION_CYCLE + 250 || command_cycle > t + SEED_READY - 400)
+      fail($sformatf("bench: START written at t + %0d, planned from t + 412 to t + 528", command_cycle - t));
+    expect_register(FINAL_DELAY, 32'h00FFFFFF, 32'(short_dfin), "FINAL_DELAY after START after the decision cycle");
+    read_register(FINE_RES, data);
+    note($sformatf("FINE_RES tau0 %0d f %0d peak %0d after START in DECIDE", data[6:0], data[10:8], data[28:12]));
+    if (int'(data[6:0]) != short_tau0 || int'(data[10:8]) != short_f || int'(data[28:12]) != short_peak)
+      fail($sformatf("FINE_RES tau0 %0d f %0d peak %0d after START in DECIDE, expected %0d %0d %0d", data[6:0],
+                     data[10:8], data[28:12], short_tau0, short_f, short_peak));
+    check_no_seed(t, requests_before + 1);
+
+    // attempt 3: an UPDATE of L in FINE, then the walk
+    stop = cycle + 40000;
+    while (request_number < 2 && cycle < stop)
+      @(posedge clk);
+    wait_cycles(320);
+    write_register(ACQ_LEN, {16'(DECIDE_OTHER_L), 16'd1});
+    write_register(CTRL, UPDATE);
+    wait_register(STATUS, 32'h4, 32'h0, 20, "UPDATE of L in FINE");
+    expect_register(CORE_STATE, 32'hF, 32'h3, "CORE_STATE after the UPDATE of L");
+    steer_stage = STEER_SHORT;
+    stop = cycle + 12 * (case_nrx - file_next);
+    while (!(steer_stage == STEER_DONE && steer_read_item == 0) && cycle < stop &&
+           !(file_mode && file_next >= case_nrx)) begin
+      wait_cycles(64);
+      if (steer_read_item != 0 && handover_active && handover_j >= steer_read_j) begin
+        item = steer_read_item;
+        steer_reads();
+
+        // Load CURSOR 5 after the short step. The repeated handovers that
+        // follow must keep the CURSOR of START, and so does the model.
+        if (item == 1) begin
+          write_register(CANCEL_CFG, {case_cancel[31:5], 5'd5});
+          write_register(CTRL, UPDATE);
+          wait_register(STATUS, 32'h4, 32'h0, 20, "UPDATE of CURSOR");
+        end
+      end
+    end
+    if (steer_items != 4)
+      fail($sformatf("the walk steps stopped at stage %0d, %0d of 4 done", steer_stage, steer_items));
+
+    // end the stream a little after the last step
+    if (file_next + 64 < case_nrx)
+      case_nrx = file_next + 64;
+    finish_stream();
+    check_decisions();
+    abort_to_idle();
+  endtask
+
   // watchdog
   realtime limit_ms;
 
@@ -2165,6 +2549,24 @@ module pcec_tb;
     case_ntx = 0;
     case_tx_origin = 0;
     case_synthetic = 1'b0;
+    synthetic_split = 1'b0;
+    rep_cap = NO_CAP;
+    pass_from_j = NO_CAP;
+    final_dfin = 0;
+    command_cycle = 0;
+    steer_stage = STEER_OFF;
+    steer_p = 0;
+    steer_planned = 1'b0;
+    steer_dfin = 0;
+    steer_underflows = 0;
+    steer_release_j = -1;
+    steer_read_item = 0;
+    steer_read_j = 0;
+    steer_items = 0;
+    watch_line = -1;
+    watch_cycle = -1;
+    later_refused = 0;
+    steps_from_above = 0;
     expect_state = IDLE;
     expect_error = 0;
     expect_fine = 1'b0;
@@ -2244,6 +2646,8 @@ module pcec_tb;
       "errors": run_errors();
       "walk_later": plan = '{"walk_later", "walk_entry"};
       "walk_earlier": plan = '{"walk_earlier", "walk_limit"};
+      "walk_upper": plan = '{"walk_upper"};
+      "decide": run_decide();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     foreach (plan[step]) begin

@@ -13,6 +13,8 @@ module pcec_tb_replica (
   input  int latency,
   input  logic stall,
   input  logic gaps,
+  // transfers allowed since the last request
+  input  int cap,
 
   output logic rep_valid,
   output int line
@@ -61,10 +63,10 @@ module pcec_tb_replica (
       // advance, with a gap now and then
       index <= index + 1;
       line <= base + index + 1;
-      if (stall || (gaps && chance(8)))
+      if (stall || (gaps && chance(8)) || index + 1 >= cap)
         rep_valid <= 1'b0;
-    end else if (!rep_valid && !stall) begin
-      // resume after a gap or a stall
+    end else if (!rep_valid && !stall && index < cap) begin
+      // resume after a gap, a stall or a raised cap
       rep_valid <= 1'b1;
     end
   end
