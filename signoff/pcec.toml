@@ -81,6 +81,22 @@ from = ["u_apb_regs.u_cdc.event_hold"]
 to = ["u_apb_regs.irq_status"]
 reason = "interrupt events held with the status snapshot and taken in pclk with it"
 
+[[fault]]
+patch = "tests/cases/faults/final_load.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/final_delay_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/upper_limit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/short_refusal.patch"
+fails = "bench"
+
 [[rebuilt]]
 committed = "views/pcec.lef"
 built = "build/pcec/views/pcec.lef"
