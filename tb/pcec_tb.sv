@@ -69,7 +69,10 @@ module pcec_tb;
   localparam int STEER_AFTER = 2;
   localparam int STEER_BEFORE = 3;
   localparam int STEER_TAKEN = 4;
-  localparam int STEER_DONE = 5;
+  localparam int STEER_LATER_BEFORE = 5;
+  localparam int STEER_LATER_AFTER = 6;
+  localparam int STEER_HANDOVER = 7;
+  localparam int STEER_DONE = 8;
   localparam int NO_CAP = 32'h7FFFFFFF;
 
   typedef struct {
@@ -484,7 +487,7 @@ module pcec_tb;
       model_queue.push_back(record);
 
     // measure the handover to sample j = H
-    if (record.j == HANDOVER_LEAD && record.check != CHECK_NONE) begin
+    if (record.j == HANDOVER_LEAD && record.check == CHECK_MODEL) begin
       age = int'(cycle - first_transfer_cycle);
       handover_count++;
       note($sformatf("handover %0d cycles after the first replica transfer", age));
@@ -932,7 +935,7 @@ module pcec_tb;
       walk_energy[index] = part_re * part_re + part_im * part_im;
       if (index == N_TAPS - 1) begin
         walk_decision(m, slot);
-        steer_replica(m);
+        steer_replica(m, record.sample);
       end
     end
 
@@ -1166,6 +1169,7 @@ module pcec_tb;
   int synthetic_tau;
   int synthetic_move;
   int synthetic_shift;
+  int synthetic_first;
   bit synthetic_split;
 
   // fine results of the short acquisitions of run decide
@@ -1478,7 +1482,8 @@ module pcec_tb;
   // moves one sample earlier at the final request, so the walk reaches the
   // lower limit. In walk_entry it lies three samples below BASE and moves two
   // samples later, so the walk steps back into the search range. In decide
-  // a split echo lies two samples above BASE and moves two samples earlier.
+  // a split echo lies two samples above BASE and moves two samples earlier,
+  // and run decide moves it one sample later again in tracking.
   task automatic synthetic_case(string name);
     int frame;
     int base;
@@ -1486,7 +1491,7 @@ module pcec_tb;
 
     case_synthetic = 1'b1;
     case_name = name;
-    case_nrx = name == "timing_phase" ? 2450 : name == "lane_dither" ? 3800 : name == "decide" ? 6500 : 3500;
+    case_nrx = name == "timing_phase" ? 2450 : name == "lane_dither" ? 3800 : name == "decide" ? 7000 : 3500;
     synthetic_tau = name == "lane_dither" ? 84 : name == "walk_entry" ? 61 : name == "decide" ? 66 : 64;
     synthetic_shift = name == "walk_limit" ? -1 : name == "walk_entry" ? 2 : name == "decide" ? -2 : 0;
     synthetic_split = name == "decide";
@@ -1565,6 +1570,7 @@ module pcec_tb;
 
     tx_line = first - int'(value) + case_tx_origin;
     rx_line = first + ACQ_LEAD;
+    synthetic_first = rx_line;
     for (int k = 0; k < FINE_SPAN; k++) begin
       if (rx_line + k < case_nrx)
         rx_mem[rx_line + k] = {12'(fine_rx_i[k]), 12'(fine_rx_q[k])};
@@ -1579,6 +1585,20 @@ module pcec_tb;
         rx_mem[rx_line + k] = {12'(synthetic_echo(k, delay, 0)), 12'(synthetic_echo(k, delay, 1))};
       end
     end
+  endfunction
+
+  // Move the echo one sample later from received line first on, back
+  // towards its acquired delay.
+  function automatic void move_echo_later(int first);
+    int delay;
+
+    if (file_mode && file_next > first)
+      fail($sformatf("bench: received sample %0d already sent when the echo moves", first));
+    delay = synthetic_tau + synthetic_shift + 1;
+    for (int line = first; line < case_nrx; line++)
+      rx_mem[line] = {12'(synthetic_echo(line - synthetic_first, delay, 0)),
+                      12'(synthetic_echo(line - synthetic_first, delay, 1))};
+    note($sformatf("echo one sample later from received sample %0d", first));
   endfunction
 
   // case files
@@ -2191,28 +2211,31 @@ module pcec_tb;
       STEER_SHORT: return pushed(p - 1, offset) + 2;
       STEER_AFTER: return pushed(p - 1, offset) + 3;
       STEER_BEFORE: return pushed(p - 2, offset) + 1;
+      STEER_LATER_BEFORE: return pushed(p - 2, offset) + 1;
+      STEER_LATER_AFTER: return pushed(p - 1, offset) + 1;
       default: return NO_CAP;
     endcase
   endfunction
 
-  // Act on the model's decision for sample p = m + 2.
-  function automatic void steer_replica(int m);
+  // Act on the model's decision for sample p = m + 2, given the received
+  // line of sample m.
+  function automatic void steer_replica(int m, int line);
     int p;
     int last_j;
-    bit earlier;
+    bit wanted;
 
-    if (steer_stage == STEER_OFF || steer_stage == STEER_DONE || steer_planned)
+    if (steer_stage == STEER_OFF || steer_stage >= STEER_HANDOVER || steer_planned)
       return;
     p = m + 2;
     if (p != steer_p)
       fail($sformatf("bench: walk decision for m = %0d, steering expects %0d", p, steer_p));
-    last_j = (steer_stage == STEER_BEFORE ? p - 1 : p + 1) + HANDOVER_LEAD;
+    last_j = (steer_stage == STEER_BEFORE || steer_stage == STEER_LATER_BEFORE ? p - 1 : p + 1) + HANDOVER_LEAD;
     if (handover_j > last_j)
       fail($sformatf("bench: the walk decision for m = %0d came too late to steer the replica", p));
-    earlier = walk_due == p && walk_direction < 0;
+    wanted = walk_due == p && walk_direction == (steer_stage >= STEER_LATER_BEFORE ? 1 : -1);
 
     // raise the cap to the next decision
-    if (!earlier) begin
+    if (!wanted) begin
       steer_p = p + WALK_INTERVAL;
       rep_cap = steer_cap(steer_p, line_offset - (walk_due == p ? walk_direction : 0));
       return;
@@ -2245,13 +2268,32 @@ module pcec_tb;
         stall_used = 1'b1;
         note($sformatf("walk step -1 at m = %0d after an underflow at m = %0d", p, p - 1));
       end
-      default: begin
+      STEER_TAKEN: begin
         steer_dfin = model_dfin - 1;
-        steer_stage = STEER_DONE;
+        steer_p = p + WALK_INTERVAL;
+        steer_stage = STEER_LATER_BEFORE;
+        rep_cap = steer_cap(steer_p, line_offset - walk_direction);
         steer_items++;
         steer_read_item = 4;
         steer_read_j = p + HANDOVER_LEAD + 16;
         note($sformatf("walk step -1 at m = %0d with a full replica buffer", p));
+
+        // move the echo back from sample p + 1 on
+        move_echo_later(line + 3);
+      end
+      STEER_LATER_BEFORE: begin
+        pass_from_j = p - 1 + HANDOVER_LEAD;
+        steer_planned = 1'b1;
+        steer_dfin = model_dfin;
+        stall_used = 1'b1;
+        note($sformatf("walk step +1 at m = %0d after an underflow at m = %0d", p, p - 1));
+      end
+      default: begin
+        pass_from_j = p + 1 + HANDOVER_LEAD;
+        steer_planned = 1'b1;
+        steer_dfin = model_dfin + 1;
+        stall_used = 1'b1;
+        note($sformatf("walk step +1 at m = %0d, then an underflow at m = %0d", p, p + 1));
       end
     endcase
   endfunction
@@ -2259,26 +2301,45 @@ module pcec_tb;
   // Check a final request against the planned underflow and cap the
   // replica for the first decision of the new handover.
   function automatic void steer_request();
-    pass_from_j = NO_CAP;
     if (steer_stage == STEER_OFF) begin
+      pass_from_j = NO_CAP;
       rep_cap = NO_CAP;
       return;
     end
     if (steer_planned) begin
+      if (handover_j <= pass_from_j)
+        fail($sformatf("final request after sample j = %0d, before the planned underflow at j = %0d",
+                       handover_j - 1, pass_from_j));
       if (int'(dly_value) != steer_dfin + N_TAPS + 1 - HANDOVER_LEAD)
         fail($sformatf("final request %0d after the underflow, expected %0d for FINAL_DELAY %0d", dly_value,
                        steer_dfin + N_TAPS + 1 - HANDOVER_LEAD, steer_dfin));
       steer_planned = 1'b0;
       steer_underflows++;
       steer_items++;
-      steer_read_item = steer_stage == STEER_AFTER ? 2 : 3;
+      case (steer_stage)
+        STEER_AFTER: steer_read_item = 2;
+        STEER_BEFORE: steer_read_item = 3;
+        STEER_LATER_BEFORE: steer_read_item = 5;
+        STEER_HANDOVER: steer_read_item = 7;
+        default: steer_read_item = 0;
+      endcase
       steer_read_j = HANDOVER_LEAD + 16;
       steer_stage++;
     end else if (request_number > 3 && steer_stage != STEER_DONE) begin
       fail("final request without a planned underflow");
     end
+    pass_from_j = NO_CAP;
     steer_p = WALK_INTERVAL + N_TAPS + 1;
     rep_cap = steer_cap(steer_p, 0);
+
+    // Cap the fill one sample short of the N_TAPS + 2 that sample j = H needs,
+    // until j = H is accepted.
+    if (steer_stage == STEER_HANDOVER) begin
+      rep_cap = N_TAPS + 1;
+      pass_from_j = HANDOVER_LEAD;
+      steer_planned = 1'b1;
+      note($sformatf("handover fill capped at %0d replica samples", rep_cap));
+    end
   endfunction
 
   // Raise the cap of a short step two cycles after the taps would have
@@ -2292,10 +2353,18 @@ module pcec_tb;
     if (rst_n && rep_valid && rep_ready === 1'b1 && replica.index >= rep_cap)
       fail($sformatf("bench: replica transfer %0d beyond the cap", replica.index));
 
+    // Release the starved fill one cycle after sample j = H is accepted. A
+    // handover that took the late sample as its last one would then cancel.
+    if (steer_stage == STEER_HANDOVER && steer_planned && rep_cap != NO_CAP && handover_active &&
+        handover_j > HANDOVER_LEAD && cycle > accept_cycle[HANDOVER_LEAD]) begin
+      rep_cap = NO_CAP;
+      note("handover fill released after sample j = H");
+    end
+
     // Space the samples before a decision that may stop p - 1 by 16 cycles.
     // The model decides 9 cycles after the rx_valid of p - 2, too late at the
     // full rate to raise the cap for p - 1.
-    if (steer_stage == STEER_BEFORE)
+    if (steer_stage == STEER_BEFORE || steer_stage == STEER_LATER_BEFORE)
       rx_spacing = !steer_planned && handover_active && handover_j >= steer_p - 6 + HANDOVER_LEAD ? 16 : 8;
   end
 
@@ -2309,16 +2378,18 @@ module pcec_tb;
     item = steer_read_item;
     steer_read_item = 0;
     walk = item == 1 ? 32'h00020000 : item == 4 ? 32'h00000100 : 32'h0;
-    dfin = expect_dfin - (item == 1 ? 0 : item == 4 ? 2 : 1);
+    dfin = expect_dfin - (item == 1 ? 0 : item == 4 || item == 5 ? 2 : 1);
     read_register(ERR_COUNTS, data);
     note($sformatf("walk item %0d: UNDERFLOWS %0d, RX_DROPS %0d", item, data[31:16], data[15:0]));
     if (data !== {16'(steer_underflows), 16'h0})
       fail($sformatf("ERR_COUNTS %h after walk item %0d, expected %0d underflows", data, item, steer_underflows));
     expect_register(FINAL_DELAY, 32'h00FFFFFF, 32'(dfin), $sformatf("FINAL_DELAY after walk item %0d", item));
     expect_register(WALK, 32'hFFFFFFFF, walk, $sformatf("WALK after walk item %0d", item));
+    if (item == 7)
+      expect_register(CORE_STATE, 32'hFF, TRACK, "CORE_STATE after the underflow in HANDOVER");
 
     // restart the output timing once the samples are back at the full rate
-    if (item == 3)
+    if (item == 3 || item == 5)
       stream_outputs = 0;
   endtask
 
@@ -2472,8 +2543,8 @@ module pcec_tb;
         end
       end
     end
-    if (steer_items != 4)
-      fail($sformatf("the walk steps stopped at stage %0d, %0d of 4 done", steer_stage, steer_items));
+    if (steer_items != 7)
+      fail($sformatf("the walk steps stopped at stage %0d, %0d of 7 done", steer_stage, steer_items));
 
     // end the stream a little after the last step
     if (file_next + 64 < case_nrx)
