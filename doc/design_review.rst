@@ -272,7 +272,11 @@ are not listed.
      - Both documents repeat the handover at the current ``FINAL_DELAY``. An
        underflow in ``HANDOVER`` counts and repeats the handover, and never
        gives error 4.
-     - ``model/test_model.py`` (``test_repeated_handover_at_the_moved_delay``).
+     - ``model/test_model.py`` (``test_repeated_handover_at_the_moved_delay``);
+       bench run ``decide``: earlier and later steps with the underflow at
+       ``p - 1`` (step not taken) and at ``p + 1`` (step counted), each
+       handover repeated at the current ``FINAL_DELAY``, and an underflow in
+       a repeated ``HANDOVER`` that repeats it again without ``ERROR``.
    * - C4
      - medium
      - With the acquired delay 3 samples below ``BASE`` and an echo moving
@@ -293,4 +297,9 @@ are not listed.
        an UPDATE takes effect in them at the next START. START and ABORT stop
        the seed unit (``doc/interface.rst``, *Where requests meet*).
      - ``model/test_model.py``
-       (``test_update_during_acquisition_applies_at_the_next_start``).
+       (``test_update_during_acquisition_applies_at_the_next_start``); bench
+       run ``decide``: ABORT during the readout of ``DECIDE`` and START
+       after its decision cycle, with the registers that *Results of an
+       acquisition* (``doc/interface.rst``) gives, UPDATE of ``L`` before
+       the fine request and in ``FINE``, and UPDATE of ``CURSOR`` in
+       tracking.

@@ -10,7 +10,8 @@ floorplan in ``doc/floorplan.rst``.
 The figures below come from run ``views-02``, which wrote the views from the
 closing layout of commit ``d973afe`` (run ``route-03``), unless another run is
 named. They will change when the layout is rebuilt, and ``make views`` writes
-them again.
+them again. Release 1.1 keeps this layout and its views unchanged, so every
+figure here holds for both releases (``doc/release.rst``).
 
 Views
 -----

@@ -1,15 +1,96 @@
+Releases
+========
+
+``pcec`` is delivered as a hard macro that the chip team places. Each release
+below names the commit from which ``make signoff`` rebuilds it, the whole
+sign-off run that judged it, and what it leaves open.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout of release 1.0, unchanged, judged again with a
+stronger bench. The RTL (``a5dd8cc``), the layout inputs (``e2f7f11``), the
+committed views and the integration notes are those of 1.0, so nothing
+changes for the chip: no pin, outline, macro, clock tree or timing arc moved.
+Its figures are at commit ``6bd33eb``, from which ``make signoff`` rebuilds it.
+
+Verdict
+~~~~~~~
+
+Release 1.1 is signed off. ``make signoff`` from a clean clone of commit
+``6bd33eb`` ended in SIGNOFF PASS with 31 checks passed and an empty pending
+list (``runs/signoff-07.rst``), among them the new faults check, which saw
+the bench fail on each of the four faults planted in copies of the RTL.
+The own scripts passed in the same run, and the views it wrote equal
+the committed ones. The layout figures equal those of 1.0.
+
+What 1.1 closes
+~~~~~~~~~~~~~~~
+
+Release 1.0 listed specified behaviour that no bench run checked. The
+specification now gives every outcome (``doc/interface.rst``: the ``WALK``
+outcome table, *Replica and delay request*, *Results of an acquisition* and
+*Where requests meet*), and runs ``walk_upper`` and ``decide`` check them
+(``runs/function-04.rst``). Each case passed on the 1.0 RTL at the first
+run, so 1.1 carries no functional ECO:
+
+========================================  ====================================================
+case                                      outcome
+========================================  ====================================================
+the walk's ``SHORT`` flag                 tested and passing (``decide``): an earlier step with
+                                          one replica sample in the skid buffer is not taken,
+                                          ``SHORT`` sets and the next final request clears it
+the upper walk limit                      tested and passing (``walk_upper``): from one sample
+                                          above ``BASE + S N - 1`` the earlier step is taken and
+                                          every later step is refused with ``LIMIT``
+a walk step that meets an underflow       tested and passing (``decide``): earlier and later
+(design review C3)                        steps with the underflow at ``p - 1`` (not taken) and
+                                          at ``p + 1`` (counted), ``ERR_COUNTS`` and ``WALK``,
+                                          and a repeated handover one sample short of its fill
+START and ABORT in ``DECIDE``, UPDATE     tested and passing (``decide``): ABORT during the
+of ``L`` in ``FINE`` (C5)                 readout, START after the decision cycle, UPDATE of
+                                          ``L`` before the fine request and in ``FINE``, and of
+                                          ``CURSOR`` in tracking
+``FINAL_DELAY`` and ``FINE_RES`` during   specified and tested (``decide``): ``f`` and
+and after ``DECIDE``                      ``FINAL_DELAY`` hold the previous values up to the
+                                          decision cycle. tau0 and the peak magnitude are left
+                                          undefined during the readout, whose progress a read
+                                          cannot follow
+the mutant ``final_load``                 caught by ``decide`` (``FINAL_DELAY`` in ``DECIDE``)
+                                          and by every run that tracks, since it also restarts
+                                          the seed. The sign-off run plants it and three more
+                                          faults of the new checks
+========================================  ====================================================
+
+What stays open in 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The bench does not run an underflow in the first handover of an
+  acquisition, a buffer that stays starved over several handovers, an
+  UPDATE of ``K`` during an acquisition, ``FINAL_DELAY`` after error 2, or a
+  START or ABORT in the decision cycle itself (``tb/README.rst``, *Not
+  checked*). One hand mutant, the ``FINAL_DELAY`` gate with ``in_track``
+  stuck at 1, survives for want of such a START or ABORT.
+- The twelve runs took 43.1 s of CPU time together, over the 40 s that
+  they should keep to. The ten runs of 1.0 took 39.7 s on the same machine
+  the same morning (``runs/function-04.rst``).
+- Everything that 1.0 leaves open below, except the bench gaps that 1.1
+  closes.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``pcec`` is the layout of commit ``e2f7f11`` (RTL of
-``a5dd8cc``) with its figures at commit ``9f5e4d1``. It is the hard macro that
+``a5dd8cc``) with its figures at commit ``9f5e4d1``, from which ``make
+signoff`` rebuilds it (tag ``v1.0`` marks commit ``fa8cb6f``, which adds only
+its records). It is the hard macro that
 the chip team places: GDS, netlist, SPEF and stand-alone constraints are built
 by ``make views``, and the LEF abstract and the Liberty views at the slow,
 typical and fast corners are committed under ``views/``.
 ``doc/integration.rst`` tells you how to place it.
 
 Verdict
--------
+~~~~~~~
 
 Release 1.0 is signed off. ``make signoff`` from a clean clone of commit
 ``9f5e4d1`` ended in SIGNOFF PASS with 30 checks passed and an empty pending
@@ -20,7 +101,7 @@ through all four chains, the four-state reset simulation, the clock and trunk
 reports, and the floorplan check. The main figures are in the README's table.
 
 What 1.0 closes
----------------
+~~~~~~~~~~~~~~~
 
 - The full function of the specification: coarse and fine delay search, the
   frequency seed from block phases, which the echo taps near the main one do
@@ -41,7 +122,7 @@ What 1.0 closes
   leaves Metal1 to Metal3 open over the keep-out.
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 - No capture-mode scan patterns or ATPG. The chains are checked by shifting
   a pattern through each of them.

@@ -27,6 +27,9 @@ signoff-04     9ea0458     whole sign-off  +0.327     0          +18.4  +0.079  
 route-03       d973afe     final, ECO      +0.451     0          met    +0.050    0      --            67,293 cells, 59.0% (closure RTL)
 signoff-05     9f5e4d1     whole sign-off  +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS, empty pending list
 release-01     9f5e4d1     release         +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS at the release bars
+signoff-06     ef29750     whole sign-off  +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS, 1.0 bench, signoff 1.6
+function-04    6bd33eb     bench           --         --         --     --        --     --            12 runs pass on the 1.0 RTL, 45 s
+signoff-07     6bd33eb     whole sign-off  +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS, 1.1 bench, 4 faults caught
 =============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
 
 Run place-05 is the flow of a CI run from a fresh clone (``make ci``, 12
@@ -65,5 +68,8 @@ Records
 - ``views-02.rst``: the hand-off views of the closure layout.
 - ``signoff-05.rst``: the closure layout signs off from a clean clone.
 - ``release-01.rst``: the release run of 1.0.
+- ``function-04.rst``: the release 1.1 checks on the 1.0 RTL, their mutants and the runs' time.
+- ``signoff-07.rst``: the 1.0 layout signs off with the 1.1 bench, and run ``signoff-06`` with the 1.0 bench.
+- ``release-02.rst``: the release run of 1.1.
 - ``cts-01.rst``: the SRAMs on the register tree, and ``pclk`` balanced for scan shift.
 - ``route-01.rst``: trunk layers, and the scan enable tree that case analysis hid.

@@ -14,45 +14,51 @@ at 116 MHz (`clk`) with an APB register file at 50 MHz (`pclk`).
 ![Routed layout](doc/pcec_routed.png)
 
 The picture shows the routed layout of run `signoff-05` (layout commit
-`e2f7f11`, figures at commit `9f5e4d1`, `runs/README.rst`): the eight SRAMs
-in four rows around the process monitor's keep-out, the lanes in the channels
-between them, the canceller and the seed unit in the eastern third, and the
-pins spread along their edges.
+`e2f7f11`, figures at commit `9f5e4d1`, `runs/README.rst`), which release 1.1
+keeps unchanged: the eight SRAMs in four rows around the process monitor's
+keep-out, the lanes in the channels between them, the canceller and the seed
+unit in the eastern third, and the pins spread along their edges.
 
-**Status: signed off.** The whole sign-off run `signoff-05`, `make signoff`
-from a clean clone of commit `9f5e4d1`, ended in SIGNOFF PASS with 30 checks
-passed, DRC and LVS among them, an empty pending list, and the own scripts
-passing (scan shift, four-state reset, clock and trunk reports, floorplan
-check). Release 1.0 is described in `doc/release.rst`.
+**Status: release 1.1, signed off.** The whole sign-off run `signoff-07`, `make signoff`
+from a clean clone of commit `6bd33eb`, ended in SIGNOFF PASS with 31 checks
+passed, DRC, LVS and the planted faults among them, an empty pending list,
+and the own scripts passing (scan shift, four-state reset, clock and trunk
+reports, floorplan check). Release 1.1 is the layout of
+release 1.0 with a stronger bench: the walk's `SHORT` flag, its upper range
+limit, walk steps next to underflows, START and ABORT in `DECIDE` and an
+UPDATE of `L` during `FINE` are now specified and tested, and every new check
+passed on the 1.0 RTL, so no functional ECO was needed. `doc/release.rst`
+describes both releases and what stays open.
 
 ## Targets and results
 
-Figures are sign-off's own, from the whole run `signoff-05` of a clean
-checkout of commit `9f5e4d1`, unless the row names another run.
+Figures are sign-off's own, from the whole run `signoff-07` of a clean
+checkout of commit `6bd33eb`, unless the row names another run. The layout
+is that of release 1.0, and `signoff-05` gave the same layout figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | setup slack +0.451 ns (func, slow) | `signoff-05` |
-| APB clock | 20 ns | met in the same run (worst of all clocks +0.451 ns) | `signoff-05` |
-| scan shift | 40 ns | setup slack +18.31 ns | `signoff-05` |
-| hold (slow and fast) | 0.05 ns uncertainty | +0.050 ns worst (fast corner, both modes) | `signoff-05` |
-| max transition | 0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical) | electrical and clocks checks pass; 77 ps at clock pins (typical) | `signoff-05` |
-| skew, insertion delay | 0.6 ns, 2.7 ns | sign-off 0.204 ns and 1.75 ns; with the SRAM clock pins `clk` 0.538 ns and 1.95 ns, `pclk` 0.123 ns and 1.86 ns (`make clock-report`, slow corner) | `signoff-05`, `route-03` |
+| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | setup slack +0.451 ns (func, slow) | `signoff-07` |
+| APB clock | 20 ns | met in the same run (worst of all clocks +0.451 ns) | `signoff-07` |
+| scan shift | 40 ns | setup slack +18.31 ns | `signoff-07` |
+| hold (slow and fast) | 0.05 ns uncertainty | +0.050 ns worst (fast corner, both modes) | `signoff-07` |
+| max transition | 0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical) | electrical and clocks checks pass; 77 ps at clock pins (typical) | `signoff-07` |
+| skew, insertion delay | 0.6 ns, 2.7 ns | sign-off 0.204 ns and 1.75 ns; with the SRAM clock pins `clk` 0.538 ns and 1.95 ns, `pclk` 0.123 ns and 1.86 ns (`make clock-report`, slow corner) | `signoff-07`, `route-03` |
 | clock trunks | Metal4 and Metal5, double width and spacing | 431 trunk nets, none off the rule (`make trunk-report`) | `route-03` |
-| routing | no overflow, no DRC or antenna violation | overflow 0; routing and antenna checks pass | `signoff-05` |
-| static IR drop | 3% per rail | 0.030% (0.36 mV), fed at 200 um crossings; power 21.7 mW on the workload | `signoff-05` |
-| DRC, LVS | clean | DRC 0 violations (kit deck with extra rules); LVS passes | `signoff-05` |
-| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles, also on both netlists | `signoff-05` |
-| throughput | 8 cycles per output | 8.00 | bench `workload`, `signoff-05` |
-| handover | 64 cycles | 51 worst | `signoff-05` |
-| LMS update | error of `n` updates the taps of `n + 2` | every cancelled sample bit-exact against the bench's model, through frequency tracking and tap-walk steps | `signoff-05` |
+| routing | no overflow, no DRC or antenna violation | overflow 0; routing and antenna checks pass | `signoff-07` |
+| static IR drop | 3% per rail | 0.030% (0.36 mV), fed at 200 um crossings; power 21.7 mW on the workload | `signoff-07` |
+| DRC, LVS | clean | DRC 0 violations (kit deck with extra rules); LVS passes | `signoff-07` |
+| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles, also on both netlists | `signoff-07` |
+| throughput | 8 cycles per output | 8.00 | bench `workload`, `signoff-07` |
+| handover | 64 cycles | 51 worst | `signoff-07` |
+| LMS update | error of `n` updates the taps of `n + 2` | every cancelled sample bit-exact against the bench's model, through frequency tracking, tap-walk steps, short and refused steps, and repeated handovers after underflows | `signoff-07` |
 | cancellation | 25 dB within 1,500 samples, over an offset of +/-72.5 kHz (`doc/plan.rst`, *Performance*) | worst of 72 model acquisitions 27.7 dB, 1,088 samples, frequency seed within 2.36 kHz | `model/study_seed.py` |
-| cells | about 57,000 planned at 12 taps (`doc/plan.rst`, *Budgets*; first estimate 32,000, ceiling 64,000) | 56,910 synthesized (12 taps), 54,893 logic cells, 67,293 placed without fill | `signoff-05` |
+| cells | about 57,000 planned at 12 taps (`doc/plan.rst`, *Budgets*; first estimate 32,000, ceiling 64,000) | 56,910 synthesized (12 taps), 54,893 logic cells, 67,293 placed without fill | `signoff-07` |
 | utilization | 52% at the floorplan, outline frozen | 52.07% for the frozen RTL; 56.1% for the closure RTL in the same outline, 59.0% placed | `route-03` |
 | keep-out, pin sides and pitch, macro orientation, chains | as planned | all pass (`make check-floorplan`); chains of 1,588, 1,588, 1,588 and 1,586 flops shift bit for bit (`make scan-sim`) | `route-03` |
 | no unknown output after reset | four-state | none on the final netlist and the RTL (`make reset-sim`) | `route-03` |
-| equivalence | equal | placed netlist proved equal to the RTL; final netlist passes sign-off's equiv and rtl checks | `signoff-05` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.2% and 98.1%; 26 of 30 and 20 of 20 caught | `signoff-05` |
+| equivalence | equal | placed netlist proved equal to the RTL; final netlist passes sign-off's equiv and rtl checks | `signoff-07` |
+| coverage, mutants, faults | 90% lines and branches; 85% and 70% of mutants; every planted fault caught | 98.5% and 98.4%; 26 of 30 and 20 of 20 caught; 4 of 4 planted faults caught | `signoff-07` |
 
 ## Building and testing
 
@@ -105,7 +111,7 @@ layout adds and list the worst setup and hold paths.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the ECO,
 runs these scripts, writes the views and then runs the whole sign-off (about
-70 minutes with 8 threads, most of it DRC). It is not part of CI.
+80 minutes with 8 threads, most of it DRC). It is not part of CI.
 
 `python3 model/gen_cases.py` regenerates the test vectors in `tests/cases/`.
 
@@ -119,7 +125,7 @@ survive a fresh checkout.
 - `doc/floorplan.rst`: the floorplan, derived from the first synthesis, and the clock tree, routing and ECO.
 - `doc/design_review.rst`: the review findings and the test or run for each.
 - `doc/integration.rst`: how to place the block: pins, supply, clocks, resets, scan, views.
-- `doc/release.rst`: what release 1.0 holds and what stays open.
+- `doc/release.rst`: what releases 1.1 and 1.0 hold and what stays open.
 - `model/README.rst`: the reference model and its studies.
 - `tb/README.rst`: the testbench runs.
 - `runs/README.rst`: the table of runs and their records.
@@ -145,11 +151,13 @@ outline to 59% placed.
   Metal4, Metal5 and TopMetal1 cover it, so a connection to the monitor from
   above needs an opening agreed with the chip (`doc/integration.rst`,
   *Keep-out*).
-- Four mutants survive in `signoff-05`; `tb/README.rst` gives the reasoning
-  for each as equivalent at the ports.
-- The bench does not cover the walk's `SHORT` flag, the walk's upper range
-  limit, a walk step together with an underflow, or the requests during
-  `DECIDE` and `FINE` of review finding C5. The model's tests cover the upper
-  limit, the repeated handover after walk steps and an UPDATE during `FINE`.
-  No test covers `SHORT` or a START or ABORT in `DECIDE`, because the model
-  has no cycles or skid buffer.
+- Four mutants survive in `signoff-07`, as in `signoff-05`. `tb/README.rst` gives the reasoning for each survivor as
+  equivalent at the ports.
+- The bench does not run an underflow in the first handover of an
+  acquisition, a buffer that stays starved over several handovers, an UPDATE
+  of `K` during an acquisition, `FINAL_DELAY` after error 2, or a START or
+  ABORT in the decision cycle itself (`tb/README.rst`, *Not checked*).
+- The twelve bench runs take 43.1 s (`signoff-07`) of CPU time together, over the 40 s
+  that they should keep to. The ten runs of release 1.0 took 39.7 s on the
+  same machine the same morning, and 40% of the time goes to the simulation
+  model of the RTL's clock gates (`runs/function-04.rst`).
