@@ -21,7 +21,9 @@ Release 1.1 is signed off. ``make signoff`` from a clean clone of commit
 ``6bd33eb`` ended in SIGNOFF PASS with 31 checks passed and an empty pending
 list (``runs/signoff-07.rst``), among them the new faults check, which saw
 the bench fail on each of the four faults planted in copies of the RTL.
-The own scripts passed in the same run, and the views it wrote equal
+``signoff run signoff/pcec.toml --release`` on the same build passed the
+release bars too (``runs/release-02.rst``). The own scripts passed in the
+same run, and the views it wrote equal
 the committed ones. The layout figures equal those of 1.0.
 
 What 1.1 closes

@@ -30,6 +30,7 @@ release-01     9f5e4d1     release         +0.451     0          +18.3  +0.050  
 signoff-06     ef29750     whole sign-off  +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS, 1.0 bench, signoff 1.6
 function-04    6bd33eb     bench           --         --         --     --        --     --            12 runs pass on the 1.0 RTL, 45 s
 signoff-07     6bd33eb     whole sign-off  +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS, 1.1 bench, 4 faults caught
+release-02     6bd33eb     release         +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS at the release bars
 =============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
 
 Run place-05 is the flow of a CI run from a fresh clone (``make ci``, 12

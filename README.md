@@ -23,12 +23,16 @@ unit in the eastern third, and the pins spread along their edges.
 from a clean clone of commit `6bd33eb`, ended in SIGNOFF PASS with 31 checks
 passed, DRC, LVS and the planted faults among them, an empty pending list,
 and the own scripts passing (scan shift, four-state reset, clock and trunk
-reports, floorplan check). Release 1.1 is the layout of
+reports, floorplan check), and the release run `release-02` on the same
+build passed the release bars. Release 1.1 is the layout of
 release 1.0 with a stronger bench: the walk's `SHORT` flag, its upper range
 limit, walk steps next to underflows, START and ABORT in `DECIDE` and an
 UPDATE of `L` during `FINE` are now specified and tested, and every new check
-passed on the 1.0 RTL, so no functional ECO was needed. `doc/release.rst`
-describes both releases and what stays open.
+passed on the 1.0 RTL, so no functional ECO was needed. Still open are the
+bench's run time (43.1 s for the twelve runs against the 40 s they should
+keep to), five cases the bench does not run, such as an underflow in the
+first handover, and the items of release 1.0 below (*Open items*).
+`doc/release.rst` describes both releases.
 
 ## Targets and results
 
