@@ -191,6 +191,20 @@ eco: $(ECO_RESULTS)/6_final.gds
 power-sources: $(RESULTS)/6_final.gds
 	python3 flow/power_sources.py $(FINAL_DIR)/$(TOP).def signoff/$(TOP)_power.toml
 
+# Power of the workload in each window: three sign-off power runs side by
+# side, each in its own folder
+POWER_WINDOWS = whole acquisition tracking
+.PHONY: power-windows power-report $(addprefix power-window-,$(POWER_WINDOWS))
+power-windows: $(addprefix power-window-,$(POWER_WINDOWS))
+
+$(addprefix power-window-,$(POWER_WINDOWS)): power-window-%:
+	signoff run signoff/$(TOP)_window.toml -D window=$* --only bench,placement,power,goals --out build/power/$*
+
+# Power by unit, class and clock gate from those runs
+POWER_RUNS ?= $(foreach w,$(POWER_WINDOWS),$(w)=build/power/$(w))
+power-report:
+	python3 flow/power_report.py $(POWER_RUNS) --out build/power/report.rst --json build/power/report.json
+
 trunk-report: $(RESULTS)/6_final.gds
 	@mkdir -p $(REPORTS)
 	$(VIEW_ENV) DEF=$(FINAL_DIR)/$(TOP).def REPORT=$(REPORTS)/clock_trunks.rpt \
@@ -369,7 +383,8 @@ ci-flow:
 	$(MAKE) picture
 
 # Whole sign-off from a clean checkout: the flow to GDS and its ECO, the own
-# checks that sign-off does not make, then the sign-off command itself
+# checks that sign-off does not make, the sign-off command itself, and the
+# power goals of the workload's windows
 signoff:
 	$(MAKE) ci-flow
 	$(MAKE) eco
@@ -380,6 +395,8 @@ signoff:
 	$(MAKE) reset-sim
 	$(MAKE) views
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
+	$(MAKE) -j3 power-windows
+	$(MAKE) power-report
 
 clean:
 	rm -rf $(BUILD)

@@ -37,6 +37,7 @@ step model python3 model/test_model.py
 step signoff-function signoff_partial build/ci/function --only lock,design,bench,coverage,mutants
 step flow make ci-flow
 step own-checks make test-checks
+step power-report tests/power_report_test.sh build/ci/power_report
 step signoff-early signoff_partial build/ci/early --early build/pcec/results/ihp-sg13g2/pcec/base/3_place.def
 
 for name in "${failures[@]}"; do
