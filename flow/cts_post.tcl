@@ -175,6 +175,13 @@ dict for {sram_name iterms} $sram_pins {
         set source [clock_gate_above $leaf]
         if {$source eq ""} continue
         set feed [[$source findITerm CLK] getNet]
+        # climb past gates that feed this gate, up to the free-running tree
+        while {[behind_clock_gate $feed]} {
+          set source [clock_gate_above $feed]
+          if {$source eq ""} break
+          set feed [[$source findITerm CLK] getNet]
+        }
+        if {[behind_clock_gate $feed]} continue
       }
       if {[llength [$feed getITerms]] > $fanout_limit} continue
       lassign [$source getLocation] driver_x driver_y
