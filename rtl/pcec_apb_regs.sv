@@ -63,8 +63,8 @@ module pcec_apb_regs
   logic core_reset_seen;
   logic [2:0] command_ack;
   logic [2:0] command_ack_sync;
-  logic status_ack;
-  logic status_ack_sync;
+  logic [1:0] status_ack;
+  logic [1:0] status_ack_sync;
 
   pcec_sync u_core_reset_sync (
     .clk(pclk),
@@ -80,7 +80,7 @@ module pcec_apb_regs
     .q(command_ack_sync)
   );
 
-  pcec_sync u_status_ack_sync (
+  pcec_sync #(.WIDTH(2)) u_status_ack_sync (
     .clk(pclk),
     .rst_n(prst_n),
     .d(status_ack),
@@ -215,8 +215,20 @@ module pcec_apb_regs
   // Answer in the access phase from flops. The write itself lands at the end of
   // the access phase, under the decision taken in the setup phase.
   logic write_accepted;
+  logic access_clk;
 
-  always_ff @(posedge pclk or negedge prst_n) begin
+  // Clock the answer and the command registers only in a transfer or while a
+  // command is pending. The answer loads in the setup phase and clears after
+  // the access phase, a CTRL write lands in the access phase, and a command
+  // is issued only while it is pending.
+  pcec_icg u_access_gate (
+    .clk(pclk),
+    .enable(setup | pready | (command_pending != '0) | core_reset_seen | in_reset),
+    .scan_en(scan_en),
+    .gclk(access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge prst_n) begin
     if (!prst_n) begin
       pready <= 1'b0;
       pslverr <= 1'b0;
@@ -407,7 +419,7 @@ module pcec_apb_regs
   end
 
   // A core reset seen here drops every command, even one already sent.
-  always_ff @(posedge pclk or negedge prst_n) begin
+  always_ff @(posedge access_clk or negedge prst_n) begin
     if (!prst_n) begin
       command_pending <= '0;
       command_issued <= '0;
@@ -442,11 +454,13 @@ module pcec_apb_regs
   logic status_request;
   logic status_busy;
   logic status_arrived;
+  logic copy_stale;
+  logic change_seen;
   logic copy_clk;
   status_t status_hold;
   logic [1:0] event_hold;
 
-  assign status_arrived = status_busy & ~(status_ack_sync ^ status_request) & ~core_reset_seen;
+  assign status_arrived = status_busy & ~(^status_ack_sync ^ status_request) & ~core_reset_seen;
 
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
@@ -463,9 +477,11 @@ module pcec_apb_regs
     end
   end
 
+  // Copy only a snapshot that the clk side reloaded, which it flags by
+  // turning acknowledge bit 1, or the first one after a clear of the copy.
   pcec_icg u_copy_gate (
     .clk(pclk),
-    .enable(status_arrived | in_reset | core_reset_seen),
+    .enable((status_arrived & (copy_stale | (status_ack_sync[1] ^ change_seen))) | in_reset | core_reset_seen),
     .scan_en(scan_en),
     .gclk(copy_clk)
   );
@@ -479,6 +495,18 @@ module pcec_apb_regs
       status_copy <= '0;
     end else begin
       status_copy <= status_hold;
+    end
+  end
+
+  always_ff @(posedge copy_clk or negedge prst_n) begin
+    if (!prst_n) begin
+      copy_stale <= 1'b1;
+      change_seen <= 1'b0;
+    end else if (core_reset_seen) begin
+      copy_stale <= 1'b1;
+    end else begin
+      copy_stale <= 1'b0;
+      change_seen <= status_ack_sync[1];
     end
   end
 

@@ -157,6 +157,23 @@ module pcec_canceller
     end
   end
 
+  // Clock gates of reset registers stay open during reset, so they also take their reset values on clock edges.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
+  // Clock the tracking, walk and tap-energy control only while one of them is
+  // busy. The enable is formed at the end of the module.
+  logic control_enable;
+  logic control_clk;
+
+  pcec_icg u_control_gate (
+    .clk(clk),
+    .enable(control_enable),
+    .scan_en(scan_en),
+    .gclk(control_clk)
+  );
+
   // Take the cursor tap as the sum of the marked sample reads it, and apply
   // the new word with the push of the second sample after that one. The
   // word is ready 6 cycles after the tap, 2 cycles early when the cursor
@@ -170,7 +187,7 @@ module pcec_canceller
   assign track_take = track_armed && cursor_valid;
   assign step_valid = track_pending && smp_valid && track_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       track_armed <= 1'b0;
       track_pending <= 1'b0;
@@ -246,7 +263,9 @@ module pcec_canceller
     level_q <= probe_q[17:8];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The tap flags are read only behind level_valid and energy_valid, so
+  // they may hold stale values while the control clock stops.
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       level_valid <= 1'b0;
       level_first <= 1'b0;
@@ -287,7 +306,7 @@ module pcec_canceller
     energy <= $unsigned(square_i) + $unsigned(square_q);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       energy_valid <= 1'b0;
       energy_first <= 1'b0;
@@ -337,7 +356,7 @@ module pcec_canceller
   assign later_wanted = 25'(after_sum) > before_margin;
   assign earlier_wanted = 25'(before_sum) > after_margin;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       decide <= 1'b0;
     end else begin
@@ -362,7 +381,7 @@ module pcec_canceller
   assign walk_double = (walk_move && !walk_later) || double_pending;
   assign walk_status = {walk_short, walk_limit, earlier_steps, later_steps};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_armed <= 1'b0;
       walk_later <= 1'b0;
@@ -397,7 +416,7 @@ module pcec_canceller
   end
 
   // count the steps and keep the reasons for steps not taken
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_short <= 1'b0;
       walk_limit <= 1'b0;
@@ -431,7 +450,7 @@ module pcec_canceller
 
   assign walk_take = walk_take_pending && cursor_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_take_pending <= 1'b0;
       walk_reference <= 1'b0;
@@ -447,6 +466,14 @@ module pcec_canceller
       end
     end
   end
+
+  // enable on a seed, a tracking step under way, a tap scan in the energy
+  // pipeline, or a walk decision, move or reference take
+  assign control_enable = seed_load
+                          || track_sample || track_armed || track_pending || (track_stage != '0) || !track_seen
+                          || energy_take || level_valid || energy_valid || decide
+                          || walk_point || walk_armed || hold_pending || double_pending || walk_second
+                          || walk_take_pending || walk_reference || in_reset;
 
   // hold the cursor tap and the reference
   logic cursor_clk;

@@ -16,7 +16,7 @@ module pcec_cdc
   output logic cmd_start,
   output logic cmd_abort,
   input  logic status_request,
-  output logic status_ack,
+  output logic [1:0] status_ack,
   input  status_t core_status,
   input  logic event_track,
   input  logic event_error,
@@ -67,9 +67,24 @@ module pcec_cdc
     .q(status_sync)
   );
 
+  // Clock the command and event registers only while a command, an event or
+  // the reset echo moves. The synchronizers stay on the free-running clock.
+  logic [2:0] command_seen;
+  logic [1:0] event_pending;
+  logic status_take;
+  logic command_clk;
+
+  pcec_icg u_command_gate (
+    .clk(clk),
+    .enable((command_sync != command_seen) | (command_seen != command_ack) | cmd_start | cmd_abort | event_track | event_error
+            | (status_take & (event_pending != '0)) | reset_echo | in_reset),
+    .scan_en(scan_en),
+    .gclk(command_clk)
+  );
+
   // The flag stays set after rst_n until the APB side has echoed it, so that requests
   // pending before the reset are cleared there before this side takes any.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       core_reset_flag <= 1'b1;
     end else if (reset_echo) begin
@@ -86,12 +101,11 @@ module pcec_cdc
   assign absorb = ~apb_active & ~core_reset_flag;
 
   // Commands wait one stage more than presetn does, so that a presetn right behind a request stops it.
-  logic [2:0] command_seen;
   logic [2:0] command_take;
 
   assign command_take = {3{link_up}} & (command_seen ^ command_ack);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_seen <= '0;
       command_ack <= '0;
@@ -125,28 +139,42 @@ module pcec_cdc
     end
   end
 
-  // status snapshot
-  logic status_take;
+  // Each status request turns exactly one acknowledge bit, so the pair
+  // crosses like a Gray count. Bit 1 turns when the holding register takes a
+  // new value, and bit 0 when it keeps its value or nothing is taken.
+  logic status_due;
+  logic status_turn;
+  logic hold_stale;
+  logic hold_load;
   logic status_clk;
-  logic [1:0] event_pending;
 
-  assign status_take = link_up & (status_sync ^ status_ack);
+  assign status_due = status_sync ^ (^status_ack);
+  assign status_take = link_up & status_due;
+  assign status_turn = (link_up | absorb) & status_due;
+  assign hold_load = status_take & (hold_stale | (core_status != status_hold) | (event_pending != event_hold));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_ack <= 1'b0;
+      status_ack <= '0;
+    end else begin
+      status_ack[1] <= status_ack[1] ^ hold_load;
+      status_ack[0] <= status_ack[0] ^ (status_turn & ~hold_load);
+    end
+  end
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
       event_pending <= '0;
     end else begin
-      if (link_up | absorb) begin
-        status_ack <= status_sync;
-      end
       event_pending <= (event_pending & ~{2{status_take}}) | {event_error, event_track};
     end
   end
 
+  // Load the snapshot only when it changes, so that its clock stays off in
+  // steady operation.
   pcec_icg u_status_gate (
     .clk(clk),
-    .enable(status_take),
+    .enable(hold_load),
     .scan_en(scan_en),
     .gclk(status_clk)
   );
@@ -157,11 +185,14 @@ module pcec_cdc
   end
 
   // The event bits are reset by rst_n, because that reset can fake an acknowledge that would deliver them twice.
+  // hold_stale forces the first load after rst_n, before which the holding register may be unknown.
   always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       event_hold <= '0;
+      hold_stale <= 1'b1;
     end else begin
       event_hold <= event_pending;
+      hold_stale <= 1'b0;
     end
   end
 

@@ -93,6 +93,7 @@ module pcec_sequencer
   logic start_pending;
   logic abort_pending;
   logic [3:0] error_code;
+  logic mag_valid;
 
   // Clock gates stay open during reset, so gated registers also take their reset values on clock edges.
   logic in_reset;
@@ -100,20 +101,24 @@ module pcec_sequencer
   assign in_reset = ~rst_n;
 
   // state decode
+  logic in_idle;
   logic in_fill;
   logic in_coarse;
   logic in_fine;
   logic in_decide;
   logic in_handover;
   logic in_track;
+  logic in_error;
   logic running;
 
+  assign in_idle = state == STATE_IDLE[2:0];
   assign in_fill = state == STATE_FILL[2:0];
   assign in_coarse = state == STATE_COARSE[2:0];
   assign in_fine = state == STATE_FINE[2:0];
   assign in_decide = state == STATE_DECIDE[2:0];
   assign in_handover = state == STATE_HANDOVER[2:0];
   assign in_track = state == STATE_TRACK[2:0];
+  assign in_error = state == STATE_ERROR[2:0];
   assign running = request_phase == REQUEST_NONE;
 
   // commands, taken between requests
@@ -249,7 +254,25 @@ module pcec_sequencer
   logic [7:0] decide_samples;
   logic handover_due;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Stop the control and readout registers in IDLE, TRACK and ERROR while no
+  // command, underflow, strobe, count or readout is due. step_count and mag
+  // then stop as well. Nothing sees that, because every step that reads
+  // step_count clears it on entry and mag is read only with mag_valid.
+  logic quiet;
+  logic control_clk;
+
+  assign quiet = running & (in_idle | in_track | in_error);
+
+  pcec_icg u_control_gate (
+    .clk(clk),
+    .enable(~quiet | cmd_start | cmd_abort | start_pending | abort_pending | track_underflow | event_track | event_error
+            | dly_valid | (sample_index != 3'd7) | (decide_samples != 8'hff) | fine_last | corr_rd_req | mag_valid
+            | in_reset),
+    .scan_en(scan_en),
+    .gclk(control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       decide_samples <= '0;
     end else if (fine_last) begin
@@ -274,12 +297,11 @@ module pcec_sequencer
 
   // step sequencing
   logic readout_done;
-  logic mag_valid;
   logic [6:0] mag_tau;
 
   assign readout_done = mag_valid & mag_tau == 7'd127;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE[2:0];
       request_phase <= REQUEST_NONE;
@@ -480,7 +502,7 @@ module pcec_sequencer
   end
 
   // received samples since the request, and the handover fill
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_index <= '0;
       fill_count <= '0;
@@ -615,7 +637,7 @@ module pcec_sequencer
   end
 
   // fine readout requests
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       corr_rd_req <= 1'b0;
       corr_rd_tau <= '0;
@@ -644,7 +666,7 @@ module pcec_sequencer
   assign larger = abs_i >= abs_q ? abs_i : abs_q;
   assign smaller_half = abs_i >= abs_q ? abs_q[15:1] : abs_i[15:1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       mag_valid <= 1'b0;
       mag <= '0;
@@ -693,7 +715,7 @@ module pcec_sequencer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       mag_tau <= '0;
       plus_wanted <= 1'b0;
