@@ -68,6 +68,9 @@ module pcec_corr (
     return fine_mode ? entry[4:3] : 2'(entry >> shift);
   endfunction
 
+  // unit clock, gated while the correlator rests
+  logic unit_clk;
+
   // count frames, samples and passes
   logic start;
   logic wr_pending;
@@ -119,7 +122,7 @@ module pcec_corr (
   assign fine_last = start_run & start_final & fine;
 
   pcec_icg u_icg_count (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(count_enable),
     .scan_en(scan_en),
     .gclk(count_clk)
@@ -177,7 +180,7 @@ module pcec_corr (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_pending <= 1'b0;
     end else begin
@@ -191,7 +194,7 @@ module pcec_corr (
   logic [15:0] rep_data;
 
   pcec_icg u_icg_operand (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(start),
     .scan_en(scan_en),
     .gclk(operand_clk)
@@ -231,7 +234,7 @@ module pcec_corr (
   assign next_last_column = next_column == column_mask;
   assign next_rotation = raw_rd ? 2'd0 : entry_bank(next_entry, fine, block_log2);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       gen_active <= 1'b0;
     end else begin
@@ -240,7 +243,7 @@ module pcec_corr (
   end
 
   pcec_icg u_icg_generate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(next_valid),
     .scan_en(scan_en),
     .gclk(generate_clk)
@@ -267,7 +270,7 @@ module pcec_corr (
   logic [5:0][8:0] address;
   logic [3:0][8:0] bank_rd_addr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
     end else if (clear) begin
@@ -277,7 +280,7 @@ module pcec_corr (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     rotation <= {rotation[1:0], next_rotation};
     bypass <= {bypass[1:0], next_column == 9'd0 && next_pass == 2'd0 && !raw_rd};
     head <= {head[4:0], next_column == 9'd0};
@@ -291,7 +294,7 @@ module pcec_corr (
   // reads its bank one row lower. The rows form a ring of eight in addresses
   // 0 to 63. A seed read takes the raw received sample from banks 0 and 1 and
   // the raw replica sample from banks 2 and 3.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       if (raw_rd) begin
         bank_rd_addr[bank] <= bank < 2 ? raw_rd_rx_addr : raw_rd_rep_addr;
@@ -306,7 +309,7 @@ module pcec_corr (
   // pipe the seed reads past the lanes, which they leave alone
   logic [2:0] raw_stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       raw_stage <= '0;
     end else begin
@@ -333,7 +336,7 @@ module pcec_corr (
   assign raw_wr_addr = hist[8:0] + raw_offset;
   assign raw_wr_start = start & fine & (raw_wr_addr[8:6] != 3'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_wr_en <= '0;
       raw_writing <= 1'b0;
@@ -345,7 +348,7 @@ module pcec_corr (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (start & fine) begin
       bank_wr_addr <= raw_wr_addr;
     end else if (fine) begin
@@ -418,7 +421,7 @@ module pcec_corr (
   logic [15:0] lane3_replica;
 
   pcec_rotator u_rotator (
-    .clk(clk),
+    .clk(unit_clk),
     .scan_en(scan_en),
     .capture(valid[1] | raw_stage[1]),
     .bank0_data(bank0_data),
@@ -447,7 +450,7 @@ module pcec_corr (
   logic [15:0] received;
 
   pcec_icg u_icg_received (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(valid[2] & head[2]),
     .scan_en(scan_en),
     .gclk(received_clk)
@@ -468,7 +471,7 @@ module pcec_corr (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_rd_en <= '0;
     end else if (rd_req) begin
@@ -478,7 +481,7 @@ module pcec_corr (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     acc_rd_addr <= rd_req ? {4'd0, rd_tau[6:5], rd_tau[2:0]} : address[1];
   end
 
@@ -499,7 +502,7 @@ module pcec_corr (
   // register the product shift of the stage and its dither mask
   assign pshift_next = fine ? fine_pshift : coarse_pshift;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pshift <= '0;
       dither_mask <= '0;
@@ -512,7 +515,8 @@ module pcec_corr (
   pcec_lane #(
     .SEED(32'h1D872B41)
   ) u_lane0 (
-    .clk(clk),
+    .clk(unit_clk),
+    .ram_clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .seed(clear),
@@ -535,7 +539,8 @@ module pcec_corr (
   pcec_lane #(
     .SEED(32'h1D872B42)
   ) u_lane1 (
-    .clk(clk),
+    .clk(unit_clk),
+    .ram_clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .seed(clear),
@@ -558,7 +563,8 @@ module pcec_corr (
   pcec_lane #(
     .SEED(32'h1D872B43)
   ) u_lane2 (
-    .clk(clk),
+    .clk(unit_clk),
+    .ram_clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .seed(clear),
@@ -581,7 +587,8 @@ module pcec_corr (
   pcec_lane #(
     .SEED(32'h1D872B44)
   ) u_lane3 (
-    .clk(clk),
+    .clk(unit_clk),
+    .ram_clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .seed(clear),
@@ -603,7 +610,7 @@ module pcec_corr (
 
   // track the coarse peak
   pcec_peak u_peak (
-    .clk(clk),
+    .clk(unit_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .clear(clear),
@@ -623,7 +630,7 @@ module pcec_corr (
   );
 
   // flag completion and saturation
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       fine_done <= 1'b0;
       saturated <= 1'b0;
@@ -642,7 +649,7 @@ module pcec_corr (
   logic rd_clk;
   logic [31:0] rd_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_stage <= '0;
       rd_valid <= 1'b0;
@@ -652,7 +659,7 @@ module pcec_corr (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     rd_lane <= {rd_lane[2:1], rd_tau[4:3]};
   end
 
@@ -666,7 +673,7 @@ module pcec_corr (
   end
 
   pcec_icg u_icg_read (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(rd_stage[3]),
     .scan_en(scan_en),
     .gclk(rd_clk)
@@ -681,5 +688,34 @@ module pcec_corr (
       rd_q <= rd_word[15:0];
     end
   end
+
+  // Gate the whole correlator while it rests: no CLEAR, step, seed read or
+  // readout, no step, read or write flag set, and two cycles since, which
+  // clear the flags behind them (fine_done, rd_valid, the lanes' read and
+  // saturation flags and the peak flags). No register of the unit changes
+  // then. Step tags, SRAM addresses and the product shift keep their last
+  // values, which are read only behind a valid bit loaded with them.
+  logic active;
+  logic [1:0] linger;
+  logic busy;
+
+  assign active = clear | start | raw_rd | rd_req | wr_pending | gen_active | (|valid) | (|raw_stage)
+    | (|rd_stage) | (|bank_wr_en) | raw_writing | (|acc_rd_en);
+  assign busy = active | (|linger);
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      linger <= '0;
+    end else begin
+      linger <= {linger[0], active};
+    end
+  end
+
+  pcec_icg u_icg_unit (
+    .clk(clk),
+    .enable(busy),
+    .scan_en(scan_en),
+    .gclk(unit_clk)
+  );
 
 endmodule

@@ -21,6 +21,9 @@ module pcec_feature (
   output logic [7:0] feat_q
 );
 
+  // unit clock, gated while the extractor rests
+  logic unit_clk;
+
   // track the sample steps and the frame position
   logic [8:1] step;
   logic [11:7] tail;
@@ -37,7 +40,7 @@ module pcec_feature (
   assign count_mask = 6'((7'd2 << frame_log2) - 7'd1);
   assign count_last = (count & count_mask) == count_mask;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
       tail <= '0;
@@ -85,7 +88,7 @@ module pcec_feature (
   logic signed [11:0] last_q;
 
   pcec_icg u_icg_sample (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(in_valid),
     .scan_en(scan_en),
     .gclk(sample_clk)
@@ -115,7 +118,7 @@ module pcec_feature (
   assign product = factor_a * factor_b;
 
   pcec_icg u_icg_lag (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(lag_enable),
     .scan_en(scan_en),
     .gclk(lag_clk)
@@ -159,7 +162,7 @@ module pcec_feature (
   logic diff_mean_clk;
 
   pcec_icg u_icg_diff_mean (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(clear | post_enable),
     .scan_en(scan_en),
     .gclk(diff_mean_clk)
@@ -176,7 +179,7 @@ module pcec_feature (
   end
 
   pcec_icg u_icg_post (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(post_enable),
     .scan_en(scan_en),
     .gclk(post_clk)
@@ -210,21 +213,21 @@ module pcec_feature (
   assign integ3_base = frame_first ? 36'd0 : integ3_head;
 
   pcec_icg u_icg_integ1 (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(step[4] | step[6]),
     .scan_en(scan_en),
     .gclk(integ1_clk)
   );
 
   pcec_icg u_icg_integ2 (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(step[5] | step[7]),
     .scan_en(scan_en),
     .gclk(integ2_clk)
   );
 
   pcec_icg u_icg_integ3 (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(step[6] | step[8]),
     .scan_en(scan_en),
     .gclk(integ3_clk)
@@ -259,14 +262,14 @@ module pcec_feature (
   logic signed [9:0] scaled;
 
   pcec_icg u_icg_comb1 (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(tail[7] | tail[9]),
     .scan_en(scan_en),
     .gclk(comb1_clk)
   );
 
   pcec_icg u_icg_comb2 (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(tail[8] | tail[10]),
     .scan_en(scan_en),
     .gclk(comb2_clk)
@@ -302,7 +305,7 @@ module pcec_feature (
 
   // update the running mean of I, then Q
   pcec_icg u_icg_mean (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(clear | tail[8] | tail[10]),
     .scan_en(scan_en),
     .gclk(mean_clk)
@@ -320,7 +323,7 @@ module pcec_feature (
 
   // form the next frame's base one cycle after each mean update
   pcec_icg u_icg_base (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(clear | tail[9] | tail[11]),
     .scan_en(scan_en),
     .gclk(base_clk)
@@ -343,7 +346,7 @@ module pcec_feature (
   assign scaled_half = (11'(scaled) + 11'sd1) >>> 1;
 
   pcec_icg u_icg_feat (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(tail[9] | tail[11]),
     .scan_en(scan_en),
     .gclk(feat_clk)
@@ -353,6 +356,19 @@ module pcec_feature (
     feat_i <= feat_q;
     feat_q <= sat8_11(scaled_half);
   end
+
+  // Gate the whole extractor while it rests: no CLEAR or sample, and the
+  // step, tail and valid flags all low. No register of the unit changes then.
+  logic busy;
+
+  assign busy = clear | in_valid | (|step) | (|tail) | diff_valid | feat_valid;
+
+  pcec_icg u_icg_unit (
+    .clk(clk),
+    .enable(busy),
+    .scan_en(scan_en),
+    .gclk(unit_clk)
+  );
 
   // clamp to a signed width
   function automatic logic [7:0] sat8_18(input logic signed [17:0] value);

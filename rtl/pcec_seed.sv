@@ -48,6 +48,9 @@ module pcec_seed
 
   assign in_reset = ~rst_n;
 
+  // unit clock, gated while the seed rests
+  logic unit_clk;
+
   // issue one read a sample, every 2 cycles, or 3 in the last block
   logic reading;
   logic [8:0] sample;
@@ -61,7 +64,7 @@ module pcec_seed
   assign raw_rd_rx_addr = sample + WINDOW_BASE;
   assign raw_rd_rep_addr = sample + WINDOW_BASE - {2'd0, tau};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
       sample <= '0;
@@ -94,7 +97,7 @@ module pcec_seed
   logic rx_before;
   logic rep_before;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       short_pass <= 1'b0;
       window_start <= '0;
@@ -120,7 +123,7 @@ module pcec_seed
   logic [3:0] op_rx_zero;
   logic [3:0] op_rep_zero;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid <= '0;
     end else if (stop) begin
@@ -130,7 +133,7 @@ module pcec_seed
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     op_beat <= {op_beat[2:0], beat};
     op_first <= {op_first[2:0], sample[5:0] == 6'd0};
     op_last <= {op_last[2:0], sample[5:0] == 6'h3f};
@@ -202,7 +205,7 @@ module pcec_seed
   logic product_final;
 
   pcec_icg u_product_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(op_valid[3] | advance_multiply | in_reset),
     .scan_en(scan_en),
     .gclk(product_clk)
@@ -218,7 +221,7 @@ module pcec_seed
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
@@ -226,7 +229,7 @@ module pcec_seed
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     product_beat <= op_beat[3];
     product_first <= op_first[3];
     product_last <= op_last[3];
@@ -242,7 +245,7 @@ module pcec_seed
   logic power_done;
 
   pcec_icg u_acc_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(product_valid | in_reset),
     .scan_en(scan_en),
     .gclk(acc_clk)
@@ -264,7 +267,7 @@ module pcec_seed
 
   // A block is complete once its last imaginary part is in; the last block
   // waits for its power as well.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_done <= 1'b0;
       power_done <= 1'b0;
@@ -293,7 +296,7 @@ module pcec_seed
   assign advance_multiply = tail == TAIL_ADVANCE & vectors_done;
 
   pcec_cordic u_cordic (
-    .clk(clk),
+    .clk(unit_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .start(cordic_start),
@@ -307,7 +310,7 @@ module pcec_seed
     .out_y(cordic_y)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       cordic_was_busy <= 1'b0;
     end else begin
@@ -329,7 +332,7 @@ module pcec_seed
   assign angle_step = signed'(cordic_angle - last_angle);
 
   pcec_icg u_angle_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(start | angle_update | in_reset),
     .scan_en(scan_en),
     .gclk(angle_clk)
@@ -357,7 +360,7 @@ module pcec_seed
   logic [25:0] divisor;
 
   pcec_icg u_divisor_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(power_done | in_reset),
     .scan_en(scan_en),
     .gclk(divisor_clk)
@@ -398,7 +401,7 @@ module pcec_seed
   assign quotient_signed = quotient_negative ? -signed'({1'b0, quotient_size}) : signed'({1'b0, quotient_size});
 
   pcec_icg u_divide_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(dividing | in_reset),
     .scan_en(scan_en),
     .gclk(divide_clk)
@@ -433,7 +436,7 @@ module pcec_seed
   assign quotient_store = dividing & divide_count == 5'd18;
 
   pcec_icg u_quotient_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(quotient_store | in_reset),
     .scan_en(scan_en),
     .gclk(quotient_clk)
@@ -452,7 +455,7 @@ module pcec_seed
 
   // Step through the division, the advance and the turn. The turn has a flop
   // of its own, because it selects the CORDIC's input on a path that is short of time.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       tail <= TAIL_IDLE;
       divide_count <= '0;
@@ -505,7 +508,7 @@ module pcec_seed
   assign result_store = tail == TAIL_ROTATE & cordic_done;
 
   pcec_icg u_result_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(result_store | in_reset),
     .scan_en(scan_en),
     .gclk(result_clk)
@@ -523,7 +526,7 @@ module pcec_seed
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b0;
     end else if (start) begin
@@ -532,6 +535,22 @@ module pcec_seed
       ready <= 1'b1;
     end
   end
+
+  // Gate the whole seed unit while it rests: no START, no read, empty tag and
+  // product pipelines, the CORDIC idle and the tail steps idle. No register
+  // of the unit changes then, not even on a STOP. The tag stages keep their
+  // last values, which are read only behind a valid bit loaded with them.
+  logic busy;
+
+  assign busy = start | reading | (|op_valid) | product_valid | block_done | power_done
+    | cordic_busy | cordic_was_busy | cordic_turn | (tail != TAIL_IDLE) | in_reset;
+
+  pcec_icg u_unit_gate (
+    .clk(clk),
+    .enable(busy),
+    .scan_en(scan_en),
+    .gclk(unit_clk)
+  );
 
   // clamp to 18 bits
   function automatic logic [17:0] sat18_30(input logic signed [29:0] value);
