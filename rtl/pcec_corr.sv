@@ -375,7 +375,7 @@ module pcec_corr (
   logic [15:0] bank3_data;
 
   pcec_rep_ram u_bank0 (
-    .clk(clk),
+    .clk(unit_clk),
     .rd_en(valid[0] | raw_stage[0]),
     .rd_addr(bank_rd_addr[0]),
     .rd_data(bank0_data),
@@ -385,7 +385,7 @@ module pcec_corr (
   );
 
   pcec_rep_ram u_bank1 (
-    .clk(clk),
+    .clk(unit_clk),
     .rd_en(valid[0] | raw_stage[0]),
     .rd_addr(bank_rd_addr[1]),
     .rd_data(bank1_data),
@@ -395,7 +395,7 @@ module pcec_corr (
   );
 
   pcec_rep_ram u_bank2 (
-    .clk(clk),
+    .clk(unit_clk),
     .rd_en(valid[0] | raw_stage[0]),
     .rd_addr(bank_rd_addr[2]),
     .rd_data(bank2_data),
@@ -405,7 +405,7 @@ module pcec_corr (
   );
 
   pcec_rep_ram u_bank3 (
-    .clk(clk),
+    .clk(unit_clk),
     .rd_en(valid[0] | raw_stage[0]),
     .rd_addr(bank_rd_addr[3]),
     .rd_data(bank3_data),
@@ -516,7 +516,6 @@ module pcec_corr (
     .SEED(32'h1D872B41)
   ) u_lane0 (
     .clk(unit_clk),
-    .ram_clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .seed(clear),
@@ -540,7 +539,6 @@ module pcec_corr (
     .SEED(32'h1D872B42)
   ) u_lane1 (
     .clk(unit_clk),
-    .ram_clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .seed(clear),
@@ -564,7 +562,6 @@ module pcec_corr (
     .SEED(32'h1D872B43)
   ) u_lane2 (
     .clk(unit_clk),
-    .ram_clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .seed(clear),
@@ -588,7 +585,6 @@ module pcec_corr (
     .SEED(32'h1D872B44)
   ) u_lane3 (
     .clk(unit_clk),
-    .ram_clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .seed(clear),
@@ -694,7 +690,9 @@ module pcec_corr (
   // clear the flags behind them (fine_done, rd_valid, the lanes' read and
   // saturation flags and the peak flags). No register of the unit changes
   // then. Step tags, SRAM addresses and the product shift keep their last
-  // values, which are read only behind a valid bit loaded with them.
+  // values, which are read only behind a valid bit loaded with them. The
+  // SRAMs take this clock too, since every read and write enable of theirs
+  // (valid, raw_stage, bank_wr_en, acc_rd_en) is a term of active.
   logic active;
   logic [1:0] linger;
   logic busy;

@@ -4,7 +4,6 @@ module pcec_lane #(
   parameter logic [31:0] SEED = 32'h1D872B41
 ) (
   input  logic clk,
-  input  logic ram_clk,
   input  logic rst_n,
   input  logic scan_en,
   input  logic seed,
@@ -24,13 +23,12 @@ module pcec_lane #(
   output logic [15:0] magnitude
 );
 
-  // Keep the sums in the accumulator SRAM. The SRAM takes the free-running
-  // ram_clk, as every SRAM of the block does, while clk may be gated.
+  // keep the sums in the accumulator SRAM
   logic [31:0] acc_rd_data;
   logic [31:0] acc_wr_data;
 
   pcec_acc_ram u_acc (
-    .clk(ram_clk),
+    .clk(clk),
     .rd_en(acc_rd_en),
     .rd_addr(acc_rd_addr),
     .rd_data(acc_rd_data),
