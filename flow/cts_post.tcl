@@ -34,27 +34,6 @@ proc net_driver {net} {
   return ""
 }
 
-# Return 1 if a clock gate drives the net through buffers. An SRAM must never
-# hang on such a leaf: its reads and writes would then stop with the gate.
-proc behind_clock_gate {net} {
-  for {set level 0} {$level < 64} {incr level} {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      return 0
-    }
-    set master [[$driver getInst] getMaster]
-    if {[$master findMTerm GATE] ne "NULL"} {
-      return 1
-    }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return 0
-    }
-    set net [$input getNet]
-  }
-  return 1
-}
-
 # Return the registers that a net reaches through buffers and inverters,
 # towards its loads or towards its driver
 proc register_neighbours {net downstream {depth 0}} {
@@ -107,29 +86,46 @@ proc clock_gate_above {net} {
   return ""
 }
 
-# Group the SRAM clock pins by SRAM
+# Return the name of a clock gate, or "" for none
+proc gate_name {gate} {
+  if {$gate eq ""} {
+    return ""
+  }
+  return [$gate getName]
+}
+
+# Group the SRAM clock pins by SRAM, with the gate that clocks each
 set fanout_limit 8
 set sram_reach 150.0
 set sram_pins {}
 foreach entry $::sram_clock_pins {
-  lassign $entry iterm clock
+  lassign $entry iterm clock net_name
   dict lappend sram_pins [[$iterm getInst] getName] $iterm
   dict set sram_clocks [[$iterm getInst] getName] $clock
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 932 "clock net $net_name of [[$iterm getInst] getName] is gone after the tree"
+  }
+  dict set sram_gates [[$iterm getInst] getName] [gate_name [clock_gate_above $net]]
 }
 
 # Give each SRAM a leaf buffer of its own beside its pins, a copy of the
 # leaf buffer of the nearest registers that take its read data or drive its
 # inputs (within 150 um, else of the nearest leaf), fed from the same parent
 # net. The SRAM is then clocked at the level of those flops, and the leaves
-# keep their fanout. Where those registers sit behind a clock gate, a second
-# copy beside the gate feeds the buffer from the gate's clock input, so that
-# the SRAM runs free of the gate about one stage ahead of them. Without it the
-# accumulators, whose registers are all gated, took a free leaf 270 to 650 um
-# away, were clocked late and needed two delay cells on most inputs.
+# keep their fanout. Where those registers sit behind a clock gate that the
+# SRAM's own clock does not pass, a second copy beside that gate feeds the
+# buffer from the gate's clock input, so that the SRAM runs free of the gate
+# about one stage ahead of them. Without it the accumulators, whose registers
+# are all gated, took a free leaf 270 to 650 um away, were clocked late and
+# needed two delay cells on most inputs. An SRAM never hangs below a gate that
+# its own clock does not pass, since its reads and writes would then stop
+# with that gate.
 set index 0
 dict for {sram_name iterms} $sram_pins {
   set sram [$block findInst $sram_name]
   set clock [dict get $sram_clocks $sram_name]
+  set sram_gate [dict get $sram_gates $sram_name]
   set x 0
   set y 0
   foreach iterm $iterms {
@@ -169,19 +165,19 @@ dict for {sram_name iterms} $sram_pins {
       set feed [$input getNet]
       set source [$driver getInst]
       set gated 0
-      if {[behind_clock_gate $leaf]} {
+      if {[gate_name [clock_gate_above $leaf]] ne $sram_gate} {
         set gated 1
         if {$pass ne "own"} continue
         set source [clock_gate_above $leaf]
         if {$source eq ""} continue
         set feed [[$source findITerm CLK] getNet]
-        # climb past gates that feed this gate, up to the free-running tree
-        while {[behind_clock_gate $feed]} {
+        # climb past gates inside the SRAM's own clock, up to that clock
+        while {[gate_name [clock_gate_above $feed]] ne $sram_gate} {
           set source [clock_gate_above $feed]
           if {$source eq ""} break
           set feed [[$source findITerm CLK] getNet]
         }
-        if {[behind_clock_gate $feed]} continue
+        if {$source eq ""} continue
       }
       if {[llength [$feed getITerms]] > $fanout_limit} continue
       lassign [$source getLocation] driver_x driver_y

@@ -10,7 +10,7 @@ foreach pin [all_registers -clock_pins] {
   set inst [$block findInst [get_full_name [$pin instance]]]
   if {![[$inst getMaster] isBlock]} continue
   set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-  lappend ::sram_clock_pins [list $iterm [get_full_name [lindex [get_property $pin clocks] 0]]]
+  lappend ::sram_clock_pins [list $iterm [get_full_name [lindex [get_property $pin clocks] 0]] [[$iterm getNet] getName]]
   $iterm disconnect
 }
 puts "SRAM clock pins taken off the clock nets: [llength $::sram_clock_pins]"

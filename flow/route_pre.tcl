@@ -6,7 +6,12 @@ source [file join [file dirname [info script]] clock_nets.tcl]
 # size spends most of its time on Metal2 and Metal3
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Leave TopMetal1 whole. Between the stripes of the SRAMs' grid a gcell edge
+# holds two tracks, which a cut of 0.15 rounds down to one, and the upright
+# crossings of the SRAMs then overflowed on three edges with tracks still free.
+set_global_routing_layer_adjustment TopMetal1 0
 
 # Route signals on Metal2 to TopMetal1 and the clock trunks on Metal4 and
 # Metal5, which also cross the SRAMs and the keep-out
