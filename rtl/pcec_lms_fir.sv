@@ -83,27 +83,29 @@ module pcec_lms_fir
   // Count pushes as they are issued and as they land in the line. The push
   // count taken with a sample then gives the offset of x(n) in the line at
   // any later cycle, wherever the pushes fall.
+  localparam int SLOT_BITS = $clog2(LINE_DEPTH);
+
+  logic push_clk;
+  logic line_clk;
   logic [2:0] push_count;
   logic [2:0] land_count;
+  logic [SLOT_BITS-1:0] newest;
+  logic [SLOT_BITS-1:0] next_slot;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pcec_icg u_push_gate (
+    .clk(clk),
+    .enable(line_push),
+    .scan_en(scan_en),
+    .gclk(push_clk)
+  );
+
+  always_ff @(posedge push_clk or negedge rst_n) begin
     if (!rst_n) begin
       push_count <= '0;
-      land_count <= '0;
     end else begin
-      if (line_push) begin
-        push_count <= push_count + 3'd1;
-      end
-      if (x_valid) begin
-        land_count <= land_count + 3'd1;
-      end
+      push_count <= push_count + 3'd1;
     end
   end
-
-  // shift the delay line
-  logic line_clk;
-  sample_t line_i [LINE_DEPTH];
-  sample_t line_q [LINE_DEPTH];
 
   pcec_icg u_line_gate (
     .clk(clk),
@@ -112,13 +114,45 @@ module pcec_lms_fir
     .gclk(line_clk)
   );
 
-  always_ff @(posedge line_clk) begin
-    line_i[0] <= x_i;
-    line_q[0] <= x_q;
-    for (int p = 1; p < LINE_DEPTH; p++) begin
-      line_i[p] <= line_i[p-1];
-      line_q[p] <= line_q[p-1];
+  assign next_slot = (newest == SLOT_BITS'(LINE_DEPTH - 1)) ? '0 : newest + SLOT_BITS'(1);
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      land_count <= '0;
+      newest <= '0;
+    end else begin
+      land_count <= land_count + 3'd1;
+      newest <= next_slot;
     end
+  end
+
+  // Keep the line as a ring of slots, so that a sample is written once and
+  // stays in its slot. The slot written p landings ago holds what a shift
+  // register would hold at position p.
+  sample_t line_i [LINE_DEPTH];
+  sample_t line_q [LINE_DEPTH];
+  logic [SLOT_BITS-1:0] slot_age [LINE_DEPTH];
+
+  for (genvar s = 0; s < LINE_DEPTH; s++) begin : g_slot
+    logic slot_clk;
+    sample_t value_i;
+    sample_t value_q;
+
+    pcec_icg u_slot_gate (
+      .clk(clk),
+      .enable(x_valid && (next_slot == SLOT_BITS'(s))),
+      .scan_en(scan_en),
+      .gclk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      value_i <= x_i;
+      value_q <= x_q;
+    end
+
+    assign line_i[s] = value_i;
+    assign line_q[s] = value_q;
+    assign slot_age[s] = (newest >= SLOT_BITS'(s)) ? newest - SLOT_BITS'(s) : newest + SLOT_BITS'(LINE_DEPTH - s);
   end
 
   // take the seeds, to be written one group a cycle
@@ -159,16 +193,32 @@ module pcec_lms_fir
     seed_second_q <= 18'(seed_product_q >>> 3);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge seed_clk or negedge rst_n) begin
     if (!rst_n) begin
       seed_cursor_q <= '0;
+    end else begin
+      seed_cursor_q <= seed_cursor;
+    end
+  end
+
+  // count the seed writes
+  logic seed_step_clk;
+
+  pcec_icg u_seed_step_gate (
+    .clk(clk),
+    .enable(seed_load || seed_run),
+    .scan_en(scan_en),
+    .gclk(seed_step_clk)
+  );
+
+  always_ff @(posedge seed_step_clk or negedge rst_n) begin
+    if (!rst_n) begin
       seed_run <= 1'b0;
       seed_group <= '0;
     end else if (seed_load) begin
-      seed_cursor_q <= seed_cursor;
       seed_run <= 1'b1;
       seed_group <= FIRST_GROUP;
-    end else if (seed_run) begin
+    end else begin
       seed_run <= seed_group != '0;
       seed_group <= seed_group - GROUP_BITS'(1);
     end
@@ -200,31 +250,45 @@ module pcec_lms_fir
   assign m_update = smp_valid ? update_due && !seed_load : m_update_q;
   assign m_walk = smp_valid ? walk_request : m_walk_q;
 
-  // A cancelled sample leaves its update due, and the next sample's sum
-  // carries it. seed_load drops it.
+  // The group count stops at zero rather than wrapping, so that the group
+  // selects downstream hold between samples and the tap and sample muxes
+  // stay quiet.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_run <= 1'b0;
       m_group_q <= '0;
+    end else if (m_active) begin
+      m_run <= m_group != '0;
+      if (m_group != '0) begin
+        m_group_q <= m_group - GROUP_BITS'(1);
+      end
+    end
+  end
+
+  // A cancelled sample leaves its update due, and the next sample's sum
+  // carries it. seed_load drops it.
+  logic pass_clk;
+
+  pcec_icg u_pass_gate (
+    .clk(clk),
+    .enable(smp_valid || seed_load),
+    .scan_en(scan_en),
+    .gclk(pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
       m_base_q <= '0;
       m_cancel_q <= 1'b0;
       m_update_q <= 1'b0;
       m_walk_q <= 1'b0;
       update_due <= 1'b0;
     end else begin
-      if (m_active) begin
-        m_run <= m_group != '0;
-        m_group_q <= m_group - GROUP_BITS'(1);
-        m_base_q <= m_base;
-        m_cancel_q <= m_cancel;
-        m_update_q <= m_update && !seed_load;
-        m_walk_q <= m_walk;
-      end
-      if (seed_load) begin
-        update_due <= 1'b0;
-      end else if (smp_valid) begin
-        update_due <= cancel_on;
-      end
+      m_base_q <= m_base;
+      m_cancel_q <= m_cancel;
+      m_update_q <= m_update && !seed_load;
+      m_walk_q <= m_walk;
+      update_due <= cancel_on && !seed_load;
     end
   end
 
@@ -246,10 +310,10 @@ module pcec_lms_fir
   end
 
   // select taps and samples
-  function automatic int line_position(input int tap, input logic [2:0] land, input logic [2:0] base);
+  function automatic int line_offset(input logic [2:0] land, input logic [2:0] base);
     logic [2:0] offset;
     offset = land - base;
-    return tap + int'($signed(offset));
+    return int'($signed(offset));
   endfunction
 
   logic mux_clk;
@@ -289,10 +353,12 @@ module pcec_lms_fir
 
   // The tail register trails lane 0 by one group, and in the first step it
   // takes the sample one past the last tap, which only the update needs.
+  // A slot is matched on its age less the tap, because the offset arrives
+  // late in the cycle and the age and tap early.
   always_ff @(posedge mux_clk) begin
+    automatic int offset = line_offset(land_count, m_base);
     for (int l = 0; l < TAP_LANES; l++) begin
       automatic int tap = int'(m_group) * TAP_LANES + l;
-      automatic int position = line_position(tap, land_count, m_base);
       mux_w_i[l] <= tap_i[tap];
       mux_w_q[l] <= tap_q[tap];
       if (smp_valid && walk_move) begin
@@ -301,23 +367,22 @@ module pcec_lms_fir
       end
       mux_x_i[l] <= '0;
       mux_x_q[l] <= '0;
-      for (int p = 0; p < LINE_DEPTH; p++) begin
-        if (position == p) begin
-          mux_x_i[l] <= line_i[p];
-          mux_x_q[l] <= line_q[p];
+      for (int s = 0; s < LINE_DEPTH; s++) begin
+        if (int'(slot_age[s]) - tap == offset) begin
+          mux_x_i[l] <= line_i[s];
+          mux_x_q[l] <= line_q[s];
         end
       end
     end
     tail_i <= mux_x_i[0];
     tail_q <= mux_x_q[0];
     if (smp_valid) begin
-      automatic int position = line_position(SLOTS, land_count, m_base);
       tail_i <= '0;
       tail_q <= '0;
-      for (int p = SLOTS - 2; p < LINE_DEPTH; p++) begin
-        if (position == p) begin
-          tail_i <= line_i[p];
-          tail_q <= line_q[p];
+      for (int s = 0; s < LINE_DEPTH; s++) begin
+        if (int'(slot_age[s]) >= SLOTS - 2 && int'(slot_age[s]) - SLOTS == offset) begin
+          tail_i <= line_i[s];
+          tail_q <= line_q[s];
         end
       end
     end
@@ -516,15 +581,29 @@ module pcec_lms_fir
   // A walk pass moves the taps with the write of its last group.
   assign walk_point = u2_active && u2_walk && (u2_group == '0);
 
-  // form e(n) conj(x(n-k)) from the output register
-  logic gradient_clk;
-  logic signed [24:0] gradient_i [TAP_LANES];
-  logic signed [24:0] gradient_q [TAP_LANES];
+  // Copy e(n) from the output register as the update pass reads its first
+  // group, so that the gradient multipliers see the error change together
+  // with their samples and not when the output register next loads.
+  logic error_clk;
   sample_t error_i;
   sample_t error_q;
 
-  assign error_i = can_i;
-  assign error_q = can_q;
+  pcec_icg u_error_gate (
+    .clk(clk),
+    .enable(p_active && p_update && (p_group == FIRST_GROUP)),
+    .scan_en(scan_en),
+    .gclk(error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    error_i <= can_i;
+    error_q <= can_q;
+  end
+
+  // form e(n) conj(x(n-k))
+  logic gradient_clk;
+  logic signed [24:0] gradient_i [TAP_LANES];
+  logic signed [24:0] gradient_q [TAP_LANES];
 
   pcec_icg u_gradient_gate (
     .clk(clk),
@@ -600,12 +679,17 @@ module pcec_lms_fir
     end
   end
 
+  // Hold the write data of a group at zero outside its own write, so that
+  // the closed tap registers do not see the update data move.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic group_clk;
+    logic group_write;
+
+    assign group_write = (seed_run || u2_active) && (write_group == GROUP_BITS'(g));
 
     pcec_icg u_tap_gate (
       .clk(clk),
-      .enable(((seed_run || u2_active) && (write_group == GROUP_BITS'(g))) || walk_move),
+      .enable(group_write || walk_move),
       .scan_en(scan_en),
       .gclk(group_clk)
     );
@@ -616,14 +700,19 @@ module pcec_lms_fir
       if (TAP < N_TAPS) begin : g_tap
         coef_t value_i;
         coef_t value_q;
+        coef_t write_i;
+        coef_t write_q;
+
+        assign write_i = group_write ? new_i[l] : '0;
+        assign write_q = group_write ? new_q[l] : '0;
 
         always_ff @(posedge group_clk) begin
           if (walk_move) begin
             value_i <= moved_i[TAP];
             value_q <= moved_q[TAP];
           end else begin
-            value_i <= new_i[l];
-            value_q <= new_q[l];
+            value_i <= write_i;
+            value_q <= write_q;
           end
         end
 
