@@ -2,6 +2,8 @@
 
 module pcec_peak (
   input  logic clk,
+  input  logic free_clk,
+  input  logic unit_on,
   input  logic rst_n,
   input  logic scan_en,
   input  logic clear,
@@ -32,8 +34,8 @@ module pcec_peak (
   logic [8:0] sampled_column;
 
   pcec_icg u_icg_sample (
-    .clk(clk),
-    .enable(track),
+    .clk(free_clk),
+    .enable(unit_on & track),
     .scan_en(scan_en),
     .gclk(sample_clk)
   );
@@ -91,15 +93,15 @@ module pcec_peak (
     || (17'(column_mag) == peak_mag && 2'(peak_bin >> (5'(frame_log2) + 5'd4)) > column_lane);
 
   pcec_icg u_icg_peak (
-    .clk(clk),
-    .enable(sampled & replace),
+    .clk(free_clk),
+    .enable(unit_on & sampled & replace),
     .scan_en(scan_en),
     .gclk(peak_clk)
   );
 
   pcec_icg u_icg_sum (
-    .clk(clk),
-    .enable(sampled),
+    .clk(free_clk),
+    .enable(unit_on & sampled),
     .scan_en(scan_en),
     .gclk(sum_clk)
   );

@@ -2,6 +2,8 @@
 
 module pcec_rotator (
   input  logic clk,
+  input  logic free_clk,
+  input  logic unit_on,
   input  logic scan_en,
   input  logic capture,
   input  logic [15:0] bank0_data,
@@ -31,29 +33,29 @@ module pcec_rotator (
   logic [3:0][15:0] bank;
 
   pcec_icg u_icg_bank0 (
-    .clk(clk),
-    .enable(capture),
+    .clk(free_clk),
+    .enable(unit_on & capture),
     .scan_en(scan_en),
     .gclk(bank0_clk)
   );
 
   pcec_icg u_icg_bank1 (
-    .clk(clk),
-    .enable(capture),
+    .clk(free_clk),
+    .enable(unit_on & capture),
     .scan_en(scan_en),
     .gclk(bank1_clk)
   );
 
   pcec_icg u_icg_bank2 (
-    .clk(clk),
-    .enable(capture),
+    .clk(free_clk),
+    .enable(unit_on & capture),
     .scan_en(scan_en),
     .gclk(bank2_clk)
   );
 
   pcec_icg u_icg_bank3 (
-    .clk(clk),
-    .enable(capture),
+    .clk(free_clk),
+    .enable(unit_on & capture),
     .scan_en(scan_en),
     .gclk(bank3_clk)
   );
@@ -81,15 +83,15 @@ module pcec_rotator (
   logic lane23_clk;
 
   pcec_icg u_icg_lane01 (
-    .clk(clk),
-    .enable(rotate),
+    .clk(free_clk),
+    .enable(unit_on & rotate),
     .scan_en(scan_en),
     .gclk(lane01_clk)
   );
 
   pcec_icg u_icg_lane23 (
-    .clk(clk),
-    .enable(rotate),
+    .clk(free_clk),
+    .enable(unit_on & rotate),
     .scan_en(scan_en),
     .gclk(lane23_clk)
   );
