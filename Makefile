@@ -33,7 +33,7 @@ FLOORPLAN_SCRIPTS = flow/config.mk flow/geometry.tcl flow/tracks.tcl flow/floorp
   flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/write_views.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/check_place.tcl
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl
-ROUTE_SCRIPTS = flow/route_pre.tcl flow/clock_nets.tcl flow/check_route.tcl tools/trunk_layers.tcl
+ROUTE_SCRIPTS = flow/route_pre.tcl flow/route_post.tcl flow/clock_nets.tcl flow/check_route.tcl tools/trunk_layers.tcl
 ECO_SCRIPTS = flow/eco.tcl flow/clock_nets.tcl
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

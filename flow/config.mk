@@ -79,4 +79,9 @@ export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/pcec_func.sdc
 # Routing
 export CLOCK_TRUNK_LAYERS = Metal4-Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
+# Release 1.1 signed off with +0.451 ns of setup slack. Global route repairs
+# setup to that slack before power recovery, which keeps it on every path.
+export RECOVER_POWER_SETUP_MARGIN = 0.45
+export ROUTE_SLEW_MARGIN = 20
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
