@@ -62,10 +62,12 @@ export GPL_TIMING_DRIVEN = 1
 
 # Clock tree
 # Leaves drive 8 pins at most, the library's fanout limit, which holds on
-# clock nets too. A distance of 600 um keeps the trunk to a few strong levels
-# and the insertion delay inside 2.7 ns (Floorplan, "Clock tree").
+# clock nets too. Up to 1000 um between buffers keeps the trunk to a few
+# strong levels and the insertion delay inside 2.7 ns with the units' gates
+# above their own gates (Floorplan, "Clock tree"). At 600 um the tree took
+# 13 levels and 2.84 ns.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 600
+export CTS_BUF_DISTANCE = 1000
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \

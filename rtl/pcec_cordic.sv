@@ -4,8 +4,6 @@ module pcec_cordic
   import pcec_tables_pkg::*;
 (
   input  logic clk,
-  input  logic free_clk,
-  input  logic unit_on,
   input  logic rst_n,
   input  logic scan_en,
   input  logic start,
@@ -85,8 +83,8 @@ module pcec_cordic
   logic vector_clk;
 
   pcec_icg u_vector_gate (
-    .clk(free_clk),
-    .enable(unit_on & (start | busy | in_reset)),
+    .clk(clk),
+    .enable(start | busy | in_reset),
     .scan_en(scan_en),
     .gclk(vector_clk)
   );

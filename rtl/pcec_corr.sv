@@ -70,7 +70,6 @@ module pcec_corr (
 
   // unit clock, gated while the correlator rests
   logic unit_clk;
-  logic busy;
 
   // count frames, samples and passes
   logic start;
@@ -123,8 +122,8 @@ module pcec_corr (
   assign fine_last = start_run & start_final & fine;
 
   pcec_icg u_icg_count (
-    .clk(clk),
-    .enable(busy & count_enable),
+    .clk(unit_clk),
+    .enable(count_enable),
     .scan_en(scan_en),
     .gclk(count_clk)
   );
@@ -195,8 +194,8 @@ module pcec_corr (
   logic [15:0] rep_data;
 
   pcec_icg u_icg_operand (
-    .clk(clk),
-    .enable(busy & start),
+    .clk(unit_clk),
+    .enable(start),
     .scan_en(scan_en),
     .gclk(operand_clk)
   );
@@ -244,8 +243,8 @@ module pcec_corr (
   end
 
   pcec_icg u_icg_generate (
-    .clk(clk),
-    .enable(busy & next_valid),
+    .clk(unit_clk),
+    .enable(next_valid),
     .scan_en(scan_en),
     .gclk(generate_clk)
   );
@@ -369,26 +368,14 @@ module pcec_corr (
   assign bank2_wr_data = raw_writing ? {6'd0, raw_rep_i} : rep_data;
   assign bank3_wr_data = raw_writing ? {6'd0, raw_rep_q} : rep_data;
 
-  // Read and write the replica banks. Each bank's clock has a gate of its
-  // own with the unit's enable, as the lanes' SRAMs have.
-  logic [3:0] bank_clk;
-
-  for (genvar b = 0; b < 4; b++) begin : g_bank_gate
-    pcec_icg u_icg_bank (
-      .clk(clk),
-      .enable(busy),
-      .scan_en(scan_en),
-      .gclk(bank_clk[b])
-    );
-  end
-
+  // read and write the replica banks
   logic [15:0] bank0_data;
   logic [15:0] bank1_data;
   logic [15:0] bank2_data;
   logic [15:0] bank3_data;
 
   pcec_rep_ram u_bank0 (
-    .clk(bank_clk[0]),
+    .clk(unit_clk),
     .rd_en(valid[0] | raw_stage[0]),
     .rd_addr(bank_rd_addr[0]),
     .rd_data(bank0_data),
@@ -398,7 +385,7 @@ module pcec_corr (
   );
 
   pcec_rep_ram u_bank1 (
-    .clk(bank_clk[1]),
+    .clk(unit_clk),
     .rd_en(valid[0] | raw_stage[0]),
     .rd_addr(bank_rd_addr[1]),
     .rd_data(bank1_data),
@@ -408,7 +395,7 @@ module pcec_corr (
   );
 
   pcec_rep_ram u_bank2 (
-    .clk(bank_clk[2]),
+    .clk(unit_clk),
     .rd_en(valid[0] | raw_stage[0]),
     .rd_addr(bank_rd_addr[2]),
     .rd_data(bank2_data),
@@ -418,7 +405,7 @@ module pcec_corr (
   );
 
   pcec_rep_ram u_bank3 (
-    .clk(bank_clk[3]),
+    .clk(unit_clk),
     .rd_en(valid[0] | raw_stage[0]),
     .rd_addr(bank_rd_addr[3]),
     .rd_data(bank3_data),
@@ -435,8 +422,6 @@ module pcec_corr (
 
   pcec_rotator u_rotator (
     .clk(unit_clk),
-    .free_clk(clk),
-    .unit_on(busy),
     .scan_en(scan_en),
     .capture(valid[1] | raw_stage[1]),
     .bank0_data(bank0_data),
@@ -465,8 +450,8 @@ module pcec_corr (
   logic [15:0] received;
 
   pcec_icg u_icg_received (
-    .clk(clk),
-    .enable(busy & valid[2] & head[2]),
+    .clk(unit_clk),
+    .enable(valid[2] & head[2]),
     .scan_en(scan_en),
     .gclk(received_clk)
   );
@@ -531,8 +516,6 @@ module pcec_corr (
     .SEED(32'h1D872B41)
   ) u_lane0 (
     .clk(unit_clk),
-    .free_clk(clk),
-    .unit_on(busy),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .seed(clear),
@@ -556,8 +539,6 @@ module pcec_corr (
     .SEED(32'h1D872B42)
   ) u_lane1 (
     .clk(unit_clk),
-    .free_clk(clk),
-    .unit_on(busy),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .seed(clear),
@@ -581,8 +562,6 @@ module pcec_corr (
     .SEED(32'h1D872B43)
   ) u_lane2 (
     .clk(unit_clk),
-    .free_clk(clk),
-    .unit_on(busy),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .seed(clear),
@@ -606,8 +585,6 @@ module pcec_corr (
     .SEED(32'h1D872B44)
   ) u_lane3 (
     .clk(unit_clk),
-    .free_clk(clk),
-    .unit_on(busy),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .seed(clear),
@@ -630,8 +607,6 @@ module pcec_corr (
   // track the coarse peak
   pcec_peak u_peak (
     .clk(unit_clk),
-    .free_clk(clk),
-    .unit_on(busy),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .clear(clear),
@@ -694,8 +669,8 @@ module pcec_corr (
   end
 
   pcec_icg u_icg_read (
-    .clk(clk),
-    .enable(busy & rd_stage[3]),
+    .clk(unit_clk),
+    .enable(rd_stage[3]),
     .scan_en(scan_en),
     .gclk(rd_clk)
   );
@@ -716,15 +691,11 @@ module pcec_corr (
   // saturation flags and the peak flags). No register of the unit changes
   // then. Step tags, SRAM addresses and the product shift keep their last
   // values, which are read only behind a valid bit loaded with them. The
-  // SRAMs stop with the unit too, since every read and write enable of
-  // theirs (valid, raw_stage, bank_wr_en, acc_rd_en) is a term of active,
-  // and each SRAM has a gate of its own with this enable. The unit's other clock
-  // gates, and those of the lanes, the rotator and the peak search, take the
-  // free-running clock with busy in their enables rather than this gated
-  // clock, because a clock through two gates made the tree 0.5 ns deeper and
-  // put the insertion delay over 2.7 ns.
+  // SRAMs take this clock too, since every read and write enable of theirs
+  // (valid, raw_stage, bank_wr_en, acc_rd_en) is a term of active.
   logic active;
   logic [1:0] linger;
+  logic busy;
 
   assign active = clear | start | raw_rd | rd_req | wr_pending | gen_active | (|valid) | (|raw_stage)
     | (|rd_stage) | (|bank_wr_en) | raw_writing | (|acc_rd_en);

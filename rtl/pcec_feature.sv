@@ -23,7 +23,6 @@ module pcec_feature (
 
   // unit clock, gated while the extractor rests
   logic unit_clk;
-  logic busy;
 
   // track the sample steps and the frame position
   logic [8:1] step;
@@ -89,8 +88,8 @@ module pcec_feature (
   logic signed [11:0] last_q;
 
   pcec_icg u_icg_sample (
-    .clk(clk),
-    .enable(busy & in_valid),
+    .clk(unit_clk),
+    .enable(in_valid),
     .scan_en(scan_en),
     .gclk(sample_clk)
   );
@@ -119,8 +118,8 @@ module pcec_feature (
   assign product = factor_a * factor_b;
 
   pcec_icg u_icg_lag (
-    .clk(clk),
-    .enable(busy & lag_enable),
+    .clk(unit_clk),
+    .enable(lag_enable),
     .scan_en(scan_en),
     .gclk(lag_clk)
   );
@@ -163,8 +162,8 @@ module pcec_feature (
   logic diff_mean_clk;
 
   pcec_icg u_icg_diff_mean (
-    .clk(clk),
-    .enable(busy & (clear | post_enable)),
+    .clk(unit_clk),
+    .enable(clear | post_enable),
     .scan_en(scan_en),
     .gclk(diff_mean_clk)
   );
@@ -180,8 +179,8 @@ module pcec_feature (
   end
 
   pcec_icg u_icg_post (
-    .clk(clk),
-    .enable(busy & post_enable),
+    .clk(unit_clk),
+    .enable(post_enable),
     .scan_en(scan_en),
     .gclk(post_clk)
   );
@@ -214,22 +213,22 @@ module pcec_feature (
   assign integ3_base = frame_first ? 36'd0 : integ3_head;
 
   pcec_icg u_icg_integ1 (
-    .clk(clk),
-    .enable(busy & (step[4] | step[6])),
+    .clk(unit_clk),
+    .enable(step[4] | step[6]),
     .scan_en(scan_en),
     .gclk(integ1_clk)
   );
 
   pcec_icg u_icg_integ2 (
-    .clk(clk),
-    .enable(busy & (step[5] | step[7])),
+    .clk(unit_clk),
+    .enable(step[5] | step[7]),
     .scan_en(scan_en),
     .gclk(integ2_clk)
   );
 
   pcec_icg u_icg_integ3 (
-    .clk(clk),
-    .enable(busy & (step[6] | step[8])),
+    .clk(unit_clk),
+    .enable(step[6] | step[8]),
     .scan_en(scan_en),
     .gclk(integ3_clk)
   );
@@ -263,15 +262,15 @@ module pcec_feature (
   logic signed [9:0] scaled;
 
   pcec_icg u_icg_comb1 (
-    .clk(clk),
-    .enable(busy & (tail[7] | tail[9])),
+    .clk(unit_clk),
+    .enable(tail[7] | tail[9]),
     .scan_en(scan_en),
     .gclk(comb1_clk)
   );
 
   pcec_icg u_icg_comb2 (
-    .clk(clk),
-    .enable(busy & (tail[8] | tail[10])),
+    .clk(unit_clk),
+    .enable(tail[8] | tail[10]),
     .scan_en(scan_en),
     .gclk(comb2_clk)
   );
@@ -306,8 +305,8 @@ module pcec_feature (
 
   // update the running mean of I, then Q
   pcec_icg u_icg_mean (
-    .clk(clk),
-    .enable(busy & (clear | tail[8] | tail[10])),
+    .clk(unit_clk),
+    .enable(clear | tail[8] | tail[10]),
     .scan_en(scan_en),
     .gclk(mean_clk)
   );
@@ -324,8 +323,8 @@ module pcec_feature (
 
   // form the next frame's base one cycle after each mean update
   pcec_icg u_icg_base (
-    .clk(clk),
-    .enable(busy & (clear | tail[9] | tail[11])),
+    .clk(unit_clk),
+    .enable(clear | tail[9] | tail[11]),
     .scan_en(scan_en),
     .gclk(base_clk)
   );
@@ -347,8 +346,8 @@ module pcec_feature (
   assign scaled_half = (11'(scaled) + 11'sd1) >>> 1;
 
   pcec_icg u_icg_feat (
-    .clk(clk),
-    .enable(busy & (tail[9] | tail[11])),
+    .clk(unit_clk),
+    .enable(tail[9] | tail[11]),
     .scan_en(scan_en),
     .gclk(feat_clk)
   );
@@ -360,8 +359,7 @@ module pcec_feature (
 
   // Gate the whole extractor while it rests: no CLEAR or sample, and the
   // step, tail and valid flags all low. No register of the unit changes then.
-  // The unit's own clock gates take the free-running clock with busy in their
-  // enables, so that no clock passes two gates.
+  logic busy;
 
   assign busy = clear | in_valid | (|step) | (|tail) | diff_valid | feat_valid;
 

@@ -4,8 +4,6 @@ module pcec_lane #(
   parameter logic [31:0] SEED = 32'h1D872B41
 ) (
   input  logic clk,
-  input  logic free_clk,
-  input  logic unit_on,
   input  logic rst_n,
   input  logic scan_en,
   input  logic seed,
@@ -25,22 +23,12 @@ module pcec_lane #(
   output logic [15:0] magnitude
 );
 
-  // Keep the sums in the accumulator SRAM. Its clock has a gate of its own
-  // with the unit's enable, which covers every read and write, so that the
-  // layout can take the SRAM's clock beside its pins.
-  logic ram_clk;
+  // keep the sums in the accumulator SRAM
   logic [31:0] acc_rd_data;
   logic [31:0] acc_wr_data;
 
-  pcec_icg u_icg_ram (
-    .clk(free_clk),
-    .enable(unit_on),
-    .scan_en(scan_en),
-    .gclk(ram_clk)
-  );
-
   pcec_acc_ram u_acc (
-    .clk(ram_clk),
+    .clk(clk),
     .rd_en(acc_rd_en),
     .rd_addr(acc_rd_addr),
     .rd_data(acc_rd_data),
@@ -62,8 +50,8 @@ module pcec_lane #(
   end
 
   pcec_icg u_icg_acc (
-    .clk(free_clk),
-    .enable(unit_on & acc_rd_done),
+    .clk(clk),
+    .enable(acc_rd_done),
     .scan_en(scan_en),
     .gclk(acc_clk)
   );
@@ -77,8 +65,8 @@ module pcec_lane #(
   logic [31:0] lfsr;
 
   pcec_icg u_icg_lfsr (
-    .clk(free_clk),
-    .enable(unit_on & (seed | multiply)),
+    .clk(clk),
+    .enable(seed | multiply),
     .scan_en(scan_en),
     .gclk(lfsr_clk)
   );
@@ -110,8 +98,8 @@ module pcec_lane #(
   assign dither_q = 18'(lfsr[30:16] & dither_mask);
 
   pcec_icg u_icg_product (
-    .clk(free_clk),
-    .enable(unit_on & multiply),
+    .clk(clk),
+    .enable(multiply),
     .scan_en(scan_en),
     .gclk(product_clk)
   );
@@ -142,8 +130,8 @@ module pcec_lane #(
   assign clip_q = total_q[18:15] != {4{total_q[18]}};
 
   pcec_icg u_icg_sum (
-    .clk(free_clk),
-    .enable(unit_on & accumulate),
+    .clk(clk),
+    .enable(accumulate),
     .scan_en(scan_en),
     .gclk(sum_clk)
   );

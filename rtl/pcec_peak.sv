@@ -2,8 +2,6 @@
 
 module pcec_peak (
   input  logic clk,
-  input  logic free_clk,
-  input  logic unit_on,
   input  logic rst_n,
   input  logic scan_en,
   input  logic clear,
@@ -34,8 +32,8 @@ module pcec_peak (
   logic [8:0] sampled_column;
 
   pcec_icg u_icg_sample (
-    .clk(free_clk),
-    .enable(unit_on & track),
+    .clk(clk),
+    .enable(track),
     .scan_en(scan_en),
     .gclk(sample_clk)
   );
@@ -93,15 +91,15 @@ module pcec_peak (
     || (17'(column_mag) == peak_mag && 2'(peak_bin >> (5'(frame_log2) + 5'd4)) > column_lane);
 
   pcec_icg u_icg_peak (
-    .clk(free_clk),
-    .enable(unit_on & sampled & replace),
+    .clk(clk),
+    .enable(sampled & replace),
     .scan_en(scan_en),
     .gclk(peak_clk)
   );
 
   pcec_icg u_icg_sum (
-    .clk(free_clk),
-    .enable(unit_on & sampled),
+    .clk(clk),
+    .enable(sampled),
     .scan_en(scan_en),
     .gclk(sum_clk)
   );

@@ -2,8 +2,6 @@
 
 module pcec_rotator (
   input  logic clk,
-  input  logic free_clk,
-  input  logic unit_on,
   input  logic scan_en,
   input  logic capture,
   input  logic [15:0] bank0_data,
@@ -33,29 +31,29 @@ module pcec_rotator (
   logic [3:0][15:0] bank;
 
   pcec_icg u_icg_bank0 (
-    .clk(free_clk),
-    .enable(unit_on & capture),
+    .clk(clk),
+    .enable(capture),
     .scan_en(scan_en),
     .gclk(bank0_clk)
   );
 
   pcec_icg u_icg_bank1 (
-    .clk(free_clk),
-    .enable(unit_on & capture),
+    .clk(clk),
+    .enable(capture),
     .scan_en(scan_en),
     .gclk(bank1_clk)
   );
 
   pcec_icg u_icg_bank2 (
-    .clk(free_clk),
-    .enable(unit_on & capture),
+    .clk(clk),
+    .enable(capture),
     .scan_en(scan_en),
     .gclk(bank2_clk)
   );
 
   pcec_icg u_icg_bank3 (
-    .clk(free_clk),
-    .enable(unit_on & capture),
+    .clk(clk),
+    .enable(capture),
     .scan_en(scan_en),
     .gclk(bank3_clk)
   );
@@ -83,15 +81,15 @@ module pcec_rotator (
   logic lane23_clk;
 
   pcec_icg u_icg_lane01 (
-    .clk(free_clk),
-    .enable(unit_on & rotate),
+    .clk(clk),
+    .enable(rotate),
     .scan_en(scan_en),
     .gclk(lane01_clk)
   );
 
   pcec_icg u_icg_lane23 (
-    .clk(free_clk),
-    .enable(unit_on & rotate),
+    .clk(clk),
+    .enable(rotate),
     .scan_en(scan_en),
     .gclk(lane23_clk)
   );

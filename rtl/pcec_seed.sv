@@ -50,7 +50,6 @@ module pcec_seed
 
   // unit clock, gated while the seed rests
   logic unit_clk;
-  logic busy;
 
   // issue one read a sample, every 2 cycles, or 3 in the last block
   logic reading;
@@ -206,8 +205,8 @@ module pcec_seed
   logic product_final;
 
   pcec_icg u_product_gate (
-    .clk(clk),
-    .enable(busy & (op_valid[3] | advance_multiply | in_reset)),
+    .clk(unit_clk),
+    .enable(op_valid[3] | advance_multiply | in_reset),
     .scan_en(scan_en),
     .gclk(product_clk)
   );
@@ -246,8 +245,8 @@ module pcec_seed
   logic power_done;
 
   pcec_icg u_acc_gate (
-    .clk(clk),
-    .enable(busy & (product_valid | in_reset)),
+    .clk(unit_clk),
+    .enable(product_valid | in_reset),
     .scan_en(scan_en),
     .gclk(acc_clk)
   );
@@ -298,8 +297,6 @@ module pcec_seed
 
   pcec_cordic u_cordic (
     .clk(unit_clk),
-    .free_clk(clk),
-    .unit_on(busy),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .start(cordic_start),
@@ -335,8 +332,8 @@ module pcec_seed
   assign angle_step = signed'(cordic_angle - last_angle);
 
   pcec_icg u_angle_gate (
-    .clk(clk),
-    .enable(busy & (start | angle_update | in_reset)),
+    .clk(unit_clk),
+    .enable(start | angle_update | in_reset),
     .scan_en(scan_en),
     .gclk(angle_clk)
   );
@@ -363,8 +360,8 @@ module pcec_seed
   logic [25:0] divisor;
 
   pcec_icg u_divisor_gate (
-    .clk(clk),
-    .enable(busy & (power_done | in_reset)),
+    .clk(unit_clk),
+    .enable(power_done | in_reset),
     .scan_en(scan_en),
     .gclk(divisor_clk)
   );
@@ -404,8 +401,8 @@ module pcec_seed
   assign quotient_signed = quotient_negative ? -signed'({1'b0, quotient_size}) : signed'({1'b0, quotient_size});
 
   pcec_icg u_divide_gate (
-    .clk(clk),
-    .enable(busy & (dividing | in_reset)),
+    .clk(unit_clk),
+    .enable(dividing | in_reset),
     .scan_en(scan_en),
     .gclk(divide_clk)
   );
@@ -439,8 +436,8 @@ module pcec_seed
   assign quotient_store = dividing & divide_count == 5'd18;
 
   pcec_icg u_quotient_gate (
-    .clk(clk),
-    .enable(busy & (quotient_store | in_reset)),
+    .clk(unit_clk),
+    .enable(quotient_store | in_reset),
     .scan_en(scan_en),
     .gclk(quotient_clk)
   );
@@ -511,8 +508,8 @@ module pcec_seed
   assign result_store = tail == TAIL_ROTATE & cordic_done;
 
   pcec_icg u_result_gate (
-    .clk(clk),
-    .enable(busy & (result_store | in_reset)),
+    .clk(unit_clk),
+    .enable(result_store | in_reset),
     .scan_en(scan_en),
     .gclk(result_clk)
   );
@@ -543,8 +540,7 @@ module pcec_seed
   // product pipelines, the CORDIC idle and the tail steps idle. No register
   // of the unit changes then, not even on a STOP. The tag stages keep their
   // last values, which are read only behind a valid bit loaded with them.
-  // The unit's own clock gates take the free-running clock with busy in their
-  // enables, so that no clock passes two gates.
+  logic busy;
 
   assign busy = start | reading | (|op_valid) | product_valid | block_done | power_done
     | cordic_busy | cordic_was_busy | cordic_turn | (tail != TAIL_IDLE) | in_reset;
