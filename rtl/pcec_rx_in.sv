@@ -3,7 +3,6 @@
 module pcec_rx_in (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
 
   input  logic rx_valid,
   input  logic [11:0] rx_i,
@@ -37,18 +36,9 @@ module pcec_rx_in (
     end
   end
 
-  // Load the data register only with an accepted sample. Its value is read
-  // only in the cycle of smp_valid, so it may hold a stale sample in between.
-  logic sample_clk;
-
-  pcec_icg u_sample_gate (
-    .clk(clk),
-    .enable(accept),
-    .scan_en(scan_en),
-    .gclk(sample_clk)
-  );
-
-  always_ff @(posedge sample_clk) begin
+  // The data register loads every cycle, so it needs no clock gate. Its
+  // value only counts in the cycle of smp_valid.
+  always_ff @(posedge clk) begin
     smp_i <= rx_i;
     smp_q <= rx_q;
   end
