@@ -70,9 +70,12 @@ puts "Timing report: $report"
 # The rest holds in every mode, so the functional session checks it
 if {$mode eq "func"} {
 
-  # Slew on the scan enable tree, which case analysis hides from the limits
+  # Slew on the scan enable tree, which case analysis hides from the limits.
+  # Violations that the mode's case analysis shows as well lie on other nets:
+  # the limits line above reports them, and the ECO stage repairs them.
+  set case_slews [sta::max_slew_violation_count]
   unset_case_analysis [get_ports scan_en]
-  set scan_slews [sta::max_slew_violation_count]
+  set scan_slews [expr {[sta::max_slew_violation_count] - $case_slews}]
   if {$scan_slews > 0} {
     fail "$scan_slews slew violations with scan_en free"
   }
