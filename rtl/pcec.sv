@@ -70,6 +70,7 @@ module pcec
   pcec_rx_in u_rx_in (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .rx_valid(rx_valid),
     .rx_i(rx_i),
     .rx_q(rx_q),

@@ -3,6 +3,7 @@
 module pcec_rx_in (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic rx_valid,
   input  logic [11:0] rx_i,
@@ -36,9 +37,21 @@ module pcec_rx_in (
     end
   end
 
-  // The data register loads every cycle, so it needs no clock gate. Its
-  // value only counts in the cycle of smp_valid.
-  always_ff @(posedge clk) begin
+  // Load the data register only while a sample may be accepted. Its value
+  // counts only in the cycle of smp_valid, after which holdoff keeps the gate
+  // closed. The enable comes from holdoff alone, because rx_valid in a gate's
+  // enable is checked against the gate's clock pin, a stage ahead of the
+  // registers, and took 0.5 ns from the input budget.
+  logic sample_clk;
+
+  pcec_icg u_sample_gate (
+    .clk(clk),
+    .enable(holdoff == 3'd0),
+    .scan_en(scan_en),
+    .gclk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     smp_i <= rx_i;
     smp_q <= rx_q;
   end
