@@ -679,8 +679,9 @@ module pcec_lms_fir
     end
   end
 
-  // Hold the write data of a group at zero outside its own write, so that
-  // the closed tap registers do not see the update data move.
+  // Hold the write data of a group at the taps' own values outside its own
+  // write, so that the closed tap registers do not see the update data move.
+  // Held at zero instead, they saw two edges on every set bit in each write.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic group_clk;
     logic group_write;
@@ -703,8 +704,8 @@ module pcec_lms_fir
         coef_t write_i;
         coef_t write_q;
 
-        assign write_i = group_write ? new_i[l] : '0;
-        assign write_q = group_write ? new_q[l] : '0;
+        assign write_i = group_write ? new_i[l] : value_i;
+        assign write_q = group_write ? new_q[l] : value_q;
 
         always_ff @(posedge group_clk) begin
           if (walk_move) begin
