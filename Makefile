@@ -168,7 +168,9 @@ final: $(RESULTS)/6_final.gds
 
 # ECO on the routed database, to the slack margins ECO_SETUP_MARGIN and
 # ECO_HOLD_MARGIN if given. Its DEF and GDS replace those of the final stage
-# in build/pcec/final.
+# in build/pcec/final. Hold is kept at the +0.05 ns of release 1.1, which
+# the routed layout of the 1.2 RTL missed by 0.01 ns at the SRAM inputs.
+export ECO_HOLD_MARGIN ?= 0.05
 $(HASHES)/eco.sha: FORCE $(RESULTS)/6_final.gds
 	$(call input_hash,$(HASHES)/final.sha $(ECO_SCRIPTS) flow/write_final.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
