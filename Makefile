@@ -170,7 +170,11 @@ final: $(RESULTS)/6_final.gds
 # ECO_HOLD_MARGIN if given. Its DEF and GDS replace those of the final stage
 # in build/pcec/final. Hold is kept at the +0.05 ns of release 1.1, which
 # the routed layout of the 1.2 RTL missed by 0.01 ns at the SRAM inputs.
+# Setup is repaired to 0.56 ns as the flow times it, since sign-off's
+# extraction read 0.07 to 0.11 ns less on the filter's multiplier paths and
+# release 1.1 signed off with +0.451 ns.
 export ECO_HOLD_MARGIN ?= 0.05
+export ECO_SETUP_MARGIN ?= 0.56
 $(HASHES)/eco.sha: FORCE $(RESULTS)/6_final.gds
 	$(call input_hash,$(HASHES)/final.sha $(ECO_SCRIPTS) flow/write_final.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
