@@ -2,16 +2,16 @@ name,figure,value
 pcec,bench_cycles_per_output,8
 pcec,bench_handover_cycles,51
 pcec,bench_latency_cycles,9
-pcec,cell_area_um2,980631
+pcec,cell_area_um2,1.00403e+06
 pcec,core_area_um2,3.28193e+06
 pcec,die_area_um2,3.32861e+06
-pcec,excepted_endpoints,673
+pcec,excepted_endpoints,675
 pcec,exceptions,13
-pcec,hold_slack_ns,0.049698
+pcec,hold_slack_ns,0.070897
 pcec,max_delays_ns,28
 pcec,period_ns,8.62
-pcec,power_mw,21.6931
-pcec,setup_slack_ns,0.450902
-pcec,synth_cells,56910
-pcec,timed_endpoints,28470
-pcec,wire_length_um,3.19284e+06
+pcec,power_mw,16.0745
+pcec,setup_slack_ns,0.485186
+pcec,synth_cells,58718
+pcec,timed_endpoints,28688
+pcec,wire_length_um,3.3501e+06
