@@ -108,6 +108,14 @@ and write registers. No region holds the lanes there: at placement 61 to 73%
 of each lane's registers lie in its channel, and the rest in the middle band
 next to the rotator.
 
+Two regions hold the input registers beside their pins (``flow/floorplan.tcl``).
+``u_rx_in`` stays in a band 150 um wide along the west edge, beside the
+received-sample pins, and ``u_rep_in`` in a box of 300 x 150 um at the north
+edge below the replica pins. Without them the timing-driven placer put the
+received-sample registers up to 1.4 mm east of their pins, where the 3.9 ns
+input budget still closed but the slow view's setup of ``rx_valid`` rose from
+0.006 to 0.796 ns (release 1.2 layout before the regions).
+
 Keep-out
 --------
 
@@ -226,17 +234,27 @@ Clock tree
 The clock tree is built after placement (``make cts``) from ``flow/cts_pre.tcl``
 and ``flow/cts_post.tcl``. ``clk`` enters under the gap between accumulators 0
 and 1 and drives a ``sg13g2_buf_16`` root. The trunk is built from
-``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` with up to 600 um
+``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` with up to 1000 um
 between levels, and every leaf drives 8 pins at most, the library's fanout
 limit, which holds on clock nets too. Every clock gate drives one buffer
 of its own, so no ``sg13g2_slgcp_1`` drives flops directly (design review R9).
+
+Since release 1.2 the correlator, the two feature extractors and the seed
+unit each have a gate above their own gates, which stops their whole branch
+while they rest, and the correlator's SRAMs take that unit clock. These
+branches pass two gates. With 600 um between levels the tree needed 13
+levels to balance them and the insertion delay rose to 2.84 ns. With
+1000 um it needs 9 levels and stays at about 2.3 ns. Taking the unit gates
+out instead (one gate level) met the insertion delay at 600 um, but the
+free-running tree then reached every closed gate of those units and drew
+0.42 mW more in tracking (``runs/power-02.rst``).
 
 =====================================  ============  ======================================
 item                                   limit         how the tree keeps it
 =====================================  ============  ======================================
 skew, registers and SRAM clock pins    0.6 ns        tree built to 0.4 ns, 0.2 ns left for
                                                      routing and the SRAMs' own buffers
-insertion delay at the slow corner     2.7 ns        trunk levels up to 600 um apart
+insertion delay at the slow corner     2.7 ns        trunk levels up to 1000 um apart
 slew at register clock pins (typical)  150 ps        leaves aim at 167 ps at the slow corner
 trunk nets                             Metal4 and    rule ``CLOCK_TRUNK``, layers held to
                                        Metal5, 2x    Metal4 and Metal5
@@ -245,9 +263,10 @@ trunk nets                             Metal4 and    rule ``CLOCK_TRUNK``, layer
 =====================================  ============  ======================================
 
 The 0.4 ns bound matters because the tree builder otherwise spends skew on
-setup, up to a tenth of the period (0.86 ns). With 600 um between levels a
-register is 9 or 10 cells from the ``clk`` port, a clock gate included, and
-its late arrival at the slow corner, derates included, is about 2.05 ns.
+setup, up to a tenth of the period (0.86 ns). With 1000 um between levels a
+register is 9 to 11 cells from the ``clk`` port, its clock gates included,
+and its late arrival at the slow corner, derates included, is at most about
+2.3 ns.
 
 **SRAMs.** Left on the clock net, the SRAM clock pins get a tree of their own
 from the tree builder, clocked up to 0.8 ns ahead of the registers, which
@@ -260,9 +279,12 @@ fed from the same parent net, so the SRAM is clocked at the level of those
 registers, and no leaf goes over its fanout.
 
 The registers at the accumulators and at two replica banks sit behind clock
-gates, and an SRAM must never stop with a gate. For these SRAMs a second copy
-of the leaf buffer, placed beside the gate, feeds the SRAM's buffer from the
-gate's clock input. The SRAM is then clocked about one stage ahead of its
+gates, and an SRAM must never stop with a gate that its own clock does not
+pass. For these SRAMs a second copy of the leaf buffer, placed beside the
+gate, feeds the SRAM's buffer from the gate's clock input. Since release 1.2
+the SRAMs take the correlator's unit clock, so the copy climbs from a
+register's leaf only past the gates below the unit gate, and is fed inside
+the unit's own branch. The SRAM is then clocked about one stage ahead of its
 registers, which saves delay cells on its inputs (its hold time is about
 0.3 ns at the fast corner) and gives its read paths the same time. The skew
 over register and SRAM clock pins rose from 0.28 to 0.44 ns at the slow
@@ -317,8 +339,21 @@ layer          adjustment  reason
 Metal2         0.5         at 0.65 one edge at the pins of replica bank 0
                            overflowed
 Metal3         0.5         carries, with Metal2, most ways into cell pins
-Metal4 and up  0.15        detailed routing finds room there
+Metal4,        0.15        detailed routing finds room there
+Metal5
+TopMetal1      0           between the stripes of the SRAMs' grid a gcell
+                           edge holds two tracks, which 0.15 rounds down
+                           to one, and three edges overflowed with tracks
+                           free
 =============  ==========  ==============================================
+
+After global routing, ``flow/route_post.tcl`` repairs setup to +0.45 ns,
+the slack with which release 1.1 signed off, and then lets the repair size
+down the cells of every path that has more, keeping that slack on every
+path (power recovery). It then repairs slew once more with a margin of 20%
+(``ROUTE_SLEW_MARGIN``), because setup repair can leave a long net over the
+limit and two nets repaired to 10% under it read 0.611 and 0.612 ns after
+detailed routing, repairs hold, and writes the guides again.
 
 The clock trunks get the rule ``CLOCK_TRUNK`` (0.40 um wide, 0.42 um apart on
 Metal4 and Metal5) and are held to those two layers. The router's own range
