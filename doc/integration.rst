@@ -7,11 +7,12 @@ TopMetal1, and TopMetal2 is left to the chip. Its function, ports and
 registers are in ``doc/plan.rst`` and ``doc/interface.rst``, and its
 floorplan in ``doc/floorplan.rst``.
 
-The figures below come from run ``views-02``, which wrote the views from the
-closing layout of commit ``d973afe`` (run ``route-03``), unless another run is
-named. They will change when the layout is rebuilt, and ``make views`` writes
-them again. Release 1.1 keeps this layout and its views unchanged, so every
-figure here holds for both releases (``doc/release.rst``).
+The figures below come from run ``views-03``, which wrote the views from the
+layout of release 1.2 (layout commit ``04b3016``, rebuilt by run
+``signoff-08``), unless another run is named. They will change when the
+layout is rebuilt, and ``make views`` writes them again. Releases 1.0 and
+1.1 had another layout, whose figures are in ``runs/views-02.rst``
+(``doc/release.rst``).
 
 Views
 -----
@@ -46,7 +47,7 @@ the last commit that changed the layout's inputs (``rtl``, ``constraints``,
 ``flow``, ``tools`` and the Makefile, their ``.rst`` files aside). Where the layout was built from an
 older checkout, give its commit with ``LAYOUT_COMMIT``::
 
-  make update-views LAYOUT_COMMIT=d973afe
+  make update-views LAYOUT_COMMIT=04b3016
 
 Sign-off compares the committed views with the ones in ``build/pcec/views/``
 (its ``rebuilt`` check), so the views must be written again and committed
@@ -99,7 +100,7 @@ reference register that the block's own constraints pick on the built tree,
 near the mean of that clock's registers. The file names that register and
 gives its arrival at the corner. ``make views`` times every port with the
 block's constraints and with the hand-off file, and fails on any difference
-over 0.5 ps. In ``views-02`` all 187 timed ports agreed at every mode and
+over 0.5 ps. In ``views-03`` all 187 timed ports agreed at every mode and
 corner, with a largest difference of 0.0000 ns.
 
 Ports
@@ -108,7 +109,8 @@ Ports
 Pins
 ~~~~
 
-The pins below are those of the ``views-02`` layout. Each edge carries its
+The pins below are those of the ``views-03`` layout, the same as in
+releases 1.0 and 1.1. Each edge carries its
 buses in bit order at one pitch, as ``doc/floorplan.rst`` gives it. If the
 layout is rebuilt, take the current table from ``make pin-table``, which
 prints it from the final database.
@@ -141,7 +143,7 @@ no macro covers.
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
-The table gives the worst arc of each interface in the ``views-02`` views, at
+The table gives the worst arc of each interface in the ``views-03`` views, at
 the smallest slew and load of each table. Setup and hold are times before and
 after the clock edge at the block's clock pin. Clock to output counts from
 that edge, late for your setup and early for your hold.
@@ -149,34 +151,34 @@ that edge, late for your setup and early for your hold.
 ====================================  ======  =============  =========  =========  =========
 ports                                 clock   arc            slow (ns)  typ (ns)   fast (ns)
 ====================================  ======  =============  =========  =========  =========
-``rx_*``                              clk     setup          0.006      -0.041     -0.018
-``rx_*``                              clk     hold           1.271      0.734      0.491
-``rep_valid``, ``rep_i``, ``rep_q``   clk     setup          0.434      0.213      0.125
-``rep_valid``, ``rep_i``, ``rep_q``   clk     hold           1.121      0.653      0.443
-``rep_ready``                         clk     output, late   2.408      1.428      0.950
-``rep_ready``                         clk     output, early  2.037      1.286      0.856
-``dly_*``                             clk     output, late   3.238      1.918      1.266
-``dly_*``                             clk     output, early  2.194      1.392      0.925
-``can_*``                             clk     output, late   3.321      1.974      1.302
-``can_*``                             clk     output, early  2.173      1.377      0.915
-APB inputs                            pclk    setup          2.107      1.187      0.742
-APB inputs                            pclk    hold           1.208      0.697      0.477
-APB outputs                           pclk    output, late   2.629      1.556      1.043
-APB outputs                           pclk    output, early  1.905      1.208      0.816
-``scan_en``                           clk     setup          4.118      2.447      1.608
-``scan_en``, ``scan_in``              clk     hold           1.241      0.721      0.482
-``scan_en``                           pclk    setup          3.098      1.828      1.192
-``scan_en``, ``scan_in[3]``           pclk    hold           0.959      0.549      0.377
-``scan_out``                          clk     output, late   3.561      2.117      1.399
-``scan_out``                          clk     output, early  2.256      1.425      0.946
-``rst_n``                             clk     recovery       -0.980     -0.633     -0.426
-``rst_n``                             clk     removal        1.283      0.757      0.507
-``presetn``                           pclk    recovery       -0.916     -0.592     -0.412
-``presetn``                           pclk    removal        1.244      0.731      0.504
+``rx_*``                              clk     setup          -0.134     -0.140     -0.096
+``rx_*``                              clk     hold           1.290      0.763      0.516
+``rep_valid``, ``rep_i``, ``rep_q``   clk     setup          0.595      0.280      0.168
+``rep_valid``, ``rep_i``, ``rep_q``   clk     hold           1.249      0.744      0.499
+``rep_ready``                         clk     output, late   2.815      1.673      1.106
+``rep_ready``                         clk     output, early  2.352      1.487      0.985
+``dly_*``                             clk     output, late   3.522      2.088      1.378
+``dly_*``                             clk     output, early  2.351      1.496      0.996
+``can_*``                             clk     output, late   3.221      1.913      1.264
+``can_*``                             clk     output, early  2.326      1.479      0.982
+APB inputs                            pclk    setup          2.376      1.333      0.839
+APB inputs                            pclk    hold           1.376      0.808      0.552
+APB outputs                           pclk    output, late   3.102      1.836      1.231
+APB outputs                           pclk    output, early  2.199      1.397      0.943
+``scan_en``                           clk     setup          4.138      2.442      1.605
+``scan_en``, ``scan_in``              clk     hold           1.319      0.776      0.518
+``scan_en``                           pclk    setup          2.633      1.520      0.981
+``scan_en``, ``scan_in[3]``           pclk    hold           1.044      0.593      0.423
+``scan_out``                          clk     output, late   3.923      2.318      1.529
+``scan_out``                          clk     output, early  2.489      1.576      1.043
+``rst_n``                             clk     recovery       -1.086     -0.710     -0.480
+``rst_n``                             clk     removal        1.406      0.842      0.567
+``presetn``                           pclk    recovery       -1.090     -0.701     -0.488
+``presetn``                           pclk    removal        1.416      0.833      0.578
 ====================================  ======  =============  =========  =========  =========
 
 A negative recovery time means that a release may come that long after the
-edge. A release must therefore avoid the window from 0.980 to 1.283 ns after
+edge. A release must therefore avoid the window from 1.086 to 1.406 ns after
 each ``clk`` edge at the slow corner. The block does not depend on it,
 because both resets are released through synchronizers, and a release inside
 the window only delays the end of reset by one cycle.
@@ -190,27 +192,23 @@ between them is synchronized inside the block.
 ==============================  ==============  ==============  ==============
 figure                          slow            typical         fast
 ==============================  ==============  ==============  ==============
-``clk`` insertion, min to max   1.033 to 1.814  0.658 to 1.086  0.440 to 0.724
-``pclk`` insertion, min to max  1.315 to 1.692  0.830 to 1.015  0.568 to 0.682
-``clk`` mean arrival            1.714           1.054           0.699
-``pclk`` mean arrival           1.694           1.041           0.700
-``clk`` sign-off latency        1.753           1.072           0.715
-``pclk`` sign-off latency       1.718           1.056           0.715
+``clk`` insertion, min to max   1.286 to 2.039  0.825 to 1.223  0.555 to 0.813
+``pclk`` insertion, min to max  1.474 to 1.918  0.937 to 1.153  0.637 to 0.776
+``clk`` sign-off arrival        1.974           1.221           0.821
+``pclk`` sign-off arrival       1.955           1.207           0.827
 ==============================  ==============  ==============  ==============
 
 All figures are in ns. The insertion delays are the views' clock tree arcs at
-the smallest input slew. The mean arrivals are those over each clock's
-registers in the functional constraints, derates included. At the slow
-corner ``make clock-report`` measured a skew of 0.538 ns over the 5,867
-clock pins of ``clk`` (16 of them SRAMs), and 0.123 ns over the 500 of
-``pclk``, with the latest late arrival at 1.946 ns. The earliest ``clk`` pin
-is an accumulator SRAM, which is clocked from its own clock gate. Sign-off
-on the closing layout gave the latencies in the table and a skew of
-0.204 ns. It times the layout with its own extraction and timer, and its
-latencies lie up to 0.04 ns above the mean arrivals. These sign-off figures
-come from partial runs that left out DRC and LVS, the last of them on the
-layout after the ECO stage (recorded at commit ``9f5e4d1``), and no whole
-sign-off run of this layout has finished yet. The limits are 0.6 ns and 2.7 ns.
+the smallest input slew. The sign-off arrivals are sign-off's mean clock
+arrivals at each clock's registers in the functional mode of run
+``signoff-08``, derates included. At the slow corner ``make clock-report``
+measured a skew of 0.404 ns over the 5,901 clock pins of ``clk`` (16 of them
+SRAMs), and 0.130 ns over the 504 of ``pclk``, with the latest late arrival
+at 2.198 ns. The earliest ``clk`` pin is an accumulator SRAM, which is
+clocked about one stage ahead of its registers. Sign-off gave a skew of
+0.228 ns. The limits are 0.6 ns and 2.7 ns. Release 1.1 arrived about
+0.22 ns earlier (sign-off 1.75 ns at the slow corner), because no branch of
+its tree passed two gates.
 
 The port budgets of ``doc/plan.rst`` count from the clock arrival at the
 block's registers, not from the clock pin. Balance your tree so that your
@@ -250,14 +248,14 @@ come from one tester clock with one waveform, because chain 3 passes from
 =================  ==================  =====  ==========================================
 in                 out                 flops  order
 =================  ==================  =====  ==========================================
-``scan_in[0]``     ``scan_out[0]``     1,588  ``clk`` flops
-``scan_in[1]``     ``scan_out[1]``     1,588  ``clk`` flops
-``scan_in[2]``     ``scan_out[2]``     1,588  ``clk`` flops
-``scan_in[3]``     ``scan_out[3]``     1,586  499 ``pclk`` flops, a lockup latch, then
+``scan_in[0]``     ``scan_out[0]``     1,597  ``clk`` flops
+``scan_in[1]``     ``scan_out[1]``     1,597  ``clk`` flops
+``scan_in[2]``     ``scan_out[2]``     1,597  ``clk`` flops
+``scan_in[3]``     ``scan_out[3]``     1,597  503 ``pclk`` flops, a lockup latch, then
                                               ``clk`` flops
 =================  ==================  =====  ==========================================
 
-The lengths are traced from the final netlist of ``d973afe`` by
+The lengths are traced from the final netlist of ``04b3016`` by
 ``tests/scan_chains.tcl``. Every chain ends on a ``clk`` flop, so
 ``scan_in[3]`` is timed against ``pclk`` and the other scan ports against
 ``clk``.
@@ -282,10 +280,53 @@ the block's straps horizontally at a pitch of 200 um or less, with a via at
 every crossing. The static IR-drop limit of 3% (36 mV) is shared between the
 levels, and the block takes 1 mV of it, as derived in ``doc/floorplan.rst``.
 The rest, 35 mV, belongs to the chip's grid. Sign-off's IR-drop analysis
-feeds the block at those crossings. On the closing layout after the ECO stage
-the block dropped 0.355 mV (0.030%) on each rail, at a power of 21.7 mW on
-the sustained workload (functional mode, typical corner), in the partial run
-that left out DRC and LVS.
+feeds the block at those crossings. In run ``signoff-08`` the block dropped
+0.361 mV (0.030%) on each rail, at a power of 16.07 mW on the sustained
+workload (functional mode, typical corner).
+
+Power by mode
+~~~~~~~~~~~~~
+
+The block's power at the typical corner (1.2 V, 25 C) comes from sign-off's
+power check on the final layout, with the activity of the bench's
+``workload`` run (``runs/power-02.rst``, run ``signoff-08``):
+
+================  ========  ===================================================
+mode              mW        activity assumed
+================  ========  ===================================================
+acquisition       21.45     from START to the handover (3,493 to 306,075 ns of
+                            the run): the coarse and fine correlations, the
+                            decision and the seed, with the received samples
+                            at full rate, one every 8 ``clk`` cycles
+tracking          14.65     from the first cancelled sample to the last
+                            received one (306,144 to 581,769 ns): 4,000
+                            samples cancelled at full rate, with the LMS
+                            update, frequency tracking and the tap walk
+whole workload    16.07     the whole run (585,156 ns), both modes and the
+                            register accesses on APB at 50 MHz
+================  ========  ===================================================
+
+Tracking is the mode that a hub terminal stays in, and there only the LMS
+filter works: it draws 9.49 mW, the clock tree 2.04 mW and the repair
+buffers on its multiplier paths 2.33 mW. The correlator, the feature
+extractors and the seed unit draw under 0.03 mW together. The figures
+leave out glitch power, because the activity comes from a simulation
+without cell delays, and no other sample rate was run.
+
+Clock gates
+~~~~~~~~~~~
+
+The ``clk`` tree has 139 clock gates (``sg13g2_slgcp_1``, all instantiated
+in the RTL), against 112 in release 1.1. The correlator, both feature
+extractors and the seed unit each have one gate above their own gates, so
+that whole branch stops while the unit rests, and the eight SRAMs are
+clocked from the correlator's branch. The tree builder balances these
+branches, which pass two gates, against the rest, with up to 1000 um between
+tree buffers and 9 levels from the port. Only 83 registers are on no gate.
+For your tree this means a later and slightly wider insertion delay (the
+table under *Clocks*), and a ``clk`` load whose activity follows the mode:
+in tracking fewer than one register in ten is clocked in a given cycle.
+Scan shift opens every gate through ``scan_en``.
 
 Keep-out
 --------
@@ -309,12 +350,12 @@ Clock trunks
 ------------
 
 ``make views`` runs ``make trunk-report`` and copies its report. In
-``views-02`` all 431 trunk nets from the ``clk`` and ``pclk`` roots to the
+``views-03`` all 502 trunk nets from the ``clk`` and ``pclk`` roots to the
 last buffer level had the rule ``CLOCK_TRUNK`` (0.40 um wide, 0.42 um
 apart) on Metal4 and Metal5, and none was off the rule. The narrowest trunk
 wire is 0.40 um wide on both layers, and no other metal comes closer to a
-trunk wire than the rule's 0.42 um. The trunks run 44,634 um on Metal4 and
-51,275 um on Metal5. Wire off those layers, 327 um in all on 294 nets, lies
+trunk wire than the rule's 0.42 um. The trunks run 46,690 um on Metal4 and
+58,605 um on Metal5. Wire off those layers, 365 um in all on 328 nets, lies
 only on the way into a cell pin, in pieces of 3 um or less that end within
 3 um of the pin.
 

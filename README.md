@@ -13,56 +13,96 @@ at 116 MHz (`clk`) with an APB register file at 50 MHz (`pclk`).
 
 ![Routed layout](doc/pcec_routed.png)
 
-The picture shows the routed layout of run `signoff-05` (layout commit
-`e2f7f11`, figures at commit `9f5e4d1`, `runs/README.rst`), which release 1.1
-keeps unchanged: the eight SRAMs in four rows around the process monitor's
-keep-out, the lanes in the channels between them, the canceller and the seed
-unit in the eastern third, and the pins spread along their edges.
+The picture shows the routed layout of release 1.2 (layout commit
+`04b3016`, `make final-picture`, the layout that run `signoff-08` rebuilt):
+the eight SRAMs in four rows around the process monitor's keep-out, the
+lanes in the channels between them, the canceller and the seed unit in the
+eastern third, and the pins spread along their edges.
 
-**Status: release 1.1, signed off.** The whole sign-off run `signoff-07`, `make signoff`
-from a clean clone of commit `6bd33eb`, ended in SIGNOFF PASS with 31 checks
-passed, DRC, LVS and the planted faults among them, an empty pending list,
-and the own scripts passing (scan shift, four-state reset, clock and trunk
-reports, floorplan check), and the release run `release-02` on the same
-build passed the release bars. Release 1.1 is the layout of
-release 1.0 with a stronger bench: the walk's `SHORT` flag, its upper range
-limit, walk steps next to underflows, START and ABORT in `DECIDE` and an
-UPDATE of `L` during `FINE` are now specified and tested, and every new check
-passed on the 1.0 RTL, so no functional ECO was needed. Still open are the
-bench's run time (43.1 s for the twelve runs against the 40 s they should
-keep to), five cases the bench does not run, such as an underflow in the
-first handover, and the items of release 1.0 below (*Open items*).
-`doc/release.rst` describes both releases.
+**Status: release 1.2, not signed off (SIGNOFF OPEN).** The whole sign-off
+run `signoff-08`, `make signoff` from a clean clone of commit `5e7d635`,
+passed 30 checks, DRC, LVS and the four planted faults among them, and the
+tracking window's power goal. The mutant check, with one survivor that
+changes no output, stays open in `signoff/pending` while the bench is
+locked, so the verdict is OPEN and the release run `release-03` fails.
+Release 1.2 recovers power in tracking, where the hub terminals spend their
+life, on the bench and layout targets of release 1.1. Tracking draws 14.65 mW against 20.20 mW (72.5%),
+the whole workload 16.07 mW against 21.69 mW, and acquisition 21.45 mW
+against 28.05 mW (`runs/power-02.rst`). The outline, pins, macros and
+keep-out are those of 1.1. Two placement regions hold the input registers
+beside their pins, and the clock tree and its views are new. Still open are
+the mutant check of the locked bench (25 of 30 against 26, with a survivor
+that changes no output), the bench's run time, the five cases that the
+bench does not run, and the items of release 1.0 below (*Open items*).
+`doc/release.rst` describes the three releases.
 
 ## Targets and results
 
-Figures are sign-off's own, from the whole run `signoff-07` of a clean
-checkout of commit `6bd33eb`, unless the row names another run. The layout
-is that of release 1.0, and `signoff-05` gave the same layout figures.
+Figures are sign-off's own, from the whole run `signoff-08`, `make signoff`
+from a clean clone of commit `5e7d635` (layout commit `04b3016`), unless the
+row names another run. Release 1.1's figures (`signoff-07`) are given where
+they changed.
 
-| target | limit | measured | run |
+| target | limit | measured (1.1 in parentheses) | run |
 |---|---|---|---|
-| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | setup slack +0.451 ns (func, slow) | `signoff-07` |
-| APB clock | 20 ns | met in the same run (worst of all clocks +0.451 ns) | `signoff-07` |
-| scan shift | 40 ns | setup slack +18.31 ns | `signoff-07` |
-| hold (slow and fast) | 0.05 ns uncertainty | +0.050 ns worst (fast corner, both modes) | `signoff-07` |
-| max transition | 0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical) | electrical and clocks checks pass; 77 ps at clock pins (typical) | `signoff-07` |
-| skew, insertion delay | 0.6 ns, 2.7 ns | sign-off 0.204 ns and 1.75 ns; with the SRAM clock pins `clk` 0.538 ns and 1.95 ns, `pclk` 0.123 ns and 1.86 ns (`make clock-report`, slow corner) | `signoff-07`, `route-03` |
-| clock trunks | Metal4 and Metal5, double width and spacing | 431 trunk nets, none off the rule (`make trunk-report`) | `route-03` |
-| routing | no overflow, no DRC or antenna violation | overflow 0; routing and antenna checks pass | `signoff-07` |
-| static IR drop | 3% per rail | 0.030% (0.36 mV), fed at 200 um crossings; power 21.7 mW on the workload | `signoff-07` |
-| DRC, LVS | clean | DRC 0 violations (kit deck with extra rules); LVS passes | `signoff-07` |
-| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles, also on both netlists | `signoff-07` |
-| throughput | 8 cycles per output | 8.00 | bench `workload`, `signoff-07` |
-| handover | 64 cycles | 51 worst | `signoff-07` |
-| LMS update | error of `n` updates the taps of `n + 2` | every cancelled sample bit-exact against the bench's model, through frequency tracking, tap-walk steps, short and refused steps, and repeated handovers after underflows | `signoff-07` |
+| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | setup slack +0.485 ns (+0.451) | `signoff-08` |
+| APB clock | 20 ns | met in the same run | `signoff-08` |
+| scan shift | 40 ns | setup slack +18.43 ns (+18.31) | `signoff-08` |
+| hold (slow and fast) | 0.05 ns uncertainty | +0.071 ns worst (+0.050) | `signoff-08` |
+| max transition | 0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical) | electrical and clocks checks pass | `signoff-08` |
+| skew, insertion delay | 0.6 ns, 2.7 ns | with the SRAM clock pins `clk` 0.404 ns and 2.198 ns (0.538, 1.95), `pclk` 0.130 ns and 2.103 ns (0.123, 1.86) (`make clock-report`, slow corner); sign-off 0.228 ns and 1.97 ns (0.204, 1.75) | `signoff-08` |
+| input setup, slow view | as small as in 1.1 | received samples -0.134 ns (0.006), replica 0.595 ns (0.434) (`make views`) | `views-03` |
+| clock trunks | Metal4 and Metal5, double width and spacing | 502 trunk nets, none off the rule (`make trunk-report`) | `signoff-08` |
+| routing | no overflow, no DRC or antenna violation | overflow 0; routing and antenna checks pass | `signoff-08` |
+| static IR drop | 3% per rail | 0.030% (0.361 mV), fed at 200 um crossings; power 16.07 mW on the workload | `signoff-08` |
+| DRC, LVS | clean | DRC 0 violations (kit deck with extra rules); LVS passes | `signoff-08` |
+| power, tracking | at most 75% of 20.20 mW (15.15 mW), typical corner | 14.65 mW, goal of `signoff/windows/tracking.toml` passes | `signoff-08` |
+| power, whole workload and acquisition | at most 21.7 mW and 28.05 mW | 16.07 mW (21.69) and 21.45 mW (28.05) | `signoff-08` |
+| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles, also on both netlists | `signoff-08` |
+| throughput | 8 cycles per output | 8.00 | bench `workload`, `signoff-08` |
+| handover | 64 cycles | 51 worst | `signoff-08` |
+| LMS update | error of `n` updates the taps of `n + 2` | every cancelled sample bit-exact against the bench's model on the locked bench of 1.1 | `signoff-08` |
 | cancellation | 25 dB within 1,500 samples, over an offset of +/-72.5 kHz (`doc/plan.rst`, *Performance*) | worst of 72 model acquisitions 27.7 dB, 1,088 samples, frequency seed within 2.36 kHz | `model/study_seed.py` |
-| cells | about 57,000 planned at 12 taps (`doc/plan.rst`, *Budgets*; first estimate 32,000, ceiling 64,000) | 56,910 synthesized (12 taps), 54,893 logic cells, 67,293 placed without fill | `signoff-07` |
-| utilization | 52% at the floorplan, outline frozen | 52.07% for the frozen RTL; 56.1% for the closure RTL in the same outline, 59.0% placed | `route-03` |
-| keep-out, pin sides and pitch, macro orientation, chains | as planned | all pass (`make check-floorplan`); chains of 1,588, 1,588, 1,588 and 1,586 flops shift bit for bit (`make scan-sim`) | `route-03` |
-| no unknown output after reset | four-state | none on the final netlist and the RTL (`make reset-sim`) | `route-03` |
-| equivalence | equal | placed netlist proved equal to the RTL; final netlist passes sign-off's equiv and rtl checks | `signoff-07` |
-| coverage, mutants, faults | 90% lines and branches; 85% and 70% of mutants; every planted fault caught | 98.5% and 98.4%; 26 of 30 and 20 of 20 caught; 4 of 4 planted faults caught | `signoff-07` |
+| cells | about 57,000 planned at 12 taps (`doc/plan.rst`, *Budgets*; ceiling 64,000) | 58,718 synthesized (56,910) | `signoff-08` |
+| utilization | 52% at the floorplan, outline frozen | 59.7% placed (59.0% in 1.1) | `signoff-08` |
+| keep-out, pin sides and pitch, macro orientation, chains | as planned | all pass (`make check-floorplan`); four chains of 1,597 flops shift bit for bit (`make scan-sim`) | `signoff-08` |
+| no unknown output after reset | four-state | none on the final netlist and the RTL (`make reset-sim`) | `signoff-08` |
+| equivalence | equal | placed netlist proved equal to the RTL; final netlist passes sign-off's equiv and rtl checks | `signoff-08` |
+| coverage, mutants, faults | 90% lines and branches; 26 of 30 and 14 of 20 mutants; every planted fault caught | 98.5% and 98.4%; 25 of 30 (open, `signoff/pending`) and 20 of 20 caught; 4 of 4 planted faults caught | `signoff-08` |
+
+## Power
+
+Power is sign-off's power check on the bench's `workload` run at the typical
+corner, in three windows of that run: the whole run, the acquisition (3,493
+to 306,075 ns) and tracking (306,144 to 581,769 ns, 4,000 samples).
+`make power-windows` runs the three checks and `make power-report` writes
+the report by unit, class and clock gate (`flow/power_report.py`). Figures
+are in mW, release 1.1 (`power-01`) to release 1.2 (`signoff-08`).
+
+| row | whole | acquisition | tracking |
+|---|---|---|---|
+| **total** | 21.693 to 16.074 | 28.050 to 21.453 | 20.203 to 14.647 |
+| sequential | 8.184 to 5.607 | 8.239 to 6.654 | 8.146 to 4.330 |
+| combinational | 6.458 to 6.492 | 5.107 to 5.167 | 8.085 to 8.094 |
+| clock | 4.114 to 3.028 | 4.274 to 3.795 | 3.970 to 2.221 |
+| SRAM macros | 2.936 to 0.948 | 10.430 to 5.836 | 0.002 to 0.002 |
+| LMS filter | 5.457 to 4.866 | 0.776 to 0.594 | 10.511 to 9.491 |
+| clock tree | 3.849 to 2.773 | 3.977 to 3.472 | 3.735 to 2.042 |
+| repair buffers | 2.074 to 2.131 | 1.818 to 1.991 | 2.402 to 2.334 |
+| correlator | 6.358 to 3.648 | 16.084 to 11.002 | 1.062 to 0.006 |
+| canceller, other | 0.434 to 0.233 | 0.297 to 0.078 | 0.599 to 0.410 |
+| feature extractors | 1.813 to 1.688 | 3.189 to 3.209 | 0.318 to 0.018 |
+| seed unit | 0.597 to 0.196 | 0.789 to 0.378 | 0.416 to 0.003 |
+| register file | 0.447 to 0.133 | 0.458 to 0.133 | 0.461 to 0.135 |
+| sequencer | 0.420 to 0.240 | 0.418 to 0.431 | 0.450 to 0.042 |
+| sample inputs | 0.230 to 0.150 | 0.230 to 0.150 | 0.233 to 0.153 |
+
+In tracking only the LMS filter works, and its five pipeline gates are open
+six cycles in eight. The idle units now stop at one gate each, the control
+registers follow their real rate, the SRAM clocks stop with the correlator,
+and the filter's delay line is a ring of slots written once a sample.
+`doc/integration.rst` gives the chip team the power by mode and the new clock
+gates.
 
 ## Building and testing
 
@@ -113,9 +153,17 @@ sign-off checks that the committed copies equal the ones just built.
 `make cell-classes` and `make path-lists` account for the cells that the
 layout adds and list the worst setup and hold paths.
 
+`make power-windows` runs sign-off's power check on the final layout in the
+three windows of the workload (`signoff/pcec_window.toml` with the window
+files in `signoff/windows/`, the tracking window with its goal), and
+`make power-report` writes `build/power/report.rst`, the power by window,
+unit, class and clock gate. `tests/power_report_test.sh` runs the report on
+broken inputs.
+
 `make signoff` rebuilds everything from a clean checkout to GDS, with the ECO,
-runs these scripts, writes the views and then runs the whole sign-off (about
-80 minutes with 8 threads, most of it DRC). It is not part of CI.
+runs these scripts, writes the views, runs the whole sign-off and then the
+three power windows and their report (about 90 minutes with 8 threads, most
+of it DRC). It is not part of CI.
 
 `python3 model/gen_cases.py` regenerates the test vectors in `tests/cases/`.
 
@@ -129,7 +177,7 @@ survive a fresh checkout.
 - `doc/floorplan.rst`: the floorplan, derived from the first synthesis, and the clock tree, routing and ECO.
 - `doc/design_review.rst`: the review findings and the test or run for each.
 - `doc/integration.rst`: how to place the block: pins, supply, clocks, resets, scan, views.
-- `doc/release.rst`: what releases 1.1 and 1.0 hold and what stays open.
+- `doc/release.rst`: what releases 1.2, 1.1 and 1.0 hold and what stays open.
 - `model/README.rst`: the reference model and its studies.
 - `tb/README.rst`: the testbench runs.
 - `runs/README.rst`: the table of runs and their records.
@@ -143,10 +191,38 @@ outline that 52% gives from its netlist is 2,081.76 x 1,598.94 um (1.302:1),
 their reason in their commit: the tap walk (design review S1), the frequency
 and complex gain seed (F6, S5), the differential mean (F2) and the fixes of
 the closure review (C1 to C5, `doc/design_review.rst`). They fill the same
-outline to 59% placed.
+outline to 59% placed. Release 1.2 changed the RTL for power only, each
+change naming the line of `runs/power-01.rst` that called for it, and left
+the behaviour at the ports as it was on the locked bench.
 
 ## Open items
 
+- The mutant check catches 25 of the 30 mutants of its draw over all
+  modules, one short of its bar, and `signoff/pending` lists the item. The
+  new survivor, `op_rx_zero[2]` stuck at 0 in the seed unit, changes no
+  output (`tb/README.rst`), and sign-off's proof did not decide it. The bench
+  is locked for release 1.2, so no test was added. Four more mutants survive
+  as in 1.1, each reasoned in `tb/README.rst`.
+- The twelve bench runs took 34.3 s of CPU time together in `signoff-08`,
+  under the 40 s that they should keep to (43.1 s in 1.1), but partial runs
+  of the same RTL the same day read 41 to 45 s. About 40% of the time goes
+  to the simulation model of the RTL's clock gates (`runs/function-04.rst`),
+  and release 1.2 has 139 gates against 112.
+- A random reset stress run, outside the locked bench, found that a form of
+  the status copy without its stale flag passes the bench, and no bench run
+  reaches the copy's reset branch after `presetn` alone. The released RTL
+  has the flag, but the bench cannot tell.
+- The filter's ring delay line equals the shift register of 1.1 only once
+  14 samples have landed after a reset. Every handover fills it first, and a
+  copy of the 1.1 filter run beside the new one matched it cycle for cycle on
+  all twelve bench runs, but no formal proof of the two was run.
+- The replica input needs 0.595 ns of setup in the slow view (0.434 ns in
+  1.1), and the delay request's clock to output rose to 3.522 ns (3.238 ns),
+  0.38 ns inside its 3.9 ns budget. The insertion delay of `clk` rose from
+  1.95 to 2.20 ns, and the chip's tree must follow it (`doc/integration.rst`).
+- Power comes from activity without cell delays, so glitch power is left
+  out, and from sign-off's SRAM model, which multiplies the probabilities of
+  an SRAM's pins (`runs/power-01.rst`).
 - Capture-mode scan patterns and ATPG are not written. Scan is checked by
   shifting every chain (`make scan-sim`).
 - The Liberty views cover the functional mode only, and the scan shift mode
@@ -155,13 +231,7 @@ outline to 59% placed.
   Metal4, Metal5 and TopMetal1 cover it, so a connection to the monitor from
   above needs an opening agreed with the chip (`doc/integration.rst`,
   *Keep-out*).
-- Four mutants survive in `signoff-07`, as in `signoff-05`. `tb/README.rst` gives the reasoning for each survivor as
-  equivalent at the ports.
 - The bench does not run an underflow in the first handover of an
   acquisition, a buffer that stays starved over several handovers, an UPDATE
   of `K` during an acquisition, `FINAL_DELAY` after error 2, or a START or
   ABORT in the decision cycle itself (`tb/README.rst`, *Not checked*).
-- The twelve bench runs take 43.1 s (`signoff-07`) of CPU time together, over the 40 s
-  that they should keep to. The ten runs of release 1.0 took 39.7 s on the
-  same machine the same morning, and 40% of the time goes to the simulation
-  model of the RTL's clock gates (`runs/function-04.rst`).
