@@ -96,8 +96,8 @@ global route: setup repaired to        repair buffers    not        not separabl
 +0.45 ns, then power recovery                            estimated  placement scatter
 (item 4, ``67e32b2``)
 tree buffers up to 1000 um apart,      clock tree        none       0.11 (15.07 to 14.96),
-needed by the unit gates (``3316ac9``)                              and 2.84 to 2.28 ns of
-                                                                    insertion delay
+needed by the unit gates                                            and 2.84 to 2.28 ns of
+(``3316ac9``)                                                       insertion delay
 received-sample gate on holdoff        u_rx_in           0.05       0.075
 (item 1, ``cbe7c9c``)
 tap data held at the taps' own         u_canceller.      0.15       0.035
