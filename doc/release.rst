@@ -5,6 +5,71 @@ Releases
 below names the commit from which ``make signoff`` rebuilds it, the whole
 sign-off run that judged it, and what it leaves open.
 
+Release 1.2
+-----------
+
+Release 1.2 recovers power in tracking, where the hub terminals spend their
+life. It keeps the bench of release 1.1, locked with its vectors, and the
+outline, pins, pin order, macro placement and keep-out of 1.0. The RTL,
+the clock tree, the placement and the views are new. ``make signoff``
+rebuilds it from commit ``5e7d635`` (layout commit ``04b3016``).
+
+Verdict
+~~~~~~~
+
+Release 1.2 is not signed off. ``make signoff`` from a clean clone of
+commit ``5e7d635`` ended in SIGNOFF OPEN (``runs/signoff-08.rst``): 30
+checks passed, DRC, LVS, the four planted faults and the record among them,
+and the one open item is the mutant check, which catches 25 of its 30
+mutants against the bar of 26. Its new survivor changes no output
+(``tb/README.rst``), and the locked bench cannot take a test for it. The
+tracking window's goal passed in the same run, and the own scripts passed.
+``signoff run signoff/pcec.toml --release`` on the same build fails on
+that item alone, with every other check passing (``runs/release-03.rst``).
+CI passed in 13.7 minutes.
+
+=====================  =============  =============  =============
+window (mW, typical)   1.1            1.2            target
+=====================  =============  =============  =============
+tracking               20.203         14.647         at most 15.15
+acquisition            28.050         21.453         at most 28.050
+whole workload         21.693         16.074         at most 21.7
+=====================  =============  =============  =============
+
+What 1.2 changes
+~~~~~~~~~~~~~~~~
+
+- The correlator, both feature extractors and the seed unit stop at one
+  gate above their own gates while they rest, and the correlator's SRAMs
+  take its unit clock.
+- The sequencer's and the canceller's control registers, the command and
+  event registers of the clock-domain crossing, the register file's read
+  data and the received samples sit on gates that follow their rate. The
+  status snapshot loads only when it changes, and its copy only after a new
+  snapshot.
+- The LMS filter's delay line is a ring of 14 slots written once a sample,
+  its tap write data holds while a group is not written, and its error is
+  copied once a sample for the gradient.
+- The clock tree has 139 gates (112), buffers up to 1000 um apart, and
+  9 levels. Its insertion delay is 2.20 ns for ``clk`` (1.95 ns).
+- Global routing repairs setup to +0.45 ns and then sizes down cells with
+  more slack, and the ECO stage keeps setup and hold at the slack of 1.1.
+- Two placement regions hold the received-sample and replica input
+  registers beside their pins.
+
+Every change names the line of ``runs/power-01.rst`` that called for it in
+its commit, and ``runs/power-02.rst`` gives each change's expected and
+measured saving.
+
+What stays open in 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The mutant check catches 25 of 30 against the bar of 26. Its new
+  survivor changes no output, and the bench is locked, so the item stays in
+  ``signoff/pending``.
+- The bench's run time, the cases that it does not run, and the items of
+  1.1 and 1.0 below. The README lists the weaknesses that release 1.2 adds.
+
 Release 1.1
 -----------
 

@@ -31,7 +31,18 @@ signoff-06     ef29750     whole sign-off  +0.451     0          +18.3  +0.050  
 function-04    6bd33eb     bench           --         --         --     --        --     --            12 runs pass on the 1.0 RTL, 45 s
 signoff-07     6bd33eb     whole sign-off  +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS, 1.1 bench, 4 faults caught
 release-02     6bd33eb     release         +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS at the release bars
+power-01       46b2340     power windows   +0.451     0          +18.3  +0.050    0      --            tracking 20.20 mW (1.1 layout)
+power-02       04b3016     power windows   +0.485     0          +18.4  +0.071    0      --            tracking 14.65 mW, goal met
+views-03       04b3016     views           --         --         --     --        --     --            rx setup -0.134 ns, 502 trunk nets
+signoff-08     5e7d635     whole sign-off  +0.485     0          +18.4  +0.071    0      0             SIGNOFF OPEN: mutants 25 of 30
+release-03     5e7d635     release         +0.485     0          +18.4  +0.071    0      0             SIGNOFF FAIL: the open mutant item
 =============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
+
+Runs power-01 and power-02 are the sign-off power check in three windows of
+the workload run (``make power-windows``). The other figures of their rows
+are those of the layout's sign-off run (``signoff-07`` and ``signoff-08``).
+``power-02`` also records ten layouts of the steps between the two, each
+with its windows, clock report and setup slack.
 
 Run place-05 is the flow of a CI run from a fresh clone (``make ci``, 12
 minutes in all, ``5 passed, 0 failed``), after the mean removal of design
@@ -74,3 +85,8 @@ Records
 - ``release-02.rst``: the release run of 1.1.
 - ``cts-01.rst``: the SRAMs on the register tree, and ``pclk`` balanced for scan shift.
 - ``route-01.rst``: trunk layers, and the scan enable tree that case analysis hid.
+- ``power-01.rst``: the power of release 1.1 by window, unit, class and clock gate, and what tracking does not need (``power-01-tables.rst``: the report).
+- ``power-02.rst``: the power recovery of release 1.2, step by step, with each change's saving (``power-02-tables.rst``: the report of the released layout).
+- ``views-03.rst``: the hand-off views of the release 1.2 layout.
+- ``signoff-08.rst``: the release 1.2 layout signs off from a clean clone, with the mutant item open.
+- ``release-03.rst``: the release run of 1.2.
