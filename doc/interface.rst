@@ -110,6 +110,13 @@ an underflow at ``p + 1`` repeats the handover at ``Dfin + 1``. An earlier
 step needs both its samples in the skid buffer before the taps move, and is
 short otherwise (``WALK``), so it never causes an underflow itself.
 
+A step counts only while the block is still in ``TRACK`` in the cycle in
+which the taps move. A START or ABORT taken after the decision and before
+that cycle, for example between the acceptance of ``p - 1`` and the move,
+drops the step. ``FINAL_DELAY`` and ``WALK``, its counts and ``SHORT``
+included, then keep the values that they had before the decision, whatever
+the taps do, because the next handover seeds them again.
+
 In ``HANDOVER`` an underflow is a fill that holds fewer than ``N_TAPS + 2``
 replica samples when received sample ``j = H`` is accepted. It is counted and
 repeats the handover in the same way, and it never ends in ``ERROR``. A
@@ -303,6 +310,8 @@ acquisition                               final request still follows ``4 + 128 
 UPDATE of ``CURSOR`` after START          the acquisition and its tracking, with every repeated
                                           handover, keep the ``CURSOR`` of START. The new value
                                           applies from the next START.
+START or ABORT before a walk step's move  the step is dropped: ``FINAL_DELAY`` and ``WALK`` keep
+                                          their values (*Replica and delay request*)
 ========================================  =========================================================
 
 Resets
