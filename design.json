@@ -57,7 +57,9 @@
       "tb/pcec_tb_replica.sv",
       "tb/pcec_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

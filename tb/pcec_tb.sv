@@ -2590,6 +2590,11 @@ module pcec_tb;
   int spacing;
   int restart;
 
+  // cases of release 1.2.1, folded into the runs above
+  `include "pcec_tb_meet.svh"
+  `include "pcec_tb_steps.svh"
+  `include "pcec_tb_reach.svh"
+
   initial begin
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -2725,6 +2730,9 @@ module pcec_tb;
       case_settings(plan[step], name, buffer_latency, spacing, restart);
       acquire(name, buffer_latency, spacing, restart);
     end
+    meet_cases(test_name);
+    step_cases(test_name);
+    reach_cases(test_name);
     rx_on = 1'b0;
     drain();
 
