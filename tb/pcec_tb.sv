@@ -2594,6 +2594,7 @@ module pcec_tb;
   `include "pcec_tb_meet.svh"
   `include "pcec_tb_steps.svh"
   `include "pcec_tb_reach.svh"
+  `include "pcec_tb_handover.svh"
 
   initial begin
     test_mode = 1'b0;
@@ -2733,6 +2734,7 @@ module pcec_tb;
     meet_cases(test_name);
     step_cases(test_name);
     reach_cases(test_name);
+    handover_cases(test_name);
     rx_on = 1'b0;
     drain();
 

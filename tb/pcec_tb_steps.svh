@@ -1,4 +1,4 @@
-// Handover, walk and decision cases
+// Walk and decision cases
 
 task automatic step_cases(string test_name);
 endtask
