@@ -73,11 +73,20 @@ module pcec_tb_apb (
           read_data <= prdata;
           error <= pslverr === 1'b1;
           wait_states <= pready === 1'b1 ? waits : -1;
-          psel <= 1'b0;
-          penable <= 1'b0;
-          pwrite <= 1'b0;
           served <= served + 1;
-          phase <= 0;
+          if (wanted != served + 1) begin
+            // a transfer queued during this one follows without an idle cycle
+            penable <= 1'b0;
+            pwrite <= write;
+            paddr <= address;
+            pwdata <= write ? data : 32'h0;
+            phase <= 1;
+          end else begin
+            psel <= 1'b0;
+            penable <= 1'b0;
+            pwrite <= 1'b0;
+            phase <= 0;
+          end
         end else begin
           waits <= waits + 1;
         end
