@@ -499,6 +499,7 @@ class WalkStep:
     direction: int
     taken: bool
     dint: int
+    dropped: bool = False
 
 
 def tap_energy(tap):
@@ -532,15 +533,19 @@ def walk_allowed(cfg, dint, direction):
     return dint > cfg.base_delay
 
 
-def cancel(rx_i, rx_q, rep_i, rep_q, taps, frequency, cfg, n_taps=N_TAPS, dint=None, walks=None):
+def cancel(rx_i, rx_q, rep_i, rep_q, taps, frequency, cfg, n_taps=N_TAPS, dint=None, walks=None, end=None):
     """Return cancelled samples and frequency words for rx samples j = H, H+1, ...
 
     rep holds replica samples i = 0, 1, ... of the final request, a few more
     than the received samples when the window walks towards earlier delays.
     dint is the integer delay of the handover, which bounds the walk, and
-    walks collects every walk decision.
+    walks collects every walk decision. end is the last tracking sample m
+    when a START or ABORT ends tracking after its acceptance: the output
+    stops there, and a step of a later sample, which the update pass of end
+    would have moved, is dropped.
     """
-    count = len(rx_i)
+    count = len(rx_i) if end is None else min(len(rx_i), end + 1)
+    first_walk = len(walks) if walks is not None else 0
     line_i = {}
     line_q = {}
     phase = 0
@@ -649,6 +654,13 @@ def cancel(rx_i, rx_q, rep_i, rep_q, taps, frequency, cfg, n_taps=N_TAPS, dint=N
                 update.append(((error_i * x_i + error_q * x_q) >> cfg.mu_shift,
                                (error_q * x_i - error_i * x_q) >> cfg.mu_shift))
         last_error = (e_i, e_q)
+
+    # drop a step whose taps never moved in tracking
+    if end is not None:
+        for step in walks[first_walk:]:
+            if step.sample > end and step.taken:
+                step.taken = False
+                step.dropped = True
 
     return out_i, out_q, words
 

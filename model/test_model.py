@@ -269,14 +269,14 @@ def drifting_echo(count, move_at, direction, n_taps, cursor, seed=5):
     return rep, np.round(echo.real).astype(np.int64), np.round(echo.imag).astype(np.int64)
 
 
-def walk_run(direction, dint, walk_enable=1, count=2600, move_at=1100):
+def walk_run(direction, dint, walk_enable=1, count=2600, move_at=1100, end=None):
     n_taps = model.N_TAPS
     cfg = model.Config(cursor=4, mu_shift=9, ft_shift=17, ft_enable=0, walk_enable=walk_enable,
                        frame_log2=2, base_delay=100)
     rep, rx_i, rx_q = drifting_echo(count, move_at, direction, n_taps, cfg.cursor)
     taps = model.seed_taps(cfg, 0, n_taps)
     walks = []
-    out_i, out_q, _ = model.cancel(rx_i, rx_q, rep[0], rep[1], taps, 0, cfg, n_taps, dint, walks)
+    out_i, out_q, _ = model.cancel(rx_i, rx_q, rep[0], rep[1], taps, 0, cfg, n_taps, dint, walks, end)
     return walks, taps, np.array(out_i) + 1j * np.array(out_q), rx_i + 1j * rx_q
 
 
@@ -291,6 +291,19 @@ def test_walk_follows_the_echo():
         assert max(range(model.N_TAPS), key=lambda k: magnitudes[k]) == 4 + (direction > 0), magnitudes
         tail = slice(-300, None)
         assert np.sum(np.abs(received[tail]) ** 2) > 1000 * np.sum(np.abs(cancelled[tail]) ** 2)
+
+
+def test_walk_step_dropped_by_a_command():
+    for direction in (1, -1):
+        walks, _, cancelled, _ = walk_run(direction, 500)
+        step = walks[0].sample
+        print("    direction %+d: step of p = %d, tracking ended after p - 2, p - 1 and p" % (direction, step))
+        for end, taken in ((step - 2, False), (step - 1, False), (step, True)):
+            ended, _, output, _ = walk_run(direction, 500, end=end)
+            assert [(record.sample, record.taken, record.dropped) for record in ended] == [(step, taken, not taken)]
+            assert np.array_equal(output, cancelled[:end + 1])
+            walked = sum(record.direction for record in ended if record.taken)
+            assert walked == (direction if taken else 0)
 
 
 def test_walk_stops_at_the_search_range():
