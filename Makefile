@@ -53,6 +53,7 @@ SLOW_LIBERTY = $(SYNTH_LIBERTY)
 FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
+.PHONY: eco-rtl eco-synth eco-function
 .PHONY: all synth die-size floorplan place equivalence check-floorplan picture test-checks \
   ci ci-flow early signoff clean FORCE cts grt route final eco power-sources trunk-report clock-report test-clock-checks test-route-checks final-picture \
   scan-sim reset-sim test-sim-checks views update-views pin-table cell-classes path-lists
@@ -191,11 +192,74 @@ $(ECO_RESULTS)/6_final.gds: $(HASHES)/eco.sha
 
 eco: $(ECO_RESULTS)/6_final.gds
 
+# Functional ECO of release 1.2.1 on the routed database of release 1.2. The
+# RTL of release 1.2 stays as it is, so that the targets above rebuild that
+# database. The patches in eco/ are applied to a copy of the RTL in
+# build/eco/rtl, which is synthesized by the same script. The logic in front
+# of the registers that eco/registers.txt lists is then copied from that
+# netlist into the routed database and routed, and the old logic that fed
+# them is removed.
+FIX_DIR = build/eco
+FIX_PATCHES = $(sort $(wildcard eco/*.patch))
+FIX_RTL_FILES = $(foreach unit,$(RTL_UNITS),$(FIX_DIR)/rtl/$(unit).sv)
+FIX_NETLIST = $(FIX_DIR)/synth/$(TOP).v
+FIX_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/fix
+FIX_FINAL_DIR = $(FIX_DIR)/final
+
+FIX_SOURCES = $(foreach unit,$(RTL_UNITS),rtl/$(unit).sv)
+
+$(FIX_DIR)/hash/rtl.sha: FORCE
+	$(call input_hash,$(FIX_SOURCES) design.json flow/eco_design.py $(FIX_PATCHES),$(FIX_PATCHES))
+
+$(FIX_DIR)/rtl/.patched: $(FIX_DIR)/hash/rtl.sha
+	@rm -rf $(FIX_DIR)/rtl
+	@mkdir -p $(FIX_DIR)/rtl
+	cp $(FIX_SOURCES) $(FIX_DIR)/rtl/
+	for patch in $(FIX_PATCHES); do patch -p1 -d $(FIX_DIR) < $$patch || exit 1; done
+	python3 flow/eco_design.py design.json $(FIX_DIR)/rtl > $(FIX_DIR)/design.json
+	@touch $@
+
+eco-rtl: $(FIX_DIR)/rtl/.patched
+
+# Synthesize the copy in a make of its own, whose netlist rule is the one above
+ifndef FIX_SYNTHESIS
+$(FIX_NETLIST): $(FIX_DIR)/rtl/.patched
+	$(MAKE) --no-print-directory FIX_SYNTHESIS=1 SYNTH_DIR=$(FIX_DIR)/synth HASHES=$(FIX_DIR)/hash \
+	  RTL_FILES="$(FIX_RTL_FILES)" $(FIX_NETLIST)
+endif
+
+eco-synth: $(FIX_NETLIST)
+
+$(FIX_DIR)/hash/fix.sha: FORCE $(ECO_RESULTS)/6_final.gds $(FIX_NETLIST)
+	$(call input_hash,$(HASHES)/eco.sha $(FIX_NETLIST) eco/registers.txt flow/eco_cone.py flow/eco_function.tcl flow/clock_nets.tcl flow/write_final.tcl,)
+
+$(FIX_RESULTS)/6_final.gds: $(FIX_DIR)/hash/fix.sha
+	python3 flow/eco_cone.py --old $(SYNTH_NETLIST) --new $(FIX_NETLIST) --registers eco/registers.txt \
+	  --out $(FIX_DIR)/cone.tcl
+	@rm -f $(FIX_RESULTS)/6_1_fill.odb
+	$(LATE_FLOW) FLOW_VARIANT=fix RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=6_0_fix \
+	  ECO_SOURCE=$(CURDIR)/$(ECO_RESULTS)/6_final.odb ECO_CONE=$(CURDIR)/$(FIX_DIR)/cone.tcl run
+	@test -f $(FIX_RESULTS)/6_1_fill.odb || { echo "The functional ECO wrote no database"; exit 1; }
+	$(LATE_FLOW) FLOW_VARIANT=fix do-6_report
+	$(LATE_FLOW) FLOW_VARIANT=fix do-gds
+	@mkdir -p $(FIX_FINAL_DIR)
+	DATABASE=$(FIX_RESULTS)/6_final.odb DEF=$(FIX_FINAL_DIR)/$(TOP).def $(LAYOUT_RUN) flow/write_final.tcl
+	cp $(FIX_RESULTS)/6_final.v $(FIX_FINAL_DIR)/$(TOP).v
+	cp $@ $(FIX_FINAL_DIR)/$(TOP).gds
+
+eco-function: $(FIX_RESULTS)/6_final.gds
+
+# The released layout, which the targets below read: that of the functional
+# ECO
+RELEASE_GDS = $(FIX_RESULTS)/6_final.gds
+RELEASE_DIR = $(FIX_FINAL_DIR)
+RELEASE_DATABASE = $(FIX_RESULTS)/6_final.odb
+
 # Clock trunk report of the final layout: layers, width and spacing of every
 # net from the clock root to the last buffer level
 # Feed points of the IR-drop check, where the chip's TopMetal2 straps cross
-power-sources: $(RESULTS)/6_final.gds
-	python3 flow/power_sources.py $(FINAL_DIR)/$(TOP).def signoff/$(TOP)_power.toml
+power-sources: $(RELEASE_GDS)
+	python3 flow/power_sources.py $(RELEASE_DIR)/$(TOP).def signoff/$(TOP)_power.toml
 
 # Power of the workload in each window: three sign-off power runs side by
 # side, each in its own folder
@@ -211,28 +275,28 @@ POWER_RUNS ?= $(foreach w,$(POWER_WINDOWS),$(w)=build/power/$(w))
 power-report:
 	python3 flow/power_report.py $(POWER_RUNS) --out build/power/report.rst --json build/power/report.json
 
-trunk-report: $(RESULTS)/6_final.gds
+trunk-report: $(RELEASE_GDS)
 	@mkdir -p $(REPORTS)
-	$(VIEW_ENV) DEF=$(FINAL_DIR)/$(TOP).def REPORT=$(REPORTS)/clock_trunks.rpt \
+	$(VIEW_ENV) DEF=$(RELEASE_DIR)/$(TOP).def REPORT=$(REPORTS)/clock_trunks.rpt \
 	  $(LAYOUT_RUN) flow/trunk_report.tcl
 
 # Cells that the layout added to the synthesized netlist, by class
-cell-classes: $(RESULTS)/6_final.gds
+cell-classes: $(RELEASE_GDS)
 	@mkdir -p $(REPORTS)
-	DATABASE=$(FINAL_DATABASE) NETLIST=$(SYNTH_NETLIST) REPORT=$(REPORTS)/cell_classes.rpt \
+	DATABASE=$(RELEASE_DATABASE) NETLIST=$(FIX_NETLIST) REPORT=$(REPORTS)/cell_classes.rpt \
 	  $(LAYOUT_RUN) flow/cell_classes.tcl
 
 # Five worst setup paths at the slow corner and hold paths at the fast
 # corner of the final layout in functional mode, on extracted wires
-path-lists: $(RESULTS)/6_final.gds
+path-lists: $(RELEASE_GDS)
 	@mkdir -p $(REPORTS)
-	$(CORNER_ENV) DATABASE=$(FINAL_DATABASE) SDC=$(FUNC_SDC) REPORT=$(REPORTS)/path_lists.rpt \
+	$(CORNER_ENV) DATABASE=$(RELEASE_DATABASE) SDC=$(FUNC_SDC) REPORT=$(REPORTS)/path_lists.rpt \
 	  $(LAYOUT_RUN) flow/path_lists.tcl
 
 # Skew and insertion delay of the final layout at the slow corner
-clock-report: $(RESULTS)/6_final.gds
+clock-report: $(RELEASE_GDS)
 	@mkdir -p $(REPORTS)
-	$(VIEW_ENV) $(CHECK_ENV) DEF=$(FINAL_DIR)/$(TOP).def SDC=$(FUNC_SDC) REPORT=$(REPORTS)/clock_arrivals.rpt \
+	$(VIEW_ENV) $(CHECK_ENV) DEF=$(RELEASE_DIR)/$(TOP).def SDC=$(FUNC_SDC) REPORT=$(REPORTS)/clock_arrivals.rpt \
 	  $(LAYOUT_RUN) flow/clock_report.tcl
 
 # Hand-off views of the final layout: abstract, parasitics, stand-alone
@@ -247,11 +311,10 @@ VIEWS_DIR = $(BUILD)/views
 VIEWS_CHECK_DIR = $(BUILD)/views_check
 LAYOUT_INPUTS = rtl constraints flow tools Makefile
 LAYOUT_COMMIT ?= $(shell git log -1 --format=%h -- $(LAYOUT_INPUTS) ':(exclude)*.rst')
-FINAL_DATABASE = $(firstword $(shell ls -t $(ECO_RESULTS)/6_final.odb $(RESULTS)/6_final.odb 2>/dev/null))
 TYP_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 HANDOFF_HEADER = Generated by $(1) (make views) from the layout of commit $(LAYOUT_COMMIT)
-HANDOFF_ENV = TOP=$(TOP) DATABASE=$(FINAL_DATABASE) VIEWS=$(VIEWS_DIR) SPEF=$(VIEWS_DIR)/$(TOP).spef \
+HANDOFF_ENV = TOP=$(TOP) DATABASE=$(RELEASE_DATABASE) VIEWS=$(VIEWS_DIR) SPEF=$(VIEWS_DIR)/$(TOP).spef \
   PLATFORM_DIR=$(PLATFORM_DIR)
 # paddr[1:0] are unread, because the registers are word-aligned, and
 # test_mode is held at 0 in the functional mode, so neither has an arc.
@@ -275,7 +338,7 @@ define handoff_timing
 	  HEADER="$(call HANDOFF_HEADER,flow/write_handoff_timing.tcl)" $(LAYOUT_RUN) flow/write_handoff_timing.tcl
 endef
 
-views: $(RESULTS)/6_final.gds trunk-report
+views: $(RELEASE_GDS) trunk-report
 	@rm -rf $(VIEWS_DIR) $(VIEWS_CHECK_DIR)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_CHECK_DIR)
 	$(HANDOFF_ENV) HEADER="$(call HANDOFF_HEADER,flow/write_handoff_layout.tcl)" $(LAYOUT_RUN) flow/write_handoff_layout.tcl
@@ -290,8 +353,8 @@ views: $(RESULTS)/6_final.gds trunk-report
 	$(VIEW_CHECK) --table $(HANDOFF_LIBERTY)
 	@echo "The timing view check must refuse a view without one of its arcs"
 	! $(VIEW_CHECK) --remove-arc rx_valid:hold $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.lib
-	DATABASE=$(FINAL_DATABASE) TABLE=$(VIEWS_DIR)/pins.rst $(LAYOUT_RUN) flow/pin_table.tcl
-	cp $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).gds $(REPORTS)/clock_trunks.rpt $(VIEWS_DIR)/
+	DATABASE=$(RELEASE_DATABASE) TABLE=$(VIEWS_DIR)/pins.rst $(LAYOUT_RUN) flow/pin_table.tcl
+	cp $(RELEASE_DIR)/$(TOP).v $(RELEASE_DIR)/$(TOP).gds $(REPORTS)/clock_trunks.rpt $(VIEWS_DIR)/
 	@ls -l $(VIEWS_DIR)
 
 # Copy the abstract and the timing views to views/ for commit. Sign-off
@@ -302,8 +365,8 @@ update-views: views
 	cp $(VIEWS_DIR)/$(TOP).lef $(HANDOFF_LIBERTY) views/
 
 # Pins of the final layout by interface, as a table for the integration notes
-pin-table: $(RESULTS)/6_final.gds
-	@DATABASE=$(FINAL_DATABASE) $(LAYOUT_RUN) flow/pin_table.tcl
+pin-table: $(RELEASE_GDS)
+	@DATABASE=$(RELEASE_DATABASE) $(LAYOUT_RUN) flow/pin_table.tcl
 
 # Equivalence of the placed netlist with the RTL, in functional mode
 EQUIV_DIR = $(BUILD)/equivalence
@@ -334,8 +397,8 @@ test-route-checks: $(RESULTS)/5_1_grt.odb
 	  tests/check_route_test.sh $(BUILD)/tests/route
 
 # The clock checks on broken copies of the final layout
-test-clock-checks: $(RESULTS)/6_final.gds
-	$(VIEW_ENV) $(CHECK_ENV) DEF=$(FINAL_DIR)/$(TOP).def SDC=$(FUNC_SDC) LAYOUT_RUN="$(LAYOUT_RUN)" \
+test-clock-checks: $(RELEASE_GDS)
+	$(VIEW_ENV) $(CHECK_ENV) DEF=$(RELEASE_DIR)/$(TOP).def SDC=$(FUNC_SDC) LAYOUT_RUN="$(LAYOUT_RUN)" \
 	  tests/clock_checks_test.sh $(BUILD)/tests/clock
 
 # Simulations of the final netlist, with the kit's cell and SRAM models
@@ -344,21 +407,21 @@ SRAM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v 
   $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(m).v)
 SIM_ENV = SIM_MODELS="$(CELL_MODELS) $(SRAM_MODELS)"
 SIM_BUILD = build/scan
-FINAL_NETLIST = $(FINAL_DIR)/$(TOP).v
+FINAL_NETLIST = $(RELEASE_DIR)/$(TOP).v
 
 # Scan shift through the four chains
 scan-sim: $(FINAL_NETLIST)
 	$(SIM_ENV) SIM_RUN="$(call SIM_RUN,scan_shift_tb)" tests/scan_shift.sh $(FINAL_NETLIST) $(SIM_BUILD)/shift
 
 # Both resets from an unknown state, on the final netlist and on the RTL
-reset-sim: $(FINAL_NETLIST)
+reset-sim: $(FINAL_NETLIST) $(FIX_DIR)/rtl/.patched
 	$(SIM_ENV) SIM_RUN="$(call SIM_RUN,reset_x_tb)" tests/reset_x.sh $(SIM_BUILD)/reset_netlist $(FINAL_NETLIST)
-	$(SIM_ENV) SIM_RUN="$(call SIM_RUN,reset_x_tb)" tests/reset_x.sh $(SIM_BUILD)/reset_rtl $(RTL_FILES)
+	$(SIM_ENV) SIM_RUN="$(call SIM_RUN,reset_x_tb)" tests/reset_x.sh $(SIM_BUILD)/reset_rtl $(FIX_RTL_FILES)
 
 # The simulation checks on broken copies of the final netlist and the RTL
-test-sim-checks: $(FINAL_NETLIST)
+test-sim-checks: $(FINAL_NETLIST) $(FIX_DIR)/rtl/.patched
 	$(SIM_ENV) SHIFT_RUN="$(call SIM_RUN,scan_shift_tb)" RESET_RUN="$(call SIM_RUN,reset_x_tb)" \
-	  RTL_FILES="$(RTL_FILES)" tests/sim_checks_test.sh $(FINAL_NETLIST) $(SIM_BUILD)/tests
+	  RTL_FILES="$(FIX_RTL_FILES)" tests/sim_checks_test.sh $(FINAL_NETLIST) $(SIM_BUILD)/tests
 
 # Layout picture
 picture: $(RESULTS)/3_place.odb
@@ -367,9 +430,9 @@ picture: $(RESULTS)/3_place.odb
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl
 
 # Picture of the final layout
-final-picture: $(RESULTS)/6_final.gds
+final-picture: $(RELEASE_GDS)
 	@mkdir -p $(REPORTS)
-	$(VIEW_ENV) DEF=$(FINAL_DIR)/$(TOP).def PICTURE=$(REPORTS)/pcec_routed.png PICTURE_RESOLUTION=3.6 \
+	$(VIEW_ENV) DEF=$(RELEASE_DIR)/$(TOP).def PICTURE=$(REPORTS)/pcec_routed.png PICTURE_RESOLUTION=3.6 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl
 
 # Sign-off's early checks on the placed DEF
@@ -388,19 +451,21 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) picture
 
-# Whole sign-off from a clean checkout: the flow to GDS and its ECO, the own
-# checks that sign-off does not make, the sign-off command itself, and the
-# power goals of the workload's windows
+# Whole sign-off from a clean checkout: the flow to GDS, its ECO and the
+# functional ECO, the own checks that sign-off does not make, the sign-off
+# command itself on the released layout, and the power goals of the
+# workload's windows
 signoff:
 	$(MAKE) ci-flow
 	$(MAKE) eco
+	$(MAKE) eco-function
 	$(MAKE) power-sources
 	$(MAKE) trunk-report
 	$(MAKE) clock-report
 	$(MAKE) scan-sim
 	$(MAKE) reset-sim
 	$(MAKE) views
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP)_eco.toml --out build/signoff/$(TOP)_eco
 	$(MAKE) -j3 power-windows
 	$(MAKE) power-report
 

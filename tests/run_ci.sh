@@ -23,22 +23,24 @@ step() {
   fi
 }
 
-# check the sign-off verdict of a partial run
+# check the sign-off verdict of a partial run of one configuration
 signoff_partial() {
-  local out=$1
-  shift
-  signoff run signoff/pcec.toml "$@" --out "$out" | tee "$out.log"
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "$config" "$@" --out "$out" | tee "$out.log"
   local status=${PIPESTATUS[0]}
   tail -n 1 "$out.log" | grep -q "SIGNOFF PARTIAL\|SIGNOFF PASS" && [ "$status" -eq 0 ]
 }
 
 mkdir -p build/ci
 step model python3 model/test_model.py
-step signoff-function signoff_partial build/ci/function --only lock,design,bench,coverage,mutants
+step eco-rtl make eco-rtl
+step signoff-function signoff_partial signoff/pcec_eco.toml build/ci/function --only lock,design,bench,coverage,mutants
 step flow make ci-flow
 step own-checks make test-checks
 step power-report tests/power_report_test.sh build/ci/power_report
-step signoff-early signoff_partial build/ci/early --early build/pcec/results/ihp-sg13g2/pcec/base/3_place.def
+step signoff-early signoff_partial signoff/pcec.toml build/ci/early --early build/pcec/results/ihp-sg13g2/pcec/base/3_place.def
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -1,0 +1,188 @@
+#!/usr/bin/env python3
+"""Logic cones of a functional ECO, as database edits"""
+import argparse
+import re
+import sys
+
+# Output pins of the kit's cells and macros
+OUTPUT_PINS = {"Q", "Q_N", "Y", "X", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
+CELL = re.compile(r"^\s+(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)", re.S)
+
+
+def plain(name):
+    """Name as the layout database keeps it"""
+    name = name.strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+def read_netlist(path):
+    """Cells, drivers and the ports of a flat netlist"""
+    text = open(path).read()
+    cells = {}
+    drivers = {}
+    for master, name, body in CELL.findall(text):
+        if master in ("module", "input", "output", "wire"):
+            continue
+        pins = {pin: plain(net) for pin, net in PIN.findall(body) if net}
+        cells[plain(name)] = (master, pins)
+        for pin, net in pins.items():
+            if pin.split("[")[0] in OUTPUT_PINS or (pin.startswith(("A_DOUT", "B_DOUT"))):
+                drivers[net] = (plain(name), pin)
+    ports = set()
+    for kind, body in re.findall(r"^\s+(input|output)\s+(.*?);", text, re.M):
+        ports.update(plain(word) for word in re.split(r"[\s,]+", re.sub(r"\[\d+:\d+\]", "", body)) if word)
+    return cells, drivers, ports
+
+
+def is_register(master):
+    return master.startswith(("sg13g2_dfr", "sg13g2_sdf", "sg13g2_dll", "sg13g2_slgcp", "RM_"))
+
+
+def register_base(name):
+    return name.split("$")[0]
+
+
+def tcl(name):
+    return "{" + name + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True, help="synthesized netlist of the routed layout")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--registers", required=True, help="file of register name patterns")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    patterns = [line.strip() for line in open(args.registers)
+                if line.strip() and not line.startswith("#")]
+    old_cells, _, _ = read_netlist(args.old)
+    new_cells, new_drivers, new_ports = read_netlist(args.new)
+    print(f"eco_cone: {len(old_cells)} cells before, {len(new_cells)} after")
+
+    # Match a name, or every bit of a vector with NAME[*]
+    def matches(base, pattern):
+        if pattern.endswith("[*]"):
+            return base.startswith(pattern[:-2])
+        return base == pattern
+
+    # Find the changed registers in both netlists
+    def chosen(cells):
+        return {register_base(name): name for name, (master, _) in cells.items()
+                if is_register(master) and not master.startswith(("sg13g2_slgcp", "RM_"))
+                and any(matches(register_base(name), pattern) for pattern in patterns)}
+
+    old_registers = chosen(old_cells)
+    new_registers = chosen(new_cells)
+    if not new_registers or sorted(old_registers) != sorted(new_registers):
+        sys.exit(f"eco_cone: registers differ or none match: {sorted(old_registers)} / {sorted(new_registers)}")
+    for base in new_registers:
+        if old_cells[old_registers[base]][0] != new_cells[new_registers[base]][0]:
+            sys.exit(f"eco_cone: {base} changed its cell")
+    print(f"eco_cone: {len(new_registers)} registers: {', '.join(sorted(new_registers))}")
+
+    # Registers of the new netlist by base name, to find them in the database
+    register_names = {register_base(name): name for name, (master, _) in new_cells.items()
+                      if is_register(master)}
+
+    # Walk the fan-in of each register's D pin back to registers, macros and ports
+    cone = []
+    seen = set()
+    boundary = {}
+    work = [new_cells[name][1]["D"] for name in new_registers.values()]
+    while work:
+        net = work.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in ("1'b0", "1'b1") or re.fullmatch(r"\d+'[bh][0-9a-fA-F]+", net):
+            sys.exit(f"eco_cone: constant {net} in a cone")
+        if net not in new_drivers:
+            if net in new_ports or net.split("[")[0] in new_ports:
+                boundary[net] = ("port", net)
+                continue
+            sys.exit(f"eco_cone: no driver of {net}")
+        cell, pin = new_drivers[net]
+        master, pins = new_cells[cell]
+        if is_register(master):
+            base = register_base(cell)
+            if base not in old_registers and cell not in old_cells:
+                # A register that only the new netlist has cannot be reached
+                if base not in {register_base(name) for name in old_cells}:
+                    sys.exit(f"eco_cone: register {cell} is new")
+            boundary[net] = ("pin", base, pin)
+            continue
+        cone.append(cell)
+        for input_pin, input_net in pins.items():
+            if input_pin not in OUTPUT_PINS:
+                work.append(input_net)
+    print(f"eco_cone: {len(cone)} cells in the cones, {len(boundary)} nets from registers, macros and ports")
+
+    # Old names of the boundary registers, as placed
+    old_names = {register_base(name): name for name in old_cells}
+
+    lines = ["# Functional ECO cones, written by flow/eco_cone.py; do not edit",
+             "set eco_db [ord::get_db]",
+             "set eco_block [ord::get_db_block]",
+             "set eco_new_cells {}",
+             "set eco_old_d_nets {}",
+             "proc eco_net {name} {",
+             "  set net [$::eco_block findNet $name]",
+             "  if {$net eq \"NULL\"} { error \"ECO: no net $name\" }",
+             "  return $net",
+             "}",
+             "proc eco_pin_net {cell pin} {",
+             "  set inst [$::eco_block findInst $cell]",
+             "  if {$inst eq \"NULL\"} { error \"ECO: no cell $cell\" }",
+             "  set net [[$inst findITerm $pin] getNet]",
+             "  if {$net eq \"NULL\"} { error \"ECO: $cell/$pin is unconnected\" }",
+             "  return $net",
+             "}"]
+
+    # Nets: boundary nets from the database, cone nets new
+    net_vars = {}
+    for index, (net, source) in enumerate(sorted(boundary.items())):
+        var = f"eco_b{index}"
+        net_vars[net] = var
+        if source[0] == "port":
+            lines.append(f"set {var} [eco_net {tcl(net)}]")
+        else:
+            old_name = old_names.get(source[1])
+            if old_name is None:
+                sys.exit(f"eco_cone: {source[1]} is not in the routed netlist")
+            lines.append(f"set {var} [eco_pin_net {tcl(old_name)} {source[2]}]")
+    for index, cell in enumerate(cone):
+        for pin, net in new_cells[cell][1].items():
+            if pin in OUTPUT_PINS and net not in net_vars:
+                var = f"eco_n{len(net_vars)}"
+                net_vars[net] = var
+                lines.append(f"set {var} [odb::dbNet_create $eco_block eco_net_{len(net_vars)}]")
+                lines.append(f"${var} setSigType SIGNAL")
+
+    # Cells of the cones
+    for index, cell in enumerate(cone):
+        master, pins = new_cells[cell]
+        lines.append(f"set cell [odb::dbInst_create $eco_block [$eco_db findMaster {master}] eco_cell_{index}]")
+        lines.append("lappend eco_new_cells $cell")
+        for pin, net in sorted(pins.items()):
+            if net not in net_vars:
+                sys.exit(f"eco_cone: net {net} of {cell} has no source")
+            lines.append(f"[$cell findITerm {pin}] connect ${net_vars[net]}")
+
+    # Registers: take the D pin off its old logic and onto the new
+    for base, name in sorted(new_registers.items()):
+        d_net = new_cells[name][1]["D"]
+        old_name = old_registers[base]
+        lines.append(f"set pin [[$eco_block findInst {tcl(old_name)}] findITerm D]")
+        lines.append("lappend eco_old_d_nets [$pin getNet]")
+        lines.append("$pin disconnect")
+        lines.append(f"$pin connect ${net_vars[d_net]}")
+
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print(f"eco_cone: wrote {args.out}")
+
+
+if __name__ == "__main__":
+    main()
