@@ -3,6 +3,9 @@
 
 include = ["signoff/pcec.limits.toml", "signoff/pcec_power.toml", "signoff/pcec_common.toml"]
 design = "build/eco/design.json"
+# Patience 10 and 50 leave the mutant proofs at the same CPU limit of 20 s
+# and the four survivors undecided (runs/function-05.rst), so the default
+# margin on the other checks' time-outs is kept
 patience = 2
 
 [files]
