@@ -303,3 +303,76 @@ are not listed.
        acquisition* (``doc/interface.rst``) gives, UPDATE of ``L`` before
        the fine request and in ``FINE``, and UPDATE of ``CURSOR`` in
        tracking.
+
+Cases completed in release 1.2.1
+--------------------------------
+
+The bench of release 1.2 left out the cases below (``tb/README.rst``, *Not
+checked*). Each now has a check, written from ``doc/interface.rst`` and
+``doc/plan.rst`` by an engineer who did not write the RTL, and each check was
+seen to fail on a hand mutant (``tb/README.rst``, *Mutants of the new
+checks*). Where the specification was silent it was completed first. The
+outcomes are those of run ``function-05`` on the RTL of the functional ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 26 34
+
+   * - id
+     - case
+     - specification
+     - covered by
+   * - B1
+     - An underflow in the first handover of an acquisition, and a buffer
+       that stays starved over several handovers.
+     - *Replica and delay request*; *Handover* and *Budgets* in the plan.
+     - Run ``walk_upper``, ``starved_handover``: four starved handovers from
+       the first one, every sample passed through, five final requests,
+       never ``ERROR``, 4 underflows, then a handover of 49 cycles: passes.
+   * - B2
+     - An UPDATE of ``K`` during an acquisition.
+     - *Where requests meet*.
+     - Run ``walk_upper``: a nonzero stream that the coarse search decides
+       at bin 150 with ``K`` 16 and bin 52 with ``K`` 4, an UPDATE of ``K``
+       in ``FILL``: passes.
+   * - B3
+     - ``FINAL_DELAY`` and ``FINE_RES[10:8]`` after error 2, and START in
+       the decision cycle itself.
+     - *Results of an acquisition*.
+     - Runs ``errors`` and ``decide`` (START landed in ``t + 162``): pass.
+   * - B4
+     - A walk step when START or ABORT falls between sample ``p - 1`` and the
+       tap move.
+     - New: the step is dropped, and ``FINAL_DELAY`` and ``WALK`` keep their
+       values (*Replica and delay request*, *Where requests meet*); in the
+       reference model, ``cancel(end=...)``.
+     - Run ``walk_later``: fails on the release 1.2 RTL, whose ``WALK``
+       counted the dropped step, and passes on the functional ECO
+       (``eco/README.rst``). The mutant ``in_track`` stuck at 1 in the
+       ``FINAL_DELAY`` gate is now caught.
+   * - B5
+     - A configuration write during an UPDATE, a CTRL write of a pending
+       command and a W1C write in the cycle of an event.
+     - *Where requests meet*.
+     - Run ``resets``: passes.
+   * - B6
+     - The status copy after a ``presetn``-only reset with the snapshot
+       unchanged.
+     - *Results of an acquisition*, last paragraph.
+     - Run ``resets``: two pulses in ``IDLE``; the copy without its stale
+       flag fails: passes.
+   * - B7
+     - ``irq`` from ``IRQ_STATUS[2]``.
+     - *Resets*, *Registers*.
+     - Run ``resets``: passes.
+   * - B8
+     - A walk scan that ``WALK_ENABLE`` misses from tap 0 (the mutant
+       survivor ``track_count <= LAST_TAP`` in ``scan_active``).
+     - *Where requests meet* (``WALK_ENABLE`` changes).
+     - Run ``walk_earlier``, ``walk_scan``: passes; the mutant check catches
+       26 of 30.
+   * - B9
+     - The filter's ring delay line against the shift register of release
+       1.1.
+     - *Canceller* in the plan: what the line holds after a reset.
+     - ``runs/equivalence-02.rst``.

@@ -15,3 +15,19 @@ pcec,setup_slack_ns,0.485186
 pcec,synth_cells,58718
 pcec,timed_endpoints,28688
 pcec,wire_length_um,3.3501e+06
+pcec_eco,bench_cycles_per_output,8
+pcec_eco,bench_handover_cycles,51
+pcec_eco,bench_latency_cycles,9
+pcec_eco,cell_area_um2,1.00421e+06
+pcec_eco,core_area_um2,3.28193e+06
+pcec_eco,die_area_um2,3.32861e+06
+pcec_eco,excepted_endpoints,675
+pcec_eco,exceptions,13
+pcec_eco,hold_slack_ns,0.070897
+pcec_eco,max_delays_ns,28
+pcec_eco,period_ns,8.62
+pcec_eco,power_mw,16.0766
+pcec_eco,setup_slack_ns,0.485318
+pcec_eco,synth_cells,58595
+pcec_eco,timed_endpoints,28688
+pcec_eco,wire_length_um,3.35432e+06
