@@ -56,7 +56,7 @@ FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 .PHONY: eco-rtl eco-synth eco-function
 .PHONY: all synth die-size floorplan place equivalence check-floorplan picture test-checks \
   ci ci-flow early signoff clean FORCE cts grt route final eco power-sources trunk-report clock-report test-clock-checks test-route-checks final-picture \
-  scan-sim reset-sim test-sim-checks views update-views pin-table cell-classes path-lists
+  scan-sim reset-sim test-sim-checks fir-proof views update-views pin-table cell-classes path-lists
 all: ci-flow
 
 # Remove a stage's database when its step or checks fail, so that the next
@@ -422,6 +422,10 @@ reset-sim: $(FINAL_NETLIST) $(FIX_DIR)/rtl/.patched
 test-sim-checks: $(FINAL_NETLIST) $(FIX_DIR)/rtl/.patched
 	$(SIM_ENV) SHIFT_RUN="$(call SIM_RUN,scan_shift_tb)" RESET_RUN="$(call SIM_RUN,reset_x_tb)" \
 	  RTL_FILES="$(FIX_RTL_FILES)" tests/sim_checks_test.sh $(FINAL_NETLIST) $(SIM_BUILD)/tests
+
+# The filter's ring delay line against the shift register of release 1.1
+fir-proof:
+	tests/formal/fir_line.sh $(BUILD)/formal
 
 # Layout picture
 picture: $(RESULTS)/3_place.odb
