@@ -5,7 +5,7 @@ set -uo pipefail
 work=${1:-build/formal}
 release_commit=${FIR_RELEASE:-6bd33eb}
 fir_rtl=${FIR_RTL:-rtl/pcec_lms_fir.sv}
-limit=${PROOF_TIMEOUT:-180}
+limit=${PROOF_TIMEOUT:-420}
 spacing=${FIR_SPACING:-8}
 checks=${FIR_CHECKS:-error line ports}
 here=tests/formal

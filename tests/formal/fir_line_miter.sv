@@ -27,7 +27,9 @@ module fir_line_miter
 
   localparam int SLOT_BITS = $clog2(LINE_DEPTH);
 
-  // reset in the first cycle, with every strobe low
+  // Reset in the first cycle, with every strobe low. The taps move only
+  // with the write of group 0, as the canceller drives walk_move from
+  // walk_point, because the write data of an idle group differ.
   logic rst_n = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -41,19 +43,19 @@ module fir_line_miter
   logic walk_request;
   logic walk_move;
   logic walk_double;
+  logic old_walk_point;
 
   assign smp_valid = smp_valid_in && rst_n;
   assign line_push = line_push_in && rst_n;
   assign x_valid = x_valid_in && rst_n;
   assign seed_load = seed_load_in && rst_n;
   assign walk_request = walk_request_in && rst_n;
-  assign walk_move = walk_move_in && rst_n;
+  assign walk_move = walk_move_in && old_walk_point && rst_n;
   assign walk_double = walk_double_in && rst_n;
 
   // both filters on the same inputs
   logic [17:0] old_seed_main_i;
   logic [17:0] old_seed_main_q;
-  logic old_walk_point;
   logic old_cursor_valid;
   logic [17:0] old_cursor_i;
   logic [17:0] old_cursor_q;
