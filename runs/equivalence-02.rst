@@ -80,5 +80,6 @@ RTL. ``make equivalence`` covers their effect at the ports, but against the
 synthesis tool's own reading and for the placed netlist, not the final one,
 and the placed netlist is not compared with the synthesized netlist. The
 ring slots are also covered at the filter's level by ``make fir-proof``
-(``tests/README.rst``, *Filter proofs*), which proves the samples that the
-ring gives the sum equal to those of release 1.1's shift register.
+(``tests/README.rst``, *Filter proofs*), which proves the filter of release
+1.2 equal to that of release 1.1 at its ports, and the samples that the ring
+gives the sum equal to those of the shift register.
