@@ -374,5 +374,9 @@ outcomes are those of run ``function-05`` on the RTL of the functional ECO.
    * - B9
      - The filter's ring delay line against the shift register of release
        1.1.
-     - *Canceller* in the plan: what the line holds after a reset.
-     - ``runs/equivalence-02.rst``.
+     - New: what the line holds after a reset (*Canceller* in the plan).
+     - ``make fir-proof`` (``tests/formal``): the filter of release 1.2
+       proved equal to that of release 1.1 at all 12 outputs in every cycle
+       from reset, with ``scan_en`` 0, strobes low in reset and samples at
+       least 8 cycles apart, in about 5 minutes (``runs/equivalence-02.rst``).
+       Not in CI.

@@ -456,6 +456,14 @@ newest replica sample is still in the NCO, and gives a latency from
 ``rx_valid`` to ``can_valid`` of the sum's cycle count plus 3 (11 cycles at 16
 and at 24 taps, 9 at 12).
 
+The delay line has no reset. After a reset of the core, position ``p`` holds a
+sample of the new stream once ``p + 1`` samples have entered the line. Until
+then it holds what it held before the reset (unknown after power-up), in an
+order that is not specified. A sum or an update that read such a position
+would not be defined, so the handover fills all ``N_TAPS + 2`` positions
+before the first cancelled sample (*Handover*), and the samples before it
+pass through without reading the line.
+
 On the test cases' echo channel (a main tap and taps at -4, 2, 4 and 6
 samples with gains 0.04, 0.12, 0.08 and 0.05), with a 50 kHz carrier offset,
 the far end 25 dB and noise 40 dB below the echo, the true delay and the exact
