@@ -42,7 +42,8 @@ ECO stage:
 2. ``flow/eco_function.tcl`` adds the cells, moves the D pins onto them,
    removes every cell that then drives nothing, places the new cells beside
    the cells that they connect to and legalizes them with every other cell
-   locked. It routes the changed nets again, repairs the new nets against the
+   locked. New loads on a register that also drives an output port go
+   through a buffer beside that register, so the port keeps its timing. It routes the changed nets again, repairs the new nets against the
    limits and fills the rows.
 3. The DEF, GDS and netlist go to ``build/eco/final``, which sign-off reads
    through ``signoff/pcec_eco.toml``. That configuration holds the ECO to the

@@ -127,6 +127,7 @@ def main():
              "set eco_block [ord::get_db_block]",
              "set eco_new_cells {}",
              "set eco_old_d_nets {}",
+             "set eco_boundary_nets {}",
              "proc eco_net {name} {",
              "  set net [$::eco_block findNet $name]",
              "  if {$net eq \"NULL\"} { error \"ECO: no net $name\" }",
@@ -152,6 +153,7 @@ def main():
             if old_name is None:
                 sys.exit(f"eco_cone: {source[1]} is not in the routed netlist")
             lines.append(f"set {var} [eco_pin_net {tcl(old_name)} {source[2]}]")
+        lines.append(f"lappend eco_boundary_nets ${var}")
     for index, cell in enumerate(cone):
         for pin, net in new_cells[cell][1].items():
             if pin in OUTPUT_PINS and net not in net_vars:

@@ -141,6 +141,56 @@ global_route -start_incremental
 source $env(ECO_CONE)
 puts "ECO: [llength $eco_new_cells] cells added"
 
+# Return 1 when a net reaches an output port through buffers and inverters
+# alone
+proc reaches_port {net depth} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [lsearch -exact $::eco_new_cells $inst] >= 0} continue
+    if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]] &&
+        ![string match {sg13g2_inv_*} [[$inst getMaster] getName]]} continue
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [reaches_port [$pin getNet] [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Give the new loads of a register that also drives an output port a buffer
+# of their own, so that the port's clock-to-output keeps its load
+set db [ord::get_db]
+set taps 0
+set tap_drivers {}
+foreach net $eco_boundary_nets {
+  if {![reaches_port $net 8]} continue
+  set tap [odb::dbNet_create $block eco_tap_$taps]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] eco_tap_buffer_$taps]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $eco_new_cells [$iterm getInst]] >= 0} {
+      $iterm disconnect
+      $iterm connect $tap
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $tap
+  lappend eco_new_cells $buffer
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set tap_drivers $buffer [$iterm getInst]
+    }
+  }
+  puts "ECO: [$net getName] feeds an output port, its new loads are buffered"
+  incr taps
+}
+
 # Remove the logic that fed only the old D pins: a cell goes when none of
 # its outputs drives anything, and its inputs are looked at in turn
 proc drives_nothing {net} {
@@ -201,8 +251,15 @@ while {[llength $work] > 0} {
 }
 puts "ECO: [llength $removed] cells removed: [lsort $removed]"
 
-# Place each new cell at the middle of the cells that it connects to
+# Place each new cell at the middle of the cells that it connects to, and a
+# tap buffer beside the register that drives it
 foreach inst $eco_new_cells {
+  if {[dict exists $tap_drivers $inst]} {
+    set box [[dict get $tap_drivers $inst] getBBox]
+    $inst setLocation [$box xMax] [$box yMin]
+    $inst setPlacementStatus PLACED
+    continue
+  }
   set count 0
   set x 0
   set y 0
