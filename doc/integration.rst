@@ -9,7 +9,11 @@ floorplan in ``doc/floorplan.rst``.
 
 The figures below come from run ``views-03``, which wrote the views from the
 layout of release 1.2 (layout commit ``04b3016``, rebuilt by run
-``signoff-08``), unless another run is named. They will change when the
+``signoff-08``), unless another run is named. Release 1.2.1 changes logic
+inside the canceller of that layout by a functional ECO, and its views
+(``views-04``, layout commit ``acab425``) move only ``dly_valid``, by 5 ps
+in the table below and 22 ps at the largest load, and the setup of
+``pwdata[2]`` by 6 ps. They will change when the
 layout is rebuilt, and ``make views`` writes them again. Releases 1.0 and
 1.1 had another layout, whose figures are in ``runs/views-02.rst``
 (``doc/release.rst``).
@@ -18,9 +22,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the final layout into
-``build/pcec/views/`` in about a minute. It reads the newer of the final
-databases of ``make final`` and ``make eco``, which is the layout in
-``build/pcec/final/``.
+``build/pcec/views/`` in about a minute. It reads the database of the
+functional ECO (``make eco-function``), the released layout in
+``build/eco/final/``.
 
 ===================================  =============================================================
 file                                 content
@@ -47,7 +51,7 @@ the last commit that changed the layout's inputs (``rtl``, ``constraints``,
 ``flow``, ``tools`` and the Makefile, their ``.rst`` files aside). Where the layout was built from an
 older checkout, give its commit with ``LAYOUT_COMMIT``::
 
-  make update-views LAYOUT_COMMIT=04b3016
+  make update-views LAYOUT_COMMIT=acab425
 
 Sign-off compares the committed views with the ones in ``build/pcec/views/``
 (its ``rebuilt`` check), so the views must be written again and committed
@@ -157,7 +161,7 @@ ports                                 clock   arc            slow (ns)  typ (ns)
 ``rep_valid``, ``rep_i``, ``rep_q``   clk     hold           1.249      0.744      0.499
 ``rep_ready``                         clk     output, late   2.815      1.673      1.106
 ``rep_ready``                         clk     output, early  2.352      1.487      0.985
-``dly_*``                             clk     output, late   3.522      2.088      1.378
+``dly_*``                             clk     output, late   3.522      2.093      1.383
 ``dly_*``                             clk     output, early  2.351      1.496      0.996
 ``can_*``                             clk     output, late   3.221      1.913      1.264
 ``can_*``                             clk     output, early  2.326      1.479      0.982

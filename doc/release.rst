@@ -5,6 +5,58 @@ Releases
 below names the commit from which ``make signoff`` rebuilds it, the whole
 sign-off run that judged it, and what it leaves open.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is the layout of release 1.2 with its bench completed and one
+defect mended by a functional ECO. The bench is the project's own again:
+it runs the cases that 1.2 left out, and the mutant check passes. One new
+case found that ``WALK`` counted a walk step that a START or ABORT had
+dropped, and ``eco/walk_dropped_step.patch`` fixes it on the routed
+database of 1.2 (``runs/eco-01.rst``). The RTL in ``rtl/`` and the flow
+that rebuilds the 1.2 database are unchanged, so the outline, pins, macros,
+clock tree and every other cell stay where 1.2 placed them. ``make
+signoff`` rebuilds it from commit ``bf8b084`` and judges it with
+``signoff/pcec_eco.toml``.
+
+Verdict
+~~~~~~~
+
+See ``runs/signoff-09.rst`` and ``runs/release-04.rst``.
+
+What 1.2.1 changes
+~~~~~~~~~~~~~~~~~~
+
+- The specification states that a walk step met by START or ABORT before
+  its tap move is dropped, with ``FINAL_DELAY`` and ``WALK`` unchanged, and
+  what the filter's delay line holds after a reset.
+- The bench adds the cases of ``doc/design_review.rst``, *Cases completed in
+  release 1.2.1*, in its twelve runs: starved handovers from the first one,
+  an UPDATE of ``K`` with a coarse search that shows it, results after
+  error 2, START in the decision cycle, START and ABORT before a step's
+  move, the requests that meet, the status copy after ``presetn``, ``irq``
+  from a core reset, and a walk scan that ``WALK_ENABLE`` cuts. The mutant
+  check catches 26 of 30 (``runs/function-05.rst``).
+- ``WALK`` counts a step and sets ``SHORT`` only while the block tracks.
+  The ECO adds 94 cells and removes 69 in the canceller's step counters.
+- ``make fir-proof`` proves the filter of 1.2 equal to that of 1.1 at its
+  ports (``runs/equivalence-02.rst``).
+- The views are written again from the ECO layout. Only two ports moved
+  by more than 2 ps in the slow view: ``dly_valid``'s clock to output is
+  22 ps later and ``pwdata[2]``'s setup 6 ps larger.
+
+What stays open in 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Four mutants of the draw survive, each changing no port under the
+  inputs that the specification allows (``tb/README.rst``). Sign-off's
+  proofs leave them undecided at any patience.
+- The cases that ``tb/README.rst`` lists under *Not checked*, among them an
+  UPDATE of ``K`` between START and the acquisition request, and a walk
+  scan that ``WALK_ENABLE`` cuts while the echo moves, which the
+  specification does not define.
+- The items of 1.2, 1.1 and 1.0 below that this release does not close.
+
 Release 1.2
 -----------
 

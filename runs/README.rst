@@ -7,36 +7,40 @@ before the tree and propagated clocks after it. WNS is the worst setup slack
 of the mode (a positive figure is the worst slack of the ``clk`` group). Hold
 is the worst hold slack over both modes and corners.
 
-=============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
-run            commit      stage reached   WNS func   TNS func   WNS    hold      over-  DRC           area (cells, macros, um2)
-                                                                 shift            flow
-=============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
-synth-01       d2c608b     synthesis       (+0.11)    --         --     --        --     --            48,787 cells, 1,642,000
-place-01       d2c608b     placement       -0.847     -4.371     met    --        --     --            1,779,000 (54%)
-place-02       e943c7d     placement       +0.324     0          met    --        --     --            1,761,513 (53%)
-place-03       32f4ead     placement       +0.527     0          met    --        --     --            1,742,561 (54%)
-place-04       b22186c     placement       +0.525     0          met    --        --     --            46,525 cells, 1,745,087 (54%)
-place-05       7ddda9d     placement       +0.523     0          met    --        --     --            47,964 cells, 1,766,900 (53%)
-cts-01         --          global route    +0.441     0          met    -0.633    0      --            --
-route-01       --          final, ECO      +0.444     0          met    +0.060    0      0             57,012 cells, 1,793,181 (55%)
-signoff-01     2b478d4     whole sign-off  --         --         --     --        --     --            stopped: SRAMs on gated clock leaves
-route-02       0db0dad     final, ECO      +0.327     0          +18.4  +0.079    0      0             57,248 cells, 1,795,859 (55%)
-signoff-02     0db0dad     whole sign-off  +0.327     0          +18.4  +0.079    0      0             all checks pass; stale pending rows
-signoff-03     a151142     whole sign-off  +0.327     0          +18.4  +0.079    0      0             29 pass; record lacked 4 figures
-signoff-04     9ea0458     whole sign-off  +0.327     0          +18.4  +0.079    0      0             SIGNOFF PASS, from a clean clone
-route-03       d973afe     final, ECO      +0.451     0          met    +0.050    0      --            67,293 cells, 59.0% (closure RTL)
-signoff-05     9f5e4d1     whole sign-off  +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS, empty pending list
-release-01     9f5e4d1     release         +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS at the release bars
-signoff-06     ef29750     whole sign-off  +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS, 1.0 bench, signoff 1.6
-function-04    6bd33eb     bench           --         --         --     --        --     --            12 runs pass on the 1.0 RTL, 45 s
-signoff-07     6bd33eb     whole sign-off  +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS, 1.1 bench, 4 faults caught
-release-02     6bd33eb     release         +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS at the release bars
-power-01       46b2340     power windows   +0.451     0          +18.3  +0.050    0      --            tracking 20.20 mW (1.1 layout)
-power-02       04b3016     power windows   +0.485     0          +18.4  +0.071    0      --            tracking 14.65 mW, goal met
-views-03       04b3016     views           --         --         --     --        --     --            rx setup -0.134 ns, 502 trunk nets
-signoff-08     5e7d635     whole sign-off  +0.485     0          +18.4  +0.071    0      0             SIGNOFF OPEN: mutants 25 of 30
-release-03     5e7d635     release         +0.485     0          +18.4  +0.071    0      0             SIGNOFF FAIL: the open mutant item
-=============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
+==============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
+run             commit      stage reached   WNS func   TNS func   WNS    hold      over-  DRC           area (cells, macros, um2)
+                                                                  shift            flow
+==============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
+synth-01        d2c608b     synthesis       (+0.11)    --         --     --        --     --            48,787 cells, 1,642,000
+place-01        d2c608b     placement       -0.847     -4.371     met    --        --     --            1,779,000 (54%)
+place-02        e943c7d     placement       +0.324     0          met    --        --     --            1,761,513 (53%)
+place-03        32f4ead     placement       +0.527     0          met    --        --     --            1,742,561 (54%)
+place-04        b22186c     placement       +0.525     0          met    --        --     --            46,525 cells, 1,745,087 (54%)
+place-05        7ddda9d     placement       +0.523     0          met    --        --     --            47,964 cells, 1,766,900 (53%)
+cts-01          --          global route    +0.441     0          met    -0.633    0      --            --
+route-01        --          final, ECO      +0.444     0          met    +0.060    0      0             57,012 cells, 1,793,181 (55%)
+signoff-01      2b478d4     whole sign-off  --         --         --     --        --     --            stopped: SRAMs on gated clock leaves
+route-02        0db0dad     final, ECO      +0.327     0          +18.4  +0.079    0      0             57,248 cells, 1,795,859 (55%)
+signoff-02      0db0dad     whole sign-off  +0.327     0          +18.4  +0.079    0      0             all checks pass; stale pending rows
+signoff-03      a151142     whole sign-off  +0.327     0          +18.4  +0.079    0      0             29 pass; record lacked 4 figures
+signoff-04      9ea0458     whole sign-off  +0.327     0          +18.4  +0.079    0      0             SIGNOFF PASS, from a clean clone
+route-03        d973afe     final, ECO      +0.451     0          met    +0.050    0      --            67,293 cells, 59.0% (closure RTL)
+signoff-05      9f5e4d1     whole sign-off  +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS, empty pending list
+release-01      9f5e4d1     release         +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS at the release bars
+signoff-06      ef29750     whole sign-off  +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS, 1.0 bench, signoff 1.6
+function-04     6bd33eb     bench           --         --         --     --        --     --            12 runs pass on the 1.0 RTL, 45 s
+signoff-07      6bd33eb     whole sign-off  +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS, 1.1 bench, 4 faults caught
+release-02      6bd33eb     release         +0.451     0          +18.3  +0.050    0      0             SIGNOFF PASS at the release bars
+power-01        46b2340     power windows   +0.451     0          +18.3  +0.050    0      --            tracking 20.20 mW (1.1 layout)
+power-02        04b3016     power windows   +0.485     0          +18.4  +0.071    0      --            tracking 14.65 mW, goal met
+views-03        04b3016     views           --         --         --     --        --     --            rx setup -0.134 ns, 502 trunk nets
+signoff-08      5e7d635     whole sign-off  +0.485     0          +18.4  +0.071    0      0             SIGNOFF OPEN: mutants 25 of 30
+release-03      5e7d635     release         +0.485     0          +18.4  +0.071    0      0             SIGNOFF FAIL: the open mutant item
+function-05     7848905     bench, mutants  --         --         --     --        --     --            26 of 30 mutants, 12 runs in 28.9 s
+equivalence-02  d321eaf     filter proof    --         --         --     --        --     --            ring line equal to 1.1 at the ports
+eco-01          acab425     functional ECO  +0.485     0          --     +0.071    0      --            94 cells added, 69 removed, frozen
+views-04        acab425     views           --         --         --     --        --     --            dly_valid 22 ps later, others 6 ps
+==============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
 
 Runs power-01 and power-02 are the sign-off power check in three windows of
 the workload run (``make power-windows``). The other figures of their rows
@@ -90,3 +94,6 @@ Records
 - ``views-03.rst``: the hand-off views of the release 1.2 layout.
 - ``signoff-08.rst``: the release 1.2 layout signs off from a clean clone, with the mutant item open.
 - ``release-03.rst``: the release run of 1.2.
+- ``function-05.rst``: the bench of release 1.2.1, the mutant survivors answered, and the patience and clock gate measurements.
+- ``equivalence-02.rst``: the filter of 1.2 proved equal to that of 1.1, and the compare points that rest on random cycles.
+- ``eco-01.rst``: the functional ECO of release 1.2.1 on the routed layout of 1.2.

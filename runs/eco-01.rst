@@ -28,12 +28,22 @@ step                                            result
 synthesis of the patched copy                   58,603 cells, 30 s
 registers whose next state changes              17 (``eco/registers.txt``)
 cells in their new fan-in cones                 92 added
+tap buffer beside ``u_sequencer.dly_valid``      1 added
 cells that fed only the old D pins              69 removed
-nets routed again                               133, then 2
+nets routed again                               134, then 2
 buffers added for slew                          1
 routing violations after the last pass          0
 time at 8 threads                               about 2 minutes
 ==============================================  ==============================
+
+The cones read ``u_sequencer.dly_valid``, the register behind the
+``dly_valid`` port. Loaded directly, its output net grew from 24 to 38 fF and
+the port's clock to output from 3.756 to 3.880 ns in the slow corner, 0.12 ns
+of the margin to the 3.9 ns budget. The script therefore gives new loads on
+any net that reaches an output port through buffers and inverters a buffer
+of their own, placed beside the register. The net then carries 27 fF, and
+the port's arrival is 3.778 ns (0.682 ns of slack against 0.704 ns in
+release 1.2).
 
 The first routing pass left two pins at 0.70 ns of transition against the
 0.6 ns limit, on the net that fans the new qualifier out to the 17 counter

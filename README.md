@@ -13,28 +13,25 @@ at 116 MHz (`clk`) with an APB register file at 50 MHz (`pclk`).
 
 ![Routed layout](doc/pcec_routed.png)
 
-The picture shows the routed layout of release 1.2 (layout commit
-`04b3016`, `make final-picture`, the layout that run `signoff-08` rebuilt):
-the eight SRAMs in four rows around the process monitor's keep-out, the
-lanes in the channels between them, the canceller and the seed unit in the
-eastern third, and the pins spread along their edges.
+The picture shows the routed layout of release 1.2.1 (`make final-picture`
+at commit `bf8b084`): the layout of release 1.2 (layout commit `04b3016`)
+with the functional ECO of 1.2.1, the eight SRAMs in four rows around the
+process monitor's keep-out, the lanes in the channels between them, the
+canceller and the seed unit in the eastern third, and the pins spread along
+their edges.
 
-**Status: release 1.2, not signed off (SIGNOFF OPEN).** The whole sign-off
-run `signoff-08`, `make signoff` from a clean clone of commit `5e7d635`,
-passed 30 checks, DRC, LVS and the four planted faults among them, and the
-tracking window's power goal. The mutant check, with one survivor that
-changes no output, stays open in `signoff/pending` while the bench is
-locked, so the verdict is OPEN and the release run `release-03` fails.
-Release 1.2 recovers power in tracking, where the hub terminals spend their
-life, on the bench and layout targets of release 1.1. Tracking draws 14.65 mW against 20.20 mW (72.5%),
-the whole workload 16.07 mW against 21.69 mW, and acquisition 21.45 mW
-against 28.05 mW (`runs/power-02.rst`). The outline, pins, macros and
-keep-out are those of 1.1. Two placement regions hold the input registers
-beside their pins, and the clock tree and its views are new. Still open are
-the mutant check of the locked bench (25 of 30 against 26, with a survivor
-that changes no output), the bench's run time, the five cases that the
-bench does not run, and the items of release 1.0 below (*Open items*).
-`doc/release.rst` describes the three releases.
+**Status: release 1.2.1.** See `runs/signoff-09.rst` for the whole sign-off
+run, `make signoff` from a clean clone of commit `bf8b084`, and
+`runs/release-04.rst` for the release run. Release 1.2.1 keeps the layout
+of release 1.2, completes its bench and mends the one defect that a new case
+found, through a functional ECO on the routed database (`eco/README.rst`,
+`runs/eco-01.rst`): `WALK` counted a walk step that a START or ABORT had
+dropped. The RTL in `rtl/` stays that of 1.2, so the flow rebuilds the 1.2
+database, and `signoff/pcec_eco.toml` judges the ECO layout against it with
+its `[frozen]` table. The mutant check catches 26 of 30
+(`runs/function-05.rst`), and `signoff/pending` is empty. Power is that of
+1.2: tracking 14.65 mW, the whole workload 16.08 mW and acquisition
+21.46 mW. `doc/release.rst` describes the four releases.
 
 ## Targets and results
 
@@ -115,8 +112,9 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It runs the model's self-checks, the sign-off function checks on the RTL
-(`signoff run signoff/pcec.toml --only lock,design,bench,coverage,mutants`), the flow
+It runs the model's self-checks, the sign-off function checks on the
+released RTL, the copy that `make eco-rtl` patches (`signoff run
+signoff/pcec_eco.toml --only lock,design,bench,coverage,mutants`), the flow
 through global placement with its checks (`make ci-flow`: synthesis, floorplan,
 placement, the placed-design checks in both modes, the equivalence proof of the
 placed netlist against the RTL, the floorplan check and the picture), the own
@@ -132,8 +130,12 @@ timing repair), `make grt` (global routing, which stops on overflow),
 `make route` (detailed routing and fill), `make final` (final database and GDS
 merge) and `make eco` (repair on the routed database, which may change
 nothing). `make final` and `make eco` write `build/pcec/final/pcec.def`,
-`pcec.gds` and `pcec.v`, the files that sign-off reads, and the later of the
-two wins. On the final layout, `make trunk-report` writes the clock trunk
+`pcec.gds` and `pcec.v`, the layout of release 1.2, and the later of the
+two wins. `make eco-function` then applies the functional ECO of release
+1.2.1 (`eco/README.rst`): it patches a copy of the RTL into `build/eco/rtl`
+(`make eco-rtl`), synthesizes it (`make eco-synth`) and copies the changed
+logic into the routed database, writing `build/eco/final`, the released
+layout that `signoff/pcec_eco.toml` judges and the targets below read. On the final layout, `make trunk-report` writes the clock trunk
 report (`build/pcec/reports/clock_trunks.rpt`), `make clock-report` checks skew
 and insertion delay, `make test-clock-checks` runs both checks on broken
 copies, `make test-route-checks` does the same for the routed stage checks,
@@ -160,8 +162,11 @@ files in `signoff/windows/`, the tracking window with its goal), and
 unit, class and clock gate. `tests/power_report_test.sh` runs the report on
 broken inputs.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, with the ECO,
-runs these scripts, writes the views, runs the whole sign-off and then the
+`make fir-proof` proves the filter of release 1.2 equal to that of release
+1.1 at its ports (`tests/README.rst`, about 5 minutes).
+
+`make signoff` rebuilds everything from a clean checkout to GDS, with the ECO
+and the functional ECO, runs these scripts, writes the views, runs the whole sign-off and then the
 three power windows and their report (about 90 minutes with 8 threads, most
 of it DRC). It is not part of CI.
 
@@ -197,29 +202,30 @@ the behaviour at the ports as it was on the locked bench.
 
 ## Open items
 
-- The mutant check catches 25 of the 30 mutants of its draw over all
-  modules, one short of its bar, and `signoff/pending` lists the item. The
-  new survivor, `op_rx_zero[2]` stuck at 0 in the seed unit, changes no
-  output (`tb/README.rst`), and sign-off's proof did not decide it. The bench
-  is locked for release 1.2, so no test was added. Four more mutants survive
-  as in 1.1, each reasoned in `tb/README.rst`.
-- The twelve bench runs took 34.3 s of CPU time together in `signoff-08`,
-  under the 40 s that they should keep to (43.1 s in 1.1), but partial runs
-  of the same RTL the same day read 41 to 45 s. About 40% of the time goes
-  to the simulation model of the RTL's clock gates (`runs/function-04.rst`),
-  and release 1.2 has 139 gates against 112.
-- A random reset stress run, outside the locked bench, found that a form of
-  the status copy without its stale flag passes the bench, and no bench run
-  reaches the copy's reset branch after `presetn` alone. The released RTL
-  has the flag, but the bench cannot tell.
-- The filter's ring delay line equals the shift register of 1.1 only once
-  14 samples have landed after a reset. Every handover fills it first, and a
-  copy of the 1.1 filter run beside the new one matched it cycle for cycle on
-  all twelve bench runs, but no formal proof of the two was run.
+- Four mutants of the draw survive (`tb/README.rst`, *Mutants that no run
+  can catch*): two change no port for any input, and two differ only with
+  `test_mode` 1, which is not a functional mode. Sign-off's proofs leave
+  them undecided, and its patience does not lengthen the proofs (1, 2, 10
+  and 50 tried, `runs/function-05.rst`), so the check passes at 26 of 30,
+  on its bar.
+- The bench leaves out what `tb/README.rst` lists under *Not checked*. Two
+  of those cases touch the specification: an UPDATE of `K` between START and
+  the acquisition request, which the APB cannot aim at, and a walk scan that
+  `WALK_ENABLE` cuts while the echo moves, whose decision the specification
+  does not define.
+- The twelve bench runs took 28.9 s of CPU in `function-05`, on a lightly
+  loaded machine, against 34.3 s in `signoff-08`. About 4.7 s of them goes to
+  the form of the clock gate model that sign-off writes from the Liberty,
+  against a plain latch of the same function.
+- The filter proof (`make fir-proof`, `runs/equivalence-02.rst`) assumes
+  `scan_en` 0, strobes low in reset, samples at least 8 cycles apart and a
+  walk move only with its walk point, and it takes about 5 minutes, so CI
+  does not run it. The rtl check still rests 937 of its 21,235 compare
+  points on random cycles, 336 of them the ring slots.
 - The replica input needs 0.595 ns of setup in the slow view (0.434 ns in
-  1.1), and the delay request's clock to output rose to 3.522 ns (3.238 ns),
-  0.38 ns inside its 3.9 ns budget. The insertion delay of `clk` rose from
-  1.95 to 2.20 ns, and the chip's tree must follow it (`doc/integration.rst`).
+  1.1), and the delay request's clock to output is 0.38 ns inside its 3.9 ns
+  budget (3.522 ns in the slow view at the smallest load). The insertion delay of `clk` is 2.20 ns (1.95 ns in 1.1), and the
+  chip's tree must follow it (`doc/integration.rst`).
 - Power comes from activity without cell delays, so glitch power is left
   out, and from sign-off's SRAM model, which multiplies the probabilities of
   an SRAM's pins (`runs/power-01.rst`).
@@ -231,7 +237,3 @@ the behaviour at the ports as it was on the locked bench.
   Metal4, Metal5 and TopMetal1 cover it, so a connection to the monitor from
   above needs an opening agreed with the chip (`doc/integration.rst`,
   *Keep-out*).
-- The bench does not run an underflow in the first handover of an
-  acquisition, a buffer that stays starved over several handovers, an UPDATE
-  of `K` during an acquisition, `FINAL_DELAY` after error 2, or a START or
-  ABORT in the decision cycle itself (`tb/README.rst`, *Not checked*).
