@@ -40,6 +40,7 @@ function-05     7848905     bench, mutants  --         --         --     --     
 equivalence-02  d321eaf     filter proof    --         --         --     --        --     --            ring line equal to 1.1 at the ports
 eco-01          acab425     functional ECO  +0.485     0          --     +0.071    0      --            94 cells added, 69 removed, frozen
 views-04        acab425     views           --         --         --     --        --     --            dly_valid 22 ps later, others 6 ps
+signoff-09      bf8b084     whole sign-off  +0.485     0          +18.4  +0.071    0      0             SIGNOFF PASS, release 1.2.1, ECO
 ==============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
 
 Runs power-01 and power-02 are the sign-off power check in three windows of
@@ -97,3 +98,5 @@ Records
 - ``function-05.rst``: the bench of release 1.2.1, the mutant survivors answered, and the patience and clock gate measurements.
 - ``equivalence-02.rst``: the filter of 1.2 proved equal to that of 1.1, and the compare points that rest on random cycles.
 - ``eco-01.rst``: the functional ECO of release 1.2.1 on the routed layout of 1.2.
+- ``views-04.rst``: the hand-off views of the release 1.2.1 layout.
+- ``signoff-09.rst``: release 1.2.1 signs off from a clean clone.

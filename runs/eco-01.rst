@@ -58,20 +58,21 @@ Sign-off on the ECO layout
 ``signoff/pcec_eco.toml`` judges the result with the limits of release 1.2,
 the patched RTL as the design and the synthesized copy as ``files.synth``.
 Its ``[frozen]`` table holds the ports, pins, pin order, outline, clock tree
-and placement to the release 1.2 DEF, with the 69 removed cells listed. Two
-partial runs at commit ``a91b3b6``::
+and placement to the release 1.2 DEF, with the 69 removed cells listed. The
+partial run on the layout of commit ``acab425``::
 
-  PASS  equiv        6 of 6 items passed, 75 s
-  PASS  frozen       7 of 7 items passed, 119 s
+  PASS  equiv        6 of 6 items passed, 70 s
+  PASS  frozen       7 of 7 items passed, 112 s
         note: placement: frozen.except allows 69 changes
-  PASS  rtl          7 of 7 items passed, 530 s
-  PASS  slack        36 of 36 items passed, 113 s
-  figures: period_ns=8.62 setup_slack_ns=0.48532 hold_slack_ns=0.070897
+  PASS  rtl          7 of 7 items passed, 507 s
+  PASS  slack        36 of 36 items passed, 97 s
+  figures: period_ns=8.62 setup_slack_ns=0.48519 hold_slack_ns=0.070897
 
 Structure, crossings, clocks, electrical, parasitics and corners passed in
-the same run. The first run, before the removed cells were listed, failed
-``frozen`` on exactly those 69 cells and on nothing else, so no other cell
-moved. The power windows of the workload on the ECO layout (``make
+the same run, as they had on the first version of the ECO (commit
+``a91b3b6``, without the tap buffer). The first run of that version, before
+the removed cells were listed, failed ``frozen`` on exactly those 69 cells
+and on nothing else, so no other cell moved. The power windows of the workload on the ECO layout (``make
 power-windows``) give 14.65 mW in tracking, 16.08 mW for the whole run and
 21.46 mW in acquisition, within 0.01 mW of release 1.2.
 

@@ -20,9 +20,11 @@ process monitor's keep-out, the lanes in the channels between them, the
 canceller and the seed unit in the eastern third, and the pins spread along
 their edges.
 
-**Status: release 1.2.1.** See `runs/signoff-09.rst` for the whole sign-off
-run, `make signoff` from a clean clone of commit `bf8b084`, and
-`runs/release-04.rst` for the release run. Release 1.2.1 keeps the layout
+**Status: release 1.2.1, signed off (SIGNOFF PASS).** The whole sign-off
+run `signoff-09`, `make signoff` from a clean clone of commit `bf8b084`,
+passed 32 checks with an empty pending list, DRC, LVS, the frozen layout and
+the four planted faults among them, and the three power windows' goals.
+The release run on the same build is `runs/release-04.rst`. Release 1.2.1 keeps the layout
 of release 1.2, completes its bench and mends the one defect that a new case
 found, through a functional ECO on the routed database (`eco/README.rst`,
 `runs/eco-01.rst`): `WALK` counted a walk step that a START or ABORT had
@@ -35,37 +37,39 @@ its `[frozen]` table. The mutant check catches 26 of 30
 
 ## Targets and results
 
-Figures are sign-off's own, from the whole run `signoff-08`, `make signoff`
-from a clean clone of commit `5e7d635` (layout commit `04b3016`), unless the
-row names another run. Release 1.1's figures (`signoff-07`) are given where
-they changed.
+Figures are sign-off's own, from the whole run `signoff-09`, `make signoff`
+from a clean clone of commit `bf8b084` (the layout of `04b3016` with the
+functional ECO of `acab425`), unless the row names another run. Release
+1.2's figures (`signoff-08`) are given in parentheses where they changed.
 
-| target | limit | measured (1.1 in parentheses) | run |
+| target | limit | measured (1.2 in parentheses) | run |
 |---|---|---|---|
-| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | setup slack +0.485 ns (+0.451) | `signoff-08` |
-| APB clock | 20 ns | met in the same run | `signoff-08` |
-| scan shift | 40 ns | setup slack +18.43 ns (+18.31) | `signoff-08` |
-| hold (slow and fast) | 0.05 ns uncertainty | +0.071 ns worst (+0.050) | `signoff-08` |
-| max transition | 0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical) | electrical and clocks checks pass | `signoff-08` |
-| skew, insertion delay | 0.6 ns, 2.7 ns | with the SRAM clock pins `clk` 0.404 ns and 2.198 ns (0.538, 1.95), `pclk` 0.130 ns and 2.103 ns (0.123, 1.86) (`make clock-report`, slow corner); sign-off 0.228 ns and 1.97 ns (0.204, 1.75) | `signoff-08` |
-| input setup, slow view | as small as in 1.1 | received samples -0.134 ns (0.006), replica 0.595 ns (0.434) (`make views`) | `views-03` |
-| clock trunks | Metal4 and Metal5, double width and spacing | 502 trunk nets, none off the rule (`make trunk-report`) | `signoff-08` |
-| routing | no overflow, no DRC or antenna violation | overflow 0; routing and antenna checks pass | `signoff-08` |
-| static IR drop | 3% per rail | 0.030% (0.361 mV), fed at 200 um crossings; power 16.07 mW on the workload | `signoff-08` |
-| DRC, LVS | clean | DRC 0 violations (kit deck with extra rules); LVS passes | `signoff-08` |
-| power, tracking | at most 75% of 20.20 mW (15.15 mW), typical corner | 14.65 mW, goal of `signoff/windows/tracking.toml` passes | `signoff-08` |
-| power, whole workload and acquisition | at most 21.7 mW and 28.05 mW | 16.07 mW (21.69) and 21.45 mW (28.05) | `signoff-08` |
-| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles, also on both netlists | `signoff-08` |
-| throughput | 8 cycles per output | 8.00 | bench `workload`, `signoff-08` |
-| handover | 64 cycles | 51 worst | `signoff-08` |
-| LMS update | error of `n` updates the taps of `n + 2` | every cancelled sample bit-exact against the bench's model on the locked bench of 1.1 | `signoff-08` |
+| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | setup slack +0.485 ns | `signoff-09` |
+| APB clock | 20 ns | met in the same run | `signoff-09` |
+| scan shift | 40 ns | setup slack +18.43 ns | `signoff-09` |
+| hold (slow and fast) | 0.05 ns uncertainty | +0.071 ns worst | `signoff-09` |
+| max transition | 0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical) | electrical and clocks checks pass | `signoff-09` |
+| skew, insertion delay | 0.6 ns, 2.7 ns | with the SRAM clock pins `clk` 0.404 ns and 2.198 ns, `pclk` 0.130 ns and 2.103 ns (`make clock-report`, slow corner); sign-off 0.227 ns and 1.97 ns (0.228, 1.97) | `signoff-09` |
+| input setup, slow view | as small as in 1.1 | received samples -0.134 ns, replica 0.595 ns (`make views`); `dly_valid` 22 ps later at the largest load | `views-04` |
+| clock trunks | Metal4 and Metal5, double width and spacing | 502 trunk nets, none off the rule (`make trunk-report`) | `signoff-09` |
+| routing | no overflow, no DRC or antenna violation | overflow 0; routing and antenna checks pass | `signoff-09` |
+| static IR drop | 3% per rail | 0.030% (0.361 mV), fed at 200 um crossings; power 16.08 mW on the workload | `signoff-09` |
+| DRC, LVS | clean | DRC 0 violations (kit deck with extra rules); LVS passes | `signoff-09` |
+| power, tracking | at most 75% of 20.20 mW (15.15 mW), typical corner | 14.65 mW, goal of `signoff/windows/tracking.toml` passes | `signoff-09` |
+| power, whole workload and acquisition | at most 21.7 mW and 28.05 mW | 16.08 mW (16.07) and 21.46 mW (21.45) | `signoff-09` |
+| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles, also on both netlists | `signoff-09` |
+| throughput | 8 cycles per output | 8.00 | bench `workload`, `signoff-09` |
+| handover | 64 cycles | 51 worst; 49 after four starved handovers | `signoff-09` |
+| LMS update | error of `n` updates the taps of `n + 2` | every cancelled sample bit-exact against the bench's model | `signoff-09` |
 | cancellation | 25 dB within 1,500 samples, over an offset of +/-72.5 kHz (`doc/plan.rst`, *Performance*) | worst of 72 model acquisitions 27.7 dB, 1,088 samples, frequency seed within 2.36 kHz | `model/study_seed.py` |
-| cells | about 57,000 planned at 12 taps (`doc/plan.rst`, *Budgets*; ceiling 64,000) | 58,718 synthesized (56,910) | `signoff-08` |
-| utilization | 52% at the floorplan, outline frozen | 59.7% placed (59.0% in 1.1) | `signoff-08` |
-| keep-out, pin sides and pitch, macro orientation, chains | as planned | all pass (`make check-floorplan`); four chains of 1,597 flops shift bit for bit (`make scan-sim`) | `signoff-08` |
-| no unknown output after reset | four-state | none on the final netlist and the RTL (`make reset-sim`) | `signoff-08` |
-| equivalence | equal | placed netlist proved equal to the RTL; final netlist passes sign-off's equiv and rtl checks | `signoff-08` |
-| coverage, mutants, faults | 90% lines and branches; 26 of 30 and 14 of 20 mutants; every planted fault caught | 98.5% and 98.4%; 25 of 30 (open, `signoff/pending`) and 20 of 20 caught; 4 of 4 planted faults caught | `signoff-08` |
+| cells | about 57,000 planned at 12 taps (`doc/plan.rst`, *Budgets*; ceiling 64,000) | 58,595 synthesized from the ECO's RTL (58,718); the ECO added 94 cells and removed 69 | `signoff-09` |
+| utilization | 52% at the floorplan, outline frozen | 59.7% placed | `signoff-09` |
+| frozen layout | the ECO keeps the 1.2 layout | ports, pins, pin order, outline, clock tree and placement unchanged but for the 69 cells listed | `signoff-09` |
+| keep-out, pin sides and pitch, macro orientation, chains | as planned | all pass (`make check-floorplan`); four chains of 1,597 flops shift bit for bit (`make scan-sim`) | `signoff-09` |
+| no unknown output after reset | four-state | none on the final netlist and the RTL (`make reset-sim`) | `signoff-09` |
+| equivalence | equal | placed netlist proved equal to the RTL; final netlist passes sign-off's equiv and rtl checks; filter proved equal to that of 1.1 (`make fir-proof`) | `signoff-09`, `equivalence-02` |
+| coverage, mutants, faults | 90% lines and branches; 26 of 30 and 14 of 20 mutants; every planted fault caught | 98.5% and 98.4%; 26 of 30 (25) and 20 of 20 caught; 4 of 4 planted faults caught | `signoff-09` |
+| bench time | 40 s for the twelve runs | 33.1 s (34.3) | `signoff-09` |
 
 ## Power
 
@@ -74,7 +78,9 @@ corner, in three windows of that run: the whole run, the acquisition (3,493
 to 306,075 ns) and tracking (306,144 to 581,769 ns, 4,000 samples).
 `make power-windows` runs the three checks and `make power-report` writes
 the report by unit, class and clock gate (`flow/power_report.py`). Figures
-are in mW, release 1.1 (`power-01`) to release 1.2 (`signoff-08`).
+are in mW, release 1.1 (`power-01`) to release 1.2 (`signoff-08`). The
+functional ECO of release 1.2.1 moves no total by more than 0.01 mW
+(`signoff-09`: 16.077, 21.455 and 14.650 mW).
 
 | row | whole | acquisition | tracking |
 |---|---|---|---|
