@@ -22,7 +22,24 @@ signoff`` rebuilds it from commit ``bf8b084`` and judges it with
 Verdict
 ~~~~~~~
 
-See ``runs/signoff-09.rst`` and ``runs/release-04.rst``.
+Release 1.2.1 is signed off. ``make signoff`` from a clean clone of commit
+``bf8b084`` ended in SIGNOFF PASS with an empty pending list
+(``runs/signoff-09.rst``): 32 checks passed, DRC with the kit's extra rules,
+LVS, the frozen layout, the four planted faults and the record among them,
+and the three power windows met their goals. ``signoff run
+signoff/pcec_eco.toml --release`` on the same build passed at the release
+bars (``runs/release-04.rst``), and ``signoff lock`` passes in the
+project's folder. CI passed its 7 steps in 10 minutes.
+
+=====================  =============  =============  =============
+figure                 1.2            1.2.1          target
+=====================  =============  =============  =============
+mutants, all           25 of 30       26 of 30       26 of 30
+bench CPU              34.3 s         33.1 s         40 s
+setup, hold            +0.485 ns,     +0.485 ns,     0, +0.05 ns
+                       +0.071 ns      +0.071 ns
+tracking power         14.647 mW      14.650 mW      15.15 mW
+=====================  =============  =============  =============
 
 What 1.2.1 changes
 ~~~~~~~~~~~~~~~~~~

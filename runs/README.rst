@@ -41,6 +41,7 @@ equivalence-02  d321eaf     filter proof    --         --         --     --     
 eco-01          acab425     functional ECO  +0.485     0          --     +0.071    0      --            94 cells added, 69 removed, frozen
 views-04        acab425     views           --         --         --     --        --     --            dly_valid 22 ps later, others 6 ps
 signoff-09      bf8b084     whole sign-off  +0.485     0          +18.4  +0.071    0      0             SIGNOFF PASS, release 1.2.1, ECO
+release-04      bf8b084     release         +0.485     0          +18.4  +0.071    0      0             SIGNOFF PASS at the release bars
 ==============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
 
 Runs power-01 and power-02 are the sign-off power check in three windows of
@@ -100,3 +101,4 @@ Records
 - ``eco-01.rst``: the functional ECO of release 1.2.1 on the routed layout of 1.2.
 - ``views-04.rst``: the hand-off views of the release 1.2.1 layout.
 - ``signoff-09.rst``: release 1.2.1 signs off from a clean clone.
+- ``release-04.rst``: the release run of 1.2.1.

@@ -24,7 +24,8 @@ their edges.
 run `signoff-09`, `make signoff` from a clean clone of commit `bf8b084`,
 passed 32 checks with an empty pending list, DRC, LVS, the frozen layout and
 the four planted faults among them, and the three power windows' goals.
-The release run on the same build is `runs/release-04.rst`. Release 1.2.1 keeps the layout
+The release run on the same build, `release-04`, passes at the release
+bars, and CI passed. Release 1.2.1 keeps the layout
 of release 1.2, completes its bench and mends the one defect that a new case
 found, through a functional ECO on the routed database (`eco/README.rst`,
 `runs/eco-01.rst`): `WALK` counted a walk step that a START or ABORT had
