@@ -22,8 +22,8 @@ The verdict::
   PASS  record       18 of 18 items passed, 0 s
   SIGNOFF PASS pcec_eco: 32 passed; not applicable: lock, levels
 
-``lock`` is not applicable in a clone outside the project's folder, which
-has no ``../shared/lock``. ``signoff lock`` in the project's folder gives
+``lock`` is not applicable in a clone outside the project's folder, where
+no locked copy of the limits lies beside it. ``signoff lock`` in the project's folder gives
 LOCK PASS. ``levels`` has no hardened block to judge. The pending list is
 empty.
 
