@@ -397,3 +397,19 @@ and netlist then replace those of the final stage in ``build/pcec/final``.
 
 The environment variables ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` (ns) set
 the slack that the ECO judges and repairs to. Both default to 0.
+
+Functional ECO
+--------------
+
+Release 1.2.1 changes the function of the routed layout of release 1.2
+without rebuilding it. ``make eco-function`` starts from the database of
+``make eco``, copies in the logic of the registers that ``eco/registers.txt``
+names from a synthesis of the patched RTL, removes the logic that fed only
+their old D pins, and places the new cells beside the cells they connect to
+with every other cell locked. New loads on a register that also drives an
+output port go through a buffer beside it. The changed nets are routed again
+in detail, the new nets are repaired within the slew margin on the extracted
+wires, and setup and hold are repaired only below the slacks of the start.
+The result goes to ``build/eco/final``, and ``signoff/pcec_eco.toml`` holds it
+to the start with its ``[frozen]`` table (``eco/README.rst``,
+``runs/eco-01.rst``).
