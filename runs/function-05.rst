@@ -40,8 +40,15 @@ survivor                                            outcome
 
 The check now catches 26 of 30 mutants over all modules and 20 of 20 in
 control logic (2 others proved equivalent, 2 set aside), and
-``signoff/pending`` is empty. The reasoning for each remaining survivor is in
-``tb/README.rst``, *Mutants that no run can catch*.
+``signoff/pending`` is empty. In the whole run ``signoff-09`` mutant 21 was
+caught by run ``walk_earlier`` (``mutants/runs/21.log.cmd`` repeats it with
+``+signoff_mutant=21``), which ended::
+
+  ERROR walk_earlier: WALK reads 00010000, model later 0 earlier 0 limit 0 short 0
+  BENCH FAIL 1 errors
+
+The reasoning for each remaining survivor is in ``tb/README.rst``,
+*Mutants that no run can catch*.
 
 Sign-off replaces a survivor when its proof shows that it changes no output.
 The proof of each of the four stops undecided, so the check was run again
