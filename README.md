@@ -173,9 +173,10 @@ broken inputs.
 1.1 at its ports (`tests/README.rst`, about 5 minutes).
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the ECO
-and the functional ECO, runs these scripts, writes the views, runs the whole sign-off and then the
-three power windows and their report (about 90 minutes with 8 threads, most
-of it DRC). It is not part of CI.
+and the functional ECO, runs these scripts, writes the views, runs the
+whole sign-off and then the three power windows and their report (38
+minutes with 8 threads in run `signoff-09`, most of it DRC). It is not part
+of CI.
 
 `python3 model/gen_cases.py` regenerates the test vectors in `tests/cases/`.
 
