@@ -38,7 +38,7 @@ port               dir    bits   clock    function
 ``pready``         out    1      pclk     APB ready
 ``pslverr``        out    1      pclk     APB error
 ``irq``            out    1      pclk     interrupt, active high, level
-``test_mode``      in     1               0 in function, 1 in scan shift
+``test_mode``      in     1               0 in function, 1 in scan test (*Test mode*)
 ``scan_en``        in     1               scan enable
 ``scan_in``        in     4               scan chain inputs
 ``scan_out``       out    4               scan chain outputs
@@ -130,9 +130,9 @@ APB
 The APB port follows AMBA APB with one wait-free access: ``pready`` is high in
 the access phase of every transfer. ``prdata`` and ``pslverr`` are valid in the
 access phase. An access to an address that is not in the register map, a write
-to a read-only register and an access to a ``clk``-domain register while the
-``clk`` domain is in reset complete with ``pslverr`` high and have no effect.
-Reads of unmapped addresses return 0.
+to a read-only register and an access to a ``clk``-domain register while
+``STATUS[3]`` is 1 complete with ``pslverr`` high and have no effect. Reads of
+unmapped addresses and reads that end with ``pslverr`` return 0.
 
 Registers
 ~~~~~~~~~
@@ -145,7 +145,8 @@ offset  name             access  domain   fields
 0x00    ``ID``           R       pclk     0x50434543
 0x04    ``CTRL``         W       clk      [0] START, [1] ABORT, [2] UPDATE: write 1 to send
 0x08    ``STATUS``       R       pclk     [0] START pending, [1] ABORT pending,
-                                          [2] UPDATE pending, [3] ``clk`` domain in reset
+                                          [2] UPDATE pending, [3] ``clk``-domain registers
+                                          unavailable (*Resets*)
 0x0C    ``IRQ_ENABLE``   RW      pclk     [0] tracking, [1] error, [2] core reset
 0x10    ``IRQ_STATUS``   RW1C    pclk     [0] tracking entered, [1] error, [2] core reset seen
 0x14    ``ACQ_CFG``      RW      pclk     [2:0] FRAME_LOG2 (2 to 5, reset 5), [7:4] COARSE_PSHIFT,
@@ -312,6 +313,9 @@ UPDATE of ``CURSOR`` after START          the acquisition and its tracking, with
                                           applies from the next START.
 START or ABORT before a walk step's move  the step is dropped: ``FINAL_DELAY`` and ``WALK`` keep
                                           their values (*Replica and delay request*)
+``WALK_ENABLE`` cleared or set during a   no decision from that scan. Only a scan whose
+walk scan                                 ``N_TAPS`` tap reads all see ``WALK_ENABLE`` set decides
+                                          (*Delay tracking* in ``doc/plan.rst``)
 ========================================  =========================================================
 
 Resets
@@ -327,8 +331,9 @@ Each reset may be asserted alone, at any time, including in mid-traffic.
   values and the error counts 0. The APB stays usable: configuration registers
   keep their values, ``STATUS[3]`` is 1 while the reset lasts and for a few
   ``pclk`` cycles after it, until the ``pclk`` side has seen the ``clk`` side
-  leave reset, and in that time any access to a ``clk``-domain register ends
-  with ``pslverr``. The ``pclk`` side clears
+  leave reset and has taken its first copy of the ``clk``-domain registers,
+  and in that time any access to a ``clk``-domain register ends with
+  ``pslverr``. The ``pclk`` side clears
   every pending command when it sees the reset, so a command accepted just
   before it is dropped and never started after it, and it sets
   ``IRQ_STATUS[2]``. You must send UPDATE again before the next START. The
@@ -340,5 +345,59 @@ Each reset may be asserted alone, at any time, including in mid-traffic.
   ``irq`` are low, and an access is not answered. The ``clk`` domain keeps its
   active configuration and its state, and keeps cancelling. An UPDATE under way
   when ``presetn`` falls loads nothing, because the ``clk`` side takes a
-  command only while ``presetn``, synchronized into ``clk``, is high. The first
-  access after the reset ends (two ``pclk`` edges later) completes normally.
+  command only while ``presetn``, synchronized into ``clk``, is high.
+
+  The ``pclk`` side leaves reset two ``pclk`` edges after ``presetn`` rises,
+  and the copies of the ``clk``-domain registers, which ``presetn`` clears,
+  are refreshed by the first round of the status handshake after that. Until
+  that copy lands, ``STATUS[3]`` is 1, so no access reaches logic that is
+  still in reset or a copy that does not yet hold the ``clk`` domain's values.
+  Number the rising ``pclk`` edges after ``presetn`` rises 1, 2, 3 and so on.
+  An access whose setup phase is sampled at edge ``n`` ends as follows:
+
+  ==================================  ==================================================
+  registers                           access with its setup phase at edge ``n``
+  ==================================  ==================================================
+  every register, ``n`` = 1 or 2      not answered: ``pready`` stays low, and a write
+                                      has no effect. End the transfer by lowering
+                                      ``psel``
+  ``ID`` and the configuration        completes from ``n`` = 3 on. A read returns the
+  registers (0x14 to 0x24)            ID or the reset value, and a write lands
+  ``STATUS``, ``IRQ_ENABLE``,         completes from ``n`` = 3 on. ``STATUS`` reads 0x8
+  ``IRQ_STATUS``                      until the copy lands and 0 after it, unless a
+                                      command is pending. ``IRQ_ENABLE`` and
+                                      ``IRQ_STATUS`` read 0 until written, and
+                                      ``presetn`` sets no ``IRQ_STATUS`` bit
+  ``CTRL`` and the ``clk``-domain     from ``n`` = 3 on, ``pslverr`` while ``STATUS[3]``
+  registers (0x40 to 0x60)            is 1, with no effect and a read value of 0. After
+                                      the copy lands, at edge 12 at the latest, a read
+                                      returns the ``clk`` domain's value as before the
+                                      reset, and a CTRL write sends its commands
+  ==================================  ==================================================
+
+Test mode
+---------
+
+``test_mode`` is 1 throughout a scan test, in shift and in capture, and
+changes two things:
+
+- Each reset port reaches the flops of its own domain directly, without its
+  synchronizer, in assertion and in release. A tester therefore sets the reset
+  state of every flop itself, and the scan chains can load and unload the
+  synchronizers' flops like any other.
+- Nothing else. ``scan_en`` opens every clock gate and makes every flop take
+  its scan input. With ``scan_en`` 0 every clock gate follows its enable, and
+  the block computes exactly as in function.
+
+With ``test_mode`` 1 and ``scan_en`` 0, each reset alone, at any time and in
+mid-traffic, has the outcome that *Resets* gives, with one difference: the
+domain leaves reset at the first rising edge of its clock after the release,
+in place of the third. The first received sample after ``rst_n`` is then
+accepted if it is sampled at that edge, and the first APB access after
+``presetn`` completes if its setup phase is sampled at that edge. The
+crossings between the domains keep their synchronizers in test mode, so
+``STATUS[3]``, ``IRQ_STATUS[2]``, the pending commands and the copies of the
+``clk``-domain registers follow a reset of either domain as in function. A
+release must meet the recovery and removal times of the flops, which the
+synchronizer provides in function: release a reset in the low phase of its
+clock.

@@ -523,6 +523,13 @@ condition                          step
 otherwise                          none
 =================================  ====================================
 
+A scan decides only when ``WALK_ENABLE`` is set at every one of its
+``N_TAPS`` tap reads. A scan that ``WALK_ENABLE`` cuts, because it is clear
+at one of them, ends at that read and makes no decision. Setting
+``WALK_ENABLE`` during a scan starts no scan before the next interval, at
+``m = 512 (i + 1)``, which reads all taps afresh. A decision therefore never
+mixes taps of two intervals, which differ once the echo moves between them.
+
 The window between the two thresholds is the hysteresis. An estimate with the
 band-limited interpolator of a roll-off of 0.35 at two samples a symbol puts a
 step where the main echo is about 0.85 samples past the centre of the pair.
