@@ -124,7 +124,16 @@ of the way in from the west edge: (618.92, 724.47) to (768.92, 874.47). It has
 a placement blockage, no rows (41 rows are cut around it), and routing
 blockages on Metal1, Metal2 and Metal3. The Metal1 rails stop at its edges,
 and the grid puts no via stack into it, because via stacks land only on rails.
-Metal4 and above may cross it, so the TopMetal1 straps run over it.
+
+Up to release 1.2.1, Metal4 and above crossed it, and so did the TopMetal1
+straps. From release 1.3 it is free of every layer of the block, Metal1 to
+TopMetal1, so that the chip can reach the monitor from TopMetal2
+(``doc/plan.rst``, *Floorplan*). The floorplan and placement stay those of
+release 1.2, which had the keep-out's rule of Metal1 to Metal3, and the
+opening is made by a metal change on the routed database (*Opening the
+keep-out* below). The check of the placed design (``make check-floorplan``)
+holds the keep-out to that rule, and the check of the final layout holds it
+to the full rule in the DEF, the GDS and the abstract.
 
 Pins
 ----
@@ -413,3 +422,27 @@ wires, and setup and hold are repaired only below the slacks of the start.
 The result goes to ``build/eco/final``, and ``signoff/pcec_eco.toml`` holds it
 to the start with its ``[frozen]`` table (``eco/README.rst``,
 ``runs/eco-01.rst``).
+
+Opening the keep-out
+--------------------
+
+Release 1.3 clears the keep-out of the block's Metal4, Metal5 and TopMetal1 by
+a metal change on the routed database of its functional ECO. Before anything
+is routed again, every net with a wire or via inside the keep-out is listed
+with its driver, loads, transition, slack and the wire that its detour will
+add. Routing blockages on Metal4, Metal5 and TopMetal1 then cover the
+keep-out, beside those on Metal1 to Metal3 of the floorplan, and those nets
+lose their wires and are routed again around it. Clock trunk nets keep their
+double-width, double-spacing rule on Metal4 and Metal5.
+
+The four TopMetal1 straps that crossed the keep-out are cut at its north and
+south edges. Each of the eight pieces stays a supply pin of the block and
+keeps the via stacks to the rails beside the keep-out. The chip feeds each
+piece where one of its TopMetal2 straps crosses it, and the IR-drop analysis
+takes a feed on every piece.
+
+Cells, fill cells, pins, pin order, outline and the clock tree's cells stay as
+they are. A crossing net whose longer route breaks a limit gets its driver
+resized or a buffer outside the keep-out, with fill cells moved aside, and the
+configuration of the metal change lists each such cell in its ``[frozen]``
+table with its reason.

@@ -864,7 +864,49 @@ walk, the seed unit and the differential mean of review findings S1, S5, F6
 and F2, and the fixes C1 to C5 (``doc/design_review.rst``), were built under
 this rule in the same outline (``doc/floorplan.rst``, *Die size*).
 
+From release 1.3, ``rtl/`` holds the RTL of the released netlist, with the
+functional ECOs of ``eco/`` in it. The layout that the ECOs start from, that
+of release 1.2, is built from ``rtl/`` with the patches of ``eco/`` reversed,
+newest first, and make rebuilds its DEF byte for byte. A patch that no longer
+reverses stops the build.
+
 Floorplan
 ---------
 
-The floorplan is derived in ``doc/floorplan.rst``.
+The floorplan is derived in ``doc/floorplan.rst``. The process and aging
+monitor's keep-out, 150 x 150 um at half the die height and a third of the way
+in from the west edge, must be free of cells and of Metal1 to Metal3. From
+release 1.3 it is also free of every other layer that the block uses, Metal4,
+Metal5 and TopMetal1, with their vias, so that the chip can bring the
+monitor's supplies and signals down through via stacks from TopMetal2. The
+abstract leaves the keep-out open on every layer.
+
+The change is made in the wiring of the signed-off layout. Cells, fill cells,
+pins, pin order, outline and the clock tree's cells stay where they are. A
+routing blockage on Metal4, Metal5 and TopMetal1 covers the keep-out, and every
+net with a wire or via inside it is routed again around it, the clock trunks
+with their rule on Metal4 and Metal5. The middle band leaves about 155 um
+between the keep-out and each replica row, so a crossing net gains at most
+about 150 um of wire, about 25 fF. On a drive-1 driver at the slow corner that
+adds about 0.15 ns of transition, so a net at 0.45 ns or more can pass the
+0.6 ns limit. Every crossing net is therefore listed with its driver, load,
+transition, slack and estimated detour before the reroute. A net that then
+breaks a limit is repaired outside the keep-out by resizing its driver or
+adding a buffer, with fill cells moved aside, and each changed cell is listed
+in the frozen comparison. A new placement in the frozen outline is taken only
+if that fails, and its run record gives the cause. The four TopMetal1 straps
+that crossed the keep-out end at its north and south edges. Each piece stays a
+supply pin, joined to the rails by the via stacks outside the keep-out, and
+the chip feeds it where one of its TopMetal2 straps crosses it.
+
+Test mode
+---------
+
+In scan test (``test_mode`` 1) the tester drives ``clk`` and ``pclk``. The
+paths between the two domains, which are crossings in function, are then
+single-cycle paths in capture, and they close only while the two clock trees
+arrive close together. A timing view leaves these paths out, so the scan
+description and the integration notes state the largest skew between the
+``clk`` and ``pclk`` pins that shift and capture tolerate at each corner,
+taken from the smallest cross-clock setup and hold slack of a capture-mode
+timing run of the final layout.
