@@ -127,8 +127,10 @@ ABORT.
 APB
 ---
 
-The APB port follows AMBA APB with one wait-free access: ``pready`` is high in
-the access phase of every transfer. ``prdata`` and ``pslverr`` are valid in the
+The APB port follows AMBA APB. A transfer has no wait state: ``pready`` is
+high in its access phase. The one exception is a transfer that begins while
+the ``pclk`` side is in reset (*Resets*). It waits with ``pready`` low until
+that side has left reset, and then completes. ``prdata`` and ``pslverr`` are valid in the
 access phase. An access to an address that is not in the register map, a write
 to a read-only register and an access to a ``clk``-domain register while
 ``STATUS[3]`` is 1 complete with ``pslverr`` high and have no effect. Reads of
@@ -316,6 +318,9 @@ START or ABORT before a walk step's move  the step is dropped: ``FINAL_DELAY`` a
 ``WALK_ENABLE`` cleared or set during a   no decision from that scan. Only a scan whose
 walk scan                                 ``N_TAPS`` tap reads all see ``WALK_ENABLE`` set decides
                                           (*Delay tracking* in ``doc/plan.rst``)
+``WALK_ENABLE`` cleared after the last    the decision of that complete scan is carried out, so a
+tap read of a scan                        step can still follow. ``WALK_ENABLE`` acts on tap reads
+                                          only
 ========================================  =========================================================
 
 Resets
@@ -342,25 +347,27 @@ Each reset may be asserted alone, at any time, including in mid-traffic.
 
 ``presetn`` alone
   The APB registers return to their reset values, ``pready``, ``pslverr`` and
-  ``irq`` are low, and an access is not answered. The ``clk`` domain keeps its
+  ``irq`` are low, and a transfer is held in its access phase without an
+  answer. The ``clk`` domain keeps its
   active configuration and its state, and keeps cancelling. An UPDATE under way
   when ``presetn`` falls loads nothing, because the ``clk`` side takes a
   command only while ``presetn``, synchronized into ``clk``, is high.
 
-  The ``pclk`` side leaves reset two ``pclk`` edges after ``presetn`` rises,
-  and the copies of the ``clk``-domain registers, which ``presetn`` clears,
+  Number the rising ``pclk`` edges after ``presetn`` rises 1, 2, 3 and so on.
+  The release passes the reset synchronizer at edges 1 and 2, and the
+  ``pclk`` side's flops take their first new values at edge 3. The copies of
+  the ``clk``-domain registers, which ``presetn`` clears,
   are refreshed by the first round of the status handshake after that. Until
   that copy lands, ``STATUS[3]`` is 1, so no access reaches logic that is
   still in reset or a copy that does not yet hold the ``clk`` domain's values.
-  Number the rising ``pclk`` edges after ``presetn`` rises 1, 2, 3 and so on.
   An access whose setup phase is sampled at edge ``n`` ends as follows:
 
   ==================================  ==================================================
   registers                           access with its setup phase at edge ``n``
   ==================================  ==================================================
-  every register, ``n`` = 1 or 2      not answered: ``pready`` stays low, and a write
-                                      has no effect. End the transfer by lowering
-                                      ``psel``
+  every register, ``n`` = 1 or 2      held: ``pready`` rises at edge 3, and the
+                                      transfer completes at edge 4 as one with
+                                      ``n`` = 3 would, with one or two wait states
   ``ID`` and the configuration        completes from ``n`` = 3 on. A read returns the
   registers (0x14 to 0x24)            ID or the reset value, and a write lands
   ``STATUS``, ``IRQ_ENABLE``,         completes from ``n`` = 3 on. ``STATUS`` reads 0x8
@@ -378,26 +385,25 @@ Each reset may be asserted alone, at any time, including in mid-traffic.
 Test mode
 ---------
 
-``test_mode`` is 1 throughout a scan test, in shift and in capture, and
-changes two things:
-
-- Each reset port reaches the flops of its own domain directly, without its
-  synchronizer, in assertion and in release. A tester therefore sets the reset
-  state of every flop itself, and the scan chains can load and unload the
-  synchronizers' flops like any other.
-- Nothing else. ``scan_en`` opens every clock gate and makes every flop take
-  its scan input. With ``scan_en`` 0 every clock gate follows its enable, and
-  the block computes exactly as in function.
+``test_mode`` is 1 throughout a scan test, in shift and in capture. It takes
+each reset port to the flops of its own domain directly, without its
+synchronizer, in assertion and in release, so that a tester sets the reset
+state of every flop itself and the chains can load and unload the
+synchronizers' flops like any other. It changes nothing else. ``scan_en``
+opens every clock gate and makes every flop take its scan input, and with
+``scan_en`` 0 every clock gate follows its enable, so that the block computes
+as in function.
 
 With ``test_mode`` 1 and ``scan_en`` 0, each reset alone, at any time and in
-mid-traffic, has the outcome that *Resets* gives, with one difference: the
-domain leaves reset at the first rising edge of its clock after the release,
-in place of the third. The first received sample after ``rst_n`` is then
-accepted if it is sampled at that edge, and the first APB access after
-``presetn`` completes if its setup phase is sampled at that edge. The
-crossings between the domains keep their synchronizers in test mode, so
-``STATUS[3]``, ``IRQ_STATUS[2]``, the pending commands and the copies of the
-``clk``-domain registers follow a reset of either domain as in function. A
-release must meet the recovery and removal times of the flops, which the
-synchronizer provides in function: release a reset in the low phase of its
-clock.
+mid-traffic, has the outcome that *Resets* gives, with one difference. The
+flops of the reset domain take their first new values at the first rising
+edge of its clock after the release, where in function they take them at the
+third. The first received sample after ``rst_n`` is then accepted if it is
+sampled at that edge, and an APB transfer held by ``presetn`` completes at the
+edge after it. The crossings between the domains keep their synchronizers in
+test mode, so ``STATUS[3]``, ``IRQ_STATUS[2]``, the pending commands and the
+copies of the ``clk``-domain registers follow a reset of either domain as in
+function. In function the synchronizer keeps the flops' recovery and removal
+times. In test mode you must keep them yourself: release a reset near the middle
+of the low phase of its clock. Neither sign-off's modes nor the timing views
+time a reset release in test mode.

@@ -527,8 +527,12 @@ A scan decides only when ``WALK_ENABLE`` is set at every one of its
 ``N_TAPS`` tap reads. A scan that ``WALK_ENABLE`` cuts, because it is clear
 at one of them, ends at that read and makes no decision. Setting
 ``WALK_ENABLE`` during a scan starts no scan before the next interval, at
-``m = 512 (i + 1)``, which reads all taps afresh. A decision therefore never
-mixes taps of two intervals, which differ once the echo moves between them.
+``m = 512 (i + 1)``, which reads all taps afresh. A handover, START or ABORT
+ends a scan under way, and tracking after a handover numbers its samples from
+``m = 0`` again. A decision therefore never mixes taps of two intervals, which
+differ once the echo moves between them. ``WALK_ENABLE`` acts on the tap reads
+only, so the decision of a complete scan is carried out even if
+``WALK_ENABLE`` clears before its step.
 
 The window between the two thresholds is the hysteresis. An estimate with the
 band-limited interpolator of a roll-off of 0.35 at two samples a symbol puts a
