@@ -17,7 +17,7 @@ RTL_UNITS = pcec_pkg pcec_tables_pkg pcec_icg pcec_sync pcec_reset_sync \
   pcec_acc_ram pcec_rep_ram pcec_rx_in pcec_rep_in pcec_feature pcec_corr \
   pcec_lane pcec_rotator pcec_peak pcec_canceller pcec_nco pcec_lms_fir \
   pcec_sequencer pcec_cordic pcec_seed pcec_apb_regs pcec_cdc pcec
-RTL_FILES ?= $(foreach unit,$(RTL_UNITS),rtl/$(unit).sv)
+RTL_SOURCES = $(foreach unit,$(RTL_UNITS),rtl/$(unit).sv)
 FUNC_SDC = constraints/pcec_func.sdc
 SHIFT_SDC = constraints/pcec_shift.sdc
 SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/pcec_interfaces.sdc
@@ -53,7 +53,7 @@ SLOW_LIBERTY = $(SYNTH_LIBERTY)
 FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
-.PHONY: eco-rtl eco-synth eco-function
+.PHONY: eco-rtl eco-synth eco-function eco-synth-13 eco-function-13
 .PHONY: all synth die-size floorplan place equivalence check-floorplan picture test-checks \
   ci ci-flow early signoff clean FORCE cts grt route final eco power-sources trunk-report clock-report test-clock-checks test-route-checks final-picture \
   scan-sim reset-sim test-sim-checks fir-proof views update-views pin-table cell-classes path-lists
@@ -71,8 +71,50 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(notdir $@)) changed"; fi
 endef
 
+# RTL of each release. rtl/ holds the RTL of the released netlist, and each
+# functional ECO keeps its patches in eco/RELEASE. The RTL of an earlier
+# release is a copy of rtl/ with the patches of every later release reversed,
+# newest first, and a patch that no longer reverses stops the build. The
+# layout of release 1.2, which the ECOs start from, is built from the copy in
+# build/base/rtl.
+ECO_RELEASES = 1.2.1 1.3
+reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
+release_patches = $(sort $(wildcard $(foreach release,$(1),eco/$(release)/*.patch)))
+ECO_PATCHES = $(call release_patches,$(ECO_RELEASES))
+BASE_DIR = build/base
+BASE_RTL_FILES = $(foreach unit,$(RTL_UNITS),$(BASE_DIR)/rtl/$(unit).sv)
+
+# Copy rtl/ to $(1)/rtl, reverse the patches $(2) in the order given, and
+# write the design description of the copy
+define reversed_rtl
+	@rm -rf $(1)/rtl
+	@mkdir -p $(1)/rtl
+	cp $(RTL_SOURCES) $(1)/rtl/
+	@for patch in $(2); do \
+	  echo "Reversing $$patch"; \
+	  patch -R -p1 -f -s --fuzz=0 --no-backup-if-mismatch -r - -d $(1) < $$patch \
+	    || { echo "$$patch does not reverse on rtl/"; exit 1; }; \
+	done
+	python3 flow/eco_design.py design.json $(1)/rtl > $(1)/design.json
+	@touch $(1)/rtl/.reversed
+endef
+
+$(BASE_DIR)/hash/rtl.sha: FORCE
+	$(call input_hash,$(RTL_SOURCES) design.json flow/eco_design.py $(ECO_PATCHES),$(ECO_PATCHES))
+
+$(BASE_DIR)/rtl/.reversed: $(BASE_DIR)/hash/rtl.sha
+	$(call reversed_rtl,$(BASE_DIR),$(call reverse,$(ECO_PATCHES)))
+
+.PHONY: base-rtl
+base-rtl: $(BASE_DIR)/rtl/.reversed
+
+# The base flow synthesizes that copy. A sub-make that synthesizes another
+# copy sets RTL_FILES and RTL_READY.
+RTL_FILES ?= $(BASE_RTL_FILES)
+RTL_READY ?= $(BASE_DIR)/rtl/.reversed
+
 # Synthesis
-$(HASHES)/synth.sha: FORCE
+$(HASHES)/synth.sha: FORCE $(RTL_READY)
 	$(call input_hash,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(SYNTH_LIBERTY) $(SYNTH_DONT_USE))
 
 $(SYNTH_NETLIST): $(HASHES)/synth.sha
@@ -192,49 +234,40 @@ $(ECO_RESULTS)/6_final.gds: $(HASHES)/eco.sha
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-# Functional ECO of release 1.2.1 on the routed database of release 1.2. The
-# RTL of release 1.2 stays as it is, so that the targets above rebuild that
-# database. The patches in eco/ are applied to a copy of the RTL in
-# build/eco/rtl, which is synthesized by the same script. The logic in front
-# of the registers that eco/registers.txt lists is then copied from that
-# netlist into the routed database and routed, and the old logic that fed
-# them is removed.
+# Functional ECO of release 1.2.1 on the routed database of release 1.2. Its
+# RTL is rtl/ with the patches of release 1.3 reversed, in build/eco/rtl, and
+# is synthesized by the same script. The logic in front of the registers that
+# eco/1.2.1/registers.txt lists is then copied from that netlist into the
+# routed database and routed, and the old logic that fed them is removed.
 FIX_DIR = build/eco
-FIX_PATCHES = $(sort $(wildcard eco/*.patch))
 FIX_RTL_FILES = $(foreach unit,$(RTL_UNITS),$(FIX_DIR)/rtl/$(unit).sv)
 FIX_NETLIST = $(FIX_DIR)/synth/$(TOP).v
 FIX_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/fix
 FIX_FINAL_DIR = $(FIX_DIR)/final
-
-FIX_SOURCES = $(foreach unit,$(RTL_UNITS),rtl/$(unit).sv)
+FIX_LATER_PATCHES = $(call release_patches,1.3)
 
 $(FIX_DIR)/hash/rtl.sha: FORCE
-	$(call input_hash,$(FIX_SOURCES) design.json flow/eco_design.py $(FIX_PATCHES),$(FIX_PATCHES))
+	$(call input_hash,$(RTL_SOURCES) design.json flow/eco_design.py $(FIX_LATER_PATCHES),$(FIX_LATER_PATCHES))
 
-$(FIX_DIR)/rtl/.patched: $(FIX_DIR)/hash/rtl.sha
-	@rm -rf $(FIX_DIR)/rtl
-	@mkdir -p $(FIX_DIR)/rtl
-	cp $(FIX_SOURCES) $(FIX_DIR)/rtl/
-	for patch in $(FIX_PATCHES); do patch -p1 -d $(FIX_DIR) < $$patch || exit 1; done
-	python3 flow/eco_design.py design.json $(FIX_DIR)/rtl > $(FIX_DIR)/design.json
-	@touch $@
+$(FIX_DIR)/rtl/.reversed: $(FIX_DIR)/hash/rtl.sha
+	$(call reversed_rtl,$(FIX_DIR),$(call reverse,$(FIX_LATER_PATCHES)))
 
-eco-rtl: $(FIX_DIR)/rtl/.patched
+eco-rtl: $(FIX_DIR)/rtl/.reversed
 
 # Synthesize the copy in a make of its own, whose netlist rule is the one above
 ifndef FIX_SYNTHESIS
-$(FIX_NETLIST): $(FIX_DIR)/rtl/.patched
+$(FIX_NETLIST): $(FIX_DIR)/rtl/.reversed
 	$(MAKE) --no-print-directory FIX_SYNTHESIS=1 SYNTH_DIR=$(FIX_DIR)/synth HASHES=$(FIX_DIR)/hash \
-	  RTL_FILES="$(FIX_RTL_FILES)" $(FIX_NETLIST)
+	  RTL_FILES="$(FIX_RTL_FILES)" RTL_READY=$(FIX_DIR)/rtl/.reversed $(FIX_NETLIST)
 endif
 
 eco-synth: $(FIX_NETLIST)
 
 $(FIX_DIR)/hash/fix.sha: FORCE $(ECO_RESULTS)/6_final.gds $(FIX_NETLIST)
-	$(call input_hash,$(HASHES)/eco.sha $(FIX_NETLIST) eco/registers.txt flow/eco_cone.py flow/eco_function.tcl flow/clock_nets.tcl flow/write_final.tcl,)
+	$(call input_hash,$(HASHES)/eco.sha $(FIX_NETLIST) eco/1.2.1/registers.txt flow/eco_cone.py flow/eco_function.tcl flow/clock_nets.tcl flow/write_final.tcl,)
 
 $(FIX_RESULTS)/6_final.gds: $(FIX_DIR)/hash/fix.sha
-	python3 flow/eco_cone.py --old $(SYNTH_NETLIST) --new $(FIX_NETLIST) --registers eco/registers.txt \
+	python3 flow/eco_cone.py --old $(SYNTH_NETLIST) --new $(FIX_NETLIST) --registers eco/1.2.1/registers.txt \
 	  --out $(FIX_DIR)/cone.tcl
 	@rm -f $(FIX_RESULTS)/6_1_fill.odb
 	$(LATE_FLOW) FLOW_VARIANT=fix RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=6_0_fix \
@@ -249,11 +282,52 @@ $(FIX_RESULTS)/6_final.gds: $(FIX_DIR)/hash/fix.sha
 
 eco-function: $(FIX_RESULTS)/6_final.gds
 
-# The released layout, which the targets below read: that of the functional
-# ECO
-RELEASE_GDS = $(FIX_RESULTS)/6_final.gds
-RELEASE_DIR = $(FIX_FINAL_DIR)
-RELEASE_DATABASE = $(FIX_RESULTS)/6_final.odb
+# Functional ECO of release 1.3 on the routed database of release 1.2.1, in
+# the same way. Its RTL is rtl/ itself, and eco/1.3/registers.txt lists the
+# registers that the patches of eco/1.3 change.
+R13_DIR = build/eco13
+R13_NETLIST = $(R13_DIR)/synth/$(TOP).v
+R13_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/fix13
+R13_FINAL_DIR = $(R13_DIR)/final
+
+ifndef FIX_SYNTHESIS
+$(R13_NETLIST): FORCE
+	$(MAKE) --no-print-directory FIX_SYNTHESIS=1 SYNTH_DIR=$(R13_DIR)/synth HASHES=$(R13_DIR)/hash \
+	  RTL_FILES="$(RTL_SOURCES)" RTL_READY= $(R13_NETLIST)
+endif
+
+eco-synth-13: $(R13_NETLIST)
+
+$(R13_DIR)/hash/fix.sha: FORCE $(FIX_RESULTS)/6_final.gds $(R13_NETLIST)
+	$(call input_hash,$(FIX_DIR)/hash/fix.sha $(R13_NETLIST) eco/1.3/registers.txt flow/eco_cone.py flow/eco_function.tcl flow/clock_nets.tcl flow/write_final.tcl,)
+
+$(R13_RESULTS)/6_final.gds: $(R13_DIR)/hash/fix.sha
+	python3 flow/eco_cone.py --old $(FIX_NETLIST) --new $(R13_NETLIST) --registers eco/1.3/registers.txt \
+	  --prefix eco13 --out $(R13_DIR)/cone.tcl
+	@rm -f $(R13_RESULTS)/6_1_fill.odb
+	$(LATE_FLOW) FLOW_VARIANT=fix13 RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=6_0_fix \
+	  ECO_PREFIX=eco13 ECO_SOURCE=$(CURDIR)/$(FIX_RESULTS)/6_final.odb ECO_CONE=$(CURDIR)/$(R13_DIR)/cone.tcl run
+	@test -f $(R13_RESULTS)/6_1_fill.odb || { echo "The functional ECO wrote no database"; exit 1; }
+	$(LATE_FLOW) FLOW_VARIANT=fix13 do-6_report
+	$(LATE_FLOW) FLOW_VARIANT=fix13 do-gds
+	@mkdir -p $(R13_FINAL_DIR)
+	DATABASE=$(R13_RESULTS)/6_final.odb DEF=$(R13_FINAL_DIR)/$(TOP).def $(LAYOUT_RUN) flow/write_final.tcl
+	cp $(R13_RESULTS)/6_final.v $(R13_FINAL_DIR)/$(TOP).v
+	cp $@ $(R13_FINAL_DIR)/$(TOP).gds
+
+eco-function-13: $(R13_RESULTS)/6_final.gds
+
+# The layouts of releases 1.2 and 1.2.1, which the functional ECOs start from,
+# must come out of the flow byte for byte as released
+.PHONY: layout-check
+layout-check: $(FIX_RESULTS)/6_final.gds
+	sha256sum -c eco/layouts.sha256
+
+# The released layout, which the targets below read
+RELEASE_GDS = $(R13_RESULTS)/6_final.gds
+RELEASE_DIR = $(R13_FINAL_DIR)
+RELEASE_DATABASE = $(R13_RESULTS)/6_final.odb
+RELEASE_NETLIST = $(R13_NETLIST)
 
 # Clock trunk report of the final layout: layers, width and spacing of every
 # net from the clock root to the last buffer level
@@ -283,7 +357,7 @@ trunk-report: $(RELEASE_GDS)
 # Cells that the layout added to the synthesized netlist, by class
 cell-classes: $(RELEASE_GDS)
 	@mkdir -p $(REPORTS)
-	DATABASE=$(RELEASE_DATABASE) NETLIST=$(FIX_NETLIST) REPORT=$(REPORTS)/cell_classes.rpt \
+	DATABASE=$(RELEASE_DATABASE) NETLIST=$(RELEASE_NETLIST) REPORT=$(REPORTS)/cell_classes.rpt \
 	  $(LAYOUT_RUN) flow/cell_classes.tcl
 
 # Five worst setup paths at the slow corner and hold paths at the fast
@@ -414,14 +488,14 @@ scan-sim: $(FINAL_NETLIST)
 	$(SIM_ENV) SIM_RUN="$(call SIM_RUN,scan_shift_tb)" tests/scan_shift.sh $(FINAL_NETLIST) $(SIM_BUILD)/shift
 
 # Both resets from an unknown state, on the final netlist and on the RTL
-reset-sim: $(FINAL_NETLIST) $(FIX_DIR)/rtl/.patched
+reset-sim: $(FINAL_NETLIST)
 	$(SIM_ENV) SIM_RUN="$(call SIM_RUN,reset_x_tb)" tests/reset_x.sh $(SIM_BUILD)/reset_netlist $(FINAL_NETLIST)
-	$(SIM_ENV) SIM_RUN="$(call SIM_RUN,reset_x_tb)" tests/reset_x.sh $(SIM_BUILD)/reset_rtl $(FIX_RTL_FILES)
+	$(SIM_ENV) SIM_RUN="$(call SIM_RUN,reset_x_tb)" tests/reset_x.sh $(SIM_BUILD)/reset_rtl $(RTL_SOURCES)
 
 # The simulation checks on broken copies of the final netlist and the RTL
-test-sim-checks: $(FINAL_NETLIST) $(FIX_DIR)/rtl/.patched
+test-sim-checks: $(FINAL_NETLIST)
 	$(SIM_ENV) SHIFT_RUN="$(call SIM_RUN,scan_shift_tb)" RESET_RUN="$(call SIM_RUN,reset_x_tb)" \
-	  RTL_FILES="$(FIX_RTL_FILES)" tests/sim_checks_test.sh $(FINAL_NETLIST) $(SIM_BUILD)/tests
+	  RTL_FILES="$(RTL_SOURCES)" tests/sim_checks_test.sh $(FINAL_NETLIST) $(SIM_BUILD)/tests
 
 # The filter's ring delay line against the shift register of release 1.1
 fir-proof:

@@ -53,10 +53,16 @@ def main():
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--registers", required=True, help="file of register name patterns")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--prefix", default="eco", help="name prefix of the new cells and nets")
     args = parser.parse_args()
 
-    patterns = [line.strip() for line in open(args.registers)
-                if line.strip() and not line.startswith("#")]
+    # A pattern names a register's D pin, or another input with CELL/PIN
+    patterns = {}
+    for line in open(args.registers):
+        if line.strip() and not line.startswith("#"):
+            name, _, pin = line.strip().partition("/")
+            patterns[name] = pin or "D"
+
     old_cells, _, _ = read_netlist(args.old)
     new_cells, new_drivers, new_ports = read_netlist(args.new)
     print(f"eco_cone: {len(old_cells)} cells before, {len(new_cells)} after")
@@ -67,11 +73,20 @@ def main():
             return base.startswith(pattern[:-2])
         return base == pattern
 
-    # Find the changed registers in both netlists
+    # Find the changed registers and clock gates in both netlists
     def chosen(cells):
-        return {register_base(name): name for name, (master, _) in cells.items()
-                if is_register(master) and not master.startswith(("sg13g2_slgcp", "RM_"))
-                and any(matches(register_base(name), pattern) for pattern in patterns)}
+        picked = {}
+        for name, (master, _) in cells.items():
+            if not is_register(master) or master.startswith("RM_"):
+                continue
+            for pattern, pin in patterns.items():
+                gate = master.startswith("sg13g2_slgcp")
+                if matches(register_base(name), pattern) and gate == (pin != "D"):
+                    picked[register_base(name)] = name
+        return picked
+
+    def changed_pin(base):
+        return next(pin for pattern, pin in patterns.items() if matches(base, pattern))
 
     old_registers = chosen(old_cells)
     new_registers = chosen(new_cells)
@@ -90,7 +105,7 @@ def main():
     cone = []
     seen = set()
     boundary = {}
-    work = [new_cells[name][1]["D"] for name in new_registers.values()]
+    work = [new_cells[name][1][changed_pin(base)] for base, name in new_registers.items()]
     while work:
         net = work.pop()
         if net in seen:
@@ -159,24 +174,24 @@ def main():
             if pin in OUTPUT_PINS and net not in net_vars:
                 var = f"eco_n{len(net_vars)}"
                 net_vars[net] = var
-                lines.append(f"set {var} [odb::dbNet_create $eco_block eco_net_{len(net_vars)}]")
+                lines.append(f"set {var} [odb::dbNet_create $eco_block {args.prefix}_net_{len(net_vars)}]")
                 lines.append(f"${var} setSigType SIGNAL")
 
     # Cells of the cones
     for index, cell in enumerate(cone):
         master, pins = new_cells[cell]
-        lines.append(f"set cell [odb::dbInst_create $eco_block [$eco_db findMaster {master}] eco_cell_{index}]")
+        lines.append(f"set cell [odb::dbInst_create $eco_block [$eco_db findMaster {master}] {args.prefix}_cell_{index}]")
         lines.append("lappend eco_new_cells $cell")
         for pin, net in sorted(pins.items()):
             if net not in net_vars:
                 sys.exit(f"eco_cone: net {net} of {cell} has no source")
             lines.append(f"[$cell findITerm {pin}] connect ${net_vars[net]}")
 
-    # Registers: take the D pin off its old logic and onto the new
+    # Registers: take the D pin, or the gate's enable, off its old logic and onto the new
     for base, name in sorted(new_registers.items()):
-        d_net = new_cells[name][1]["D"]
+        d_net = new_cells[name][1][changed_pin(base)]
         old_name = old_registers[base]
-        lines.append(f"set pin [[$eco_block findInst {tcl(old_name)}] findITerm D]")
+        lines.append(f"set pin [[$eco_block findInst {tcl(old_name)}] findITerm {changed_pin(base)}]")
         lines.append("lappend eco_old_d_nets [$pin getNet]")
         lines.append("$pin disconnect")
         lines.append(f"$pin connect ${net_vars[d_net]}")

@@ -167,12 +167,16 @@ proc reaches_port {net depth} {
 # Give the new loads of a register that also drives an output port a buffer
 # of their own, so that the port's clock-to-output keeps its load
 set db [ord::get_db]
+set prefix eco
+if {[info exists ::env(ECO_PREFIX)]} {
+  set prefix $::env(ECO_PREFIX)
+}
 set taps 0
 set tap_drivers {}
 foreach net $eco_boundary_nets {
   if {![reaches_port $net 8]} continue
-  set tap [odb::dbNet_create $block eco_tap_$taps]
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] eco_tap_buffer_$taps]
+  set tap [odb::dbNet_create $block ${prefix}_tap_$taps]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] ${prefix}_tap_buffer_$taps]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [lsearch -exact $eco_new_cells [$iterm getInst]] >= 0} {
       $iterm disconnect

@@ -280,6 +280,7 @@ module pcec
   logic [23:0] track_frequency;
   logic walk_allow_later;
   logic walk_allow_earlier;
+  logic tracking;
   logic walk_step;
   logic walk_later;
   logic walk_hold;
@@ -312,6 +313,7 @@ module pcec
     .walk_allow_later(walk_allow_later),
     .walk_allow_earlier(walk_allow_earlier),
     .replica_pair(replica_pair),
+    .tracking(tracking),
     .walk_step(walk_step),
     .walk_later(walk_later),
     .walk_hold(walk_hold),
@@ -381,6 +383,7 @@ module pcec
     .walk_status(walk_status),
     .walk_allow_later(walk_allow_later),
     .walk_allow_earlier(walk_allow_earlier),
+    .tracking(tracking),
     .status(core_status),
     .event_track(event_track),
     .event_error(event_error)

@@ -33,6 +33,7 @@ module pcec_canceller
   input  logic walk_allow_later,
   input  logic walk_allow_earlier,
   input  logic replica_pair,
+  input  logic tracking,
   output logic walk_step,
   output logic walk_later,
   output logic walk_hold,
@@ -428,16 +429,16 @@ module pcec_canceller
       later_steps <= '0;
       earlier_steps <= '0;
     end else begin
-      if (walk_point && !walk_move) begin
+      if (walk_point && !walk_move && tracking) begin
         walk_short <= 1'b1;
       end
       if (decide && ((later_wanted && !walk_allow_later) || (!later_wanted && earlier_wanted && !walk_allow_earlier))) begin
         walk_limit <= 1'b1;
       end
-      if (walk_move && walk_later && (later_steps != '1)) begin
+      if (walk_move && tracking && walk_later && (later_steps != '1)) begin
         later_steps <= later_steps + 8'd1;
       end
-      if (walk_move && !walk_later && (earlier_steps != '1)) begin
+      if (walk_move && tracking && !walk_later && (earlier_steps != '1)) begin
         earlier_steps <= earlier_steps + 8'd1;
       end
     end

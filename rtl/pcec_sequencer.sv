@@ -54,6 +54,7 @@ module pcec_sequencer
   input  logic [17:0] walk_status,
   output logic walk_allow_later,
   output logic walk_allow_earlier,
+  output logic tracking,
   output status_t status,
   output logic event_track,
   output logic event_error
@@ -118,6 +119,7 @@ module pcec_sequencer
   assign in_decide = state == STATE_DECIDE[2:0];
   assign in_handover = state == STATE_HANDOVER[2:0];
   assign in_track = state == STATE_TRACK[2:0];
+  assign tracking = in_track;
   assign in_error = state == STATE_ERROR[2:0];
   assign running = request_phase == REQUEST_NONE;
 

@@ -1,9 +1,10 @@
 # pcec sign-off configuration: the layout of release 1.2, before the
-# functional ECO. The released layout, its views and its power windows are
-# judged by signoff/pcec_eco.toml.
+# functional ECOs, built from rtl/ with the patches of eco/ reversed (make
+# base-rtl). The released layout, its views and its power windows are judged
+# by signoff/pcec_metal.toml.
 
 include = ["signoff/pcec.limits.toml", "signoff/pcec_power.toml", "signoff/pcec_common.toml"]
-design = "design.json"
+design = "build/base/design.json"
 patience = 2
 
 [files]
@@ -13,16 +14,20 @@ gds = "build/pcec/final/pcec.gds"
 
 [[fault]]
 patch = "tests/cases/faults/final_load.patch"
+build = "make base-rtl"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/final_delay_early.patch"
+build = "make base-rtl"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/upper_limit.patch"
+build = "make base-rtl"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/short_refusal.patch"
+build = "make base-rtl"
 fails = "bench"

@@ -1,5 +1,6 @@
 # pcec sign-off configuration of release 1.2.1: the functional ECO on the
-# routed layout of release 1.2 (eco/*.patch, make eco-function)
+# routed layout of release 1.2 (eco/1.2.1, make eco-function). Its RTL is
+# rtl/ with the patches of release 1.3 reversed (make eco-rtl).
 
 include = ["signoff/pcec.limits.toml", "signoff/pcec_power.toml", "signoff/pcec_common.toml"]
 design = "build/eco/design.json"
@@ -13,7 +14,7 @@ synth = "build/eco/synth/pcec.v"
 def = "build/eco/final/pcec.def"
 gds = "build/eco/final/pcec.gds"
 
-# The ECO replaces the logic in front of the registers that eco/registers.txt
+# The ECO replaces the logic in front of the registers that eco/1.2.1/registers.txt
 # lists, so the logic differs by design and is proved by the equiv and rtl
 # checks instead. Every other cell, the clock tree, the pins and the outline
 # stay as release 1.2 placed them.

@@ -1,0 +1,2 @@
+9565654463c940dfcdcc826f0fe75b6a299386c76a019a5556e700be906f2256  build/pcec/final/pcec.def
+0529784c639e1a7b2e0f00335792fe0ca62f165f9d7aa998fcbf6fd0c22df6cd  build/eco/final/pcec.def
