@@ -22,30 +22,35 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the final layout into
-``build/pcec/views/`` in about a minute. It reads the database of the
-functional ECO (``make eco-function``), the released layout in
-``build/eco/final/``.
+``build/pcec/views/`` and checks them in about a minute and a half. It reads
+the database of the functional ECO (``make eco-function``), the released
+layout in ``build/eco/final/``. The figures of the shift views, of the corner
+parasitics and of the comparison with flat timing below come from run
+``views-05``.
 
 ===================================  =============================================================
 file                                 content
 ===================================  =============================================================
 ``pcec.lef``                         abstract: outline, 189 signal pins, the supply straps as
                                      pins, obstructions on Metal1 to TopMetal1
-``pcec_slow_1p08V_125C.lib``         timing view at the slow corner
-``pcec_typ_1p20V_25C.lib``           timing view at the typical corner
-``pcec_fast_1p32V_m40C.lib``         timing view at the fast corner
+``pcec_slow_1p08V_125C.lib``         timing view of the functional mode at the slow corner
+``pcec_typ_1p20V_25C.lib``           timing view of the functional mode at the typical corner
+``pcec_fast_1p32V_m40C.lib``         timing view of the functional mode at the fast corner
+``pcec_shift_CORNER.lib``            timing view of the scan shift mode at each of the three
+                                     corners
 ``pcec_func_CORNER.sdc``             constraints of the functional mode at each of the three
                                      corners
-``pcec_shift_CORNER.sdc``            constraints of the scan shift mode at the slow and fast
+``pcec_shift_CORNER.sdc``            constraints of the scan shift mode at each of the three
                                      corners
-``pcec.spef``                        extracted parasitics of the routed layout
+``pcec_CORNER.spef``                 extracted parasitics of the routed layout at each of the
+                                     three corners
 ``pcec.v``                           final netlist
 ``pcec.gds``                         final GDS
 ``clock_trunks.rpt``                 layers, width and spacing of every clock trunk net
 ``pins.rst``                         the pin tables of this document, from the database
 ===================================  =============================================================
 
-``make update-views`` also copies the abstract and the three timing views to
+``make update-views`` also copies the abstract and the six timing views to
 ``views/``, where they are committed. Their first line names the script and
 the last commit that changed the layout's inputs (``rtl``, ``constraints``,
 ``flow``, ``tools`` and the Makefile, their ``.rst`` files aside). Where the layout was built from an
@@ -61,11 +66,12 @@ Timing views
 ~~~~~~~~~~~~
 
 Each timing view is written in a session with only its own corner's cell
-and SRAM libraries loaded, so the fast view carries the fast delays. The
-views hold the functional mode with the built clock tree and the extracted
-wires. They are written without the input driving cell, which the model
-would otherwise count into every arc, so your own constraints set the
-drivers.
+and SRAM libraries and its own corner's parasitics loaded, so the fast view
+carries the fast delays. A view holds one mode with the built clock tree.
+The functional views keep the names of release 1.2.1, and the scan shift
+views carry ``shift`` in theirs (``pcec_shift_slow_1p08V_125C.lib``). They
+are written without the input driving cell, which the model would otherwise
+count into every arc, so your own constraints set the drivers.
 
 Every delay and check in the views already carries the block's derates. Late
 delays are multiplied by 1.12 at the slow corner (5% on-chip variation and
@@ -74,7 +80,7 @@ delays by 0.95. Set the derate of the ``pcec`` instance to 1.0 in your own
 timing to avoid counting them twice. The setup and hold values leave out
 clock uncertainty, which your constraints add.
 
-The views differ from the functional mode in three places:
+The functional views differ from the functional mode in three places:
 
 - ``scan_en`` is timed as a signal, because it switches between shift and
   capture while the clocks run. ``test_mode`` is held at 0 and has no arc.
@@ -84,14 +90,105 @@ The views differ from the functional mode in three places:
   views can be tighter than the block's constraints on paths that cross.
 
 ``paddr[1:0]`` are not read, because the registers are word-aligned, and have
-no arc either. The kit's extraction rules hold one model, so one SPEF serves
-all three corners.
+no arc either.
+
+The shift views hold the mode as its constraints do: ``test_mode``,
+``scan_en``, ``rst_n`` and ``presetn`` at 1, with both clocks at 25 MHz.
+None of the four has an arc there. ``scan_in[0]`` to ``scan_in[2]`` have
+setup and hold against ``clk``, ``scan_in[3]`` against ``pclk``, and
+``scan_out`` clock to output from ``clk``. Note that the functional inputs
+keep the setup and hold arcs of the functional views in shift, because the
+scan flops' data checks carry no condition on the scan enable. They are
+met by far at 25 MHz, and you may leave them out of your shift timing.
 
 ``make views`` reads each view back and fails if a port lacks an arc of its
 kind: setup and hold for an input, clock to output for an output, recovery
-and removal for a reset and the insertion delay for a clock. It then checks
-that the same test refuses a copy of the slow view without the hold arc of
-``rx_valid``.
+and removal for a reset and the insertion delay for a clock. In the shift
+views only the scan inputs must have setup and hold, and a port that the
+mode holds must have no arc. It then checks that the same test refuses a
+copy of the slow functional view without the hold arc of ``rx_valid``, and
+of the slow shift view without the setup arc of ``scan_in[2]``.
+
+Parasitics
+~~~~~~~~~~
+
+The parasitics are extracted as sign-off extracts them: the kit's one model
+of extraction rules (``rcx_patterns.rules`` of the platform), with sign-off's
+via cut resistances (22 ohm for ``Cont``, 20 ohm for ``Via1`` to ``Via4``,
+4 ohm for ``TopVia1`` and 2.2 ohm for ``TopVia2``). The typical corner takes
+the nominal extraction. The slow corner takes its capacitances times 1.12
+(max RC) and the fast corner times 0.88 (min RC), each value scaled in the
+file. Resistance stays nominal at every corner, as in sign-off.
+
+Release 1.2.1 shipped one SPEF extracted with the flow's via resistance of
+2 ohm a cut, which gave its nets an eighth of sign-off's resistance in
+total. Against the typical SPEF of sign-off's release run of 1.2.1
+(``release-04``), the typical SPEF of ``views-05`` has the same resistance
+within 0.6% in total, and 4.2% more capacitance in total (8.7% more on the
+median net), which is the difference between the layout tool's extractor
+and sign-off's on the same rules.
+
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` checks each view against flat timing of the netlist. It
+places a register of the ``sg13g2_dfrbpq_1`` cell on every port, as a chip
+would: inputs are launched on the clock that the block's constraints give
+them (``pclk`` for APB, ``presetn`` and ``scan_in[3]``, ``clk`` for the
+others) and driven through ``sg13g2_buf_4``, the driver that the block's
+budgets assume, and outputs are captured on their clock. The clock ports
+feed the registers directly, without a tree, so the hold slacks are
+negative by about the block's insertion delay, and only the differences
+count. Each mode and corner is timed twice with its hand-off constraints'
+clocks, uncertainty, derates and held ports: once with the block's view, its
+derate set to 1.0, and once flat with the final netlist and the corner's
+SPEF. The check compares the setup and hold slack at every port register
+and fails on any difference over 40 ps, or on a port that one run times and
+the other does not.
+
+The table gives the largest difference of each interface, view minus flat,
+in ps. The two modes agree within 0.1 ps, so one column serves both. For the
+resets the sides are recovery and removal.
+
+==================  =======  ======  ======  ======  =======================
+interface           side     slow    typ     fast    port
+==================  =======  ======  ======  ======  =======================
+received samples    setup    -37.7   -28.8   -18.9   ``rx_valid``
+received samples    hold     +31.6   +26.0   +16.5   ``rx_valid``
+replica             setup    -15.5   -2.2    -1.6    ``rep_ready``
+replica             hold     +2.4    +1.9    +1.5    ``rep_i[6]``
+delay request       setup    -21.9   -6.7    -1.9    ``dly_value[11]``
+delay request       hold     +3.1    -1.1    -1.3    ``dly_value[11]``
+cancelled samples   setup    -16.5   -2.5    -1.8    ``can_i[5]``
+cancelled samples   hold     -0.9    -0.8    -0.3    ``can_i[9]``
+APB                 setup    -16.4   -13.0   -10.2   ``pwdata[31]``
+APB                 hold     +14.5   +11.3   +9.5    ``pwdata[31]``
+scan                setup    -18.7   -7.7    -6.6    ``scan_out[3]``
+scan                hold     +8.5    +6.5    +6.0    ``scan_in[2]``
+resets              setup    -0.1    -0.1    -0.1    ``presetn``, ``rst_n``
+resets              hold     +0.1    +0.1    +0.1    ``rst_n``, ``presetn``
+==================  =======  ======  ======  ======  =======================
+
+Two causes exceed 20 ps:
+
+- ``rx_valid`` loads its port with 109 fF at the slow corner, most of it
+  wire to the first inverter. The view gives that as a lumped pin capacitance, so your driver's
+  delay is computed into all of it (0.288 ns for ``sg13g2_buf_4`` at the
+  slow corner), while flat timing sees the wire's resistance shield part of
+  it (0.266 ns). The view's checks carry the rest, the wire from the pin to
+  the first cells as the model writer saw it from an ideal pin. The view
+  is 38 ps pessimistic for setup and 32 ps optimistic for hold at the slow
+  corner, and 17 ps optimistic for hold at the fast corner. Keep that much
+  more hold margin on ``rx_valid`` in your timing, or time it flat.
+- The output delays at the slow corner (``dly_value[11]``, 21.9 ps). The
+  view scales every late delay by the late cell derate of 1.12, where flat
+  timing scales wire delays by the net derate of 1.05. At the typical and
+  fast corners both derates are 1.05 and the outputs agree within 2.5 ps.
+  The view is pessimistic here.
+
+The check is shown to fail once in every run of ``make views``: a copy of
+the slow functional view with the setup tables of ``rep_valid`` moved by
+50 ps gives a difference of 51.6 ps, and the comparison refuses it.
 
 Constraints
 ~~~~~~~~~~~
@@ -233,6 +330,8 @@ functional   0              0            116 and 50 MHz, asynchronous    asserte
                                                                          released through
                                                                          synchronizers
 scan shift   1              1            both 25 MHz from one source     both held high
+scan         1              0            both 25 MHz from one source,    both held high
+capture                                  pins within the skew below
 ===========  =============  ===========  ==============================  ==========================
 
 In the functional mode you may assert ``rst_n`` and ``presetn`` at any time,
@@ -263,6 +362,38 @@ The lengths are traced from the final netlist of ``04b3016`` by
 ``tests/scan_chains.tcl``. Every chain ends on a ``clk`` flop, so
 ``scan_in[3]`` is timed against ``pclk`` and the other scan ports against
 ``clk``.
+
+For the capture cycle, set ``scan_en`` to 0 and keep ``test_mode`` and both
+resets at 1. Capture is timed at the shift rate, so pulse both clocks from
+the same 40 ns tester clock and never faster. The block needs no at-speed
+capture, and one rate keeps a single clock source for the whole pattern.
+
+In capture the paths between the two domains are single-cycle paths. They
+run into the first stage of each synchronizer and from the configuration and
+status holding registers into the registers that they load, mostly
+flop to flop with no logic between. The block meets their hold only because
+its own ``clk`` and ``pclk`` trees arrive within about 0.1 ns of each other,
+so your test clocking must bring the two edges to the block's pins within the
+skew in the table, in either order. The timing views leave these paths out,
+and a chip timing run with the views will not catch a larger skew.
+
+======  ==================  =================  ===========================
+corner  ``pclk`` late (ns)  ``clk`` late (ns)  skew you must meet (ns)
+======  ==================  =================  ===========================
+slow    0.224               0.153              0.15, either sign
+fast    0.109               0.078              0.07, either sign
+======  ==================  =================  ===========================
+
+The first two columns are the skew at which the worst cross-clock hold slack
+reaches 0 in capture, with sign-off's parasitics of the release 1.2.1 layout.
+A ``pclk`` edge that comes late takes hold margin from the paths into
+``pclk`` (``u_apb_regs.u_status_ack_sync.stage1[0]``), and a late ``clk``
+edge from the paths into ``clk`` (``u_apb_regs.u_cdc.active_config[4]``).
+Setup leaves 18 ns or more. ``make capture-timing`` times shift and capture
+at each corner with the stated skew applied at one pin and then the other,
+and fails if any path misses. Shift alone tolerates far more, because its
+only crossing is the lockup latch, which holds its data for half a cycle
+(at least 18.4 ns of setup and 20.1 ns of hold with aligned pins).
 
 Power
 -----

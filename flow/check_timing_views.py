@@ -103,7 +103,7 @@ def read_lef_ports(path):
     return ports
 
 
-def check_view(path, ports, clocks, resets, exempt, remove):
+def check_view(path, ports, clocks, resets, exempt, remove, held=(), required_inputs=None):
     misses = []
     pins = read_view(path, remove)
     for port in sorted(set(pins) - set(ports)):
@@ -116,9 +116,16 @@ def check_view(path, ports, clocks, resets, exempt, remove):
         if view_direction != direction:
             misses.append(f"{port} is {view_direction} in the view and {direction} in the abstract")
             continue
+        kinds = {kind for kind, related, _ in arcs if kind in INSERTION or related in clocks}
+        if port in held:
+            if kinds:
+                misses.append(f"{port} is held by the mode but has {', '.join(sorted(kinds))} arcs")
+            continue
         if port in exempt:
             continue
-        kinds = {kind for kind, related, _ in arcs if kind in INSERTION or related in clocks}
+        if direction == "input" and port not in clocks + resets and required_inputs is not None \
+                and not any(fnmatch.fnmatchcase(port, pattern) for pattern in required_inputs):
+            continue
         if port in clocks:
             needed = [("insertion delay", INSERTION)]
         elif port in resets:
@@ -181,6 +188,9 @@ def main():
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--resets", nargs="+", default=[])
     parser.add_argument("--exempt", nargs="*", default=[], help="ports without arcs, such as unread inputs")
+    parser.add_argument("--held", nargs="*", default=[], help="ports that the mode holds constant, which must have no arc")
+    parser.add_argument("--required-inputs", nargs="*", metavar="PATTERN",
+                        help="the only inputs that must have setup and hold arcs; default every input")
     parser.add_argument("--remove-arc", metavar="PORT:KIND", help="take these arcs out first, to show that the check fails")
     parser.add_argument("--table", action="store_true", help="print the worst arc of each interface")
     parser.add_argument("views", nargs="+")
@@ -193,7 +203,8 @@ def main():
     tables = {}
     for path in arguments.views:
         try:
-            pins, misses = check_view(path, ports, arguments.clocks, arguments.resets, arguments.exempt, remove)
+            pins, misses = check_view(path, ports, arguments.clocks, arguments.resets, arguments.exempt, remove,
+                                      arguments.held, arguments.required_inputs)
         except (OSError, ValueError, KeyError) as error:
             print(f"FAIL: {path} cannot be read: {error}")
             failed += 1

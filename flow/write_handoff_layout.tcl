@@ -65,9 +65,14 @@ if {$blocked} {
 }
 puts "Abstract: keep-out open on [join $open_layers {, }]"
 
-# Extract and write the parasitics
-# The kit's extraction rules hold one model, so this one SPEF serves every
-# corner.
+# Extract and write the nominal parasitics
+# The flow's wire settings give a via cut 2 ohm, which left every net's
+# resistance at about a tenth of sign-off's. The cuts take sign-off's
+# resistances instead, so that each corner's parasitics match the ones it
+# times with.
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $env(VIEWS)/$env(TOP).spef
-puts "Parasitics: $env(VIEWS)/$env(TOP).spef"
+write_spef $env(SPEF)
+puts "Parasitics at nominal: $env(SPEF)"

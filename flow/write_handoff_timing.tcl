@@ -1,15 +1,16 @@
-# Hand-off timing view of one corner
+# Hand-off timing view of one mode and corner
 
 # Read the corner's libraries, the final layout and its wires
 set corner $env(CORNER)
+set mode $env(MODE)
 foreach lib $env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $env(DATABASE)
 read_spef $env(SPEF)
-puts "Corner $corner, layout $env(DATABASE)"
+puts "Mode $mode, corner $corner, layout $env(DATABASE)"
 
-# Read the hand-off constraints of the functional mode without input drivers
+# Read the mode's hand-off constraints without input drivers
 # The model would otherwise count the driving cell into every arc. The chip's
 # own constraints set the drivers.
 set channel [open $env(SDC)]
@@ -46,23 +47,27 @@ foreach command $commands {
 }
 puts "Derates: late $late_derate, early $early_derate"
 
-# Time scan_en as a signal
+# Time scan_en as a signal in the functional view
 # It switches between shift and capture while the clocks run, so the chip
 # times it into the block. test_mode stays at 0, because it is static for a
-# whole test.
-unset_case_analysis [get_ports scan_en]
+# whole test. The shift view keeps both at 1.
+foreach port $env(SIGNAL_PORTS) {
+  unset_case_analysis [get_ports $port]
+}
 
 # Time the reset releases as recovery and removal
 # The block's own constraints bound the reset wires with a maximum delay only,
 # because each reset is released through a synchronizer. The view gives the
 # release window at the synchronizer's flops instead, for a chip that
-# releases the resets on a clock edge.
-set reset_ports [get_ports $env(RESET_PORTS)]
-unset_path_exceptions -from $reset_ports
+# releases the resets on a clock edge. Shift holds both resets inactive.
+set reset_ports [get_ports -quiet $env(RESET_PORTS)]
+if {[llength $reset_ports]} {
+  unset_path_exceptions -from $reset_ports
+}
 
 # Write the timing view
-set view $env(VIEWS)/$env(TOP)_$corner.lib
-write_timing_model -library_name $env(TOP)_$corner -cell_name $env(TOP) $view
+set view $env(VIEW)
+write_timing_model -library_name [file rootname [file tail $view]] -cell_name $env(TOP) $view
 
 # Check that every path from a reset port ends at a recovery or removal check
 # The reset ports have no input delay of their own, so one is set against
