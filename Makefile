@@ -502,7 +502,7 @@ endef
 VIEW_FLAT_RUNS = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),\
   --run $(mode)_$(corner) $(WRAPPER_DIR)/$(mode)_$(corner).view $(WRAPPER_DIR)/$(mode)_$(corner).flat))
 
-views: $(RELEASE_GDS) trunk-report
+views: $(RELEASE_GDS) trunk-report scan-description
 	@rm -rf $(VIEWS_DIR) $(VIEWS_CHECK_DIR)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_CHECK_DIR) $(WRAPPER_DIR)
 	@echo "Abstract and parasitics"
@@ -551,7 +551,7 @@ views: $(RELEASE_GDS) trunk-report
 	! python3 flow/compare_view_flat.py --bound $(VIEW_FLAT_BOUND) \
 	  --run moved_arc $(WRAPPER_DIR)/func_slow_1p08V_125C_moved.view $(WRAPPER_DIR)/func_slow_1p08V_125C.flat
 	DATABASE=$(RELEASE_DATABASE) TABLE=$(VIEWS_DIR)/pins.rst $(LAYOUT_RUN) flow/pin_table.tcl
-	cp $(RELEASE_DIR)/$(TOP).v $(RELEASE_DIR)/$(TOP).gds $(REPORTS)/clock_trunks.rpt $(VIEWS_DIR)/
+	cp $(RELEASE_DIR)/$(TOP).v $(RELEASE_DIR)/$(TOP).gds $(REPORTS)/clock_trunks.rpt $(SCAN_DESCRIPTION) $(VIEWS_DIR)/
 	@ls -l $(VIEWS_DIR)
 
 # Copy the abstract and the timing views to views/ for commit. Sign-off
@@ -620,6 +620,31 @@ test-sim-checks: $(FINAL_NETLIST)
 	$(SIM_ENV) SHIFT_RUN="$(call SIM_RUN,scan_shift_tb)" RESET_RUN="$(call SIM_RUN,reset_x_tb)" \
 	  RTL_FILES="$(RTL_SOURCES)" tests/sim_checks_test.sh $(FINAL_NETLIST) $(SIM_BUILD)/tests
 
+# Scan structure of the final netlist: the description for the chip's test
+# team, the scan rules, the capture cycle and the checks' own tests. The
+# capture simulations run on one thread each, side by side, which is faster
+# than four threads for one of them.
+SCAN_LIBERTY = $(firstword $(SYNTH_LIBERTY))
+SCAN_DESCRIPTION = $(REPORTS)/$(TOP)_scan.txt
+SCAN_ENV = $(SIM_ENV) SCAN_LIBERTY=$(SCAN_LIBERTY) SIM_RUN="$(call SIM_RUN,scan_capture_tb)"
+.PHONY: scan-description check-scan scan-capture test-scan-checks
+
+scan-description: $(FINAL_NETLIST)
+	@mkdir -p $(REPORTS)
+	python3 flow/scan_description.py $(FINAL_NETLIST) --liberty $(SCAN_LIBERTY) --out $(SCAN_DESCRIPTION) \
+	  --source "the netlist of the layout of commit $(LAYOUT_COMMIT)"
+
+check-scan: $(FINAL_NETLIST)
+	python3 flow/check_scan.py $(FINAL_NETLIST) --liberty $(SCAN_LIBERTY)
+
+scan-capture: SIM_THREADS = 1
+scan-capture: $(FINAL_NETLIST)
+	$(SCAN_ENV) tests/scan_capture.sh $(FINAL_NETLIST) $(SIM_BUILD)/capture
+
+test-scan-checks: SIM_THREADS = 1
+test-scan-checks: $(FINAL_NETLIST)
+	$(SCAN_ENV) tests/check_scan_test.sh $(FINAL_NETLIST) $(SIM_BUILD)/scan_tests
+
 # The filter's ring delay line against the shift register of release 1.1
 fir-proof:
 	tests/formal/fir_line.sh $(BUILD)/formal
@@ -665,6 +690,8 @@ signoff:
 	$(MAKE) clock-report
 	$(MAKE) capture-timing
 	$(MAKE) scan-sim
+	$(MAKE) check-scan
+	$(MAKE) scan-capture
 	$(MAKE) reset-sim
 	$(MAKE) views
 	signoff run signoff/$(TOP)_eco.toml --out build/signoff/$(TOP)_eco

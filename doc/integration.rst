@@ -47,6 +47,8 @@ file                                 content
 ``pcec.v``                           final netlist
 ``pcec.gds``                         final GDS
 ``clock_trunks.rpt``                 layers, width and spacing of every clock trunk net
+``pcec_scan.txt``                    scan description: modes, chains, lockup latch and the
+                                     scan flops in shift order
 ``pins.rst``                         the pin tables of this document, from the database
 ===================================  =============================================================
 
@@ -395,6 +397,39 @@ and fails if any path misses. Shift alone tolerates far more, because its
 only crossing is the lockup latch, which holds its data for half a cycle
 (at least 18.4 ns of setup and 20.1 ns of hold with aligned pins).
 
+Scan description and capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes ``pcec_scan.txt`` from the final netlist into the views
+(``make scan-description`` writes it alone). It gives the values of
+``test_mode``, ``scan_en`` and the resets in shift and capture, each chain's
+ports, length, polarity and clock segments, the lockup latch, and every scan
+flop in shift order with its clock, its reset in test mode and its inversion
+from ``scan_in`` and to ``scan_out``. Position 1 is the flop next to
+``scan_in``. The script first checks the scan rules, which ``make check-scan``
+also runs, and writes nothing if one fails. Every flop and latch must be on a
+chain, every clock must come from ``clk`` or ``pclk`` through buffers,
+inverters and clock gates that ``scan_en`` opens, every scan enable must
+follow ``scan_en``, and every asynchronous reset must follow ``rst_n`` or
+``presetn`` while ``test_mode`` is 1. A chain may change clock only through a
+lockup latch.
+
+``make scan-capture`` simulates the capture cycle of the final netlist with
+the kit's cell models. It shifts 64 random states into the chains, applies
+one capture cycle with random inputs, shifts the result out and compares it
+bit for bit with the next state that the same netlist computes from the same
+state loaded directly into each flop, without the chains. In 8 of the 64
+patterns ``rst_n`` or ``presetn`` is asserted during the capture cycle. The
+SRAMs are black boxes in this test: their read data comes from the patterns,
+and what is written into them is not observed. On the netlist of release
+1.2.1 all 408,832 bits matched, in about a minute.
+
+This covers the chains, the scan enables, the clock gates and reset bypasses
+in test mode, and the capture cycle itself. ATPG, the pattern set, fault
+coverage and the test of the SRAM arrays through their BIST ports stay with
+your test team. The simulation has no delays, so it says nothing about
+timing in capture, in particular on the paths between ``clk`` and ``pclk``.
+
 Power
 -----
 
@@ -497,8 +532,9 @@ only on the way into a cell pin, in pieces of 3 um or less that end within
 What is not covered
 -------------------
 
-- Capture-mode patterns and ATPG. Only shifting through the four chains is
-  simulated.
+- ATPG, fault coverage and the SRAM arrays in test. The chains and one capture
+  cycle of random states are simulated, as described under *Scan description
+  and capture*.
 - Timing views of the scan shift mode. Its constraints are handed off, but
   its arcs are not in the views.
 - Wires at the corners' extreme RC. Sign-off extracts the slow corner with
