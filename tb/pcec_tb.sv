@@ -2075,6 +2075,7 @@ module pcec_tb;
     apb_reset(13.1, "in tracking");
     expect_register(CORE_STATE, 32'hF, TRACK, "CORE_STATE after presetn");
     write_register(IRQ_ENABLE, 32'h3);
+    tracking_resets();
     finish_stream();
     check_decisions();
     abort_to_idle();
@@ -2595,6 +2596,7 @@ module pcec_tb;
   `include "pcec_tb_steps.svh"
   `include "pcec_tb_reach.svh"
   `include "pcec_tb_handover.svh"
+  `include "pcec_tb_resets.svh"
 
   initial begin
     test_mode = 1'b0;
@@ -2735,6 +2737,7 @@ module pcec_tb;
     step_cases(test_name);
     reach_cases(test_name);
     handover_cases(test_name);
+    resets_cases(test_name);
     rx_on = 1'b0;
     drain();
 

@@ -23,7 +23,7 @@ module pcec_tb_apb (
   output int wait_states
 );
 
-  localparam int MAX_WAITS = 16;
+  int max_waits = 16;
 
   int phase;
   int waits;
@@ -49,7 +49,7 @@ module pcec_tb_apb (
   always @(negedge pclk)
     wanted <= requests;
 
-  // A transfer whose pready never rises ends after MAX_WAITS cycles with
+  // A transfer whose pready never rises ends after max_waits cycles with
   // wait_states at -1.
   always @(posedge pclk) begin
     case (phase)
@@ -69,7 +69,7 @@ module pcec_tb_apb (
         phase <= 2;
       end
       default: begin
-        if (pready === 1'b1 || waits == MAX_WAITS - 1) begin
+        if (pready === 1'b1 || waits == max_waits - 1) begin
           read_data <= prdata;
           error <= pslverr === 1'b1;
           wait_states <= pready === 1'b1 ? waits : -1;

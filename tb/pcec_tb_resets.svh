@@ -1,0 +1,622 @@
+// Resets after presetn and in test mode
+
+  localparam int KIND_PCLK = 0;
+  localparam int KIND_STATUS = 1;
+  localparam int KIND_CORE = 2;
+  localparam int COPY_LATEST_EDGE = 12;
+  localparam int CHAIN_LAST_EDGE = 18;
+  localparam logic [31:0] STATUS_UNAVAILABLE = 32'h8;
+  localparam logic [31:0] LOST_BASE = 32'h0000ABCD;
+
+  // Registers 0x40 to 0x60 that hold still in tracking without a walk
+  localparam int STABLE_CORE [6] = '{0, 1, 2, 3, 7, 8};
+
+  // pclk edges and the edge at which the last setup phase was sampled
+  longint apb_edge_count = 0;
+  longint apb_setup_edge = -1;
+  longint apb_release_edge = 0;
+
+  // completed transfers, for bursts
+  bit burst_on = 1'b0;
+  longint burst_edge [$];
+  logic [31:0] burst_data [$];
+  bit burst_error [$];
+
+  always @(posedge pclk) begin
+    apb_edge_count++;
+    if (psel === 1'b1 && penable === 1'b0)
+      apb_setup_edge = apb_edge_count;
+    if (burst_on && psel === 1'b1 && penable === 1'b1 && pready === 1'b1) begin
+      burst_edge.push_back(apb_edge_count - 1);
+      burst_data.push_back(prdata);
+      burst_error.push_back(pslverr === 1'b1);
+    end
+  end
+
+  // A rst_n pulse may hold no clk edge, which the monitor never sees.
+  always @(negedge rst_n)
+    dly_value_known = 1'b0;
+
+  // clk-domain registers before a reset, and what one presetn pulse showed
+  logic [31:0] core_before [9];
+  int copy_landed_edge;
+  int copy_pending_edge;
+  logic [31:0] shifts_written;
+
+  // Wait until just after a pclk edge, counted from the start of the run.
+  task automatic wait_apb_edge(longint target);
+    while (apb_edge_count < target) begin
+      @(posedge pclk);
+      #1;
+    end
+  endtask
+
+  // One transfer whose setup phase is sampled at edge n after the release
+  // of presetn.
+  task automatic access_at(int n, bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] read_data,
+                           output bit error, output int wait_states);
+    wait_apb_edge(apb_release_edge + n - 2);
+    transfer(write, address, data, read_data, error, wait_states);
+    if (apb_setup_edge - apb_release_edge != n)
+      fail($sformatf("bench: setup phase at pclk edge %0d after presetn, aimed at %0d",
+                     apb_setup_edge - apb_release_edge, n));
+  endtask
+
+  // Read one address count times with no idle cycle, and return the data,
+  // pslverr and setup edge of each read.
+  task automatic read_burst(logic [7:0] address, int count, output logic [31:0] data [$], output bit error [$],
+                            output longint setup_edges [$]);
+    burst_edge.delete();
+    burst_data.delete();
+    burst_error.delete();
+    apb_write = 1'b0;
+    apb_address = address;
+    apb_data = 32'h0;
+    burst_on = 1'b1;
+    apb_requests += count;
+    wait (apb_served == apb_requests);
+    #1;
+    burst_on = 1'b0;
+    data = burst_data;
+    error = burst_error;
+    setup_edges = burst_edge;
+    if (burst_edge.size() != count)
+      fail($sformatf("bench: %0d of %0d reads of %h answered", burst_edge.size(), count, address));
+  endtask
+
+  function automatic void copy_seen(int n, bit landed);
+    if (!landed)
+      copy_pending_edge = n;
+    else if (copy_landed_edge < 0)
+      copy_landed_edge = n;
+  endfunction
+
+  // Access one register of the kind given at edge n and judge the outcome
+  // against the table of presetn alone. Accesses before edge answered get
+  // no answer.
+  task automatic chain_access(int n, int kind, int answered);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [7:0] address;
+    bit write;
+    bit error;
+    int wait_states;
+    int index;
+
+    write = 1'b0;
+    value = 32'h0;
+    expected = 32'h0;
+    index = STABLE_CORE[n % 6];
+    if (kind == KIND_STATUS) begin
+      address = STATUS;
+    end else if (kind == KIND_CORE) begin
+      address = CORE_STATE + 8'(4 * index);
+    end else if (n < answered) begin
+      write = 1'b1;
+      address = BASE_DELAY;
+      value = LOST_BASE;
+    end else begin
+      case (n % 4)
+        0: begin
+          address = ID;
+          expected = ID_VALUE;
+        end
+        1: begin
+          address = ACQ_CFG;
+          expected = ACQ_CFG_RESET;
+        end
+        2: begin
+          write = 1'b1;
+          address = SHIFTS;
+          value = 32'h00050300 | 32'(n % 16);
+          shifts_written = value;
+        end
+        default: address = IRQ_STATUS;
+      endcase
+    end
+
+    access_at(n, write, address, value, data, error, wait_states);
+
+    // no answer before the APB side leaves reset
+    if (n < answered) begin
+      if (wait_states != -1)
+        fail($sformatf("access to %h at pclk edge %0d after presetn answered", address, n));
+      return;
+    end
+    if (wait_states != 0) begin
+      fail($sformatf("access to %h at pclk edge %0d after presetn not answered", address, n));
+      return;
+    end
+
+    // judge the answer
+    if (kind == KIND_CORE) begin
+      if (error) begin
+        if (data !== 32'h0)
+          fail($sformatf("read of %h at pclk edge %0d after presetn ended with pslverr and data %h", address, n,
+                         data));
+        copy_seen(n, 1'b0);
+      end else if (data !== core_before[index]) begin
+        fail($sformatf("register %h at pclk edge %0d after presetn reads %h without pslverr, expected %h", address,
+                       n, data, core_before[index]));
+      end else begin
+        copy_seen(n, 1'b1);
+      end
+    end else if (error) begin
+      fail($sformatf("access to %h at pclk edge %0d after presetn: pslverr", address, n));
+    end else if (kind == KIND_STATUS) begin
+      if (data === STATUS_UNAVAILABLE)
+        copy_seen(n, 1'b0);
+      else if (data === 32'h0)
+        copy_seen(n, 1'b1);
+      else
+        fail($sformatf("STATUS at pclk edge %0d after presetn reads %h, expected 8 or 0", n, data));
+    end else if (!write && data !== expected) begin
+      fail($sformatf("register %h at pclk edge %0d after presetn reads %h, expected %h", address, n, data,
+                     expected));
+    end
+  endtask
+
+  // Pulse presetn and access the registers from edge first on, once every
+  // third pclk edge, with the kinds in turn from shift. Edge n is the n-th
+  // rising edge of pclk after presetn rises, which it does release_ns after
+  // the second edge from now.
+  task automatic presetn_chain(int first, int shift, realtime release_ns, string when);
+    int answered;
+
+    answered = test_mode ? 1 : 3;
+    copy_landed_edge = -1;
+    copy_pending_edge = -1;
+    shifts_written = 32'h0;
+    presetn = 1'b0;
+    irq_events = 1'b0;
+    apb_release_edge = apb_edge_count + 2;
+    apb.max_waits = 1;
+    fork
+      begin
+        wait_apb_edge(apb_release_edge);
+        #(release_ns - 1.0);
+        presetn = 1'b1;
+      end
+      begin
+        for (int n = first; n <= CHAIN_LAST_EDGE; n += 3)
+          chain_access(n, ((n - first) / 3 + shift) % 3, answered);
+      end
+    join
+    apb.max_waits = 16;
+    note($sformatf("presetn %s, accesses from pclk edge %0d: unavailable up to edge %0d, copy from edge %0d", when,
+                   first, copy_pending_edge, copy_landed_edge));
+
+    // judge the copy over the pulse
+    if (copy_landed_edge < 0)
+      fail($sformatf("no copy of the clk-domain registers by pclk edge %0d after presetn %s", CHAIN_LAST_EDGE,
+                     when));
+    else if (copy_landed_edge <= answered)
+      fail($sformatf("clk-domain registers available at pclk edge %0d after presetn %s, the first that answers",
+                     copy_landed_edge, when));
+    if (copy_pending_edge >= COPY_LATEST_EDGE)
+      fail($sformatf("clk-domain registers unavailable at pclk edge %0d after presetn %s", copy_pending_edge, when));
+    if (copy_landed_edge >= 0 && copy_pending_edge > copy_landed_edge)
+      fail($sformatf("clk-domain registers available at pclk edge %0d after presetn %s, unavailable again at %0d",
+                     copy_landed_edge, when, copy_pending_edge));
+
+    // check the writes
+    expect_register(BASE_DELAY, 32'hFFFFFFFF, 32'd68, "BASE_DELAY after a write before pclk edge 3");
+    if (shifts_written != 32'h0)
+      expect_register(SHIFTS, 32'hFFFFFFFF, shifts_written, "SHIFTS written after presetn");
+    expect_register(IRQ_ENABLE, 32'h7, 32'h0, "IRQ_ENABLE after presetn");
+  endtask
+
+  // presetn pulses in tracking, in function and in test mode
+  task automatic tracking_resets();
+    int checked;
+    logic [31:0] data;
+
+    for (int index = 0; index < 9; index++)
+      read_register(CORE_STATE + 8'(4 * index), core_before[index]);
+    if (core_before[0][3:0] != 4'(TRACK))
+      fail($sformatf("bench: presetn pulses from CORE_STATE %h, not in tracking", core_before[0]));
+    checked = model_checked;
+
+    // each kind of access at every pclk edge from 1 to 18
+    for (int first = 1; first <= 3; first++)
+      for (int shift = 0; shift < 3; shift++) begin
+        @(posedge pclk);
+        #(0.5 + 2.0 * shift);
+        presetn_chain(first, shift, shift == 1 ? 13.1 : 4.7, "in tracking");
+      end
+
+    // An UPDATE under way loads nothing in test mode either, and the first
+    // access completes from the first pclk edge.
+    test_mode = 1'b1;
+    note("test mode on");
+    write_register(CANCEL_CFG, {case_cancel[31:13], 5'd2, case_cancel[7:0]});
+    write_register(CTRL, UPDATE);
+    #5;
+    presetn_chain(1, 0, 13.1, "in test mode 5 ns after UPDATE");
+    for (int first = 2; first <= 3; first++) begin
+      @(posedge pclk);
+      #3.3;
+      presetn_chain(first, first - 1, 16.9, "in test mode");
+    end
+    test_mode = 1'b0;
+    note("test mode off");
+
+    // the clk domain kept cancelling
+    wait_cycles(200);
+    expect_register(CORE_STATE, 32'hFF, TRACK, "CORE_STATE after the presetn pulses");
+    read_register(STATUS, data);
+    if (data !== 32'h0)
+      fail($sformatf("STATUS after the presetn pulses reads %h", data));
+    if (model_checked - checked < 100)
+      fail($sformatf("%0d cancelled samples compared during the presetn pulses", model_checked - checked));
+    write_register(IRQ_ENABLE, 32'h3);
+  endtask
+
+  // CTRL writes at pclk edges 1 to 3 after presetn send nothing. After the
+  // copy has landed, a CTRL write sends its command.
+  task automatic ctrl_after_presetn();
+    logic [31:0] data;
+    bit error;
+    int wait_states;
+    int requests_before;
+
+    for (int n = 1; n <= 3; n++) begin
+      requests_before = requests;
+      @(posedge pclk);
+      #0.5;
+      presetn = 1'b0;
+      irq_events = 1'b0;
+      apb_release_edge = apb_edge_count + 2;
+      apb.max_waits = 1;
+      fork
+        begin
+          wait_apb_edge(apb_release_edge);
+          #5.2;
+          presetn = 1'b1;
+        end
+        begin
+          access_at(n, 1'b1, CTRL, START, data, error, wait_states);
+          if (n < 3 && wait_states != -1)
+            fail($sformatf("CTRL write at pclk edge %0d after presetn answered", n));
+          if (n == 3 && (wait_states != 0 || !error))
+            fail($sformatf("CTRL write at pclk edge 3 after presetn: pslverr %b, %0d wait states, expected pslverr",
+                           error, wait_states));
+          access_at(n + 3, 1'b0, STATUS, 32'h0, data, error, wait_states);
+          if (wait_states != 0 || error || data[2:0] != 3'h0)
+            fail($sformatf("STATUS at pclk edge %0d after presetn reads %h, pslverr %b, after a START at edge %0d",
+                           n + 3, data, error, n));
+        end
+      join
+      apb.max_waits = 16;
+      wait_cycles(600);
+      if (requests != requests_before) begin
+        fail($sformatf("a request after START written at pclk edge %0d after presetn", n));
+        abort_to_idle();
+      end
+      expect_register(CORE_STATE, 32'hF, IDLE, "CORE_STATE after a CTRL write in presetn");
+    end
+
+    // BASE_DELAY lands at edge 3, and UPDATE at edge 15 sends it
+    @(posedge pclk);
+    #0.5;
+    presetn = 1'b0;
+    apb_release_edge = apb_edge_count + 2;
+    fork
+      begin
+        wait_apb_edge(apb_release_edge);
+        #12.7;
+        presetn = 1'b1;
+      end
+      begin
+        access_at(3, 1'b1, BASE_DELAY, 32'd100, data, error, wait_states);
+        if (wait_states != 0 || error)
+          fail($sformatf("BASE_DELAY write at pclk edge 3 after presetn: pslverr %b, %0d wait states", error,
+                         wait_states));
+        for (int n = 6; n <= 12; n += 3) begin
+          access_at(n, 1'b0, STATUS, 32'h0, data, error, wait_states);
+          if (n == 12 && data !== 32'h0)
+            fail($sformatf("STATUS at pclk edge 12 after presetn reads %h", data));
+        end
+        access_at(15, 1'b1, CTRL, UPDATE, data, error, wait_states);
+        if (wait_states != 0 || error)
+          fail($sformatf("UPDATE at pclk edge 15 after presetn: pslverr %b, %0d wait states", error, wait_states));
+      end
+    join
+    wait_register(STATUS, 32'h4, 32'h0, 20, "UPDATE after presetn");
+    reset_active_config();
+    active_base = 32'd100;
+    start_acquisition(0);
+    abort_to_idle();
+  endtask
+
+  // Give the clk domain a state and an error count, then reset it with
+  // STATUS and a clk-domain register read in turn, from the assertion until
+  // the first copy after the reset has landed. No read may return the old
+  // values, and every read while STATUS[3] is 1 ends with pslverr. An
+  // UPDATE accepted just before the reset is dropped.
+  task automatic core_reset_copy(bit test);
+    logic [31:0] data;
+    logic [31:0] state_before;
+    logic [31:0] counts_before;
+    logic [7:0] address;
+    string when;
+    bit error;
+    int wait_states;
+    bit seen;
+    bit cleared;
+    int after_clear;
+    bit released;
+
+    when = "in function mode";
+    if (test)
+      when = "in test mode";
+    configure();
+    start_acquisition(0);
+    wait_samples(acq_first + 200, 20000);
+    close_offset = 3;
+    close_requests = 1;
+    wait_cycles(64);
+    read_register(CORE_STATE, state_before);
+    read_register(ERR_COUNTS, counts_before);
+    if (state_before[3:0] == 4'(IDLE) || counts_before == 32'h0)
+      fail($sformatf("bench: CORE_STATE %h and ERR_COUNTS %h before rst_n", state_before, counts_before));
+
+    // UPDATE of BASE 120, then rst_n 5 ns after the write
+    write_register(BASE_DELAY, 32'd120);
+    if (test) begin
+      test_mode = 1'b1;
+      note("test mode on");
+    end
+    write_register(CTRL, UPDATE);
+    #5;
+    rst_n = 1'b0;
+    rx_on = 1'b0;
+    handover_active = 1'b0;
+    free_window = 1'b0;
+    acq_pending = 1'b0;
+    check_quiet(when);
+    note($sformatf("rst_n asserted %s in acquisition, 5 ns after UPDATE", when));
+
+    seen = 1'b0;
+    cleared = 1'b0;
+    after_clear = 0;
+    released = 1'b0;
+    fork
+      begin
+        wait_cycles(40);
+        if (test) begin
+          // The sample sent at the last edge in reset is taken at the first
+          // edge after the release, which falls in the low phase.
+          #1;
+          rx_wait = 0;
+          rx_on = 1'b1;
+          preroll_request = 1'b1;
+          @(posedge clk);
+          @(negedge clk);
+          #1.3;
+        end else begin
+          #(period_ns * 0.5);
+        end
+        rst_n = 1'b1;
+        released = 1'b1;
+        reset_active_config();
+        expect_no_ready = 1'b1;
+        note("rst_n released");
+        if (!test) begin
+          preroll_request = 1'b1;
+          @(posedge clk);
+          @(negedge clk);
+          rx_wait = 0;
+          rx_on = 1'b1;
+        end
+      end
+      begin
+        for (int index = 0; index < 90 && after_clear < 2; index++) begin
+        address = index % 3 == 0 ? STATUS : index % 3 == 1 ? CORE_STATE : ERR_COUNTS;
+        transfer(1'b0, address, 32'h0, data, error, wait_states);
+        if (wait_states != 0) begin
+          fail($sformatf("read of %h %s: %0d wait states", address, when, wait_states));
+        end else if (address == STATUS) begin
+          if (error || data[31:4] != 28'h0 || (data[3] && data[2:0] != 3'h0))
+            fail($sformatf("STATUS in rst_n %s reads %h, pslverr %b", when, data, error));
+          if (data[3] && cleared)
+            fail($sformatf("STATUS[3] set again after the copy %s", when));
+          if (!data[3] && seen && !released)
+            fail($sformatf("STATUS[3] clear while rst_n is asserted %s", when));
+          if (data[3])
+            seen = 1'b1;
+          else if (seen && released)
+            cleared = 1'b1;
+        end else if (seen) begin
+          if (error && data !== 32'h0)
+            fail($sformatf("read of %h with pslverr %s returned %h", address, when, data));
+          if (error && cleared)
+            fail($sformatf("read of %h %s ended with pslverr after STATUS[3] cleared", address, when));
+          if (!error && data !== 32'h0)
+            fail($sformatf("register %h reads %h %s after STATUS[3] was seen, %h before the reset", address, data,
+                           when, address == CORE_STATE ? state_before : counts_before));
+          if (cleared)
+            after_clear++;
+        end
+        end
+      end
+    join
+    if (!seen || !cleared)
+      fail($sformatf("STATUS[3] %s: set %b, then clear %b", when, seen, cleared));
+    note($sformatf("STATUS[3] cleared after rst_n %s, and the clk-domain registers read their reset values", when));
+
+    // the reset is seen, and the UPDATE dropped
+    expect_register(IRQ_STATUS, 32'h4, 32'h4, "IRQ_STATUS[2] after rst_n");
+    write_register(IRQ_STATUS, 32'h4);
+    expect_register(STATUS, 32'hF, 32'h0, "STATUS after rst_n");
+    expect_register(CORE_STATE, 32'h1FF, IDLE, "CORE_STATE after rst_n");
+    if (test) begin
+      test_mode = 1'b0;
+      note("test mode off");
+    end
+
+    // START without UPDATE works from the reset configuration
+    start_acquisition(0);
+    abort_to_idle();
+  endtask
+
+  // A short rst_n pulse with no clk edge in it, in test mode, followed by
+  // presetn or by a second rst_n before the APB side has answered the
+  // first. An UPDATE accepted after the pulses must then be taken, unless
+  // STATUS[3] shows a reset seen after it was accepted.
+  task automatic short_resets(bit second_core, realtime gap_ns);
+    logic [31:0] data;
+    logic [31:0] values [$];
+    bit errors_seen [$];
+    longint setup_edges [$];
+    string what;
+    bit error;
+    int wait_states;
+    bit accepted;
+    bit later_reset;
+    bit taken;
+
+    what = $sformatf("presetn %0.1f ns after a short rst_n in test mode", gap_ns);
+    if (second_core)
+      what = $sformatf("rst_n %0.1f ns after a short rst_n in test mode", gap_ns);
+    test_mode = 1'b1;
+
+    // Assert and release each reset in the low phase of its clock.
+    @(negedge clk);
+    #0.8;
+    rst_n = 1'b0;
+    #3.0;
+    rst_n = 1'b1;
+    reset_active_config();
+    #(gap_ns - 3.0);
+    if (second_core) begin
+      @(negedge clk);
+      #0.8;
+      rst_n = 1'b0;
+      #3.0;
+      rst_n = 1'b1;
+    end else begin
+      presetn = 1'b0;
+      irq_events = 1'b0;
+      @(negedge pclk);
+      #3.0;
+      presetn = 1'b1;
+    end
+    note(what);
+
+    // write UPDATE until it is accepted
+    write_register(BASE_DELAY, 32'd104, 1'b0);
+    accepted = 1'b0;
+    for (int trial = 0; trial < 20 && !accepted; trial++) begin
+      transfer(1'b1, CTRL, UPDATE, data, error, wait_states);
+      accepted = wait_states == 0 && !error;
+    end
+    if (!accepted) begin
+      fail($sformatf("UPDATE refused 20 times after %s", what));
+      test_mode = 1'b0;
+      return;
+    end
+
+    // follow STATUS until the UPDATE is no longer pending
+    read_burst(STATUS, 16, values, errors_seen, setup_edges);
+    later_reset = 1'b0;
+    foreach (values[index]) begin
+      if (values[index][3])
+        later_reset = 1'b1;
+      if (!values[index][3] && !values[index][2])
+        break;
+    end
+    wait_register(STATUS, 32'hC, 32'h0, 20, "UPDATE after the short resets");
+    expect_register(CORE_STATE, 32'hFF, IDLE, "CORE_STATE after the short resets");
+    write_register(IRQ_STATUS, 32'h7);
+    test_mode = 1'b0;
+
+    // show the active BASE through the acquisition request
+    active_base = later_reset ? 32'd68 : 32'd104;
+    start_acquisition(0);
+    taken = dly_value == 24'(104 - ACQ_LEAD);
+    if (taken && later_reset)
+      fail($sformatf("UPDATE taken after %s, with a reset seen after it was accepted", what));
+    if (!taken && !later_reset)
+      fail($sformatf("UPDATE accepted after %s dropped without a reset seen after it", what));
+    if (taken)
+      note($sformatf("UPDATE after %s taken", what));
+    else
+      note($sformatf("UPDATE after %s dropped", what));
+    abort_to_idle();
+  endtask
+
+  // Two short rst_n pulses in test mode, gap_ns apart. The APB side must
+  // see the second one too, so STATUS[3] reads 1 from the third pclk edge
+  // after it, when no copy can have followed its release.
+  task automatic core_pulse_pair(realtime gap_ns);
+    logic [31:0] values [$];
+    bit errors_seen [$];
+    longint setup_edges [$];
+    longint release_count;
+    bit set;
+
+    test_mode = 1'b1;
+    @(negedge clk);
+    #0.8;
+    rst_n = 1'b0;
+    #3.0;
+    rst_n = 1'b1;
+    #(gap_ns - 3.0);
+    @(negedge clk);
+    #0.8;
+    rst_n = 1'b0;
+    #3.0;
+    rst_n = 1'b1;
+    release_count = apb_edge_count;
+    reset_active_config();
+
+    // read STATUS with no idle cycle
+    read_burst(STATUS, 8, values, errors_seen, setup_edges);
+    set = 1'b0;
+    foreach (values[index])
+      if (setup_edges[index] - release_count >= 3 && values[index][3])
+        set = 1'b1;
+    if (!set)
+      fail($sformatf("STATUS[3] clear from pclk edge 3 after a second short rst_n %0.1f ns after the first", gap_ns));
+    wait_register(STATUS, 32'h8, 32'h0, 5, "short rst_n pulses");
+    write_register(IRQ_STATUS, 32'h4);
+    test_mode = 1'b0;
+  endtask
+
+  task automatic resets_cases(string test_name);
+    if (test_name != "resets")
+      return;
+    note("resets after presetn and in test mode");
+    ctrl_after_presetn();
+    core_reset_copy(1'b0);
+    core_reset_copy(1'b1);
+    for (int trial = 0; trial < 3; trial++)
+      short_resets(1'b0, 12.0 + 9.0 * trial);
+    for (int trial = 0; trial < 3; trial++)
+      short_resets(1'b1, 50.0 + 25.0 * trial);
+    for (int trial = 0; trial < 14; trial++)
+      core_pulse_pair(36.0 + 8.0 * trial);
+    write_register(IRQ_ENABLE, 32'h3);
+  endtask
