@@ -6,7 +6,7 @@
   localparam int COPY_LATEST_EDGE = 12;
   localparam int CHAIN_LAST_EDGE = 18;
   localparam logic [31:0] STATUS_UNAVAILABLE = 32'h8;
-  localparam logic [31:0] LOST_BASE = 32'h0000ABCD;
+  localparam logic [31:0] HELD_BASE = 32'h0000ABCD;
 
   // Registers 0x40 to 0x60 that hold still in tracking without a walk
   localparam int STABLE_CORE [6] = '{0, 1, 2, 3, 7, 8};
@@ -42,6 +42,7 @@
   int copy_landed_edge;
   int copy_pending_edge;
   logic [31:0] shifts_written;
+  logic [31:0] base_written;
 
   // Wait until just after a pclk edge, counted from the start of the run.
   task automatic wait_apb_edge(longint target);
@@ -92,8 +93,8 @@
   endfunction
 
   // Access one register of the kind given at edge n and judge the outcome
-  // against the table of presetn alone. Accesses before edge answered get
-  // no answer.
+  // against the table of presetn alone. An access before edge answered is
+  // held, completes at the edge after it and is answered as one at that edge.
   task automatic chain_access(int n, int kind, int answered);
     logic [31:0] data;
     logic [31:0] value;
@@ -115,7 +116,8 @@
     end else if (n < answered) begin
       write = 1'b1;
       address = BASE_DELAY;
-      value = LOST_BASE;
+      value = HELD_BASE;
+      base_written = value;
     end else begin
       case (n % 4)
         0: begin
@@ -138,14 +140,14 @@
 
     access_at(n, write, address, value, data, error, wait_states);
 
-    // no answer before the APB side leaves reset
-    if (n < answered) begin
-      if (wait_states != -1)
-        fail($sformatf("access to %h at pclk edge %0d after presetn answered", address, n));
+    // held until the APB side leaves reset
+    if (n < answered && wait_states != answered - n) begin
+      fail($sformatf("access to %h at pclk edge %0d after presetn: %0d wait states, expected %0d", address, n,
+                     wait_states, answered - n));
       return;
     end
-    if (wait_states != 0) begin
-      fail($sformatf("access to %h at pclk edge %0d after presetn not answered", address, n));
+    if (n >= answered && wait_states != 0) begin
+      fail($sformatf("access to %h at pclk edge %0d after presetn: %0d wait states", address, n, wait_states));
       return;
     end
 
@@ -188,10 +190,11 @@
     copy_landed_edge = -1;
     copy_pending_edge = -1;
     shifts_written = 32'h0;
+    base_written = 32'd68;
     presetn = 1'b0;
     irq_events = 1'b0;
     apb_release_edge = apb_edge_count + 2;
-    apb.max_waits = 1;
+    apb.max_waits = 4;
     fork
       begin
         wait_apb_edge(apb_release_edge);
@@ -199,7 +202,8 @@
         presetn = 1'b1;
       end
       begin
-        for (int n = first; n <= CHAIN_LAST_EDGE; n += 3)
+        // a held access completes at edge 4, so the next one starts at edge 7 or 8
+        for (int n = first; n <= CHAIN_LAST_EDGE; n += n < answered ? 6 : 3)
           chain_access(n, ((n - first) / 3 + shift) % 3, answered);
       end
     join
@@ -221,7 +225,7 @@
                      copy_landed_edge, when, copy_pending_edge));
 
     // check the writes
-    expect_register(BASE_DELAY, 32'hFFFFFFFF, 32'd68, "BASE_DELAY after a write before pclk edge 3");
+    expect_register(BASE_DELAY, 32'hFFFFFFFF, base_written, "BASE_DELAY after a write held from before pclk edge 3");
     if (shifts_written != 32'h0)
       expect_register(SHIFTS, 32'hFFFFFFFF, shifts_written, "SHIFTS written after presetn");
     expect_register(IRQ_ENABLE, 32'h7, 32'h0, "IRQ_ENABLE after presetn");
@@ -239,7 +243,7 @@
     checked = model_checked;
 
     // each kind of access at every pclk edge from 1 to 18
-    for (int first = 1; first <= 3; first++)
+    for (int first = 1; first <= 5; first++)
       for (int shift = 0; shift < 3; shift++) begin
         @(posedge pclk);
         #(0.5 + 2.0 * shift);
@@ -273,8 +277,9 @@
     write_register(IRQ_ENABLE, 32'h3);
   endtask
 
-  // CTRL writes at pclk edges 1 to 3 after presetn send nothing. After the
-  // copy has landed, a CTRL write sends its command.
+  // CTRL writes at pclk edges 1 to 3 after presetn end with pslverr and send
+  // nothing, those at edges 1 and 2 held until edge 4. After the copy has
+  // landed, a CTRL write sends its command.
   task automatic ctrl_after_presetn();
     logic [31:0] data;
     bit error;
@@ -288,7 +293,7 @@
       presetn = 1'b0;
       irq_events = 1'b0;
       apb_release_edge = apb_edge_count + 2;
-      apb.max_waits = 1;
+      apb.max_waits = 4;
       fork
         begin
           wait_apb_edge(apb_release_edge);
@@ -297,15 +302,13 @@
         end
         begin
           access_at(n, 1'b1, CTRL, START, data, error, wait_states);
-          if (n < 3 && wait_states != -1)
-            fail($sformatf("CTRL write at pclk edge %0d after presetn answered", n));
-          if (n == 3 && (wait_states != 0 || !error))
-            fail($sformatf("CTRL write at pclk edge 3 after presetn: pslverr %b, %0d wait states, expected pslverr",
-                           error, wait_states));
-          access_at(n + 3, 1'b0, STATUS, 32'h0, data, error, wait_states);
+          if (wait_states != 3 - n || !error)
+            fail($sformatf("CTRL write at pclk edge %0d after presetn: pslverr %b, %0d wait states, expected pslverr",
+                           n, error, wait_states));
+          access_at(n + 5, 1'b0, STATUS, 32'h0, data, error, wait_states);
           if (wait_states != 0 || error || data[2:0] != 3'h0)
             fail($sformatf("STATUS at pclk edge %0d after presetn reads %h, pslverr %b, after a START at edge %0d",
-                           n + 3, data, error, n));
+                           n + 5, data, error, n));
         end
       join
       apb.max_waits = 16;
