@@ -928,7 +928,7 @@ module pcec_tb;
     end
 
     // read one tap a sample for the walk
-    if (segment_cancel[slot][25] && m >= WALK_INTERVAL && m % WALK_INTERVAL < N_TAPS) begin
+    if (segment_cancel[slot][25] && m >= WALK_INTERVAL && m % WALK_INTERVAL < N_TAPS && walk_scan_read(m)) begin
       index = m % WALK_INTERVAL;
       part_re = tap_re[index] >>> 8;
       part_im = tap_im[index] >>> 8;

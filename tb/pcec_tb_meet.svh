@@ -57,6 +57,214 @@
       fail($sformatf("write of %h: pslverr %b, %0d wait states", second_address, apb_error, apb_wait_states));
   endtask
 
+  // Queue transfers back to back, each once the one before it has entered
+  // its setup phase, and give the read data and pslverr of each.
+  task automatic transfer_chain(int count, bit writes [], logic [7:0] addresses [], logic [31:0] values [],
+                                output logic [31:0] read_values [], output bit slave_errors []);
+    int first;
+
+    read_values = new[count];
+    slave_errors = new[count];
+    first = apb_served;
+    fork
+      for (int index = 0; index < count; index++) begin
+        if (index > 0)
+          wait (apb.phase == 1 && apb_served == first + index - 1);
+        apb_write = writes[index];
+        apb_address = addresses[index];
+        apb_data = values[index];
+        apb_requests++;
+      end
+      for (int index = 0; index < count; index++) begin
+        wait (apb_served == first + index + 1);
+        read_values[index] = apb_read_data;
+        slave_errors[index] = apb_error;
+      end
+    join
+  endtask
+
+  // Write UPDATE, then BASE_DELAY and UPDATE again while the first is
+  // pending, and read STATUS, all back to back. The pending UPDATE carries
+  // the BASE of its own write, the second is dropped and never repeated, so
+  // the next acquisition request still carries that BASE. A first trial
+  // with reads in place of the writes shows UPDATE pending where the second
+  // UPDATE lands, at the same clk phase 431 pclk cycles earlier.
+  task automatic meet_update_pending();
+    logic [31:0] data [];
+    bit errors [];
+    longint first_edge;
+    int carried;
+    int written;
+
+    carried = 120;
+    written = 220;
+    write_register(BASE_DELAY, carried);
+    @(negedge pclk);
+    first_edge = pclk_edges + 6;
+    wait_landing(first_edge);
+    transfer_chain(4, '{1'b1, 1'b0, 1'b0, 1'b0}, '{CTRL, STATUS, STATUS, STATUS}, '{UPDATE, 32'h0, 32'h0, 32'h0},
+                   data, errors);
+    note($sformatf("UPDATE alone at pclk edge %0d: STATUS %h, %h and %h 2, 4 and 6 edges later", first_edge,
+                   data[1][2:0], data[2][2:0], data[3][2:0]));
+    if (!data[3][2])
+      fail("bench: UPDATE was pending for less than 6 pclk cycles, so a second UPDATE cannot meet it");
+    wait_register(STATUS, 32'h4, 32'h0, 20, "UPDATE");
+
+    // the same at the same clk phase, with BASE_DELAY and UPDATE written behind it
+    wait_landing(first_edge + PHASE_CYCLES * ((pclk_edges + 12 - first_edge) / PHASE_CYCLES + 1));
+    transfer_chain(4, '{1'b1, 1'b1, 1'b1, 1'b0}, '{CTRL, BASE_DELAY, CTRL, STATUS},
+                   '{UPDATE, written, UPDATE, 32'h0}, data, errors);
+    if (errors[0] || errors[1] || errors[2] || errors[3])
+      fail($sformatf("UPDATE, BASE_DELAY and UPDATE back to back: pslverr %b %b %b %b", errors[0], errors[1],
+                     errors[2], errors[3]));
+    if ((ctrl_write_edge - 4 - first_edge) % PHASE_CYCLES != 0)
+      fail($sformatf("bench: the UPDATE writes landed at pclk edge %0d, not at the phase of edge %0d",
+                     ctrl_write_edge - 4, first_edge));
+    note($sformatf("UPDATE of BASE %0d, then BASE %0d and UPDATE while it was pending, STATUS %h after", carried,
+                   written, data[3][2:0]));
+    wait_register(STATUS, 32'h4, 32'h0, 20, "UPDATE");
+    expect_register(BASE_DELAY, 32'h00FFFFFF, written, "BASE_DELAY written between two UPDATE writes");
+    wait_cycles(400);
+    active_base = carried;
+    start_acquisition(0);
+    if (dly_value !== 24'(carried - ACQ_LEAD))
+      fail($sformatf("acquisition request %0d after an UPDATE of BASE %0d and a second UPDATE while it was pending, %s %0d",
+                     dly_value, carried, "expected", carried - ACQ_LEAD));
+    abort_to_idle();
+    write_register(BASE_DELAY, case_base);
+    write_register(CTRL, UPDATE);
+    wait_register(STATUS, 32'h4, 32'h0, 20, "UPDATE");
+    active_base = case_base;
+  endtask
+
+  // In FILL, write ABORT, ABORT again while it is pending and START, back
+  // to back. ABORT is taken first and then START, and the dropped ABORT is
+  // never repeated, so exactly one acquisition request follows and the new
+  // acquisition still runs 2,600 cycles later.
+  task automatic meet_abort_pending();
+    logic [31:0] data [];
+    bit errors [];
+    int requests_before;
+
+    start_acquisition(0);
+    wait_cycles(200);
+    acquisition++;
+    acq_first = ACQ_START;
+    acq_pending = 1'b1;
+    expect_no_ready = 1'b0;
+    requests_before = requests;
+    transfer_chain(4, '{1'b1, 1'b1, 1'b1, 1'b0}, '{CTRL, CTRL, CTRL, STATUS}, '{ABORT, ABORT, START, 32'h0}, data,
+                   errors);
+    note($sformatf("ABORT, ABORT and START written back to back in FILL, STATUS %h after", data[3][2:0]));
+    if (errors[0] || errors[1] || errors[2] || errors[3])
+      fail($sformatf("ABORT, ABORT and START back to back: pslverr %b %b %b %b", errors[0], errors[1], errors[2],
+                     errors[3]));
+    if (!data[3][1] && !data[3][0])
+      fail("bench: neither ABORT nor START was pending after the second ABORT landed");
+    wait_cycles(600);
+    if (requests != requests_before + 1 || acq_pending)
+      fail($sformatf("%0d acquisition requests after ABORT, ABORT and START, expected 1", requests - requests_before));
+    wait_cycles(2000);
+    read_register(CORE_STATE, data[0]);
+    if (data[0][3:0] == 4'(IDLE) || data[0][7:4] != 4'd0)
+      fail($sformatf("CORE_STATE reads state %0d error %0d after ABORT, ABORT and START, expected an acquisition",
+                     data[0][3:0], data[0][7:4]));
+    abort_to_idle();
+  endtask
+
+  // Name the pclk edge of a W1C against the event that sets its bit, from
+  // irq after each edge. Only a write in the event's cycle leaves irq low
+  // after its own edge and high one edge later.
+  function automatic string w1c_outcome(longint landing, longint rise);
+    if (landing < 0)
+      return "no write";
+    if (irq_after[landing % IRQ_RING])
+      return "write after the event";
+    if (irq_after[(landing + 1) % IRQ_RING])
+      return "write in the cycle of the event";
+    if (rise > landing + 1)
+      return "write before the event";
+    return "event lost";
+  endfunction
+
+  // Land a W1C of IRQ_STATUS[2] in the pclk cycle in which a core reset
+  // sets it. rst_n falls at a fixed time after a pclk edge, so the first
+  // trial gives the edge of the event and the next one aims at it.
+  task automatic meet_reset_w1c();
+    longint assert_edge;
+    longint landing;
+    longint rise;
+    int offset;
+    bit landed;
+    string outcome;
+
+    offset = -1;
+    landed = 1'b0;
+    write_register(IRQ_ENABLE, 32'h4);
+    for (int trial = 0; trial < 4 && !landed; trial++) begin
+      write_register(IRQ_STATUS, 32'h7);
+      @(negedge pclk);
+      assert_edge = pclk_edges + 8;
+      landing = offset >= 0 ? assert_edge + offset : -1;
+      fork
+        if (landing >= 0) begin
+          wait_landing(landing);
+          write_register(IRQ_STATUS, 32'h4);
+        end
+        begin
+          wait (pclk_edges == assert_edge);
+          #7.3;
+          rst_n = 1'b0;
+          rx_on = 1'b0;
+          handover_active = 1'b0;
+          free_window = 1'b0;
+          acq_pending = 1'b0;
+        end
+      join
+      repeat (8) @(posedge pclk);
+      @(negedge pclk);
+
+      // find the first edge with irq high
+      rise = -1;
+      for (longint index = assert_edge + 1; index <= pclk_edges && rise < 0; index++)
+        if (irq_after[index % IRQ_RING])
+          rise = index;
+      outcome = w1c_outcome(landing, rise);
+      note($sformatf("core reset trial %0d: rst_n after pclk edge %0d, W1C at %0d, irq high from %0d: %s", trial,
+                     assert_edge, landing, rise, outcome));
+      if (outcome == "event lost")
+        fail($sformatf("core reset seen lost: W1C of IRQ_STATUS[2] at pclk edge %0d, irq never high", landing));
+      landed = outcome == "write in the cycle of the event";
+      if (landed) begin
+        expect_register(IRQ_STATUS, 32'h7, 32'h4, "IRQ_STATUS after a W1C in the cycle of the core reset");
+        @(negedge pclk);
+        if (irq !== 1'b1)
+          fail("irq low after a W1C in the cycle of the core reset");
+      end else if (rise >= 0) begin
+        offset = int'(rise - 1 - assert_edge);
+      end
+
+      // release rst_n and clear the bit
+      wait_cycles(30);
+      #(period_ns * 0.5);
+      rst_n = 1'b1;
+      reset_active_config();
+      preroll_request = 1'b1;
+      expect_no_ready = 1'b1;
+      @(posedge clk);
+      @(negedge clk);
+      rx_wait = 0;
+      rx_on = 1'b1;
+      wait_register(STATUS, 32'h8, 32'h0, 5, "rst_n release");
+      write_register(IRQ_STATUS, 32'h7);
+      if (outcome == "event lost")
+        break;
+    end
+    if (!landed)
+      fail("the W1C of IRQ_STATUS[2] never landed in the cycle of the core reset");
+    write_register(IRQ_ENABLE, 32'h3);
+  endtask
+
   // A BASE_DELAY write lands while UPDATE is pending. The UPDATE must carry
   // the value written before it, which the next acquisition request shows,
   // and the new value must wait for the next UPDATE.
@@ -364,6 +572,8 @@
     // share, so that trials at the same clk phase meet the same samples.
     rx_spacing = 8;
     meet_update_write();
+    meet_update_pending();
+    meet_abort_pending();
     meet_start_twice();
     meet_irq_event();
 
@@ -376,4 +586,5 @@
     meet_copy_after_presetn("after a dropped sample");
 
     meet_reset_irq();
+    meet_reset_w1c();
   endtask
