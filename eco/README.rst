@@ -1,51 +1,104 @@
-Functional ECO
-==============
+Functional ECOs
+===============
 
-Release 1.2.1 keeps the routed layout of release 1.2 and changes its function
-only through the patches in this folder. The RTL in ``rtl/`` stays that of
-release 1.2, so that ``make eco`` still rebuilds the database that the ECO
-starts from.
+The routed layout of release 1.2 is the start of every later release. Its
+function is changed only by functional ECOs on the routed database, each kept
+here as RTL patches in a folder of its release with the list of registers
+that the patches change. ``rtl/`` holds the RTL of the released netlist, with
+every patch in it.
 
-=============================  =================================================================
-file                           content
-=============================  =================================================================
-``walk_dropped_step.patch``    ``WALK`` counts a step and sets ``SHORT`` only while the block is in
-                               ``TRACK`` in the cycle in which the taps move
-``registers.txt``              the registers whose next state the patches change
-=============================  =================================================================
+=====================================  ==========================================================
+file                                   content
+=====================================  ==========================================================
+``1.2.1/walk_dropped_step.patch``      ``WALK`` counts a step and sets ``SHORT`` only while the
+                                       block is in ``TRACK`` in the cycle in which the taps move
+``1.2.1/registers.txt``                the registers that the patch of release 1.2.1 changes
+``1.3/presetn_copy.patch``             ``STATUS[3]`` stays 1, and a ``clk``-domain register
+                                       answers with ``pslverr``, until the first copy of those
+                                       registers after a reset has landed
+``1.3/presetn_wait.patch``             a transfer begun while the ``pclk`` side is in reset waits
+                                       with ``pready`` low and completes after it
+``1.3/walk_scan_cut.patch``            a walk scan that ``WALK_ENABLE`` cuts stops and decides
+                                       nothing
+``1.3/registers.txt``                  the registers and the clock gate enable that the patches of
+                                       release 1.3 change
+``layouts.sha256``                     checksums of the DEFs of releases 1.2 and 1.2.1
+=====================================  ==========================================================
 
-The defect
-----------
+The defects
+-----------
 
-A START or ABORT taken between a walk decision and the tap move ends tracking
-before the step. ``FINAL_DELAY`` already ignored such a step, because its clock
-gate opens only in ``TRACK``, but the update pass of ``p - 1`` still ran and
-``WALK`` counted the step (or set ``SHORT``). ``WALK`` then disagreed with
-``FINAL_DELAY`` until the next final request. The specification now states
-that the step is dropped and that both registers keep their values
-(``doc/interface.rst``, *Replica and delay request*). The testbench case that
-finds it is listed in ``tb/README.rst``.
+Release 1.2.1: a START or ABORT taken between a walk decision and the tap move
+ends tracking before the step. ``FINAL_DELAY`` already ignored such a step,
+because its clock gate opens only in ``TRACK``, but the update pass of
+``p - 1`` still ran and ``WALK`` counted the step (or set ``SHORT``).
 
-How make applies it
--------------------
+Release 1.3 mends three defects that the bench found on the RTL of 1.2.1
+(``tb/README.rst``):
 
-``make eco-rtl`` copies the RTL to ``build/eco/rtl``, applies every patch here
-with ``patch -p1`` and writes ``build/eco/design.json``, the design description
-of the copy. ``make eco-synth`` synthesizes the copy with the project's
-synthesis script. ``make eco-function`` then changes the routed database of the
-ECO stage:
+- After ``presetn`` alone, reads of the ``clk``-domain registers returned 0
+  for up to 12 ``pclk`` cycles, because ``presetn`` clears their copies and the
+  first status round had not yet refreshed them. The ``clk`` domain kept
+  tracking all the while, so ``CORE_STATE`` read ``IDLE``.
+- A transfer whose setup phase fell in the two ``pclk`` edges after
+  ``presetn`` rises was never answered, and AMBA APB gives the master no way
+  to end it.
+- A walk scan that ``WALK_ENABLE`` cut and that was enabled again before its
+  last tap added its remaining taps to the sums of the last complete scan,
+  and decided from the mix.
 
-1. ``flow/eco_cone.py`` walks back from the D pin of every register in
-   ``registers.txt`` through the new netlist to registers and ports, and writes
-   the cells of those cones as database edits. Registers keep their names in
-   both netlists, so the cones connect to the placed registers' outputs.
+``doc/interface.rst`` (*Resets*, *Where requests meet*) and ``doc/plan.rst``
+(*Delay tracking*) specify the outcome of each case.
+
+Which RTL each step reads
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - step
+     - RTL
+   * - flow of release 1.2 (``make synth`` to ``make eco``), ``make
+       equivalence``, ``signoff/pcec.toml``
+     - ``build/base/rtl``: ``rtl/`` with every patch here reversed, newest
+       first (``make base-rtl``)
+   * - ECO of release 1.2.1 (``make eco-function``),
+       ``signoff/pcec_eco.toml``
+     - ``build/eco/rtl``: ``rtl/`` with the patches of release 1.3 reversed
+       (``make eco-rtl``)
+   * - ECO of release 1.3 (``make eco-function-13``), the metal change,
+       ``signoff/pcec_metal.toml``, CI's function checks, ``make reset-sim``
+     - ``rtl/``
+
+A patch that no longer reverses on ``rtl/`` stops the build with "does not
+reverse on rtl/", and ``tests/reverse_patches_test.sh`` (in CI) shows it on a
+changed line. ``make layout-check`` compares the DEFs of releases 1.2 and
+1.2.1, as make rebuilds them, with ``layouts.sha256``.
+
+How make applies an ECO
+-----------------------
+
+Each ECO synthesizes its RTL with the project's synthesis script and then
+changes the routed database of the release before it. ``make eco-function``
+starts from the database of ``make eco`` (release 1.2) and
+``make eco-function-13`` from that of ``make eco-function``:
+
+1. ``flow/eco_cone.py`` walks back from the D pin of every register in the
+   release's ``registers.txt``, or from the pin that a ``CELL/PIN`` line names,
+   through the new netlist to registers and ports, and writes the cells of
+   those cones as database edits. Registers keep their names in both
+   netlists, so the cones connect to the placed registers' outputs. New cells
+   and nets take a prefix of their release (``eco`` and ``eco13``).
 2. ``flow/eco_function.tcl`` adds the cells, moves the D pins onto them,
    removes every cell that then drives nothing, places the new cells beside
    the cells that they connect to and legalizes them with every other cell
-   locked. New loads on a register that also drives an output port go
-   through a buffer beside that register, so the port keeps its timing. It routes the changed nets again, repairs the new nets against the
-   limits and fills the rows.
-3. The DEF, GDS and netlist go to ``build/eco/final``, which sign-off reads
-   through ``signoff/pcec_eco.toml``. That configuration holds the ECO to the
-   release 1.2 layout with its ``[frozen]`` table, and its equiv and rtl checks
-   prove the new netlist against the synthesized copy and the patched RTL.
+   locked. New loads on a net that also reaches an output port go through a
+   buffer of their own, so the port keeps its timing. It routes the changed
+   nets again, repairs the new nets against the limits and fills the rows.
+3. The DEF, GDS and netlist go to ``build/eco/final`` and
+   ``build/eco13/final``. The metal change of release 1.3 (``make keepout``,
+   ``doc/floorplan.rst``) starts from the second, and
+   ``signoff/pcec_metal.toml`` judges its result. Its equiv and rtl checks
+   prove the final netlist against the synthesis of ``rtl/`` and against
+   ``rtl/`` itself.

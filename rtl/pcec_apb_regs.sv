@@ -73,6 +73,13 @@ module pcec_apb_regs
     .q(core_reset_seen)
   );
 
+  // The clk-domain registers are unavailable while that domain is in reset
+  // and until their first copy after a reset of either domain has landed.
+  logic copy_stale;
+  logic core_unavailable;
+
+  assign core_unavailable = core_reset_seen | copy_stale;
+
   pcec_sync #(.WIDTH(3)) u_command_ack_sync (
     .clk(pclk),
     .rst_n(prst_n),
@@ -96,7 +103,9 @@ module pcec_apb_regs
   logic access_error;
   logic [31:0] read_value;
 
-  assign setup = psel & ~penable;
+  // A transfer that began while the APB side was in reset is answered once it
+  // has left reset, so it waits in its access phase until then.
+  assign setup = psel & ~pready;
   assign word = paddr[7:2];
 
   // configuration fields
@@ -138,7 +147,7 @@ module pcec_apb_regs
         core_side = 1'b1;
       end
       WORD_STATUS: begin
-        read_value = {28'd0, core_reset_seen, command_pending & ~{3{core_reset_seen}}};
+        read_value = {28'd0, core_unavailable, command_pending & ~{3{core_reset_seen}}};
       end
       WORD_IRQ_ENABLE: begin
         writable = 1'b1;
@@ -210,7 +219,7 @@ module pcec_apb_regs
     endcase
   end
 
-  assign access_error = ~mapped | (pwrite & ~writable) | (core_side & core_reset_seen);
+  assign access_error = ~mapped | (pwrite & ~writable) | (core_side & core_unavailable);
 
   // Answer in the access phase from flops. The write itself lands at the end of
   // the access phase, under the decision taken in the setup phase.
@@ -454,7 +463,6 @@ module pcec_apb_regs
   logic status_request;
   logic status_busy;
   logic status_arrived;
-  logic copy_stale;
   logic change_seen;
   logic copy_clk;
   status_t status_hold;
