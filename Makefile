@@ -53,7 +53,7 @@ SLOW_LIBERTY = $(SYNTH_LIBERTY)
 FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
-.PHONY: eco-rtl eco-synth eco-function eco-synth-13 eco-function-13
+.PHONY: eco-rtl eco-synth eco-function eco-synth-13 eco-function-13 keepout check-keepout test-keepout-checks
 .PHONY: all synth die-size floorplan place equivalence check-floorplan picture test-checks \
   ci ci-flow early signoff clean FORCE cts grt route final eco power-sources trunk-report clock-report test-clock-checks test-route-checks final-picture \
   scan-sim reset-sim test-sim-checks fir-proof views update-views pin-table cell-classes path-lists \
@@ -324,10 +324,45 @@ eco-function-13: $(R13_RESULTS)/6_final.gds
 layout-check: $(FIX_RESULTS)/6_final.gds
 	sha256sum -c eco/layouts.sha256
 
-# The released layout, which the targets below read
-RELEASE_GDS = $(R13_RESULTS)/6_final.gds
-RELEASE_DIR = $(R13_FINAL_DIR)
-RELEASE_DATABASE = $(R13_RESULTS)/6_final.odb
+# Keep-out metal change of release 1.3 on a routed database (KEEPOUT_SOURCE,
+# the layout of the functional ECO of release 1.3 unless given). Routing
+# blockages on Metal4, Metal5 and TopMetal1 join those on Metal1 to Metal3 over
+# the keep-out, every net with a wire or via inside it is routed again around
+# it, and the TopMetal1 straps that cross it are cut back from its edges.
+# Cells, pins and the clock tree stay as they are. The crossing nets are
+# listed before and after the route in keepout_nets.rpt, and the new layout's
+# clock trunks are checked.
+KEEPOUT_SOURCE ?= $(R13_RESULTS)/6_final.odb
+KEEPOUT_DIR = build/keepout
+KEEPOUT_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/keepout
+KEEPOUT_REPORTS = $(BUILD)/reports/ihp-sg13g2/$(TOP)/keepout
+KEEPOUT_FINAL_DIR = $(KEEPOUT_DIR)/final
+
+$(KEEPOUT_DIR)/hash/keepout.sha: FORCE $(KEEPOUT_SOURCE:.odb=.gds)
+	$(call input_hash,$(KEEPOUT_SOURCE) flow/keepout.tcl flow/clock_nets.tcl flow/write_final.tcl,$(KEEPOUT_SOURCE))
+
+$(KEEPOUT_RESULTS)/6_final.gds: $(KEEPOUT_DIR)/hash/keepout.sha
+	@rm -f $(KEEPOUT_RESULTS)/6_1_fill.odb $(KEEPOUT_RESULTS)/keepout_unrepaired.odb
+	$(LATE_FLOW) FLOW_VARIANT=keepout RUN_SCRIPT=$(CURDIR)/flow/keepout.tcl RUN_LOG_NAME_STEM=6_0_keepout \
+	  KEEPOUT_SOURCE=$(abspath $(KEEPOUT_SOURCE)) run
+	@test -f $(KEEPOUT_RESULTS)/6_1_fill.odb || { echo "The keep-out change wrote no database"; exit 1; }
+	$(LATE_FLOW) FLOW_VARIANT=keepout do-6_report
+	$(LATE_FLOW) FLOW_VARIANT=keepout do-gds
+	@mkdir -p $(KEEPOUT_FINAL_DIR)
+	DATABASE=$(KEEPOUT_RESULTS)/6_final.odb DEF=$(KEEPOUT_FINAL_DIR)/$(TOP).def $(LAYOUT_RUN) flow/write_final.tcl
+	cp $(KEEPOUT_RESULTS)/6_final.v $(KEEPOUT_FINAL_DIR)/$(TOP).v
+	cp $@ $(KEEPOUT_FINAL_DIR)/$(TOP).gds
+	cp $(KEEPOUT_REPORTS)/keepout_nets.rpt $(KEEPOUT_DIR)/
+	$(VIEW_ENV) DEF=$(KEEPOUT_FINAL_DIR)/$(TOP).def REPORT=$(KEEPOUT_DIR)/clock_trunks.rpt \
+	  $(LAYOUT_RUN) flow/trunk_report.tcl
+
+keepout: $(KEEPOUT_RESULTS)/6_final.gds
+
+# The released layout, which the targets below read: that of the keep-out
+# change
+RELEASE_GDS = $(KEEPOUT_RESULTS)/6_final.gds
+RELEASE_DIR = $(KEEPOUT_FINAL_DIR)
+RELEASE_DATABASE = $(KEEPOUT_RESULTS)/6_final.odb
 RELEASE_NETLIST = $(R13_NETLIST)
 
 # Clock trunk report of the final layout: layers, width and spacing of every
@@ -502,12 +537,13 @@ endef
 VIEW_FLAT_RUNS = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),\
   --run $(mode)_$(corner) $(WRAPPER_DIR)/$(mode)_$(corner).view $(WRAPPER_DIR)/$(mode)_$(corner).flat))
 
-views: $(RELEASE_GDS) trunk-report scan-description
+views: $(RELEASE_GDS) trunk-report scan-description check-keepout
 	@rm -rf $(VIEWS_DIR) $(VIEWS_CHECK_DIR)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_CHECK_DIR) $(WRAPPER_DIR)
 	@echo "Abstract and parasitics"
 	$(HANDOFF_ENV) SPEF=$(VIEWS_DIR)/$(TOP)_typ_1p20V_25C.spef HEADER="$(call HANDOFF_HEADER,flow/write_handoff_layout.tcl)" \
 	  $(LAYOUT_RUN) flow/write_handoff_layout.tcl
+	python3 flow/check_keepout.py --lef $(VIEWS_DIR)/$(TOP).lef
 	python3 flow/scale_spef.py $(VIEWS_DIR)/$(TOP)_typ_1p20V_25C.spef \
 	  $(foreach scale,$(SPEF_SCALES),$(VIEWS_DIR)/$(TOP)_$(subst =,.spef=,$(scale)))
 	@echo "Hand-off constraints"
@@ -580,6 +616,21 @@ equivalence: $(RESULTS)/3_place.odb
 check-floorplan: $(RESULTS)/3_place.odb
 	$(VIEW_ENV) DEF=$(RESULTS)/3_place.def CONFIG=flow/config.mk \
 	  $(OPENROAD_RUN) flow/check_floorplan.tcl
+
+# Keep-out of the final layout on every layer: the DEF by the floorplan check
+# under its full rule, and the merged GDS. The placed design keeps the rule
+# of the floorplan (cells and Metal1 to Metal3), because its TopMetal1 straps
+# still cross the keep-out until the keep-out change cuts them.
+check-keepout: $(RELEASE_GDS)
+	$(VIEW_ENV) DEF=$(RELEASE_DIR)/$(TOP).def CONFIG=flow/config.mk KEEPOUT_RULE=all \
+	  $(OPENROAD_RUN) flow/check_floorplan.tcl
+	python3 flow/check_keepout.py --gds $(RELEASE_DIR)/$(TOP).gds
+
+# The keep-out checks on broken copies of the final layout and of an
+# abstract, and the feed check on a strap piece that no chip strap crosses
+test-keepout-checks: $(RELEASE_GDS)
+	$(VIEW_ENV) DEF=$(RELEASE_DIR)/$(TOP).def GDS=$(RELEASE_DIR)/$(TOP).gds OPENROAD_RUN="$(OPENROAD_RUN)" \
+	  tests/check_keepout_test.sh $(BUILD)/tests/keepout
 
 # The own checks on broken copies of the placed design
 test-checks: $(RESULTS)/3_place.odb
@@ -677,14 +728,20 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) picture
 
-# Whole sign-off from a clean checkout: the flow to GDS, its ECO and the
-# functional ECO, the own checks that sign-off does not make, the sign-off
-# command itself on the released layout, and the power goals of the
-# workload's windows
+# Whole sign-off from a clean checkout: the flow to GDS, its ECO, the
+# functional ECOs with the check that the layouts they start from rebuild as
+# released, the keep-out change, the own checks that sign-off does not make,
+# the sign-off command itself on the released layout, and the power goals of
+# the workload's windows
 signoff:
 	$(MAKE) ci-flow
 	$(MAKE) eco
 	$(MAKE) eco-function
+	$(MAKE) layout-check
+	$(MAKE) eco-function-13
+	signoff run signoff/$(TOP)_eco13.toml --only frozen --out build/signoff/$(TOP)_eco13
+	$(MAKE) keepout
+	$(MAKE) test-keepout-checks
 	$(MAKE) power-sources
 	$(MAKE) trunk-report
 	$(MAKE) clock-report
@@ -694,7 +751,7 @@ signoff:
 	$(MAKE) scan-capture
 	$(MAKE) reset-sim
 	$(MAKE) views
-	signoff run signoff/$(TOP)_eco.toml --out build/signoff/$(TOP)_eco
+	signoff run signoff/$(TOP)_metal.toml --out build/signoff/$(TOP)_metal
 	$(MAKE) -j3 power-windows
 	$(MAKE) power-report
 

@@ -165,6 +165,16 @@ foreach blockage [$block getBlockages] {
 if {!$placement_blocked} {
   fail "no hard placement blockage covers the keep-out"
 }
+
+# The placed design keeps cells and Metal1 to Metal3 out of the keep-out.
+# The final layout keeps every layer out, up to the top routing layer
+# (KEEPOUT_RULE=all), while the placed design's TopMetal1 straps still
+# cross it.
+set keepout_rule [expr {[info exists env(KEEPOUT_RULE)] ? $env(KEEPOUT_RULE) : "lower"}]
+if {$keepout_rule ni {lower all}} {
+  fail "KEEPOUT_RULE is $keepout_rule, not lower or all"
+}
+set keepout_levels [expr {$keepout_rule eq "all" ? [[$tech findLayer $top_layer] getRoutingLevel] : 3}]
 set blocked_layers {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -172,9 +182,10 @@ foreach obstruction [$block getObstructions] {
     lappend blocked_layers [[$box getTechLayer] getName]
   }
 }
-foreach layer {Metal1 Metal2 Metal3} {
-  if {$layer ni $blocked_layers} {
-    fail "no $layer routing blockage covers the keep-out"
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $keepout_levels} continue
+  if {[$layer getName] ni $blocked_layers} {
+    fail "no [$layer getName] routing blockage covers the keep-out"
   }
 }
 set keepout_cells 0
@@ -197,7 +208,7 @@ foreach net [$block getNets] {
     foreach sbox [$swire getWires] {
       foreach shape [sbox_shapes $sbox] {
         lassign $shape layer x0 y0 x1 y1
-        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 3} continue
+        if {$keepout_rule ne "all" && ([$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 3)} continue
         if {[shared_area {*}$keepout $x0 $y0 $x1 $y1] > 0} {
           incr keepout_shapes
           fail "[$net getName] has a [$layer getName] shape in the keep-out"
@@ -206,8 +217,50 @@ foreach net [$block getNets] {
     }
   }
 }
-puts [format "Keep-out: (%.2f, %.2f) to (%.2f, %.2f), %d cells, %d lower-metal supply shapes" \
-  {*}[lmap value $keepout {expr {double($value) / $dbu}}] $keepout_cells $keepout_shapes]
+puts [format "Keep-out: (%.2f, %.2f) to (%.2f, %.2f), %d cells, %d %ssupply shapes" \
+  {*}[lmap value $keepout {expr {double($value) / $dbu}}] $keepout_cells $keepout_shapes \
+  [expr {$keepout_rule eq "all" ? "" : "lower-metal "}]]
+
+# Under the full rule, no wire, via or pin of any net either
+if {$keepout_rule eq "all"} {
+  set wire_shapes 0
+  set path_iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[shared_area {*}$keepout [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] == 0} continue
+        incr wire_shapes
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          fail "[$net getName] has a via [$via getName] in the keep-out"
+        } else {
+          fail "[$net getName] has a [[$shape getTechLayer] getName] wire in the keep-out"
+        }
+      }
+    }
+  }
+  set pin_shapes 0
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[shared_area {*}$keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]] > 0} {
+          incr pin_shapes
+          fail "pin [$bterm getName] has a [[$box getTechLayer] getName] shape in the keep-out"
+        }
+      }
+    }
+  }
+  puts "Keep-out: $wire_shapes wire and via shapes, $pin_shapes pin shapes on every layer"
+}
 
 # Pins: each on its own edge, none on TopMetal2
 set pin_count 0

@@ -6,22 +6,29 @@ source $env(PLATFORM_DIR)/setRC.tcl
 puts "Final layout: $env(DATABASE)"
 
 # Remove the keep-out's routing blockages
-# They would close Metal1 to Metal3 over the keep-out in the abstract, where
-# the chip must reach its monitor. The database on disk keeps them.
-set open_layers {Metal1 Metal2 Metal3}
+# They would close every layer over the keep-out in the abstract, where the
+# chip must reach its monitor. The database on disk keeps them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set keep_out {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[$obstruction getInstance] ne "NULL" || [[$box getTechLayer] getName] ni $open_layers} continue
-  set keep_out [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
-  puts [format "Keep-out on %s: (%.2f, %.2f) to (%.2f, %.2f)" [[$box getTechLayer] getName] {*}$keep_out]
-  odb::dbObstruction_destroy $obstruction
+  if {[$obstruction getInstance] eq "NULL" && [[$box getTechLayer] getName] eq "Metal1"} {
+    set keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 if {![llength $keep_out]} {
   puts "FAIL: no routing blockage of the keep-out in $env(DATABASE)"
   exit 1
+}
+lassign $keep_out x0 y0 x1 y1
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$obstruction getInstance] ne "NULL" || [$box xMin] < $x0 || [$box yMin] < $y0 ||
+      [$box xMax] > $x1 || [$box yMax] > $y1} continue
+  puts [format "Keep-out on %s: (%.2f, %.2f) to (%.2f, %.2f)" [[$box getTechLayer] getName] \
+    {*}[lmap value $keep_out {expr {double($value) / $dbu}}]]
+  odb::dbObstruction_destroy $obstruction
 }
 
 # Write the abstract under the generator's own first line
@@ -36,34 +43,6 @@ puts $channel "# $env(HEADER)"
 puts -nonewline $channel $text
 close $channel
 puts "Abstract: $lef"
-
-# Check that the abstract leaves the keep-out open on Metal1 to Metal3
-lassign $keep_out x0 y0 x1 y1
-set layer ""
-set in_obstructions 0
-set blocked 0
-foreach line [split $text \n] {
-  set words [string map {";" ""} [string trim $line]]
-  switch -- [lindex $words 0] {
-    OBS {
-      set in_obstructions 1
-    }
-    LAYER {
-      set layer [lindex $words 1]
-    }
-    RECT {
-      lassign [lrange $words 1 4] a0 b0 a1 b1
-      if {$in_obstructions && $layer in $open_layers && $a0 < $x1 && $a1 > $x0 && $b0 < $y1 && $b1 > $y0} {
-        puts "FAIL: $layer obstruction ($a0, $b0) to ($a1, $b1) lies over the keep-out"
-        incr blocked
-      }
-    }
-  }
-}
-if {$blocked} {
-  exit 1
-}
-puts "Abstract: keep-out open on [join $open_layers {, }]"
 
 # Extract and write the nominal parasitics
 # The flow's wire settings give a via cut 2 ohm, which left every net's
