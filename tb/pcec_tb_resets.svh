@@ -615,8 +615,14 @@
     ctrl_after_presetn();
     core_reset_copy(1'b0);
     core_reset_copy(1'b1);
-    for (int trial = 0; trial < 3; trial++)
-      short_resets(1'b0, 12.0 + 9.0 * trial);
+    // Each trial toggles the START request once, so the second round meets
+    // every gap with the other parity of the request.
+    for (int round = 0; round < 2; round++) begin
+      for (int trial = 0; trial < 8; trial++)
+        short_resets(1'b0, 12.0 + 3.0 * trial);
+      start_acquisition(0);
+      abort_to_idle();
+    end
     for (int trial = 0; trial < 3; trial++)
       short_resets(1'b1, 50.0 + 25.0 * trial);
     for (int trial = 0; trial < 14; trial++)
