@@ -285,7 +285,10 @@ eco-function: $(FIX_RESULTS)/6_final.gds
 
 # Functional ECO of release 1.3 on the routed database of release 1.2.1, in
 # the same way. Its RTL is rtl/ itself, and eco/1.3/registers.txt lists the
-# registers that the patches of eco/1.3 change.
+# registers that the patches of eco/1.3 change. The cone script also writes
+# the netlist of 1.2.1 with the new cones in it, which sign-off's equivalence
+# check takes as the synthesized netlist: a whole synthesis of rtl/ builds
+# the lane multipliers anew, and the check leaves them undecided.
 R13_DIR = build/eco13
 R13_NETLIST = $(R13_DIR)/synth/$(TOP).v
 R13_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/fix13
@@ -303,8 +306,9 @@ $(R13_DIR)/hash/fix.sha: FORCE $(FIX_RESULTS)/6_final.gds $(R13_NETLIST)
 	$(call input_hash,$(FIX_DIR)/hash/fix.sha $(R13_NETLIST) eco/1.3/registers.txt flow/eco_cone.py flow/eco_function.tcl flow/clock_nets.tcl flow/write_final.tcl,)
 
 $(R13_RESULTS)/6_final.gds: $(R13_DIR)/hash/fix.sha
+	@mkdir -p $(R13_DIR)/netlist
 	python3 flow/eco_cone.py --old $(FIX_NETLIST) --new $(R13_NETLIST) --registers eco/1.3/registers.txt \
-	  --prefix eco13 --out $(R13_DIR)/cone.tcl
+	  --prefix eco13 --out $(R13_DIR)/cone.tcl --netlist-out $(R13_DIR)/netlist/$(TOP).v
 	@rm -f $(R13_RESULTS)/6_1_fill.odb
 	$(LATE_FLOW) FLOW_VARIANT=fix13 RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=6_0_fix \
 	  ECO_PREFIX=eco13 ECO_SOURCE=$(CURDIR)/$(FIX_RESULTS)/6_final.odb ECO_CONE=$(CURDIR)/$(R13_DIR)/cone.tcl run

@@ -54,6 +54,7 @@ def main():
     parser.add_argument("--registers", required=True, help="file of register name patterns")
     parser.add_argument("--out", required=True)
     parser.add_argument("--prefix", default="eco", help="name prefix of the new cells and nets")
+    parser.add_argument("--netlist-out", help="the old netlist with the new cones, for the equivalence check")
     args = parser.parse_args()
 
     # A pattern names a register's D pin, or another input with CELL/PIN
@@ -199,6 +200,58 @@ def main():
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print(f"eco_cone: wrote {args.out}")
+
+    if args.netlist_out:
+        write_netlist(args, cone, new_cells, boundary, old_names, old_registers, new_registers, changed_pin)
+
+
+def write_netlist(args, cone, new_cells, boundary, old_names, old_registers, new_registers, changed_pin):
+    """The old netlist with the cones of the new one in place of the old, as the ECO leaves the layout"""
+    text = open(args.old).read()
+
+    # Each pin's net as the old netlist writes it
+    raw = {}
+    spans = {}
+    for match in CELL.finditer(text):
+        name = plain(match.group(2))
+        spans[name] = match.span(3)
+        for pin, net in PIN.findall(match.group(3)):
+            # An escaped name ends at white space, which must stay
+            raw[(name, pin)] = net.strip() + (" " if net.strip().startswith("\\") else "")
+
+    # Boundary nets by their old names, cone nets new
+    names = {}
+    for net, source in boundary.items():
+        names[net] = net if source[0] == "port" else raw[(old_names[source[1]], source[2])]
+    wires = []
+    for cell in cone:
+        for pin, net in new_cells[cell][1].items():
+            if pin in OUTPUT_PINS and net not in names:
+                names[net] = f"{args.prefix}_net_{len(wires)}"
+                wires.append(names[net])
+
+    # Move each register's pin onto its new cone, from the end of the text back
+    edits = []
+    for base, name in new_registers.items():
+        pin = changed_pin(base)
+        start, end = spans[old_registers[base]]
+        body = re.sub(r"\.%s\(\s*.*?\s*\)" % pin, lambda _: f".{pin}({names[new_cells[name][1][pin]]})",
+                      text[start:end], count=1, flags=re.S)
+        edits.append((start, end, body))
+    for start, end, body in sorted(edits, reverse=True):
+        text = text[:start] + body + text[end:]
+
+    # Add the cone cells before the end of the module
+    added = [f"  wire {wire};" for wire in wires]
+    for index, cell in enumerate(cone):
+        master, pins = new_cells[cell]
+        connections = ", ".join(f".{pin}({names[net]})" for pin, net in sorted(pins.items()))
+        added.append(f"  {master} {args.prefix}_cell_{index} ({connections});")
+    end = text.rindex("endmodule")
+    text = text[:end] + "\n".join(added) + "\n" + text[end:]
+    with open(args.netlist_out, "w") as out:
+        out.write(text)
+    print(f"eco_cone: wrote {args.netlist_out}, {len(cone)} cells added to {args.old}")
 
 
 if __name__ == "__main__":

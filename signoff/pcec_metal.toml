@@ -10,8 +10,13 @@ design = "design.json"
 # margin on the other checks' time-outs is kept
 patience = 2
 
+# The synthesized netlist is that of release 1.2.1 with the cones of the
+# changed registers from the synthesis of rtl/ (make eco-function-13). A
+# whole synthesis of rtl/ builds the lane multipliers anew, and the equiv
+# check left 26 registers of u_corr.u_lane2 undecided against it. The rtl
+# check compares the final netlist with rtl/ itself.
 [files]
-synth = "build/eco13/synth/pcec.v"
+synth = "build/eco13/netlist/pcec.v"
 def = "build/keepout/final/pcec.def"
 gds = "build/keepout/final/pcec.gds"
 
