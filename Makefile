@@ -420,8 +420,8 @@ clock-report: $(RELEASE_GDS)
 # takes the place of the extraction.
 CAPTURE_SDC = constraints/pcec_capture.sdc
 CAPTURE_DIR = $(REPORTS)/capture
-CAPTURE_SKEW_slow = 0.15
-CAPTURE_SKEW_fast = 0.07
+CAPTURE_SKEW_slow = 0.11
+CAPTURE_SKEW_fast = 0.05
 CAPTURE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(RELEASE_DATABASE)
 CAPTURE_REPORTS = $(foreach corner,slow fast,$(foreach mode,shift capture,$(CAPTURE_DIR)/$(mode)_$(corner).rpt))
 
@@ -732,6 +732,10 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) picture
 
+# Sign-off's parasitics, which the capture timing of make signoff reads
+SIGNOFF_SPEF_slow = build/signoff/$(TOP)_metal/parasitics/slow_1p08V_125C.spef
+SIGNOFF_SPEF_fast = build/signoff/$(TOP)_metal/parasitics/fast_1p32V_m40C.spef
+
 # Whole sign-off from a clean checkout: the flow to GDS, its ECO, the
 # functional ECOs with the check that the layouts they start from rebuild as
 # released, the keep-out change, the own checks that sign-off does not make,
@@ -749,13 +753,13 @@ signoff:
 	$(MAKE) power-sources
 	$(MAKE) trunk-report
 	$(MAKE) clock-report
-	$(MAKE) capture-timing
 	$(MAKE) scan-sim
 	$(MAKE) check-scan
 	$(MAKE) scan-capture
 	$(MAKE) reset-sim
 	$(MAKE) views
 	signoff run signoff/$(TOP)_metal.toml --out build/signoff/$(TOP)_metal
+	$(MAKE) capture-timing $(foreach corner,slow fast,CAPTURE_SPEF_$(corner)=$(SIGNOFF_SPEF_$(corner)))
 	$(MAKE) -j3 power-windows
 	$(MAKE) power-report
 
