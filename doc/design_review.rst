@@ -304,6 +304,124 @@ are not listed.
        the fine request and in ``FINE``, and UPDATE of ``CURSOR`` in
        tracking.
 
+Review of the release 1.3 change
+--------------------------------
+
+Release 1.3 widens the keep-out to every layer of the block, makes ``rtl/``
+the RTL of the released netlist and adds the chip's test views
+(``doc/plan.rst``, *RTL freeze*, *Floorplan* and *Test mode*). The change was
+reviewed in the same way by one reader who had no part in it and was given
+only the requirements and the changed plan, with the changed parts of
+``doc/interface.rst``. M1 to M3 were known before the reading, and M4 to M11
+are the reader's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 26 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - high
+     - A net that crosses the keep-out gains up to 150 um of wire, about
+       25 fF, or about 0.15 ns of transition on a drive-1 driver at the slow
+       corner. Nets at 0.45 to 0.54 ns today then pass 0.6 ns.
+     - Every crossing net is listed with its driver, loads, transition, slack
+       and detour before the reroute. A net that breaks a limit gets its
+       driver resized or a buffer outside the keep-out, listed in the
+       ``[frozen]`` table.
+     - Run ``keepout-01`` (the list, with the transitions before and after)
+       and sign-off's electrical and frozen checks in ``signoff-10``.
+   * - M2
+     - high
+     - Folding a fix into ``rtl/`` breaks the rebuild of the layout that the
+       ECOs start from.
+     - The base build reverses the patches of ``eco/`` on a copy of ``rtl/``,
+       newest first, and stops on a patch that does not reverse.
+     - ``make layout-check`` (the 1.2 and 1.2.1 DEFs against their released
+       checksums) in ``make signoff``; ``tests/reverse_patches_test.sh`` in
+       CI shows the stop on a changed line.
+   * - M3
+     - high
+     - In test mode ``clk`` and ``pclk`` both come from the tester, and the
+       paths between the domains are single-cycle in capture. They close only
+       because the two trees arrive within about 0.1 ns of each other, and no
+       timing view carries that.
+     - Capture-mode constraints, and the largest tolerated skew between the
+       two clock pins stated at each corner in the scan description and the
+       integration notes.
+     - ``make capture-timing`` (run ``capture-01``): the skew found, and both
+       modes timed again with it applied at the pins.
+   * - M4
+     - high
+     - A transfer whose setup phase falls in the two ``pclk`` edges after
+       ``presetn`` rises is never answered, and AMBA APB lets no master end
+       it, so the bus hangs.
+     - Such a transfer waits with ``pready`` low and completes at edge 4
+       (``doc/interface.rst``, *Resets*). Functional ECO of release 1.3.
+     - Bench run ``resets``: a transfer with its setup phase at each edge
+       after the release.
+   * - M5
+     - high
+     - With ``rtl/`` as the released RTL, it is unclear which RTL each check
+       compares: the base flow's netlist cannot match ``rtl/``.
+     - The approach stays, as the release asks. ``eco/README.rst`` says which
+       RTL each flow step and check reads: the base flow and its equivalence
+       proof the reversed copy, the ECO of 1.2.1 its own copy, and the
+       release's sign-off ``rtl/`` itself.
+     - The equiv and rtl checks of ``signoff-10`` on ``rtl/``; ``make
+       equivalence`` in CI on the reversed copy.
+   * - M6
+     - medium
+     - A crossing net just under 0.45 ns gains 0.15 ns and is not repaired,
+       but sign-off's extraction reads a few percent more and fails it.
+       Clock cells are frozen, and fill is both frozen and moved aside.
+     - The rerouted nets are repaired to the flow's slew margin on extracted
+       wires. A cell that has to move fill, and the fill it moves, are listed
+       with their reason. A clock net that would break its limit stops the
+       change.
+     - Run ``keepout-01``; sign-off's electrical check in ``signoff-10``.
+   * - M7
+     - medium
+     - Shapes ending exactly at the keep-out's edge leave the chip no
+       spacing for its own shapes inside it (TopMetal1 needs 1.64 um).
+     - The blockages and the strap cuts keep a clearance outside the
+       keep-out, and the integration notes give the clearance on each layer.
+     - The keep-out check of the final layout (``make keepout-check``) and
+       run ``keepout-01``.
+   * - M8
+     - medium
+     - The tolerated ``clk``-to-``pclk`` skew in capture comes out near
+       0.1 ns, far below the 0.6 ns of the skew target.
+     - The figure is stated, with the option of capturing one domain per
+       pulse. Widening it would need hold delay on about 330 crossings, which
+       this release does not add.
+     - Run ``capture-01``; stays open (``doc/release.rst``).
+   * - M9
+     - low
+     - A reset released in test mode meets recovery only if its tree is fast
+       enough, and nothing times it.
+     - The specification asks for a release near the middle of the low
+       phase and says that no mode times it.
+     - Stays open.
+   * - M10
+     - low
+     - The walk-scan rule named only ``WALK_ENABLE``: a START or an
+       underflow in mid-scan, and ``WALK_ENABLE`` cleared between the last
+       read and the step, were left open.
+     - A handover, START or ABORT ends a scan, and ``WALK_ENABLE`` acts on
+       tap reads only (``doc/plan.rst``, *Decision*).
+     - Bench run ``walk_earlier``, walk scan cases.
+   * - M11
+     - low
+     - *Test mode* said it changed two things and listed one, and the edge
+       at which a domain leaves reset was given two ways.
+     - One definition, by the edge at which the flops take new values.
+     - ``doc/interface.rst``, *Test mode*.
+
 Cases completed in release 1.2.1
 --------------------------------
 

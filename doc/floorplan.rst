@@ -225,7 +225,7 @@ Scan
 Every flop is replaced by its scan twin after the floorplan and before the
 grid, since the kit's scan replacement is known to fail once a grid exists. After
 the first global placement the flops are ordered along a serpentine through 24
-horizontal bands of the die and cut into four chains of equal length. The 499
+horizontal bands of the die and cut into four chains of equal length. The 503
 ``pclk`` flops form the first segment of chain 3, which enters the ``clk``
 flops through a lockup latch (``sg13g2_dllrq_1``, clocked by the last
 ``pclk`` flop's clock). No chain ends on the first stage of a synchronizer
@@ -421,28 +421,51 @@ in detail, the new nets are repaired within the slew margin on the extracted
 wires, and setup and hold are repaired only below the slacks of the start.
 The result goes to ``build/eco/final``, and ``signoff/pcec_eco.toml`` holds it
 to the start with its ``[frozen]`` table (``eco/README.rst``,
-``runs/eco-01.rst``).
+``runs/eco-01.rst``). Release 1.3 repeats the same stage on that result
+(``make eco-function-13``, ``build/eco13/final``, ``runs/eco-02.rst``), and
+the keep-out change starts from it.
 
 Opening the keep-out
 --------------------
 
 Release 1.3 clears the keep-out of the block's Metal4, Metal5 and TopMetal1 by
-a metal change on the routed database of its functional ECO. Before anything
-is routed again, every net with a wire or via inside the keep-out is listed
-with its driver, loads, transition, slack and the wire that its detour will
-add. Routing blockages on Metal4, Metal5 and TopMetal1 then cover the
-keep-out, beside those on Metal1 to Metal3 of the floorplan, and those nets
-lose their wires and are routed again around it. Clock trunk nets keep their
+a metal change on the routed database of its functional ECO (``make
+keepout``, ``flow/keepout.tcl``). Before anything is routed again, every net
+with a wire or via inside the keep-out is listed with its driver, loads,
+transition, slack and an estimate of the wire that its detour will add.
+Routing blockages on Metal4, Metal5 and TopMetal1 then cover the keep-out,
+beside those on Metal1 to Metal3 of the floorplan, and those nets lose their
+wires and are routed again around it. Clock trunk nets keep their
 double-width, double-spacing rule on Metal4 and Metal5.
 
-The four TopMetal1 straps that crossed the keep-out are cut at its north and
-south edges. Each of the eight pieces stays a supply pin of the block and
-keeps the via stacks to the rails beside the keep-out. The chip feeds each
-piece where one of its TopMetal2 straps crosses it, and the IR-drop analysis
-takes a feed on every piece.
+The four TopMetal1 straps that crossed the keep-out end 1.64 um, the layer's
+spacing, outside its north and south edges, because a strap that ends at the
+edge touches the new blockage. Each of the eight pieces, 722.8 um long,
+stays a supply pin of the block and keeps the via stacks to the rails beside
+the keep-out. The chip feeds each piece where one of its TopMetal2 straps
+crosses it, and the IR-drop analysis takes four such feeds on every piece.
 
-Cells, fill cells, pins, pin order, outline and the clock tree's cells stay as
-they are. A crossing net whose longer route breaks a limit gets its driver
-resized or a buffer outside the keep-out, with fill cells moved aside, and the
-configuration of the metal change lists each such cell in its ``[frozen]``
-table with its reason.
+Cells, pins, pin order, outline and the clock tree's cells stay as they are.
+After the route the stage extracts the wires and gives every net above the
+flow's slew margin (10% under the 0.6 ns limit) a ``sg13g2_buf_4`` beside its
+driver, outside the keep-out, in the place of fill cells, which are then
+placed again around it. Its configuration, ``signoff/pcec_metal.toml``, lists
+those buffers and the fill cells that moved in its ``[frozen]`` table and
+holds every other cell to its place with ``base_layers``.
+
+In release 1.3, 202 nets crossed the keep-out, 5 of them clock trunks. Their
+detours added 85 um of wire on average and 250 um at most, longer than the
+150 um that the plan took, because a net that crossed the whole keep-out goes
+round its nearer corner. Drive-1 drivers nearly doubled their transition, and
+14 nets got a buffer. Setup slack did not move, and the worst hold slack,
+that of the scan shift mode at the fast corner, fell from +0.071 to
++0.056 ns, because the ``clk`` root now runs 46 um round the keep-out
+(``runs/keepout-01.rst``).
+
+The check of the placed design (``make check-floorplan``, in CI) holds the
+keep-out to the rule of the floorplan, cells and Metal1 to Metal3, because
+the placed design's straps still cross it. ``make check-keepout`` holds the
+final DEF to the full rule and the merged GDS to it on every layer, and
+``make views`` the abstract. The cells along the keep-out's edges draw NWell
+and pSD up to 0.20 um over them, which the GDS check allows within 0.3 um of
+the edges.

@@ -7,32 +7,29 @@ TopMetal1, and TopMetal2 is left to the chip. Its function, ports and
 registers are in ``doc/plan.rst`` and ``doc/interface.rst``, and its
 floorplan in ``doc/floorplan.rst``.
 
-The figures below come from run ``views-03``, which wrote the views from the
-layout of release 1.2 (layout commit ``04b3016``, rebuilt by run
-``signoff-08``), unless another run is named. Release 1.2.1 changes logic
-inside the canceller of that layout by a functional ECO, and its views
-(``views-04``, layout commit ``acab425``) move only ``dly_valid``, by 5 ps
-in the table below and 22 ps at the largest load, and the setup of
-``pwdata[2]`` by 6 ps. They will change when the
-layout is rebuilt, and ``make views`` writes them again. Releases 1.0 and
-1.1 had another layout, whose figures are in ``runs/views-02.rst``
-(``doc/release.rst``).
+The released layout is that of release 1.3: the placed and routed layout of
+release 1.2, changed by the functional ECOs of releases 1.2.1 and 1.3 and by
+the metal change that opens the monitor's keep-out (``eco/README.rst``,
+``doc/floorplan.rst``). The netlist implements the RTL in ``rtl/``. The
+figures below come from run ``views-06``, which wrote the views from that
+layout (layout commit ``580bbc1``), and from sign-off run ``signoff-10``,
+unless another run is named. Earlier releases' figures are in their run
+records (``doc/release.rst``).
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the final layout into
-``build/pcec/views/`` and checks them in about a minute and a half. It reads
-the database of the functional ECO (``make eco-function``), the released
-layout in ``build/eco/final/``. The figures of the shift views, of the corner
-parasitics and of the comparison with flat timing below come from run
-``views-05``.
+``build/pcec/views/`` and checks them in about three minutes. It reads the
+database of the keep-out change (``make keepout``), the released layout in
+``build/keepout/final/``.
 
 ===================================  =============================================================
 file                                 content
 ===================================  =============================================================
-``pcec.lef``                         abstract: outline, 189 signal pins, the supply straps as
-                                     pins, obstructions on Metal1 to TopMetal1
+``pcec.lef``                         abstract: outline, 189 signal pins, the supply straps and
+                                     strap pieces as pins, obstructions on Metal1 to TopMetal1
+                                     outside the keep-out
 ``pcec_slow_1p08V_125C.lib``         timing view of the functional mode at the slow corner
 ``pcec_typ_1p20V_25C.lib``           timing view of the functional mode at the typical corner
 ``pcec_fast_1p32V_m40C.lib``         timing view of the functional mode at the fast corner
@@ -155,38 +152,39 @@ resets the sides are recovery and removal.
 ==================  =======  ======  ======  ======  =======================
 interface           side     slow    typ     fast    port
 ==================  =======  ======  ======  ======  =======================
-received samples    setup    -37.7   -28.8   -18.9   ``rx_valid``
-received samples    hold     +31.6   +26.0   +16.5   ``rx_valid``
-replica             setup    -15.5   -2.2    -1.6    ``rep_ready``
-replica             hold     +2.4    +1.9    +1.5    ``rep_i[6]``
-delay request       setup    -21.9   -6.7    -1.9    ``dly_value[11]``
-delay request       hold     +3.1    -1.1    -1.3    ``dly_value[11]``
-cancelled samples   setup    -16.5   -2.5    -1.8    ``can_i[5]``
-cancelled samples   hold     -0.9    -0.8    -0.3    ``can_i[9]``
-APB                 setup    -16.4   -13.0   -10.2   ``pwdata[31]``
-APB                 hold     +14.5   +11.3   +9.5    ``pwdata[31]``
-scan                setup    -18.7   -7.7    -6.6    ``scan_out[3]``
-scan                hold     +8.5    +6.5    +6.0    ``scan_in[2]``
-resets              setup    -0.1    -0.1    -0.1    ``presetn``, ``rst_n``
-resets              hold     +0.1    +0.1    +0.1    ``rst_n``, ``presetn``
+received samples    setup    -37.6   -28.8   -19.0   ``rx_valid``
+received samples    hold     +31.6   +26.0   +16.6   ``rx_valid``
+replica             setup    -16.7   -2.2    -1.5    ``rep_ready``, ``rep_i[6]``
+replica             hold     +2.4    +1.9    +1.4    ``rep_i[6]``
+delay request       setup    -23.0   -6.7    -2.0    ``dly_value[11]``
+delay request       hold     +3.2    -1.1    -1.3    ``dly_value[11]``
+cancelled samples   setup    -17.7   -2.5    -1.8    ``can_i[5]``
+cancelled samples   hold     -1.0    -0.8    -0.3    ``can_i[6]``
+APB                 setup    -18.7   -15.0   -12.0   ``paddr[3]``
+APB                 hold     +14.6   +14.8   +12.5   ``paddr[3]``
+scan                setup    -20.3   -7.1    -6.6    ``scan_out[3]``
+scan                hold     +8.5    +6.4    +5.8    ``scan_in[2]``
+resets              setup    -0.2    -0.2    -0.1    ``presetn``
+resets              hold     +0.2    +0.2    +0.1    ``presetn``
 ==================  =======  ======  ======  ======  =======================
 
 Two causes exceed 20 ps:
 
 - ``rx_valid`` loads its port with 109 fF at the slow corner, most of it
-  wire to the first inverter. The view gives that as a lumped pin capacitance, so your driver's
-  delay is computed into all of it (0.288 ns for ``sg13g2_buf_4`` at the
-  slow corner), while flat timing sees the wire's resistance shield part of
-  it (0.266 ns). The view's checks carry the rest, the wire from the pin to
-  the first cells as the model writer saw it from an ideal pin. The view
-  is 38 ps pessimistic for setup and 32 ps optimistic for hold at the slow
-  corner, and 17 ps optimistic for hold at the fast corner. Keep that much
-  more hold margin on ``rx_valid`` in your timing, or time it flat.
-- The output delays at the slow corner (``dly_value[11]``, 21.9 ps). The
-  view scales every late delay by the late cell derate of 1.12, where flat
-  timing scales wire delays by the net derate of 1.05. At the typical and
-  fast corners both derates are 1.05 and the outputs agree within 2.5 ps.
-  The view is pessimistic here.
+  wire to the first inverter. The view gives that as a lumped pin
+  capacitance, so your driver's delay is computed into all of it (0.288 ns
+  for ``sg13g2_buf_4`` at the slow corner), while flat timing sees the
+  wire's resistance shield part of it (0.266 ns). The view's checks carry
+  the rest, the wire from the pin to the first cells as the model writer saw
+  it from an ideal pin. The view is 38 ps pessimistic for setup and 32 ps
+  optimistic for hold at the slow corner, and 17 ps optimistic for hold at
+  the fast corner. Keep that much more hold margin on ``rx_valid`` in your
+  timing, or time it flat.
+- The output delays at the slow corner (``dly_value[11]``, 23.0 ps, and
+  ``scan_out[3]``, 20.3 ps). The view scales every late delay by the late
+  cell derate of 1.12, where flat timing scales wire delays by the net
+  derate of 1.05. At the typical and fast corners both derates are 1.05 and
+  the outputs agree within 2.5 ps. The view is pessimistic here.
 
 The check is shown to fail once in every run of ``make views``: a copy of
 the slow functional view with the setup tables of ``rep_valid`` moved by
@@ -203,7 +201,7 @@ reference register that the block's own constraints pick on the built tree,
 near the mean of that clock's registers. The file names that register and
 gives its arrival at the corner. ``make views`` times every port with the
 block's constraints and with the hand-off file, and fails on any difference
-over 0.5 ps. In ``views-03`` all 187 timed ports agreed at every mode and
+over 0.5 ps. In ``views-06`` all 187 timed ports agreed at every mode and
 corner, with a largest difference of 0.0000 ns.
 
 Ports
@@ -246,45 +244,54 @@ no macro covers.
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
-The table gives the worst arc of each interface in the ``views-03`` views, at
-the smallest slew and load of each table. Setup and hold are times before and
-after the clock edge at the block's clock pin. Clock to output counts from
-that edge, late for your setup and early for your hold.
+The table gives the worst arc of each interface in the ``views-06`` views, at
+the smallest slew and load of each table, as ``flow/check_timing_views.py``
+lists them. Setup and hold are times before and after the clock edge at the
+block's clock pin. Clock to output counts from that edge, late for your setup
+and early for your hold.
 
-====================================  ======  =============  =========  =========  =========
-ports                                 clock   arc            slow (ns)  typ (ns)   fast (ns)
-====================================  ======  =============  =========  =========  =========
-``rx_*``                              clk     setup          -0.134     -0.140     -0.096
-``rx_*``                              clk     hold           1.290      0.763      0.516
-``rep_valid``, ``rep_i``, ``rep_q``   clk     setup          0.595      0.280      0.168
-``rep_valid``, ``rep_i``, ``rep_q``   clk     hold           1.249      0.744      0.499
-``rep_ready``                         clk     output, late   2.815      1.673      1.106
-``rep_ready``                         clk     output, early  2.352      1.487      0.985
-``dly_*``                             clk     output, late   3.522      2.093      1.383
-``dly_*``                             clk     output, early  2.351      1.496      0.996
-``can_*``                             clk     output, late   3.221      1.913      1.264
-``can_*``                             clk     output, early  2.326      1.479      0.982
-APB inputs                            pclk    setup          2.376      1.333      0.839
-APB inputs                            pclk    hold           1.376      0.808      0.552
-APB outputs                           pclk    output, late   3.102      1.836      1.231
-APB outputs                           pclk    output, early  2.199      1.397      0.943
-``scan_en``                           clk     setup          4.138      2.442      1.605
-``scan_en``, ``scan_in``              clk     hold           1.319      0.776      0.518
-``scan_en``                           pclk    setup          2.633      1.520      0.981
-``scan_en``, ``scan_in[3]``           pclk    hold           1.044      0.593      0.423
-``scan_out``                          clk     output, late   3.923      2.318      1.529
-``scan_out``                          clk     output, early  2.489      1.576      1.043
-``rst_n``                             clk     recovery       -1.086     -0.710     -0.480
-``rst_n``                             clk     removal        1.406      0.842      0.567
-``presetn``                           pclk    recovery       -1.090     -0.701     -0.488
-``presetn``                           pclk    removal        1.416      0.833      0.578
-====================================  ======  =============  =========  =========  =========
+=========================  ======  =======================  =========  =========  =========
+interface                  clock   arc                      slow (ns)  typ (ns)   fast (ns)
+=========================  ======  =======================  =========  =========  =========
+received samples           clk     setup                    -0.152     -0.185     -0.153
+received samples           clk     hold                     1.486      0.888      0.612
+replica                    clk     setup                    0.549      0.200      0.076
+replica                    clk     hold                     1.424      0.845      0.572
+replica (``rep_ready``)    clk     clock to output, late    3.070      1.783      1.165
+replica (``rep_ready``)    clk     clock to output, early   2.563      1.586      1.041
+delay request              clk     clock to output, late    3.880      2.241      1.453
+delay request              clk     clock to output, early   2.572      1.604      1.060
+cancelled samples          clk     clock to output, late    3.509      2.023      1.312
+cancelled samples          clk     clock to output, early   2.522      1.579      1.044
+APB inputs                 pclk    setup                    4.441      2.311      1.364
+APB inputs                 pclk    hold                     1.474      0.887      0.622
+APB outputs                pclk    clock to output, late    3.273      1.900      1.256
+APB outputs                pclk    clock to output, early   2.337      1.478      1.000
+scan inputs                clk     setup                    4.323      2.405      1.493
+scan inputs                clk     hold                     1.496      0.900      0.631
+scan inputs                pclk    setup                    2.785      1.486      0.879
+scan inputs                pclk    hold                     1.105      0.664      0.497
+``scan_out``               clk     clock to output, late    4.380      2.486      1.575
+``scan_out``               clk     clock to output, early   2.730      1.693      1.109
+``rst_n``                  clk     recovery                 -1.297     -0.851     -0.590
+``rst_n``                  clk     removal                  1.645      0.999      0.689
+``presetn``                pclk    recovery                 -1.173     -0.769     -0.545
+``presetn``                pclk    removal                  1.511      0.907      0.640
+=========================  ======  =======================  =========  =========  =========
+
+These views are extracted with sign-off's via resistances (*Parasitics*),
+which the views of release 1.2.1 were not, and that alone moves the slow
+view by up to 0.36 ns: the delay request's late clock to output rose from
+3.522 ns (``views-03``) to 3.880 ns. The port budgets count from the clock
+at the block's registers, not from the pin (*Clocks*), and sign-off holds
+every port to its budget on its own extraction.
 
 A negative recovery time means that a release may come that long after the
-edge. A release must therefore avoid the window from 1.086 to 1.406 ns after
-each ``clk`` edge at the slow corner. The block does not depend on it,
-because both resets are released through synchronizers, and a release inside
-the window only delays the end of reset by one cycle.
+edge. A release must therefore avoid the window from 1.297 to 1.645 ns after
+each ``clk`` edge at the slow corner. The block does not depend on it in
+function, because both resets are released through synchronizers, and a
+release inside the window only delays the end of reset by one cycle. In test
+mode the synchronizers are bypassed (``doc/interface.rst``, *Test mode*).
 
 Clocks
 ------
@@ -295,23 +302,25 @@ between them is synchronized inside the block.
 ==============================  ==============  ==============  ==============
 figure                          slow            typical         fast
 ==============================  ==============  ==============  ==============
-``clk`` insertion, min to max   1.286 to 2.039  0.825 to 1.223  0.555 to 0.813
-``pclk`` insertion, min to max  1.474 to 1.918  0.937 to 1.153  0.637 to 0.776
-``clk`` sign-off arrival        1.974           1.221           0.821
-``pclk`` sign-off arrival       1.955           1.207           0.827
+``clk`` insertion, min to max   1.426 to 2.229  0.905 to 1.317  0.613 to 0.886
+``pclk`` insertion, min to max  1.556 to 2.030  1.004 to 1.237  0.692 to 0.848
+``clk`` sign-off arrival        2.012           1.251           0.845
+``pclk`` sign-off arrival       1.963           1.212           0.830
 ==============================  ==============  ==============  ==============
 
 All figures are in ns. The insertion delays are the views' clock tree arcs at
 the smallest input slew. The sign-off arrivals are sign-off's mean clock
-arrivals at each clock's registers in the functional mode of run
-``signoff-08``, derates included. At the slow corner ``make clock-report``
-measured a skew of 0.404 ns over the 5,901 clock pins of ``clk`` (16 of them
-SRAMs), and 0.130 ns over the 504 of ``pclk``, with the latest late arrival
-at 2.198 ns. The earliest ``clk`` pin is an accumulator SRAM, which is
-clocked about one stage ahead of its registers. Sign-off gave a skew of
-0.228 ns. The limits are 0.6 ns and 2.7 ns. Release 1.1 arrived about
-0.22 ns earlier (sign-off 1.75 ns at the slow corner), because no branch of
-its tree passed two gates.
+arrivals at each clock's registers in the functional mode, derates
+included, on the layout of release 1.3. At the slow corner ``make
+clock-report`` measured a skew of 0.404 ns over the 5,901 clock pins of
+``clk`` (16 of them SRAMs), and 0.129 ns over the 504 of ``pclk``, with the
+latest late arrival at 2.217 ns. The earliest ``clk`` pin is an accumulator
+SRAM, which is clocked about one stage ahead of its registers. Sign-off gave
+a skew of 0.225 ns. The limits are 0.6 ns and 2.7 ns. The views' insertion
+delays rose by about 0.14 to 0.19 ns against those of release 1.2.1, mostly
+because their parasitics now carry sign-off's via resistance, and ``clk``
+arrives about 0.02 ns later than before, because its root net now runs
+46 um round the keep-out.
 
 The port budgets of ``doc/plan.rst`` count from the clock arrival at the
 block's registers, not from the clock pin. Balance your tree so that your
@@ -338,11 +347,14 @@ capture                                  pins within the skew below
 
 In the functional mode you may assert ``rst_n`` and ``presetn`` at any time,
 alone or together, without a clock. Each is released through a two-flop
-synchronizer on its own clock, so the domain leaves reset two edges after the
-release. The first received sample is accepted in the cycle after that, and
-the first APB access completes normally two ``pclk`` edges after
-``presetn`` rises. ``doc/interface.rst`` says what each reset does alone.
-Hold ``test_mode`` at 0 throughout.
+synchronizer on its own clock, so the domain's flops take their first new
+values at the third edge after the release. The first received sample is
+accepted if it is sampled at that edge. An APB transfer that begins while
+``presetn`` or its synchronizer holds the ``pclk`` side waits with ``pready``
+low and completes at the fourth ``pclk`` edge after the release, and the
+``clk``-domain registers answer with ``pslverr`` until their first copy after
+the reset lands, which ``STATUS[3]`` shows. ``doc/interface.rst`` says what
+each reset does alone. Hold ``test_mode`` at 0 throughout.
 
 For scan shift, set ``test_mode`` and ``scan_en`` to 1 and hold both resets
 high before you start the clocks. ``test_mode`` bypasses the reset
@@ -360,8 +372,8 @@ in                 out                 flops  order
                                               ``clk`` flops
 =================  ==================  =====  ==========================================
 
-The lengths are traced from the final netlist of ``04b3016`` by
-``tests/scan_chains.tcl``. Every chain ends on a ``clk`` flop, so
+The lengths are traced from the final netlist of release 1.3 by
+``tests/scan_chains.tcl`` and by ``make check-scan``. Every chain ends on a ``clk`` flop, so
 ``scan_in[3]`` is timed against ``pclk`` and the other scan ports against
 ``clk``.
 
@@ -382,12 +394,18 @@ and a chip timing run with the views will not catch a larger skew.
 ======  ==================  =================  ===========================
 corner  ``pclk`` late (ns)  ``clk`` late (ns)  skew you must meet (ns)
 ======  ==================  =================  ===========================
-slow    0.224               0.153              0.15, either sign
-fast    0.109               0.078              0.07, either sign
+slow    0.244               0.116              0.11, either sign
+fast    0.125               0.056              0.05, either sign
 ======  ==================  =================  ===========================
 
 The first two columns are the skew at which the worst cross-clock hold slack
-reaches 0 in capture, with sign-off's parasitics of the release 1.2.1 layout.
+reaches 0 in capture, with sign-off's parasitics of the release 1.3 layout
+(``make capture-timing`` with the parasitics of sign-off's run, as
+``make signoff`` runs it). The layout tool's own extraction gives more room
+(0.202 and 0.159 ns at the slow corner, 0.099 and 0.086 ns at the fast one),
+so the stated figures follow sign-off's. The ``clk`` root's way round the
+keep-out took about 0.04 ns from a late ``clk`` at the slow corner and
+0.02 ns at the fast one, against release 1.2.1.
 A ``pclk`` edge that comes late takes hold margin from the paths into
 ``pclk`` (``u_apb_regs.u_status_ack_sync.stage1[0]``), and a late ``clk``
 edge from the paths into ``clk`` (``u_apb_regs.u_cdc.active_config[4]``).
@@ -396,6 +414,15 @@ at each corner with the stated skew applied at one pin and then the other,
 and fails if any path misses. Shift alone tolerates far more, because its
 only crossing is the lockup latch, which holds its data for half a cycle
 (at least 18.4 ns of setup and 20.1 ns of hold with aligned pins).
+
+These figures are small against the 0.6 ns skew target of the block's own
+tree. If your test clocking cannot hold the two pins that close, capture one
+domain at a time: pulse only ``clk`` or only ``pclk`` in a capture cycle,
+with the other held low. The paths between the domains then launch and
+capture on different cycles, and their hold no longer depends on the skew.
+This has been reasoned from the paths' structure, not timed, and widening
+the figures would need hold delay on about 330 crossing endpoints, which
+this release does not add.
 
 Scan description and capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -422,7 +449,7 @@ state loaded directly into each flop, without the chains. In 8 of the 64
 patterns ``rst_n`` or ``presetn`` is asserted during the capture cycle. The
 SRAMs are black boxes in this test: their read data comes from the patterns,
 and what is written into them is not observed. On the netlist of release
-1.2.1 all 408,832 bits matched, in about a minute.
+1.3 all 408,832 bits matched, in about a minute (run ``signoff-10``).
 
 This covers the chains, the scan enables, the clock gates and reset bypasses
 in test mode, and the capture cycle itself. ATPG, the pattern set, fault
@@ -434,7 +461,8 @@ Power
 -----
 
 The supply pins are vertical TopMetal1 straps over the full height of the
-block.
+block, but for the four that would cross the monitor's keep-out, which are
+cut in two (*Keep-out*).
 
 ===  =========  ======  ==========  ==========  ===================
 pin  layer      straps  width (um)  pitch (um)  span (um)
@@ -450,9 +478,9 @@ the block's straps horizontally at a pitch of 200 um or less, with a via at
 every crossing. The static IR-drop limit of 3% (36 mV) is shared between the
 levels, and the block takes 1 mV of it, as derived in ``doc/floorplan.rst``.
 The rest, 35 mV, belongs to the chip's grid. Sign-off's IR-drop analysis
-feeds the block at those crossings. In run ``signoff-08`` the block dropped
-0.361 mV (0.030%) on each rail, at a power of 16.07 mW on the sustained
-workload (functional mode, typical corner).
+feeds the block at those crossings, on every strap and strap piece. In run
+``signoff-10`` the block dropped 0.361 mV (0.030%), at a power of 16.13 mW on
+the sustained workload (functional mode, typical corner).
 
 Power by mode
 ~~~~~~~~~~~~~
@@ -502,44 +530,85 @@ Keep-out
 --------
 
 The process and aging monitor's keep-out lies at (618.92, 724.47) to
-(768.92, 874.47) um in the block's coordinates. The block has no cells there,
-and its routing blockages keep it free of Metal1 to Metal3. You may place the
-monitor's cells there and route Metal1 to Metal3 inside it. The abstract
-leaves those three layers open over the keep-out, and ``make views`` fails if
-any obstruction on them overlaps it.
+(768.92, 874.47) um in the block's coordinates. From release 1.3 it is free
+of every layer of the block, Metal1 to TopMetal1, shapes and vias alike, and
+the abstract leaves it open on every layer. You may place the monitor's cells
+there, route it on any layer, and bring its supplies and signals down from
+TopMetal2 through via stacks inside the keep-out.
 
-The block's own wires and the TopMetal1 straps cross the keep-out on Metal4
-and above. The abstract obstructs TopMetal1 over the whole keep-out and
-Metal4 and Metal5 over most of it, so a wire from above cannot reach the
-monitor. Around the keep-out the abstract obstructs Metal1 and parts of
-Metal2 and Metal3, and no route from the block's edge to the monitor has been
-checked. A connection to the monitor therefore needs an opening that you
-agree with the block's owner.
+============================  =====================================================
+layer                         the block's nearest shape
+============================  =====================================================
+Metal1 to Metal3              routing blockages at the keep-out's edges; the Metal1
+                              rails end at them
+Metal4, Metal5                routing blockages at the edges, and the crossing nets
+                              routed round them
+TopMetal1                     the cut straps end 1.64 um (the layer's spacing)
+                              outside the north and south edges
+Activ, poly and contacts      the cells next to the keep-out end at its edges
+NWell, pSD                    up to 0.20 um over the edges, from those cells
+============================  =====================================================
+
+Keep your own shapes one spacing of their layer inside the edges, as you
+would against any neighbour, since the block's shapes on Metal1 to Metal5
+may reach the edges. ``make views`` fails if the abstract has a shape in the
+keep-out, and ``make check-keepout`` does the same for the final DEF and GDS
+(``doc/floorplan.rst``, *Opening the keep-out*).
+
+The four TopMetal1 straps that crossed the keep-out are cut into eight
+pieces, each of which is a supply pin of its own:
+
+=====  ===========  ==================  ==============================
+net    x (um)       y (um)              feeds at y (um), where your
+                                        TopMetal2 straps cross
+=====  ===========  ==================  ==============================
+VSS    628.50       0 to 722.83         100, 300, 500, 700
+VSS    628.50       876.11 to 1,598.94  900, 1,100, 1,300, 1,500
+VDD    666.30       0 to 722.83         100, 300, 500, 700
+VDD    666.30       876.11 to 1,598.94  900, 1,100, 1,300, 1,500
+VSS    704.10       0 to 722.83         100, 300, 500, 700
+VSS    704.10       876.11 to 1,598.94  900, 1,100, 1,300, 1,500
+VDD    741.90       0 to 722.83         100, 300, 500, 700
+VDD    741.90       876.11 to 1,598.94  900, 1,100, 1,300, 1,500
+=====  ===========  ==================  ==============================
+
+Every piece must get at least one via from a TopMetal2 strap of your grid,
+because no Metal1 rail joins the pieces of one strap across the keep-out.
+Sign-off's IR-drop analysis fed each piece at the four points in the table,
+on your straps' 200 um pitch, and the block dropped 0.361 mV (0.030%), the
+same as with whole straps, because the rails beside the keep-out are still
+fed by their neighbouring straps 37.8 um away. A piece fed only at its far
+end would drop more, by an estimate of about 0.5 mV at a free end 200 um
+from its feed, which still keeps the block within its 1 mV.
+
+To reach the monitor, run your TopMetal2 over the keep-out, clear of the
+strap pieces' ends, and place via stacks from TopMetal2 down to the
+monitor's pins inside the keep-out. Nothing of the block is in their way.
 
 Clock trunks
 ------------
 
 ``make views`` runs ``make trunk-report`` and copies its report. In
-``views-03`` all 502 trunk nets from the ``clk`` and ``pclk`` roots to the
+``views-06`` all 502 trunk nets from the ``clk`` and ``pclk`` roots to the
 last buffer level had the rule ``CLOCK_TRUNK`` (0.40 um wide, 0.42 um
-apart) on Metal4 and Metal5, and none was off the rule. The narrowest trunk
-wire is 0.40 um wide on both layers, and no other metal comes closer to a
-trunk wire than the rule's 0.42 um. The trunks run 46,690 um on Metal4 and
-58,605 um on Metal5. Wire off those layers, 365 um in all on 328 nets, lies
+apart) on Metal4 and Metal5, and none was off the rule, the five trunk nets
+that the keep-out change routed again among them. The narrowest trunk wire
+is 0.40 um wide on both layers, and no other metal comes closer to a trunk
+wire than the rule's 0.42 um. The trunks run 46,838 um on Metal4 and
+58,693 um on Metal5. Wire off those layers, 366 um in all on 328 nets, lies
 only on the way into a cell pin, in pieces of 3 um or less that end within
 3 um of the pin.
 
 What is not covered
 -------------------
 
-- ATPG, fault coverage and the SRAM arrays in test. The chains and one capture
-  cycle of random states are simulated, as described under *Scan description
-  and capture*.
-- Timing views of the scan shift mode. Its constraints are handed off, but
-  its arcs are not in the views.
-- Wires at the corners' extreme RC. Sign-off extracts the slow corner with
-  maximum and the fast corner with minimum RC, and the views use the one
-  nominal extraction at every corner.
-- The paths between ``clk`` and ``pclk`` in the views, as described above.
-- A flat timing run of the chip with the block's netlist and SPEF.
-- A route for wires to the monitor, as described under Keep-out.
+- ATPG, the pattern set, fault coverage and the SRAM arrays in test. These
+  stay with your test team. The chains and one capture cycle of random
+  states are simulated, as described under *Scan description and capture*.
+- The paths between ``clk`` and ``pclk`` in the views, whose test-mode skew
+  is stated under *Resets and modes*.
+- A reset released in test mode: no mode times it (``doc/interface.rst``,
+  *Test mode*).
+- A flat timing run of your chip with the block's netlist and SPEF. The
+  views are checked against flat timing of a port wrapper only.
+- The IR drop of a strap piece with fewer feeds than the table gives.
