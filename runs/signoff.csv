@@ -31,3 +31,19 @@ pcec_eco,setup_slack_ns,0.485318
 pcec_eco,synth_cells,58595
 pcec_eco,timed_endpoints,28688
 pcec_eco,wire_length_um,3.35432e+06
+pcec_metal,bench_cycles_per_output,8
+pcec_metal,bench_handover_cycles,51
+pcec_metal,bench_latency_cycles,9
+pcec_metal,cell_area_um2,1.00494e+06
+pcec_metal,core_area_um2,3.28193e+06
+pcec_metal,die_area_um2,3.32861e+06
+pcec_metal,excepted_endpoints,677
+pcec_metal,exceptions,13
+pcec_metal,hold_slack_ns,0.055577
+pcec_metal,max_delays_ns,28
+pcec_metal,period_ns,8.62
+pcec_metal,power_mw,16.1284
+pcec_metal,setup_slack_ns,0.48488
+pcec_metal,synth_cells,59045
+pcec_metal,timed_endpoints,28689
+pcec_metal,wire_length_um,3.40862e+06
