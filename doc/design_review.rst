@@ -353,8 +353,10 @@ are the reader's.
      - Capture-mode constraints, and the largest tolerated skew between the
        two clock pins stated at each corner in the scan description and the
        integration notes.
-     - ``make capture-timing`` (run ``capture-01``): the skew found, and both
-       modes timed again with it applied at the pins.
+     - ``make capture-timing`` (runs ``capture-01`` and ``signoff-10``): on
+       sign-off's parasitics of release 1.3, 0.11 ns at the slow corner and
+       0.05 ns at the fast one, and both modes met with it applied at each
+       pin.
    * - M4
      - high
      - A transfer whose setup phase falls in the two ``pclk`` edges after
@@ -390,7 +392,7 @@ are the reader's.
        spacing for its own shapes inside it (TopMetal1 needs 1.64 um).
      - The blockages and the strap cuts keep a clearance outside the
        keep-out, and the integration notes give the clearance on each layer.
-     - The keep-out check of the final layout (``make keepout-check``) and
+     - The keep-out check of the final layout (``make check-keepout``) and
        run ``keepout-01``.
    * - M8
      - medium
@@ -399,7 +401,8 @@ are the reader's.
      - The figure is stated, with the option of capturing one domain per
        pulse. Widening it would need hold delay on about 330 crossings, which
        this release does not add.
-     - Run ``capture-01``; stays open (``doc/release.rst``).
+     - Run ``signoff-10`` (0.11 and 0.05 ns); stays open
+       (``doc/release.rst``).
    * - M9
      - low
      - A reset released in test mode meets recovery only if its tree is fast
@@ -414,7 +417,10 @@ are the reader's.
        read and the step, were left open.
      - A handover, START or ABORT ends a scan, and ``WALK_ENABLE`` acts on
        tap reads only (``doc/plan.rst``, *Decision*).
-     - Bench run ``walk_earlier``, walk scan cases.
+     - Bench run ``walk_later``, case ``walk_scan_cut``, for a scan that
+       ``WALK_ENABLE`` cuts. START or ABORT in mid-scan and ``WALK_ENABLE``
+       cleared between the last read and the step are not run
+       (``tb/README.rst``, *Not checked*).
    * - M11
      - low
      - *Test mode* said it changed two things and listed one, and the edge

@@ -42,6 +42,13 @@ eco-01          acab425     functional ECO  +0.485     0          --     +0.071 
 views-04        acab425     views           --         --         --     --        --     --            dly_valid 22 ps later, others 6 ps
 signoff-09      bf8b084     whole sign-off  +0.485     0          +18.4  +0.071    0      0             SIGNOFF PASS, release 1.2.1, ECO
 release-04      bf8b084     release         +0.485     0          +18.4  +0.071    0      0             SIGNOFF PASS at the release bars
+capture-01      --          capture timing  --         --         +18.4  +0.071    --     --            pin skew 0.15 ns slow, 0.07 ns fast
+views-05        --          views           --         --         --     --        --     --            1.2.1 layout: shift views, flat within 38 ps
+function-06     f9cb692     bench, mutants  --         --         --     --        --     --            26 of 30 mutants, mutant 10 caught
+eco-02          580bbc1     functional ECO  +0.485     0          +18.4  +0.071    0      --            1.3 ECO: 450 cells in, 425 out
+keepout-01      580bbc1     metal change    +0.485     0          +18.5  +0.056    0      0             202 nets round the keep-out, 14 buffers
+views-06        580bbc1     views           --         --         --     --        --     --            shift views, flat within 38 ps
+signoff-10      f9cb692     whole sign-off  +0.485     0          +18.5  +0.056    0      0             SIGNOFF PASS, release 1.3
 ==============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
 
 Runs power-01 and power-02 are the sign-off power check in three windows of
@@ -102,3 +109,10 @@ Records
 - ``views-04.rst``: the hand-off views of the release 1.2.1 layout.
 - ``signoff-09.rst``: release 1.2.1 signs off from a clean clone.
 - ``release-04.rst``: the release run of 1.2.1.
+- ``capture-01.rst``: the clock pin skew that scan shift and capture tolerate on the release 1.2.1 layout.
+- ``views-05.rst``: shift views, parasitics by corner and the views against flat timing, on the release 1.2.1 layout.
+- ``function-06.rst``: the bench of release 1.3, the defects it found and the mutant check.
+- ``eco-02.rst``: the functional ECO of release 1.3 on the routed layout of 1.2.1.
+- ``keepout-01.rst``: the nets that crossed the keep-out, and the metal change that opens it.
+- ``views-06.rst``: the hand-off views of the release 1.3 layout.
+- ``signoff-10.rst``: release 1.3 signs off from a clean clone.

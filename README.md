@@ -13,64 +13,70 @@ at 116 MHz (`clk`) with an APB register file at 50 MHz (`pclk`).
 
 ![Routed layout](doc/pcec_routed.png)
 
-The picture shows the routed layout of release 1.2.1 (`make final-picture`
-at commit `bf8b084`): the layout of release 1.2 (layout commit `04b3016`)
-with the functional ECO of 1.2.1, the eight SRAMs in four rows around the
-process monitor's keep-out, the lanes in the channels between them, the
-canceller and the seed unit in the eastern third, and the pins spread along
-their edges.
+The picture shows the routed layout of release 1.3 (`make final-picture`
+at commit `f9cb692`, layout commit `580bbc1`): the layout of release 1.2 with
+the functional ECOs of 1.2.1 and 1.3 and the metal change that clears the
+process monitor's keep-out of every layer (the empty square left of centre),
+the eight SRAMs in four rows around it, the lanes in the channels between
+them, the canceller and the seed unit in the eastern third, and the pins
+spread along their edges.
 
-**Status: release 1.2.1, signed off (SIGNOFF PASS).** The whole sign-off
-run `signoff-09`, `make signoff` from a clean clone of commit `bf8b084`,
-passed 32 checks with an empty pending list, DRC, LVS, the frozen layout and
-the four planted faults among them, and the three power windows' goals.
-The release run on the same build, `release-04`, passes at the release
-bars, and CI passed. Release 1.2.1 keeps the layout
-of release 1.2, completes its bench and mends the one defect that a new case
-found, through a functional ECO on the routed database (`eco/README.rst`,
-`runs/eco-01.rst`): `WALK` counted a walk step that a START or ABORT had
-dropped. The RTL in `rtl/` stays that of 1.2, so the flow rebuilds the 1.2
-database, and `signoff/pcec_eco.toml` judges the ECO layout against it with
-its `[frozen]` table. The mutant check catches 26 of 30
-(`runs/function-05.rst`), and `signoff/pending` is empty. Power is that of
-1.2: tracking 14.65 mW, the whole workload 16.08 mW and acquisition
-21.46 mW. `doc/release.rst` describes the four releases.
+**Status: release 1.3, signed off (SIGNOFF PASS).** The whole sign-off run
+`signoff-10`, `make signoff` from a clean clone of commit `f9cb692`, passed
+32 checks with an empty pending list, DRC, LVS, the frozen layout and the
+four planted faults among them, and the three power windows' goals. The
+release run on the same build, `release-05`, passes at the release bars,
+and CI passed. Release 1.3 makes the process and aging monitor reachable
+from above: a metal change clears its keep-out of every layer of the block
+and cuts the four TopMetal1 straps over it into eight supply pins
+(`runs/keepout-01.rst`). A second functional ECO mends three defects that
+new bench cases found, in the reads after `presetn`, a transfer begun in
+reset and a walk scan cut by `WALK_ENABLE` (`runs/eco-02.rst`). `rtl/` is
+now the RTL of the released netlist, and the layout of release 1.2 that the
+ECOs start from is built from it with the patches of `eco/` reversed, byte
+for byte as released (`eco/README.rst`). The views add the scan shift mode,
+parasitics of each corner, a check against flat timing, and a scan
+description with the test-mode clock skew that capture tolerates
+(`doc/integration.rst`). `doc/release.rst` describes the five releases.
 
 ## Targets and results
 
-Figures are sign-off's own, from the whole run `signoff-09`, `make signoff`
-from a clean clone of commit `bf8b084` (the layout of `04b3016` with the
-functional ECO of `acab425`), unless the row names another run. Release
-1.2's figures (`signoff-08`) are given in parentheses where they changed.
+Figures are sign-off's own, from the whole run `signoff-10`, `make signoff`
+from a clean clone of commit `f9cb692` (layout commit `580bbc1`), unless the
+row names another run. Release 1.2.1's figures (`signoff-09`) are given in
+parentheses where they changed.
 
-| target | limit | measured (1.2 in parentheses) | run |
+| target | limit | measured (1.2.1 in parentheses) | run |
 |---|---|---|---|
-| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | setup slack +0.485 ns | `signoff-09` |
-| APB clock | 20 ns | met in the same run | `signoff-09` |
-| scan shift | 40 ns | setup slack +18.43 ns | `signoff-09` |
-| hold (slow and fast) | 0.05 ns uncertainty | +0.071 ns worst | `signoff-09` |
-| max transition | 0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical) | electrical and clocks checks pass | `signoff-09` |
-| skew, insertion delay | 0.6 ns, 2.7 ns | with the SRAM clock pins `clk` 0.404 ns and 2.198 ns, `pclk` 0.130 ns and 2.103 ns (`make clock-report`, slow corner); sign-off 0.227 ns and 1.97 ns (0.228, 1.97) | `signoff-09` |
-| input setup, slow view | as small as in 1.1 | received samples -0.134 ns, replica 0.595 ns (`make views`); `dly_valid` 22 ps later at the largest load | `views-04` |
-| clock trunks | Metal4 and Metal5, double width and spacing | 502 trunk nets, none off the rule (`make trunk-report`) | `signoff-09` |
-| routing | no overflow, no DRC or antenna violation | overflow 0; routing and antenna checks pass | `signoff-09` |
-| static IR drop | 3% per rail | 0.030% (0.361 mV), fed at 200 um crossings; power 16.08 mW on the workload | `signoff-09` |
-| DRC, LVS | clean | DRC 0 violations (kit deck with extra rules); LVS passes | `signoff-09` |
-| power, tracking | at most 75% of 20.20 mW (15.15 mW), typical corner | 14.65 mW, goal of `signoff/windows/tracking.toml` passes | `signoff-09` |
-| power, whole workload and acquisition | at most 21.7 mW and 28.05 mW | 16.08 mW (16.07) and 21.46 mW (21.45) | `signoff-09` |
-| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles, also on both netlists | `signoff-09` |
-| throughput | 8 cycles per output | 8.00 | bench `workload`, `signoff-09` |
-| handover | 64 cycles | 51 worst; 49 after four starved handovers | `signoff-09` |
-| LMS update | error of `n` updates the taps of `n + 2` | every cancelled sample bit-exact against the bench's model | `signoff-09` |
+| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | setup slack +0.485 ns | `signoff-10` |
+| APB clock | 20 ns | met in the same run | `signoff-10` |
+| scan shift | 40 ns | setup slack +18.46 ns (+18.43) | `signoff-10` |
+| hold (slow and fast) | 0.05 ns uncertainty | +0.056 ns worst, scan shift at the fast corner (+0.071) | `signoff-10` |
+| max transition | 0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical) | 0.592 ns worst (0.587); electrical and clocks checks pass | `signoff-10` |
+| skew, insertion delay | 0.6 ns, 2.7 ns | `clk` 0.404 ns and 2.217 ns (2.198), `pclk` 0.129 ns and 2.104 ns (`make clock-report`, slow corner); sign-off 0.225 ns and 2.01 ns | `signoff-10` |
+| keep-out | free of cells and of every layer of the block | DEF, GDS and abstract clear (`make check-keepout`, `make views`); 202 nets routed round it, 14 buffers; straps cut into 8 supply pins | `signoff-10`, `keepout-01` |
+| test-mode clock skew | stated at each corner | capture tolerates 0.11 ns at the slow corner and 0.05 ns at the fast one between the `clk` and `pclk` pins (`make capture-timing`) | `signoff-10` |
+| views against flat timing | differences explained by cause above 20 ps | within 38 ps at every interface; `rx_valid` and the slow outputs explained | `views-06` |
+| clock trunks | Metal4 and Metal5, double width and spacing | 502 trunk nets, none off the rule (`make trunk-report`) | `signoff-10` |
+| routing | no overflow, no DRC or antenna violation | routing and antenna checks pass | `signoff-10` |
+| static IR drop | 3% per rail | 0.030% (0.361 mV), every strap piece fed at four 200 um crossings | `signoff-10` |
+| DRC, LVS | clean | DRC 0 violations (kit deck with extra rules); LVS passes | `signoff-10` |
+| power, tracking | at most 75% of 20.20 mW (15.15 mW), typical corner | 14.662 mW (14.650), goal of `signoff/windows/tracking.toml` passes | `signoff-10` |
+| power, whole workload and acquisition | at most 21.7 mW and 28.05 mW | 16.128 mW (16.077) and 21.547 mW (21.455) | `signoff-10` |
+| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles, also on both netlists | `signoff-10` |
+| throughput | 8 cycles per output | 8.00 | bench `workload`, `signoff-10` |
+| handover | 64 cycles | 51 worst | `signoff-10` |
+| LMS update | error of `n` updates the taps of `n + 2` | every cancelled sample bit-exact against the bench's model | `signoff-10` |
 | cancellation | 25 dB within 1,500 samples, over an offset of +/-72.5 kHz (`doc/plan.rst`, *Performance*) | worst of 72 model acquisitions 27.7 dB, 1,088 samples, frequency seed within 2.36 kHz | `model/study_seed.py` |
-| cells | about 57,000 planned at 12 taps (`doc/plan.rst`, *Budgets*; ceiling 64,000) | 58,595 synthesized from the ECO's RTL (58,718); the ECO added 94 cells and removed 69 | `signoff-09` |
-| utilization | 52% at the floorplan, outline frozen | 59.7% placed | `signoff-09` |
-| frozen layout | the ECO keeps the 1.2 layout | ports, pins, pin order, outline, clock tree and placement unchanged but for the 69 cells listed | `signoff-09` |
-| keep-out, pin sides and pitch, macro orientation, chains | as planned | all pass (`make check-floorplan`); four chains of 1,597 flops shift bit for bit (`make scan-sim`) | `signoff-09` |
-| no unknown output after reset | four-state | none on the final netlist and the RTL (`make reset-sim`) | `signoff-09` |
-| equivalence | equal | placed netlist proved equal to the RTL; final netlist passes sign-off's equiv and rtl checks; filter proved equal to that of 1.1 (`make fir-proof`) | `signoff-09`, `equivalence-02` |
-| coverage, mutants, faults | 90% lines and branches; 26 of 30 and 14 of 20 mutants; every planted fault caught | 98.5% and 98.4%; 26 of 30 (25) and 20 of 20 caught; 4 of 4 planted faults caught | `signoff-09` |
-| bench time | 40 s for the twelve runs | 33.1 s (34.3) | `signoff-09` |
+| cells | about 57,000 planned at 12 taps (`doc/plan.rst`, *Budgets*; ceiling 64,000) | 58,739 synthesized from `rtl/`; the ECO of 1.3 removed 425 cells and added 450, with 28 buffers, and the keep-out change added 14 buffers | `signoff-10`, `eco-02` |
+| utilization | 52% at the floorplan, outline frozen | 59.8% placed | `signoff-10` |
+| frozen layout | the ECOs and the metal change keep the 1.2 layout | ports, pins, pin order, outline, clock tree and placement unchanged but for the cells listed; the metal change also keeps every cell and fill in place (`base_layers`) | `signoff-10` |
+| RTL of record | `rtl/` is the released RTL | the 1.2 and 1.2.1 DEFs rebuild byte for byte from it (`make layout-check`); a patch that no longer reverses stops the build (`tests/reverse_patches_test.sh`) | `signoff-10`, CI |
+| keep-out at placement, pin sides and pitch, macro orientation, chains | as planned | all pass (`make check-floorplan`); four chains of 1,597 flops shift bit for bit (`make scan-sim`); scan rules pass (`make check-scan`); 64 capture patterns match (`make scan-capture`) | `signoff-10` |
+| no unknown output after reset | four-state | none on the final netlist and on `rtl/` (`make reset-sim`) | `signoff-10` |
+| equivalence | equal | placed netlist proved equal to the reversed RTL; final netlist passes sign-off's equiv and rtl checks | `signoff-10` |
+| coverage, mutants, faults | 90% lines and branches; 26 of 30 and 14 of 20 mutants; every planted fault caught | 98.5% and 98.4%; 26 of 30 and 20 of 20 caught; 4 of 4 planted faults caught | `signoff-10` |
+| bench time | 40 s for the twelve runs | 32.0 s (33.1) | `signoff-10` |
 
 ## Power
 
@@ -81,7 +87,9 @@ to 306,075 ns) and tracking (306,144 to 581,769 ns, 4,000 samples).
 the report by unit, class and clock gate (`flow/power_report.py`). Figures
 are in mW, release 1.1 (`power-01`) to release 1.2 (`signoff-08`). The
 functional ECO of release 1.2.1 moves no total by more than 0.01 mW
-(`signoff-09`: 16.077, 21.455 and 14.650 mW).
+(`signoff-09`: 16.077, 21.455 and 14.650 mW). Release 1.3 gives 16.128,
+21.547 and 14.662 mW (`signoff-10`), in the same windows, while its events
+come 138 ns later (`runs/signoff-10.rst`).
 
 | row | whole | acquisition | tracking |
 |---|---|---|---|
@@ -119,19 +127,22 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It runs the model's self-checks, the sign-off function checks on the
-released RTL, the copy that `make eco-rtl` patches (`signoff run
-signoff/pcec_eco.toml --only lock,design,bench,coverage,mutants`), the flow
+It runs the model's self-checks, the test of the patch reversal
+(`tests/reverse_patches_test.sh`), the sign-off function checks on `rtl/`
+(`signoff run signoff/pcec_metal.toml --only
+lock,design,bench,coverage,mutants`), the flow
 through global placement with its checks (`make ci-flow`: synthesis, floorplan,
 placement, the placed-design checks in both modes, the equivalence proof of the
-placed netlist against the RTL, the floorplan check and the picture), the own
+placed netlist against its RTL, the floorplan check and the picture), the own
 checks against broken inputs (`make test-checks`), and the sign-off early
 checks on the placed DEF. It ends with a line `N passed, N failed`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make equivalence`,
 `make check-floorplan`, `make picture`, `make die-size`, `make early`.
 
-The layout goes on from the placed database in stages, each of which restarts
+The base flow builds the layout of release 1.2 from `rtl/` with the patches
+of `eco/` reversed (`make base-rtl`, `eco/README.rst`), and it goes on from
+the placed database in stages, each of which restarts
 from the saved database of the stage before: `make cts` (clock tree and
 timing repair), `make grt` (global routing, which stops on overflow),
 `make route` (detailed routing and fill), `make final` (final database and GDS
@@ -139,10 +150,16 @@ merge) and `make eco` (repair on the routed database, which may change
 nothing). `make final` and `make eco` write `build/pcec/final/pcec.def`,
 `pcec.gds` and `pcec.v`, the layout of release 1.2, and the later of the
 two wins. `make eco-function` then applies the functional ECO of release
-1.2.1 (`eco/README.rst`): it patches a copy of the RTL into `build/eco/rtl`
-(`make eco-rtl`), synthesizes it (`make eco-synth`) and copies the changed
-logic into the routed database, writing `build/eco/final`, the released
-layout that `signoff/pcec_eco.toml` judges and the targets below read. On the final layout, `make trunk-report` writes the clock trunk
+1.2.1: it synthesizes the RTL of 1.2.1 (`make eco-rtl`, `make eco-synth`)
+and copies the changed logic into the routed database, writing
+`build/eco/final`. `make layout-check` compares the DEFs of 1.2 and 1.2.1
+with their released checksums. `make eco-function-13` applies the functional
+ECO of release 1.3 in the same way, from `rtl/`, writing `build/eco13/final`,
+and `make keepout` makes the metal change that opens the monitor's keep-out,
+writing `build/keepout/final`, the released layout that
+`signoff/pcec_metal.toml` judges and the targets below read. `make
+check-keepout` holds it to the keep-out on every layer, and `make
+test-keepout-checks` shows that check failing on planted shapes. On the final layout, `make trunk-report` writes the clock trunk
 report (`build/pcec/reports/clock_trunks.rpt`), `make clock-report` checks skew
 and insertion delay, `make test-clock-checks` runs both checks on broken
 copies, `make test-route-checks` does the same for the routed stage checks,
@@ -150,13 +167,21 @@ and `make final-picture` draws the layout. The clock tree, routing
 and ECO are described in `doc/floorplan.rst`.
 `make scan-sim` shifts a pattern through every scan chain of the final
 netlist, `make reset-sim` runs the four-state reset simulation, and
-`make test-sim-checks` shows both failing on broken inputs. `make power-sources`
+`make test-sim-checks` shows both failing on broken inputs. `make
+scan-description` writes the scan description for the chip's test team,
+`make check-scan` checks the scan rules, `make scan-capture` simulates 64
+capture cycles of the final netlist, and `make test-scan-checks` shows them
+failing on planted defects. `make capture-timing` times scan shift and
+capture with the stated `clk`-to-`pclk` pin skew, and `make
+test-capture-timing` shows it failing on a larger one. `make power-sources`
 writes the IR-drop feed points (`signoff/pcec_power.toml`) from the final DEF.
 `make views` writes the hand-off views of the final layout into
-`build/pcec/views/`: the LEF abstract, Liberty timing views at the slow,
-typical and fast corners, stand-alone constraints for each mode and corner,
-SPEF, netlist, GDS and the clock trunk report. `make update-views` also copies
-the abstract and the Liberty views to `views/`, where they are committed, and
+`build/pcec/views/`: the LEF abstract, Liberty timing views of the
+functional and scan shift modes at the slow, typical and fast corners,
+stand-alone constraints for each mode and corner, SPEF of each corner, the
+scan description, netlist, GDS and the clock trunk report, and checks the
+views against flat timing. `make update-views` also copies the abstract and
+the Liberty views to `views/`, where they are committed, and
 sign-off checks that the committed copies equal the ones just built.
 `doc/integration.rst` is the guide for the engineer who places the block.
 `make cell-classes` and `make path-lists` account for the cells that the
@@ -172,11 +197,11 @@ broken inputs.
 `make fir-proof` proves the filter of release 1.2 equal to that of release
 1.1 at its ports (`tests/README.rst`, about 5 minutes).
 
-`make signoff` rebuilds everything from a clean checkout to GDS, with the ECO
-and the functional ECO, runs these scripts, writes the views, runs the
-whole sign-off and then the three power windows and their report (38
-minutes with 8 threads in run `signoff-09`, most of it DRC). It is not part
-of CI.
+`make signoff` rebuilds everything from a clean checkout to GDS, with the ECO,
+the two functional ECOs and the keep-out change, runs these scripts, writes
+the views, runs the whole sign-off, times capture on its parasitics, and
+then runs the three power windows and their report (48 minutes with 8
+threads in run `signoff-10`, 29 of them in DRC). It is not part of CI.
 
 `python3 model/gen_cases.py` regenerates the test vectors in `tests/cases/`.
 
@@ -190,7 +215,8 @@ survive a fresh checkout.
 - `doc/floorplan.rst`: the floorplan, derived from the first synthesis, and the clock tree, routing and ECO.
 - `doc/design_review.rst`: the review findings and the test or run for each.
 - `doc/integration.rst`: how to place the block: pins, supply, clocks, resets, scan, views.
-- `doc/release.rst`: what releases 1.2, 1.1 and 1.0 hold and what stays open.
+- `doc/release.rst`: what releases 1.3, 1.2.1, 1.2, 1.1 and 1.0 hold and what stays open.
+- `eco/README.rst`: the functional ECOs and which RTL each step reads.
 - `model/README.rst`: the reference model and its studies.
 - `tb/README.rst`: the testbench runs.
 - `runs/README.rst`: the table of runs and their records.
@@ -206,42 +232,40 @@ and complex gain seed (F6, S5), the differential mean (F2) and the fixes of
 the closure review (C1 to C5, `doc/design_review.rst`). They fill the same
 outline to 59% placed. Release 1.2 changed the RTL for power only, each
 change naming the line of `runs/power-01.rst` that called for it, and left
-the behaviour at the ports as it was on the locked bench.
+the behaviour at the ports as it was on the locked bench. Releases 1.2.1
+and 1.3 change the function only through the functional ECOs of `eco/`,
+whose patches `rtl/` now holds.
 
 ## Open items
 
 - Four mutants of the draw survive (`tb/README.rst`, *Mutants that no run
-  can catch*): two change no port for any input, and two differ only with
-  `test_mode` 1, which is not a functional mode. Sign-off's proofs leave
-  them undecided, and its patience does not lengthen the proofs (1, 2, 10
-  and 50 tried, `runs/function-05.rst`), so the check passes at 26 of 30,
-  on its bar.
-- The bench leaves out what `tb/README.rst` lists under *Not checked*. Two
-  of those cases touch the specification: an UPDATE of `K` between START and
-  the acquisition request, which the APB cannot aim at, and a walk scan that
-  `WALK_ENABLE` cuts while the echo moves, whose decision the specification
-  does not define.
-- The twelve bench runs took 28.9 s of CPU in `function-05`, on a lightly
-  loaded machine, against 34.3 s in `signoff-08`. About 4.7 s of them goes to
-  the form of the clock gate model that sign-off writes from the Liberty,
-  against a plain latch of the same function.
+  can catch*, `runs/function-06.rst`): 0 and 5, which no input reaches; 16,
+  whose difference the longer `STATUS[3]` window of release 1.3 hides; and
+  23, which with the scan chaining of 1.3 changes no decision (reasoned from
+  the RTL, not proved). The check passes at 26 of 30, on its bar.
+- The bench leaves out what `tb/README.rst` lists under *Not checked*.
+- The `clk`-to-`pclk` pin skew that capture tolerates is 0.11 ns at the
+  slow corner and 0.05 ns at the fast one, far below the tree's 0.6 ns, and
+  a reset released in test mode is not timed (`doc/design_review.rst`, M8
+  and M9). Capturing one domain a cycle avoids the first, by reasoning, not
+  by a timing run.
+- The ECO stages judge slew on the layout tool's extraction, which reads
+  about 10% less than sign-off's at the slow corner. The worst pin is at
+  0.592 ns of the 0.6 ns limit, in the new logic of the functional ECO.
+- The equivalence check of release 1.3 compares the final netlist with the
+  netlist of 1.2.1 with the new cones in it, because against a whole
+  synthesis of `rtl/` it left 26 multiplier registers undecided; the rtl
+  check compares with `rtl/` and rests 938 of 21,235 points on random
+  cycles (`runs/eco-02.rst`).
+- The timing views give `rx_valid` 32 ps less hold at the slow corner than
+  flat timing does (`doc/integration.rst`, *Views against flat timing*).
 - The filter proof (`make fir-proof`, `runs/equivalence-02.rst`) assumes
   `scan_en` 0, strobes low in reset, samples at least 8 cycles apart and a
   walk move only with its walk point, and it takes about 5 minutes, so CI
-  does not run it. The rtl check still rests 937 of its 21,235 compare
-  points on random cycles, 336 of them the ring slots.
-- The replica input needs 0.595 ns of setup in the slow view (0.434 ns in
-  1.1), and the delay request's clock to output is 0.38 ns inside its 3.9 ns
-  budget (3.522 ns in the slow view at the smallest load). The insertion delay of `clk` is 2.20 ns (1.95 ns in 1.1), and the
-  chip's tree must follow it (`doc/integration.rst`).
+  does not run it.
 - Power comes from activity without cell delays, so glitch power is left
   out, and from sign-off's SRAM model, which multiplies the probabilities of
-  an SRAM's pins (`runs/power-01.rst`).
-- Capture-mode scan patterns and ATPG are not written. Scan is checked by
-  shifting every chain (`make scan-sim`).
-- The Liberty views cover the functional mode only, and the scan shift mode
-  is timed by sign-off but not simulated with delays.
-- The keep-out is free of cells and of Metal1 to Metal3, but the block's
-  Metal4, Metal5 and TopMetal1 cover it, so a connection to the monitor from
-  above needs an opening agreed with the chip (`doc/integration.rst`,
-  *Keep-out*).
+  an SRAM's pins (`runs/power-01.rst`). The power windows keep their times
+  from release 1.2 while the workload's events now come 138 ns later.
+- ATPG, the pattern set and fault coverage stay with the chip's test team;
+  the chains and one capture cycle of 64 random patterns are simulated.
