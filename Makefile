@@ -687,7 +687,8 @@ SCAN_ENV = $(SIM_ENV) SCAN_LIBERTY=$(SCAN_LIBERTY) SIM_RUN="$(call SIM_RUN,scan_
 scan-description: $(FINAL_NETLIST)
 	@mkdir -p $(REPORTS)
 	python3 flow/scan_description.py $(FINAL_NETLIST) --liberty $(SCAN_LIBERTY) --out $(SCAN_DESCRIPTION) \
-	  --source "the netlist of the layout of commit $(LAYOUT_COMMIT)"
+	  --source "the netlist of the layout of commit $(LAYOUT_COMMIT)" \
+	  --skew slow=$(CAPTURE_SKEW_slow) fast=$(CAPTURE_SKEW_fast)
 
 check-scan: $(FINAL_NETLIST)
 	python3 flow/check_scan.py $(FINAL_NETLIST) --liberty $(SCAN_LIBERTY)

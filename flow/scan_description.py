@@ -11,6 +11,8 @@ parser.add_argument("netlist")
 parser.add_argument("--liberty", nargs="+", required=True)
 parser.add_argument("--source", help="what the first line names as the netlist's origin")
 parser.add_argument("--out", required=True)
+parser.add_argument("--skew", nargs="+", default=[], metavar="CORNER=NS",
+                    help="the clk-to-pclk pin skew that shift and capture tolerate at each corner")
 arguments = parser.parse_args()
 
 print(f"Scan description of {arguments.netlist}")
@@ -53,6 +55,13 @@ lines = [
     "# mode     test_mode  scan_en  rst_n  presetn  clk and pclk",
     "shift      1          1        1      1        one tester clock on both, scan data on its rising edge",
     "capture    1          0        1      1        one rising edge on both from the same tester clock",
+    "",
+    "[skew]",
+    "# The largest skew between the clk and pclk pins, in either order, that shift",
+    "# and capture tolerate, from make capture-timing on sign-off's parasitics.",
+    "# The paths between the two domains are single-cycle paths in capture.",
+    "# corner  ns",
+    *[f"{corner:<9} {value}" for corner, _, value in (item.partition("=") for item in arguments.skew)],
     "",
     "[chains]",
     "# chain  scan_in     scan_out     length  inverted  segments",
