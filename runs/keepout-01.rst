@@ -7,7 +7,8 @@ release 1.3 it is free of every layer of the block, so that the chip can reach
 the monitor from TopMetal2 (``doc/plan.rst``, *Floorplan*). ``make keepout``
 (``flow/keepout.tcl``) makes the change on the routed database of the
 functional ECO of release 1.3 (``runs/eco-02.rst``), and
-``build/keepout/keepout_nets.rpt`` keeps the lists below in full.
+``build/keepout/keepout_nets.rpt`` keeps the lists below in full, and
+``runs/keepout-01-nets.rst`` holds a copy of them.
 
 Nets that crossed the keep-out
 ------------------------------
@@ -73,8 +74,7 @@ threads.
 Results against release 1.2.1
 ------------------------------
 
-From the trial sign-off run on this layout (groups frozen, timing,
-electrical, layout, equiv and rtl; DRC in a run of its own) and from the own
+From the whole sign-off run ``signoff-10`` on this layout and from the own
 reports:
 
 ===============================  ====================  ====================
@@ -83,7 +83,7 @@ figure                           1.2.1 (signoff-09)    1.3 keep-out change
 setup slack                      +0.485 ns             +0.485 ns
 hold slack, functional, fast     +0.071 ns             +0.071 ns
 hold slack, shift, fast          +0.071 ns             +0.056 ns
-worst transition                 0.587 ns              0.589 ns
+worst transition                 0.587 ns              0.592 ns
 ``clk`` skew, insertion          0.404, 2.198 ns       0.404, 2.217 ns
 IR drop                          0.030% (0.361 mV)     0.030% (0.361 mV)
 DRC, antenna                     0, 0                  0, 0
@@ -95,9 +95,11 @@ The shift-mode hold slack fell by 15 ps, on
 ``u_apb_regs.config_hold[4]`` to ``u_apb_regs.u_cdc.active_config[4]``, a
 crossing that shift times as a path. ``clknet_0_clk`` now runs 46 um round
 the keep-out, which delays the ``clk`` tree against ``pclk``. No slack fell by
-more than 20 ps. The net ``_001357_``, not buffered at 0.523 ns in the stage's
-extraction, reads 0.589 ns in sign-off's, whose slow corner takes 1.12 times
-the capacitance. It passes, with 11 ps to spare.
+more than 20 ps. The worst transition, 0.592 ns, is on a pin of the
+functional ECO's new logic (``eco13_cell_383/C``). Among the crossing nets,
+``_001357_``, not buffered at 0.523 ns in the stage's extraction, read
+0.589 ns in sign-off's trial run, whose slow corner takes 1.12 times the
+capacitance.
 
 What the checks hold
 --------------------
