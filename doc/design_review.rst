@@ -334,7 +334,7 @@ are the reader's.
        driver resized or a buffer outside the keep-out, listed in the
        ``[frozen]`` table.
      - Run ``keepout-01`` (the list, with the transitions before and after)
-       and sign-off's electrical and frozen checks in ``signoff-10``.
+       and sign-off's electrical and frozen checks in ``signoff-11``.
    * - M2
      - high
      - Folding a fix into ``rtl/`` breaks the rebuild of the layout that the
@@ -353,7 +353,7 @@ are the reader's.
      - Capture-mode constraints, and the largest tolerated skew between the
        two clock pins stated at each corner in the scan description and the
        integration notes.
-     - ``make capture-timing`` (runs ``capture-01`` and ``signoff-10``): on
+     - ``make capture-timing`` (runs ``capture-01`` and ``signoff-11``): on
        sign-off's parasitics of release 1.3, 0.11 ns at the slow corner and
        0.05 ns at the fast one, and both modes met with it applied at each
        pin.
@@ -374,7 +374,7 @@ are the reader's.
        RTL each flow step and check reads: the base flow and its equivalence
        proof the reversed copy, the ECO of 1.2.1 its own copy, and the
        release's sign-off ``rtl/`` itself.
-     - The equiv and rtl checks of ``signoff-10`` on ``rtl/``; ``make
+     - The equiv and rtl checks of ``signoff-11`` on ``rtl/``; ``make
        equivalence`` in CI on the reversed copy.
    * - M6
      - medium
@@ -385,7 +385,7 @@ are the reader's.
        wires. A cell that has to move fill, and the fill it moves, are listed
        with their reason. A clock net that would break its limit stops the
        change.
-     - Run ``keepout-01``; sign-off's electrical check in ``signoff-10``.
+     - Run ``keepout-01``; sign-off's electrical check in ``signoff-11``.
    * - M7
      - medium
      - Shapes ending exactly at the keep-out's edge leave the chip no
@@ -401,7 +401,7 @@ are the reader's.
      - The figure is stated, with the option of capturing one domain per
        pulse. Widening it would need hold delay on about 330 crossings, which
        this release does not add.
-     - Run ``signoff-10`` (0.11 and 0.05 ns); stays open
+     - Run ``signoff-11`` (0.11 and 0.05 ns); stays open
        (``doc/release.rst``).
    * - M9
      - low

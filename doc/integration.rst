@@ -12,7 +12,7 @@ release 1.2, changed by the functional ECOs of releases 1.2.1 and 1.3 and by
 the metal change that opens the monitor's keep-out (``eco/README.rst``,
 ``doc/floorplan.rst``). The netlist implements the RTL in ``rtl/``. The
 figures below come from run ``views-06``, which wrote the views from that
-layout (layout commit ``580bbc1``), and from sign-off run ``signoff-10``,
+layout (layout commit ``32b46e6``), and from sign-off run ``signoff-11``,
 unless another run is named. Earlier releases' figures are in their run
 records (``doc/release.rst``).
 
@@ -449,7 +449,7 @@ state loaded directly into each flop, without the chains. In 8 of the 64
 patterns ``rst_n`` or ``presetn`` is asserted during the capture cycle. The
 SRAMs are black boxes in this test: their read data comes from the patterns,
 and what is written into them is not observed. On the netlist of release
-1.3 all 408,832 bits matched, in about a minute (run ``signoff-10``).
+1.3 all 408,832 bits matched, in about a minute (run ``signoff-11``).
 
 This covers the chains, the scan enables, the clock gates and reset bypasses
 in test mode, and the capture cycle itself. ATPG, the pattern set, fault
@@ -479,7 +479,7 @@ every crossing. The static IR-drop limit of 3% (36 mV) is shared between the
 levels, and the block takes 1 mV of it, as derived in ``doc/floorplan.rst``.
 The rest, 35 mV, belongs to the chip's grid. Sign-off's IR-drop analysis
 feeds the block at those crossings, on every strap and strap piece. In run
-``signoff-10`` the block dropped 0.361 mV (0.030%), at a power of 16.13 mW on
+``signoff-11`` the block dropped 0.361 mV (0.030%), at a power of 16.13 mW on
 the sustained workload (functional mode, typical corner).
 
 Power by mode
@@ -612,3 +612,8 @@ What is not covered
 - A flat timing run of your chip with the block's netlist and SPEF. The
   views are checked against flat timing of a port wrapper only.
 - The IR drop of a strap piece with fewer feeds than the table gives.
+- Density. The block has no metal or Activ fill, and the kit's density
+  rules fail on it alone (global minimum densities and 800 um windows on
+  Metal1 to Metal5, 65 markers in release 1.2.1 and in 1.3 alike,
+  ``runs/keepout-01.rst``). Your fill must bring the block's area, and the
+  keep-out once the monitor is in, to the kit's densities.

@@ -3,7 +3,94 @@ Releases
 
 ``pcec`` is delivered as a hard macro that the chip team places. Each release
 below names the commit from which ``make signoff`` rebuilds it, the whole
-sign-off run that judged it, and what it leaves open.
+sign-off run that judged it, and what it leaves open. Releases 1.0 to 1.2.1
+rebuild from their own commits (``9f5e4d1``, ``6bd33eb``, ``5e7d635`` and
+``bf8b084``).
+
+Release 1.3
+-----------
+
+Release 1.3 makes the process and aging monitor reachable from above, makes
+``rtl/`` the RTL of the released netlist, and adds the views that the chip
+needs to integrate and test the block. Its layout is that of release 1.2.1
+with a second functional ECO and a metal change:
+
+- The functional ECO mends three defects that new cases found
+  (``runs/eco-02.rst``): reads of the ``clk``-domain registers after
+  ``presetn`` returned 0 without ``pslverr``, a transfer begun while the APB
+  side was in reset was never answered, and a walk scan that
+  ``WALK_ENABLE`` cut decided from a mix of two scans.
+- The metal change clears the monitor's keep-out of every layer of the
+  block (``runs/keepout-01.rst``). 202 nets were routed again around it,
+  14 of them got a buffer, and the four TopMetal1 straps over it were cut
+  into eight supply pins.
+
+``rtl/`` holds the RTL of the release. The layout of release 1.2, which the
+ECOs start from, is built from it with the patches of ``eco/`` reversed, and
+``make layout-check`` shows that the 1.2 and 1.2.1 DEFs come out byte for
+byte as released. ``make signoff`` rebuilds release 1.3 from commit
+``2ab1625`` and judges it with ``signoff/pcec_metal.toml``.
+
+Verdict
+~~~~~~~
+
+Release 1.3 is signed off. ``make signoff`` from a clean clone of commit
+``2ab1625`` ended in SIGNOFF PASS with an empty pending list
+(``runs/signoff-11.rst``; ``signoff-10`` on ``f9cb692``, before the scan
+description gained its skew figures, gave the same), and ``signoff run signoff/pcec_metal.toml
+--release`` on the same build passed at the release bars
+(``runs/release-05.rst``). ``signoff lock`` passes in the project's folder,
+and CI passed its 7 steps in 9 minutes.
+
+=====================  =============  =============  =============
+figure                 1.2.1          1.3            target
+=====================  =============  =============  =============
+setup slack            +0.485 ns      +0.485 ns      0
+hold slack             +0.071 ns      +0.056 ns      +0.05 ns
+worst transition       0.587 ns       0.589 ns       0.6 ns
+IR drop                0.030%         0.030%         3%
+mutants, all           26 of 30       26 of 30       26 of 30
+tracking power         14.650 mW      14.662 mW      15.15 mW
+=====================  =============  =============  =============
+
+What 1.3 changes
+~~~~~~~~~~~~~~~~
+
+- The specification says what each register reads in each ``pclk`` cycle
+  after ``presetn``, holds a transfer begun in reset until it completes,
+  states what ``test_mode`` does to the resets and clock gates, and defines
+  the walk scan that ``WALK_ENABLE`` cuts.
+- The bench adds the cases that 1.2.1 left unchecked, in its twelve runs
+  (``runs/function-06.rst``). The new reset cases in test mode catch
+  mutant 10.
+- The keep-out is free of every layer, the abstract leaves it open, and
+  ``make check-keepout`` holds the DEF, the GDS and the abstract to that.
+- ``make views`` adds timing views of the scan shift mode, parasitics and
+  views at sign-off's extraction of each corner, and a check of the views
+  against flat timing (``views-06``).
+- ``make scan-description``, ``make check-scan`` and ``make scan-capture``
+  describe the chains for the chip's test team, check the scan rules and
+  simulate a capture cycle of 64 patterns. ``make capture-timing`` states
+  the ``clk``-to-``pclk`` pin skew that shift and capture tolerate: 0.11 ns
+  at the slow corner and 0.05 ns at the fast one.
+- The change got a design review of its own (``doc/design_review.rst``,
+  M1 to M11).
+
+What stays open in 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Four mutants survive: 0 and 5, which no input reaches, 16, which the
+  specification's reset window no longer shows, and 23, which changes no
+  decision (``runs/function-06.rst``).
+- The ``clk``-to-``pclk`` pin skew that capture tolerates is small (M8),
+  and a reset released in test mode is not timed (M9).
+- The cases that ``tb/README.rst`` lists under *Not checked*.
+- ATPG and fault coverage, which stay with the chip's test team.
+- Density: the block has no fill, and the kit's density rules, which
+  sign-off's configuration leaves out, give 65 markers in 1.2.1 and 1.3
+  alike (``runs/keepout-01.rst``).
+- The items of 1.2.1, 1.2, 1.1 and 1.0 below that this release does not
+  close.
 
 Release 1.2.1
 -------------

@@ -49,6 +49,7 @@ eco-02          580bbc1     functional ECO  +0.485     0          +18.4  +0.071 
 keepout-01      580bbc1     metal change    +0.485     0          +18.5  +0.056    0      0             202 nets round the keep-out, 14 buffers
 views-06        580bbc1     views           --         --         --     --        --     --            shift views, flat within 38 ps
 signoff-10      f9cb692     whole sign-off  +0.485     0          +18.5  +0.056    0      0             SIGNOFF PASS, release 1.3
+signoff-11      2ab1625     whole sign-off  +0.485     0          +18.5  +0.056    0      0             SIGNOFF PASS, release 1.3, final commit
 ==============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
 
 Runs power-01 and power-02 are the sign-off power check in three windows of
@@ -116,3 +117,4 @@ Records
 - ``keepout-01.rst``: the nets that crossed the keep-out, and the metal change that opens it.
 - ``views-06.rst``: the hand-off views of the release 1.3 layout.
 - ``signoff-10.rst``: release 1.3 signs off from a clean clone.
+- ``signoff-11.rst``: release 1.3 signs off at its final commit.

@@ -87,6 +87,7 @@ worst transition                 0.587 ns              0.592 ns
 ``clk`` skew, insertion          0.404, 2.198 ns       0.404, 2.217 ns
 IR drop                          0.030% (0.361 mV)     0.030% (0.361 mV)
 DRC, antenna                     0, 0                  0, 0
+density rules (not signed off)   65 markers            65 markers, same rules
 clock trunk nets off the rule    0 of 502              0 of 502
 utilization                      59.74%                59.77%
 ===============================  ====================  ====================
@@ -100,6 +101,21 @@ functional ECO's new logic (``eco13_cell_383/C``). Among the crossing nets,
 ``_001357_``, not buffered at 0.523 ns in the stage's extraction, read
 0.589 ns in sign-off's trial run, whose slow corner takes 1.12 times the
 capacitance.
+
+Density
+-------
+
+Sign-off's configuration does not run the kit's density rules, because the
+block carries no metal or Activ fill and leaves fill to the chip. To compare
+the two releases, the DRC group alone ran with ``[decks] density = true``
+added to a copy of each release's configuration, on the GDS of release 1.2.1
+(from ``signoff-09``) and of release 1.3 (from ``signoff-10``). Both gave
+the same 65 markers, all of them density rules: the global minimum density
+of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 (one marker each, 8 in
+all) and the minimum coverage with filler in 800 x 800 um windows of Metal1
+(1), Metal2 (15), Metal3 (13), Metal4 (13) and Metal5 (15). The opened
+keep-out added none. Every other rule of the deck, antennas included, gave
+no marker in either.
 
 What the checks hold
 --------------------

@@ -14,7 +14,7 @@ at 116 MHz (`clk`) with an APB register file at 50 MHz (`pclk`).
 ![Routed layout](doc/pcec_routed.png)
 
 The picture shows the routed layout of release 1.3 (`make final-picture`
-at commit `f9cb692`, layout commit `580bbc1`): the layout of release 1.2 with
+at commit `2ab1625`, layout commit `32b46e6`): the layout of release 1.2 with
 the functional ECOs of 1.2.1 and 1.3 and the metal change that clears the
 process monitor's keep-out of every layer (the empty square left of centre),
 the eight SRAMs in four rows around it, the lanes in the channels between
@@ -22,7 +22,7 @@ them, the canceller and the seed unit in the eastern third, and the pins
 spread along their edges.
 
 **Status: release 1.3, signed off (SIGNOFF PASS).** The whole sign-off run
-`signoff-10`, `make signoff` from a clean clone of commit `f9cb692`, passed
+`signoff-11`, `make signoff` from a clean clone of commit `2ab1625`, passed
 32 checks with an empty pending list, DRC, LVS, the frozen layout and the
 four planted faults among them, and the three power windows' goals. The
 release run on the same build, `release-05`, passes at the release bars,
@@ -41,42 +41,42 @@ description with the test-mode clock skew that capture tolerates
 
 ## Targets and results
 
-Figures are sign-off's own, from the whole run `signoff-10`, `make signoff`
-from a clean clone of commit `f9cb692` (layout commit `580bbc1`), unless the
+Figures are sign-off's own, from the whole run `signoff-11`, `make signoff`
+from a clean clone of commit `2ab1625` (layout commit `32b46e6`), unless the
 row names another run. Release 1.2.1's figures (`signoff-09`) are given in
 parentheses where they changed.
 
 | target | limit | measured (1.2.1 in parentheses) | run |
 |---|---|---|---|
-| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | setup slack +0.485 ns | `signoff-10` |
-| APB clock | 20 ns | met in the same run | `signoff-10` |
-| scan shift | 40 ns | setup slack +18.46 ns (+18.43) | `signoff-10` |
-| hold (slow and fast) | 0.05 ns uncertainty | +0.056 ns worst, scan shift at the fast corner (+0.071) | `signoff-10` |
-| max transition | 0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical) | 0.592 ns worst (0.587); electrical and clocks checks pass | `signoff-10` |
-| skew, insertion delay | 0.6 ns, 2.7 ns | `clk` 0.404 ns and 2.217 ns (2.198), `pclk` 0.129 ns and 2.104 ns (`make clock-report`, slow corner); sign-off 0.225 ns and 2.01 ns | `signoff-10` |
-| keep-out | free of cells and of every layer of the block | DEF, GDS and abstract clear (`make check-keepout`, `make views`); 202 nets routed round it, 14 buffers; straps cut into 8 supply pins | `signoff-10`, `keepout-01` |
-| test-mode clock skew | stated at each corner | capture tolerates 0.11 ns at the slow corner and 0.05 ns at the fast one between the `clk` and `pclk` pins (`make capture-timing`) | `signoff-10` |
+| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | setup slack +0.485 ns | `signoff-11` |
+| APB clock | 20 ns | met in the same run | `signoff-11` |
+| scan shift | 40 ns | setup slack +18.46 ns (+18.43) | `signoff-11` |
+| hold (slow and fast) | 0.05 ns uncertainty | +0.056 ns worst, scan shift at the fast corner (+0.071) | `signoff-11` |
+| max transition | 0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical) | 0.592 ns worst (0.587); electrical and clocks checks pass | `signoff-11` |
+| skew, insertion delay | 0.6 ns, 2.7 ns | `clk` 0.404 ns and 2.217 ns (2.198), `pclk` 0.129 ns and 2.104 ns (`make clock-report`, slow corner); sign-off 0.225 ns and 2.01 ns | `signoff-11` |
+| keep-out | free of cells and of every layer of the block | DEF, GDS and abstract clear (`make check-keepout`, `make views`); 202 nets routed round it, 14 buffers; straps cut into 8 supply pins | `signoff-11`, `keepout-01` |
+| test-mode clock skew | stated at each corner | capture tolerates 0.11 ns at the slow corner and 0.05 ns at the fast one between the `clk` and `pclk` pins (`make capture-timing`) | `signoff-11` |
 | views against flat timing | differences explained by cause above 20 ps | within 38 ps at every interface; `rx_valid` and the slow outputs explained | `views-06` |
-| clock trunks | Metal4 and Metal5, double width and spacing | 502 trunk nets, none off the rule (`make trunk-report`) | `signoff-10` |
-| routing | no overflow, no DRC or antenna violation | routing and antenna checks pass | `signoff-10` |
-| static IR drop | 3% per rail | 0.030% (0.361 mV), every strap piece fed at four 200 um crossings | `signoff-10` |
-| DRC, LVS | clean | DRC 0 violations (kit deck with extra rules); LVS passes | `signoff-10` |
-| power, tracking | at most 75% of 20.20 mW (15.15 mW), typical corner | 14.662 mW (14.650), goal of `signoff/windows/tracking.toml` passes | `signoff-10` |
-| power, whole workload and acquisition | at most 21.7 mW and 28.05 mW | 16.128 mW (16.077) and 21.547 mW (21.455) | `signoff-10` |
-| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles, also on both netlists | `signoff-10` |
-| throughput | 8 cycles per output | 8.00 | bench `workload`, `signoff-10` |
-| handover | 64 cycles | 51 worst | `signoff-10` |
-| LMS update | error of `n` updates the taps of `n + 2` | every cancelled sample bit-exact against the bench's model | `signoff-10` |
+| clock trunks | Metal4 and Metal5, double width and spacing | 502 trunk nets, none off the rule (`make trunk-report`) | `signoff-11` |
+| routing | no overflow, no DRC or antenna violation | routing and antenna checks pass | `signoff-11` |
+| static IR drop | 3% per rail | 0.030% (0.361 mV), every strap piece fed at four 200 um crossings | `signoff-11` |
+| DRC, LVS | clean | DRC 0 violations (kit deck with extra rules); LVS passes | `signoff-11` |
+| power, tracking | at most 75% of 20.20 mW (15.15 mW), typical corner | 14.662 mW (14.650), goal of `signoff/windows/tracking.toml` passes | `signoff-11` |
+| power, whole workload and acquisition | at most 21.7 mW and 28.05 mW | 16.128 mW (16.077) and 21.547 mW (21.455) | `signoff-11` |
+| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles, also on both netlists | `signoff-11` |
+| throughput | 8 cycles per output | 8.00 | bench `workload`, `signoff-11` |
+| handover | 64 cycles | 51 worst | `signoff-11` |
+| LMS update | error of `n` updates the taps of `n + 2` | every cancelled sample bit-exact against the bench's model | `signoff-11` |
 | cancellation | 25 dB within 1,500 samples, over an offset of +/-72.5 kHz (`doc/plan.rst`, *Performance*) | worst of 72 model acquisitions 27.7 dB, 1,088 samples, frequency seed within 2.36 kHz | `model/study_seed.py` |
-| cells | about 57,000 planned at 12 taps (`doc/plan.rst`, *Budgets*; ceiling 64,000) | 58,739 synthesized from `rtl/`; the ECO of 1.3 removed 425 cells and added 450, with 28 buffers, and the keep-out change added 14 buffers | `signoff-10`, `eco-02` |
-| utilization | 52% at the floorplan, outline frozen | 59.8% placed | `signoff-10` |
-| frozen layout | the ECOs and the metal change keep the 1.2 layout | ports, pins, pin order, outline, clock tree and placement unchanged but for the cells listed; the metal change also keeps every cell and fill in place (`base_layers`) | `signoff-10` |
-| RTL of record | `rtl/` is the released RTL | the 1.2 and 1.2.1 DEFs rebuild byte for byte from it (`make layout-check`); a patch that no longer reverses stops the build (`tests/reverse_patches_test.sh`) | `signoff-10`, CI |
-| keep-out at placement, pin sides and pitch, macro orientation, chains | as planned | all pass (`make check-floorplan`); four chains of 1,597 flops shift bit for bit (`make scan-sim`); scan rules pass (`make check-scan`); 64 capture patterns match (`make scan-capture`) | `signoff-10` |
-| no unknown output after reset | four-state | none on the final netlist and on `rtl/` (`make reset-sim`) | `signoff-10` |
-| equivalence | equal | placed netlist proved equal to the reversed RTL; final netlist passes sign-off's equiv and rtl checks | `signoff-10` |
-| coverage, mutants, faults | 90% lines and branches; 26 of 30 and 14 of 20 mutants; every planted fault caught | 98.5% and 98.4%; 26 of 30 and 20 of 20 caught; 4 of 4 planted faults caught | `signoff-10` |
-| bench time | 40 s for the twelve runs | 32.0 s (33.1) | `signoff-10` |
+| cells | about 57,000 planned at 12 taps (`doc/plan.rst`, *Budgets*; ceiling 64,000) | 58,739 synthesized from `rtl/`; the ECO of 1.3 removed 425 cells and added 450, with 28 buffers, and the keep-out change added 14 buffers | `signoff-11`, `eco-02` |
+| utilization | 52% at the floorplan, outline frozen | 59.8% placed | `signoff-11` |
+| frozen layout | the ECOs and the metal change keep the 1.2 layout | ports, pins, pin order, outline, clock tree and placement unchanged but for the cells listed; the metal change also keeps every cell and fill in place (`base_layers`) | `signoff-11` |
+| RTL of record | `rtl/` is the released RTL | the 1.2 and 1.2.1 DEFs rebuild byte for byte from it (`make layout-check`); a patch that no longer reverses stops the build (`tests/reverse_patches_test.sh`) | `signoff-11`, CI |
+| keep-out at placement, pin sides and pitch, macro orientation, chains | as planned | all pass (`make check-floorplan`); four chains of 1,597 flops shift bit for bit (`make scan-sim`); scan rules pass (`make check-scan`); 64 capture patterns match (`make scan-capture`) | `signoff-11` |
+| no unknown output after reset | four-state | none on the final netlist and on `rtl/` (`make reset-sim`) | `signoff-11` |
+| equivalence | equal | placed netlist proved equal to the reversed RTL; final netlist passes sign-off's equiv and rtl checks | `signoff-11` |
+| coverage, mutants, faults | 90% lines and branches; 26 of 30 and 14 of 20 mutants; every planted fault caught | 98.5% and 98.4%; 26 of 30 and 20 of 20 caught; 4 of 4 planted faults caught | `signoff-11` |
+| bench time | 40 s for the twelve runs | 27.8 s (33.1) | `signoff-11` |
 
 ## Power
 
@@ -88,7 +88,7 @@ the report by unit, class and clock gate (`flow/power_report.py`). Figures
 are in mW, release 1.1 (`power-01`) to release 1.2 (`signoff-08`). The
 functional ECO of release 1.2.1 moves no total by more than 0.01 mW
 (`signoff-09`: 16.077, 21.455 and 14.650 mW). Release 1.3 gives 16.128,
-21.547 and 14.662 mW (`signoff-10`), in the same windows, while its events
+21.547 and 14.662 mW (`signoff-11`), in the same windows, while its events
 come 138 ns later (`runs/signoff-10.rst`).
 
 | row | whole | acquisition | tracking |
@@ -200,8 +200,8 @@ broken inputs.
 `make signoff` rebuilds everything from a clean checkout to GDS, with the ECO,
 the two functional ECOs and the keep-out change, runs these scripts, writes
 the views, runs the whole sign-off, times capture on its parasitics, and
-then runs the three power windows and their report (48 minutes with 8
-threads in run `signoff-10`, 29 of them in DRC). It is not part of CI.
+then runs the three power windows and their report (45 minutes with 8
+threads in run `signoff-11`, 29 of them in DRC). It is not part of CI.
 
 `python3 model/gen_cases.py` regenerates the test vectors in `tests/cases/`.
 
@@ -267,5 +267,9 @@ whose patches `rtl/` now holds.
   out, and from sign-off's SRAM model, which multiplies the probabilities of
   an SRAM's pins (`runs/power-01.rst`). The power windows keep their times
   from release 1.2 while the workload's events now come 138 ns later.
+- The block has no metal or Activ fill, so the kit's density rules, which
+  the sign-off configuration leaves out, fail on it alone: 65 markers, the
+  same in 1.2.1 and 1.3 (`runs/keepout-01.rst`). The chip's fill must cover
+  them.
 - ATPG, the pattern set and fault coverage stay with the chip's test team;
   the chains and one capture cycle of 64 random patterns are simulated.
