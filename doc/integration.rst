@@ -487,26 +487,29 @@ Power by mode
 
 The block's power at the typical corner (1.2 V, 25 C) comes from sign-off's
 power check on the final layout, with the activity of the bench's
-``workload`` run (``runs/power-02.rst``, run ``signoff-08``):
+``workload`` run, in the windows of release 1.2 (``runs/power-02.rst``),
+from run ``signoff-11``. The run's events now come 138 ns later than these
+windows (``runs/signoff-10.rst``):
 
 ================  ========  ===================================================
 mode              mW        activity assumed
 ================  ========  ===================================================
-acquisition       21.45     from START to the handover (3,493 to 306,075 ns of
+acquisition       21.55     from START to the handover (3,493 to 306,075 ns of
                             the run): the coarse and fine correlations, the
                             decision and the seed, with the received samples
                             at full rate, one every 8 ``clk`` cycles
-tracking          14.65     from the first cancelled sample to the last
+tracking          14.66     from the first cancelled sample to the last
                             received one (306,144 to 581,769 ns): 4,000
                             samples cancelled at full rate, with the LMS
                             update, frequency tracking and the tap walk
-whole workload    16.07     the whole run (585,156 ns), both modes and the
+whole workload    16.13     the whole run (585,294 ns), both modes and the
                             register accesses on APB at 50 MHz
 ================  ========  ===================================================
 
 Tracking is the mode that a hub terminal stays in, and there only the LMS
-filter works: it draws 9.49 mW, the clock tree 2.04 mW and the repair
-buffers on its multiplier paths 2.33 mW. The correlator, the feature
+filter works: it draws 9.49 mW, the clock tree 2.05 mW and the repair
+buffers on its multiplier paths 2.34 mW (``make power-report`` in
+``signoff-11``). The correlator, the feature
 extractors and the seed unit draw under 0.03 mW together. The figures
 leave out glitch power, because the activity comes from a simulation
 without cell delays, and no other sample rate was run.
