@@ -78,3 +78,7 @@ skew within the stated figures.
 Not checked: ``scan_en`` switching between shift and capture, a capture cycle
 with a reset pulse, at-speed capture, and a capture simulation of the
 netlist.
+
+On the layout of release 1.3 the ``clk`` root runs round the opened keep-out,
+and the stated figures became 0.11 ns at the slow corner and 0.05 ns at the
+fast one, on sign-off's parasitics of that layout (``runs/signoff-10.rst``).
