@@ -40,7 +40,7 @@ Release 1.3 is signed off. ``make signoff`` from a clean clone of commit
 description gained its skew figures, gave the same), and ``signoff run signoff/pcec_metal.toml
 --release`` on the same build passed at the release bars
 (``runs/release-05.rst``). ``signoff lock`` passes in the project's folder,
-and CI passed its 7 steps in 9 minutes.
+and CI passed its 7 steps in 11 minutes.
 
 =====================  =============  =============  =============
 figure                 1.2.1          1.3            target

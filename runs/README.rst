@@ -50,6 +50,7 @@ keepout-01      580bbc1     metal change    +0.485     0          +18.5  +0.056 
 views-06        580bbc1     views           --         --         --     --        --     --            shift views, flat within 38 ps
 signoff-10      f9cb692     whole sign-off  +0.485     0          +18.5  +0.056    0      0             SIGNOFF PASS, release 1.3
 signoff-11      2ab1625     whole sign-off  +0.485     0          +18.5  +0.056    0      0             SIGNOFF PASS, release 1.3, final commit
+release-05      2ab1625     release         +0.485     0          +18.5  +0.056    0      0             SIGNOFF PASS at the release bars
 ==============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
 
 Runs power-01 and power-02 are the sign-off power check in three windows of
@@ -118,3 +119,4 @@ Records
 - ``views-06.rst``: the hand-off views of the release 1.3 layout.
 - ``signoff-10.rst``: release 1.3 signs off from a clean clone.
 - ``signoff-11.rst``: release 1.3 signs off at its final commit.
+- ``release-05.rst``: the release run of 1.3.
