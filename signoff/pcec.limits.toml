@@ -28,40 +28,40 @@ uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.port]]
 name = ["rx_*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_ns = [0.0, 3.9]
 
 [[timing.port]]
 name = ["rep_*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_ns = [0.0, 4.3]
 output_ns = [0.0, 3.9]
 
 [[timing.port]]
 name = ["dly_*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 output_ns = [0.0, 3.9]
 
 [[timing.port]]
 name = ["can_*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 output_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = ["psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready", "pslverr", "irq"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
