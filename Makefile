@@ -325,7 +325,7 @@ eco-function-13: $(R13_RESULTS)/6_final.gds
 # The layouts of releases 1.2 and 1.2.1, which the functional ECOs start from,
 # must come out of the flow byte for byte as released
 .PHONY: layout-check
-layout-check: $(FIX_RESULTS)/6_final.gds
+layout-check: $(FIX_RESULTS)/6_final.gds $(KEEPOUT_RESULTS)/6_final.gds
 	sha256sum -c eco/layouts.sha256
 
 # Keep-out metal change of release 1.3 on a routed database (KEEPOUT_SOURCE,
@@ -362,11 +362,66 @@ $(KEEPOUT_RESULTS)/6_final.gds: $(KEEPOUT_DIR)/hash/keepout.sha
 
 keepout: $(KEEPOUT_RESULTS)/6_final.gds
 
-# The released layout, which the targets below read: that of the keep-out
-# change
-RELEASE_GDS = $(KEEPOUT_RESULTS)/6_final.gds
-RELEASE_DIR = $(KEEPOUT_FINAL_DIR)
-RELEASE_DATABASE = $(KEEPOUT_RESULTS)/6_final.odb
+# Hold ECO of release 1.4 on the routed database of release 1.3 (HOLD_SOURCE,
+# the layout of the keep-out change unless given). Delay cells go in front of
+# every crossing endpoint short of HOLD_TARGET in capture at the fast corner
+# with the 0.3 ns tester skew, buffers go at the ports in HOLD_PORTS and on
+# every data net within the slew margin of its limit, each in the place of
+# fill cells beside its pin, and the changed nets are routed again. The ECO
+# times each mode in a session of its own on parasitics extracted as sign-off
+# extracts them, and repeats for up to HOLD_ROUNDS rounds. Cells, pins, the
+# clock tree and the keep-out stay as they are.
+HOLD_SOURCE ?= $(KEEPOUT_RESULTS)/6_final.odb
+HOLD_DIR = build/hold
+HOLD_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/hold
+HOLD_REPORTS = $(BUILD)/reports/ihp-sg13g2/$(TOP)/hold
+HOLD_FINAL_DIR = $(HOLD_DIR)/final
+HOLD_TARGET = 0.05
+HOLD_ROUNDS = 3
+# Ports whose timing views read more than 2 ps optimistic against flat
+# timing of the release 1.3 layout, each because its long wire is lumped
+# into the view's pin capacitance
+HOLD_PORTS = rx_valid rep_i[6] dly_value[11] psel penable pwrite paddr[2] paddr[3] paddr[4] paddr[5] \
+  paddr[6] paddr[7] pwdata[13] pwdata[14] pwdata[15] pwdata[21] pwdata[26] pwdata[27] pwdata[28] \
+  pwdata[29] pwdata[30] pwdata[31] scan_in[1] scan_in[2]
+HOLD_SCRIPTS = flow/hold_eco.tcl flow/hold_timing.tcl flow/extract_rc.tcl flow/scale_spef.py flow/write_final.tcl
+# The layout tool's extraction does not match sign-off's, so the ECO extracts
+# with the open tool that sign-off runs
+EXTRACT_EXE = openroad
+EXTRACT_ENV = LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
+$(HOLD_DIR)/hash/hold.sha: FORCE $(HOLD_SOURCE:.odb=.gds)
+	$(call input_hash,$(HOLD_SOURCE) $(HOLD_SCRIPTS) $(CAPTURE_SDC) $(SHIFT_SDC) $(FUNC_SDC) constraints/pcec_interfaces.sdc,$(HOLD_SOURCE) $(HOLD_TARGET) $(HOLD_ROUNDS) $(HOLD_PORTS))
+
+$(HOLD_RESULTS)/6_final.gds: $(HOLD_DIR)/hash/hold.sha
+	@rm -f $(HOLD_RESULTS)/6_1_fill.odb $(HOLD_RESULTS)/hold_unrepaired.odb
+	$(LATE_FLOW) FLOW_VARIANT=hold RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold \
+	  HOLD_SOURCE=$(abspath $(HOLD_SOURCE)) HOLD_TARGET=$(HOLD_TARGET) HOLD_ROUNDS=$(HOLD_ROUNDS) \
+	  BUFFER_PORTS="$(HOLD_PORTS)" CAPTURE_SDC_FILE=$(CURDIR)/$(CAPTURE_SDC) SHIFT_SDC_FILE=$(CURDIR)/$(SHIFT_SDC) \
+	  EXTRACT_EXE=$(EXTRACT_EXE) $(EXTRACT_ENV) run
+	@test -f $(HOLD_RESULTS)/6_1_fill.odb || { echo "The hold ECO wrote no database"; exit 1; }
+	$(LATE_FLOW) FLOW_VARIANT=hold do-6_report
+	$(LATE_FLOW) FLOW_VARIANT=hold do-gds
+	@mkdir -p $(HOLD_FINAL_DIR)
+	DATABASE=$(HOLD_RESULTS)/6_final.odb DEF=$(HOLD_FINAL_DIR)/$(TOP).def $(LAYOUT_RUN) flow/write_final.tcl
+	cp $(HOLD_RESULTS)/6_final.v $(HOLD_FINAL_DIR)/$(TOP).v
+	cp $@ $(HOLD_FINAL_DIR)/$(TOP).gds
+	cp $(HOLD_REPORTS)/hold_eco.rpt $(HOLD_REPORTS)/hold_frozen.txt $(HOLD_DIR)/
+	$(VIEW_ENV) DEF=$(HOLD_FINAL_DIR)/$(TOP).def REPORT=$(HOLD_DIR)/clock_trunks.rpt \
+	  $(LAYOUT_RUN) flow/trunk_report.tcl
+
+hold: $(HOLD_RESULTS)/6_final.gds
+
+# The names that the frozen comparison of release 1.4 excepts, written into
+# its configuration from the ECO's list
+.PHONY: hold frozen-table
+frozen-table: $(HOLD_RESULTS)/6_final.gds
+	python3 flow/frozen_table.py $(HOLD_DIR)/hold_frozen.txt signoff/$(TOP)_hold.toml
+
+# The released layout, which the targets below read: that of the hold ECO
+RELEASE_GDS = $(HOLD_RESULTS)/6_final.gds
+RELEASE_DIR = $(HOLD_FINAL_DIR)
+RELEASE_DATABASE = $(HOLD_RESULTS)/6_final.odb
 RELEASE_NETLIST = $(R13_NETLIST)
 
 # Clock trunk report of the final layout: layers, width and spacing of every

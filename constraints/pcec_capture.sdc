@@ -31,10 +31,11 @@ source [file join [file dirname [info script]] pcec_interfaces.sdc]
 
 # resets
 # test_mode takes each reset port to the flops of its own domain without the
-# synchronizer, so the tester releases it between 25 and 35 ns after the
+# synchronizer, so the tester releases it between 20 and 30 ns after the
 # rising edge of its clock at the pin (doc/interface.rst, Test mode), and
-# recovery and removal are timed from the port.
-set_input_delay -clock clk -max 35.0 [get_ports rst_n]
-set_input_delay -clock clk -min 25.0 [get_ports rst_n]
-set_input_delay -clock pclk -max 35.0 [get_ports presetn]
-set_input_delay -clock pclk -min 25.0 [get_ports presetn]
+# recovery and removal are timed from the port. The reset trees take up to
+# 6 ns at the slow corner.
+set_input_delay -clock clk -max 30.0 [get_ports rst_n]
+set_input_delay -clock clk -min 20.0 [get_ports rst_n]
+set_input_delay -clock pclk -max 30.0 [get_ports presetn]
+set_input_delay -clock pclk -min 20.0 [get_ports presetn]
