@@ -789,22 +789,27 @@ ci-flow:
 	$(MAKE) picture
 
 # Sign-off's parasitics, which the capture timing of make signoff reads
-SIGNOFF_SPEF_slow = build/signoff/$(TOP)_metal/parasitics/slow_1p08V_125C.spef
-SIGNOFF_SPEF_fast = build/signoff/$(TOP)_metal/parasitics/fast_1p32V_m40C.spef
+SIGNOFF_DIR = build/signoff/$(TOP)_hold
+SIGNOFF_SPEF_slow = $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+SIGNOFF_SPEF_typ = $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
+SIGNOFF_SPEF_fast = $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
 
 # Whole sign-off from a clean checkout: the flow to GDS, its ECO, the
-# functional ECOs with the check that the layouts they start from rebuild as
-# released, the keep-out change, the own checks that sign-off does not make,
-# the sign-off command itself on the released layout, and the power goals of
-# the workload's windows
+# functional ECOs, the keep-out change and the hold ECO, with the checks that
+# the layouts they start from rebuild as released and that the frozen tables
+# of releases 1.3 still hold, the own checks that sign-off does not make, the
+# sign-off command itself on the released layout, and the power goals of the
+# workload's windows
 signoff:
 	$(MAKE) ci-flow
 	$(MAKE) eco
 	$(MAKE) eco-function
-	$(MAKE) layout-check
 	$(MAKE) eco-function-13
 	signoff run signoff/$(TOP)_eco13.toml --only frozen --out build/signoff/$(TOP)_eco13
 	$(MAKE) keepout
+	$(MAKE) layout-check
+	signoff run signoff/$(TOP)_metal.toml --only frozen --out build/signoff/$(TOP)_metal
+	$(MAKE) hold
 	$(MAKE) test-keepout-checks
 	$(MAKE) power-sources
 	$(MAKE) trunk-report
@@ -814,8 +819,8 @@ signoff:
 	$(MAKE) scan-capture
 	$(MAKE) reset-sim
 	$(MAKE) views
-	signoff run signoff/$(TOP)_metal.toml --out build/signoff/$(TOP)_metal
-	$(MAKE) capture-timing $(foreach corner,slow fast,CAPTURE_SPEF_$(corner)=$(SIGNOFF_SPEF_$(corner)))
+	signoff run signoff/$(TOP)_hold.toml --out $(SIGNOFF_DIR)
+	$(MAKE) capture-timing $(foreach corner,slow typ fast,CAPTURE_SPEF_$(corner)=$(SIGNOFF_SPEF_$(corner)))
 	$(MAKE) -j3 power-windows
 	$(MAKE) power-report
 
