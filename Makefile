@@ -504,6 +504,49 @@ test-capture-timing: $(RELEASE_GDS)
 	$(CAPTURE_ENV) LIB_FILES="$(FAST_LIBERTY)" CAPTURE_SDC=$(CAPTURE_SDC) SKEW=$(CAPTURE_SKEW_fast) \
 	  LAYOUT_RUN="$(LAYOUT_RUN)" tests/capture_timing_test.sh $(BUILD)/tests/capture
 
+# Parasitics of a routed layout against sign-off's, net by net, at the slow
+# and fast corners: the flow's extraction, which the timing and repair
+# stages read at both corners; the layout tool's extraction with sign-off's
+# cut resistances, scaled to each corner; and the correlated parasitics,
+# which sign-off's extractor and method take from the layout's DEF and which
+# are scaled likewise. The layout tool's extractor gives other capacitances
+# than sign-off's even with its cuts, so only the correlated files must
+# equal sign-off's, within the rounding of the files' six digits.
+.PHONY: correlation test-correlation
+CORRELATION_DIR = $(BUILD)/correlation
+CORRELATION_BOUND = 0.001
+
+correlation: $(RELEASE_GDS)
+	@rm -rf $(CORRELATION_DIR)
+	@mkdir -p $(CORRELATION_DIR) $(REPORTS)
+	DATABASE=$(RELEASE_DATABASE) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SPEF=$(CORRELATION_DIR)/flow.spef \
+	  NOMINAL_SPEF=$(CORRELATION_DIR)/cuts_nominal.spef DEF=$(CORRELATION_DIR)/$(TOP).def \
+	  $(LAYOUT_RUN) flow/correlation_parasitics.tcl
+	$(VIEW_ENV) PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CORRELATION_DIR)/$(TOP).def \
+	  SPEF=$(CORRELATION_DIR)/correlated_nominal.spef $(OPENROAD_RUN) flow/extract_nominal.tcl
+	python3 flow/scale_spef.py $(CORRELATION_DIR)/cuts_nominal.spef \
+	  $(foreach scale,$(SPEF_SCALES),$(CORRELATION_DIR)/cuts_$(subst =,.spef=,$(scale)))
+	python3 flow/scale_spef.py $(CORRELATION_DIR)/correlated_nominal.spef \
+	  $(foreach scale,$(SPEF_SCALES),$(CORRELATION_DIR)/correlated_$(subst =,.spef=,$(scale)))
+	python3 flow/parasitics_correlation.py --jobs $(THREADS) --bound $(CORRELATION_BOUND) \
+	  --layout $(RELEASE_DATABASE) --signoff slow=$(SIGNOFF_SPEF_slow) fast=$(SIGNOFF_SPEF_fast) \
+	  --extraction flow slow=$(CORRELATION_DIR)/flow.spef fast=$(CORRELATION_DIR)/flow.spef \
+	  --extraction cuts slow=$(CORRELATION_DIR)/cuts_slow_1p08V_125C.spef fast=$(CORRELATION_DIR)/cuts_fast_1p32V_m40C.spef \
+	  --extraction correlated slow=$(CORRELATION_DIR)/correlated_slow_1p08V_125C.spef \
+	  fast=$(CORRELATION_DIR)/correlated_fast_1p32V_m40C.spef --checked correlated \
+	  --describe flow "the flow's extraction, read unscaled at both corners" \
+	  --describe cuts "the layout tool's extraction with sign-off's cut resistances, scaled" \
+	  --describe correlated "sign-off's extractor and cut resistances on the DEF, scaled" \
+	  --report $(REPORTS)/correlation.rpt
+
+# The comparison on sign-off's own nominal file scaled as the flow scales,
+# and on broken copies: a factor outside the bound, a net missing, a line
+# that does not parse and a net without a driver
+test-correlation:
+	SIGNOFF_TYP=$(SIGNOFF_SPEF_typ) SIGNOFF_SLOW=$(SIGNOFF_SPEF_slow) BOUND=$(CORRELATION_BOUND) JOBS=$(THREADS) \
+	  SLOW_FACTOR=$(lastword $(subst =, ,$(filter slow_%,$(SPEF_SCALES)))) \
+	  tests/parasitics_correlation_test.sh $(BUILD)/tests/correlation
+
 # Hand-off views of the final layout: abstract, parasitics of each corner,
 # stand-alone constraints of each mode and corner, checked against the
 # project's, a timing view of each mode and corner in a session of its own,
@@ -788,7 +831,8 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) picture
 
-# Sign-off's parasitics, which the capture timing of make signoff reads
+# Sign-off's parasitics, which the capture timing of make signoff, the
+# parasitics comparison and the transition list read
 SIGNOFF_DIR = build/signoff/$(TOP)_hold
 SIGNOFF_SPEF_slow = $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 SIGNOFF_SPEF_typ = $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
