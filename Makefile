@@ -512,7 +512,7 @@ test-capture-timing: $(RELEASE_GDS)
 # are scaled likewise. The layout tool's extractor gives other capacitances
 # than sign-off's even with its cuts, so only the correlated files must
 # equal sign-off's, within the rounding of the files' six digits.
-.PHONY: correlation test-correlation
+.PHONY: correlation test-correlation transitions
 CORRELATION_DIR = $(BUILD)/correlation
 CORRELATION_BOUND = 0.001
 
@@ -546,6 +546,17 @@ test-correlation:
 	SIGNOFF_TYP=$(SIGNOFF_SPEF_typ) SIGNOFF_SLOW=$(SIGNOFF_SPEF_slow) BOUND=$(CORRELATION_BOUND) JOBS=$(THREADS) \
 	  SLOW_FACTOR=$(lastword $(subst =, ,$(filter slow_%,$(SPEF_SCALES)))) \
 	  tests/parasitics_correlation_test.sh $(BUILD)/tests/correlation
+
+# Data nets of the final layout whose transition at the slow corner, on
+# sign-off's parasitics, lies within the flow's 10% slew margin of the
+# 0.6 ns limit (SLEW_MARGIN in flow/config.mk), in the functional mode
+TRANSITION_THRESHOLD = 0.54
+TRANSITION_SPEF ?= $(SIGNOFF_SPEF_slow)
+transitions: $(RELEASE_GDS)
+	@mkdir -p $(REPORTS)
+	DATABASE=$(RELEASE_DATABASE) LIB_FILES="$(SLOW_LIBERTY)" CORNER=slow SDC=$(FUNC_SDC) \
+	  SPEF=$(TRANSITION_SPEF) THRESHOLD=$(TRANSITION_THRESHOLD) REPORT=$(REPORTS)/transitions.rpt \
+	  $(LAYOUT_RUN) flow/transition_report.tcl
 
 # Hand-off views of the final layout: abstract, parasitics of each corner,
 # stand-alone constraints of each mode and corner, checked against the
