@@ -470,38 +470,51 @@ clock-report: $(RELEASE_GDS)
 
 # Timing of the final layout between clk and pclk in scan shift and
 # capture, each mode and corner in a session of its own, with the clock pin
-# skew that the integration notes state applied late on each clock in turn.
-# A parasitics file for a corner (CAPTURE_SPEF_slow, CAPTURE_SPEF_fast)
-# takes the place of the extraction.
+# skew of the test modes applied late on each clock in turn. A parasitics
+# file for a corner (CAPTURE_SPEF_slow, _typ, _fast) takes the place of the
+# extraction.
 CAPTURE_SDC = constraints/pcec_capture.sdc
 CAPTURE_DIR = $(REPORTS)/capture
-CAPTURE_SKEW_slow = 0.11
-CAPTURE_SKEW_fast = 0.05
+CAPTURE_SKEW = 0.3
+CAPTURE_CORNERS = slow typ fast
+CAPTURE_LIBERTY_slow = $(SLOW_LIBERTY)
+CAPTURE_LIBERTY_typ = $(TYP_LIBERTY)
+CAPTURE_LIBERTY_fast = $(FAST_LIBERTY)
 CAPTURE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(RELEASE_DATABASE)
-CAPTURE_REPORTS = $(foreach corner,slow fast,$(foreach mode,shift capture,$(CAPTURE_DIR)/$(mode)_$(corner).rpt))
+CAPTURE_REPORTS = $(foreach corner,$(CAPTURE_CORNERS),$(foreach mode,shift capture,$(CAPTURE_DIR)/$(mode)_$(corner).rpt))
 
-# Time one mode at one corner: $(call capture_session,MODE,SDC,CORNER,LIBERTY)
+# Time one mode at one corner: $(call capture_session,MODE,SDC,CORNER)
 define capture_session
-	$(CAPTURE_ENV) MODE=$(1) SDC=$(2) CORNER=$(3) LIB_FILES="$(4)" SKEW=$(CAPTURE_SKEW_$(3)) \
+	$(CAPTURE_ENV) MODE=$(1) SDC=$(2) CORNER=$(3) LIB_FILES="$(CAPTURE_LIBERTY_$(3))" SKEW=$(CAPTURE_SKEW) \
 	  $(if $(CAPTURE_SPEF_$(3)),SPEF=$(CAPTURE_SPEF_$(3))) REPORT=$(CAPTURE_DIR)/$(1)_$(3).rpt \
 	  $(LAYOUT_RUN) flow/capture_timing.tcl
 endef
 
+# Every session runs even after a miss, so that the report holds all six.
+# A session that wrote no report, or one that missed, fails the target.
 capture-timing: $(RELEASE_GDS)
 	@rm -rf $(CAPTURE_DIR)
 	@mkdir -p $(CAPTURE_DIR)
-	$(call capture_session,shift,$(SHIFT_SDC),slow,$(SLOW_LIBERTY))
-	$(call capture_session,capture,$(CAPTURE_SDC),slow,$(SLOW_LIBERTY))
-	$(call capture_session,shift,$(SHIFT_SDC),fast,$(FAST_LIBERTY))
-	$(call capture_session,capture,$(CAPTURE_SDC),fast,$(FAST_LIBERTY))
-	{ echo "Stated clk to pclk pin skew, either sign: slow $(CAPTURE_SKEW_slow) ns, fast $(CAPTURE_SKEW_fast) ns"; \
+	-$(call capture_session,shift,$(SHIFT_SDC),slow)
+	-$(call capture_session,capture,$(CAPTURE_SDC),slow)
+	-$(call capture_session,shift,$(SHIFT_SDC),typ)
+	-$(call capture_session,capture,$(CAPTURE_SDC),typ)
+	-$(call capture_session,shift,$(SHIFT_SDC),fast)
+	-$(call capture_session,capture,$(CAPTURE_SDC),fast)
+	{ echo "Stated clk to pclk pin skew, either sign: $(CAPTURE_SKEW) ns at every corner"; \
 	  echo; cat $(CAPTURE_REPORTS); } > $(REPORTS)/capture_timing.rpt
 	@echo "Report: $(REPORTS)/capture_timing.rpt"
+	@missed="$$(grep -L '^Result: met' $(CAPTURE_REPORTS))"; \
+	  if [ -n "$$missed" ]; then echo "Capture timing missed the stated skew in:" $$missed; exit 1; fi
 
-# The capture timing check on a skew over the stated one and on
-# constraints that leave the crossings untimed
-test-capture-timing: $(RELEASE_GDS)
-	$(CAPTURE_ENV) LIB_FILES="$(FAST_LIBERTY)" CAPTURE_SDC=$(CAPTURE_SDC) SKEW=$(CAPTURE_SKEW_fast) \
+# The capture timing check at the fast corner on the layout of release 1.3,
+# which tolerates less than the stated skew, on skews just over and under
+# what it tolerates, against shift for a skew counted twice, on constraints
+# that leave the crossings untimed and on constraints that hold the resets
+test-capture-timing: $(KEEPOUT_RESULTS)/6_final.gds
+	PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(KEEPOUT_RESULTS)/6_final.odb LIB_FILES="$(FAST_LIBERTY)" \
+	  CAPTURE_SDC=$(CAPTURE_SDC) SHIFT_SDC=$(SHIFT_SDC) SKEW=$(CAPTURE_SKEW) \
+	  $(if $(CAPTURE_SPEF_fast),SPEF=$(CAPTURE_SPEF_fast)) \
 	  LAYOUT_RUN="$(LAYOUT_RUN)" tests/capture_timing_test.sh $(BUILD)/tests/capture
 
 # Parasitics of a routed layout against sign-off's, net by net, at the slow
@@ -797,7 +810,7 @@ scan-description: $(FINAL_NETLIST)
 	@mkdir -p $(REPORTS)
 	python3 flow/scan_description.py $(FINAL_NETLIST) --liberty $(SCAN_LIBERTY) --out $(SCAN_DESCRIPTION) \
 	  --source "the netlist of the layout of commit $(LAYOUT_COMMIT)" \
-	  --skew slow=$(CAPTURE_SKEW_slow) fast=$(CAPTURE_SKEW_fast)
+	  --skew $(foreach corner,$(CAPTURE_CORNERS),$(corner)=$(CAPTURE_SKEW))
 
 check-scan: $(FINAL_NETLIST)
 	python3 flow/check_scan.py $(FINAL_NETLIST) --liberty $(SCAN_LIBERTY)
@@ -875,7 +888,9 @@ signoff:
 	$(MAKE) reset-sim
 	$(MAKE) views
 	signoff run signoff/$(TOP)_hold.toml --out $(SIGNOFF_DIR)
-	$(MAKE) capture-timing $(foreach corner,slow typ fast,CAPTURE_SPEF_$(corner)=$(SIGNOFF_SPEF_$(corner)))
+	$(MAKE) capture-timing $(foreach corner,$(CAPTURE_CORNERS),CAPTURE_SPEF_$(corner)=$(SIGNOFF_SPEF_$(corner)))
+	$(MAKE) correlation
+	$(MAKE) transitions
 	$(MAKE) -j3 power-windows
 	$(MAKE) power-report
 

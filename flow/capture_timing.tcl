@@ -35,8 +35,12 @@ if {[info exists env(SPEF)]} {
 
 # Read the mode's constraints against the built tree
 # The interface constraints pick their late derate by the corner's role.
-set ::SIGNOFF_ROLE $corner
+# The capture constraints add the tester skew to the uncertainty between the
+# clocks unless CAPTURE_PIN_SKEW exists. This check applies the skew at the
+# pins instead, so it sets the variable to keep the skew from counting twice.
+set ::SIGNOFF_ROLE [expr {$corner eq "typ" ? "typical" : $corner}]
 set ::clock_tree_built 1
+set ::CAPTURE_PIN_SKEW $skew
 source $env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $spef
@@ -45,29 +49,41 @@ if {![info exists env(SPEF)]} {
   file delete $spef
 }
 
-# Return the worst path of one side as slack, start and end, with extra
-# options of find_timing_paths, or nothing if no path is timed
-proc worst_path {side args} {
-  set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args]
-  if {[llength $paths] == 0} {
-    return {}
-  }
-  set path [lindex $paths 0]
-  return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-    [get_full_name [get_property $path endpoint]]]
+# Name the asynchronous reset pins, whose checks are recovery and removal
+set reset_pins {}
+foreach pin [all_registers -async_pins] {
+  dict set reset_pins [get_full_name $pin] 1
 }
 
-# Time setup and hold of both crossings and of the whole mode, and return
-# them as a dict keyed by crossing and side
-proc measure {title} {
+# Return the worst path of one side as slack, start and end, with extra
+# options of find_timing_paths, or nothing if no path is timed. With -data,
+# paths that end on a reset pin are left out.
+proc worst_path {side args} {
+  global reset_pins
+  set data_only [expr {[lindex $args 0] eq "-data"}]
+  if {$data_only} {
+    set args [lrange $args 1 end]
+  }
+  set worst {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {$data_only && [dict exists $reset_pins $end]} continue
+    set slack [get_property $path slack]
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] $end]
+    }
+  }
+  return $worst
+}
+
+# Time each row of a table on both sides and return the figures as a dict
+# keyed by row and side. A row without a timed path stops the check.
+proc measure {title rows} {
   set figures {}
-  foreach {name options} {
-    "clk to pclk" {-from [get_clocks clk] -to [get_clocks pclk]}
-    "pclk to clk" {-from [get_clocks pclk] -to [get_clocks clk]}
-    "whole mode" {}
-  } {
+  foreach {name options} $rows {
+    set options [eval list $options]
     foreach side {max min} {
-      set path [worst_path $side {*}[subst $options]]
+      set path [worst_path $side {*}$options]
       if {[llength $path] != 3 || ![string is double -strict [lindex $path 0]]} {
         puts "FAIL: $title: no $side path timed for $name"
         exit 1
@@ -79,16 +95,47 @@ proc measure {title} {
 }
 
 # Format one table of figures, with the worst path of each row below it
-proc figure_lines {figures} {
-  set lines [list [format "  %-12s %10s %10s" "" "setup (ns)" "hold (ns)"]]
+proc figure_lines {figures late early} {
+  set lines [list [format "  %-14s %10s %10s" "" "$late (ns)" "$early (ns)"]]
   dict for {name sides} $figures {
-    lassign [dict get $sides max] setup setup_start setup_end
-    lassign [dict get $sides min] hold hold_start hold_end
-    lappend lines [format "  %-12s %10.3f %10.3f" $name $setup $hold]
-    lappend lines "    setup $setup_start -> $setup_end"
-    lappend lines "    hold  $hold_start -> $hold_end"
+    lassign [dict get $sides max] late_slack late_start late_end
+    lassign [dict get $sides min] early_slack early_start early_end
+    lappend lines [format "  %-14s %10.3f %10.3f" $name $late_slack $early_slack]
+    lappend lines [format "    %-8s %s -> %s" $late $late_start $late_end]
+    lappend lines [format "    %-8s %s -> %s" $early $early_start $early_end]
   }
   return $lines
+}
+
+# Fail on any negative slack of a table
+proc check_figures {figures late early condition} {
+  dict for {name sides} $figures {
+    foreach {side check} [list max $late min $early] {
+      set slack [lindex [dict get $sides $side] 0]
+      if {$slack < 0} {
+        fail [format "%s %s slack %.3f ns with %s" $name $check $slack $condition]
+      }
+    }
+  }
+}
+
+# Rows of the tables: the crossings, each clock alone and the whole mode,
+# and in capture the release of each reset at the flops it reaches directly
+set crossing_rows {
+  "clk to pclk" {-from [get_clocks clk] -to [get_clocks pclk]}
+  "pclk to clk" {-from [get_clocks pclk] -to [get_clocks clk]}
+}
+set clock_rows {
+  "clk alone" {-data -from [get_clocks clk] -to [get_clocks clk]}
+  "pclk alone" {-data -from [get_clocks pclk] -to [get_clocks pclk]}
+  "whole mode" {}
+}
+set reset_rows {}
+if {$mode eq "capture"} {
+  set reset_rows {
+    "rst_n" {-from [get_ports rst_n] -to [all_registers -async_pins]}
+    "presetn" {-from [get_ports presetn] -to [all_registers -async_pins]}
+  }
 }
 
 # Time the mode with both clock pins aligned
@@ -99,17 +146,17 @@ if {[info exists env(SPEF)]} {
 set lines [list "[string totitle $mode] mode, $corner corner, $env(DATABASE)" "Parasitics: $parasitics" ""]
 set period [get_property [get_clocks clk] period]
 lappend lines [format "Both clocks %.3f ns (pclk %.3f ns). Skew is the pclk pin's arrival less the clk pin's." \
-  $period [get_property [get_clocks pclk] period]] ""
-set aligned [measure "aligned clocks"]
-lappend lines "Aligned clock pins:" {*}[figure_lines $aligned] ""
-dict for {name sides} $aligned {
-  foreach {side check} {max setup min hold} {
-    set slack [lindex [dict get $sides $side] 0]
-    if {$slack < 0} {
-      fail [format "%s %s slack %.3f ns with aligned clock pins" $name $check $slack]
-    }
-  }
+  $period [get_property [get_clocks pclk] period]]
+lappend lines "Uncertainty is the limits' alone, and the skew is applied at the pins." ""
+set aligned [measure "aligned clocks" [concat $crossing_rows $clock_rows]]
+lappend lines "Aligned clock pins:" {*}[figure_lines $aligned setup hold]
+check_figures $aligned setup hold "aligned clock pins"
+if {[llength $reset_rows]} {
+  set resets [measure "aligned clocks" $reset_rows]
+  lappend lines "Reset release at the flops' reset pins:" {*}[figure_lines $resets recovery removal]
+  check_figures $resets recovery removal "aligned clock pins"
 }
+lappend lines ""
 
 # Derive the skew that each crossing takes. A later pclk edge takes hold
 # margin from clk to pclk and setup margin from pclk to clk.
@@ -119,6 +166,25 @@ set clk_late [expr {min([lindex [dict get $aligned "pclk to clk" min] 0], \
   [lindex [dict get $aligned "clk to pclk" max] 0])}]
 set tolerated [expr {min($pclk_late, $clk_late)}]
 lappend lines [format "Tolerated skew: %+.3f ns (pclk late) to %+.3f ns (clk late)" $pclk_late [expr {-$clk_late}]]
+
+# Give the slack that sign-off's capture timing should show, where the
+# constraints carry the skew as uncertainty between the clocks. Sign-off's
+# extraction differs from this run's unless its parasitics were given.
+if {$mode eq "capture"} {
+  set expected {}
+  foreach side {max min} {
+    set crossing [expr {min([lindex [dict get $aligned "clk to pclk" $side] 0], \
+      [lindex [dict get $aligned "pclk to clk" $side] 0]) - $skew}]
+    set alone [expr {min([lindex [dict get $aligned "clk alone" $side] 0], \
+      [lindex [dict get $aligned "pclk alone" $side] 0])}]
+    dict set expected $side [list $crossing [expr {min($crossing, $alone)}]]
+  }
+  lappend lines [format "Sign-off's capture timing with %.3f ns of skew as uncertainty should show:" $skew]
+  lappend lines [format "  between the clocks: setup %.3f ns, hold %.3f ns" \
+    [lindex [dict get $expected max] 0] [lindex [dict get $expected min] 0]]
+  lappend lines [format "  whole mode, resets aside: setup %.3f ns, hold %.3f ns" \
+    [lindex [dict get $expected max] 1] [lindex [dict get $expected min] 1]]
+}
 
 # List the scan paths across alone. The timer also checks the functional
 # data pins in shift, because the library's checks at D do not depend on
@@ -153,17 +219,16 @@ if {$tolerated < $skew} {
 }
 foreach late {pclk clk} {
   set_clock_latency -source $skew [get_clocks $late]
-  set figures [measure "$late late"]
-  set_clock_latency -source 0.0 [get_clocks $late]
-  lappend lines [format "%s %.3f ns late at its pin:" $late $skew] {*}[figure_lines $figures]
-  dict for {name sides} $figures {
-    foreach {side check} {max setup min hold} {
-      set slack [lindex [dict get $sides $side] 0]
-      if {$slack < 0} {
-        fail [format "%s %s slack %.3f ns with %s %.3f ns late" $name $check $slack $late $skew]
-      }
-    }
+  set condition [format "%s %.3f ns late" $late $skew]
+  set figures [measure "$late late" [concat $crossing_rows $clock_rows]]
+  lappend lines [format "%s %.3f ns late at its pin:" $late $skew] {*}[figure_lines $figures setup hold]
+  check_figures $figures setup hold $condition
+  if {[llength $reset_rows]} {
+    set resets [measure "$late late" $reset_rows]
+    lappend lines {*}[figure_lines $resets recovery removal]
+    check_figures $resets recovery removal $condition
   }
+  set_clock_latency -source 0.0 [get_clocks $late]
 }
 
 # Write the report with the session's run time
