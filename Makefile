@@ -535,8 +535,8 @@ correlation: $(RELEASE_GDS)
 	DATABASE=$(RELEASE_DATABASE) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SPEF=$(CORRELATION_DIR)/flow.spef \
 	  NOMINAL_SPEF=$(CORRELATION_DIR)/cuts_nominal.spef DEF=$(CORRELATION_DIR)/$(TOP).def \
 	  $(LAYOUT_RUN) flow/correlation_parasitics.tcl
-	$(VIEW_ENV) PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CORRELATION_DIR)/$(TOP).def \
-	  SPEF=$(CORRELATION_DIR)/correlated_nominal.spef $(OPENROAD_RUN) flow/extract_nominal.tcl
+	$(EXTRACT_ENV) DEF=$(CORRELATION_DIR)/$(TOP).def SPEF=$(CORRELATION_DIR)/correlated_nominal.spef \
+	  $(EXTRACT_EXE) -no_splash -no_init -threads $(THREADS) -exit flow/extract_rc.tcl
 	python3 flow/scale_spef.py $(CORRELATION_DIR)/cuts_nominal.spef \
 	  $(foreach scale,$(SPEF_SCALES),$(CORRELATION_DIR)/cuts_$(subst =,.spef=,$(scale)))
 	python3 flow/scale_spef.py $(CORRELATION_DIR)/correlated_nominal.spef \
