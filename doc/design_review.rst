@@ -401,15 +401,17 @@ are the reader's.
      - The figure is stated, with the option of capturing one domain per
        pulse. Widening it would need hold delay on about 330 crossings, which
        this release does not add.
-     - Run ``signoff-11`` (0.11 and 0.05 ns); stays open
-       (``doc/release.rst``).
+     - Run ``signoff-11`` (0.11 and 0.05 ns). Closed in release 1.4 by
+       delay before the 329 crossing endpoints (N3): 0.3 ns in either order
+       at every corner.
    * - M9
      - low
      - A reset released in test mode meets recovery only if its tree is fast
        enough, and nothing times it.
      - The specification asks for a release near the middle of the low
        phase and says that no mode times it.
-     - Stays open.
+     - Closed in release 1.4 (N4): capture times the release from the ports
+       at 20 to 30 ns after the edge.
    * - M10
      - low
      - The walk-scan rule named only ``WALK_ENABLE``: a START or an
@@ -427,6 +429,86 @@ are the reader's.
        at which a domain leaves reset was given two ways.
      - One definition, by the edge at which the flops take new values.
      - ``doc/interface.rst``, *Test mode*.
+
+Review of the release 1.4 change
+--------------------------------
+
+Release 1.4 makes capture a sign-off mode with 0.3 ns of tester skew between
+``clk`` and ``pclk``, earns that skew with delay cells ahead of the crossing
+endpoints, extracts the ECO's parasitics as sign-off does, and holds the views
+to flat timing without optimism (``doc/plan.rst``, *Test mode*). One reader
+who had no part in it, given the requirements, the changed plan, the released
+project's documents and its constraints, worked cases through it at limits,
+errors and mode changes and against its budgets, and found N1 to N5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 26 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - N1
+     - high
+     - Switching the flow's existing stages to sign-off's extraction brings
+       nets at 0.49 to 0.54 ns inside the 10% slew margin, so the keep-out
+       stage adds a 15th buffer that its frozen table does not list, the
+       released layouts no longer rebuild, and the 1.4 ECO no longer starts
+       from the signed-off 1.3 layout.
+     - The released stages stay exactly as they are. The extraction that
+       matches sign-off's, and the repair to the margin, live only in the new
+       hold ECO (``make hold``), with its own frozen table against the 1.3
+       DEF.
+     - ``make layout-check`` holds the 1.2, 1.2.1 and 1.3 DEFs to their
+       released checksums in ``make signoff`` (``runs/signoff-12.rst``), and
+       the frozen tables of releases 1.3 and 1.4 pass there.
+   * - N2
+     - medium
+     - With 0.35 ns of hold uncertainty between the clocks in the capture
+       constraints, the capture timing check, which reads them and then adds
+       the skew as source latency, counts the skew twice: a layout that meets
+       exactly 0.3 ns reads as tolerating none.
+     - The check sets ``CAPTURE_PIN_SKEW`` before it reads the constraints,
+       which then leave the skew out, and applies 0.3 ns at each pin in turn.
+     - ``make capture-timing`` (``runs/capture-02.rst``): its figures less
+       0.3 ns equal sign-off's capture slack, and ``make
+       test-capture-timing`` shows it refusing the 1.3 layout and a copy of
+       the constraints that counts the skew twice.
+   * - N3
+     - medium
+     - Endpoints sized to exactly 0.35 ns on the flow's parasitics, which
+       read 30 to 43 ps optimistic for hold on these paths in release 1.3,
+       end about 0.03 ns short in sign-off.
+     - The ECO sizes each endpoint to 0.05 ns of hold at the fast corner
+       with the skew, on parasitics extracted as sign-off extracts them, and
+       the result is checked on sign-off's own.
+     - Sign-off's capture hold at the fast corner, and the functional
+       crossing bounds timed again (``runs/hold-01.rst``,
+       ``runs/signoff-12.rst``).
+   * - N4
+     - medium
+     - Both test-mode constraints held ``rst_n`` and ``presetn`` at 1, so no
+       recovery or removal was timed through the test-mode bypass, while the
+       capture test asserts a reset in 8 of 64 capture cycles.
+     - Shift keeps both resets high. Capture gives each an input delay on
+       its own clock, 20 to 30 ns after the edge, as *Test mode* in
+       ``doc/interface.rst`` states.
+     - Sign-off's recovery and removal items in capture at the slow and fast
+       corners (``runs/signoff-12.rst``).
+   * - N5
+     - medium
+     - A two-sided 20 ps bound on view against flat timing passes
+       ``paddr[3]`` hold 14.6 ps optimistic at slow and ``rx_valid`` hold
+       16.6 ps optimistic at fast, and fails pessimism from the view's cell
+       derate on wire delay.
+     - No optimism above 2 ps on any arc, corner and mode, pessimism up to
+       40 ps, each difference above 20 ps explained. Optimism is removed by
+       a buffer at the pin of each optimistic port, or else the measured
+       difference is added to the arc.
+     - The abstract check at three corners in three modes, seen failing on
+       an arc made 5 ps optimistic (``runs/views-07.rst``).
 
 Cases completed in release 1.2.1
 --------------------------------
