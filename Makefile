@@ -598,42 +598,70 @@ VIEW_CHECK = python3 flow/check_timing_views.py --lef $(VIEWS_DIR)/$(TOP).lef --
   --resets rst_n presetn --exempt 'paddr[0]' 'paddr[1]' test_mode
 HANDOFF_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 
+# Modes of the views and their constraints
+VIEW_MODES = func shift capture
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
+MODE_SDC_capture = $(CAPTURE_SDC)
+
+# Run a step of the views for every mode and corner: $(call each_view,STEP)
+define newline
+
+
+endef
+each_view = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call $(1),$(mode),$(corner))$(newline)))
+
 # Write a mode's hand-off constraints at one corner and compare their port
-# slacks with the project's: $(call handoff_sdc,MODE,SDC,CORNER)
+# slacks with the project's: $(call handoff_sdc,MODE,CORNER)
 define handoff_sdc
-	$(HANDOFF_ENV) MODE=$(1) SDC=$(2) CORNER=$(3) LIB_FILES="$(LIBERTY_$(3))" SPEF=$(VIEWS_DIR)/$(TOP)_$(3).spef \
-	  OUT=$(VIEWS_DIR)/$(TOP)_$(1)_$(3).sdc SLACKS=$(VIEWS_CHECK_DIR)/$(1)_$(3).slacks \
+	$(HANDOFF_ENV) MODE=$(1) SDC=$(MODE_SDC_$(1)) CORNER=$(2) LIB_FILES="$(LIBERTY_$(2))" SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
+	  OUT=$(VIEWS_DIR)/$(TOP)_$(1)_$(2).sdc SLACKS=$(VIEWS_CHECK_DIR)/$(1)_$(2).slacks \
 	  HEADER="$(call HANDOFF_HEADER,flow/write_handoff_sdc.tcl)" $(LAYOUT_RUN) flow/write_handoff_sdc.tcl
-	$(HANDOFF_ENV) LIB_FILES="$(LIBERTY_$(3))" SPEF=$(VIEWS_DIR)/$(TOP)_$(3).spef \
-	  HANDOFF_SDC=$(VIEWS_DIR)/$(TOP)_$(1)_$(3).sdc SLACKS=$(VIEWS_CHECK_DIR)/$(1)_$(3).slacks \
+	$(HANDOFF_ENV) LIB_FILES="$(LIBERTY_$(2))" SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
+	  HANDOFF_SDC=$(VIEWS_DIR)/$(TOP)_$(1)_$(2).sdc SLACKS=$(VIEWS_CHECK_DIR)/$(1)_$(2).slacks \
 	  $(LAYOUT_RUN) flow/check_handoff_sdc.tcl
 endef
 
 # Ports that each mode's views time as signals or as reset releases, though
-# the mode's constraints hold them
+# the mode's constraints hold them or bound them as crossings. Capture gives
+# the resets input delays of their own, and its views time them as releases.
 SIGNAL_PORTS_func = scan_en
 SIGNAL_PORTS_shift =
+SIGNAL_PORTS_capture =
 RESET_PORTS_func = rst_n presetn
 RESET_PORTS_shift =
+RESET_PORTS_capture = rst_n presetn
 
-# Write the timing view of one mode and corner:
-# $(call handoff_timing,MODE,CORNER,VIEW)
+# Functional views keep their names from release 1.2.1, and the views of
+# the test modes carry the mode in theirs. Each view is written first as the
+# model writer gives it, into RAW_VIEWS_DIR, and then padded into VIEWS_DIR.
+RAW_VIEWS_DIR = $(VIEWS_CHECK_DIR)/raw
+view_name = $(TOP)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+view_file = $(VIEWS_DIR)/$(call view_name,$(1),$(2))
+raw_view_file = $(RAW_VIEWS_DIR)/$(call view_name,$(1),$(2))
+SHIFT_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(call view_file,shift,$(corner)))
+CAPTURE_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(call view_file,capture,$(corner)))
+
+# Write the timing view of one mode and corner: $(call handoff_timing,MODE,CORNER)
 define handoff_timing
 	$(HANDOFF_ENV) MODE=$(1) CORNER=$(2) LIB_FILES="$(LIBERTY_$(2))" SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
-	  SDC=$(VIEWS_DIR)/$(TOP)_$(1)_$(2).sdc VIEW=$(3) \
+	  SDC=$(VIEWS_DIR)/$(TOP)_$(1)_$(2).sdc VIEW=$(call raw_view_file,$(1),$(2)) \
 	  SIGNAL_PORTS="$(SIGNAL_PORTS_$(1))" RESET_PORTS="$(RESET_PORTS_$(1))" \
 	  HEADER="$(call HANDOFF_HEADER,flow/write_handoff_timing.tcl)" $(LAYOUT_RUN) flow/write_handoff_timing.tcl
 endef
-
-# Functional views keep their names from release 1.2.1, and the shift views
-# carry the mode in theirs
-SHIFT_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_shift_$(corner).lib)
-view_file = $(VIEWS_DIR)/$(TOP)_$(if $(filter shift,$(1)),shift_)$(2).lib
 
 # The shift views hold test_mode, scan_en and both resets at 1, so only the
 # scan ports must have arcs among the inputs
 SHIFT_VIEW_CHECK = python3 flow/check_timing_views.py --lef $(VIEWS_DIR)/$(TOP).lef --clocks clk pclk \
   --held test_mode scan_en rst_n presetn --required-inputs 'scan_in*'
+
+# The capture views hold test_mode at 1 and scan_en at 0, so the scan inputs
+# reach only deselected scan data pins and need no arc, while the resets,
+# which reach every flop's reset pin directly in test mode, must have
+# recovery and removal arcs
+CAPTURE_VIEW_CHECK = python3 flow/check_timing_views.py --lef $(VIEWS_DIR)/$(TOP).lef --clocks clk pclk \
+  --resets rst_n presetn --held test_mode scan_en \
+  --exempt 'paddr[0]' 'paddr[1]' 'scan_in[0]' 'scan_in[1]' 'scan_in[2]' 'scan_in[3]'
 
 # Parasitics of each corner as sign-off extracts them: nominal at the
 # typical corner, capacitance times 1.12 at the slow corner and times 0.88
@@ -642,11 +670,17 @@ SPEF_SCALES = slow_1p08V_125C=1.12 fast_1p32V_m40C=0.88
 
 # View against flat timing: a register on every port, timed once with the
 # block's view and once flat with its netlist and the corner's parasitics.
-# The bound and the causes of the differences are in doc/integration.rst.
-VIEW_FLAT_BOUND = 0.04
+# A view may be at most 2 ps optimistic and 40 ps pessimistic on any arc,
+# and a difference over 20 ps needs a measured cause that leaves no more
+# than 20 ps of it. Arcs of the views as written that are more than 2 ps
+# optimistic are made pessimistic by exactly their optimism, and the padded
+# views are compared again. The causes are in doc/integration.rst.
+VIEW_FLAT_BOUNDS = --optimism 0.002 --pessimism 0.040 --explain-above 0.020
 WRAPPER_DIR = $(VIEWS_CHECK_DIR)/wrapper
 WRAPPER_ENV = TOP=$(TOP) INSTANCE=u_block WRAPPER=$(WRAPPER_DIR)/$(TOP)_wrapper.v \
   WRAPPER_SPEF=$(WRAPPER_DIR)/$(TOP)_wrapper.spef PORTS=$(WRAPPER_DIR)/ports.tsv
+OPTIMISTIC_ARCS = $(VIEWS_CHECK_DIR)/optimistic_arcs.tsv
+PADDED_ARCS = $(VIEWS_DIR)/padded_arcs.rpt
 
 # Time the wrapper of one mode and corner on a view and flat:
 # $(call view_flat,MODE,CORNER,VIEW,SUFFIX)
@@ -660,12 +694,16 @@ define flat_run
 	  SIGNAL_PORTS="$(SIGNAL_PORTS_$(1)) $(RESET_PORTS_$(1))" VIEW= NETLIST=$(RELEASE_DIR)/$(TOP).v \
 	  SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef OUT=$(WRAPPER_DIR)/$(1)_$(2).flat $(LAYOUT_RUN) flow/time_view_wrapper.tcl
 endef
-VIEW_FLAT_RUNS = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),\
-  --run $(mode)_$(corner) $(WRAPPER_DIR)/$(mode)_$(corner).view $(WRAPPER_DIR)/$(mode)_$(corner).flat))
+raw_view_flat = $(call view_flat,$(1),$(2),$(call raw_view_file,$(1),$(2)),_raw)
+padded_view_flat = $(call view_flat,$(1),$(2),$(call view_file,$(1),$(2)))
+view_flat_runs = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  --run $(mode)_$(corner) $(WRAPPER_DIR)/$(mode)_$(corner)$(1).view $(WRAPPER_DIR)/$(mode)_$(corner).flat))
+pad_views = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  --view $(mode)_$(corner) $(call raw_view_file,$(mode),$(corner)) $(call view_file,$(mode),$(corner))))
 
 views: $(RELEASE_GDS) trunk-report scan-description check-keepout
 	@rm -rf $(VIEWS_DIR) $(VIEWS_CHECK_DIR)
-	@mkdir -p $(VIEWS_DIR) $(VIEWS_CHECK_DIR) $(WRAPPER_DIR)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_CHECK_DIR) $(RAW_VIEWS_DIR) $(WRAPPER_DIR)
 	@echo "Abstract and parasitics"
 	$(HANDOFF_ENV) SPEF=$(VIEWS_DIR)/$(TOP)_typ_1p20V_25C.spef HEADER="$(call HANDOFF_HEADER,flow/write_handoff_layout.tcl)" \
 	  $(LAYOUT_RUN) flow/write_handoff_layout.tcl
@@ -673,45 +711,45 @@ views: $(RELEASE_GDS) trunk-report scan-description check-keepout
 	python3 flow/scale_spef.py $(VIEWS_DIR)/$(TOP)_typ_1p20V_25C.spef \
 	  $(foreach scale,$(SPEF_SCALES),$(VIEWS_DIR)/$(TOP)_$(subst =,.spef=,$(scale)))
 	@echo "Hand-off constraints"
-	$(call handoff_sdc,func,$(FUNC_SDC),slow_1p08V_125C)
-	$(call handoff_sdc,func,$(FUNC_SDC),typ_1p20V_25C)
-	$(call handoff_sdc,func,$(FUNC_SDC),fast_1p32V_m40C)
-	$(call handoff_sdc,shift,$(SHIFT_SDC),slow_1p08V_125C)
-	$(call handoff_sdc,shift,$(SHIFT_SDC),typ_1p20V_25C)
-	$(call handoff_sdc,shift,$(SHIFT_SDC),fast_1p32V_m40C)
+	$(call each_view,handoff_sdc)
 	@echo "Timing views"
-	$(call handoff_timing,func,slow_1p08V_125C,$(call view_file,func,slow_1p08V_125C))
-	$(call handoff_timing,func,typ_1p20V_25C,$(call view_file,func,typ_1p20V_25C))
-	$(call handoff_timing,func,fast_1p32V_m40C,$(call view_file,func,fast_1p32V_m40C))
-	$(call handoff_timing,shift,slow_1p08V_125C,$(call view_file,shift,slow_1p08V_125C))
-	$(call handoff_timing,shift,typ_1p20V_25C,$(call view_file,shift,typ_1p20V_25C))
-	$(call handoff_timing,shift,fast_1p32V_m40C,$(call view_file,shift,fast_1p32V_m40C))
-	$(VIEW_CHECK) --table $(HANDOFF_LIBERTY)
-	$(SHIFT_VIEW_CHECK) --table $(SHIFT_LIBERTY)
-	@echo "The timing view check must refuse a view without one of its arcs"
-	! $(VIEW_CHECK) --remove-arc rx_valid:hold $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.lib
-	! $(SHIFT_VIEW_CHECK) --remove-arc 'scan_in[2]:setup' $(VIEWS_DIR)/$(TOP)_shift_slow_1p08V_125C.lib
+	$(call each_view,handoff_timing)
 	@echo "Views against flat timing"
 	python3 flow/view_wrapper.py --lef $(VIEWS_DIR)/$(TOP).lef --top $(TOP) --clocks clk pclk --instance u_block \
 	  --verilog $(WRAPPER_DIR)/$(TOP)_wrapper.v --spef $(WRAPPER_DIR)/$(TOP)_wrapper.spef --ports $(WRAPPER_DIR)/ports.tsv
-	$(call view_flat,func,slow_1p08V_125C,$(call view_file,func,slow_1p08V_125C))
-	$(call flat_run,func,slow_1p08V_125C)
-	$(call view_flat,func,typ_1p20V_25C,$(call view_file,func,typ_1p20V_25C))
-	$(call flat_run,func,typ_1p20V_25C)
-	$(call view_flat,func,fast_1p32V_m40C,$(call view_file,func,fast_1p32V_m40C))
-	$(call flat_run,func,fast_1p32V_m40C)
-	$(call view_flat,shift,slow_1p08V_125C,$(call view_file,shift,slow_1p08V_125C))
-	$(call flat_run,shift,slow_1p08V_125C)
-	$(call view_flat,shift,typ_1p20V_25C,$(call view_file,shift,typ_1p20V_25C))
-	$(call flat_run,shift,typ_1p20V_25C)
-	$(call view_flat,shift,fast_1p32V_m40C,$(call view_file,shift,fast_1p32V_m40C))
-	$(call flat_run,shift,fast_1p32V_m40C)
-	python3 flow/compare_view_flat.py --bound $(VIEW_FLAT_BOUND) --report $(VIEWS_CHECK_DIR)/view_flat.rpt $(VIEW_FLAT_RUNS)
-	@echo "The comparison must refuse a view with one arc moved by 50 ps"
-	python3 flow/edit_view_arc.py $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.lib rep_valid setup 0.05 $(WRAPPER_DIR)/moved_arc.lib
+	$(call each_view,raw_view_flat)
+	$(call each_view,flat_run)
+	python3 flow/compare_view_flat.py $(VIEW_FLAT_BOUNDS) --pad-list $(OPTIMISTIC_ARCS) \
+	  --report $(VIEWS_CHECK_DIR)/view_flat_raw.rpt $(call view_flat_runs,_raw)
+	@echo "Optimistic arcs padded by their measured optimism"
+	python3 flow/pad_view_arcs.py --list $(OPTIMISTIC_ARCS) --report $(PADDED_ARCS) $(pad_views)
+	$(VIEW_CHECK) --table $(HANDOFF_LIBERTY)
+	$(SHIFT_VIEW_CHECK) --table $(SHIFT_LIBERTY)
+	$(CAPTURE_VIEW_CHECK) --table $(CAPTURE_LIBERTY)
+	@echo "The timing view check must refuse a view without one of its arcs"
+	! $(VIEW_CHECK) --remove-arc rx_valid:hold $(call view_file,func,slow_1p08V_125C)
+	! $(SHIFT_VIEW_CHECK) --remove-arc 'scan_in[2]:setup' $(call view_file,shift,slow_1p08V_125C)
+	! $(CAPTURE_VIEW_CHECK) --remove-arc rst_n:removal $(call view_file,capture,fast_1p32V_m40C)
+	@echo "Padded views against flat timing"
+	$(call each_view,padded_view_flat)
+	python3 flow/compare_view_flat.py $(VIEW_FLAT_BOUNDS) --report $(VIEWS_CHECK_DIR)/view_flat.rpt $(call view_flat_runs,)
+	@echo "The comparison must refuse an arc made 5 ps optimistic, and one moved by 50 ps"
+	python3 flow/edit_view_arc.py $(call view_file,func,slow_1p08V_125C) rep_valid hold -0.005 $(WRAPPER_DIR)/optimistic_arc.lib
+	$(call view_flat,func,slow_1p08V_125C,$(WRAPPER_DIR)/optimistic_arc.lib,_optimistic)
+	! python3 flow/compare_view_flat.py $(VIEW_FLAT_BOUNDS) --report $(WRAPPER_DIR)/optimistic_arc.rpt \
+	  --run optimistic_arc $(WRAPPER_DIR)/func_slow_1p08V_125C_optimistic.view $(WRAPPER_DIR)/func_slow_1p08V_125C.flat
+	grep 'FAIL: optimistic_arc: rep_valid hold is .* ps optimistic' $(WRAPPER_DIR)/optimistic_arc.rpt
+	python3 flow/edit_view_arc.py $(call view_file,func,slow_1p08V_125C) rep_valid setup 0.05 $(WRAPPER_DIR)/moved_arc.lib
 	$(call view_flat,func,slow_1p08V_125C,$(WRAPPER_DIR)/moved_arc.lib,_moved)
-	! python3 flow/compare_view_flat.py --bound $(VIEW_FLAT_BOUND) \
+	! python3 flow/compare_view_flat.py $(VIEW_FLAT_BOUNDS) --report $(WRAPPER_DIR)/moved_arc.rpt \
 	  --run moved_arc $(WRAPPER_DIR)/func_slow_1p08V_125C_moved.view $(WRAPPER_DIR)/func_slow_1p08V_125C.flat
+	grep 'FAIL: moved_arc: rep_valid setup is .* ps pessimistic' $(WRAPPER_DIR)/moved_arc.rpt
+	@echo "The padding must refuse an arc that is not optimistic"
+	printf 'func_slow_1p08V_125C\trx_valid\tsetup\tclk\t-0.0376\n' > $(WRAPPER_DIR)/pessimistic_arc.tsv
+	! python3 flow/pad_view_arcs.py --list $(WRAPPER_DIR)/pessimistic_arc.tsv --report $(WRAPPER_DIR)/pessimistic_arc.rpt \
+	  --view func_slow_1p08V_125C $(call raw_view_file,func,slow_1p08V_125C) $(WRAPPER_DIR)/pessimistic_arc.lib \
+	  > $(WRAPPER_DIR)/pessimistic_arc.txt
+	grep 'FAIL: func_slow_1p08V_125C: rx_valid setup is not optimistic' $(WRAPPER_DIR)/pessimistic_arc.txt
 	DATABASE=$(RELEASE_DATABASE) TABLE=$(VIEWS_DIR)/pins.rst $(LAYOUT_RUN) flow/pin_table.tcl
 	cp $(RELEASE_DIR)/$(TOP).v $(RELEASE_DIR)/$(TOP).gds $(REPORTS)/clock_trunks.rpt $(SCAN_DESCRIPTION) $(VIEWS_DIR)/
 	@ls -l $(VIEWS_DIR)
@@ -721,7 +759,7 @@ views: $(RELEASE_GDS) trunk-report scan-description check-keepout
 # so make signoff never runs this step.
 update-views: views
 	@mkdir -p views
-	cp $(VIEWS_DIR)/$(TOP).lef $(HANDOFF_LIBERTY) $(SHIFT_LIBERTY) views/
+	cp $(VIEWS_DIR)/$(TOP).lef $(HANDOFF_LIBERTY) $(SHIFT_LIBERTY) $(CAPTURE_LIBERTY) views/
 
 # Pins of the final layout by interface, as a table for the integration notes
 pin-table: $(RELEASE_GDS)

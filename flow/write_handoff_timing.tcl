@@ -56,10 +56,11 @@ foreach port $env(SIGNAL_PORTS) {
 }
 
 # Time the reset releases as recovery and removal
-# The block's own constraints bound the reset wires with a maximum delay only,
+# The functional constraints bound the reset wires with a maximum delay only,
 # because each reset is released through a synchronizer. The view gives the
 # release window at the synchronizer's flops instead, for a chip that
-# releases the resets on a clock edge. Shift holds both resets inactive.
+# releases the resets on a clock edge. Capture times the releases at every
+# flop that the test-mode bypass reaches, and shift holds both resets.
 set reset_ports [get_ports -quiet $env(RESET_PORTS)]
 if {[llength $reset_ports]} {
   unset_path_exceptions -from $reset_ports
@@ -69,28 +70,52 @@ if {[llength $reset_ports]} {
 set view $env(VIEW)
 write_timing_model -library_name [file rootname [file tail $view]] -cell_name $env(TOP) $view
 
-# Check that every path from a reset port ends at a recovery or removal check
-# The reset ports have no input delay of their own, so one is set against
-# every clock, after the view is written.
+# Check that every path from a reset port is a release
+# A reset port without an input delay of its own gets one of 0 against every
+# clock, after the view is written. A path from a port that has one may also
+# end at a clock gate's enable or cross into the other clock's domain, where
+# the capture constraints time it as a single-cycle path.
+set own_delays {}
 foreach port $reset_ports {
-  foreach clock [all_clocks] {
-    set_input_delay 0 -clock $clock -add_delay $port
+  set own [llength [find_timing_paths -from $port -path_delay max -group_path_count 1]]
+  dict set own_delays [get_full_name $port] $own
+  if {!$own} {
+    foreach clock [all_clocks] {
+      set_input_delay 0 -clock $clock -add_delay $port
+    }
   }
 }
 foreach port $reset_ports {
   set name [get_full_name $port]
   foreach side {max min} check {recovery removal} {
-    with_output_to_variable text {
-      report_checks -from $port -path_delay $side -group_path_count 1000 -endpoint_path_count 1
+    set kinds {}
+    foreach end [find_timing_paths -from $port -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $end endpoint]
+      set role [$end check_role]
+      set gate 0
+      if {[get_cells -quiet -of_objects $pin] ne ""} {
+        set gate [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_clock_gate]
+      }
+      if {$role eq $check} {
+        set kind "$check checks"
+      } elseif {[dict get $own_delays $name] && $gate} {
+        set kind "clock gate enables"
+      } elseif {[dict get $own_delays $name] && [get_name [get_property $end startpoint_clock]] ne \
+                  [get_name [get_property $end endpoint_clock]]} {
+        set kind "crossings"
+      } else {
+        puts "FAIL: $name reaches [get_full_name $pin], a $role check, on $side paths"
+        file delete $view
+        exit 1
+      }
+      dict incr kinds $kind
     }
-    set endpoints [regexp -all {Endpoint:} $text]
-    set checks [regexp -all "\\($check check against" $text]
-    if {$endpoints == 0 || $checks != $endpoints} {
-      puts "FAIL: $name reaches $endpoints endpoints on $side paths, of which $checks are $check checks"
+    if {![dict exists $kinds "$check checks"]} {
+      puts "FAIL: $name reaches no $check check on $side paths"
       file delete $view
       exit 1
     }
-    puts "$name: $endpoints $check checks"
+    puts "$name: [join [lmap {kind count} $kinds {string cat $count " " $kind}] {, }]"
   }
 }
 
