@@ -11,10 +11,9 @@ The released layout is that of release 1.3: the placed and routed layout of
 release 1.2, changed by the functional ECOs of releases 1.2.1 and 1.3 and by
 the metal change that opens the monitor's keep-out (``eco/README.rst``,
 ``doc/floorplan.rst``). The netlist implements the RTL in ``rtl/``. The
-figures below come from run ``views-06``, which wrote the views from that
-layout (layout commit ``32b46e6``), and from sign-off run ``signoff-11``,
-unless another run is named. Earlier releases' figures are in their run
-records (``doc/release.rst``).
+figures below come from run ``views-07``, which wrote the views from that
+layout, and from sign-off run ``signoff-11``, unless another run is named.
+Earlier releases' figures are in their run records (``doc/release.rst``).
 
 Views
 -----
@@ -35,10 +34,16 @@ file                                 content
 ``pcec_fast_1p32V_m40C.lib``         timing view of the functional mode at the fast corner
 ``pcec_shift_CORNER.lib``            timing view of the scan shift mode at each of the three
                                      corners
+``pcec_capture_CORNER.lib``          timing view of the scan capture mode at each of the three
+                                     corners
 ``pcec_func_CORNER.sdc``             constraints of the functional mode at each of the three
                                      corners
 ``pcec_shift_CORNER.sdc``            constraints of the scan shift mode at each of the three
                                      corners
+``pcec_capture_CORNER.sdc``          constraints of the scan capture mode at each of the three
+                                     corners
+``padded_arcs.rpt``                  every arc of the timing views padded against flat timing,
+                                     and by how much (*Views against flat timing*)
 ``pcec_CORNER.spef``                 extracted parasitics of the routed layout at each of the
                                      three corners
 ``pcec.v``                           final netlist
@@ -49,7 +54,7 @@ file                                 content
 ``pins.rst``                         the pin tables of this document, from the database
 ===================================  =============================================================
 
-``make update-views`` also copies the abstract and the six timing views to
+``make update-views`` also copies the abstract and the nine timing views to
 ``views/``, where they are committed. Their first line names the script and
 the last commit that changed the layout's inputs (``rtl``, ``constraints``,
 ``flow``, ``tools`` and the Makefile, their ``.rst`` files aside). Where the layout was built from an
@@ -67,10 +72,11 @@ Timing views
 Each timing view is written in a session with only its own corner's cell
 and SRAM libraries and its own corner's parasitics loaded, so the fast view
 carries the fast delays. A view holds one mode with the built clock tree.
-The functional views keep the names of release 1.2.1, and the scan shift
-views carry ``shift`` in theirs (``pcec_shift_slow_1p08V_125C.lib``). They
-are written without the input driving cell, which the model would otherwise
-count into every arc, so your own constraints set the drivers.
+The functional views keep the names of release 1.2.1, and the views of the
+scan shift and capture modes carry the mode in theirs
+(``pcec_capture_slow_1p08V_125C.lib``). They are written without the input
+driving cell, which the model would otherwise count into every arc, so your
+own constraints set the drivers.
 
 Every delay and check in the views already carries the block's derates. Late
 delays are multiplied by 1.12 at the slow corner (5% on-chip variation and
@@ -100,13 +106,40 @@ keep the setup and hold arcs of the functional views in shift, because the
 scan flops' data checks carry no condition on the scan enable. They are
 met by far at 25 MHz, and you may leave them out of your shift timing.
 
+The capture views hold ``test_mode`` at 1 and ``scan_en`` at 0, with both
+clocks at 25 MHz, and time ``rst_n`` and ``presetn`` as reset releases. In
+test mode each reset reaches the reset pins of its own domain's flops
+directly, and also the enables of that domain's clock gates (23 for
+``rst_n``, 7 for ``presetn``). ``presetn`` also reaches the first stage of
+its synchronizer into the ``clk`` domain, which capture times as a
+single-cycle path like the block's other crossings. Each reset has one
+recovery and one removal arc against each clock that it reaches, the worst
+of all these paths: ``rst_n`` against ``clk``, and ``presetn`` against
+``pclk`` and ``clk``. The other inputs and the outputs have the arcs of the
+functional views, except ``scan_en``, which the mode holds. The scan inputs
+keep the setup and hold arcs of the scan data pins, which capture does not
+select, and you may leave them out of your capture timing.
+
 ``make views`` reads each view back and fails if a port lacks an arc of its
 kind: setup and hold for an input, clock to output for an output, recovery
 and removal for a reset and the insertion delay for a clock. In the shift
-views only the scan inputs must have setup and hold, and a port that the
-mode holds must have no arc. It then checks that the same test refuses a
-copy of the slow functional view without the hold arc of ``rx_valid``, and
-of the slow shift view without the setup arc of ``scan_in[2]``.
+views only the scan inputs must have setup and hold. In the capture views
+every input but the scan inputs must have them, and both resets recovery and
+removal, because the resets are released there while the scan inputs reach
+only deselected scan data pins. A port that the mode holds must have no arc.
+As each view is written, every path from a reset port must end at a
+recovery or removal check, and in capture also at a clock gate's enable or
+in the other clock's domain, or the view is deleted and ``make views``
+stops. It then checks that
+the same test refuses a copy of the slow functional view without the hold
+arc of ``rx_valid``, of the slow shift view without the setup arc of
+``scan_in[2]``, and of the fast capture view without the removal arc of
+``rst_n``.
+
+A few arcs of the views are padded: each arc that flat timing showed to be
+more than 2 ps optimistic is made more pessimistic by exactly that much
+(*Views against flat timing*). Each padded view lists its padded arcs in
+comments below its first line.
 
 Parasitics
 ~~~~~~~~~~
@@ -141,54 +174,150 @@ negative by about the block's insertion delay, and only the differences
 count. Each mode and corner is timed twice with its hand-off constraints'
 clocks, uncertainty, derates and held ports: once with the block's view, its
 derate set to 1.0, and once flat with the final netlist and the corner's
-SPEF. The check compares the setup and hold slack at every port register
-and fails on any difference over 40 ps, or on a port that one run times and
-the other does not.
+SPEF. The check compares the setup and hold slack at every port register,
+recovery and removal for the resets, view minus flat, and fails when
 
-The table gives the largest difference of each interface, view minus flat,
-in ps. The two modes agree within 0.1 ps, so one column serves both. For the
-resets the sides are recovery and removal.
+- a view is more than 2 ps optimistic on any arc (a difference over
+  +0.002 ns),
+- a view is more than 40 ps pessimistic on any arc (under -0.040 ns),
+- a difference over 20 ps in size has no measured cause that leaves 20 ps or
+  less of it unexplained, or
+- a port is timed in one run and not in the other.
+
+A chip timing run relies on every arc for setup and hold alike, so the small
+optimism bound applies to both, and the pessimism bound keeps the views
+usable. Three causes are measured in every run:
+
+- For an input, the arrival at the output of the wrapper's driver in both
+  runs. The view gives the port's wire as a lumped pin capacitance, so your
+  driver drives all of it, while flat timing sees the wire's resistance
+  shield part of it.
+- For an output, flat timing again with every late delay at the view's late
+  derate and every early delay at its early derate. The view scales its
+  delays, wires included, by the late cell derate (1.12 at the slow corner),
+  where flat timing scales wire delays by the net derate of 1.05.
+- For an output, the setup and hold time of the capture register in both
+  runs, which follow the transition that the view's table gives into the
+  lumped port wire.
+
+``build/pcec/views_check/view_flat.rpt`` lists every arc over 2 ps of
+optimism and every difference over 20 ps with these parts and what is left.
+
+The views are first compared as the model writer gives them. Every arc that
+is then more than 2 ps optimistic is made more pessimistic by exactly its
+measured optimism, for its port, side, mode and corner: a setup, hold,
+recovery or removal table of an input by that much more, a late clock to
+output of an output by that much more for setup, and an early one by that
+much less for hold. Nothing else in the view changes, and the step refuses
+an arc that was not measured optimistic. It lists each padded arc in
+``padded_arcs.rpt``, and the padded views are compared again with the same
+bounds. These padded views are the hand-off views.
+
+On the release 1.3 layout the views as written were up to 31.6 ps
+optimistic, always on hold. The table gives the optimism over 2 ps in ps,
+which the padding adds to each arc. The three modes agree within 0.1 ps.
+
+=================  ======  ======  ======  =========================================
+port               slow    typ     fast    far end of the port's wire
+=================  ======  ======  ======  =========================================
+``rx_valid``       31.6    26.0    16.6    inverter 600 um in from the west edge
+``paddr[2]``       9.7     10.2    8.6     ECO tap buffer, 530 um
+``paddr[3]``       14.6    14.8    12.5    ECO tap buffer, 540 um
+``paddr[4]``       10.3    8.8     7.6     ECO tap buffer, 520 um
+``paddr[5]``       7.4     6.5     5.9     ECO tap buffer, 510 um
+``paddr[6]``       4.6     4.1     3.6     ECO tap buffer, 440 um
+``paddr[7]``       10.4    9.0     8.1     ECO tap buffer, 500 um
+``psel``           9.0     7.2     6.3     ECO tap buffer, 470 um
+``penable``        3.6     3.1     2.2     input buffer, 340 um
+``pwrite``         9.8     7.7     6.4     ECO tap buffer, 510 um
+``pwdata[13]``     11.6    9.0     7.3     delay cell, 690 um
+``pwdata[14]``     11.3    8.8     7.3     delay cell, 620 um
+``pwdata[15]``     4.3     3.6     2.7     buffer, 380 um
+``pwdata[21]``     2.9     2.4     --      delay cell, 240 um
+``pwdata[26]``     4.9     4.0     3.3     inverter, 340 um
+``pwdata[27]``     6.2     4.9     4.0     inverter, 340 um
+``pwdata[28]``     4.2     2.9     2.5     delay cell, 350 um
+``pwdata[29]``     11.9    9.4     7.9     input buffer, 720 um
+``pwdata[30]``     3.7     3.2     2.3     hold buffer, 350 um
+``pwdata[31]``     14.1    10.5    8.8     hold buffer, 710 um
+``rep_i[6]``       2.4     --      --      delay cell, 260 um
+``scan_in[1]``     6.5     5.3     4.3     input buffer, 400 um
+``scan_in[2]``     8.5     6.4     5.8     inverter, 300 um
+``dly_value[11]``  3.2     --      --      driving inverter, 710 um
+=================  ======  ======  ======  =========================================
+
+Each of these ports has a long wire on its pin's net, and the view times
+that wire twice. ``rx_valid`` loads its port with 109 fF at the slow corner,
+98 fF of it the 600 um wire to its first inverter. The view gives all of it
+as the pin's capacitance, so the ``sg13g2_buf_4`` that drives it reaches the
+pin 20.5 ps later than it reaches the wire's start in flat timing (0.207
+against 0.187 ns on the hold path), where the wire's resistance shields part
+of the load. The view's hold arc then counts the wire's delay again, because
+the model writer timed it from an ideal pin: from a pin with the same
+transition, the block alone reaches the first register 11.3 ps later than
+flat timing does from the driver's output. The data thus arrive 31.8 ps
+later on the view than flat, which is optimistic for hold and pessimistic
+for setup (37.6 ps at the slow corner). ``pwdata[31]`` shows the same at a
+smaller scale: 92 fF of wire to a hold buffer 710 um away makes the driver
+12.7 ps later on the view, and the view is 14.1 ps optimistic for hold. The
+APB address lines, ``psel`` and ``pwrite`` carry the branches to the tap
+buffers of the functional ECO of release 1.3, which start at the pin, beside
+the input buffers. The write data and scan inputs reach hold and delay cells
+that the repair placed beside the logic, far from the pin. ``dly_value[11]``
+is driven through 93 fF of wire. Its transition from the view's table into
+that lumped load is slower than flat timing's, so your capture register's
+hold time is 5.3 ps smaller, and the view is 3.2 ps optimistic for hold at
+the slow corner.
+
+A buffer at the pin of each of these 24 ports removes the cause, because the
+pin then carries one cell's input capacitance and the wire lies inside the
+block, where the arcs time it once. Until the layout has those buffers the
+padded arcs stand in for them, and they cost the chip exactly the measured
+optimism and no more.
+
+The largest differences of the padded views, view minus flat, in ps, are
+given below. For the resets the sides are recovery and removal.
 
 ==================  =======  ======  ======  ======  =======================
 interface           side     slow    typ     fast    port
 ==================  =======  ======  ======  ======  =======================
 received samples    setup    -37.6   -28.8   -19.0   ``rx_valid``
-received samples    hold     +31.6   +26.0   +16.6   ``rx_valid``
+received samples    hold     +1.5    +1.2    +0.8    ``rx_i[4]``
 replica             setup    -16.7   -2.2    -1.5    ``rep_ready``, ``rep_i[6]``
-replica             hold     +2.4    +1.9    +1.4    ``rep_i[6]``
+replica             hold     +1.4    +1.9    +1.4    ``rep_q[0]``, ``rep_i[6]``
 delay request       setup    -23.0   -6.7    -2.0    ``dly_value[11]``
-delay request       hold     +3.2    -1.1    -1.3    ``dly_value[11]``
-cancelled samples   setup    -17.7   -2.5    -1.8    ``can_i[5]``
+delay request       hold     -2.2    -1.1    -1.3    ``dly_value[23]``
+cancelled samples   setup    -17.7   -2.6    -1.8    ``can_i[5]``
 cancelled samples   hold     -1.0    -0.8    -0.3    ``can_i[6]``
 APB                 setup    -18.7   -15.0   -12.0   ``paddr[3]``
-APB                 hold     +14.6   +14.8   +12.5   ``paddr[3]``
-scan                setup    -20.3   -7.1    -6.6    ``scan_out[3]``
-scan                hold     +8.5    +6.4    +5.8    ``scan_in[2]``
-resets              setup    -0.2    -0.2    -0.1    ``presetn``
+APB                 hold     -2.3    -1.0    +1.7    ``prdata[18]``, ``prdata[9]``,
+                                                     ``pwdata[21]``
+scan                setup    -20.3   -7.1    -6.6    ``scan_out[3]``, ``scan_in[2]``
+scan                hold     -0.5    -0.5    -0.4    ``scan_out[3]``
+resets              setup    -0.3    -0.2    -0.2    ``presetn``
 resets              hold     +0.2    +0.2    +0.1    ``presetn``
 ==================  =======  ======  ======  ======  =======================
 
-Two causes exceed 20 ps:
+The padded views are at most 1.9 ps optimistic (``rep_i[6]`` hold at the
+typical corner). Every difference over 20 ps is pessimistic, with two causes:
 
-- ``rx_valid`` loads its port with 109 fF at the slow corner, most of it
-  wire to the first inverter. The view gives that as a lumped pin
-  capacitance, so your driver's delay is computed into all of it (0.288 ns
-  for ``sg13g2_buf_4`` at the slow corner), while flat timing sees the
-  wire's resistance shield part of it (0.266 ns). The view's checks carry
-  the rest, the wire from the pin to the first cells as the model writer saw
-  it from an ideal pin. The view is 38 ps pessimistic for setup and 32 ps
-  optimistic for hold at the slow corner, and 17 ps optimistic for hold at
-  the fast corner. Keep that much more hold margin on ``rx_valid`` in your
-  timing, or time it flat.
-- The output delays at the slow corner (``dly_value[11]``, 23.0 ps, and
-  ``scan_out[3]``, 20.3 ps). The view scales every late delay by the late
-  cell derate of 1.12, where flat timing scales wire delays by the net
-  derate of 1.05. At the typical and fast corners both derates are 1.05 and
-  the outputs agree within 2.5 ps. The view is pessimistic here.
+- ``rx_valid`` setup (37.6 ps at slow, 28.8 ps at typical): the lumped wire
+  above, of which the driver accounts for 22.4 and 20.6 ps.
+- Outputs far from their drivers (``dly_valid``, ``dly_value[6]``,
+  ``dly_value[10]`` to ``dly_value[12]`` and ``scan_out[3]``, 20.1 to
+  23.0 ps): the late cell derate of 1.12 on the wire delays of the clock
+  tree and the output path accounts for 15.5 to 18.7 ps of each, and the
+  transition into the lumped port wire for up to 5.6 ps more
+  (``dly_value[11]``). At the typical and fast corners both derates are
+  1.05.
 
-The check is shown to fail once in every run of ``make views``: a copy of
-the slow functional view with the setup tables of ``rep_valid`` moved by
-50 ps gives a difference of 51.6 ps, and the comparison refuses it.
+What the measured causes leave is at most 15.2 ps (``rx_valid``), and at
+most 3.9 ps on the outputs. The check is shown to fail in every run of
+``make views``: a copy of the padded slow functional view with the hold
+tables of ``rep_valid`` moved by 5 ps toward optimism reads 6.3 ps
+optimistic, a copy with the setup tables of ``rep_valid`` moved by 50 ps
+reads 51.6 ps pessimistic with 50.9 ps of it unexplained, and the padding
+step refuses a pessimistic arc.
 
 Constraints
 ~~~~~~~~~~~
@@ -201,7 +330,7 @@ reference register that the block's own constraints pick on the built tree,
 near the mean of that clock's registers. The file names that register and
 gives its arrival at the corner. ``make views`` times every port with the
 block's constraints and with the hand-off file, and fails on any difference
-over 0.5 ps. In ``views-06`` all 187 timed ports agreed at every mode and
+over 0.5 ps. In ``views-07`` all 187 timed ports agreed at every mode and
 corner, with a largest difference of 0.0000 ns.
 
 Ports
@@ -244,7 +373,7 @@ no macro covers.
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
-The table gives the worst arc of each interface in the ``views-06`` views, at
+The table gives the worst arc of each interface in the ``views-07`` views, at
 the smallest slew and load of each table, as ``flow/check_timing_views.py``
 lists them. Setup and hold are times before and after the clock edge at the
 block's clock pin. Clock to output counts from that edge, late for your setup
@@ -264,11 +393,11 @@ delay request              clk     clock to output, early   2.572      1.604    
 cancelled samples          clk     clock to output, late    3.509      2.023      1.312
 cancelled samples          clk     clock to output, early   2.522      1.579      1.044
 APB inputs                 pclk    setup                    4.441      2.311      1.364
-APB inputs                 pclk    hold                     1.474      0.887      0.622
+APB inputs                 pclk    hold                     1.486      0.896      0.630
 APB outputs                pclk    clock to output, late    3.273      1.900      1.256
 APB outputs                pclk    clock to output, early   2.337      1.478      1.000
 scan inputs                clk     setup                    4.323      2.405      1.493
-scan inputs                clk     hold                     1.496      0.900      0.631
+scan inputs                clk     hold                     1.502      0.900      0.631
 scan inputs                pclk    setup                    2.785      1.486      0.879
 scan inputs                pclk    hold                     1.105      0.664      0.497
 ``scan_out``               clk     clock to output, late    4.380      2.486      1.575
@@ -277,6 +406,12 @@ scan inputs                pclk    hold                     1.105      0.664    
 ``rst_n``                  clk     removal                  1.645      0.999      0.689
 ``presetn``                pclk    recovery                 -1.173     -0.769     -0.545
 ``presetn``                pclk    removal                  1.511      0.907      0.640
+``rst_n``, capture         clk     recovery                 4.844      2.703      1.671
+``rst_n``, capture         clk     removal                  1.645      0.999      0.689
+``presetn``, capture       pclk    recovery                 3.546      1.946      1.171
+``presetn``, capture       pclk    removal                  1.511      0.907      0.640
+``presetn``, capture       clk     recovery                 2.289      1.209      0.716
+``presetn``, capture       clk     removal                  -1.106     -0.671     -0.393
 =========================  ======  =======================  =========  =========  =========
 
 These views are extracted with sign-off's via resistances (*Parasitics*),
@@ -291,7 +426,11 @@ edge. A release must therefore avoid the window from 1.297 to 1.645 ns after
 each ``clk`` edge at the slow corner. The block does not depend on it in
 function, because both resets are released through synchronizers, and a
 release inside the window only delays the end of reset by one cycle. In test
-mode the synchronizers are bypassed (``doc/interface.rst``, *Test mode*).
+mode the synchronizers are bypassed (``doc/interface.rst``, *Test mode*), and
+the capture rows apply: at the slow corner a release of ``rst_n`` must come
+at least 4.844 ns before a ``clk`` edge and at least 1.645 ns after the one
+before it. The worst recovery path of each reset ends at a clock gate's
+enable (``u_sequencer.u_start_gate`` for ``rst_n``).
 
 Clocks
 ------
@@ -592,7 +731,7 @@ Clock trunks
 ------------
 
 ``make views`` runs ``make trunk-report`` and copies its report. In
-``views-06`` all 502 trunk nets from the ``clk`` and ``pclk`` roots to the
+``views-07`` all 502 trunk nets from the ``clk`` and ``pclk`` roots to the
 last buffer level had the rule ``CLOCK_TRUNK`` (0.40 um wide, 0.42 um
 apart) on Metal4 and Metal5, and none was off the rule, the five trunk nets
 that the keep-out change routed again among them. The narrowest trunk wire

@@ -51,6 +51,7 @@ views-06        580bbc1     views           --         --         --     --     
 signoff-10      f9cb692     whole sign-off  +0.485     0          +18.5  +0.056    0      0             SIGNOFF PASS, release 1.3
 signoff-11      2ab1625     whole sign-off  +0.485     0          +18.5  +0.056    0      0             SIGNOFF PASS, release 1.3, final commit
 release-05      2ab1625     release         +0.485     0          +18.5  +0.056    0      0             SIGNOFF PASS at the release bars
+views-07        c4e1ddc     views           --         --         --     --        --     --            capture views, 201 arcs padded, 2.2 to 31.6 ps
 ==============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
 
 Runs power-01 and power-02 are the sign-off power check in three windows of

@@ -56,7 +56,7 @@ parentheses where they changed.
 | skew, insertion delay | 0.6 ns, 2.7 ns | `clk` 0.404 ns and 2.217 ns (2.198), `pclk` 0.129 ns and 2.104 ns (`make clock-report`, slow corner); sign-off 0.225 ns and 2.01 ns | `signoff-11` |
 | keep-out | free of cells and of every layer of the block | DEF, GDS and abstract clear (`make check-keepout`, `make views`); 202 nets routed round it, 14 buffers; straps cut into 8 supply pins | `signoff-11`, `keepout-01` |
 | test-mode clock skew | stated at each corner | capture tolerates 0.11 ns at the slow corner and 0.05 ns at the fast one between the `clk` and `pclk` pins (`make capture-timing`) | `signoff-11` |
-| views against flat timing | differences explained by cause above 20 ps | within 38 ps at every interface; `rx_valid` and the slow outputs explained | `views-06` |
+| views against flat timing | at most 2 ps optimistic and 40 ps pessimistic on any arc, differences above 20 ps explained by cause | as written, 24 ports up to 31.6 ps optimistic on hold; padded views within +1.9 and -37.6 ps, `rx_valid` and the slow outputs explained | `views-07` |
 | clock trunks | Metal4 and Metal5, double width and spacing | 502 trunk nets, none off the rule (`make trunk-report`) | `signoff-11` |
 | routing | no overflow, no DRC or antenna violation | routing and antenna checks pass | `signoff-11` |
 | static IR drop | 3% per rail | 0.030% (0.361 mV), every strap piece fed at four 200 um crossings | `signoff-11` |
