@@ -663,9 +663,10 @@ CAPTURE_VIEW_CHECK = python3 flow/check_timing_views.py --lef $(VIEWS_DIR)/$(TOP
   --resets rst_n presetn --held test_mode scan_en \
   --exempt 'paddr[0]' 'paddr[1]' 'scan_in[0]' 'scan_in[1]' 'scan_in[2]' 'scan_in[3]'
 
-# Parasitics of each corner as sign-off extracts them: nominal at the
-# typical corner, capacitance times 1.12 at the slow corner and times 0.88
-# at the fast one, with the same resistance at every corner
+# Parasitics of each corner as sign-off extracts them, by its extractor on
+# the final DEF: nominal at the typical corner, capacitance times 1.12 at the
+# slow corner and times 0.88 at the fast one, with the same resistance at
+# every corner
 SPEF_SCALES = slow_1p08V_125C=1.12 fast_1p32V_m40C=0.88
 
 # View against flat timing: a register on every port, timed once with the
@@ -705,9 +706,11 @@ views: $(RELEASE_GDS) trunk-report scan-description check-keepout
 	@rm -rf $(VIEWS_DIR) $(VIEWS_CHECK_DIR)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_CHECK_DIR) $(RAW_VIEWS_DIR) $(WRAPPER_DIR)
 	@echo "Abstract and parasitics"
-	$(HANDOFF_ENV) SPEF=$(VIEWS_DIR)/$(TOP)_typ_1p20V_25C.spef HEADER="$(call HANDOFF_HEADER,flow/write_handoff_layout.tcl)" \
+	$(HANDOFF_ENV) HEADER="$(call HANDOFF_HEADER,flow/write_handoff_layout.tcl)" \
 	  $(LAYOUT_RUN) flow/write_handoff_layout.tcl
 	python3 flow/check_keepout.py --lef $(VIEWS_DIR)/$(TOP).lef
+	$(EXTRACT_ENV) DEF=$(RELEASE_DIR)/$(TOP).def SPEF=$(VIEWS_DIR)/$(TOP)_typ_1p20V_25C.spef \
+	  $(EXTRACT_EXE) -no_splash -no_init -threads $(THREADS) -exit flow/extract_rc.tcl
 	python3 flow/scale_spef.py $(VIEWS_DIR)/$(TOP)_typ_1p20V_25C.spef \
 	  $(foreach scale,$(SPEF_SCALES),$(VIEWS_DIR)/$(TOP)_$(subst =,.spef=,$(scale)))
 	@echo "Hand-off constraints"
@@ -785,8 +788,14 @@ check-floorplan: $(RESULTS)/3_place.odb
 # under its full rule, and the merged GDS. The placed design keeps the rule
 # of the floorplan (cells and Metal1 to Metal3), because its TopMetal1 straps
 # still cross the keep-out until the keep-out change cuts them.
+# The final layout carries the clock tree and the ECOs' cells on top of the
+# placed design, which the 60% ceiling holds to its outline. The ECOs take
+# the place of fill cells and need no new outline, so the final layout is
+# held to 62% (doc/floorplan.rst).
+FINAL_UTILIZATION_CEILING = 62
 check-keepout: $(RELEASE_GDS)
 	$(VIEW_ENV) DEF=$(RELEASE_DIR)/$(TOP).def CONFIG=flow/config.mk KEEPOUT_RULE=all \
+	  UTILIZATION_CEILING=$(FINAL_UTILIZATION_CEILING) \
 	  $(OPENROAD_RUN) flow/check_floorplan.tcl
 	python3 flow/check_keepout.py --gds $(RELEASE_DIR)/$(TOP).gds
 
@@ -794,7 +803,7 @@ check-keepout: $(RELEASE_GDS)
 # abstract, and the feed check on a strap piece that no chip strap crosses
 test-keepout-checks: $(RELEASE_GDS)
 	$(VIEW_ENV) DEF=$(RELEASE_DIR)/$(TOP).def GDS=$(RELEASE_DIR)/$(TOP).gds OPENROAD_RUN="$(OPENROAD_RUN)" \
-	  tests/check_keepout_test.sh $(BUILD)/tests/keepout
+	  UTILIZATION_CEILING=$(FINAL_UTILIZATION_CEILING) tests/check_keepout_test.sh $(BUILD)/tests/keepout
 
 # The own checks on broken copies of the placed design
 test-checks: $(RESULTS)/3_place.odb

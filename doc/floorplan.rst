@@ -41,7 +41,11 @@ unit and the differential mean), with the fixes C1 to C5, keep it. Their
 netlist (``a5dd8cc``, the closure RTL of the table) fills the core to 56.1%
 before placement and 59.0% placed (``runs/route-03.rst``). The floorplan check holds the die to the frozen outline and the placed
 utilization between 50% and 60%. The ceiling stops the flow for a new outline
-once the logic grows by more than about 3% again.
+once the logic grows by more than about 3% again. The final layout adds the
+clock tree and the cells of the ECOs, each in the place of fill cells, and
+reads 59.8% in release 1.3 and 60.0% in release 1.4, whose hold ECO added
+about 7,900 um2. Its keep-out check (``make check-keepout``) holds it to 62%,
+because these cells need no new outline.
 
 Bands
 -----

@@ -12,7 +12,7 @@ proc fail {message} {
 # Targets
 set frozen_die {2081.76 1598.94}
 set utilization_floor 50.0
-set utilization_ceiling 60.0
+set utilization_ceiling [expr {[info exists env(UTILIZATION_CEILING)] ? $env(UTILIZATION_CEILING) : 60.0}]
 set keepout_size 150.0
 set chain_count 4
 set chain_spread 3

@@ -1,8 +1,7 @@
-# Hand-off abstract and parasitics
+# Hand-off abstract
 
 # Read the final database
 read_db $env(DATABASE)
-source $env(PLATFORM_DIR)/setRC.tcl
 puts "Final layout: $env(DATABASE)"
 
 # Remove the keep-out's routing blockages
@@ -43,15 +42,3 @@ puts $channel "# $env(HEADER)"
 puts -nonewline $channel $text
 close $channel
 puts "Abstract: $lef"
-
-# Extract and write the nominal parasitics
-# The flow's wire settings give a via cut 2 ohm, which left every net's
-# resistance at about a tenth of sign-off's. The cuts take sign-off's
-# resistances instead, so that each corner's parasitics match the ones it
-# times with.
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $env(SPEF)
-puts "Parasitics at nominal: $env(SPEF)"
