@@ -36,7 +36,7 @@ signoff_partial() {
 mkdir -p build/ci
 step model python3 model/test_model.py
 step reverse-patches tests/reverse_patches_test.sh build/ci/reverse
-step signoff-function signoff_partial signoff/pcec_metal.toml build/ci/function --only lock,design,bench,coverage,mutants
+step signoff-function signoff_partial signoff/pcec_hold.toml build/ci/function --only lock,design,bench,coverage,mutants
 step flow make ci-flow
 step own-checks make test-checks
 step power-report tests/power_report_test.sh build/ci/power_report
