@@ -117,10 +117,57 @@ drops the step. ``FINAL_DELAY`` and ``WALK``, its counts and ``SHORT``
 included, then keep the values that they had before the decision, whatever
 the taps do, because the next handover seeds them again.
 
-In ``HANDOVER`` an underflow is a fill that holds fewer than ``N_TAPS + 2``
-replica samples when received sample ``j = H`` is accepted. It is counted and
-repeats the handover in the same way, and it never ends in ``ERROR``. A
-buffer that stays starved therefore keeps the block sending final requests
+A walk scan reads tap ``k`` as tracking sample ``m = 512 i + k`` is
+accepted, for ``k`` from 0 to ``N_TAPS - 1``, and decides in slot 4 of the
+period of sample ``512 i + N_TAPS - 1``. It decides only if ``WALK_ENABLE`` is
+set in each of the cycles in which those ``N_TAPS`` samples are accepted, and
+only if the block is still in ``TRACK`` in the decision cycle. A START or
+ABORT taken before the decision cycle, or an underflow at any sample of the
+scan, therefore ends the scan without a decision. No step follows, ``LIMIT``
+and ``SHORT`` are not set, and ``FINAL_DELAY`` and the step counts keep their
+values. After ABORT they keep them in ``IDLE``. After START ``FINAL_DELAY``
+keeps its value up to the decision cycle of the new acquisition, and ``WALK``
+up to its final request. A START or ABORT taken in the decision cycle or
+later leaves the decision to stand, and its step is dropped as above.
+
+After an underflow the repeated handover numbers the tracking samples from
+``m = 0`` again, starting at its first cancelled sample, so the next scan
+reads its taps at ``m = 512`` to ``512 + N_TAPS - 1`` from there.
+
+``WALK_ENABLE`` acts on the tap reads only, and takes a new value in the
+``clk`` cycle after its UPDATE is taken. Once sample ``512 i + N_TAPS - 1``
+has been accepted with ``WALK_ENABLE`` set at every read of the scan,
+clearing it stops neither the decision nor its step. The decision then ends
+as the table of ``WALK`` gives (*Registers*): a step moves ``FINAL_DELAY``
+and the taps and is counted, a refused decision sets ``LIMIT`` and a short
+one ``SHORT``. A scan starts only at ``m = 512 i``, so after ``WALK_ENABLE``
+is set again the first decision comes from the first scan that reads all its
+taps with it set.
+
+A frequency step of ``FT_ENABLE`` whose cursor tap is read in tracking
+sample ``m`` (``doc/plan.rst``, *Canceller*) changes ``FREQ`` as sample
+``m + 2`` is accepted, unless an underflow at sample ``m + 1`` repeats the
+handover first. It does so also when a START or ABORT is taken between the
+two, so ``FREQ`` can change once after the command.
+
+In ``HANDOVER`` the block fills the delay line with the first
+``N_TAPS + 2`` replica transfers after the final request. ``rep_ready`` is
+high from the second cycle after ``dly_valid`` until the fill is complete, so
+the fill takes each sample as the buffer presents it, one a cycle, and counts
+across any gap. The handover completes, and received sample ``j = H`` is the
+first cancelled one, when the last fill transfer comes no later than the
+cycle before ``rx_valid`` of ``j = H``. Otherwise the fill holds fewer than
+``N_TAPS + 2`` samples when ``j = H`` is accepted, which is an underflow. It
+is counted, ``j = H`` passes through like the samples before it, and the
+block repeats the handover. The next final request, of the same value,
+follows with ``dly_valid`` three cycles after ``j = H`` is accepted, the
+samples of the unfinished fill are discarded, and the next fill starts from
+replica sample 0 of the new stream. This holds at every buffer latency from
+1 to 16 cycles, and whether the buffer starts late, pauses or recovers in the
+middle of a fill, because only the number of transfers before that cycle
+counts. An underflow in ``HANDOVER`` never ends in ``ERROR`` and raises no
+interrupt, and ``CORE_STATE`` shows ``HANDOVER`` until a handover completes.
+A buffer that stays starved therefore keeps the block sending final requests
 and passing samples through, until the buffer recovers or you send START or
 ABORT.
 
@@ -259,9 +306,9 @@ both cases, and tau0 and the peak magnitude keep what the readout had reached
 (defined once the readout is complete).
 
 The ``clk``-domain registers are copies that the ``pclk`` side refreshes
-continuously through a handshake, so a read returns a value at most about
-12 ``pclk`` cycles old. ``irq`` is ``IRQ_STATUS & IRQ_ENABLE`` reduced by OR,
-from a flop.
+continuously through a handshake, so a read returns a value that the
+register held no more than 12 ``pclk`` cycles before the read's access phase.
+``irq`` is ``IRQ_STATUS & IRQ_ENABLE`` reduced by OR, from a flop.
 
 Configuration and commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,48 +327,99 @@ disturbing it. ABORT returns the block to ``IDLE``. A command bit stays
 pending in ``STATUS`` until the ``clk`` side has taken it. Write UPDATE and
 wait until it is no longer pending before you write START.
 
+A STATUS read shows the pending bits as they stand in its setup phase. A
+CTRL write lands at the ``pclk`` edge that ends its access phase, and each
+command bit that it sets is compared with its pending bit in that access
+phase. A bit that is still pending then is dropped, also when it clears at
+that same edge, so the command runs once. A bit that is already clear is
+accepted and is pending again from that edge, so the command runs a second
+time, and an UPDATE loads the holding register anew. Both writes end without
+``pslverr``.
+
+The sequencer takes a START or ABORT in one ``clk`` cycle. In tracking the
+samples accepted up to and including that cycle are cancelled and later ones
+pass through, and the acquisition request of a START follows with
+``dly_valid`` three cycles after it. A command never cuts a delay request
+short. A request is under way from two cycles before its ``dly_valid`` to the
+cycle after it, and a START that arrives in that time waits. The request is
+then sent as it would be without the START, and the acquisition request
+follows five cycles after its ``dly_valid``. START copies the acquisition
+fields as the UPDATEs accepted with or before its CTRL write left them, and
+no UPDATE written after that CTRL write changes the copy. This also holds
+when START waits for a request under way, or on the ``pclk`` side for an
+ABORT or UPDATE that is still pending.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-========================================  =========================================================
-case                                      outcome
-========================================  =========================================================
-a configuration write during an update    the update carries the values of its CTRL write; the new
-                                          write waits for the next UPDATE
-a CTRL write of a command still pending   the pending command is not repeated; the new bit is
-                                          dropped without error
-START and ABORT in one write              ABORT is taken first, then START
-START during an acquisition or tracking   a new acquisition starts from its first request
-ABORT in any state                        ``IDLE``; a request that is under way completes first
-a read and a write of one SRAM address    never happens in one cycle (design review R2); a read
-                                          follows the write by at least one cycle
-two lanes on one replica bank             never happens; the rotator gives each lane its own bank
-W1C write to IRQ_STATUS in the cycle      the set wins, so no event is lost
-an event sets the same bit
-UPDATE after START, in any state          the fields that START copies keep their values until the
-                                          next START. ``MU_SHIFT``, ``FT_SHIFT``, ``FT_ENABLE`` and
-                                          ``WALK_ENABLE`` change in the ``clk`` cycle after the
-                                          UPDATE is taken, and which sample first uses them is free
-START or ABORT in ``DECIDE``              the seed unit stops in the cycle the command is taken and
-                                          reads no SRAM after it. The registers keep the values
-                                          that *Results of an acquisition* gives, and the new
-                                          acquisition proceeds as after a START in ``IDLE``
-UPDATE of ``K`` or ``L`` during an        the acquisition keeps the ``K`` and ``L`` of START, so the
-acquisition                               final request still follows ``4 + 128 + 4 L + 144``
-                                          received samples after the fine request. The new values
-                                          apply from the next START
-UPDATE of ``CURSOR`` after START          the acquisition and its tracking, with every repeated
-                                          handover, keep the ``CURSOR`` of START. The new value
-                                          applies from the next START.
-START or ABORT before a walk step's move  the step is dropped: ``FINAL_DELAY`` and ``WALK`` keep
-                                          their values (*Replica and delay request*)
-``WALK_ENABLE`` cleared or set during a   no decision from that scan. Only a scan whose
-walk scan                                 ``N_TAPS`` tap reads all see ``WALK_ENABLE`` set decides
-                                          (*Delay tracking* in ``doc/plan.rst``)
-``WALK_ENABLE`` cleared after the last    the decision of that complete scan is carried out, so a
-tap read of a scan                        step can still follow. ``WALK_ENABLE`` acts on tap reads
-                                          only
-========================================  =========================================================
++------------------------------------+----------------------------------------------------------------+
+| case                               | outcome                                                        |
++====================================+================================================================+
+| a configuration write during an    | the update carries the values of its CTRL write; the new write |
+| update                             | waits for the next UPDATE                                      |
++------------------------------------+----------------------------------------------------------------+
+| a CTRL write of a command still    | the pending command is not repeated; the new bit is dropped    |
+| pending                            | without error. A write that lands at the edge at which the     |
+|                                    | pending bit clears is still dropped, and one that lands at a   |
+|                                    | later edge is accepted (*Configuration and commands*)          |
++------------------------------------+----------------------------------------------------------------+
+| START and ABORT in one write       | ABORT is taken first, then START                               |
++------------------------------------+----------------------------------------------------------------+
+| START during an acquisition or     | a new acquisition starts from its first request                |
+| tracking                           |                                                                |
++------------------------------------+----------------------------------------------------------------+
+| START while a delay request is     | the request is sent first, and the acquisition request follows |
+| under way                          | five cycles after its ``dly_valid`` (*Configuration and        |
+|                                    | commands*)                                                     |
++------------------------------------+----------------------------------------------------------------+
+| ABORT in any state                 | ``IDLE``; a request that is under way completes first          |
++------------------------------------+----------------------------------------------------------------+
+| a read and a write of one SRAM     | never happens in one cycle (design review R2); a read follows  |
+| address                            | the write by at least one cycle                                |
++------------------------------------+----------------------------------------------------------------+
+| two lanes on one replica bank      | never happens; the rotator gives each lane its own bank        |
++------------------------------------+----------------------------------------------------------------+
+| W1C write to IRQ_STATUS in the     | the set wins, so no event is lost                              |
+| cycle an event sets the same bit   |                                                                |
++------------------------------------+----------------------------------------------------------------+
+| UPDATE after START, in any state   | the fields that START copies keep their values until the next  |
+|                                    | START. This holds for every UPDATE written after the CTRL      |
+|                                    | write of START, also while START waits for a request or for a  |
+|                                    | pending command. ``MU_SHIFT``, ``FT_SHIFT``, ``FT_ENABLE`` and |
+|                                    | ``WALK_ENABLE`` change in the ``clk`` cycle after the UPDATE   |
+|                                    | is taken, and which sample first uses them is free             |
++------------------------------------+----------------------------------------------------------------+
+| START or ABORT in ``DECIDE``       | the seed unit stops in the cycle the command is taken and      |
+|                                    | reads no SRAM after it. The registers keep the values that     |
+|                                    | *Results of an acquisition* gives, and the new acquisition     |
+|                                    | proceeds as after a START in ``IDLE``                          |
++------------------------------------+----------------------------------------------------------------+
+| UPDATE of ``K`` or ``L`` during an | the acquisition keeps the ``K`` and ``L`` of START, so the     |
+| acquisition                        | final request still follows ``4 + 128 + 4 L + 144`` received   |
+|                                    | samples after the fine request. The new values apply from the  |
+|                                    | next START                                                     |
++------------------------------------+----------------------------------------------------------------+
+| UPDATE of ``CURSOR`` after START   | the acquisition and its tracking, with every repeated          |
+|                                    | handover, keep the ``CURSOR`` of START. The new value applies  |
+|                                    | from the next START.                                           |
++------------------------------------+----------------------------------------------------------------+
+| START, ABORT or underflow during a | no decision from that scan, so no step, and ``LIMIT`` and      |
+| walk scan                          | ``SHORT`` stay as they were. A START or ABORT taken in the     |
+|                                    | decision cycle or later leaves the decision to stand (*Replica |
+|                                    | and delay request*)                                            |
++------------------------------------+----------------------------------------------------------------+
+| START or ABORT after a walk        | the step is dropped: ``FINAL_DELAY`` and ``WALK`` keep their   |
+| decision and before its step's     | values (*Replica and delay request*)                           |
+| move                               |                                                                |
++------------------------------------+----------------------------------------------------------------+
+| ``WALK_ENABLE`` cleared or set     | no decision from that scan. Only a scan whose ``N_TAPS`` tap   |
+| during a walk scan                 | reads all see ``WALK_ENABLE`` set decides (*Delay tracking* in |
+|                                    | ``doc/plan.rst``)                                              |
++------------------------------------+----------------------------------------------------------------+
+| ``WALK_ENABLE`` cleared after the  | the decision of that complete scan is carried out, so a step   |
+| last tap read of a scan            | can still follow, or ``LIMIT`` or ``SHORT`` be set.            |
+|                                    | ``WALK_ENABLE`` acts on tap reads only                         |
++------------------------------------+----------------------------------------------------------------+
 
 Resets
 ------
@@ -341,7 +439,10 @@ Each reset may be asserted alone, at any time, including in mid-traffic.
   ``pslverr``. The ``pclk`` side clears
   every pending command when it sees the reset, so a command accepted just
   before it is dropped and never started after it, and it sets
-  ``IRQ_STATUS[2]``. You must send UPDATE again before the next START. The
+  ``IRQ_STATUS[2]``. An access is judged in its setup phase, so a CTRL write
+  whose setup phase comes before ``STATUS[3]`` rises and whose access phase
+  comes after it ends without ``pslverr``, and its commands are dropped with
+  the pending ones. You must send UPDATE again before the next START. The
   first received sample after the reset ends is accepted if it is sampled
   in the cycle after ``rst_n`` has passed its synchronizer (two ``clk`` edges).
 
@@ -362,25 +463,41 @@ Each reset may be asserted alone, at any time, including in mid-traffic.
   still in reset or a copy that does not yet hold the ``clk`` domain's values.
   An access whose setup phase is sampled at edge ``n`` ends as follows:
 
-  ==================================  ==================================================
-  registers                           access with its setup phase at edge ``n``
-  ==================================  ==================================================
-  every register, ``n`` = 1 or 2      held: ``pready`` rises at edge 3, and the
-                                      transfer completes at edge 4 as one with
-                                      ``n`` = 3 would, with one or two wait states
-  ``ID`` and the configuration        completes from ``n`` = 3 on. A read returns the
-  registers (0x14 to 0x24)            ID or the reset value, and a write lands
-  ``STATUS``, ``IRQ_ENABLE``,         completes from ``n`` = 3 on. ``STATUS`` reads 0x8
-  ``IRQ_STATUS``                      until the copy lands and 0 after it, unless a
-                                      command is pending. ``IRQ_ENABLE`` and
-                                      ``IRQ_STATUS`` read 0 until written, and
-                                      ``presetn`` sets no ``IRQ_STATUS`` bit
-  ``CTRL`` and the ``clk``-domain     from ``n`` = 3 on, ``pslverr`` while ``STATUS[3]``
-  registers (0x40 to 0x60)            is 1, with no effect and a read value of 0. After
-                                      the copy lands, at edge 12 at the latest, a read
-                                      returns the ``clk`` domain's value as before the
-                                      reset, and a CTRL write sends its commands
-  ==================================  ==================================================
+  +------------------------------------+----------------------------------------------------------+
+  | registers                          | access with its setup phase at edge ``n``                |
+  +====================================+==========================================================+
+  | every register, ``n`` = 1 or 2     | held: ``pready`` rises at edge 3, and the transfer       |
+  |                                    | completes at edge 4 as one with ``n`` = 3 would, with    |
+  |                                    | one or two wait states                                   |
+  +------------------------------------+----------------------------------------------------------+
+  | ``ID`` and the configuration       | completes from ``n`` = 3 on. A read returns the ID or    |
+  | registers (0x14 to 0x24)           | the reset value, and a write lands                       |
+  +------------------------------------+----------------------------------------------------------+
+  | ``STATUS``, ``IRQ_ENABLE``,        | completes from ``n`` = 3 on. ``STATUS`` reads 0x8 until  |
+  | ``IRQ_STATUS``                     | the copy lands and 0 after it, unless a command is       |
+  |                                    | pending. ``IRQ_ENABLE`` reads 0 until written.           |
+  |                                    | ``IRQ_STATUS`` reads 0 until written or until an event   |
+  |                                    | sets a bit, and ``presetn`` sets none itself. An event   |
+  |                                    | of the ``clk`` domain while ``presetn`` is low, such as  |
+  |                                    | the entry into ``TRACK`` of a handover that an underflow |
+  |                                    | repeated, sets its bit when the copy lands. Whether an   |
+  |                                    | event less than 12 ``pclk`` cycles before ``presetn``    |
+  |                                    | falls, or in the two ``pclk`` cycles after, sets its bit |
+  |                                    | is not specified                                         |
+  +------------------------------------+----------------------------------------------------------+
+  | ``CTRL`` and the ``clk``-domain    | from ``n`` = 3 on, ``pslverr`` while ``STATUS[3]`` is 1, |
+  | registers (0x40 to 0x60)           | with no effect and a read value of 0. After the copy     |
+  |                                    | lands, at edge 12 at the latest, a CTRL write sends its  |
+  |                                    | commands, and a read returns the ``clk`` domain's value  |
+  |                                    | as at any other time (*Results of an acquisition*).      |
+  |                                    | ``presetn`` resets no ``clk``-domain register and stops  |
+  |                                    | none of its counts. A register that held still through   |
+  |                                    | the pulse therefore reads its value from before the      |
+  |                                    | reset. One that changed, such as ``FREQ``,               |
+  |                                    | ``ERR_COUNTS``, ``WALK`` or ``FINAL_DELAY`` in tracking, |
+  |                                    | reads a value that it held after the release, with every |
+  |                                    | drop, underflow and walk step during the pulse counted   |
+  +------------------------------------+----------------------------------------------------------+
 
 Test mode
 ---------
@@ -403,7 +520,12 @@ sampled at that edge, and an APB transfer held by ``presetn`` completes at the
 edge after it. The crossings between the domains keep their synchronizers in
 test mode, so ``STATUS[3]``, ``IRQ_STATUS[2]``, the pending commands and the
 copies of the ``clk``-domain registers follow a reset of either domain as in
-function. In function the synchronizer keeps the flops' recovery and removal
-times. In test mode you must keep them yourself: release a reset near the middle
-of the low phase of its clock. Neither sign-off's modes nor the timing views
-time a reset release in test mode.
+function.
+
+In function the synchronizer keeps the flops' recovery and removal times, and
+in test mode the tester must keep them. In shift ``rst_n`` and ``presetn``
+stay high. In capture the tester releases ``rst_n`` between 25 and 35 ns after
+the rising edge of ``clk`` at its pin, and ``presetn`` between 25 and 35 ns
+after the rising edge of ``pclk``, with both test clocks at 40 ns. Sign-off's
+capture mode times recovery and removal from the reset ports at that release
+point (``constraints/pcec_capture.sdc``).
