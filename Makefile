@@ -78,7 +78,7 @@ endef
 # newest first, and a patch that no longer reverses stops the build. The
 # layout of release 1.2, which the ECOs start from, is built from the copy in
 # build/base/rtl.
-ECO_RELEASES = 1.2.1 1.3
+ECO_RELEASES = 1.2.1 1.3 1.4
 reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
 release_patches = $(sort $(wildcard $(foreach release,$(1),eco/$(release)/*.patch)))
 ECO_PATCHES = $(call release_patches,$(ECO_RELEASES))
@@ -236,7 +236,7 @@ $(ECO_RESULTS)/6_final.gds: $(HASHES)/eco.sha
 eco: $(ECO_RESULTS)/6_final.gds
 
 # Functional ECO of release 1.2.1 on the routed database of release 1.2. Its
-# RTL is rtl/ with the patches of release 1.3 reversed, in build/eco/rtl, and
+# RTL is rtl/ with the patches of the later releases reversed, in build/eco/rtl, and
 # is synthesized by the same script. The logic in front of the registers that
 # eco/1.2.1/registers.txt lists is then copied from that netlist into the
 # routed database and routed, and the old logic that fed them is removed.
@@ -245,7 +245,7 @@ FIX_RTL_FILES = $(foreach unit,$(RTL_UNITS),$(FIX_DIR)/rtl/$(unit).sv)
 FIX_NETLIST = $(FIX_DIR)/synth/$(TOP).v
 FIX_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/fix
 FIX_FINAL_DIR = $(FIX_DIR)/final
-FIX_LATER_PATCHES = $(call release_patches,1.3)
+FIX_LATER_PATCHES = $(call release_patches,1.3 1.4)
 
 $(FIX_DIR)/hash/rtl.sha: FORCE
 	$(call input_hash,$(RTL_SOURCES) design.json flow/eco_design.py $(FIX_LATER_PATCHES),$(FIX_LATER_PATCHES))
@@ -284,7 +284,8 @@ $(FIX_RESULTS)/6_final.gds: $(FIX_DIR)/hash/fix.sha
 eco-function: $(FIX_RESULTS)/6_final.gds
 
 # Functional ECO of release 1.3 on the routed database of release 1.2.1, in
-# the same way. Its RTL is rtl/ itself, and eco/1.3/registers.txt lists the
+# the same way. Its RTL is rtl/ with the patches of release 1.4 reversed, in
+# build/eco13/rtl, and eco/1.3/registers.txt lists the
 # registers that the patches of eco/1.3 change. The cone script also writes
 # the netlist of 1.2.1 with the new cones in it, which sign-off's equivalence
 # check takes as the synthesized netlist: a whole synthesis of rtl/ builds
@@ -293,11 +294,19 @@ R13_DIR = build/eco13
 R13_NETLIST = $(R13_DIR)/synth/$(TOP).v
 R13_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/fix13
 R13_FINAL_DIR = $(R13_DIR)/final
+R13_LATER_PATCHES = $(call release_patches,1.4)
+R13_RTL_FILES = $(foreach unit,$(RTL_UNITS),$(R13_DIR)/rtl/$(unit).sv)
+
+$(R13_DIR)/hash/rtl.sha: FORCE
+	$(call input_hash,$(RTL_SOURCES) design.json flow/eco_design.py $(R13_LATER_PATCHES),$(R13_LATER_PATCHES))
+
+$(R13_DIR)/rtl/.reversed: $(R13_DIR)/hash/rtl.sha
+	$(call reversed_rtl,$(R13_DIR),$(call reverse,$(R13_LATER_PATCHES)))
 
 ifndef FIX_SYNTHESIS
-$(R13_NETLIST): FORCE
+$(R13_NETLIST): FORCE $(R13_DIR)/rtl/.reversed
 	$(MAKE) --no-print-directory FIX_SYNTHESIS=1 SYNTH_DIR=$(R13_DIR)/synth HASHES=$(R13_DIR)/hash \
-	  RTL_FILES="$(RTL_SOURCES)" RTL_READY= $(R13_NETLIST)
+	  RTL_FILES="$(R13_RTL_FILES)" RTL_READY=$(R13_DIR)/rtl/.reversed $(R13_NETLIST)
 endif
 
 eco-synth-13: $(R13_NETLIST)
@@ -362,8 +371,48 @@ $(KEEPOUT_RESULTS)/6_final.gds: $(KEEPOUT_DIR)/hash/keepout.sha
 
 keepout: $(KEEPOUT_RESULTS)/6_final.gds
 
-# Hold ECO of release 1.4 on the routed database of release 1.3 (HOLD_SOURCE,
-# the layout of the keep-out change unless given). Delay cells go in front of
+# Functional ECO of release 1.4 on the routed database of release 1.3 (that
+# of the keep-out change), in the same way. Its RTL is rtl/ itself, and
+# eco/1.4/registers.txt lists the registers that the patches of eco/1.4
+# change. The cone script starts from the netlist of release 1.3, whose
+# names the layout holds, and writes it with the new cones for sign-off's
+# equivalence check.
+R14_DIR = build/eco14
+R14_NETLIST = $(R14_DIR)/synth/$(TOP).v
+R14_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/fix14
+R14_FINAL_DIR = $(R14_DIR)/final
+
+ifndef FIX_SYNTHESIS
+$(R14_NETLIST): FORCE
+	$(MAKE) --no-print-directory FIX_SYNTHESIS=1 SYNTH_DIR=$(R14_DIR)/synth HASHES=$(R14_DIR)/hash \
+	  RTL_FILES="$(RTL_SOURCES)" RTL_READY= $(R14_NETLIST)
+endif
+
+eco-synth-14: $(R14_NETLIST)
+
+$(R14_DIR)/hash/fix.sha: FORCE $(KEEPOUT_RESULTS)/6_final.gds $(R14_NETLIST)
+	$(call input_hash,$(KEEPOUT_DIR)/hash/keepout.sha $(R13_DIR)/netlist/$(TOP).v $(R14_NETLIST) eco/1.4/registers.txt flow/eco_cone.py flow/eco_function.tcl flow/clock_nets.tcl flow/write_final.tcl,)
+
+$(R14_RESULTS)/6_final.gds: $(R14_DIR)/hash/fix.sha
+	@mkdir -p $(R14_DIR)/netlist
+	python3 flow/eco_cone.py --old $(R13_DIR)/netlist/$(TOP).v --new $(R14_NETLIST) --registers eco/1.4/registers.txt \
+	  --prefix eco14 --out $(R14_DIR)/cone.tcl --netlist-out $(R14_DIR)/netlist/$(TOP).v
+	@rm -f $(R14_RESULTS)/6_1_fill.odb
+	$(LATE_FLOW) FLOW_VARIANT=fix14 RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=6_0_fix \
+	  ECO_PREFIX=eco14 ECO_SOURCE=$(CURDIR)/$(KEEPOUT_RESULTS)/6_final.odb ECO_CONE=$(CURDIR)/$(R14_DIR)/cone.tcl run
+	@test -f $(R14_RESULTS)/6_1_fill.odb || { echo "The functional ECO wrote no database"; exit 1; }
+	$(LATE_FLOW) FLOW_VARIANT=fix14 do-6_report
+	$(LATE_FLOW) FLOW_VARIANT=fix14 do-gds
+	@mkdir -p $(R14_FINAL_DIR)
+	DATABASE=$(R14_RESULTS)/6_final.odb DEF=$(R14_FINAL_DIR)/$(TOP).def $(LAYOUT_RUN) flow/write_final.tcl
+	cp $(R14_RESULTS)/6_final.v $(R14_FINAL_DIR)/$(TOP).v
+	cp $@ $(R14_FINAL_DIR)/$(TOP).gds
+
+.PHONY: eco-synth-14 eco-function-14
+eco-function-14: $(R14_RESULTS)/6_final.gds
+
+# Hold ECO of release 1.4 on the routed database of its functional ECO
+# (HOLD_SOURCE, unless given). Delay cells go in front of
 # every crossing endpoint short of HOLD_TARGET in capture at the fast corner
 # with the 0.3 ns tester skew, buffers go at the ports in HOLD_PORTS and on
 # every data net within the slew margin of its limit, each in the place of
@@ -371,7 +420,7 @@ keepout: $(KEEPOUT_RESULTS)/6_final.gds
 # times each mode in a session of its own on parasitics extracted as sign-off
 # extracts them, and repeats for up to HOLD_ROUNDS rounds. Cells, pins, the
 # clock tree and the keep-out stay as they are.
-HOLD_SOURCE ?= $(KEEPOUT_RESULTS)/6_final.odb
+HOLD_SOURCE ?= $(R14_RESULTS)/6_final.odb
 HOLD_DIR = build/hold
 HOLD_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/hold
 HOLD_REPORTS = $(BUILD)/reports/ihp-sg13g2/$(TOP)/hold
@@ -412,17 +461,20 @@ $(HOLD_RESULTS)/6_final.gds: $(HOLD_DIR)/hash/hold.sha
 
 hold: $(HOLD_RESULTS)/6_final.gds
 
-# The names that the frozen comparison of release 1.4 excepts, written into
-# its configuration from the ECO's list
+# The names that the frozen comparison of release 1.4 excepts: every cell
+# that the functional ECO and the hold ECO added, removed, moved or resized
+# against the DEF of release 1.3, written into its configuration
 .PHONY: hold frozen-table
 frozen-table: $(HOLD_RESULTS)/6_final.gds
-	python3 flow/frozen_table.py $(HOLD_DIR)/hold_frozen.txt signoff/$(TOP)_hold.toml
+	python3 flow/def_changes.py $(KEEPOUT_FINAL_DIR)/$(TOP).def $(HOLD_FINAL_DIR)/$(TOP).def \
+	  --names $(HOLD_DIR)/changed_cells.txt
+	python3 flow/frozen_table.py $(HOLD_DIR)/changed_cells.txt signoff/$(TOP)_hold.toml
 
 # The released layout, which the targets below read: that of the hold ECO
 RELEASE_GDS = $(HOLD_RESULTS)/6_final.gds
 RELEASE_DIR = $(HOLD_FINAL_DIR)
 RELEASE_DATABASE = $(HOLD_RESULTS)/6_final.odb
-RELEASE_NETLIST = $(R13_NETLIST)
+RELEASE_NETLIST = $(R14_DIR)/netlist/$(TOP).v
 
 # Clock trunk report of the final layout: layers, width and spacing of every
 # net from the clock root to the last buffer level

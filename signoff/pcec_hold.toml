@@ -1,8 +1,9 @@
-# pcec sign-off configuration of release 1.4: the hold ECO on the layout of
-# release 1.3 (make hold), which gives the crossing endpoints the delay to
-# tolerate 0.3 ns of tester skew between clk and pclk in scan, buffers the
-# ports whose views read optimistic and the nets within the slew margin.
-# Its RTL is rtl/ itself, as in release 1.3.
+# pcec sign-off configuration of release 1.4: the functional ECO of release
+# 1.4 on the layout of release 1.3 (eco/1.4, make eco-function-14), then the
+# hold ECO (make hold), which gives the crossing endpoints the delay to
+# tolerate 0.3 ns of tester skew between clk and pclk in scan, and buffers
+# the ports whose views read optimistic and the nets within the slew margin.
+# Its RTL is rtl/ itself.
 
 include = ["signoff/pcec.limits.toml", "signoff/pcec_power.toml", "signoff/pcec_common.toml"]
 design = "design.json"
@@ -25,20 +26,22 @@ modes = ["capture"]
 input_ns = [20.0, 30.0]
 against = "pin"
 
-# The synthesized netlist is that of release 1.2.1 with the cones of the
-# changed registers of release 1.3 (make eco-function-13), as for release
-# 1.3. The rtl check compares the final netlist with rtl/ itself.
+# The synthesized netlist is that of release 1.3 with the cones of the
+# registers that the functional ECO of release 1.4 changes (make
+# eco-function-14), as for release 1.3. The rtl check compares the final
+# netlist with rtl/ itself.
 [files]
-synth = "build/eco13/netlist/pcec.v"
+synth = "build/eco14/netlist/pcec.v"
 def = "build/hold/final/pcec.def"
 gds = "build/hold/final/pcec.gds"
 
-# Only the delay cells and buffers of the ECO are new, each in the place of
-# fill cells, whose runs are filled again
+# Against release 1.3, only the cones of the functional ECO, the delay cells
+# and buffers of the hold ECO and the fill cells around them change (make
+# frozen-table lists them from the two DEFs)
 [frozen]
 start = "build/keepout/final/pcec.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers", "logic"]
-reason = "the delay cells before the crossing endpoints, the buffers at the listed ports and after the drivers of the nets within the slew margin, and the fill cells removed under them or added beside them (build/hold/hold_eco.rpt)"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+reason = "the logic of the functional ECO's registers (eco/1.4/registers.txt) that replaced the old, the delay cells before the crossing endpoints, the buffers at the listed ports and after the drivers of the nets within the slew margin, and the fill cells removed under them or added beside them (build/hold/changed_cells.txt, build/hold/hold_eco.rpt)"
 # except list: written by make frozen-table from the ECO's changed cells
 except = [
   "hold_delay_0", "hold_delay_1", "hold_delay_2", "hold_delay_3", "hold_delay_4", "hold_delay_5",
