@@ -331,12 +331,6 @@ $(R13_RESULTS)/6_final.gds: $(R13_DIR)/hash/fix.sha
 
 eco-function-13: $(R13_RESULTS)/6_final.gds
 
-# The layouts of releases 1.2 and 1.2.1, which the functional ECOs start from,
-# must come out of the flow byte for byte as released
-.PHONY: layout-check
-layout-check: $(FIX_RESULTS)/6_final.gds $(KEEPOUT_RESULTS)/6_final.gds
-	sha256sum -c eco/layouts.sha256
-
 # Keep-out metal change of release 1.3 on a routed database (KEEPOUT_SOURCE,
 # the layout of the functional ECO of release 1.3 unless given). Routing
 # blockages on Metal4, Metal5 and TopMetal1 join those on Metal1 to Metal3 over
@@ -370,6 +364,12 @@ $(KEEPOUT_RESULTS)/6_final.gds: $(KEEPOUT_DIR)/hash/keepout.sha
 	  $(LAYOUT_RUN) flow/trunk_report.tcl
 
 keepout: $(KEEPOUT_RESULTS)/6_final.gds
+
+# The layouts of releases 1.2, 1.2.1 and 1.3, which the functional ECOs start from,
+# must come out of the flow byte for byte as released
+.PHONY: layout-check
+layout-check: $(FIX_RESULTS)/6_final.gds $(KEEPOUT_RESULTS)/6_final.gds
+	sha256sum -c eco/layouts.sha256
 
 # Functional ECO of release 1.4 on the routed database of release 1.3 (that
 # of the keep-out change), in the same way. Its RTL is rtl/ itself, and
