@@ -908,9 +908,33 @@ Test mode
 
 In scan test (``test_mode`` 1) the tester drives ``clk`` and ``pclk``. The
 paths between the two domains, which are crossings in function, are then
-single-cycle paths in capture, and they close only while the two clock trees
-arrive close together. A timing view leaves these paths out, so the scan
-description and the integration notes state the largest skew between the
+single-cycle paths in capture. A timing view leaves these paths out, so the
+scan description and the integration notes state the largest skew between the
 ``clk`` and ``pclk`` pins that shift and capture tolerate at each corner,
 taken from the smallest cross-clock setup and hold slack of a capture-mode
 timing run of the final layout.
+
+From release 1.4 shift and capture tolerate at least 0.3 ns of that skew, in
+either order, at every corner. About 330 crossing endpoints (the first stage
+of each synchronizer and the registers that load the configuration and status
+holding registers) are flop to flop, so the block earns the skew with delay
+cells ahead of each of them. They are sized from capture's hold at the fast
+corner with the skew, to at least 0.05 ns of margin on parasitics extracted as
+sign-off extracts them. One ``sg13g2_dlygate4sd3_1`` gives about 0.25 ns at the
+fast corner and 0.67 ns at the slow one, and an endpoint takes at most two
+cells. In function these paths are asynchronous crossings bounded at 8 ns by
+their ``set_max_delay`` and qualified by toggles that arrive two cycles later,
+so the delay costs them nothing.
+
+Capture is a sign-off mode (``constraints/pcec_capture.sdc``): both clocks at
+40 ns from one source, ``test_mode`` 1 and ``scan_en`` 0, with the skew carried
+as 0.3 ns of inter-clock uncertainty on top of the limits'. In capture the
+resets are not held. Each has an input delay on its own clock at the release
+point that ``doc/interface.rst`` states (*Test mode*), so recovery and removal
+from the ports, which reach every flop directly in test mode, are timed.
+
+The views never read optimistic against flat timing of the block: at most
+2 ps on any arc, corner and mode, and at most 40 ps of pessimism, each
+difference above 20 ps explained by its cause. A port whose long wire the
+view lumps into its pin capacitance gets a buffer beside its pin, so that the
+wire lies inside the view's arcs.
