@@ -22,7 +22,15 @@ file                                   content
                                        nothing
 ``1.3/registers.txt``                  the registers and the clock gate enable that the patches of
                                        release 1.3 change
-``layouts.sha256``                     checksums of the DEFs of releases 1.2 and 1.2.1
+``1.4/start_waits_clk.patch``          the ``clk`` side takes an UPDATE only while no START waits
+                                       for a delay request under way
+``1.4/start_waits_pclk.patch``         an UPDATE written while START waits on the ``pclk`` side is
+                                       held until START has been sent
+``1.4/walk_decision_tracking.patch``   a walk decision wants a step only while the block is in
+                                       ``TRACK`` in the decision cycle
+``1.4/registers.txt``                  the registers and the clock gate enable that the patches of
+                                       release 1.4 change, with the one register that they add
+``layouts.sha256``                     checksums of the DEFs of releases 1.2, 1.2.1 and 1.3
 =====================================  ==========================================================
 
 The defects
@@ -50,6 +58,33 @@ Release 1.3 mends three defects that the bench found on the RTL of 1.2.1
 ``doc/interface.rst`` (*Resets*, *Where requests meet*) and ``doc/plan.rst``
 (*Delay tracking*) specify the outcome of each case.
 
+Release 1.4 mends three defects that were found in simulation when the
+interface specification was completed for the cases that the bench leaves
+unchecked:
+
+- A START that arrives while a delay request is under way waits up to four
+  ``clk`` cycles, and copies the acquisition fields only when it is taken. An
+  UPDATE written right behind it could reach the active configuration in that
+  time, so the acquisition ran with the later ``BASE``. The ``clk`` side now
+  holds an UPDATE while a START waits, and takes it in the cycle after START
+  is taken.
+- On the ``pclk`` side START waits for a pending ABORT or UPDATE, but nothing
+  held a later UPDATE behind a waiting START. ABORT, START and UPDATE written
+  back to back therefore sent the UPDATE first. Such an UPDATE is now held
+  until START has been sent. This needs one new register,
+  ``u_apb_regs.update_held``, because once the ABORT has completed, an UPDATE
+  written with START and one written after it leave the command registers in
+  the same state, and only the first may go ahead of START.
+- A START or ABORT taken in slots 0 to 3 of the sample that reads the last tap
+  of a walk scan still let the decision run in ``FILL`` or ``IDLE``, where it
+  could set ``LIMIT`` against the new acquisition's ``BASE``, ``CURSOR`` and
+  ``FRAME_LOG2``. A step or a refusal is now wanted only while the block is
+  in ``TRACK`` in the decision cycle, so such a command leaves the scan
+  without a decision.
+
+``doc/interface.rst`` (*Configuration and commands*, *Where requests meet*,
+*Replica and delay request*) specifies these cases.
+
 Which RTL each step reads
 -------------------------
 
@@ -65,16 +100,19 @@ Which RTL each step reads
        first (``make base-rtl``)
    * - ECO of release 1.2.1 (``make eco-function``),
        ``signoff/pcec_eco.toml``
-     - ``build/eco/rtl``: ``rtl/`` with the patches of release 1.3 reversed
-       (``make eco-rtl``)
-   * - ECO of release 1.3 (``make eco-function-13``), the metal change,
-       ``signoff/pcec_metal.toml``, CI's function checks, ``make reset-sim``
+     - ``build/eco/rtl``: ``rtl/`` with the patches of releases 1.3 and 1.4
+       reversed (``make eco-rtl``)
+   * - ECO of release 1.3 (``make eco-function-13``)
+     - ``build/eco13/rtl``: ``rtl/`` with the patches of release 1.4 reversed
+   * - ECO of release 1.4 (``make eco-function-14``), the hold ECO,
+       ``signoff/pcec_hold.toml``, ``signoff/pcec_metal.toml``, CI's function
+       checks, ``make reset-sim``
      - ``rtl/``
 
 A patch that no longer reverses on ``rtl/`` stops the build with "does not
 reverse on rtl/", and ``tests/reverse_patches_test.sh`` (in CI) shows it on a
-changed line. ``make layout-check`` compares the DEFs of releases 1.2 and
-1.2.1, as make rebuilds them, with ``layouts.sha256``.
+changed line. ``make layout-check`` compares the DEFs of releases 1.2, 1.2.1
+and 1.3, as make rebuilds them, with ``layouts.sha256``.
 
 How make applies an ECO
 -----------------------

@@ -327,6 +327,7 @@ module pcec
   // sequencer
   logic cmd_start;
   logic cmd_abort;
+  logic start_waiting;
   logic event_track;
   logic event_error;
   status_t core_status;
@@ -384,6 +385,7 @@ module pcec
     .walk_allow_later(walk_allow_later),
     .walk_allow_earlier(walk_allow_earlier),
     .tracking(tracking),
+    .start_waiting(start_waiting),
     .status(core_status),
     .event_track(event_track),
     .event_error(event_error)
@@ -408,6 +410,7 @@ module pcec
     .active_config(active_config),
     .cmd_start(cmd_start),
     .cmd_abort(cmd_abort),
+    .start_waiting(start_waiting),
     .core_status(core_status),
     .event_track(event_track),
     .event_error(event_error)

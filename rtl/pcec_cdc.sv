@@ -15,6 +15,7 @@ module pcec_cdc
   output config_t active_config,
   output logic cmd_start,
   output logic cmd_abort,
+  input  logic start_waiting,
   input  logic status_request,
   output logic [1:0] status_ack,
   input  status_t core_status,
@@ -100,10 +101,16 @@ module pcec_cdc
   assign link_up = apb_active & ~core_reset_flag & ~reset_echo;
   assign absorb = ~apb_active & ~core_reset_flag;
 
+  // An UPDATE that arrives while a START waits for a request under way is
+  // taken after that START, so that START copies the configuration of its own write.
+  logic update_wait;
+
+  assign update_wait = link_up & (cmd_start | start_waiting);
+
   // Commands wait one stage more than presetn does, so that a presetn right behind a request stops it.
   logic [2:0] command_take;
 
-  assign command_take = {3{link_up}} & (command_seen ^ command_ack);
+  assign command_take = {3{link_up}} & (command_seen ^ command_ack) & {~update_wait, 2'b11};
 
   always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,7 +121,11 @@ module pcec_cdc
     end else begin
       command_seen <= command_sync;
       if (link_up | absorb) begin
-        command_ack <= command_seen;
+        command_ack[COMMAND_START] <= command_seen[COMMAND_START];
+        command_ack[COMMAND_ABORT] <= command_seen[COMMAND_ABORT];
+      end
+      if (absorb | (link_up & ~update_wait)) begin
+        command_ack[COMMAND_UPDATE] <= command_seen[COMMAND_UPDATE];
       end
       cmd_start <= command_take[COMMAND_START];
       cmd_abort <= command_take[COMMAND_ABORT];

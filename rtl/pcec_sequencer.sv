@@ -55,6 +55,7 @@ module pcec_sequencer
   output logic walk_allow_later,
   output logic walk_allow_earlier,
   output logic tracking,
+  output logic start_waiting,
   output status_t status,
   output logic event_track,
   output logic event_error
@@ -133,6 +134,7 @@ module pcec_sequencer
   assign take_start = running & start_wanted;
   assign take_abort = running & ~start_wanted & (cmd_abort | abort_pending);
   assign take_command = take_start | take_abort;
+  assign start_waiting = start_pending;
 
   // Take the acquisition fields at START, so that an UPDATE during an
   // acquisition first applies to the next one. The tracking fields stay live.
