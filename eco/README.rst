@@ -71,10 +71,11 @@ unchecked:
 - On the ``pclk`` side START waits for a pending ABORT or UPDATE, but nothing
   held a later UPDATE behind a waiting START. ABORT, START and UPDATE written
   back to back therefore sent the UPDATE first. Such an UPDATE is now held
-  until START has been sent. This needs one new register,
-  ``u_apb_regs.update_held``, because once the ABORT has completed, an UPDATE
-  written with START and one written after it leave the command registers in
-  the same state, and only the first may go ahead of START.
+  until START has been sent. An UPDATE written in the same CTRL write as
+  START is sent at the edge that accepts the write, because once an ABORT
+  ahead of them has completed, it would leave the command registers in the
+  same state as one written after START, and only it may go ahead of START.
+  The change needs no new register, so the ECO adds logic alone.
 - A START or ABORT taken in slots 0 to 3 of the sample that reads the last tap
   of a walk scan still let the decision run in ``FILL`` or ``IDLE``, where it
   could set ``LIMIT`` against the new acquisition's ``BASE``, ``CURSOR`` and
