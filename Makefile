@@ -381,11 +381,12 @@ R14_DIR = build/eco14
 R14_NETLIST = $(R14_DIR)/synth/$(TOP).v
 R14_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/fix14
 R14_FINAL_DIR = $(R14_DIR)/final
+R14_SYNTH_SDC = constraints/pcec_eco_synth.sdc
 
 ifndef FIX_SYNTHESIS
 $(R14_NETLIST): FORCE
 	$(MAKE) --no-print-directory FIX_SYNTHESIS=1 SYNTH_DIR=$(R14_DIR)/synth HASHES=$(R14_DIR)/hash \
-	  RTL_FILES="$(RTL_SOURCES)" RTL_READY= $(R14_NETLIST)
+	  RTL_FILES="$(RTL_SOURCES)" RTL_READY= FUNC_SDC=$(R14_SYNTH_SDC) $(R14_NETLIST)
 endif
 
 eco-synth-14: $(R14_NETLIST)

@@ -93,9 +93,15 @@ def main():
     new_registers = chosen(new_cells)
     if not new_registers or sorted(old_registers) != sorted(new_registers):
         sys.exit(f"eco_cone: registers differ or none match: {sorted(old_registers)} / {sorted(new_registers)}")
+    # A register may come out of synthesis at another drive strength. The
+    # placed one stays, so only its kind must match.
     for base in new_registers:
-        if old_cells[old_registers[base]][0] != new_cells[new_registers[base]][0]:
+        old_master = old_cells[old_registers[base]][0]
+        new_master = new_cells[new_registers[base]][0]
+        if old_master.rsplit("_", 1)[0] != new_master.rsplit("_", 1)[0]:
             sys.exit(f"eco_cone: {base} changed its cell")
+        if old_master != new_master:
+            print(f"eco_cone: {base} keeps its placed {old_master} for the new {new_master}")
     print(f"eco_cone: {len(new_registers)} registers: {', '.join(sorted(new_registers))}")
 
     # Registers of the new netlist by base name, to find them in the database
