@@ -429,11 +429,12 @@ HOLD_FINAL_DIR = $(HOLD_DIR)/final
 HOLD_TARGET = 0.05
 HOLD_ROUNDS = 3
 # Ports whose timing views read more than 2 ps optimistic against flat
-# timing of the release 1.3 layout, each because its long wire is lumped
-# into the view's pin capacitance
+# timing of the release 1.3 layout (run views-07), and the two whose wires
+# the functional ECO of release 1.4 lengthened to its tap buffers (views-08),
+# each because its long wire is lumped into the view's pin capacitance
 HOLD_PORTS = rx_valid rep_i[6] dly_value[11] psel penable pwrite paddr[2] paddr[3] paddr[4] paddr[5] \
   paddr[6] paddr[7] pwdata[13] pwdata[14] pwdata[15] pwdata[21] pwdata[26] pwdata[27] pwdata[28] \
-  pwdata[29] pwdata[30] pwdata[31] scan_in[1] scan_in[2]
+  pwdata[29] pwdata[30] pwdata[31] scan_in[1] scan_in[2] pwdata[0] pwdata[2]
 HOLD_SCRIPTS = flow/hold_eco.tcl flow/hold_timing.tcl flow/extract_rc.tcl flow/scale_spef.py flow/write_final.tcl
 # The layout tool's extraction does not match sign-off's, so the ECO extracts
 # with the open tool that sign-off runs
