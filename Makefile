@@ -978,6 +978,7 @@ signoff:
 	$(MAKE) keepout
 	$(MAKE) layout-check
 	signoff run signoff/$(TOP)_metal.toml --only frozen --out build/signoff/$(TOP)_metal
+	$(MAKE) eco-function-14
 	$(MAKE) hold
 	$(MAKE) test-keepout-checks
 	$(MAKE) power-sources
@@ -990,7 +991,9 @@ signoff:
 	$(MAKE) views
 	signoff run signoff/$(TOP)_hold.toml --out $(SIGNOFF_DIR)
 	$(MAKE) capture-timing $(foreach corner,$(CAPTURE_CORNERS),CAPTURE_SPEF_$(corner)=$(SIGNOFF_SPEF_$(corner)))
+	$(MAKE) test-capture-timing
 	$(MAKE) correlation
+	$(MAKE) test-correlation
 	$(MAKE) transitions
 	$(MAKE) -j3 power-windows
 	$(MAKE) power-report
