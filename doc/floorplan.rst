@@ -473,3 +473,29 @@ final DEF to the full rule and the merged GDS to it on every layer, and
 ``make views`` the abstract. The cells along the keep-out's edges draw NWell
 and pSD up to 0.20 um over them, which the GDS check allows within 0.3 um of
 the edges.
+
+Hold delay for the test clocks
+------------------------------
+
+Release 1.4 makes the block tolerate 0.3 ns of skew between the ``clk`` and
+``pclk`` pins in scan capture (``doc/plan.rst``, *Test mode*), by an ECO on
+the routed database of its functional ECO (``make hold``,
+``flow/hold_eco.tcl``). In capture the 331 endpoints of the paths between
+the clocks are flop to flop, mostly in the APB block's configuration and
+status holding registers east of the replica banks. Each of the 329 that
+lacked hold at the fast corner got one ``sg13g2_dlygate4sd3_1``, or that and
+one ``dlygate4sd1_1`` or ``dlygate4sd2_1``, in front of its data pin. The
+cells take the place of fill cells in the nearest row run that holds them,
+at most 25.1 um from the register, and the run is filled again around them.
+The same stage puts a ``sg13g2_buf_4`` beside the pin of 26 ports whose
+views read optimistic, and one beside the driver of each data net within the
+flow's slew margin, judged on parasitics extracted as sign-off extracts
+them.
+
+Nothing goes into the keep-out, and cells, pins, pin order, outline and the
+clock tree stay as they are. The stage routes the touched nets again and
+times each mode in a session of its own, in up to three rounds, and writes
+its cells and the fill cells it moved into ``build/hold/hold_eco.rpt``.
+``make frozen-table`` lists every cell that differs from the DEF of release
+1.3 in ``signoff/pcec_hold.toml``. In release 1.4 the stage added 503 cells,
+7,898 um2, in two rounds (``runs/hold-01.rst``).
