@@ -2598,6 +2598,9 @@ module pcec_tb;
   `include "pcec_tb_handover.svh"
   `include "pcec_tb_resets.svh"
 
+  // cases of release 1.4
+  `include "pcec_tb_bounds.svh"
+
   initial begin
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -2738,6 +2741,7 @@ module pcec_tb;
     reach_cases(test_name);
     handover_cases(test_name);
     resets_cases(test_name);
+    bound_cases(test_name);
     rx_on = 1'b0;
     drain();
 

@@ -544,6 +544,7 @@
     case_nrx = file_next + 4 * LATENCY_TRACKING + 200;
     starve_at_latency(LATENCY_SMALLEST);
     starve_at_latency(LATENCY_LARGEST);
+    handover_boundaries();
     rep_latency = case_latency;
     finish_stream();
     check_decisions();
