@@ -32,10 +32,10 @@ source [file join [file dirname [info script]] pcec_interfaces.sdc]
 # resets
 # test_mode takes each reset port to the flops of its own domain without the
 # synchronizer, so the tester releases it between 20 and 30 ns after the
-# rising edge of its clock at the pin (doc/interface.rst, Test mode), and
-# recovery and removal are timed from the port. The reset trees take up to
-# 6 ns at the slow corner.
-set_input_delay -clock clk -max 30.0 [get_ports rst_n]
-set_input_delay -clock clk -min 20.0 [get_ports rst_n]
-set_input_delay -clock pclk -max 30.0 [get_ports presetn]
-set_input_delay -clock pclk -min 20.0 [get_ports presetn]
+# rising edge of its clock at the block's registers (doc/interface.rst, Test
+# mode), and recovery and removal are timed from the port. The reset trees
+# take up to 6 ns at the slow corner.
+set_input_delay {*}$clk_reference -max 30.0 [get_ports rst_n]
+set_input_delay {*}$clk_reference -min 20.0 [get_ports rst_n]
+set_input_delay {*}$pclk_reference -max 30.0 [get_ports presetn]
+set_input_delay {*}$pclk_reference -min 20.0 [get_ports presetn]

@@ -524,10 +524,12 @@ function.
 
 In function the synchronizer keeps the flops' recovery and removal times, and
 in test mode the tester must keep them. In shift ``rst_n`` and ``presetn``
-stay high. In capture the tester releases ``rst_n`` between 20 and 30 ns after
-the rising edge of ``clk`` at its pin, and ``presetn`` between 20 and 30 ns
-after the rising edge of ``pclk``, with both test clocks at 40 ns, so that
-each release falls in the first half of its clock's low phase. The reset
-trees take up to about 6 ns at the slow corner. Sign-off's capture mode times
-recovery and removal from the reset ports at that release point
+stay high. In capture, with both test clocks at 40 ns, the tester releases
+``rst_n`` between 20 and 30 ns after the rising edge of ``clk`` and
+``presetn`` between 20 and 30 ns after the rising edge of ``pclk``, in the
+first half of the clock's low phase. Like the other port budgets, these
+count from the clock's arrival at the block's registers, so at the pins a
+release between 22.5 and 30 ns after the edge meets them at every corner.
+The reset trees take up to about 6 ns at the slow corner. Sign-off's capture
+mode times recovery and removal from the reset ports at that release point
 (``constraints/pcec_capture.sdc``).
