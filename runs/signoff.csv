@@ -31,6 +31,22 @@ pcec_eco,setup_slack_ns,0.485318
 pcec_eco,synth_cells,58595
 pcec_eco,timed_endpoints,28688
 pcec_eco,wire_length_um,3.35432e+06
+pcec_hold,bench_cycles_per_output,8
+pcec_hold,bench_handover_cycles,51
+pcec_hold,bench_latency_cycles,9
+pcec_hold,cell_area_um2,1.01623e+06
+pcec_hold,core_area_um2,3.28193e+06
+pcec_hold,die_area_um2,3.32861e+06
+pcec_hold,excepted_endpoints,679
+pcec_hold,exceptions,15
+pcec_hold,hold_slack_ns,0.07074
+pcec_hold,max_delays_ns,28
+pcec_hold,period_ns,8.62
+pcec_hold,power_mw,16.169
+pcec_hold,setup_slack_ns,0.446424
+pcec_hold,synth_cells,59356
+pcec_hold,timed_endpoints,44014
+pcec_hold,wire_length_um,3.4499e+06
 pcec_metal,bench_cycles_per_output,8
 pcec_metal,bench_handover_cycles,51
 pcec_metal,bench_latency_cycles,9
