@@ -7,21 +7,23 @@ TopMetal1, and TopMetal2 is left to the chip. Its function, ports and
 registers are in ``doc/plan.rst`` and ``doc/interface.rst``, and its
 floorplan in ``doc/floorplan.rst``.
 
-The released layout is that of release 1.3: the placed and routed layout of
-release 1.2, changed by the functional ECOs of releases 1.2.1 and 1.3 and by
-the metal change that opens the monitor's keep-out (``eco/README.rst``,
-``doc/floorplan.rst``). The netlist implements the RTL in ``rtl/``. The
-figures below come from run ``views-07``, which wrote the views from that
-layout, and from sign-off run ``signoff-11``, unless another run is named.
-Earlier releases' figures are in their run records (``doc/release.rst``).
+The released layout is that of release 1.4: the placed and routed layout of
+release 1.2, changed by the functional ECOs of releases 1.2.1, 1.3 and 1.4, by
+the metal change that opens the monitor's keep-out and by the hold ECO that
+lets scan capture tolerate 0.3 ns of skew between the clock pins
+(``eco/README.rst``, ``doc/floorplan.rst``). The netlist implements the RTL
+in ``rtl/``. The figures below come from run ``views-08``, which wrote the
+views from that layout, and from sign-off run ``signoff-12``, unless another
+run is named. Earlier releases' figures are in their run records
+(``doc/release.rst``).
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the final layout into
 ``build/pcec/views/`` and checks them in about three minutes. It reads the
-database of the keep-out change (``make keepout``), the released layout in
-``build/keepout/final/``.
+database of the hold ECO (``make hold``), the released layout in
+``build/hold/final/``.
 
 ===================================  =============================================================
 file                                 content
@@ -136,29 +138,28 @@ arc of ``rx_valid``, of the slow shift view without the setup arc of
 ``scan_in[2]``, and of the fast capture view without the removal arc of
 ``rst_n``.
 
-A few arcs of the views are padded: each arc that flat timing showed to be
-more than 2 ps optimistic is made more pessimistic by exactly that much
-(*Views against flat timing*). Each padded view lists its padded arcs in
-comments below its first line.
+An arc that flat timing shows to be more than 2 ps optimistic is padded by
+exactly that much (*Views against flat timing*), and a padded view lists its
+padded arcs in comments below its first line. In release 1.4 no arc needed
+it.
 
 Parasitics
 ~~~~~~~~~~
 
-The parasitics are extracted as sign-off extracts them: the kit's one model
-of extraction rules (``rcx_patterns.rules`` of the platform), with sign-off's
+The parasitics are extracted as sign-off extracts them, by the same open
+extractor on the final DEF (``flow/extract_rc.tcl``): the kit's one model of
+extraction rules (``rcx_patterns.rules`` of the platform), with sign-off's
 via cut resistances (22 ohm for ``Cont``, 20 ohm for ``Via1`` to ``Via4``,
 4 ohm for ``TopVia1`` and 2.2 ohm for ``TopVia2``). The typical corner takes
 the nominal extraction. The slow corner takes its capacitances times 1.12
 (max RC) and the fast corner times 0.88 (min RC), each value scaled in the
-file. Resistance stays nominal at every corner, as in sign-off.
+file. Resistance stays nominal at every corner, as in sign-off. Net for net
+the files equal sign-off's own within 0.1% (``runs/correlation-01.rst``).
 
-Release 1.2.1 shipped one SPEF extracted with the flow's via resistance of
-2 ohm a cut, which gave its nets an eighth of sign-off's resistance in
-total. Against the typical SPEF of sign-off's release run of 1.2.1
-(``release-04``), the typical SPEF of ``views-05`` has the same resistance
-within 0.6% in total, and 4.2% more capacitance in total (8.7% more on the
-median net), which is the difference between the layout tool's extractor
-and sign-off's on the same rules.
+Release 1.3 shipped parasitics from the layout tool's own extractor, which
+with the same rules and cut resistances gave the median net 6.6% more
+capacitance than sign-off's, and release 1.2.1 also took the flow's cut
+resistance of 2 ohm.
 
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -213,9 +214,9 @@ an arc that was not measured optimistic. It lists each padded arc in
 ``padded_arcs.rpt``, and the padded views are compared again with the same
 bounds. These padded views are the hand-off views.
 
-On the release 1.3 layout the views as written were up to 31.6 ps
-optimistic, always on hold. The table gives the optimism over 2 ps in ps,
-which the padding adds to each arc. The three modes agree within 0.1 ps.
+On the release 1.3 layout (run ``views-07``) the views as written were up to
+31.6 ps optimistic, always on hold. The table gives the optimism over 2 ps in
+ps. The three modes agree within 0.1 ps.
 
 =================  ======  ======  ======  =========================================
 port               slow    typ     fast    far end of the port's wire
@@ -271,53 +272,49 @@ the slow corner.
 
 A buffer at the pin of each of these 24 ports removes the cause, because the
 pin then carries one cell's input capacitance and the wire lies inside the
-block, where the arcs time it once. Until the layout has those buffers the
-padded arcs stand in for them, and they cost the chip exactly the measured
-optimism and no more.
+block, where the arcs time it once. The hold ECO of release 1.4 puts a
+``sg13g2_buf_4`` beside each of these pins, and beside those of
+``pwdata[0]`` and ``pwdata[2]``, whose wires the functional ECO of 1.4 ran
+to its tap buffers (7.5 and 6.7 ps optimistic before their buffers). On the
+release 1.4 layout (run ``views-08``) no arc is more than 2 ps optimistic
+and none is padded. The largest differences, view minus flat, in ps, are
+given below for the functional views. The shift and capture views agree with
+them within 0.1 ps, and for the resets the sides are recovery and removal.
 
-The largest differences of the padded views, view minus flat, in ps, are
-given below. For the resets the sides are recovery and removal.
+==================  =======  ======  ======  ======  =====================
+interface           side     slow    typ     fast    port at slow
+==================  =======  ======  ======  ======  =====================
+received samples    setup    -1.7    -1.3    -0.9    ``rx_i[4]``
+received samples    hold     +1.4    +1.1    +0.8    ``rx_i[4]``
+replica             setup    -17.6   -2.4    -1.6    ``rep_ready``
+replica             hold     +1.3    +1.2    +0.9    ``rep_q[0]``
+delay request       setup    -23.2   -4.0    -2.1    ``dly_valid``
+delay request       hold     -2.9    -1.2    -1.4    ``dly_value[22]``
+cancelled samples   setup    -19.2   -2.7    -2.0    ``can_i[5]``
+cancelled samples   hold     -1.2    -0.9    -0.3    ``can_i[7]``
+APB                 setup    -12.4   -1.5    -1.1    ``prdata[22]``
+APB                 hold     -2.3    -1.0    -0.3    ``prdata[18]``
+scan                setup    -22.9   -2.9    -2.1    ``scan_out[3]``
+scan                hold     -0.5    -0.5    -0.5    ``scan_out[3]``
+resets              setup    -0.9    -0.7    -0.5    ``rst_n``
+resets              hold     +0.8    +0.7    +0.5    ``rst_n``
+==================  =======  ======  ======  ======  =====================
 
-==================  =======  ======  ======  ======  =======================
-interface           side     slow    typ     fast    port
-==================  =======  ======  ======  ======  =======================
-received samples    setup    -37.6   -28.8   -19.0   ``rx_valid``
-received samples    hold     +1.5    +1.2    +0.8    ``rx_i[4]``
-replica             setup    -16.7   -2.2    -1.5    ``rep_ready``, ``rep_i[6]``
-replica             hold     +1.4    +1.9    +1.4    ``rep_q[0]``, ``rep_i[6]``
-delay request       setup    -23.0   -6.7    -2.0    ``dly_value[11]``
-delay request       hold     -2.2    -1.1    -1.3    ``dly_value[23]``
-cancelled samples   setup    -17.7   -2.6    -1.8    ``can_i[5]``
-cancelled samples   hold     -1.0    -0.8    -0.3    ``can_i[6]``
-APB                 setup    -18.7   -15.0   -12.0   ``paddr[3]``
-APB                 hold     -2.3    -1.0    +1.7    ``prdata[18]``, ``prdata[9]``,
-                                                     ``pwdata[21]``
-scan                setup    -20.3   -7.1    -6.6    ``scan_out[3]``, ``scan_in[2]``
-scan                hold     -0.5    -0.5    -0.4    ``scan_out[3]``
-resets              setup    -0.3    -0.2    -0.2    ``presetn``
-resets              hold     +0.2    +0.2    +0.1    ``presetn``
-==================  =======  ======  ======  ======  =======================
+The views are at most 1.4 ps optimistic (``rx_i[4]`` hold at the slow
+corner). 54 arcs differ by more than 20 ps, all of them setup of an output
+at the slow corner, 18 ports in each mode (``dly_valid``, 14 bits of
+``dly_value`` and ``scan_out[1]`` to ``scan_out[3]``), 20.1 to 23.2 ps
+pessimistic. The late cell derate of 1.12, which the view applies to the
+wire delays of the clock tree and the output path where flat timing applies
+the net derate of 1.05, accounts for 15.5 to 19.9 ps of each, and 3.0 to
+4.7 ps is left. At the typical and fast corners both derates are 1.05, and
+no difference reaches 5 ps.
 
-The padded views are at most 1.9 ps optimistic (``rep_i[6]`` hold at the
-typical corner). Every difference over 20 ps is pessimistic, with two causes:
-
-- ``rx_valid`` setup (37.6 ps at slow, 28.8 ps at typical): the lumped wire
-  above, of which the driver accounts for 22.4 and 20.6 ps.
-- Outputs far from their drivers (``dly_valid``, ``dly_value[6]``,
-  ``dly_value[10]`` to ``dly_value[12]`` and ``scan_out[3]``, 20.1 to
-  23.0 ps): the late cell derate of 1.12 on the wire delays of the clock
-  tree and the output path accounts for 15.5 to 18.7 ps of each, and the
-  transition into the lumped port wire for up to 5.6 ps more
-  (``dly_value[11]``). At the typical and fast corners both derates are
-  1.05.
-
-What the measured causes leave is at most 15.2 ps (``rx_valid``), and at
-most 3.9 ps on the outputs. The check is shown to fail in every run of
-``make views``: a copy of the padded slow functional view with the hold
-tables of ``rep_valid`` moved by 5 ps toward optimism reads 6.3 ps
-optimistic, a copy with the setup tables of ``rep_valid`` moved by 50 ps
-reads 51.6 ps pessimistic with 50.9 ps of it unexplained, and the padding
-step refuses a pessimistic arc.
+The check is shown to fail in every run of ``make views``: a copy of the slow
+functional view with the hold tables of ``rep_valid`` moved by 5 ps toward
+optimism reads 6.3 ps optimistic, a copy with the setup tables of
+``rep_valid`` moved by 50 ps reads 51.5 ps pessimistic with most of it
+unexplained, and the padding step refuses a pessimistic arc.
 
 Constraints
 ~~~~~~~~~~~
@@ -330,8 +327,8 @@ reference register that the block's own constraints pick on the built tree,
 near the mean of that clock's registers. The file names that register and
 gives its arrival at the corner. ``make views`` times every port with the
 block's constraints and with the hand-off file, and fails on any difference
-over 0.5 ps. In ``views-07`` all 187 timed ports agreed at every mode and
-corner, with a largest difference of 0.0000 ns.
+over 0.5 ps. In ``views-08`` all 187 timed ports agreed at every mode and
+corner.
 
 Ports
 -----
@@ -373,53 +370,52 @@ no macro covers.
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
-The table gives the worst arc of each interface in the ``views-07`` views, at
+The table gives the worst arc of each interface in the ``views-08`` views, at
 the smallest slew and load of each table, as ``flow/check_timing_views.py``
 lists them. Setup and hold are times before and after the clock edge at the
 block's clock pin. Clock to output counts from that edge, late for your setup
-and early for your hold.
+and early for your hold. The reset rows of capture give the worst of
+``rst_n`` and ``presetn`` against each clock.
 
 =========================  ======  =======================  =========  =========  =========
 interface                  clock   arc                      slow (ns)  typ (ns)   fast (ns)
 =========================  ======  =======================  =========  =========  =========
-received samples           clk     setup                    -0.152     -0.185     -0.153
-received samples           clk     hold                     1.486      0.888      0.612
-replica                    clk     setup                    0.549      0.200      0.076
-replica                    clk     hold                     1.424      0.845      0.572
-replica (``rep_ready``)    clk     clock to output, late    3.070      1.783      1.165
-replica (``rep_ready``)    clk     clock to output, early   2.563      1.586      1.041
-delay request              clk     clock to output, late    3.880      2.241      1.453
-delay request              clk     clock to output, early   2.572      1.604      1.060
-cancelled samples          clk     clock to output, late    3.509      2.023      1.312
-cancelled samples          clk     clock to output, early   2.522      1.579      1.044
-APB inputs                 pclk    setup                    4.441      2.311      1.364
-APB inputs                 pclk    hold                     1.486      0.896      0.630
-APB outputs                pclk    clock to output, late    3.273      1.900      1.256
-APB outputs                pclk    clock to output, early   2.337      1.478      1.000
-scan inputs                clk     setup                    4.323      2.405      1.493
-scan inputs                clk     hold                     1.502      0.900      0.631
-scan inputs                pclk    setup                    2.785      1.486      0.879
-scan inputs                pclk    hold                     1.105      0.664      0.497
-``scan_out``               clk     clock to output, late    4.380      2.486      1.575
-``scan_out``               clk     clock to output, early   2.730      1.693      1.109
-``rst_n``                  clk     recovery                 -1.297     -0.851     -0.590
-``rst_n``                  clk     removal                  1.645      0.999      0.689
-``presetn``                pclk    recovery                 -1.173     -0.769     -0.545
-``presetn``                pclk    removal                  1.511      0.907      0.640
-``rst_n``, capture         clk     recovery                 4.844      2.703      1.671
-``rst_n``, capture         clk     removal                  1.645      0.999      0.689
-``presetn``, capture       pclk    recovery                 3.546      1.946      1.171
-``presetn``, capture       pclk    removal                  1.511      0.907      0.640
-``presetn``, capture       clk     recovery                 2.289      1.209      0.716
-``presetn``, capture       clk     removal                  -1.106     -0.671     -0.393
+received samples           clk     setup                    0.273      0.029      -0.044
+received samples           clk     hold                     1.420      0.868      0.613
+replica                    clk     setup                    0.567      0.200      0.065
+replica                    clk     hold                     1.352      0.822      0.571
+replica (``rep_ready``)    clk     clock to output, late    3.004      1.760      1.165
+replica (``rep_ready``)    clk     clock to output, early   2.506      1.564      1.040
+delay request              clk     clock to output, late    3.830      2.232      1.461
+delay request              clk     clock to output, early   2.521      1.586      1.062
+cancelled samples          clk     clock to output, late    3.427      1.992      1.306
+cancelled samples          clk     clock to output, early   2.460      1.554      1.040
+APB inputs                 pclk    setup                    4.762      2.481      1.461
+APB inputs                 pclk    hold                     1.267      0.776      0.567
+APB outputs                pclk    clock to output, late    3.251      1.894      1.257
+APB outputs                pclk    clock to output, early   2.313      1.469      0.998
+scan inputs                clk     setup                    4.316      2.391      1.472
+scan inputs                clk     hold                     1.427      0.885      0.637
+scan inputs                pclk    setup                    2.770      1.467      0.862
+scan inputs                pclk    hold                     1.081      0.662      0.500
+``scan_out``               clk     clock to output, late    4.250      2.430      1.553
+``scan_out``               clk     clock to output, early   2.667      1.668      1.105
+``rst_n``                  clk     recovery                 -1.246     -0.837     -0.595
+``rst_n``                  clk     removal                  1.583      0.983      0.695
+``presetn``                pclk    recovery                 -1.161     -0.766     -0.548
+``presetn``                pclk    removal                  1.495      0.904      0.642
+resets, capture            clk     recovery                 4.836      2.691      1.655
+resets, capture            clk     removal                  1.583      0.983      0.695
+resets, capture            pclk    recovery                 3.528      1.935      1.162
+resets, capture            pclk    removal                  1.495      0.904      0.642
 =========================  ======  =======================  =========  =========  =========
 
-These views are extracted with sign-off's via resistances (*Parasitics*),
-which the views of release 1.2.1 were not, and that alone moves the slow
-view by up to 0.36 ns: the delay request's late clock to output rose from
-3.522 ns (``views-03``) to 3.880 ns. The port budgets count from the clock
-at the block's registers, not from the pin (*Clocks*), and sign-off holds
-every port to its budget on its own extraction.
+The buffers at 26 input pins add one cell to their paths, so the received
+samples' setup rose from -0.152 to +0.273 ns at the slow corner and the APB
+inputs' from 4.441 to 4.762 ns, and their hold fell by about 0.07 ns. The
+port budgets count from the clock at the block's registers, not from the pin
+(*Clocks*), and sign-off holds every port to its budget on its own
+extraction.
 
 A negative recovery time means that a release may come that long after the
 edge. A release must therefore avoid the window from 1.297 to 1.645 ns after
@@ -441,25 +437,24 @@ between them is synchronized inside the block.
 ==============================  ==============  ==============  ==============
 figure                          slow            typical         fast
 ==============================  ==============  ==============  ==============
-``clk`` insertion, min to max   1.426 to 2.229  0.905 to 1.317  0.613 to 0.886
-``pclk`` insertion, min to max  1.556 to 2.030  1.004 to 1.237  0.692 to 0.848
-``clk`` sign-off arrival        2.012           1.251           0.845
-``pclk`` sign-off arrival       1.963           1.212           0.830
+``clk`` insertion, min to max   1.378 to 2.136  0.889 to 1.286  0.612 to 0.888
+``pclk`` insertion, min to max  1.544 to 2.005  1.000 to 1.232  0.694 to 0.849
+``clk`` sign-off arrival        2.007           1.248           0.843
+``pclk`` sign-off arrival       1.963           1.213           0.830
 ==============================  ==============  ==============  ==============
 
 All figures are in ns. The insertion delays are the views' clock tree arcs at
-the smallest input slew. The sign-off arrivals are sign-off's mean clock
-arrivals at each clock's registers in the functional mode, derates
-included, on the layout of release 1.3. At the slow corner ``make
-clock-report`` measured a skew of 0.404 ns over the 5,901 clock pins of
-``clk`` (16 of them SRAMs), and 0.129 ns over the 504 of ``pclk``, with the
-latest late arrival at 2.217 ns. The earliest ``clk`` pin is an accumulator
+the smallest input slew, on sign-off's parasitics. The sign-off arrivals are
+sign-off's mean clock arrivals at each clock's registers in the functional
+mode, derates included, on the layout of release 1.4. At the slow corner
+``make clock-report`` measured a skew of 0.404 ns over the 5,901 clock pins of
+``clk`` (16 of them SRAMs), and 0.127 ns over the 504 of ``pclk``, with the
+latest late arrival at 2.210 ns. The earliest ``clk`` pin is an accumulator
 SRAM, which is clocked about one stage ahead of its registers. Sign-off gave
-a skew of 0.225 ns. The limits are 0.6 ns and 2.7 ns. The views' insertion
-delays rose by about 0.14 to 0.19 ns against those of release 1.2.1, mostly
-because their parasitics now carry sign-off's via resistance, and ``clk``
-arrives about 0.02 ns later than before, because its root net now runs
-46 um round the keep-out.
+a skew of 0.222 ns. The limits are 0.6 ns and 2.7 ns. The ECOs of release 1.4 left the clock tree as it was.
+The views' insertion delays are 0.03 to 0.09 ns smaller than those of release
+1.3, because their parasitics now come from sign-off's extractor, which
+reads the wires lighter than the layout tool's did.
 
 The port budgets of ``doc/plan.rst`` count from the clock arrival at the
 block's registers, not from the clock pin. Balance your tree so that your
@@ -480,8 +475,8 @@ functional   0              0            116 and 50 MHz, asynchronous    asserte
                                                                          released through
                                                                          synchronizers
 scan shift   1              1            both 25 MHz from one source     both held high
-scan         1              0            both 25 MHz from one source,    both held high
-capture                                  pins within the skew below
+scan         1              0            both 25 MHz from one source,    released 20 to 30 ns after
+capture                                  pins within 0.3 ns              their clock's edge
 ===========  =============  ===========  ==============================  ==========================
 
 In the functional mode you may assert ``rst_n`` and ``presetn`` at any time,
@@ -511,57 +506,59 @@ in                 out                 flops  order
                                               ``clk`` flops
 =================  ==================  =====  ==========================================
 
-The lengths are traced from the final netlist of release 1.3 by
+The lengths are traced from the final netlist of release 1.4 by
 ``tests/scan_chains.tcl`` and by ``make check-scan``. Every chain ends on a ``clk`` flop, so
 ``scan_in[3]`` is timed against ``pclk`` and the other scan ports against
 ``clk``.
 
-For the capture cycle, set ``scan_en`` to 0 and keep ``test_mode`` and both
-resets at 1. Capture is timed at the shift rate, so pulse both clocks from
-the same 40 ns tester clock and never faster. The block needs no at-speed
-capture, and one rate keeps a single clock source for the whole pattern.
+For the capture cycle, set ``scan_en`` to 0 and keep ``test_mode`` at 1.
+Capture is timed at the shift rate, so pulse both clocks from the same 40 ns
+tester clock and never faster. The block needs no at-speed capture, and one
+rate keeps a single clock source for the whole pattern. A pattern may assert
+a reset in capture. Release it between 20 and 30 ns after the rising edge of
+its own clock at the block's registers, which a release 22.5 to 30 ns after
+the edge at the pin meets at every corner. In test mode each reset reaches
+the reset pins of its domain directly, through trees of up to 6 ns at the
+slow corner, and sign-off's capture mode times their recovery and removal
+from the ports at that release point.
 
 In capture the paths between the two domains are single-cycle paths. They
 run into the first stage of each synchronizer and from the configuration and
-status holding registers into the registers that they load, mostly
-flop to flop with no logic between. The block meets their hold only because
-its own ``clk`` and ``pclk`` trees arrive within about 0.1 ns of each other,
-so your test clocking must bring the two edges to the block's pins within the
-skew in the table, in either order. The timing views leave these paths out,
-and a chip timing run with the views will not catch a larger skew.
+status holding registers into the registers that they load, 331 endpoints,
+all flop to flop. From release 1.4 each of them has delay cells in front of
+its data pin (``runs/hold-01.rst``), so shift and capture tolerate at least
+0.3 ns between the ``clk`` and ``pclk`` pins, in either order, at every
+corner. Sign-off's capture mode carries that skew as 0.35 ns of hold and
+0.56 ns of setup uncertainty between the clocks, and the timing views leave
+these paths out, so a chip timing run with the views does not check them.
 
 ======  ==================  =================  ===========================
 corner  ``pclk`` late (ns)  ``clk`` late (ns)  skew you must meet (ns)
 ======  ==================  =================  ===========================
-slow    0.244               0.116              0.11, either sign
-fast    0.125               0.056              0.05, either sign
+slow    0.930               0.919              0.3, either sign
+typ     0.638               0.608              0.3, either sign
+fast    0.391               0.385              0.3, either sign
 ======  ==================  =================  ===========================
 
 The first two columns are the skew at which the worst cross-clock hold slack
-reaches 0 in capture, with sign-off's parasitics of the release 1.3 layout
-(``make capture-timing`` with the parasitics of sign-off's run, as
-``make signoff`` runs it). The layout tool's own extraction gives more room
-(0.202 and 0.159 ns at the slow corner, 0.099 and 0.086 ns at the fast one),
-so the stated figures follow sign-off's. The ``clk`` root's way round the
-keep-out took about 0.04 ns from a late ``clk`` at the slow corner and
-0.02 ns at the fast one, against release 1.2.1.
-A ``pclk`` edge that comes late takes hold margin from the paths into
-``pclk`` (``u_apb_regs.u_status_ack_sync.stage1[0]``), and a late ``clk``
-edge from the paths into ``clk`` (``u_apb_regs.u_cdc.active_config[4]``).
-Setup leaves 18 ns or more. ``make capture-timing`` times shift and capture
-at each corner with the stated skew applied at one pin and then the other,
-and fails if any path misses. Shift alone tolerates far more, because its
-only crossing is the lockup latch, which holds its data for half a cycle
-(at least 18.4 ns of setup and 20.1 ns of hold with aligned pins).
+reaches 0 in capture, with sign-off's parasitics of the release 1.4 layout
+(``make capture-timing``, as ``make signoff`` runs it). They are the slack
+that sign-off reports between the clocks plus the 0.3 ns it already counts:
+at the fast corner sign-off's capture hold between the clocks is +0.085 ns,
+and the check's +0.385 ns less 0.3 ns. A ``pclk`` edge that comes late takes
+hold margin from the paths into ``pclk`` (``u_apb_regs.u_command_ack_sync``),
+and a late ``clk`` edge from the paths into ``clk``
+(``u_apb_regs.u_cdc.active_config``). Setup leaves 5 ns or more between the
+clocks. ``make capture-timing`` times shift and capture at each corner with
+0.3 ns applied at one pin and then the other, and fails if any path misses.
+Release 1.3 tolerated 0.116 ns at the slow corner, 0.112 ns at the typical
+one and 0.056 ns at the fast one.
 
-These figures are small against the 0.6 ns skew target of the block's own
-tree. If your test clocking cannot hold the two pins that close, capture one
-domain at a time: pulse only ``clk`` or only ``pclk`` in a capture cycle,
-with the other held low. The paths between the domains then launch and
-capture on different cycles, and their hold no longer depends on the skew.
-This has been reasoned from the paths' structure, not timed, and widening
-the figures would need hold delay on about 330 crossing endpoints, which
-this release does not add.
+In function the delay cells sit on asynchronous crossings, which their
+``set_max_delay`` of 8 ns bounds and toggles two cycles later qualify. The
+bound from ``clk`` to ``pclk`` keeps 6.0 ns of slack at the slow corner, and
+that from ``pclk`` to ``clk`` 3.8 ns, on the APB reset's way into its
+synchronizer, which has no delay cell.
 
 Scan description and capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -588,7 +585,7 @@ state loaded directly into each flop, without the chains. In 8 of the 64
 patterns ``rst_n`` or ``presetn`` is asserted during the capture cycle. The
 SRAMs are black boxes in this test: their read data comes from the patterns,
 and what is written into them is not observed. On the netlist of release
-1.3 all 408,832 bits matched, in about a minute (run ``signoff-11``).
+1.4 all 408,832 bits matched, in about a minute (run ``signoff-12``).
 
 This covers the chains, the scan enables, the clock gates and reset bypasses
 in test mode, and the capture cycle itself. ATPG, the pattern set, fault
@@ -618,7 +615,7 @@ every crossing. The static IR-drop limit of 3% (36 mV) is shared between the
 levels, and the block takes 1 mV of it, as derived in ``doc/floorplan.rst``.
 The rest, 35 mV, belongs to the chip's grid. Sign-off's IR-drop analysis
 feeds the block at those crossings, on every strap and strap piece. In run
-``signoff-11`` the block dropped 0.361 mV (0.030%), at a power of 16.13 mW on
+``signoff-12`` the block dropped 0.361 mV (0.030%), at a power of 16.17 mW on
 the sustained workload (functional mode, typical corner).
 
 Power by mode
@@ -626,29 +623,29 @@ Power by mode
 
 The block's power at the typical corner (1.2 V, 25 C) comes from sign-off's
 power check on the final layout, with the activity of the bench's
-``workload`` run, in the windows of release 1.2 (``runs/power-02.rst``),
-from run ``signoff-11``. The run's events now come 138 ns later than these
-windows (``runs/signoff-10.rst``):
+``workload`` run, in windows on the run's events, from run ``signoff-12``:
 
 ================  ========  ===================================================
 mode              mW        activity assumed
 ================  ========  ===================================================
-acquisition       21.55     from START to the handover (3,493 to 306,075 ns of
+acquisition       21.57     from START to the handover (3,633 to 306,213 ns of
                             the run): the coarse and fine correlations, the
                             decision and the seed, with the received samples
                             at full rate, one every 8 ``clk`` cycles
-tracking          14.66     from the first cancelled sample to the last
-                            received one (306,144 to 581,769 ns): 4,000
+tracking          14.72     from the first cancelled sample to the last
+                            received one (306,282 to 581,907 ns): 4,000
                             samples cancelled at full rate, with the LMS
                             update, frequency tracking and the tap walk
-whole workload    16.13     the whole run (585,294 ns), both modes and the
+whole workload    16.17     the whole run (585,294 ns), both modes and the
                             register accesses on APB at 50 MHz
 ================  ========  ===================================================
 
 Tracking is the mode that a hub terminal stays in, and there only the LMS
-filter works: it draws 9.49 mW, the clock tree 2.05 mW and the repair
-buffers on its multiplier paths 2.34 mW (``make power-report`` in
-``signoff-11``). The correlator, the feature
+filter works: it draws 9.48 mW, the clock tree 2.06 mW and the repair
+buffers, most of them on its multiplier paths, 2.40 mW (``make
+power-report`` in ``signoff-12``). The delay cells of release 1.4 sit on the
+status copy, which the status handshake refreshes in every mode, and add
+about 0.06 mW in tracking. The correlator, the feature
 extractors and the seed unit draw under 0.03 mW together. The figures
 leave out glitch power, because the activity comes from a simulation
 without cell delays, and no other sample rate was run.
@@ -731,7 +728,7 @@ Clock trunks
 ------------
 
 ``make views`` runs ``make trunk-report`` and copies its report. In
-``views-07`` all 502 trunk nets from the ``clk`` and ``pclk`` roots to the
+``views-08`` all 502 trunk nets from the ``clk`` and ``pclk`` roots to the
 last buffer level had the rule ``CLOCK_TRUNK`` (0.40 um wide, 0.42 um
 apart) on Metal4 and Metal5, and none was off the rule, the five trunk nets
 that the keep-out change routed again among them. The narrowest trunk wire
@@ -748,14 +745,13 @@ What is not covered
   stay with your test team. The chains and one capture cycle of random
   states are simulated, as described under *Scan description and capture*.
 - The paths between ``clk`` and ``pclk`` in the views, whose test-mode skew
-  is stated under *Resets and modes*.
-- A reset released in test mode: no mode times it (``doc/interface.rst``,
-  *Test mode*).
+  is stated under *Resets and modes* (0.3 ns, either order, every corner).
 - A flat timing run of your chip with the block's netlist and SPEF. The
   views are checked against flat timing of a port wrapper only.
 - The IR drop of a strap piece with fewer feeds than the table gives.
 - Density. The block has no metal or Activ fill, and the kit's density
   rules fail on it alone (global minimum densities and 800 um windows on
   Metal1 to Metal5, 65 markers in release 1.2.1 and in 1.3 alike,
-  ``runs/keepout-01.rst``). Your fill must bring the block's area, and the
+  ``runs/keepout-01.rst``; not run on 1.4, whose ECO cells stand in the
+  place of fill cells). Your fill must bring the block's area, and the
   keep-out once the monitor is in, to the kit's densities.

@@ -3,9 +3,101 @@ Releases
 
 ``pcec`` is delivered as a hard macro that the chip team places. Each release
 below names the commit from which ``make signoff`` rebuilds it, the whole
-sign-off run that judged it, and what it leaves open. Releases 1.0 to 1.2.1
-rebuild from their own commits (``9f5e4d1``, ``6bd33eb``, ``5e7d635`` and
-``bf8b084``).
+sign-off run that judged it, and what it leaves open. Releases 1.0 to 1.3
+rebuild from their own commits (``9f5e4d1``, ``6bd33eb``, ``5e7d635``,
+``bf8b084`` and ``2ab1625``).
+
+Release 1.4
+-----------
+
+Release 1.4 lets the chip clock scan capture as test clocking can: the
+``clk`` and ``pclk`` pins may be 0.3 ns apart in either order at every
+corner, where release 1.3 asked for 0.11 ns at the slow corner and 0.05 ns
+at the fast one. Capture is a sign-off mode of its own, with the skew and the
+resets' release timed. Its layout is that of release 1.3 with a third
+functional ECO and a hold ECO:
+
+- The functional ECO mends three defects that the specification of the six
+  cases left unchecked in 1.3 brought out (``runs/eco-03.rst``): a START
+  waiting for a request, or on the ``pclk`` side for a pending command,
+  copied an UPDATE written after it, and a START or ABORT taken before a
+  walk scan's decision cycle still set ``LIMIT``.
+- The hold ECO puts 443 delay cells before 329 crossing endpoints, a buffer
+  at 26 ports whose views read optimistic and at 34 nets within the slew
+  margin, each in the place of fill cells (``runs/hold-01.rst``). It times
+  on parasitics extracted as sign-off extracts them.
+
+``rtl/`` holds the RTL of the release, and ``make layout-check`` shows that
+the 1.2, 1.2.1 and 1.3 DEFs still come out byte for byte as released.
+``make signoff`` rebuilds release 1.4 from commit ``db07508`` and judges it
+with ``signoff/pcec_hold.toml``.
+
+Verdict
+~~~~~~~
+
+Release 1.4 is signed off. ``make signoff`` from a clean clone of commit
+``db07508`` passed 31 checks and failed only the record, because
+``runs/signoff.csv`` had no row for the new configuration. ``signoff run
+signoff/pcec_hold.toml --record`` on the same build then passed all 32 with
+an empty pending list and wrote the row (``runs/signoff-12.rst``), and the
+rest of ``make signoff`` ran after it: the capture timing check, the
+parasitics comparison, the transition list and the three power windows.
+``signoff run signoff/pcec_hold.toml --release`` on the same build passed at
+the release bars (``runs/release-06.rst``), and ``signoff lock`` passes in
+the project's folder.
+
+=====================  =============  =============  =============
+figure                 1.3            1.4            target
+=====================  =============  =============  =============
+setup slack            +0.485 ns      +0.446 ns      0
+hold slack             +0.056 ns      +0.071 ns      +0.05 ns
+capture hold, fast     --             +0.071 ns      0, with 0.3 ns
+                                                     of skew
+test clock skew, fast  0.056 ns       0.385 ns       0.3 ns
+worst transition       0.592 ns       0.540 ns       0.6 ns
+IR drop                0.030%         0.030%         3%
+mutants, all           26 of 30       26 of 30       26 of 30
+bench CPU              27.8 s         33.1 s         40 s
+tracking power         14.662 mW      14.723 mW      15.15 mW
+=====================  =============  =============  =============
+
+What 1.4 changes
+~~~~~~~~~~~~~~~~
+
+- Capture is a sign-off mode (``constraints/pcec_capture.sdc``): both
+  clocks at 40 ns from one source, ``test_mode`` 1 and ``scan_en`` 0, the
+  tester's 0.3 ns of skew as uncertainty between the clocks, and the resets
+  released 20 to 30 ns after their clock's edge, so that recovery and
+  removal from the ports are timed.
+- The crossing endpoints carry delay cells, so shift and capture tolerate
+  0.385 to 0.930 ns between the clock pins, depending on corner and order
+  (``runs/capture-02.rst``).
+- The hold ECO extracts with sign-off's extractor, which matches sign-off's
+  parasitics net for net, where the layout tool's own extraction read 4%
+  more capacitance (``runs/correlation-01.rst``), and repairs every data net
+  above 0.54 ns on them. The released stages keep their extraction.
+- The views' parasitics come from the same extractor, the views gain the
+  capture mode, and the check against flat timing allows no optimism above
+  2 ps and pessimism up to 40 ps, with every difference over 20 ps explained
+  (``runs/views-08.rst``). No arc needed padding.
+- The specification states the six cases that 1.3 left unchecked, and the
+  bench checks them in its twelve runs (``tb/README.rst``).
+- The power windows follow the events of the workload of 1.3 and 1.4.
+- The change got a design review of its own (``doc/design_review.rst``,
+  N1 to N5).
+
+What stays open in 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Four mutants survive: 0, 5, 16 and 23, as in release 1.3.
+- The functional ECO's repair added 265 buffers and resized 616 cells around
+  the new cones to bring the walk decision's compare chain back to the
+  layout's own setup margin (``runs/eco-03.rst``), more change than the
+  defects themselves need.
+- ATPG and fault coverage, which stay with the chip's test team.
+- Density: the block has no fill, and the kit's density rules, which
+  sign-off's configuration leaves out, fail on the block alone as in 1.3.
+- The items of 1.3 and earlier below that this release does not close.
 
 Release 1.3
 -----------

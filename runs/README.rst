@@ -52,6 +52,12 @@ signoff-10      f9cb692     whole sign-off  +0.485     0          +18.5  +0.056 
 signoff-11      2ab1625     whole sign-off  +0.485     0          +18.5  +0.056    0      0             SIGNOFF PASS, release 1.3, final commit
 release-05      2ab1625     release         +0.485     0          +18.5  +0.056    0      0             SIGNOFF PASS at the release bars
 views-07        c4e1ddc     views           --         --         --     --        --     --            capture views, 201 arcs padded, 2.2 to 31.6 ps
+eco-03          bd990ff     functional ECO  +0.446     0          +18.4  +0.071    0      --            1.4 ECO: 311 cone cells in, 249 out
+hold-01         bd990ff     hold ECO        +0.446     0          +18.4  +0.071    0      0             443 delay cells, 60 buffers, 7,898 um2
+views-08        db07508     views           --         --         --     --        --     --            3 modes, +1.4/-23.2 ps, none padded
+capture-02      db07508     capture timing  --         --         +18.4  +0.071    --     --            0.3 ns skew met, 0.385 ns at fast
+correlation-01  db07508     parasitics      --         --         --     --        --     --            correlated = sign-off on every net
+signoff-12      db07508     whole sign-off  +0.446     0          +18.4  +0.071    0      0             SIGNOFF PASS, release 1.4, 3 modes
 ==============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
 
 Runs power-01 and power-02 are the sign-off power check in three windows of

@@ -13,83 +13,85 @@ at 116 MHz (`clk`) with an APB register file at 50 MHz (`pclk`).
 
 ![Routed layout](doc/pcec_routed.png)
 
-The picture shows the routed layout of release 1.3 (`make final-picture`
-at commit `2ab1625`, layout commit `32b46e6`): the layout of release 1.2 with
-the functional ECOs of 1.2.1 and 1.3 and the metal change that clears the
-process monitor's keep-out of every layer (the empty square left of centre),
-the eight SRAMs in four rows around it, the lanes in the channels between
-them, the canceller and the seed unit in the eastern third, and the pins
-spread along their edges.
+The picture shows the routed layout of release 1.4 (`make final-picture`
+at commit `db07508`, layout commit `bd990ff`): the layout of release 1.2 with
+the functional ECOs of 1.2.1, 1.3 and 1.4, the metal change that clears the
+process monitor's keep-out of every layer (the empty square left of centre)
+and the hold ECO of 1.4, the eight SRAMs in four rows around it, the lanes in
+the channels between them, the canceller and the seed unit in the eastern
+third, and the pins spread along their edges.
 
-**Status: release 1.3, signed off (SIGNOFF PASS).** The whole sign-off run
-`signoff-11`, `make signoff` from a clean clone of commit `2ab1625`, passed
-32 checks with an empty pending list, DRC, LVS, the frozen layout and the
-four planted faults among them, and the three power windows' goals. The
-release run on the same build, `release-05`, passes at the release bars,
-and CI passed. Release 1.3 makes the process and aging monitor reachable
-from above: a metal change clears its keep-out of every layer of the block
-and cuts the four TopMetal1 straps over it into eight supply pins
-(`runs/keepout-01.rst`). A second functional ECO mends three defects that
-new bench cases found, in the reads after `presetn`, a transfer begun in
-reset and a walk scan cut by `WALK_ENABLE` (`runs/eco-02.rst`). `rtl/` is
-now the RTL of the released netlist, and the layout of release 1.2 that the
-ECOs start from is built from it with the patches of `eco/` reversed, byte
-for byte as released (`eco/README.rst`). The views add the scan shift mode,
-parasitics of each corner, a check against flat timing, and a scan
-description with the test-mode clock skew that capture tolerates
-(`doc/integration.rst`). `doc/release.rst` describes the five releases.
+**Status: release 1.4, signed off (SIGNOFF PASS).** `make signoff` from a
+clean clone of commit `db07508` passed every check but the record, which had
+no row yet for the new configuration; `signoff run signoff/pcec_hold.toml
+--record` on that build then passed all 32 checks with an empty pending list
+(`signoff-12`), and the release run on the same build, `release-06`, passes
+at the release bars. Release 1.4 lets the chip clock scan capture with up to
+0.3 ns between the `clk` and `pclk` pins in either order at every corner,
+where 1.3 asked for 0.05 ns at the fast corner: a hold ECO puts delay cells
+before the 329 crossing endpoints (`runs/hold-01.rst`), and capture is a
+sign-off mode that carries the skew and times the resets' release. The ECO
+extracts with sign-off's own extractor (`runs/correlation-01.rst`), the views
+are never more than 2 ps optimistic against flat timing in three modes
+(`runs/views-08.rst`), and a third functional ECO mends three defects that
+the specification of six unchecked cases brought out (`runs/eco-03.rst`).
+`doc/release.rst` describes the six releases.
 
 ## Targets and results
 
-Figures are sign-off's own, from the whole run `signoff-11`, `make signoff`
-from a clean clone of commit `2ab1625` (layout commit `32b46e6`), unless the
-row names another run. Release 1.2.1's figures (`signoff-09`) are given in
-parentheses where they changed.
+Figures are sign-off's own, from the whole run `signoff-12` on the build of
+`make signoff` from a clean clone of commit `db07508` (layout commit
+`bd990ff`), unless the row names another run. Release 1.3's figures
+(`signoff-11`) are given in parentheses where they changed.
 
-| target | limit | measured (1.2.1 in parentheses) | run |
+| target | limit | measured (1.3 in parentheses) | run |
 |---|---|---|---|
-| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | setup slack +0.485 ns | `signoff-11` |
-| APB clock | 20 ns | met in the same run | `signoff-11` |
-| scan shift | 40 ns | setup slack +18.46 ns (+18.43) | `signoff-11` |
-| hold (slow and fast) | 0.05 ns uncertainty | +0.056 ns worst, scan shift at the fast corner (+0.071) | `signoff-11` |
-| max transition | 0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical) | 0.592 ns worst (0.587); electrical and clocks checks pass | `signoff-11` |
-| skew, insertion delay | 0.6 ns, 2.7 ns | `clk` 0.404 ns and 2.217 ns (2.198), `pclk` 0.129 ns and 2.104 ns (`make clock-report`, slow corner); sign-off 0.225 ns and 2.01 ns | `signoff-11` |
-| keep-out | free of cells and of every layer of the block | DEF, GDS and abstract clear (`make check-keepout`, `make views`); 202 nets routed round it, 14 buffers; straps cut into 8 supply pins | `signoff-11`, `keepout-01` |
-| test-mode clock skew | stated at each corner | capture tolerates 0.11 ns at the slow corner and 0.05 ns at the fast one between the `clk` and `pclk` pins (`make capture-timing`) | `signoff-11` |
-| views against flat timing | at most 2 ps optimistic and 40 ps pessimistic on any arc, differences above 20 ps explained by cause | as written, 24 ports up to 31.6 ps optimistic on hold; padded views within +1.9 and -37.6 ps, `rx_valid` and the slow outputs explained | `views-07` |
-| clock trunks | Metal4 and Metal5, double width and spacing | 502 trunk nets, none off the rule (`make trunk-report`) | `signoff-11` |
-| routing | no overflow, no DRC or antenna violation | routing and antenna checks pass | `signoff-11` |
-| static IR drop | 3% per rail | 0.030% (0.361 mV), every strap piece fed at four 200 um crossings | `signoff-11` |
-| DRC, LVS | clean | DRC 0 violations (kit deck with extra rules); LVS passes | `signoff-11` |
-| power, tracking | at most 75% of 20.20 mW (15.15 mW), typical corner | 14.662 mW (14.650), goal of `signoff/windows/tracking.toml` passes | `signoff-11` |
-| power, whole workload and acquisition | at most 21.7 mW and 28.05 mW | 16.128 mW (16.077) and 21.547 mW (21.455) | `signoff-11` |
-| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles, also on both netlists | `signoff-11` |
-| throughput | 8 cycles per output | 8.00 | bench `workload`, `signoff-11` |
-| handover | 64 cycles | 51 worst | `signoff-11` |
-| LMS update | error of `n` updates the taps of `n + 2` | every cancelled sample bit-exact against the bench's model | `signoff-11` |
+| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | setup slack +0.446 ns (+0.485) | `signoff-12` |
+| APB clock | 20 ns | met in the same run | `signoff-12` |
+| scan shift | 40 ns | setup slack +18.44 ns (+18.46) | `signoff-12` |
+| scan capture | 40 ns, 0.3 ns of skew between the clocks as uncertainty, resets released 20 to 30 ns after the edge | setup +2.81 ns, hold +0.071 ns, recovery +3.01 ns, removal +20.03 ns (new mode) | `signoff-12` |
+| hold (slow and fast) | 0.05 ns uncertainty | +0.071 ns worst, an SRAM's data input at the fast corner (+0.056) | `signoff-12` |
+| test-mode clock skew | 0.3 ns either order, every corner | tolerated 0.930/0.919 ns at slow, 0.638/0.608 ns at typical, 0.391/0.385 ns at fast (`pclk`/`clk` late; 0.116, 0.112 and 0.056 ns) | `capture-02` |
+| max transition | 0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical) | 0.540 ns worst (0.592); no data net above the flow's 0.54 ns on sign-off's parasitics (31) | `signoff-12`, `correlation-01` |
+| flow parasitics | correlated with sign-off's | the hold ECO's extraction equals sign-off's on every net within 0.1% at slow and fast (median 0.951 and 1.204 for the flow's own) | `correlation-01` |
+| skew, insertion delay | 0.6 ns, 2.7 ns | sign-off 0.222 ns and 2.007 ns (0.225 and 2.01) | `signoff-12` |
+| keep-out | free of cells and of every layer of the block | DEF, GDS and abstract clear (`make check-keepout`, `make views`); nothing of the ECOs in it | `signoff-12` |
+| views against flat timing | at most 2 ps optimistic and 40 ps pessimistic on any arc in three modes, differences above 20 ps explained | +1.4 ps worst optimism, -23.2 ps worst pessimism, 54 output arcs over 20 ps explained by the view's wire derate; no arc padded (31.6 ps optimistic in `views-07`) | `views-08` |
+| clock trunks | Metal4 and Metal5, double width and spacing | 502 trunk nets, none off the rule (`make trunk-report`) | `signoff-12` |
+| routing | no overflow, no DRC or antenna violation | routing and antenna checks pass | `signoff-12` |
+| static IR drop | 3% per rail | 0.030% (0.361 mV), every strap piece fed at four 200 um crossings | `signoff-12` |
+| DRC, LVS | clean | DRC 0 violations (kit deck with extra rules); LVS passes | `signoff-12` |
+| power, tracking | at most 75% of 20.20 mW (15.15 mW), typical corner | 14.723 mW (14.662), goal of `signoff/windows/tracking.toml` passes | `signoff-12` |
+| power, whole workload and acquisition | at most 21.7 mW and 28.05 mW | 16.169 mW (16.128) and 21.573 mW (21.547) | `signoff-12` |
+| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles, also on both netlists | `signoff-12` |
+| throughput | 8 cycles per output | 8.00 | bench `workload`, `signoff-12` |
+| handover | 64 cycles | 51 worst | `signoff-12` |
+| LMS update | error of `n` updates the taps of `n + 2` | every cancelled sample bit-exact against the bench's model | `signoff-12` |
 | cancellation | 25 dB within 1,500 samples, over an offset of +/-72.5 kHz (`doc/plan.rst`, *Performance*) | worst of 72 model acquisitions 27.7 dB, 1,088 samples, frequency seed within 2.36 kHz | `model/study_seed.py` |
-| cells | about 57,000 planned at 12 taps (`doc/plan.rst`, *Budgets*; ceiling 64,000) | 58,739 synthesized from `rtl/`; the ECO of 1.3 removed 425 cells and added 450, with 28 buffers, and the keep-out change added 14 buffers | `signoff-11`, `eco-02` |
-| utilization | 52% at the floorplan, outline frozen | 59.8% placed | `signoff-11` |
-| frozen layout | the ECOs and the metal change keep the 1.2 layout | ports, pins, pin order, outline, clock tree and placement unchanged but for the cells listed; the metal change also keeps every cell and fill in place (`base_layers`) | `signoff-11` |
-| RTL of record | `rtl/` is the released RTL | the 1.2 and 1.2.1 DEFs rebuild byte for byte from it (`make layout-check`); a patch that no longer reverses stops the build (`tests/reverse_patches_test.sh`) | `signoff-11`, CI |
-| keep-out at placement, pin sides and pitch, macro orientation, chains | as planned | all pass (`make check-floorplan`); four chains of 1,597 flops shift bit for bit (`make scan-sim`); scan rules pass (`make check-scan`); 64 capture patterns match (`make scan-capture`) | `signoff-11` |
-| no unknown output after reset | four-state | none on the final netlist and on `rtl/` (`make reset-sim`) | `signoff-11` |
-| equivalence | equal | placed netlist proved equal to the reversed RTL; final netlist passes sign-off's equiv and rtl checks | `signoff-11` |
-| coverage, mutants, faults | 90% lines and branches; 26 of 30 and 14 of 20 mutants; every planted fault caught | 98.5% and 98.4%; 26 of 30 and 20 of 20 caught; 4 of 4 planted faults caught | `signoff-11` |
-| bench time | 40 s for the twelve runs | 27.8 s (33.1) | `signoff-11` |
+| cells | about 57,000 planned at 12 taps (`doc/plan.rst`, *Budgets*; ceiling 64,000) | 57,683 logic cells; the functional ECO of 1.4 added 589 cells and removed 249, and the hold ECO added 503 (443 delay cells, 7,898 um2) | `signoff-12`, `eco-03`, `hold-01` |
+| utilization | 52% at the floorplan, outline frozen | 59.0% placed, 60.0% final (59.8%) | `signoff-12` |
+| frozen layout | the ECOs keep the 1.3 layout but for the cells listed | ports, pins, pin order, outline, clock tree, placement and base layers unchanged but for the 7,705 cells listed | `signoff-12` |
+| RTL of record | `rtl/` is the released RTL | the 1.2, 1.2.1 and 1.3 DEFs rebuild byte for byte from it (`make layout-check`); a patch that no longer reverses stops the build (`tests/reverse_patches_test.sh`) | `signoff-12`, CI |
+| keep-out at placement, pin sides and pitch, macro orientation, chains | as planned | all pass (`make check-floorplan`); four chains of 1,597 flops shift bit for bit (`make scan-sim`); scan rules pass (`make check-scan`); 64 capture patterns match (`make scan-capture`) | `signoff-12` |
+| no unknown output after reset | four-state | none on the final netlist and on `rtl/` (`make reset-sim`) | `signoff-12` |
+| equivalence | equal | placed netlist proved equal to the reversed RTL; final netlist passes sign-off's equiv and rtl checks | `signoff-12` |
+| coverage, mutants, faults | 90% lines and branches; 26 of 30 and 14 of 20 mutants; every planted fault caught | 98.5% and 98.4%; 26 of 30 and 20 of 20 caught; 4 of 4 planted faults caught | `signoff-12` |
+| bench time | 40 s for the twelve runs | 33.1 s (27.8) | `signoff-12` |
 
 ## Power
 
 Power is sign-off's power check on the bench's `workload` run at the typical
-corner, in three windows of that run: the whole run, the acquisition (3,493
-to 306,075 ns) and tracking (306,144 to 581,769 ns, 4,000 samples).
+corner, in three windows of that run: the whole run, the acquisition (3,633
+to 306,213 ns, from the START write to the handover) and tracking (306,282 to
+581,907 ns, 4,000 samples). The windows moved by 140 and 138 ns in release
+1.4, onto the events of the workload of 1.3 and 1.4, which waits for the
+first status copy after the opening reset (`signoff/windows/`).
 `make power-windows` runs the three checks and `make power-report` writes
-the report by unit, class and clock gate (`flow/power_report.py`). Figures
-are in mW, release 1.1 (`power-01`) to release 1.2 (`signoff-08`). The
-functional ECO of release 1.2.1 moves no total by more than 0.01 mW
-(`signoff-09`: 16.077, 21.455 and 14.650 mW). Release 1.3 gives 16.128,
-21.547 and 14.662 mW (`signoff-11`), in the same windows, while its events
-come 138 ns later (`runs/signoff-10.rst`).
+the report by unit, class and clock gate (`flow/power_report.py`). The table
+gives release 1.1 (`power-01`) to release 1.2 (`signoff-08`) in mW. Release
+1.4 gives 16.169, 21.573 and 14.723 mW (`signoff-12`), 0.04, 0.03 and
+0.06 mW above release 1.3, mostly in the delay cells on the status copy,
+which the status handshake clocks in tracking too.
 
 | row | whole | acquisition | tracking |
 |---|---|---|---|
@@ -119,8 +121,9 @@ gates.
 ## Building and testing
 
 You need the tools listed in `tools/README.rst` (synthesis, layout,
-simulation and equivalence) and the sign-off command `signoff`, with the IHP
-SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-scripts in `$FLOW_HOME`. Python 3
+simulation and equivalence), OpenROAD for the extraction that matches
+sign-off's, and the sign-off command `signoff`, with the IHP SG13G2 kit in
+`$PDK_ROOT` and OpenROAD-flow-scripts in `$FLOW_HOME`. Python 3
 with NumPy runs the reference model.
 
 The test command, which CI runs on every landing, is:
@@ -129,7 +132,7 @@ The test command, which CI runs on every landing, is:
 
 It runs the model's self-checks, the test of the patch reversal
 (`tests/reverse_patches_test.sh`), the sign-off function checks on `rtl/`
-(`signoff run signoff/pcec_metal.toml --only
+(`signoff run signoff/pcec_hold.toml --only
 lock,design,bench,coverage,mutants`), the flow
 through global placement with its checks (`make ci-flow`: synthesis, floorplan,
 placement, the placed-design checks in both modes, the equivalence proof of the
@@ -154,10 +157,17 @@ two wins. `make eco-function` then applies the functional ECO of release
 and copies the changed logic into the routed database, writing
 `build/eco/final`. `make layout-check` compares the DEFs of 1.2 and 1.2.1
 with their released checksums. `make eco-function-13` applies the functional
-ECO of release 1.3 in the same way, from `rtl/`, writing `build/eco13/final`,
-and `make keepout` makes the metal change that opens the monitor's keep-out,
-writing `build/keepout/final`, the released layout that
-`signoff/pcec_metal.toml` judges and the targets below read. `make
+ECO of release 1.3 in the same way, from `rtl/` with the patches of 1.4
+reversed, writing `build/eco13/final`, and `make keepout` makes the metal
+change that opens the monitor's keep-out, writing `build/keepout/final`, the
+layout of release 1.3 that `signoff/pcec_metal.toml` judges. `make
+layout-check` also holds that DEF to its released checksum. `make
+eco-function-14` applies the functional ECO of release 1.4 to it, from
+`rtl/`, writing `build/eco14/final`, and `make hold` makes the hold ECO on
+that database, writing `build/hold/final`, the released layout that
+`signoff/pcec_hold.toml` judges and the targets below read. `make
+frozen-table` writes the cells that differ from the 1.3 DEF into that
+configuration's `[frozen]` table. `make
 check-keepout` holds it to the keep-out on every layer, and `make
 test-keepout-checks` shows that check failing on planted shapes. On the final layout, `make trunk-report` writes the clock trunk
 report (`build/pcec/reports/clock_trunks.rpt`), `make clock-report` checks skew
@@ -172,12 +182,18 @@ scan-description` writes the scan description for the chip's test team,
 `make check-scan` checks the scan rules, `make scan-capture` simulates 64
 capture cycles of the final netlist, and `make test-scan-checks` shows them
 failing on planted defects. `make capture-timing` times scan shift and
-capture with the stated `clk`-to-`pclk` pin skew, and `make
-test-capture-timing` shows it failing on a larger one. `make power-sources`
+capture at three corners with 0.3 ns of `clk`-to-`pclk` pin skew applied at
+each pin in turn, and `make test-capture-timing` shows it failing on the 1.3
+layout, which tolerates less, and on broken constraints. `make correlation`
+compares the flow's parasitics with sign-off's net by net, `make
+test-correlation` shows that comparison failing on broken files, and `make
+transitions` lists the data nets above the flow's slew margin on sign-off's
+parasitics. `make power-sources`
 writes the IR-drop feed points (`signoff/pcec_power.toml`) from the final DEF.
 `make views` writes the hand-off views of the final layout into
 `build/pcec/views/`: the LEF abstract, Liberty timing views of the
-functional and scan shift modes at the slow, typical and fast corners,
+functional, scan shift and scan capture modes at the slow, typical and fast
+corners,
 stand-alone constraints for each mode and corner, SPEF of each corner, the
 scan description, netlist, GDS and the clock trunk report, and checks the
 views against flat timing. `make update-views` also copies the abstract and
@@ -198,10 +214,13 @@ broken inputs.
 1.1 at its ports (`tests/README.rst`, about 5 minutes).
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the ECO,
-the two functional ECOs and the keep-out change, runs these scripts, writes
-the views, runs the whole sign-off, times capture on its parasitics, and
-then runs the three power windows and their report (45 minutes with 8
-threads in run `signoff-11`, 29 of them in DRC). It is not part of CI.
+the three functional ECOs, the keep-out change and the hold ECO, checks that
+the layouts of 1.2, 1.2.1 and 1.3 rebuild as released and that the frozen
+tables of 1.3 still hold, runs these scripts, writes the views, runs the
+whole sign-off, times capture and compares the parasitics on its output, and
+then runs the three power windows and their report (42 minutes to the end of
+sign-off with 8 threads in run `signoff-12`, 25 of them in DRC). It is not
+part of CI.
 
 `python3 model/gen_cases.py` regenerates the test vectors in `tests/cases/`.
 
@@ -215,7 +234,7 @@ survive a fresh checkout.
 - `doc/floorplan.rst`: the floorplan, derived from the first synthesis, and the clock tree, routing and ECO.
 - `doc/design_review.rst`: the review findings and the test or run for each.
 - `doc/integration.rst`: how to place the block: pins, supply, clocks, resets, scan, views.
-- `doc/release.rst`: what releases 1.3, 1.2.1, 1.2, 1.1 and 1.0 hold and what stays open.
+- `doc/release.rst`: what releases 1.4, 1.3, 1.2.1, 1.2, 1.1 and 1.0 hold and what stays open.
 - `eco/README.rst`: the functional ECOs and which RTL each step reads.
 - `model/README.rst`: the reference model and its studies.
 - `tb/README.rst`: the testbench runs.
@@ -232,44 +251,39 @@ and complex gain seed (F6, S5), the differential mean (F2) and the fixes of
 the closure review (C1 to C5, `doc/design_review.rst`). They fill the same
 outline to 59% placed. Release 1.2 changed the RTL for power only, each
 change naming the line of `runs/power-01.rst` that called for it, and left
-the behaviour at the ports as it was on the locked bench. Releases 1.2.1
-and 1.3 change the function only through the functional ECOs of `eco/`,
+the behaviour at the ports as it was on the locked bench. Releases 1.2.1,
+1.3 and 1.4 change the function only through the functional ECOs of `eco/`,
 whose patches `rtl/` now holds.
 
 ## Open items
 
 - Four mutants of the draw survive (`tb/README.rst`, *Mutants that no run
-  can catch*, `runs/function-06.rst`): 0 and 5, which no input reaches; 16,
-  whose difference the longer `STATUS[3]` window of release 1.3 hides; and
-  23, which with the scan chaining of 1.3 changes no decision (reasoned from
-  the RTL, not proved). The check passes at 26 of 30, on its bar.
+  can catch*): 0 and 5, which no input reaches; 16, whose difference the
+  `STATUS[3]` window hides; and 23, which with the scan chaining of 1.3
+  changes no decision (reasoned from the RTL, not proved). The check passes
+  at 26 of 30, on its bar.
 - The bench leaves out what `tb/README.rst` lists under *Not checked*.
-- The `clk`-to-`pclk` pin skew that capture tolerates is 0.11 ns at the
-  slow corner and 0.05 ns at the fast one, far below the tree's 0.6 ns, and
-  a reset released in test mode is not timed (`doc/design_review.rst`, M8
-  and M9). Capturing one domain a cycle avoids the first, by reasoning, not
-  by a timing run.
-- The ECO stages judge slew on the layout tool's extraction, which reads
-  about 10% less than sign-off's at the slow corner. The worst pin is at
-  0.592 ns of the 0.6 ns limit, in the new logic of the functional ECO.
-- The equivalence check of release 1.3 compares the final netlist with the
-  netlist of 1.2.1 with the new cones in it, because against a whole
-  synthesis of `rtl/` it left 26 multiplier registers undecided; the rtl
-  check compares with `rtl/` and rests 938 of 21,235 points on random
-  cycles (`runs/eco-02.rst`).
-- The timing views give `rx_valid` 32 ps less hold at the slow corner than
-  flat timing does (`doc/integration.rst`, *Views against flat timing*).
+- The functional ECO of release 1.4 brought the walk decision's compare
+  chain back to the layout's setup margin by the flow's repair, which added
+  265 buffers and resized 616 cells around the new cones (`runs/eco-03.rst`).
+  Setup slack fell from +0.485 to +0.446 ns.
+- The equivalence check compares the final netlist with the netlist of
+  release 1.3 with the new cones of 1.4 in it; the rtl check compares with
+  `rtl/` and rests 937 of 21,235 points on random cycles, as in 1.3
+  (`runs/eco-02.rst`).
+- The timing views leave out the paths between `clk` and `pclk`, so a chip
+  timing run with them does not check the test clock skew, which is stated
+  at every corner instead (`doc/integration.rst`, *Resets and modes*).
 - The filter proof (`make fir-proof`, `runs/equivalence-02.rst`) assumes
   `scan_en` 0, strobes low in reset, samples at least 8 cycles apart and a
   walk move only with its walk point, and it takes about 5 minutes, so CI
   does not run it.
 - Power comes from activity without cell delays, so glitch power is left
   out, and from sign-off's SRAM model, which multiplies the probabilities of
-  an SRAM's pins (`runs/power-01.rst`). The power windows keep their times
-  from release 1.2 while the workload's events now come 138 ns later.
+  an SRAM's pins (`runs/power-01.rst`).
 - The block has no metal or Activ fill, so the kit's density rules, which
-  the sign-off configuration leaves out, fail on it alone: 65 markers, the
-  same in 1.2.1 and 1.3 (`runs/keepout-01.rst`). The chip's fill must cover
-  them.
+  the sign-off configuration leaves out, fail on it alone (65 markers in
+  1.2.1 and 1.3, `runs/keepout-01.rst`; not run on 1.4). The chip's fill
+  must cover them.
 - ATPG, the pattern set and fault coverage stay with the chip's test team;
   the chains and one capture cycle of 64 random patterns are simulated.
