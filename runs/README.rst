@@ -58,6 +58,7 @@ views-08        db07508     views           --         --         --     --     
 capture-02      db07508     capture timing  --         --         +18.4  +0.071    --     --            0.3 ns skew met, 0.385 ns at fast
 correlation-01  db07508     parasitics      --         --         --     --        --     --            correlated = sign-off on every net
 signoff-12      db07508     whole sign-off  +0.446     0          +18.4  +0.071    0      0             SIGNOFF PASS, release 1.4, 3 modes
+release-06      db07508     release         +0.446     0          +18.4  +0.071    0      0             SIGNOFF PASS at the release bars
 ==============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
 
 Runs power-01 and power-02 are the sign-off power check in three windows of
