@@ -940,9 +940,10 @@ final-picture: $(RELEASE_GDS)
 	$(VIEW_ENV) DEF=$(RELEASE_DIR)/$(TOP).def PICTURE=$(REPORTS)/pcec_routed.png PICTURE_RESOLUTION=3.6 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl
 
-# Sign-off's early checks on the placed DEF
+# Sign-off's early checks on the placed DEF, under the configuration of the
+# release, whose modes the locked limits name
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def --out build/flow/early
+	signoff run signoff/$(TOP)_hold.toml --early $(RESULTS)/3_place.def --out build/flow/early
 
 # Checks of every landing
 ci:

@@ -40,7 +40,7 @@ step signoff-function signoff_partial signoff/pcec_hold.toml build/ci/function -
 step flow make ci-flow
 step own-checks make test-checks
 step power-report tests/power_report_test.sh build/ci/power_report
-step signoff-early signoff_partial signoff/pcec.toml build/ci/early --early build/pcec/results/ihp-sg13g2/pcec/base/3_place.def
+step signoff-early signoff_partial signoff/pcec_hold.toml build/ci/early --early build/pcec/results/ihp-sg13g2/pcec/base/3_place.def
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
