@@ -508,7 +508,7 @@ errors and mode changes and against its budgets, and found N1 to N5.
        a buffer at the pin of each optimistic port, or else the measured
        difference is added to the arc.
      - The abstract check at three corners in three modes, seen failing on
-       an arc made 5 ps optimistic (``runs/views-07.rst``).
+       an arc made 5 ps optimistic (``runs/views-08.rst``).
 
 Cases completed in release 1.2.1
 --------------------------------
