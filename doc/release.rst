@@ -38,13 +38,17 @@ Verdict
 Release 1.4 is signed off. ``make signoff`` from a clean clone of commit
 ``db07508`` passed 31 checks and failed only the record, because
 ``runs/signoff.csv`` had no row for the new configuration. ``signoff run
-signoff/pcec_hold.toml --record`` on the same build then passed all 32 with
-an empty pending list and wrote the row (``runs/signoff-12.rst``), and the
-rest of ``make signoff`` ran after it: the capture timing check, the
-parasitics comparison, the transition list and the three power windows.
-``signoff run signoff/pcec_hold.toml --release`` on the same build passed at
-the release bars (``runs/release-06.rst``), and ``signoff lock`` passes in
-the project's folder.
+signoff/pcec_hold.toml --record`` on the same build then ended in SIGNOFF
+PASS, 31 checks passed with an empty pending list and the record not
+applicable while it wrote the row (``runs/signoff-12.rst``), and the rest of
+``make signoff`` ran after it: the capture timing check, the parasitics
+comparison, the transition list and the three power windows. ``signoff run
+signoff/pcec_hold.toml --release`` on the same build passed all 32 checks at
+the release bars, the record among them (``runs/release-06.rst``), and
+``signoff lock`` passes in the project's folder. Later commits change
+documents and run records, the configuration of the early check in CI and
+``make early``, and the views' first lines, which name the new layout
+commit.
 
 =====================  =============  =============  =============
 figure                 1.3            1.4            target
@@ -94,10 +98,17 @@ What stays open in 1.4
   the new cones to bring the walk decision's compare chain back to the
   layout's own setup margin (``runs/eco-03.rst``), more change than the
   defects themselves need.
+- The cases that ``tb/README.rst`` lists under *Not checked*, among them
+  START in the first cycle of a fine or acquisition request, an UPDATE taken
+  five cycles behind a waiting START, and ABORT written at the edge at which
+  its pending bit clears.
 - ATPG and fault coverage, which stay with the chip's test team.
 - Density: the block has no fill, and the kit's density rules, which
-  sign-off's configuration leaves out, fail on the block alone as in 1.3.
-- The items of 1.3 and earlier below that this release does not close.
+  sign-off's configuration leaves out, fail on the block alone as in 1.3;
+  they were not run on 1.4.
+- The items of 1.3 and earlier below that this release does not close,
+  other than the small test clock skew and the untimed reset release in test
+  mode, which 1.4 closes.
 
 Release 1.3
 -----------

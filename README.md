@@ -24,9 +24,9 @@ third, and the pins spread along their edges.
 **Status: release 1.4, signed off (SIGNOFF PASS).** `make signoff` from a
 clean clone of commit `db07508` passed every check but the record, which had
 no row yet for the new configuration; `signoff run signoff/pcec_hold.toml
---record` on that build then passed all 32 checks with an empty pending list
-(`signoff-12`), and the release run on the same build, `release-06`, passes
-at the release bars. Release 1.4 lets the chip clock scan capture with up to
+--record` on that build then ended in SIGNOFF PASS with an empty pending list
+and wrote the row (`signoff-12`), and the release run on the same build,
+`release-06`, passes all 32 checks at the release bars. Release 1.4 lets the chip clock scan capture with up to
 0.3 ns between the `clk` and `pclk` pins in either order at every corner,
 where 1.3 asked for 0.05 ns at the fast corner: a hold ECO puts delay cells
 before the 329 crossing endpoints (`runs/hold-01.rst`), and capture is a
