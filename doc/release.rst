@@ -48,7 +48,8 @@ the release bars, the record among them (``runs/release-06.rst``), and
 ``signoff lock`` passes in the project's folder. Later commits change
 documents and run records, the configuration of the early check in CI and
 ``make early``, and the views' first lines, which name the new layout
-commit.
+commit. CI (``.ci/run`` from a clean clone of ``f7cda32`` with an empty HOME)
+passed its 7 steps in 8 minutes.
 
 =====================  =============  =============  =============
 figure                 1.3            1.4            target
