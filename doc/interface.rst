@@ -93,10 +93,14 @@ request), at every sample rate.
 In tracking each received sample takes one replica sample, except at a walk
 step of *Delay tracking* (``doc/plan.rst``), where it takes none or two. A
 replica sample that is not in the skid buffer when a received sample needs
-it is an underflow. It is counted in ``ERR_COUNTS.UNDERFLOWS``. In ``FILL``,
-``COARSE`` and ``FINE`` it ends the acquisition with error code 4. In
-``TRACK`` the output falls back to pass-through and the block repeats the
-handover. The new final request is made for the current ``FINAL_DELAY``,
+it is an underflow. A received sample needs its replica sample in slot 0 of
+its period (``doc/plan.rst``, *Sample timing*), so a transfer in the cycle of
+its ``rx_valid`` or earlier is in time, and a later one is an underflow. An
+underflow is counted in ``ERR_COUNTS.UNDERFLOWS``. In ``FILL``, ``COARSE``
+and ``FINE`` it ends the acquisition with error code 4. In ``TRACK`` the
+output falls back to pass-through and the block repeats the handover. The
+new final request follows with ``dly_valid`` three cycles after the sample
+that underflows is accepted. It is made for the current ``FINAL_DELAY``,
 which includes the walk steps taken before the underflow, and the taps and
 the NCO are seeded again from ``SEED_I``, ``SEED_Q``, ``f`` and the seeded
 frequency word, with the NCO phase at 0. The request clears ``WALK``, and
@@ -181,7 +185,8 @@ that side has left reset, and then completes. ``prdata`` and ``pslverr`` are val
 access phase. An access to an address that is not in the register map, a write
 to a read-only register and an access to a ``clk``-domain register while
 ``STATUS[3]`` is 1 complete with ``pslverr`` high and have no effect. Reads of
-unmapped addresses and reads that end with ``pslverr`` return 0.
+unmapped addresses and reads that end with ``pslverr`` return 0. A read of
+``CTRL`` returns 0, with ``pslverr`` only while ``STATUS[3]`` is 1.
 
 Registers
 ~~~~~~~~~
@@ -276,15 +281,22 @@ side of the cursor pair are missing.
 Results of an acquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fine results are formed in ``DECIDE``. The readout of the 128 fine sums
-comes first, then the threshold and the timing phase, and the decision cycle
-follows (``t + 162`` of *Cycle schedule* in ``doc/plan.rst``), in which the
-seed unit starts. Until then the registers hold what the previous acquisition
-left (0 after ``rst_n``), and a new START changes none of them:
+The coarse results are formed as the coarse stage ends, and the fine results
+in ``DECIDE``. The readout of the 128 fine sums comes first, then the
+threshold and the timing phase, and the decision cycle follows (``t + 162`` of
+*Cycle schedule* in ``doc/plan.rst``), in which the seed unit starts. Until
+the time that the table gives, each register holds what the previous
+acquisition left (0 after ``rst_n``), and a new START changes none of them:
 
 =====================================  =========================================================
 field                                  value
 =====================================  =========================================================
+``COARSE_RES``                         the previous values up to the cycle of ``coarse_done``
+                                       (*Cycle schedule* in ``doc/plan.rst``), and the
+                                       acquisition's bin and peak from the end of that cycle on,
+                                       also when the stage ends in error. A START or ABORT taken
+                                       in that cycle, or an underflow in it, leaves the previous
+                                       values
 ``FINE_RES`` tau0 and peak magnitude   during the readout, the largest magnitude read so far and
                                        its tau. A read in this time returns a value that depends
                                        on when the ``pclk`` side took its copy, so it is not
@@ -301,14 +313,17 @@ field                                  value
 
 A START or ABORT taken in ``DECIDE`` before the decision cycle, or in it, leaves
 ``FINE_RES`` f and ``FINAL_DELAY`` at their previous values. Taken after it, it
-leaves the new ones. ``SEED_I``, ``SEED_Q`` and ``FREQ`` keep their values in
-both cases, and tau0 and the peak magnitude keep what the readout had reached
-(defined once the readout is complete).
+leaves the new ones. ``FREQ`` keeps its value in both cases, and ``SEED_I``
+and ``SEED_Q`` keep theirs unless the command is taken in the cycle of the
+seed load (*Where requests meet*). ``FINE_RES`` tau0 and peak magnitude keep
+what the readout had reached (defined once the readout is complete).
 
 The ``clk``-domain registers are copies that the ``pclk`` side refreshes
 continuously through a handshake, so a read returns a value that the
 register held no more than 12 ``pclk`` cycles before the read's access phase.
-``irq`` is ``IRQ_STATUS & IRQ_ENABLE`` reduced by OR, from a flop.
+A ``clk``-domain event sets its ``IRQ_STATUS`` bit within 14 ``pclk`` cycles
+of the event. ``irq`` is ``IRQ_STATUS & IRQ_ENABLE`` reduced by OR, from a
+flop, so it follows them one ``pclk`` cycle later.
 
 Configuration and commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,8 +339,11 @@ and the tracking that follows it use that copy until the next START. The other
 fields of ``CANCEL_CFG`` act as soon as an UPDATE is taken. You can therefore
 load the next configuration during an acquisition or in tracking without
 disturbing it. ABORT returns the block to ``IDLE``. A command bit stays
-pending in ``STATUS`` until the ``clk`` side has taken it. Write UPDATE and
-wait until it is no longer pending before you write START.
+pending in ``STATUS`` until the ``clk`` side has taken it. The ``clk`` side
+takes a command that does not wait within 3 ``pclk`` and 6 ``clk`` cycles
+after its CTRL write lands, and its pending bit clears within 4 ``pclk`` and
+3 ``clk`` cycles after the cycle that takes it. Write UPDATE and wait until it
+is no longer pending before you write START.
 
 A STATUS read shows the pending bits as they stand in its setup phase. A
 CTRL write lands at the ``pclk`` edge that ends its access phase, and each
@@ -374,6 +392,11 @@ Where requests meet
 +------------------------------------+----------------------------------------------------------------+
 | ABORT in any state                 | ``IDLE``; a request that is under way completes first          |
 +------------------------------------+----------------------------------------------------------------+
+| ABORT while START waits, or START  | an ABORT that arrives while a START waits for a request under  |
+| while ABORT waits                  | way drops the START, and the block enters ``IDLE`` when the    |
+|                                    | request has been sent. A START that arrives while an ABORT     |
+|                                    | waits begins an acquisition                                    |
++------------------------------------+----------------------------------------------------------------+
 | a read and a write of one SRAM     | never happens in one cycle (design review R2); a read follows  |
 | address                            | the write by at least one cycle                                |
 +------------------------------------+----------------------------------------------------------------+
@@ -387,12 +410,18 @@ Where requests meet
 |                                    | write of START, also while START waits for a request or for a  |
 |                                    | pending command. ``MU_SHIFT``, ``FT_SHIFT``, ``FT_ENABLE`` and |
 |                                    | ``WALK_ENABLE`` change in the ``clk`` cycle after the UPDATE   |
-|                                    | is taken, and which sample first uses them is free             |
+|                                    | is taken, and which sample first uses them is free. An LMS     |
+|                                    | update pass under way may use the old ``MU_SHIFT`` for some    |
+|                                    | taps and the new one for the rest, and ``FT_ENABLE`` and       |
+|                                    | ``FT_SHIFT`` may take effect at different frequency steps      |
 +------------------------------------+----------------------------------------------------------------+
 | START or ABORT in ``DECIDE``       | the seed unit stops in the cycle the command is taken and      |
 |                                    | reads no SRAM after it. The registers keep the values that     |
 |                                    | *Results of an acquisition* gives, and the new acquisition     |
-|                                    | proceeds as after a START in ``IDLE``                          |
+|                                    | proceeds as after a START in ``IDLE``. The seed is loaded at   |
+|                                    | the end of cycle ``t + 927`` (*Cycle schedule* in              |
+|                                    | ``doc/plan.rst``), and a START or ABORT taken in that cycle    |
+|                                    | does not stop the load                                         |
 +------------------------------------+----------------------------------------------------------------+
 | UPDATE of ``K`` or ``L`` during an | the acquisition keeps the ``K`` and ``L`` of START, so the     |
 | acquisition                        | final request still follows ``4 + 128 + 4 L + 144`` received   |
@@ -425,26 +454,30 @@ Resets
 ------
 
 Each reset may be asserted alone, at any time, including in mid-traffic.
+When both resets are asserted together, as at power-up, ``IRQ_STATUS[2]`` is
+set once the ``pclk`` side has left reset.
 
 ``rst_n`` alone
   The datapath, sequencer and SRAM interfaces stop at once. ``can_valid``,
   ``rep_ready`` and ``dly_valid`` are low, and received and replica samples are
   ignored. Samples accepted before the reset produce no output. After the
   reset the state is ``IDLE``, with the active configuration at its reset
-  values and the error counts 0. The APB stays usable: configuration registers
-  keep their values, ``STATUS[3]`` is 1 while the reset lasts and for a few
-  ``pclk`` cycles after it, until the ``pclk`` side has seen the ``clk`` side
-  leave reset and has taken its first copy of the ``clk``-domain registers,
-  and in that time any access to a ``clk``-domain register ends with
-  ``pslverr``. The ``pclk`` side clears
-  every pending command when it sees the reset, so a command accepted just
-  before it is dropped and never started after it, and it sets
-  ``IRQ_STATUS[2]``. An access is judged in its setup phase, so a CTRL write
-  whose setup phase comes before ``STATUS[3]`` rises and whose access phase
-  comes after it ends without ``pslverr``, and its commands are dropped with
-  the pending ones. You must send UPDATE again before the next START. The
-  first received sample after the reset ends is accepted if it is sampled
-  in the cycle after ``rst_n`` has passed its synchronizer (two ``clk`` edges).
+  values and the error counts 0. The APB stays usable, and configuration
+  registers keep their values. ``STATUS[3]`` rises within 3 ``pclk`` and 1
+  ``clk`` cycles after ``rst_n`` falls. It stays 1 until the ``pclk`` side has
+  seen the ``clk`` side leave reset and has taken its first copy of the
+  ``clk``-domain registers, and clears within 16 ``pclk`` cycles after the
+  ``clk`` side leaves reset. While it is 1, any access to a ``clk``-domain
+  register ends with ``pslverr``. The ``pclk`` side clears every pending
+  command when it sees the reset, so a command accepted just before it is
+  dropped and never started after it, and it sets ``IRQ_STATUS[2]``. Whether
+  an event less than 14 ``pclk`` cycles before ``rst_n`` falls sets its bit is
+  not specified. An access is judged in its setup phase, so a CTRL write whose
+  setup phase comes before ``STATUS[3]`` rises and whose access phase comes
+  after it ends without ``pslverr``, and its commands are dropped with the
+  pending ones. You must send UPDATE again before the next START. The first
+  received sample after the reset ends is accepted if it is sampled in the
+  cycle after ``rst_n`` has passed its synchronizer (two ``clk`` edges).
 
 ``presetn`` alone
   The APB registers return to their reset values, ``pready``, ``pslverr`` and

@@ -586,12 +586,13 @@ A step is not taken, and the sticky bit ``WALK.LIMIT`` is set, when it would
 take ``Dint = FINAL_DELAY + CURSOR`` out of the delays that the coarse search
 covered, ``BASE`` to ``BASE + S N - 1``, or further away from them. A +1 step
 is refused when ``Dint`` is ``BASE + S N - 1`` or more, and a -1 step when
-``Dint`` is ``BASE`` or less. The acquired ``Dint`` can lie up to 64 samples
-below the range (bin 0) or above it (the last bin), and a step back towards
-the range is always allowed, so the walk never freezes there. ``Dint`` thus
-never falls below ``BASE - 64``, and the final request
-``Dint - CURSOR + N_TAPS + 1 - H`` stays at ``BASE - 66`` or more, which is
-positive because ``BASE`` is 68 or more.
+``Dint`` is ``BASE`` or less. ``Dint`` is compared as ``Dint - BASE`` modulo
+``2**24``, read as a signed number, so the limits hold across the wrap. The
+acquired ``Dint`` can lie up to 64 samples below the range (bin 0) or above it
+(the last bin), and a step back towards the range is always allowed, so the
+walk never freezes there. ``Dint`` thus never falls below ``BASE - 64``, and
+the final request ``Dint - CURSOR + N_TAPS + 1 - H`` stays at ``BASE - 66`` or
+more, which is positive because ``BASE`` is 68 or more.
 
 A -1 step needs two replica samples in one period. The buffer presents a
 sample at most 16 cycles after a request and then one a cycle while
@@ -752,15 +753,16 @@ tracking*).
 In ``DECIDE`` the sequencer reads the 128 fine sums, tests the threshold,
 computes the timing phase and the final delay, and then starts the seed unit
 with ``tau``. It counts the received samples that follow the last fine sample
-and starts the final request in the cycle in which the 144th is accepted,
-once the seed is ready. A start or abort taken in ``DECIDE`` stops the seed
-unit in the same cycle. It makes no further bank read, so its port-A reads
-never meet the writes of the next acquisition, and it loads neither the seed
-gain nor the frequency word. Those keep the values of the last seed that
-completed, or 0 after reset. A repeated handover after an underflow starts the NCO
-at phase 0 again with the old seed, whose phase then no longer matches the
-echo, so its first cancelled samples may hold more echo than the received
-ones until the LMS has converged.
+and starts the final request in the cycle in which the 144th is accepted, once
+the seed is ready. A start or abort taken in ``DECIDE`` stops the seed unit in
+the same cycle. It makes no further bank read, so its port-A reads never meet
+the writes of the next acquisition, and it loads neither the seed gain nor the
+frequency word, unless the command falls in ``t + 927`` of *Cycle schedule*,
+at whose end the seed is loaded. Those keep the values of the last seed that
+completed, or 0 after reset. A repeated handover after an underflow starts the
+NCO at phase 0 again with the old seed, whose phase then no longer matches the
+echo, so its first cancelled samples may hold more echo than the received ones
+until the LMS has converged.
 
 Cycle schedule
 --------------
@@ -782,7 +784,8 @@ cancelled sample at the port (``can_valid``), 12 taps     ``t + 9``
 Coarse sweep, from ``feat_valid`` in cycle ``t``: the banks are read for sweep
 cycle ``c`` in ``t + 1 + c``, ``Ft(k)`` is written in ``t + 2``, and the
 accumulator of bin ``c`` is read in ``t + 3 + c`` and written in ``t + 6 + c``.
-``coarse_done`` follows the last sweep in ``t + B + 7``.
+``coarse_done`` follows the last sweep in ``t + B + 7``, and when the peak
+passes, the fine request's ``dly_valid`` follows in ``t + B + 19``.
 
 Fine pass, from ``diff_valid`` in cycle ``t``: the banks are read for slot ``s``
 in ``t + 1 + s``, ``A(n)`` is written in ``t + 2``, and the accumulator of slot
