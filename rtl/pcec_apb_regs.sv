@@ -81,6 +81,28 @@ module pcec_apb_regs
 
   assign core_unavailable = core_reset_seen | copy_stale;
 
+  // presetn clears apb_up at once, however short the pulse. apb_up rises
+  // only once this side has seen the clk side's copy of it low, so the clk
+  // side has absorbed the reset of both handshakes before either restarts.
+  logic apb_up;
+  logic apb_active;
+  logic apb_active_echo;
+
+  pcec_sync #(.RESET_VALUE(1'b1)) u_apb_echo_sync (
+    .clk(pclk),
+    .rst_n(prst_n),
+    .d(apb_active),
+    .q(apb_active_echo)
+  );
+
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      apb_up <= 1'b0;
+    end else if (!apb_active_echo) begin
+      apb_up <= 1'b1;
+    end
+  end
+
   pcec_sync #(.WIDTH(3)) u_command_ack_sync (
     .clk(pclk),
     .rst_n(prst_n),
@@ -468,7 +490,9 @@ module pcec_apb_regs
     config_hold <= config_regs;
   end
 
-  // status snapshot, requested again as soon as one arrives
+  // status snapshot, requested again as soon as one arrives. No request
+  // leaves before apb_up, and no command either, because CTRL answers with
+  // pslverr until the first copy has landed.
   logic status_request;
   logic status_busy;
   logic status_arrived;
@@ -483,7 +507,7 @@ module pcec_apb_regs
     if (!prst_n) begin
       status_request <= 1'b0;
       status_busy <= 1'b0;
-    end else if (core_reset_seen) begin
+    end else if (core_reset_seen | ~apb_up) begin
       status_request <= 1'b0;
       status_busy <= 1'b0;
     end else if (!status_busy) begin
@@ -553,7 +577,8 @@ module pcec_apb_regs
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .apb_rst_n(prst_n),
+    .apb_up(apb_up),
+    .apb_active(apb_active),
     .core_reset_seen(core_reset_seen),
     .core_reset_flag(core_reset_flag),
     .command_request(command_request),

@@ -6,7 +6,8 @@ module pcec_cdc
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic apb_rst_n,
+  input  logic apb_up,
+  output logic apb_active,
   input  logic core_reset_seen,
   output logic core_reset_flag,
   input  logic [2:0] command_request,
@@ -35,7 +36,6 @@ module pcec_cdc
   assign in_reset = ~rst_n;
 
   // synchronizers
-  logic apb_active;
   logic reset_echo;
   logic [2:0] command_sync;
   logic status_sync;
@@ -43,7 +43,7 @@ module pcec_cdc
   pcec_sync u_apb_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .d(apb_rst_n),
+    .d(apb_up),
     .q(apb_active)
   );
 
@@ -93,8 +93,8 @@ module pcec_cdc
     end
   end
 
-  // Requests are taken only while the link is up. While presetn holds the APB side
-  // in reset, acknowledges follow the requests so that nothing is taken afterwards.
+  // Requests are taken only while the link is up. While the APB side is down,
+  // acknowledges follow the requests so that nothing is taken afterwards.
   logic link_up;
   logic absorb;
 
