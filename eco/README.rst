@@ -29,8 +29,13 @@ file                                   content
 ``1.4/walk_decision_tracking.patch``   a walk decision wants a step only while the block is in
                                        ``TRACK`` in the decision cycle
 ``1.4/registers.txt``                  the registers and the clock gate enable that the patches of
-                                       release 1.4 change, with the one register that they add
-``layouts.sha256``                     checksums of the DEFs of releases 1.2, 1.2.1 and 1.3
+                                       release 1.4 change
+``1.5/apb_reset_echo.patch``           ``presetn`` clears a ``pclk`` flag that rises again only
+                                       after the ``clk`` side's copy of it has come back low, and
+                                       no status request leaves before it
+``1.5/registers.txt``                  the registers that the patch of release 1.5 changes and the
+                                       three that it adds
+``layouts.sha256``                     checksums of the DEFs of releases 1.2, 1.2.1, 1.3 and 1.4
 =====================================  ==========================================================
 
 The defects
@@ -86,6 +91,29 @@ unchecked:
 ``doc/interface.rst`` (*Configuration and commands*, *Where requests meet*,
 *Replica and delay request*) specifies these cases.
 
+Release 1.5 mends a defect of test mode, where ``presetn`` passes its
+synchronizer. The ``clk`` side saw the APB reset only through a two-flop
+synchronizer of the reset itself, so a ``presetn`` pulse that spanned one
+``pclk`` edge, or none, could pass unseen or too briefly:
+
+- The command toggles that ``presetn`` clears then looked like a new command,
+  and the last START or ABORT written an odd number of times since the
+  previous ``presetn`` was sent again.
+- The ``pclk`` side sent its next status request before the ``clk`` side had
+  brought its acknowledge back into step, took the old acknowledge for the
+  answer, and could read an event before the ``clk`` side had loaded it, so
+  the event was lost.
+
+``presetn`` now clears a flag, ``apb_up``, at once, however short the pulse.
+The ``clk`` side takes requests only while its synchronized copy of the flag
+is high and absorbs them while it is low, and the flag rises again only once
+the ``pclk`` side has seen that copy low through a synchronizer of its own.
+No status request leaves before then, and no command can, because ``CTRL``
+answers with ``pslverr`` until the first copy after the reset has landed. In
+function the first status request after ``presetn`` leaves two ``pclk``
+edges later than in release 1.4, and the copy still lands by edge 12. The
+ECO adds three ``pclk`` registers (the flag and its echo synchronizer).
+
 Which RTL each step reads
 -------------------------
 
@@ -106,14 +134,16 @@ Which RTL each step reads
    * - ECO of release 1.3 (``make eco-function-13``)
      - ``build/eco13/rtl``: ``rtl/`` with the patches of release 1.4 reversed
    * - ECO of release 1.4 (``make eco-function-14``), the hold ECO,
-       ``signoff/pcec_hold.toml``, ``signoff/pcec_metal.toml``, CI's function
-       checks, ``make reset-sim``
+       ``signoff/pcec_hold.toml``, ``signoff/pcec_metal.toml``
+     - ``build/eco14/rtl``: ``rtl/`` with the patch of release 1.5 reversed
+   * - ECO of release 1.5 (``make eco-function-15``), its hold ECO,
+       ``signoff/pcec_echo.toml``, CI's function checks, ``make reset-sim``
      - ``rtl/``
 
 A patch that no longer reverses on ``rtl/`` stops the build with "does not
 reverse on rtl/", and ``tests/reverse_patches_test.sh`` (in CI) shows it on a
-changed line. ``make layout-check`` compares the DEFs of releases 1.2, 1.2.1
-and 1.3, as make rebuilds them, with ``layouts.sha256``.
+changed line. ``make layout-check`` compares the DEFs of releases 1.2, 1.2.1,
+1.3 and 1.4, as make rebuilds them, with ``layouts.sha256``.
 
 How make applies an ECO
 -----------------------
@@ -128,10 +158,16 @@ starts from the database of ``make eco`` (release 1.2) and
    through the new netlist to registers and ports, and writes the cells of
    those cones as database edits. Registers keep their names in both
    netlists, so the cones connect to the placed registers' outputs. New cells
-   and nets take a prefix of their release (``eco`` and ``eco13``).
+   and nets take a prefix of their release (``eco``, ``eco13``, ``eco14`` and
+   ``eco15``). A line ``+NAME beside OTHER`` adds a register that only the new
+   netlist has. It takes the placed cell type, clock net, reset net and scan
+   enable of ``OTHER``, which must have the same cell, clock and reset in the
+   new netlist, and it follows ``OTHER`` in its scan chain
+   (``tests/eco_cone_test.sh``).
 2. ``flow/eco_function.tcl`` adds the cells, moves the D pins onto them,
    removes every cell that then drives nothing, places the new cells beside
-   the cells that they connect to and legalizes them with every other cell
+   the cells that they connect to, and added registers beside their
+   neighbour, and legalizes them with every other cell
    locked. New loads on a net that also reaches an output port go through a
    buffer of their own, so the port keeps its timing. It routes the changed
    nets again, repairs the new nets against the limits and fills the rows.

@@ -57,10 +57,20 @@ def main():
     parser.add_argument("--netlist-out", help="the old netlist with the new cones, for the equivalence check")
     args = parser.parse_args()
 
-    # A pattern names a register's D pin, or another input with CELL/PIN
+    # A pattern names a register's D pin, or another input with CELL/PIN. A
+    # line "+NAME beside OTHER" adds a register that takes the clock, reset
+    # and scan enable of the placed register OTHER, is placed beside it and
+    # follows it in its scan chain.
     patterns = {}
+    added = {}
     for line in open(args.registers):
         if line.strip() and not line.startswith("#"):
+            if line.startswith("+"):
+                words = line[1:].split()
+                if len(words) != 3 or words[1] != "beside":
+                    sys.exit(f"eco_cone: cannot read {line.strip()}")
+                added[words[0]] = words[2]
+                continue
             name, _, pin = line.strip().partition("/")
             patterns[name] = pin or "D"
 
@@ -104,6 +114,27 @@ def main():
             print(f"eco_cone: {base} keeps its placed {old_master} for the new {new_master}")
     print(f"eco_cone: {len(new_registers)} registers: {', '.join(sorted(new_registers))}")
 
+    # Added registers: only in the new netlist, with the clock and reset of the
+    # register that they stand beside
+    old_bases = {register_base(name): name for name in old_cells}
+    new_bases = {register_base(name): name for name, (master, _) in new_cells.items() if is_register(master)}
+    added_registers = {}
+    for base, beside in added.items():
+        if base in old_bases or base not in new_bases:
+            sys.exit(f"eco_cone: {base} is not a register of the new netlist alone")
+        if beside not in old_bases or beside not in new_bases:
+            sys.exit(f"eco_cone: {beside} is not a register of both netlists")
+        master, pins = new_cells[new_bases[base]]
+        beside_master, beside_pins = new_cells[new_bases[beside]]
+        if master != beside_master:
+            sys.exit(f"eco_cone: {base} is a {master}, {beside} a {beside_master}")
+        for pin in pins:
+            if pin not in ("D", "Q") and pins[pin] != beside_pins.get(pin):
+                sys.exit(f"eco_cone: {base} and {beside} differ on {pin}")
+        added_registers[base] = new_bases[base]
+    if added_registers:
+        print(f"eco_cone: {len(added_registers)} added registers: {', '.join(sorted(added_registers))}")
+
     # Registers of the new netlist by base name, to find them in the database
     register_names = {register_base(name): name for name, (master, _) in new_cells.items()
                       if is_register(master)}
@@ -113,6 +144,7 @@ def main():
     seen = set()
     boundary = {}
     work = [new_cells[name][1][changed_pin(base)] for base, name in new_registers.items()]
+    work += [new_cells[name][1]["D"] for name in added_registers.values()]
     while work:
         net = work.pop()
         if net in seen:
@@ -129,6 +161,9 @@ def main():
         master, pins = new_cells[cell]
         if is_register(master):
             base = register_base(cell)
+            if base in added_registers:
+                boundary[net] = ("added", base, pin)
+                continue
             if base not in old_registers and cell not in old_cells:
                 # A register that only the new netlist has cannot be reached
                 if base not in {register_base(name) for name in old_cells}:
@@ -150,10 +185,34 @@ def main():
              "set eco_new_cells {}",
              "set eco_old_d_nets {}",
              "set eco_boundary_nets {}",
+             "set eco_beside {}",
              "proc eco_net {name} {",
              "  set net [$::eco_block findNet $name]",
              "  if {$net eq \"NULL\"} { error \"ECO: no net $name\" }",
              "  return $net",
+             "}",
+             "proc eco_follow_in_chain {beside cells} {",
+             "  set net [eco_pin_net $beside Q]",
+             "  set loads {}",
+             "  foreach iterm [$net getITerms] {",
+             "    set name [[$iterm getInst] getName]",
+             "    set pin [[$iterm getMTerm] getName]",
+             "    if {$pin eq \"SCD\" || ([string match scan_lockup_* $name] && $pin eq \"D\") ||",
+             "        [string match scan_out_buffer_* $name]} {",
+             "      lappend loads $iterm",
+             "    }",
+             "  }",
+             "  if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {",
+             "    error \"ECO: $beside has no single scan load\"",
+             "  }",
+             "  foreach cell $cells {",
+             "    set inst [$::eco_block findInst $cell]",
+             "    [$inst findITerm SCD] connect $net",
+             "    set net [[$inst findITerm Q] getNet]",
+             "  }",
+             "  set load [lindex $loads 0]",
+             "  $load disconnect",
+             "  $load connect $net",
              "}",
              "proc eco_pin_net {cell pin} {",
              "  set inst [$::eco_block findInst $cell]",
@@ -170,6 +229,10 @@ def main():
         net_vars[net] = var
         if source[0] == "port":
             lines.append(f"set {var} [eco_net {tcl(net)}]")
+        elif source[0] == "added":
+            lines.append(f"set {var} [odb::dbNet_create $eco_block {args.prefix}_{source[1].replace('.', '_')}]")
+            lines.append(f"${var} setSigType SIGNAL")
+            continue
         else:
             old_name = old_names.get(source[1])
             if old_name is None:
@@ -194,6 +257,29 @@ def main():
                 sys.exit(f"eco_cone: net {net} of {cell} has no source")
             lines.append(f"[$cell findITerm {pin}] connect ${net_vars[net]}")
 
+    # Added registers: the placed scan flop of the register beside, its clock,
+    # reset and scan enable, and the next place in its scan chain
+    chains = {}
+    for base, name in sorted(added_registers.items()):
+        beside = old_bases[added[base]]
+        q_net = new_cells[name][1]["Q"]
+        if q_net not in net_vars:
+            sys.exit(f"eco_cone: {base} drives nothing in the cones")
+        lines.append(f"set beside [$eco_block findInst {tcl(beside)}]")
+        lines.append(f"if {{$beside eq \"NULL\"}} {{ error \"ECO: no cell {beside}\" }}")
+        lines.append(f"set cell [odb::dbInst_create $eco_block [$beside getMaster] {tcl(name)}]")
+        lines.append("lappend eco_new_cells $cell")
+        lines.append("dict set eco_beside $cell $beside")
+        for pin in sorted(new_cells[name][1]):
+            if pin not in ("D", "Q"):
+                lines.append(f"[$cell findITerm {pin}] connect [eco_pin_net {tcl(beside)} {pin}]")
+        lines.append(f"[$cell findITerm SCE] connect [eco_pin_net {tcl(beside)} SCE]")
+        lines.append(f"[$cell findITerm Q] connect ${net_vars[q_net]}")
+        lines.append(f"[$cell findITerm D] connect ${net_vars[new_cells[name][1]['D']]}")
+        chains.setdefault(beside, []).append(name)
+    for beside, names in sorted(chains.items()):
+        lines.append(f"eco_follow_in_chain {tcl(beside)} {{{' '.join(tcl(name) for name in names)}}}")
+
     # Registers: take the D pin, or the gate's enable, off its old logic and onto the new
     for base, name in sorted(new_registers.items()):
         d_net = new_cells[name][1][changed_pin(base)]
@@ -208,10 +294,12 @@ def main():
     print(f"eco_cone: wrote {args.out}")
 
     if args.netlist_out:
-        write_netlist(args, cone, new_cells, boundary, old_names, old_registers, new_registers, changed_pin)
+        write_netlist(args, cone, new_cells, boundary, old_names, old_registers, new_registers, changed_pin,
+                      added_registers, added)
 
 
-def write_netlist(args, cone, new_cells, boundary, old_names, old_registers, new_registers, changed_pin):
+def write_netlist(args, cone, new_cells, boundary, old_names, old_registers, new_registers, changed_pin,
+                  added_registers, added):
     """The old netlist with the cones of the new one in place of the old, as the ECO leaves the layout"""
     text = open(args.old).read()
 
@@ -227,9 +315,13 @@ def write_netlist(args, cone, new_cells, boundary, old_names, old_registers, new
 
     # Boundary nets by their old names, cone nets new
     names = {}
-    for net, source in boundary.items():
-        names[net] = net if source[0] == "port" else raw[(old_names[source[1]], source[2])]
     wires = []
+    for net, source in boundary.items():
+        if source[0] == "added":
+            names[net] = f"{args.prefix}_{source[1].replace('.', '_')}"
+            wires.append(names[net])
+            continue
+        names[net] = net if source[0] == "port" else raw[(old_names[source[1]], source[2])]
     for cell in cone:
         for pin, net in new_cells[cell][1].items():
             if pin in OUTPUT_PINS and net not in names:
@@ -247,14 +339,20 @@ def write_netlist(args, cone, new_cells, boundary, old_names, old_registers, new
     for start, end, body in sorted(edits, reverse=True):
         text = text[:start] + body + text[end:]
 
-    # Add the cone cells before the end of the module
-    added = [f"  wire {wire};" for wire in wires]
+    # Add the cone cells and the added registers before the end of the module
+    lines = [f"  wire {wire};" for wire in wires]
     for index, cell in enumerate(cone):
         master, pins = new_cells[cell]
         connections = ", ".join(f".{pin}({names[net]})" for pin, net in sorted(pins.items()))
-        added.append(f"  {master} {args.prefix}_cell_{index} ({connections});")
+        lines.append(f"  {master} {args.prefix}_cell_{index} ({connections});")
+    for base, name in sorted(added_registers.items()):
+        master, pins = new_cells[name]
+        beside = old_names[added[base]]
+        connections = ", ".join(f".{pin}({names[net] if pin in ('D', 'Q') else raw[(beside, pin)]})"
+                                for pin, net in sorted(pins.items()))
+        lines.append(f"  {master} \\{name} ({connections});")
     end = text.rindex("endmodule")
-    text = text[:end] + "\n".join(added) + "\n" + text[end:]
+    text = text[:end] + "\n".join(lines) + "\n" + text[end:]
     with open(args.netlist_out, "w") as out:
         out.write(text)
     print(f"eco_cone: wrote {args.netlist_out}, {len(cone)} cells added to {args.old}")

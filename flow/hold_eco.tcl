@@ -276,7 +276,14 @@ proc delay_chain {deficit} {
 
 # Put delay cells in front of an endpoint's data pin, beside its register
 set changed {}
+
+# Number the new cells on from those of an earlier hold ECO
 set counter 0
+while {[$block findInst hold_delay_$counter] ne "NULL" || [$block findInst port_buffer_$counter] ne "NULL" ||
+       [$block findInst slew_buffer_$counter] ne "NULL"} {
+  incr counter
+}
+
 proc insert_delay {pin masters} {
   global block db changed counter
   set iterm [find_iterm $pin]

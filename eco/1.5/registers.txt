@@ -4,6 +4,6 @@
 u_apb_regs.status_busy
 u_apb_regs.status_request
 u_apb_regs.u_cdc.u_apb_reset_sync.stage1
-+u_apb_regs.apb_up beside u_apb_regs.status_request
-+u_apb_regs.u_apb_echo_sync.stage1 beside u_apb_regs.status_request
-+u_apb_regs.u_apb_echo_sync.q beside u_apb_regs.status_request
++u_apb_regs.apb_up beside u_apb_regs.status_busy
++u_apb_regs.u_apb_echo_sync.stage1 beside u_apb_regs.status_busy
++u_apb_regs.u_apb_echo_sync.q beside u_apb_regs.status_busy
