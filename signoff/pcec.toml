@@ -3,7 +3,7 @@
 # base-rtl). The released layout, its views and its power windows are judged
 # by signoff/pcec_metal.toml.
 
-include = ["signoff/pcec.limits.toml", "signoff/pcec_power.toml", "signoff/pcec_common.toml"]
+include = ["signoff/pcec.limits.toml", "signoff/pcec_power.toml", "signoff/pcec_common.toml", "signoff/pcec_apb_reset.toml"]
 design = "build/base/design.json"
 patience = 2
 

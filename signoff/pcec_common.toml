@@ -50,11 +50,6 @@ modes = ["func"]
 reason = "the APB reset port, released through its reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_apb_reset.stage2"]
-reason = "the synchronized APB reset reaches the clk domain only through the two-flop synchronizer that gates the clk side's capture"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.config_hold"]
 to = ["u_apb_regs.u_cdc.active_config"]

@@ -2,7 +2,7 @@
 # routed layout of release 1.2 (eco/1.2.1, make eco-function). Its RTL is
 # rtl/ with the patches of release 1.3 reversed (make eco-rtl).
 
-include = ["signoff/pcec.limits.toml", "signoff/pcec_power.toml", "signoff/pcec_common.toml"]
+include = ["signoff/pcec.limits.toml", "signoff/pcec_power.toml", "signoff/pcec_common.toml", "signoff/pcec_apb_reset.toml"]
 design = "build/eco/design.json"
 # Patience 10 and 50 leave the mutant proofs at the same CPU limit of 20 s
 # and the four survivors undecided (runs/function-05.rst), so the default

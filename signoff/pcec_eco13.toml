@@ -3,7 +3,7 @@
 # only its frozen check, because the released layout, that of the keep-out
 # change on top of it, is judged whole by signoff/pcec_metal.toml.
 
-include = ["signoff/pcec.limits.toml", "signoff/pcec_power.toml", "signoff/pcec_common.toml"]
+include = ["signoff/pcec.limits.toml", "signoff/pcec_power.toml", "signoff/pcec_common.toml", "signoff/pcec_apb_reset.toml"]
 design = "design.json"
 patience = 2
 

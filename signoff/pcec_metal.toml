@@ -3,7 +3,7 @@
 # metal change that opens the monitor's keep-out (make keepout). Its RTL is
 # rtl/ itself.
 
-include = ["signoff/pcec.limits.toml", "signoff/pcec_power.toml", "signoff/pcec_common.toml"]
+include = ["signoff/pcec.limits.toml", "signoff/pcec_power.toml", "signoff/pcec_common.toml", "signoff/pcec_apb_reset.toml"]
 design = "design.json"
 # Patience 10 and 50 leave the mutant proofs at the same CPU limit of 20 s
 # and the four survivors undecided (runs/function-05.rst), so the default
