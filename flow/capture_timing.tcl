@@ -131,11 +131,25 @@ set clock_rows {
   "whole mode" {}
 }
 set reset_rows {}
+set assertion_rows {}
 if {$mode eq "capture"} {
   set reset_rows {
     "rst_n" {-from [get_ports rst_n] -to [all_registers -async_pins]}
     "presetn" {-from [get_ports presetn] -to [all_registers -async_pins]}
   }
+  set assertion_rows {
+    "rst_n to pclk" {-data -from [get_ports rst_n] -to [get_clocks pclk]}
+    "presetn to clk" {-data -from [get_ports presetn] -to [get_clocks clk]}
+  }
+}
+
+# Time a reset's assertion through the flops that it clears into the other
+# domain's synchronizers, which the timer follows only with the clear arcs on
+proc measure_assertion {title rows} {
+  set ::sta_preset_clear_arcs_enabled 1
+  set figures [measure $title $rows]
+  set ::sta_preset_clear_arcs_enabled 0
+  return $figures
 }
 
 # Time the mode with both clock pins aligned
@@ -155,6 +169,12 @@ if {[llength $reset_rows]} {
   set resets [measure "aligned clocks" $reset_rows]
   lappend lines "Reset release at the flops' reset pins:" {*}[figure_lines $resets recovery removal]
   check_figures $resets recovery removal "aligned clock pins"
+}
+if {[llength $assertion_rows]} {
+  set assertions [measure_assertion "aligned clocks" $assertion_rows]
+  lappend lines "Reset assertion through the flops it clears, into the other domain:" \
+    {*}[figure_lines $assertions setup hold]
+  check_figures $assertions setup hold "aligned clock pins"
 }
 lappend lines ""
 
@@ -227,6 +247,11 @@ foreach late {pclk clk} {
     set resets [measure "$late late" $reset_rows]
     lappend lines {*}[figure_lines $resets recovery removal]
     check_figures $resets recovery removal $condition
+  }
+  if {[llength $assertion_rows]} {
+    set assertions [measure_assertion "$late late" $assertion_rows]
+    lappend lines {*}[figure_lines $assertions setup hold]
+    check_figures $assertions setup hold $condition
   }
   set_clock_latency -source 0.0 [get_clocks $late]
 }

@@ -110,6 +110,12 @@ sed -i '/^set_input_delay .*\(rst_n\|presetn\)/d' "$work/resets_held.sdc"
 echo "set_case_analysis 1 [get_ports {rst_n presetn}]" >>"$work/resets_held.sdc"
 run_case resets_held "$stated" "$work/resets_held.sdc" fail "no max path timed for rst_n"
 
+# Assert presetn 38 ns after the edge, too late for its clear of the pclk
+# flops to reach the clk side's synchronizers before the next clk edge
+copy_sdc "$work/late_assertion.sdc"
+sed -i 's/^\(set_input_delay .* -max \)30.0\( \[get_ports presetn\]\)/\138.0\2/' "$work/late_assertion.sdc"
+run_case late_assertion "$stated" "$work/late_assertion.sdc" fail "presetn to clk setup slack -"
+
 if [[ $failures -ne 0 ]]; then
   echo "Capture timing tests: $failures failed"
   exit 1
