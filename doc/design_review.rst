@@ -510,6 +510,83 @@ errors and mode changes and against its budgets, and found N1 to N5.
      - The abstract check at three corners in three modes, seen failing on
        an arc made 5 ps optimistic (``runs/views-08.rst``).
 
+Review of the release 1.5 change
+--------------------------------
+
+Release 1.5 makes ``presetn`` clear a ``pclk`` flag that rises again only
+after the ``clk`` side has echoed it, so that a ``presetn`` pulse of any
+length in test mode neither replays a command nor loses an event
+(``eco/README.rst``, ``runs/eco-04.rst``). One reader who had no part in the
+change worked it through in simulation of the register file with
+synchronizer delays drawn at random up to the 8 ns crossing bound, in test
+mode with one 40 ns source and 0.3 ns of skew, and in function at ``pclk``
+rates from 5 to 116 MHz, and found N6 to N10. About 30,000 directed and
+random cases of single and back-to-back pulses, commands and status rounds
+in flight and both resets found no replay, false acknowledge, lost or doubled
+event but those of N7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 26 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - N6
+     - high
+     - The bench's interrupt trial pulses ``presetn`` and writes START about
+       seven ``pclk`` edges later. The first copy now lands three edges
+       later than in release 1.4, so the write ends with ``pslverr``, as the
+       specification allows, and the trial never starts.
+     - The trial waits until ``STATUS[3]`` reads 0 before it writes, as the
+       specification asks of software.
+     - Run ``resets`` of the bench.
+   * - N7
+     - medium
+     - In function, ``rst_n`` and then ``presetn`` about one ``pclk`` cycle
+       after ``STATUS[3]`` rises: ``presetn`` clears the ``pclk`` side's view
+       of the core reset and ``apb_up`` together, and if the ``clk`` side's
+       two synchronizers take them a cycle apart, the link is up for one
+       ``clk`` cycle with stale command toggles, and a START, ABORT or UPDATE
+       from before ``rst_n`` is taken (51 of 600 directed trials on release
+       1.4, 54 on 1.5; never in test mode).
+     - Open. Holding the link down for one ``clk`` cycle after the core
+       reset's echo falls, one more register, removed every case in the
+       reader's simulation. It is not in release 1.5, which mends the test
+       mode defect alone.
+     - The reader's simulation with a delay per synchronizer bit. The bench
+       gives every synchronizer the same delay and cannot show it.
+   * - N8
+     - low
+     - ``doc/interface.rst`` said the copy lands by ``pclk`` edge 12 after
+       ``presetn``. With the echo it lands at edges 9 to 11 at 50 MHz, but at
+       up to edge 15 with ``pclk`` as fast as ``clk``, and at edge 12 in
+       test mode after a pulse that spans no edge.
+     - The bound is stated for ``pclk`` at no more than half the ``clk``
+       rate and for test mode.
+     - Run ``resets`` of the bench (edge 12 at 50 MHz) and the reader's
+       simulation.
+   * - N9
+     - low
+     - ``presetn`` now reaches the ``clk`` side's synchronizers only through
+       the clear arcs of ``pclk`` flops, which the timer skips by default, so
+       its assertion in capture was not timed.
+     - ``make capture-timing`` times each reset's assertion through the
+       flops it clears into the other domain, at every corner and skew.
+     - ``tests/capture_timing_test.sh``, seen failing with ``presetn``
+       asserted 38 ns after the edge.
+   * - N10
+     - low
+     - *Resets* said that an UPDATE under way when ``presetn`` falls loads
+       nothing. A command whose toggle has already crossed is still taken,
+       once, though ``STATUS`` no longer shows it.
+     - A command pending at ``presetn`` is taken once or dropped, which is
+       not specified, and software writes it again after the copy lands.
+     - The reader's simulation. The bench checks only a ``presetn`` before
+       the toggle leaves (``tb/README.rst``, *Not checked*).
+
 Cases completed in release 1.2.1
 --------------------------------
 

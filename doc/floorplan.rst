@@ -499,3 +499,11 @@ its cells and the fill cells it moved into ``build/hold/hold_eco.rpt``.
 ``make frozen-table`` lists every cell that differs from the DEF of release
 1.3 in ``signoff/pcec_hold.toml``. In release 1.4 the stage added 503 cells,
 7,898 um2, in two rounds (``runs/hold-01.rst``).
+
+Release 1.5 runs the same stage again on its functional ECO (``make
+hold-15``), without port buffers. The stage numbers its cells on from those
+of 1.4, and it gave the two new crossing endpoints, the first stages of the
+APB reset flag's synchronizer and of its echo, one delay cell each, and one
+net that the reroute took over the slew margin a buffer (``runs/eco-04.rst``).
+``make frozen-table-15`` lists the cells that differ from the DEF of release
+1.4 in ``signoff/pcec_echo.toml``.

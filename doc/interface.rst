@@ -483,15 +483,22 @@ set once the ``pclk`` side has left reset.
   The APB registers return to their reset values, ``pready``, ``pslverr`` and
   ``irq`` are low, and a transfer is held in its access phase without an
   answer. The ``clk`` domain keeps its
-  active configuration and its state, and keeps cancelling. An UPDATE under way
-  when ``presetn`` falls loads nothing, because the ``clk`` side takes a
-  command only while ``presetn``, synchronized into ``clk``, is high.
+  active configuration and its state, and keeps cancelling. A command still
+  pending when ``presetn`` falls is taken once or dropped, which of the two
+  is not specified, and ``STATUS`` no longer shows it, so write it again
+  after the copy has landed. The ``clk`` side takes a command only while the
+  APB side is up. ``presetn`` marks it down at once, however short the pulse,
+  and it is up again only after the ``clk`` side has seen it down, so no
+  command is taken twice and none that was not written is taken.
 
   Number the rising ``pclk`` edges after ``presetn`` rises 1, 2, 3 and so on.
   The release passes the reset synchronizer at edges 1 and 2, and the
   ``pclk`` side's flops take their first new values at edge 3. The copies of
-  the ``clk``-domain registers, which ``presetn`` clears,
-  are refreshed by the first round of the status handshake after that. Until
+  the ``clk``-domain registers, which ``presetn`` clears, are refreshed by
+  the first round of the status handshake, which starts at edge 6, once the
+  ``clk`` side's view of the reset has come back through a synchronizer.
+  With ``pclk`` at no more than half the ``clk`` rate, and in test mode, the
+  copy lands by edge 12. Until
   that copy lands, ``STATUS[3]`` is 1, so no access reaches logic that is
   still in reset or a copy that does not yet hold the ``clk`` domain's values.
   An access whose setup phase is sampled at edge ``n`` ends as follows:
@@ -553,7 +560,9 @@ sampled at that edge, and an APB transfer held by ``presetn`` completes at the
 edge after it. The crossings between the domains keep their synchronizers in
 test mode, so ``STATUS[3]``, ``IRQ_STATUS[2]``, the pending commands and the
 copies of the ``clk``-domain registers follow a reset of either domain as in
-function.
+function. This holds for a ``presetn`` pulse of any length, also one that
+spans a single ``pclk`` edge or none: no command is sent again, and no event
+of the ``clk`` domain is lost.
 
 In function the synchronizer keeps the flops' recovery and removal times, and
 in test mode the tester must keep them. In shift ``rst_n`` and ``presetn``

@@ -36,7 +36,12 @@ clocks with the same waveform that are timed together.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is
 asserted asynchronously and released through a two-flop reset synchronizer
-(``pcec_reset_sync``), which ``test_mode`` bypasses. What each reset does alone
+(``pcec_reset_sync``), which ``test_mode`` bypasses. Each domain learns of the
+other's reset through a flag that the reset sets at once and that clears only
+after the other domain has echoed it through a synchronizer
+(``core_reset_flag`` for ``rst_n``, ``apb_up`` low for ``presetn``), so a reset of
+any length, even one that no clock edge samples, brings the command and status
+handshakes back into step before either restarts. What each reset does alone
 is given in ``doc/interface.rst``.
 
 Sample timing

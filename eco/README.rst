@@ -110,8 +110,8 @@ is high and absorbs them while it is low, and the flag rises again only once
 the ``pclk`` side has seen that copy low through a synchronizer of its own.
 No status request leaves before then, and no command can, because ``CTRL``
 answers with ``pslverr`` until the first copy after the reset has landed. In
-function the first status request after ``presetn`` leaves two ``pclk``
-edges later than in release 1.4, and the copy still lands by edge 12. The
+function the first status request after ``presetn`` leaves at ``pclk`` edge
+6, three edges later than in release 1.4, and the copy still lands by edge 12. The
 ECO adds three ``pclk`` registers (the flag and its echo synchronizer).
 
 Which RTL each step reads
