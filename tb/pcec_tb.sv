@@ -305,19 +305,60 @@ module pcec_tb;
   // clocks
   real period_ns;
   longint cycle;
+  logic free_clk;
+  logic free_pclk;
+  logic tester_clock;
+  bit tester_clocking;
 
+  // Stop each source low while the tester's clock runs, so that the
+  // simulator does not step through edges that reach no flop.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.62;
-    clk = 1'b0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    free_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      free_clk = ~free_clk;
+      if (!free_clk && tester_clocking)
+        wait (!tester_clocking);
+    end
   end
 
   initial begin
-    pclk = 1'b0;
+    free_pclk = 1'b0;
     #3.1;
-    forever #10.0 pclk = ~pclk;
+    forever begin
+      #10.0;
+      free_pclk = ~free_pclk;
+      if (!free_pclk && tester_clocking)
+        wait (!tester_clocking);
+    end
   end
+
+  // one 40 ns source for both clocks, as the tester gives them in capture
+  initial begin
+    tester_clock = 1'b0;
+    forever begin
+      wait (tester_clocking);
+      #20.0;
+      tester_clock = tester_clocking;
+      #20.0;
+      tester_clock = 1'b0;
+    end
+  end
+
+  assign clk = tester_clocking ? tester_clock : free_clk;
+  assign pclk = tester_clocking ? tester_clock : free_pclk;
+
+  // Switch only while every clock is low, so that no phase is cut short.
+  task automatic use_tester_clocks(bit on);
+    if (!on)
+      @(negedge tester_clock);
+    while (free_clk !== 1'b0 || free_pclk !== 1'b0 || tester_clock !== 1'b0)
+      @(free_clk or free_pclk or tester_clock);
+    tester_clocking = on;
+    note(on ? "clk and pclk from one 40 ns source" : "clk and pclk from their own sources");
+  endtask
 
   initial cycle = 0;
   always @(posedge clk)

@@ -412,6 +412,9 @@
       #31.0;
       presetn = 1'b1;
       write_register(IRQ_ENABLE, 32'h2);
+
+      // CTRL ends with pslverr until the copy lands, as late as pclk edge 12.
+      wait_register(STATUS, 32'h8, 32'h0, 5, "presetn of the error trial");
       fork
         start_acquisition(0);
         begin

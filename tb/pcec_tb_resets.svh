@@ -608,6 +608,200 @@
     test_mode = 1'b0;
   endtask
 
+  // Short presetn pulses in test mode, with both clocks from the tester's
+  // 40 ns source. Each release falls 22.5 to 30 ns after a pclk edge, so a
+  // pulse can hold one pclk edge, two or none.
+  localparam int PULSE_WATCH = 48;
+  localparam int EVENT_ROUNDS = 8;
+  localparam int ROUND_EVENTS = 4;
+  localparam realtime PULSE_ASSERT_NS [4] = '{22.5, 30.0, 26.0, 28.5};
+  localparam realtime PULSE_RELEASE_NS [4] = '{30.0, 22.5, 27.5, 24.0};
+
+  // Assert presetn assert_ns after a pclk edge and release it release_ns
+  // after the edges-th edge from there, or in the same low phase.
+  task automatic tester_pulse(int edges, realtime assert_ns, realtime release_ns);
+    @(posedge pclk);
+    #(assert_ns);
+    presetn = 1'b0;
+    irq_events = 1'b0;
+    if (edges == 0) begin
+      #(release_ns - assert_ns);
+    end else begin
+      repeat (edges) @(posedge pclk);
+      #(release_ns);
+    end
+    presetn = 1'b1;
+    apb_release_edge = apb_edge_count;
+  endtask
+
+  function automatic string pulse_name(int edges);
+    if (edges == 0)
+      return "presetn inside one pclk low phase";
+    if (edges == 1)
+      return "presetn over 1 pclk edge";
+    return $sformatf("presetn over %0d pclk edges", edges);
+  endfunction
+
+  // Pulse presetn over four edges, which clears every command on both sides.
+  task automatic clearing_pulse();
+    tester_pulse(4, 25.0, 25.0);
+    wait_register(STATUS, 32'hF, 32'h0, 5, "presetn over 4 pclk edges");
+  endtask
+
+  // No request may follow a pulse, and CORE_STATE must still read state
+  // once the copy has landed. After a failure the bench returns the block
+  // to IDLE.
+  task automatic judge_pulse(int requests_before, int state, string what, output bit kept);
+    logic [31:0] data;
+    longint stop;
+    bit error;
+    int wait_states;
+
+    fork
+      begin
+        stop = cycle + PULSE_WATCH;
+        while (requests == requests_before && cycle < stop)
+          @(negedge clk);
+        if (requests != requests_before) begin
+          free_window = 1'b1;
+          expect_no_ready = 1'b0;
+        end
+      end
+      begin
+        access_at(COPY_LATEST_EDGE, 1'b0, STATUS, 32'h0, data, error, wait_states);
+        note($sformatf("STATUS at pclk edge %0d after %s reads %h", COPY_LATEST_EDGE, what, data));
+      end
+    join
+    kept = requests == requests_before;
+    if (!kept)
+      fail($sformatf("request %0d after %s", dly_value, what));
+    wait_register(STATUS, 32'hF, 32'h0, 5, what);
+    read_register(CORE_STATE, data);
+    if (data[3:0] != 4'(state)) begin
+      fail($sformatf("CORE_STATE reads %h after %s, expected state %0d", data, what, state));
+      kept = 1'b0;
+    end
+    if (kept) begin
+      note($sformatf("no request and state %0d after %s", state, what));
+    end else begin
+      free_window = 1'b1;
+      abort_to_idle();
+    end
+  endtask
+
+  // START, ABORT in IDLE, then a short pulse
+  task automatic pulse_after_abort(int edges, realtime assert_ns, realtime release_ns);
+    int requests_before;
+    bit kept;
+
+    start_acquisition(0);
+    wait_cycles(20);
+    abort_to_idle();
+    wait_cycles(40);
+    requests_before = requests;
+    tester_pulse(edges, assert_ns, release_ns);
+    judge_pulse(requests_before, IDLE, {pulse_name(edges), " after START and ABORT in IDLE"}, kept);
+  endtask
+
+  // a short pulse in tracking, after the commands given since the last one
+  task automatic pulse_in_tracking(int edges, realtime assert_ns, realtime release_ns, string commands);
+    int requests_before;
+    bit kept;
+
+    wait_tracking(40, case_nrx * rx_spacing);
+    requests_before = requests;
+    tester_pulse(edges, assert_ns, release_ns);
+    judge_pulse(requests_before, TRACK, {pulse_name(edges), " in tracking after ", commands}, kept);
+    if (!kept) begin
+      start_acquisition(0);
+      wait_tracking(40, case_nrx * rx_spacing);
+      clearing_pulse();
+    end
+  endtask
+
+  // Stop the replica for 50 cycles, so that tracking underflows, and wait
+  // until the repeated handover has cancelled a few samples.
+  task automatic repeat_handover(string what);
+    int requests_before;
+    longint stop;
+
+    requests_before = requests;
+    free_window = 1'b1;
+    rep_stall = 1'b1;
+    stall_used = 1'b1;
+    wait_cycles(50);
+    rep_stall = 1'b0;
+    stop = cycle + 2000;
+    while (requests == requests_before && cycle < stop)
+      @(posedge clk);
+    if (requests == requests_before)
+      fail($sformatf("no final request after the underflow of %s", what));
+    wait_tracking(8, 4000);
+  endtask
+
+  // After each pulse, enable the tracking entry and clear IRQ_STATUS. Each
+  // of the handovers that the underflows then repeat must set IRQ_STATUS[0]
+  // and raise irq. A round starts from a pulse over four edges, which
+  // restarts the status handshake, and places the short pulse 0 to 14
+  // cycles after the copy has landed, so that the pulses meet the handshake
+  // at eight points of its round trip. The four events of a round meet it
+  // at other points.
+  task automatic events_after_pulses();
+    logic [31:0] data;
+    string what;
+    int edges;
+
+    for (int round = 0; round < EVENT_ROUNDS; round++) begin
+      edges = 1 + round % 2;
+      clearing_pulse();
+      wait_cycles(2 * round);
+      tester_pulse(edges, PULSE_ASSERT_NS[round % 4], PULSE_RELEASE_NS[round % 4]);
+      wait_cycles(40);
+      write_register(IRQ_ENABLE, 32'h1);
+      write_register(IRQ_STATUS, 32'h7);
+      for (int event_index = 0; event_index < ROUND_EVENTS; event_index++) begin
+        what = $sformatf("tracking entry %0d after %s", event_index + 1, pulse_name(edges));
+        wait_cycles(3 * event_index);
+        repeat_handover(what);
+        expect_register(CORE_STATE, 32'hFF, TRACK, {"CORE_STATE at ", what});
+        read_register(IRQ_STATUS, data);
+        @(negedge pclk);
+        if (data[2:0] !== 3'h1 || irq !== 1'b1)
+          fail($sformatf("%s lost: IRQ_STATUS %h, irq %b", what, data[2:0], irq));
+        write_register(IRQ_STATUS, 32'h7);
+      end
+      note($sformatf("tracking entries after %s checked", pulse_name(edges)));
+    end
+  endtask
+
+  // START then ABORT in IDLE, ABORT then START into tracking, and START,
+  // ABORT and START into tracking again, each followed by short pulses
+  task automatic tester_resets();
+    configure();
+    test_mode = 1'b1;
+    use_tester_clocks(1'b1);
+    clearing_pulse();
+
+    // no command that nobody wrote
+    pulse_after_abort(1, PULSE_ASSERT_NS[0], PULSE_RELEASE_NS[0]);
+    pulse_after_abort(0, 23.0, 29.0);
+
+    // the clk side keeps tracking
+    write_register(CTRL, ABORT);
+    wait_register(STATUS, 32'h2, 32'h0, 20, "ABORT in IDLE");
+    start_acquisition(0);
+    pulse_in_tracking(1, PULSE_ASSERT_NS[1], PULSE_RELEASE_NS[1], "ABORT and START");
+    events_after_pulses();
+    start_acquisition(0);
+    abort_to_idle();
+    start_acquisition(0);
+    pulse_in_tracking(0, 23.0, 29.0, "START, ABORT and START");
+    abort_to_idle();
+
+    use_tester_clocks(1'b0);
+    test_mode = 1'b0;
+  endtask
+
   task automatic resets_cases(string test_name);
     if (test_name != "resets")
       return;
@@ -627,5 +821,6 @@
       short_resets(1'b1, 50.0 + 25.0 * trial);
     for (int trial = 0; trial < 14; trial++)
       core_pulse_pair(36.0 + 8.0 * trial);
+    tester_resets();
     write_register(IRQ_ENABLE, 32'h3);
   endtask
