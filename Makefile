@@ -1047,6 +1047,9 @@ ci-flow:
 # Sign-off's parasitics, which the capture timing of make signoff, the
 # parasitics comparison and the transition list read
 SIGNOFF_DIR = build/signoff/$(TOP)_echo
+# Options of the whole sign-off run, such as --record for the run that
+# writes a new configuration's row into runs/signoff.csv
+SIGNOFF_OPTIONS ?=
 SIGNOFF_SPEF_slow = $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 SIGNOFF_SPEF_typ = $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
 SIGNOFF_SPEF_fast = $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
@@ -1080,7 +1083,7 @@ signoff:
 	$(MAKE) scan-capture
 	$(MAKE) reset-sim
 	$(MAKE) views
-	signoff run signoff/$(TOP)_echo.toml --out $(SIGNOFF_DIR)
+	signoff run signoff/$(TOP)_echo.toml $(SIGNOFF_OPTIONS) --out $(SIGNOFF_DIR)
 	$(MAKE) capture-timing $(foreach corner,$(CAPTURE_CORNERS),CAPTURE_SPEF_$(corner)=$(SIGNOFF_SPEF_$(corner)))
 	$(MAKE) test-capture-timing
 	$(MAKE) correlation
