@@ -59,6 +59,9 @@ capture-02      db07508     capture timing  --         --         +18.4  +0.071 
 correlation-01  db07508     parasitics      --         --         --     --        --     --            correlated = sign-off on every net
 signoff-12      db07508     whole sign-off  +0.446     0          +18.4  +0.071    0      0             SIGNOFF PASS, release 1.4, 3 modes
 release-06      db07508     release         +0.446     0          +18.4  +0.071    0      0             SIGNOFF PASS at the release bars
+eco-04          a66529d     functional ECO  +0.446     0          +18.4  +0.071    0      0             1.5 ECO: 14 cells in (3 registers), 3 out, 3 hold cells
+views-09        204391d     views           --         --         --     --        --     --            3 modes, +1.4/-23.2 ps, none padded
+signoff-13      204391d     whole sign-off  +0.446     0          +18.4  +0.071    0      0             SIGNOFF FAIL on mutants (25 of 30), all else passes
 ==============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
 
 Runs power-01 and power-02 are the sign-off power check in three windows of
@@ -128,3 +131,15 @@ Records
 - ``signoff-10.rst``: release 1.3 signs off from a clean clone.
 - ``signoff-11.rst``: release 1.3 signs off at its final commit.
 - ``release-05.rst``: the release run of 1.3.
+- ``keepout-01-nets.rst``: the nets that the metal change of release 1.3 routed again.
+- ``views-07.rst``: the hand-off views of the release 1.3 layout against flat timing, with the optimistic ports.
+- ``eco-03.rst``: the functional ECO of release 1.4 on the routed layout of 1.3.
+- ``hold-01.rst`` and ``hold-01-endpoints.rst``: the hold ECO of release 1.4 and its crossing endpoints.
+- ``views-08.rst``: the hand-off views of the release 1.4 layout.
+- ``capture-02.rst``: the test clock skew that the release 1.4 layout tolerates.
+- ``correlation-01.rst``: the flow's parasitics against sign-off's.
+- ``signoff-12.rst``: release 1.4 signs off from a clean clone.
+- ``release-06.rst``: the release run of 1.4.
+- ``eco-04.rst``: the functional ECO of release 1.5 and its hold ECO on the routed layout of 1.4.
+- ``views-09.rst``: the hand-off views of the release 1.5 layout.
+- ``signoff-13.rst``: release 1.5 from a clean clone, every check but the mutant bar.

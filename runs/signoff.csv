@@ -15,6 +15,22 @@ pcec,setup_slack_ns,0.485186
 pcec,synth_cells,58718
 pcec,timed_endpoints,28688
 pcec,wire_length_um,3.3501e+06
+pcec_echo,bench_cycles_per_output,8
+pcec_echo,bench_handover_cycles,51
+pcec_echo,bench_latency_cycles,9
+pcec_echo,cell_area_um2,1.01655e+06
+pcec_echo,core_area_um2,3.28193e+06
+pcec_echo,die_area_um2,3.32861e+06
+pcec_echo,excepted_endpoints,681
+pcec_echo,exceptions,15
+pcec_echo,hold_slack_ns,0.07074
+pcec_echo,max_delays_ns,28
+pcec_echo,period_ns,8.62
+pcec_echo,power_mw,16.1769
+pcec_echo,setup_slack_ns,0.446423
+pcec_echo,synth_cells,59370
+pcec_echo,timed_endpoints,44039
+pcec_echo,wire_length_um,3.45093e+06
 pcec_eco,bench_cycles_per_output,8
 pcec_eco,bench_handover_cycles,51
 pcec_eco,bench_latency_cycles,9
