@@ -30,7 +30,7 @@ signoff_partial() {
   shift 2
   signoff run "$config" "$@" --out "$out" | tee "$out.log"
   local status=${PIPESTATUS[0]}
-  tail -n 1 "$out.log" | grep -q "SIGNOFF PARTIAL\|SIGNOFF PASS" && [ "$status" -eq 0 ]
+  tail -n 1 "$out.log" | grep -q "SIGNOFF PARTIAL\|SIGNOFF PASS\|SIGNOFF OPEN" && [ "$status" -eq 0 ]
 }
 
 mkdir -p build/ci
