@@ -7,13 +7,13 @@ TopMetal1, and TopMetal2 is left to the chip. Its function, ports and
 registers are in ``doc/plan.rst`` and ``doc/interface.rst``, and its
 floorplan in ``doc/floorplan.rst``.
 
-The released layout is that of release 1.4: the placed and routed layout of
-release 1.2, changed by the functional ECOs of releases 1.2.1, 1.3 and 1.4, by
-the metal change that opens the monitor's keep-out and by the hold ECO that
-lets scan capture tolerate 0.3 ns of skew between the clock pins
+The released layout is that of release 1.5: the placed and routed layout of
+release 1.2, changed by the functional ECOs of releases 1.2.1, 1.3, 1.4 and
+1.5, by the metal change that opens the monitor's keep-out and by the hold
+ECOs that let scan capture tolerate 0.3 ns of skew between the clock pins
 (``eco/README.rst``, ``doc/floorplan.rst``). The netlist implements the RTL
-in ``rtl/``. The figures below come from run ``views-08``, which wrote the
-views from that layout, and from sign-off run ``signoff-12``, unless another
+in ``rtl/``. The figures below come from run ``views-09``, which wrote the
+views from that layout, and from sign-off run ``signoff-13``, unless another
 run is named. Earlier releases' figures are in their run records
 (``doc/release.rst``).
 
@@ -112,12 +112,11 @@ The capture views hold ``test_mode`` at 1 and ``scan_en`` at 0, with both
 clocks at 25 MHz, and time ``rst_n`` and ``presetn`` as reset releases. In
 test mode each reset reaches the reset pins of its own domain's flops
 directly, and also the enables of that domain's clock gates (23 for
-``rst_n``, 7 for ``presetn``). ``presetn`` also reaches the first stage of
-its synchronizer into the ``clk`` domain, which capture times as a
-single-cycle path like the block's other crossings. Each reset has one
-recovery and one removal arc against each clock that it reaches, the worst
-of all these paths: ``rst_n`` against ``clk``, and ``presetn`` against
-``pclk`` and ``clk``. The other inputs and the outputs have the arcs of the
+``rst_n``, 7 for ``presetn``). ``presetn`` reaches the ``clk`` domain only
+through a ``pclk`` flag whose synchronizer capture times as a single-cycle
+path like the block's other crossings. Each reset has one recovery and one
+removal arc against each clock that it reaches, the worst of all these
+paths: ``rst_n`` against ``clk``, and ``presetn`` against ``pclk``. The other inputs and the outputs have the arcs of the
 functional views, except ``scan_en``, which the mode holds. The scan inputs
 keep the setup and hold arcs of the scan data pins, which capture does not
 select, and you may leave them out of your capture timing.
@@ -140,7 +139,7 @@ arc of ``rx_valid``, of the slow shift view without the setup arc of
 
 An arc that flat timing shows to be more than 2 ps optimistic is padded by
 exactly that much (*Views against flat timing*), and a padded view lists its
-padded arcs in comments below its first line. In release 1.4 no arc needed
+padded arcs in comments below its first line. In release 1.5 no arc needs
 it.
 
 Parasitics
@@ -276,7 +275,7 @@ block, where the arcs time it once. The hold ECO of release 1.4 puts a
 ``sg13g2_buf_4`` beside each of these pins, and beside those of
 ``pwdata[0]`` and ``pwdata[2]``, whose wires the functional ECO of 1.4 ran
 to its tap buffers (7.5 and 6.7 ps optimistic before their buffers). On the
-release 1.4 layout (run ``views-08``) no arc is more than 2 ps optimistic
+release 1.5 layout (run ``views-09``) no arc is more than 2 ps optimistic
 and none is padded. The largest differences, view minus flat, in ps, are
 given below for the functional views. The shift and capture views agree with
 them within 0.1 ps, and for the resets the sides are recovery and removal.
@@ -285,29 +284,30 @@ them within 0.1 ps, and for the resets the sides are recovery and removal.
 interface           side     slow    typ     fast    port at slow
 ==================  =======  ======  ======  ======  =====================
 received samples    setup    -1.7    -1.3    -0.9    ``rx_i[4]``
-received samples    hold     +1.4    +1.1    +0.8    ``rx_i[4]``
-replica             setup    -17.6   -2.4    -1.6    ``rep_ready``
-replica             hold     +1.3    +1.2    +0.9    ``rep_q[0]``
+received samples    hold     +1.4    +1.2    +0.8    ``rx_i[4]``
+replica             setup    -17.6   -2.4    -1.7    ``rep_ready``
+replica             hold     +1.3    +1.2    +0.9    ``rep_valid``
 delay request       setup    -23.2   -4.0    -2.1    ``dly_valid``
 delay request       hold     -2.9    -1.2    -1.4    ``dly_value[22]``
-cancelled samples   setup    -19.2   -2.7    -2.0    ``can_i[5]``
+cancelled samples   setup    -19.3   -2.7    -2.0    ``can_i[5]``
 cancelled samples   hold     -1.2    -0.9    -0.3    ``can_i[7]``
 APB                 setup    -12.4   -1.5    -1.1    ``prdata[22]``
 APB                 hold     -2.3    -1.0    -0.3    ``prdata[18]``
 scan                setup    -22.9   -2.9    -2.1    ``scan_out[3]``
 scan                hold     -0.5    -0.5    -0.5    ``scan_out[3]``
-resets              setup    -0.9    -0.7    -0.5    ``rst_n``
-resets              hold     +0.8    +0.7    +0.5    ``rst_n``
+resets              setup    -1.0    -0.8    -0.5    ``rst_n``
+resets              hold     +0.8    +0.6    +0.5    ``rst_n``
 ==================  =======  ======  ======  ======  =====================
 
 The views are at most 1.4 ps optimistic (``rx_i[4]`` hold at the slow
-corner). 54 arcs differ by more than 20 ps, all of them setup of an output
-at the slow corner, 18 ports in each mode (``dly_valid``, 14 bits of
-``dly_value`` and ``scan_out[1]`` to ``scan_out[3]``), 20.1 to 23.2 ps
-pessimistic. The late cell derate of 1.12, which the view applies to the
-wire delays of the clock tree and the output path where flat timing applies
-the net derate of 1.05, accounts for 15.5 to 19.9 ps of each, and 3.0 to
-4.7 ps is left. At the typical and fast corners both derates are 1.05, and
+corner). 56 arcs differ by more than 20 ps, all of them setup of an output
+at the slow corner, 18 ports in the functional mode and 19 in shift and in
+capture (``dly_valid``, 14 or 15 bits of ``dly_value`` and ``scan_out[1]``
+to ``scan_out[3]``), 20.0 to 23.2 ps pessimistic. The late cell derate of
+1.12, which the view applies to the wire delays of the clock tree and the
+output path where flat timing applies the net derate of 1.05, accounts for
+15.2 to 20.4 ps of each, and the change of the registers' setup time with
+the output transition for most of the rest. At the typical and fast corners both derates are 1.05, and
 no difference reaches 5 ps.
 
 The check is shown to fail in every run of ``make views``: a copy of the slow
@@ -327,7 +327,7 @@ reference register that the block's own constraints pick on the built tree,
 near the mean of that clock's registers. The file names that register and
 gives its arrival at the corner. ``make views`` times every port with the
 block's constraints and with the hand-off file, and fails on any difference
-over 0.5 ps. In ``views-08`` all 187 timed ports agreed at every mode and
+over 0.5 ps. In ``views-09`` all 187 timed ports agreed at every mode and
 corner.
 
 Ports
@@ -370,7 +370,7 @@ no macro covers.
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
-The table gives the worst arc of each interface in the ``views-08`` views, at
+The table gives the worst arc of each interface in the ``views-09`` views, at
 the smallest slew and load of each table, as ``flow/check_timing_views.py``
 lists them. Setup and hold are times before and after the clock edge at the
 block's clock pin. Clock to output counts from that edge, late for your setup
@@ -380,7 +380,7 @@ and early for your hold. The reset rows of capture give the worst of
 =========================  ======  =======================  =========  =========  =========
 interface                  clock   arc                      slow (ns)  typ (ns)   fast (ns)
 =========================  ======  =======================  =========  =========  =========
-received samples           clk     setup                    0.273      0.029      -0.044
+received samples           clk     setup                    0.250      0.018      -0.044
 received samples           clk     hold                     1.420      0.868      0.613
 replica                    clk     setup                    0.567      0.200      0.065
 replica                    clk     hold                     1.352      0.822      0.571
@@ -390,29 +390,30 @@ delay request              clk     clock to output, late    3.830      2.232    
 delay request              clk     clock to output, early   2.521      1.586      1.062
 cancelled samples          clk     clock to output, late    3.427      1.992      1.306
 cancelled samples          clk     clock to output, early   2.460      1.554      1.040
-APB inputs                 pclk    setup                    4.762      2.481      1.461
+APB inputs                 pclk    setup                    4.764      2.481      1.461
 APB inputs                 pclk    hold                     1.267      0.776      0.567
 APB outputs                pclk    clock to output, late    3.251      1.894      1.257
 APB outputs                pclk    clock to output, early   2.313      1.469      0.998
 scan inputs                clk     setup                    4.316      2.391      1.472
 scan inputs                clk     hold                     1.427      0.885      0.637
 scan inputs                pclk    setup                    2.770      1.467      0.862
-scan inputs                pclk    hold                     1.081      0.662      0.500
+scan inputs                pclk    hold                     1.068      0.656      0.496
 ``scan_out``               clk     clock to output, late    4.250      2.430      1.553
 ``scan_out``               clk     clock to output, early   2.667      1.668      1.105
 ``rst_n``                  clk     recovery                 -1.246     -0.837     -0.595
 ``rst_n``                  clk     removal                  1.583      0.983      0.695
 ``presetn``                pclk    recovery                 -1.161     -0.766     -0.548
 ``presetn``                pclk    removal                  1.495      0.904      0.642
-resets, capture            clk     recovery                 4.836      2.691      1.655
+resets, capture            clk     recovery                 4.845      2.696      1.657
 resets, capture            clk     removal                  1.583      0.983      0.695
 resets, capture            pclk    recovery                 3.528      1.935      1.162
 resets, capture            pclk    removal                  1.495      0.904      0.642
 =========================  ======  =======================  =========  =========  =========
 
-The buffers at 26 input pins add one cell to their paths, so the received
-samples' setup rose from -0.152 to +0.273 ns at the slow corner and the APB
-inputs' from 4.441 to 4.762 ns, and their hold fell by about 0.07 ns. The
+The buffers at 26 input pins add one cell to their paths, which costs the
+received samples about 0.4 ns of setup at the slow corner (+0.250 ns with it)
+and the APB inputs about 0.3 ns (4.764 ns), and gives back about 0.07 ns of
+hold. The
 port budgets count from the clock at the block's registers, not from the pin
 (*Clocks*), and sign-off holds every port to its budget on its own
 extraction.
@@ -440,18 +441,19 @@ figure                          slow            typical         fast
 ``clk`` insertion, min to max   1.378 to 2.136  0.889 to 1.286  0.612 to 0.888
 ``pclk`` insertion, min to max  1.544 to 2.005  1.000 to 1.232  0.694 to 0.849
 ``clk`` sign-off arrival        2.007           1.248           0.843
-``pclk`` sign-off arrival       1.963           1.213           0.830
+``pclk`` sign-off arrival       1.964           1.213           0.830
 ==============================  ==============  ==============  ==============
 
 All figures are in ns. The insertion delays are the views' clock tree arcs at
 the smallest input slew, on sign-off's parasitics. The sign-off arrivals are
 sign-off's mean clock arrivals at each clock's registers in the functional
-mode, derates included, on the layout of release 1.4. At the slow corner
+mode, derates included, on the layout of release 1.5. At the slow corner
 ``make clock-report`` measured a skew of 0.404 ns over the 5,901 clock pins of
-``clk`` (16 of them SRAMs), and 0.127 ns over the 504 of ``pclk``, with the
+``clk`` (16 of them SRAMs), and 0.127 ns over the 507 of ``pclk``, with the
 latest late arrival at 2.210 ns. The earliest ``clk`` pin is an accumulator
-SRAM, which is clocked about one stage ahead of its registers. Sign-off gave
-a skew of 0.222 ns. The limits are 0.6 ns and 2.7 ns. The ECOs of release 1.4 left the clock tree as it was.
+SRAM, which is clocked about one stage ahead of its registers. The limits
+are 0.6 ns and 2.7 ns. The ECOs left the clock tree as it was, but for the
+three registers that release 1.5 adds to one ``pclk`` leaf.
 The views' insertion delays are 0.03 to 0.09 ns smaller than those of release
 1.3, because their parasitics now come from sign-off's extractor, which
 reads the wires lighter than the layout tool's did.
@@ -502,11 +504,11 @@ in                 out                 flops  order
 ``scan_in[0]``     ``scan_out[0]``     1,597  ``clk`` flops
 ``scan_in[1]``     ``scan_out[1]``     1,597  ``clk`` flops
 ``scan_in[2]``     ``scan_out[2]``     1,597  ``clk`` flops
-``scan_in[3]``     ``scan_out[3]``     1,597  503 ``pclk`` flops, a lockup latch, then
+``scan_in[3]``     ``scan_out[3]``     1,600  506 ``pclk`` flops, a lockup latch, then
                                               ``clk`` flops
 =================  ==================  =====  ==========================================
 
-The lengths are traced from the final netlist of release 1.4 by
+The lengths are traced from the final netlist of release 1.5 by
 ``tests/scan_chains.tcl`` and by ``make check-scan``. Every chain ends on a ``clk`` flop, so
 ``scan_in[3]`` is timed against ``pclk`` and the other scan ports against
 ``clk``.
@@ -524,13 +526,17 @@ from the ports at that release point.
 
 In capture the paths between the two domains are single-cycle paths. They
 run into the first stage of each synchronizer and from the configuration and
-status holding registers into the registers that they load, 331 endpoints,
-all flop to flop. From release 1.4 each of them has delay cells in front of
-its data pin (``runs/hold-01.rst``), so shift and capture tolerate at least
+status holding registers into the registers that they load, 332 endpoints,
+all flop to flop. Each of them that lacked hold has delay cells in front of
+its data pin (``runs/hold-01.rst``, and ``runs/eco-04.rst`` for the two that
+release 1.5 adds), so shift and capture tolerate at least
 0.3 ns between the ``clk`` and ``pclk`` pins, in either order, at every
 corner. Sign-off's capture mode carries that skew as 0.35 ns of hold and
 0.56 ns of setup uncertainty between the clocks, and the timing views leave
 these paths out, so a chip timing run with the views does not check them.
+A reset asserted in capture also reaches the other domain's synchronizers
+through the flops that it clears, and ``make capture-timing`` times that
+assertion too, at every corner and skew.
 
 ======  ==================  =================  ===========================
 corner  ``pclk`` late (ns)  ``clk`` late (ns)  skew you must meet (ns)
@@ -541,7 +547,7 @@ fast    0.391               0.385              0.3, either sign
 ======  ==================  =================  ===========================
 
 The first two columns are the skew at which the worst cross-clock hold slack
-reaches 0 in capture, with sign-off's parasitics of the release 1.4 layout
+reaches 0 in capture, with sign-off's parasitics of the release 1.5 layout
 (``make capture-timing``, as ``make signoff`` runs it). They are the slack
 that sign-off reports between the clocks plus the 0.3 ns it already counts:
 at the fast corner sign-off's capture hold between the clocks is +0.085 ns,
@@ -556,9 +562,9 @@ one and 0.056 ns at the fast one.
 
 In function the delay cells sit on asynchronous crossings, which their
 ``set_max_delay`` of 8 ns bounds and toggles two cycles later qualify. The
-bound from ``clk`` to ``pclk`` keeps 6.0 ns of slack at the slow corner, and
-that from ``pclk`` to ``clk`` 3.8 ns, on the APB reset's way into its
-synchronizer, which has no delay cell.
+bounds keep 6.0 ns of slack at the slow corner in each direction, from
+``clk`` to ``pclk`` on the status copy and from ``pclk`` to ``clk`` on the
+configuration (``build/hold15/hold_eco.rpt``).
 
 Scan description and capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -585,7 +591,7 @@ state loaded directly into each flop, without the chains. In 8 of the 64
 patterns ``rst_n`` or ``presetn`` is asserted during the capture cycle. The
 SRAMs are black boxes in this test: their read data comes from the patterns,
 and what is written into them is not observed. On the netlist of release
-1.4 all 408,832 bits matched, in about a minute (run ``signoff-12``).
+1.5 all 409,024 bits matched, in about a minute (run ``signoff-13``).
 
 This covers the chains, the scan enables, the clock gates and reset bypasses
 in test mode, and the capture cycle itself. ATPG, the pattern set, fault
@@ -615,7 +621,7 @@ every crossing. The static IR-drop limit of 3% (36 mV) is shared between the
 levels, and the block takes 1 mV of it, as derived in ``doc/floorplan.rst``.
 The rest, 35 mV, belongs to the chip's grid. Sign-off's IR-drop analysis
 feeds the block at those crossings, on every strap and strap piece. In run
-``signoff-12`` the block dropped 0.361 mV (0.030%), at a power of 16.17 mW on
+``signoff-13`` the block dropped 0.361 mV (0.030%), at a power of 16.18 mW on
 the sustained workload (functional mode, typical corner).
 
 Power by mode
@@ -623,27 +629,27 @@ Power by mode
 
 The block's power at the typical corner (1.2 V, 25 C) comes from sign-off's
 power check on the final layout, with the activity of the bench's
-``workload`` run, in windows on the run's events, from run ``signoff-12``:
+``workload`` run, in windows on the run's events, from run ``signoff-13``:
 
 ================  ========  ===================================================
 mode              mW        activity assumed
 ================  ========  ===================================================
-acquisition       21.57     from START to the handover (3,633 to 306,213 ns of
+acquisition       21.58     from START to the handover (3,633 to 306,213 ns of
                             the run): the coarse and fine correlations, the
                             decision and the seed, with the received samples
                             at full rate, one every 8 ``clk`` cycles
-tracking          14.72     from the first cancelled sample to the last
+tracking          14.73     from the first cancelled sample to the last
                             received one (306,282 to 581,907 ns): 4,000
                             samples cancelled at full rate, with the LMS
                             update, frequency tracking and the tap walk
-whole workload    16.17     the whole run (585,294 ns), both modes and the
+whole workload    16.18     the whole run (585,294 ns), both modes and the
                             register accesses on APB at 50 MHz
 ================  ========  ===================================================
 
 Tracking is the mode that a hub terminal stays in, and there only the LMS
 filter works: it draws 9.48 mW, the clock tree 2.06 mW and the repair
 buffers, most of them on its multiplier paths, 2.40 mW (``make
-power-report`` in ``signoff-12``). The delay cells of release 1.4 sit on the
+power-report`` in ``signoff-13``). The delay cells of release 1.4 sit on the
 status copy, which the status handshake refreshes in every mode, and add
 about 0.06 mW in tracking. The correlator, the feature
 extractors and the seed unit draw under 0.03 mW together. The figures
@@ -728,7 +734,7 @@ Clock trunks
 ------------
 
 ``make views`` runs ``make trunk-report`` and copies its report. In
-``views-08`` all 502 trunk nets from the ``clk`` and ``pclk`` roots to the
+``views-09`` all 502 trunk nets from the ``clk`` and ``pclk`` roots to the
 last buffer level had the rule ``CLOCK_TRUNK`` (0.40 um wide, 0.42 um
 apart) on Metal4 and Metal5, and none was off the rule, the five trunk nets
 that the keep-out change routed again among them. The narrowest trunk wire

@@ -3,9 +3,89 @@ Releases
 
 ``pcec`` is delivered as a hard macro that the chip team places. Each release
 below names the commit from which ``make signoff`` rebuilds it, the whole
-sign-off run that judged it, and what it leaves open. Releases 1.0 to 1.3
+sign-off run that judged it, and what it leaves open. Releases 1.0 to 1.4
 rebuild from their own commits (``9f5e4d1``, ``6bd33eb``, ``5e7d635``,
-``bf8b084`` and ``2ab1625``).
+``bf8b084``, ``2ab1625`` and ``db07508``).
+
+Release 1.5
+-----------
+
+Release 1.5 mends a defect of test mode. With ``test_mode`` 1 the APB reset
+passes its synchronizer, and a ``presetn`` pulse that spanned one ``pclk``
+edge, or none, was seen by the ``clk`` side too briefly or not at all. The
+command toggles that ``presetn`` clears then looked like a new command, so
+the block started an acquisition or returned to ``IDLE`` without a CTRL
+write, and the status handshake could fall out of step and lose the
+interrupt events of later entries into ``TRACK``. ``presetn`` now clears a
+flag, ``apb_up``, that rises again only after the ``clk`` side's copy of it
+has come back through a synchronizer, and neither handshake restarts before
+then. Its layout is that of release 1.4 with a fourth functional ECO, which
+adds the flag and its echo synchronizer as three ``pclk`` registers in scan
+chain 3, and a second hold ECO for the two new crossings
+(``runs/eco-04.rst``). ``make signoff`` rebuilds it from commit ``204391d``
+and judges it with ``signoff/pcec_echo.toml``.
+
+Verdict
+~~~~~~~
+
+Release 1.5 is not signed off. ``make signoff`` from a clean clone of commit
+``204391d`` passed 30 checks and failed one, the mutant check, at 25 of 30
+mutants caught against its bar of 26 (``runs/signoff-13.rst``). The new
+survivor, mutant 10, makes a term of ``absorb`` constant that the ``apb_up``
+handshake leaves without effect at the outputs, and sign-off's proof, which
+relies on register correspondence, cannot show it. ``signoff/pending`` lists
+the item, so sign-off ends in SIGNOFF OPEN, and no release run was made.
+Everything else of ``make signoff`` passed on that build: the frozen
+comparison against the 1.4 DEF, the capture timing with 0.3 ns of skew at
+every corner and the reset assertion rows, the parasitics comparison, the
+scan and reset simulations and the views against flat timing
+(``runs/views-09.rst``).
+
+=====================  =============  =============  =============
+figure                 1.4            1.5            target
+=====================  =============  =============  =============
+setup slack            +0.446 ns      +0.446 ns      0
+hold slack             +0.071 ns      +0.071 ns      +0.05 ns
+capture hold, fast     +0.071 ns      +0.071 ns      0, with 0.3 ns
+                                                     of skew
+test clock skew, fast  0.385 ns       0.385 ns       0.3 ns
+worst transition       0.540 ns       0.540 ns       0.6 ns
+mutants, all           26 of 30       25 of 30       26 of 30
+bench CPU              33.1 s         40.1 s         40 s
+tracking power         14.723 mW      14.731 mW      15.15 mW
+=====================  =============  =============  =============
+
+What 1.5 changes
+~~~~~~~~~~~~~~~~
+
+- ``presetn`` clears ``apb_up`` at once, however short the pulse, and the
+  ``clk`` side absorbs both handshakes while its copy is low. In function the
+  first status round after ``presetn`` starts at ``pclk`` edge 6 instead of
+  3, and the copy lands by edge 12 with ``pclk`` at no more than half the
+  ``clk`` rate (``doc/interface.rst``, *Resets*).
+- The bench's run ``resets`` switches both clocks to one 40 ns source and
+  pulses ``presetn`` over one or two edges or inside one low phase, in
+  ``IDLE``, in tracking and before interrupt events; these checks fail on
+  the RTL of 1.4 (``tb/README.rst``).
+- The cone script of the functional ECOs can add a register beside a placed
+  one, on its clock, reset and scan chain (``eco/README.rst``).
+- ``make capture-timing`` also times each reset's assertion through the
+  flops it clears into the other domain's synchronizers.
+- The change got a design review of its own (``doc/design_review.rst``, N6
+  to N10).
+
+What stays open in 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The mutant check, at 25 of 30 (survivors 0, 5, 10, 16 and 23).
+- Design review N7: a ``presetn`` about one ``pclk`` cycle after
+  ``STATUS[3]`` rises for ``rst_n`` can let a command from before ``rst_n``
+  be taken when two synchronizers take the cleared flags a cycle apart. It
+  was already in 1.4, and a fix with one more register is proposed there.
+- A command pending when ``presetn`` falls is taken once or dropped, which
+  the specification now leaves free (N10).
+- The bench time stands at the 40 s that the runs keep to.
+- The items of 1.4 below, but for the test mode defect.
 
 Release 1.4
 -----------

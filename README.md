@@ -13,70 +13,74 @@ at 116 MHz (`clk`) with an APB register file at 50 MHz (`pclk`).
 
 ![Routed layout](doc/pcec_routed.png)
 
-The picture shows the routed layout of release 1.4 (`make final-picture`
-at commit `db07508`, layout commit `bd990ff`): the layout of release 1.2 with
-the functional ECOs of 1.2.1, 1.3 and 1.4, the metal change that clears the
-process monitor's keep-out of every layer (the empty square left of centre)
-and the hold ECO of 1.4, the eight SRAMs in four rows around it, the lanes in
-the channels between them, the canceller and the seed unit in the eastern
+The picture shows the routed layout of release 1.5 (`make final-picture`
+on the layout of layout commit `a66529d`, whose DEF `signoff-13` rebuilt
+byte for byte): the layout of release 1.2 with the functional ECOs of 1.2.1,
+1.3, 1.4 and 1.5, the metal change that clears the process monitor's
+keep-out of every layer (the empty square left of centre) and the hold ECOs
+of 1.4 and 1.5, the eight SRAMs in four rows around it, the lanes in the
+channels between them, the canceller and the seed unit in the eastern
 third, and the pins spread along their edges.
 
-**Status: release 1.4, signed off (SIGNOFF PASS).** `make signoff` from a
-clean clone of commit `db07508` passed every check but the record, which had
-no row yet for the new configuration; `signoff run signoff/pcec_hold.toml
---record` on that build then ended in SIGNOFF PASS with an empty pending list
-and wrote the row (`signoff-12`), and the release run on the same build,
-`release-06`, passes all 32 checks at the release bars. Release 1.4 lets the chip clock scan capture with up to
-0.3 ns between the `clk` and `pclk` pins in either order at every corner,
-where 1.3 asked for 0.05 ns at the fast corner: a hold ECO puts delay cells
-before the 329 crossing endpoints (`runs/hold-01.rst`), and capture is a
-sign-off mode that carries the skew and times the resets' release. The ECO
-extracts with sign-off's own extractor (`runs/correlation-01.rst`), the views
-are never more than 2 ps optimistic against flat timing in three modes
-(`runs/views-08.rst`), and a third functional ECO mends three defects that
-the specification of six unchecked cases brought out (`runs/eco-03.rst`).
-`doc/release.rst` describes the six releases.
+**Status: release 1.5, not signed off: one check fails.** `make signoff`
+from a clean clone of commit `204391d` passed 30 checks and failed the
+mutant check, which catches 25 of 30 mutants against a bar of 26
+(`runs/signoff-13.rst`). `signoff/pending` now lists that item, so sign-off
+ends in SIGNOFF OPEN, not PASS. Release 1.5 mends a defect of test mode: a
+`presetn` pulse that spanned one `pclk` edge, or none, made the block take a
+START or ABORT that nobody wrote and could lose interrupt events. `presetn`
+now clears a flag that rises again only after the `clk` side has echoed it,
+which a fourth functional ECO adds to the 1.4 layout with three new
+registers, and a second hold ECO gives the two new crossings their delay
+(`runs/eco-04.rst`). The bench checks short pulses in test mode at the
+tester's clocks, and they fail on the RTL of 1.4. The change makes mutant
+10 (`core_reset_flag` in `absorb`) change nothing at the outputs, which
+sign-off's proof, register correspondence only, cannot show, so it counts as
+a fifth survivor (`doc/design_review.rst`, N6 to N10). `doc/release.rst`
+describes the releases; release 1.4 (`signoff-12`) is the last one signed
+off.
 
 ## Targets and results
 
-Figures are sign-off's own, from the whole run `signoff-12` on the build of
-`make signoff` from a clean clone of commit `db07508` (layout commit
-`bd990ff`), unless the row names another run. Release 1.3's figures
-(`signoff-11`) are given in parentheses where they changed.
+Figures are sign-off's own, from the whole run `signoff-13` on the build of
+`make signoff` from a clean clone of commit `204391d` (layout commit
+`a66529d`), unless the row names another run. Release 1.4's figures
+(`signoff-12`) are given in parentheses where they changed.
 
-| target | limit | measured (1.3 in parentheses) | run |
+| target | limit | measured (1.4 in parentheses) | run |
 |---|---|---|---|
-| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | setup slack +0.446 ns (+0.485) | `signoff-12` |
-| APB clock | 20 ns | met in the same run | `signoff-12` |
-| scan shift | 40 ns | setup slack +18.44 ns (+18.46) | `signoff-12` |
-| scan capture | 40 ns, 0.3 ns of skew between the clocks as uncertainty, resets released 20 to 30 ns after the edge | setup +2.81 ns, hold +0.071 ns, recovery +3.01 ns, removal +20.03 ns (new mode) | `signoff-12` |
-| hold (slow and fast) | 0.05 ns uncertainty | +0.071 ns worst, an SRAM's data input at the fast corner (+0.056) | `signoff-12` |
-| test-mode clock skew | 0.3 ns either order, every corner | tolerated 0.930/0.919 ns at slow, 0.638/0.608 ns at typical, 0.391/0.385 ns at fast (`pclk`/`clk` late; 0.116, 0.112 and 0.056 ns) | `capture-02` |
-| max transition | 0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical) | 0.540 ns worst (0.592); no data net above the flow's 0.54 ns on sign-off's parasitics (31) | `signoff-12`, `correlation-01` |
-| flow parasitics | correlated with sign-off's | the hold ECO's extraction equals sign-off's on every net within 0.1% at slow and fast (median 0.951 and 1.204 for the flow's own) | `correlation-01` |
-| skew, insertion delay | 0.6 ns, 2.7 ns | sign-off 0.222 ns and 2.007 ns (0.225 and 2.01) | `signoff-12` |
-| keep-out | free of cells and of every layer of the block | DEF, GDS and abstract clear (`make check-keepout`, `make views`); nothing of the ECOs in it | `signoff-12` |
-| views against flat timing | at most 2 ps optimistic and 40 ps pessimistic on any arc in three modes, differences above 20 ps explained | +1.4 ps worst optimism, -23.2 ps worst pessimism, 54 output arcs over 20 ps explained by the view's wire derate; no arc padded (31.6 ps optimistic in `views-07`) | `views-08` |
-| clock trunks | Metal4 and Metal5, double width and spacing | 502 trunk nets, none off the rule (`make trunk-report`) | `signoff-12` |
-| routing | no overflow, no DRC or antenna violation | routing and antenna checks pass | `signoff-12` |
-| static IR drop | 3% per rail | 0.030% (0.361 mV), every strap piece fed at four 200 um crossings | `signoff-12` |
-| DRC, LVS | clean | DRC 0 violations (kit deck with extra rules); LVS passes | `signoff-12` |
-| power, tracking | at most 75% of 20.20 mW (15.15 mW), typical corner | 14.723 mW (14.662), goal of `signoff/windows/tracking.toml` passes | `signoff-12` |
-| power, whole workload and acquisition | at most 21.7 mW and 28.05 mW | 16.169 mW (16.128) and 21.573 mW (21.547) | `signoff-12` |
-| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles, also on both netlists | `signoff-12` |
-| throughput | 8 cycles per output | 8.00 | bench `workload`, `signoff-12` |
-| handover | 64 cycles | 51 worst | `signoff-12` |
-| LMS update | error of `n` updates the taps of `n + 2` | every cancelled sample bit-exact against the bench's model | `signoff-12` |
+| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | setup slack +0.446 ns | `signoff-13` |
+| APB clock | 20 ns | met in the same run | `signoff-13` |
+| scan shift | 40 ns | setup slack +18.44 ns | `signoff-13` |
+| scan capture | 40 ns, 0.3 ns of skew between the clocks as uncertainty, resets released 20 to 30 ns after the edge | setup +2.80 ns (+2.81), hold +0.071 ns, recovery +3.00 ns (+3.01), removal +20.03 ns | `signoff-13` |
+| reset assertion in capture | reaches the other domain's synchronizers before the next edge | +3.69 ns setup or more at every corner and skew (new check) | `signoff-13`, `make capture-timing` |
+| hold (slow and fast) | 0.05 ns uncertainty | +0.071 ns worst, an SRAM's data input at the fast corner | `signoff-13` |
+| test-mode clock skew | 0.3 ns either order, every corner | tolerated 0.930/0.919 ns at slow, 0.638/0.608 ns at typical, 0.391/0.385 ns at fast (`pclk`/`clk` late) | `signoff-13` |
+| max transition | 0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical) | 0.540 ns worst; no data net above the flow's 0.54 ns on sign-off's parasitics | `signoff-13` |
+| flow parasitics | correlated with sign-off's | the hold ECO's extraction equals sign-off's on every net at slow and fast (median 0.951 and 1.204 for the flow's own) | `signoff-13` |
+| skew, insertion delay | 0.6 ns, 2.7 ns | 0.404 ns over the 5,901 `clk` pins and 0.127 ns over the 507 `pclk` pins, latest 2.210 ns (`make clock-report`); sign-off's mean `clk` arrival 2.007 ns | `signoff-13` |
+| keep-out | free of cells and of every layer of the block | DEF, GDS and abstract clear (`make check-keepout`, `make views`); nothing of the ECOs in it | `signoff-13` |
+| views against flat timing | at most 2 ps optimistic and 40 ps pessimistic on any arc in three modes, differences above 20 ps explained | +1.4 ps worst optimism, -23.2 ps worst pessimism, 56 output arcs over 20 ps (54) explained by the view's wire derate; no arc padded | `views-09` |
+| clock trunks | Metal4 and Metal5, double width and spacing | 502 trunk nets, none off the rule (`make trunk-report`) | `signoff-13` |
+| routing | no overflow, no DRC or antenna violation | routing and antenna checks pass | `signoff-13` |
+| static IR drop | 3% per rail | 0.030% (0.361 mV), every strap piece fed at four 200 um crossings | `signoff-13` |
+| DRC, LVS | clean | DRC 0 violations (kit deck with extra rules); LVS passes | `signoff-13` |
+| power, tracking | at most 75% of 20.20 mW (15.15 mW), typical corner | 14.731 mW (14.723), goal of `signoff/windows/tracking.toml` passes | `signoff-13` |
+| power, whole workload and acquisition | at most 21.7 mW and 28.05 mW | 16.177 mW (16.169) and 21.581 mW (21.573) | `signoff-13` |
+| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles, also on both netlists | `signoff-13` |
+| throughput | 8 cycles per output | 8.00 | bench `workload`, `signoff-13` |
+| handover | 64 cycles | 51 worst | `signoff-13` |
+| LMS update | error of `n` updates the taps of `n + 2` | every cancelled sample bit-exact against the bench's model | `signoff-13` |
 | cancellation | 25 dB within 1,500 samples, over an offset of +/-72.5 kHz (`doc/plan.rst`, *Performance*) | worst of 72 model acquisitions 27.7 dB, 1,088 samples, frequency seed within 2.36 kHz | `model/study_seed.py` |
-| cells | about 57,000 planned at 12 taps (`doc/plan.rst`, *Budgets*; ceiling 64,000) | 57,683 logic cells; the functional ECO of 1.4 added 589 cells and removed 249, and the hold ECO added 503 (443 delay cells, 7,898 um2) | `signoff-12`, `eco-03`, `hold-01` |
-| utilization | 52% at the floorplan, outline frozen | 59.0% placed, 60.0% final (59.8%) | `signoff-12` |
-| frozen layout | the ECOs keep the 1.3 layout but for the cells listed | ports, pins, pin order, outline, clock tree, placement and base layers unchanged but for the 7,705 cells listed | `signoff-12` |
-| RTL of record | `rtl/` is the released RTL | the 1.2, 1.2.1 and 1.3 DEFs rebuild byte for byte from it (`make layout-check`); a patch that no longer reverses stops the build (`tests/reverse_patches_test.sh`) | `signoff-12`, CI |
-| keep-out at placement, pin sides and pitch, macro orientation, chains | as planned | all pass (`make check-floorplan`); four chains of 1,597 flops shift bit for bit (`make scan-sim`); scan rules pass (`make check-scan`); 64 capture patterns match (`make scan-capture`) | `signoff-12` |
-| no unknown output after reset | four-state | none on the final netlist and on `rtl/` (`make reset-sim`) | `signoff-12` |
-| equivalence | equal | placed netlist proved equal to the reversed RTL; final netlist passes sign-off's equiv and rtl checks | `signoff-12` |
-| coverage, mutants, faults | 90% lines and branches; 26 of 30 and 14 of 20 mutants; every planted fault caught | 98.5% and 98.4%; 26 of 30 and 20 of 20 caught; 4 of 4 planted faults caught | `signoff-12` |
-| bench time | 40 s for the twelve runs | 33.1 s (27.8) | `signoff-12` |
+| cells | about 57,000 planned at 12 taps (`doc/plan.rst`, *Budgets*; ceiling 64,000) | 57,683 logic cells in 1.4; the functional ECO of 1.5 added 14 cells (3 of them registers) and removed 3, its repair 2 buffers, and its hold ECO 3 cells | `signoff-13`, `eco-04` |
+| utilization | 52% at the floorplan, outline frozen | 59.0% placed, 60.1% final (60.0%) | `signoff-13` |
+| frozen layout | the ECO keeps the 1.4 layout but for the cells listed | ports, pins, pin order, outline, clock tree, placement and base layers unchanged but for the 1,721 cells listed, most of them fill | `signoff-13` |
+| RTL of record | `rtl/` is the released RTL | the 1.2, 1.2.1, 1.3 and 1.4 DEFs rebuild byte for byte from it (`make layout-check`); a patch that no longer reverses stops the build (`tests/reverse_patches_test.sh`) | `signoff-13`, CI |
+| keep-out at placement, pin sides and pitch, macro orientation, chains | as planned | all pass (`make check-floorplan`); chains of 1,597, 1,597, 1,597 and 1,600 flops shift bit for bit (`make scan-sim`); scan rules pass (`make check-scan`); 64 capture patterns match (`make scan-capture`) | `signoff-13` |
+| no unknown output after reset | four-state | none on the final netlist and on `rtl/` (`make reset-sim`) | `signoff-13` |
+| equivalence | equal | placed netlist proved equal to the reversed RTL; final netlist passes sign-off's equiv and rtl checks | `signoff-13` |
+| coverage, mutants, faults | 90% lines and branches; 26 of 30 and 14 of 20 mutants; every planted fault caught | 98.5% and 98.4%; **25 of 30** (26) and 20 of 20 caught, so the mutant check fails; 4 of 4 planted faults caught | `signoff-13` |
+| bench time | 40 s for the twelve runs | 40.1 s (33.1) | `signoff-13` |
 
 ## Power
 
@@ -91,7 +95,9 @@ the report by unit, class and clock gate (`flow/power_report.py`). The table
 gives release 1.1 (`power-01`) to release 1.2 (`signoff-08`) in mW. Release
 1.4 gives 16.169, 21.573 and 14.723 mW (`signoff-12`), 0.04, 0.03 and
 0.06 mW above release 1.3, mostly in the delay cells on the status copy,
-which the status handshake clocks in tracking too.
+which the status handshake clocks in tracking too. Release 1.5 gives
+16.177, 21.581 and 14.731 mW (`signoff-13`), and the workload's events keep
+their times.
 
 | row | whole | acquisition | tracking |
 |---|---|---|---|
@@ -131,8 +137,9 @@ The test command, which CI runs on every landing, is:
     make ci
 
 It runs the model's self-checks, the test of the patch reversal
-(`tests/reverse_patches_test.sh`), the sign-off function checks on `rtl/`
-(`signoff run signoff/pcec_hold.toml --only
+(`tests/reverse_patches_test.sh`), the test of the cone script's added
+registers (`tests/eco_cone_test.sh`), the sign-off function checks on `rtl/`
+(`signoff run signoff/pcec_echo.toml --only
 lock,design,bench,coverage,mutants`), the flow
 through global placement with its checks (`make ci-flow`: synthesis, floorplan,
 placement, the placed-design checks in both modes, the equivalence proof of the
@@ -163,10 +170,16 @@ change that opens the monitor's keep-out, writing `build/keepout/final`, the
 layout of release 1.3 that `signoff/pcec_metal.toml` judges. `make
 layout-check` also holds that DEF to its released checksum. `make
 eco-function-14` applies the functional ECO of release 1.4 to it, from
-`rtl/`, writing `build/eco14/final`, and `make hold` makes the hold ECO on
-that database, writing `build/hold/final`, the released layout that
-`signoff/pcec_hold.toml` judges and the targets below read. `make
-frozen-table` writes the cells that differ from the 1.3 DEF into that
+`rtl/` with the patch of 1.5 reversed, writing `build/eco14/final`, and
+`make hold` makes the hold ECO on that database, writing `build/hold/final`,
+the layout of release 1.4 that `signoff/pcec_hold.toml` judges (`make
+frozen-table` writes the cells that differ from the 1.3 DEF into its
+`[frozen]` table, and `make layout-check` holds its DEF too). `make
+eco-function-15` applies the functional ECO of release 1.5 to it, from
+`rtl/`, adding three registers, and `make hold-15` makes a hold ECO on that,
+writing `build/hold15/final`, the released layout that
+`signoff/pcec_echo.toml` judges and the targets below read. `make
+frozen-table-15` writes the cells that differ from the 1.4 DEF into that
 configuration's `[frozen]` table. `make
 check-keepout` holds it to the keep-out on every layer, and `make
 test-keepout-checks` shows that check failing on planted shapes. On the final layout, `make trunk-report` writes the clock trunk
@@ -214,13 +227,15 @@ broken inputs.
 1.1 at its ports (`tests/README.rst`, about 5 minutes).
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the ECO,
-the three functional ECOs, the keep-out change and the hold ECO, checks that
-the layouts of 1.2, 1.2.1 and 1.3 rebuild as released and that the frozen
-tables of 1.3 still hold, runs these scripts, writes the views, runs the
-whole sign-off, times capture and compares the parasitics on its output, and
-then runs the three power windows and their report (42 minutes to the end of
-sign-off with 8 threads in run `signoff-12`, 25 of them in DRC). It is not
-part of CI.
+the four functional ECOs, the keep-out change and the two hold ECOs, checks
+that the layouts of 1.2, 1.2.1, 1.3 and 1.4 rebuild as released and that the
+frozen tables of 1.3 and 1.4 still hold, runs these scripts, writes the
+views, runs the whole sign-off (`SIGNOFF_OPTIONS=--record` writes a new
+configuration's row into `runs/signoff.csv`), times capture and compares the
+parasitics on its output, and then runs the three power windows and their
+report (67 minutes to the end of sign-off with 8 threads in run
+`signoff-13`, 29 of them in DRC). A failed sign-off stops it before the
+capture timing. It is not part of CI.
 
 `python3 model/gen_cases.py` regenerates the test vectors in `tests/cases/`.
 
@@ -257,20 +272,31 @@ whose patches `rtl/` now holds.
 
 ## Open items
 
-- Four mutants of the draw survive (`tb/README.rst`, *Mutants that no run
-  can catch*): 0 and 5, which no input reaches; 16, whose difference the
-  `STATUS[3]` window hides; and 23, which with the scan chaining of 1.3
-  changes no decision (reasoned from the RTL, not proved). The check passes
-  at 26 of 30, on its bar.
+- The mutant check fails: five mutants of the draw survive, one over the
+  bar (`tb/README.rst`, *Mutants that no run can catch*): 0 and 5, which no
+  input reaches; 10, which the `apb_up` handshake of 1.5 leaves with no
+  effect at the outputs (a sweep of 30,600 sequences found none) and which
+  sign-off's proof cannot decide; 16, whose difference the `STATUS[3]`
+  window hides; and 23, which with the scan chaining of 1.3 changes no
+  decision (reasoned from the RTL, not proved).
 - The bench leaves out what `tb/README.rst` lists under *Not checked*.
+- The first status round after `presetn` now starts at `pclk` edge 6
+  instead of 3, and the copy lands by edge 12 only with `pclk` at no more
+  than half the `clk` rate (design review N8).
 - The functional ECO of release 1.4 brought the walk decision's compare
   chain back to the layout's setup margin by the flow's repair, which added
   265 buffers and resized 616 cells around the new cones (`runs/eco-03.rst`).
   Setup slack fell from +0.485 to +0.446 ns.
+- A `presetn` asserted about one `pclk` cycle after `STATUS[3]` rises for
+  `rst_n` can let a command from before `rst_n` be taken, when the `clk`
+  side's two synchronizers take the cleared flags a cycle apart (design
+  review N7, present in 1.4 too, seen only in a simulation with a delay per
+  synchronizer bit). One more register would hold the link down for a cycle;
+  release 1.5 mends the test mode defect alone.
 - The equivalence check compares the final netlist with the netlist of
-  release 1.3 with the new cones of 1.4 in it; the rtl check compares with
-  `rtl/` and rests 937 of 21,235 points on random cycles, as in 1.3
-  (`runs/eco-02.rst`).
+  release 1.4 with the new cones and registers of 1.5 in it; the rtl check compares with
+  `rtl/` and proves 5,456 of 6,392 registers' next states, the rest resting
+  on 64 random runs.
 - The timing views leave out the paths between `clk` and `pclk`, so a chip
   timing run with them does not check the test clock skew, which is stated
   at every corner instead (`doc/integration.rst`, *Resets and modes*).
@@ -283,7 +309,7 @@ whose patches `rtl/` now holds.
   an SRAM's pins (`runs/power-01.rst`).
 - The block has no metal or Activ fill, so the kit's density rules, which
   the sign-off configuration leaves out, fail on it alone (65 markers in
-  1.2.1 and 1.3, `runs/keepout-01.rst`; not run on 1.4). The chip's fill
+  1.2.1 and 1.3, `runs/keepout-01.rst`; not run on 1.4 or 1.5). The chip's fill
   must cover them.
 - ATPG, the pattern set and fault coverage stay with the chip's test team;
   the chains and one capture cycle of 64 random patterns are simulated.
