@@ -34,7 +34,10 @@ mutants caught against its bar of 26 (``runs/signoff-13.rst``). The new
 survivor, mutant 10, makes a term of ``absorb`` constant that the ``apb_up``
 handshake leaves without effect at the outputs, and sign-off's proof, which
 relies on register correspondence, cannot show it. ``signoff/pending`` lists
-the item, so sign-off ends in SIGNOFF OPEN, and no release run was made.
+the item, so sign-off ends in SIGNOFF OPEN, and no release run was made. CI
+(``.ci/run`` from a clean clone of ``ee8e572`` with an empty HOME) passed its
+8 steps in 15 minutes, its partial sign-off ending in SIGNOFF PARTIAL with
+the mutants open.
 Everything else of ``make signoff`` passed on that build: the frozen
 comparison against the 1.4 DEF, the capture timing with 0.3 ns of skew at
 every corner and the reset assertion rows, the parasitics comparison, the
