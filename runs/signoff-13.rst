@@ -24,8 +24,9 @@ Sign-off passed every check but the mutants::
   N/A   record       16 figures were written to runs/signoff.csv, not compared
   SIGNOFF FAIL pcec_echo (not signed off): 30 passed; failed: mutants; not applicable: lock, levels, record
 
-The lock check reads ``../shared/lock``, which the fresh clone under
-``/var/cache`` does not have; ``signoff lock`` passes in the project's folder.
+The lock check found no locked limits beside the fresh clone under
+``/var/cache`` and was not applicable there; ``signoff lock`` passes in the
+project's folder.
 The run wrote the configuration's row into ``runs/signoff.csv``, which the
 next commit holds.
 
