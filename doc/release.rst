@@ -31,9 +31,11 @@ Verdict
 Release 1.5 is not signed off. ``make signoff`` from a clean clone of commit
 ``204391d`` passed 30 checks and failed one, the mutant check, at 25 of 30
 mutants caught against its bar of 26 (``runs/signoff-13.rst``). The new
-survivor, mutant 10, makes a term of ``absorb`` constant that the ``apb_up``
-handshake leaves without effect at the outputs, and sign-off's proof, which
-relies on register correspondence, cannot show it. ``signoff/pending`` lists
+survivor, mutant 10, makes a term of ``absorb`` constant. Since the
+``apb_up`` handshake it shows at the outputs only with reset pulses that span
+no edge of their own clock and several ``pclk`` edges per ``clk`` period,
+which a formal comparison with free clocks found and which the block's modes
+never give, so no bench run reaches it. ``signoff/pending`` lists
 the item, so sign-off ends in SIGNOFF OPEN, and no release run was made. CI
 (``.ci/run`` from a clean clone of ``ee8e572`` with an empty HOME) passed its
 8 steps in 15 minutes, its partial sign-off ending in SIGNOFF PARTIAL with

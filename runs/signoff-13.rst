@@ -36,13 +36,21 @@ The mutants
 The draw is the same 30 mutants as in release 1.4. Mutant 10,
 ``core_reset_flag`` stuck at 0 in ``absorb`` of ``rtl/pcec_cdc.sv``, is now a
 survivor beside 0, 5, 16 and 23. It changes ``absorb`` only while
-``apb_active`` is low and ``core_reset_flag`` is high. With the ``apb_up``
-handshake ``apb_active`` is low, apart from the two cycles after ``rst_n``
-in which no toggle has reached ``command_seen`` yet, only while the ``pclk``
-side holds ``apb_up`` low, and then that side sends no request and its reset
-has cleared the old ones, so the acknowledges already equal the requests. A
-sweep of the register file alone with the mutant beside the unchanged RTL
-found no difference at its outputs in 30,600 sequences (``tb/README.rst``).
+``apb_active`` is low and ``core_reset_flag`` is high. A sweep of the
+register file alone with the mutant beside the unchanged RTL found no
+difference at its outputs in 30,600 sequences (``tb/README.rst``), but a
+formal comparison with both clocks and both resets free
+(``tests/formal/mutant10/run.sh``) found one: an ``rst_n`` pulse and then a
+``presetn`` pulse, neither spanning an edge of its own clock, while ``pclk``
+makes several edges between two ``clk`` edges. The echo of ``apb_up`` then
+sees the low of ``apb_active`` that ``rst_n`` caused, the ``clk`` side sees
+``apb_up`` low for one cycle while ``core_reset_flag`` is still high, and the
+mutant absorbs a stale ABORT and UPDATE that it later issues. The unchanged
+RTL issues nothing there, because ``core_reset_flag`` holds the link down.
+The block never sees such pulses in its modes: in function each reset passes
+its synchronizer and spans two edges, and in test mode both clocks come from
+one source. Under those rules the comparison stayed undecided after 48
+minutes, with a bounded check clean to 49 steps.
 Sign-off's proof of the mutant (``mutants/proofs/proof10.log``) runs
 register correspondence and then a combinational check of the outputs
 (``&lcorr``, ``comb``, ``dsat``) under a CPU limit of 20 s. The two copies'

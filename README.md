@@ -34,9 +34,10 @@ which a fourth functional ECO adds to the 1.4 layout with three new
 registers, and a second hold ECO gives the two new crossings their delay
 (`runs/eco-04.rst`). The bench checks short pulses in test mode at the
 tester's clocks, and they fail on the RTL of 1.4. The change makes mutant
-10 (`core_reset_flag` in `absorb`) change nothing at the outputs, which
-sign-off's proof, register correspondence only, cannot show, so it counts as
-a fifth survivor (`doc/design_review.rst`, N6 to N10). `doc/release.rst`
+10 (`core_reset_flag` in `absorb`) visible at the outputs only with reset
+pulses and clock ratios that the block never sees in its modes (a formal
+counterexample with free clocks and resets, `tests/formal/mutant10`), so no
+run reaches it and it counts as a fifth survivor (`doc/design_review.rst`, N6 to N10). `doc/release.rst`
 describes the releases; release 1.4 (`signoff-12`) is the last one signed
 off.
 
@@ -274,9 +275,11 @@ whose patches `rtl/` now holds.
 
 - The mutant check fails: five mutants of the draw survive, one over the
   bar (`tb/README.rst`, *Mutants that no run can catch*): 0 and 5, which no
-  input reaches; 10, which the `apb_up` handshake of 1.5 leaves with no
-  effect at the outputs (a sweep of 30,600 sequences found none) and which
-  sign-off's proof cannot decide; 16, whose difference the `STATUS[3]`
+  input reaches; 10, which since the `apb_up` handshake of 1.5 shows only
+  when `rst_n` and `presetn` pulse without spanning an edge of their own
+  clock while `pclk` runs several edges per `clk` period, outside every mode
+  of the block (`tests/formal/mutant10/run.sh` finds it with free clocks and
+  resets, and stays undecided under the modes' rules); 16, whose difference the `STATUS[3]`
   window hides; and 23, which with the scan chaining of 1.3 changes no
   decision (reasoned from the RTL, not proved).
 - The bench leaves out what `tb/README.rst` lists under *Not checked*.
