@@ -774,6 +774,86 @@
     end
   endtask
 
+  // Short rst_n pulse pairs at the tester's clocks
+  localparam int PAIR_OFFSETS = 3;
+  localparam int PAIR_FIRST_GAP = 5;
+  localparam int PAIR_LAST_GAP = 9;
+  localparam int PAIR_EVENTS = 4;
+  localparam int EVENT_EDGES = 14;
+
+  // Assert rst_n 23 ns after a clk edge and release it release_ns after
+  // the edges-th edge from there, or in the same low phase.
+  task automatic tester_core_pulse(int edges, realtime release_ns);
+    @(posedge clk);
+    #23.0;
+    rst_n = 1'b0;
+    if (edges == 0) begin
+      #(release_ns - 23.0);
+    end else begin
+      repeat (edges) @(posedge clk);
+      #(release_ns);
+    end
+    rst_n = 1'b1;
+    reset_active_config();
+  endtask
+
+  // Two short rst_n pulses, the second with no clk edge in it and placed
+  // gap edges after the release of the first. Once STATUS[3] has cleared,
+  // each of the error events that follow must set IRQ_STATUS[1] and raise
+  // irq.
+  task automatic core_pulse_events(int offset, int first_edges, int gap);
+    logic [31:0] data;
+    longint shown_edge;
+    int saved_latency;
+    string first;
+    string what;
+
+    first = "over 1 edge";
+    if (first_edges == 0)
+      first = "inside a low phase";
+    what = $sformatf("rst_n %0d clk edges after rst_n %s, offset %0d", gap, first, offset);
+
+    // pulse twice, offset cycles after a STATUS read
+    wait_register(STATUS, 32'hF, 32'h0, 5, "STATUS before the rst_n pair");
+    wait_cycles(offset);
+    tester_core_pulse(first_edges, 26.0 + 1.0 * (offset % 4));
+    repeat (gap - 1) @(posedge clk);
+    tester_core_pulse(0, 29.5 - 1.0 * (gap % 4));
+
+    // check the outcome of rst_n alone
+    repeat (4) @(posedge pclk);
+    wait_register(STATUS, 32'hF, 32'h0, 5, what);
+    expect_register(IRQ_STATUS, 32'h4, 32'h4, {"IRQ_STATUS[2] after ", what});
+    expect_register(CORE_STATE, 32'h1FF, IDLE, {"CORE_STATE after ", what});
+
+    // raise underflows in FILL, each from a START in IDLE or ERROR
+    saved_latency = rep_latency;
+    rep_latency = 1;
+    rep_stall = 1'b1;
+    for (int index = 0; index < PAIR_EVENTS; index++) begin
+      stall_used = 1'b1;
+      start_acquisition(0);
+      wait_register(ERR_COUNTS, 32'hFFFFFFFF, 32'(index + 1) << 16, 20,
+                    $sformatf("underflow %0d after %s", index + 1, what));
+      shown_edge = apb_edge_count;
+      expect_register(CORE_STATE, 32'hFF, ERROR | (ERROR_UNDERFLOW << 4),
+                      $sformatf("CORE_STATE after underflow %0d after %s", index + 1, what));
+
+      // The count can reach the copy one round before the event bit, so
+      // IRQ_STATUS is read 14 pclk cycles after the count is seen, the
+      // longest that an event may take to set its bit.
+      wait_apb_edge(shown_edge + EVENT_EDGES);
+      read_register(IRQ_STATUS, data);
+      @(negedge pclk);
+      if (data[1] !== 1'b1 || irq !== 1'b1)
+        fail($sformatf("error %0d lost after %s: IRQ_STATUS %h, irq %b", index + 1, what, data[2:0], irq));
+    end
+    rep_stall = 1'b0;
+    rep_latency = saved_latency;
+    expect_no_ready = 1'b1;
+    note($sformatf("error events after %s checked", what));
+  endtask
+
   // START then ABORT in IDLE, ABORT then START into tracking, and START,
   // ABORT and START into tracking again, each followed by short pulses
   task automatic tester_resets();
@@ -796,6 +876,14 @@
     abort_to_idle();
     start_acquisition(0);
     pulse_in_tracking(0, 23.0, 29.0, "START, ABORT and START");
+    abort_to_idle();
+
+    // check error events after rst_n pairs
+    write_register(IRQ_ENABLE, 32'h2);
+    for (int offset = 0; offset < 2 * PAIR_OFFSETS; offset += 2)
+      for (int gap = PAIR_FIRST_GAP; gap <= PAIR_LAST_GAP; gap++)
+        for (int edges = 0; edges < 2; edges++)
+          core_pulse_events(offset, edges, gap);
     abort_to_idle();
 
     use_tester_clocks(1'b0);
