@@ -22,29 +22,30 @@ has come back through a synchronizer, and neither handshake restarts before
 then. Its layout is that of release 1.4 with a fourth functional ECO, which
 adds the flag and its echo synchronizer as three ``pclk`` registers in scan
 chain 3, and a second hold ECO for the two new crossings
-(``runs/eco-04.rst``). ``make signoff`` rebuilds it from commit ``204391d``
+(``runs/eco-04.rst``). ``make signoff`` rebuilds it from commit ``022a7e2``
 and judges it with ``signoff/pcec_echo.toml``.
 
 Verdict
 ~~~~~~~
 
-Release 1.5 is not signed off. ``make signoff`` from a clean clone of commit
-``204391d`` passed 30 checks and failed one, the mutant check, at 25 of 30
-mutants caught against its bar of 26 (``runs/signoff-13.rst``). The new
-survivor, mutant 10, makes a term of ``absorb`` constant. Since the
-``apb_up`` handshake it shows at the outputs only with reset pulses that span
-no edge of their own clock and several ``pclk`` edges per ``clk`` period,
-which a formal comparison with free clocks found and which the block's modes
-never give, so no bench run reaches it. ``signoff/pending`` lists
-the item, so sign-off ends in SIGNOFF OPEN, and no release run was made. CI
-(``.ci/run`` from a clean clone of ``ee8e572`` with an empty HOME) passed its
-8 steps in 15 minutes, its partial sign-off ending in SIGNOFF PARTIAL with
-the mutants open.
-Everything else of ``make signoff`` passed on that build: the frozen
-comparison against the 1.4 DEF, the capture timing with 0.3 ns of skew at
-every corner and the reset assertion rows, the parasitics comparison, the
-scan and reset simulations and the views against flat timing
-(``runs/views-09.rst``).
+Release 1.5 is signed off. ``make signoff`` on commit ``022a7e2`` ended in
+SIGNOFF PASS with 32 checks passed and an empty pending list
+(``runs/signoff-14.rst``), and the release run on the same build passed at
+the release bars (``runs/release-07.rst``). The run before it, on commit
+``204391d`` (``runs/signoff-13.rst``), failed the mutant check at 25 of 30
+against its bar of 26. Run ``resets`` of the bench now also pulses ``rst_n``
+twice in test mode and requires the error events that follow to set their
+``IRQ_STATUS`` bit, which catches mutant 16, so the check reaches 26 of 30.
+Mutant 10, which makes a term of ``absorb`` constant, still survives. Since
+the ``apb_up`` handshake it shows at the outputs only with reset pulses that
+span no edge of their own clock and several ``pclk`` edges per ``clk``
+period, which a formal comparison with free clocks found and which the
+block's modes never give. The layout, the views (``runs/views-09.rst``) and
+every other figure are those of ``signoff-13``: the frozen comparison against
+the 1.4 DEF, the capture timing with 0.3 ns of skew at every corner and the
+reset assertion rows, the parasitics comparison, and the scan and reset
+simulations. CI (``.ci/run`` from a clean clone of ``1eba1ce`` with an empty
+HOME) passed its 8 steps in 15 minutes.
 
 =====================  =============  =============  =============
 figure                 1.4            1.5            target
@@ -55,8 +56,8 @@ capture hold, fast     +0.071 ns      +0.071 ns      0, with 0.3 ns
                                                      of skew
 test clock skew, fast  0.385 ns       0.385 ns       0.3 ns
 worst transition       0.540 ns       0.540 ns       0.6 ns
-mutants, all           26 of 30       25 of 30       26 of 30
-bench CPU              33.1 s         40.1 s         40 s
+mutants, all           26 of 30       26 of 30       26 of 30
+bench CPU              33.1 s         44 s           40 s
 tracking power         14.723 mW      14.731 mW      15.15 mW
 =====================  =============  =============  =============
 
@@ -71,7 +72,9 @@ What 1.5 changes
 - The bench's run ``resets`` switches both clocks to one 40 ns source and
   pulses ``presetn`` over one or two edges or inside one low phase, in
   ``IDLE``, in tracking and before interrupt events; these checks fail on
-  the RTL of 1.4 (``tb/README.rst``).
+  the RTL of 1.4 (``tb/README.rst``). It also pulses ``rst_n`` twice, the
+  second pulse inside one ``clk`` low phase 5 to 9 edges after the first,
+  and requires each error event after the pair to set ``IRQ_STATUS[1]``.
 - The cone script of the functional ECOs can add a register beside a placed
   one, on its clock, reset and scan chain (``eco/README.rst``).
 - ``make capture-timing`` also times each reset's assertion through the
@@ -82,14 +85,15 @@ What 1.5 changes
 What stays open in 1.5
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- The mutant check, at 25 of 30 (survivors 0, 5, 10, 16 and 23).
+- Four mutants survive, the most that the bar allows: 0, 5, 10 and 23.
 - Design review N7: a ``presetn`` about one ``pclk`` cycle after
   ``STATUS[3]`` rises for ``rst_n`` can let a command from before ``rst_n``
   be taken when two synchronizers take the cleared flags a cycle apart. It
   was already in 1.4, and a fix with one more register is proposed there.
 - A command pending when ``presetn`` falls is taken once or dropped, which
   the specification now leaves free (N10).
-- The bench time stands at the 40 s that the runs keep to.
+- The bench's twelve runs took 44 s of CPU in ``signoff-14``, over the 40 s
+  that the sign-off command asks for.
 - The items of 1.4 below, but for the test mode defect.
 
 Release 1.4

@@ -62,6 +62,8 @@ release-06      db07508     release         +0.446     0          +18.4  +0.071 
 eco-04          a66529d     functional ECO  +0.446     0          +18.4  +0.071    0      0             1.5 ECO: 14 cells in (3 registers), 3 out, 3 hold cells
 views-09        204391d     views           --         --         --     --        --     --            3 modes, +1.4/-23.2 ps, none padded
 signoff-13      204391d     whole sign-off  +0.446     0          +18.4  +0.071    0      0             SIGNOFF FAIL on mutants (25 of 30), all else passes
+signoff-14      022a7e2     whole sign-off  +0.446     0          +18.4  +0.071    0      0             SIGNOFF PASS, release 1.5, 26 of 30
+release-07      022a7e2     release         +0.446     0          +18.4  +0.071    0      0             SIGNOFF PASS at the release bars
 ==============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
 
 Runs power-01 and power-02 are the sign-off power check in three windows of
@@ -143,3 +145,5 @@ Records
 - ``eco-04.rst``: the functional ECO of release 1.5 and its hold ECO on the routed layout of 1.4.
 - ``views-09.rst``: the hand-off views of the release 1.5 layout.
 - ``signoff-13.rst``: release 1.5 from a clean clone, every check but the mutant bar.
+- ``signoff-14.rst``: release 1.5 signs off, with the bench's ``rst_n`` pairs that catch mutant 16.
+- ``release-07.rst``: the release run of 1.5.

@@ -14,7 +14,7 @@ at 116 MHz (`clk`) with an APB register file at 50 MHz (`pclk`).
 ![Routed layout](doc/pcec_routed.png)
 
 The picture shows the routed layout of release 1.5 (`make final-picture`
-on the layout of layout commit `a66529d`, whose DEF `signoff-13` rebuilt
+on the layout of layout commit `a66529d`, whose DEF `signoff-14` rebuilt
 byte for byte): the layout of release 1.2 with the functional ECOs of 1.2.1,
 1.3, 1.4 and 1.5, the metal change that clears the process monitor's
 keep-out of every layer (the empty square left of centre) and the hold ECOs
@@ -22,66 +22,65 @@ of 1.4 and 1.5, the eight SRAMs in four rows around it, the lanes in the
 channels between them, the canceller and the seed unit in the eastern
 third, and the pins spread along their edges.
 
-**Status: release 1.5, not signed off: one check fails.** `make signoff`
-from a clean clone of commit `204391d` passed 30 checks and failed the
-mutant check, which catches 25 of 30 mutants against a bar of 26
-(`runs/signoff-13.rst`). `signoff/pending` now lists that item, so sign-off
-ends in SIGNOFF OPEN, not PASS. Release 1.5 mends a defect of test mode: a
-`presetn` pulse that spanned one `pclk` edge, or none, made the block take a
-START or ABORT that nobody wrote and could lose interrupt events. `presetn`
-now clears a flag that rises again only after the `clk` side has echoed it,
-which a fourth functional ECO adds to the 1.4 layout with three new
-registers, and a second hold ECO gives the two new crossings their delay
-(`runs/eco-04.rst`). The bench checks short pulses in test mode at the
-tester's clocks, and they fail on the RTL of 1.4. The change makes mutant
-10 (`core_reset_flag` in `absorb`) visible at the outputs only with reset
-pulses and clock ratios that the block never sees in its modes (a formal
-counterexample with free clocks and resets, `tests/formal/mutant10`), so no
-run reaches it and it counts as a fifth survivor (`doc/design_review.rst`, N6 to N10). `doc/release.rst`
-describes the releases; release 1.4 (`signoff-12`) is the last one signed
-off.
+**Status: release 1.5, signed off.** `make signoff` on commit `022a7e2`
+ended in SIGNOFF PASS with an empty pending list (`runs/signoff-14.rst`), and
+the release run passed at the release bars (`runs/release-07.rst`). Release
+1.5 mends a defect of test mode: a `presetn` pulse that spanned one `pclk`
+edge, or none, made the block take a START or ABORT that nobody wrote and
+could lose interrupt events. `presetn` now clears a flag that rises again
+only after the `clk` side has echoed it, which a fourth functional ECO adds
+to the 1.4 layout with three new registers, and a second hold ECO gives the
+two new crossings their delay (`runs/eco-04.rst`). The bench checks short
+`presetn` pulses and pairs of short `rst_n` pulses in test mode at the
+tester's clocks. The `presetn` checks fail on the RTL of 1.4, and the `rst_n`
+pairs catch mutant 16, so the mutant check reaches 26 of 30. Mutant 10
+(`core_reset_flag` in `absorb`) shows at the outputs only with reset pulses
+and clock ratios that the block never sees in its modes (a formal
+counterexample with free clocks and resets, `tests/formal/mutant10`), so it
+survives with 0, 5 and 23 (`doc/design_review.rst`, N6 to N10).
+`doc/release.rst` describes the releases.
 
 ## Targets and results
 
-Figures are sign-off's own, from the whole run `signoff-13` on the build of
-`make signoff` from a clean clone of commit `204391d` (layout commit
-`a66529d`), unless the row names another run. Release 1.4's figures
+Figures are sign-off's own, from the whole run `signoff-14` on the build of
+`make signoff` at commit `022a7e2` (layout commit `a66529d`), unless the row
+names another run. Release 1.4's figures
 (`signoff-12`) are given in parentheses where they changed.
 
 | target | limit | measured (1.4 in parentheses) | run |
 |---|---|---|---|
-| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | setup slack +0.446 ns | `signoff-13` |
-| APB clock | 20 ns | met in the same run | `signoff-13` |
-| scan shift | 40 ns | setup slack +18.44 ns | `signoff-13` |
-| scan capture | 40 ns, 0.3 ns of skew between the clocks as uncertainty, resets released 20 to 30 ns after the edge | setup +2.80 ns (+2.81), hold +0.071 ns, recovery +3.00 ns (+3.01), removal +20.03 ns | `signoff-13` |
-| reset assertion in capture | reaches the other domain's synchronizers before the next edge | +3.69 ns setup or more at every corner and skew (new check) | `signoff-13`, `make capture-timing` |
-| hold (slow and fast) | 0.05 ns uncertainty | +0.071 ns worst, an SRAM's data input at the fast corner | `signoff-13` |
-| test-mode clock skew | 0.3 ns either order, every corner | tolerated 0.930/0.919 ns at slow, 0.638/0.608 ns at typical, 0.391/0.385 ns at fast (`pclk`/`clk` late) | `signoff-13` |
-| max transition | 0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical) | 0.540 ns worst; no data net above the flow's 0.54 ns on sign-off's parasitics | `signoff-13` |
-| flow parasitics | correlated with sign-off's | the hold ECO's extraction equals sign-off's on every net at slow and fast (median 0.951 and 1.204 for the flow's own) | `signoff-13` |
-| skew, insertion delay | 0.6 ns, 2.7 ns | 0.404 ns over the 5,901 `clk` pins and 0.127 ns over the 507 `pclk` pins, latest 2.210 ns (`make clock-report`); sign-off's mean `clk` arrival 2.007 ns | `signoff-13` |
-| keep-out | free of cells and of every layer of the block | DEF, GDS and abstract clear (`make check-keepout`, `make views`); nothing of the ECOs in it | `signoff-13` |
+| core clock | 8.62 ns, slow corner, derates 1.12/1.05, 0.26 ns uncertainty | setup slack +0.446 ns | `signoff-14` |
+| APB clock | 20 ns | met in the same run | `signoff-14` |
+| scan shift | 40 ns | setup slack +18.44 ns | `signoff-14` |
+| scan capture | 40 ns, 0.3 ns of skew between the clocks as uncertainty, resets released 20 to 30 ns after the edge | setup +2.80 ns (+2.81), hold +0.071 ns, recovery +3.00 ns (+3.01), removal +20.03 ns | `signoff-14` |
+| reset assertion in capture | reaches the other domain's synchronizers before the next edge | +3.69 ns setup or more at every corner and skew (new check) | `signoff-14`, `make capture-timing` |
+| hold (slow and fast) | 0.05 ns uncertainty | +0.071 ns worst, an SRAM's data input at the fast corner | `signoff-14` |
+| test-mode clock skew | 0.3 ns either order, every corner | tolerated 0.930/0.919 ns at slow, 0.638/0.608 ns at typical, 0.391/0.385 ns at fast (`pclk`/`clk` late) | `signoff-14` |
+| max transition | 0.6 ns data, 0.35 ns clock, 150 ps at clock pins (typical) | 0.540 ns worst; no data net above the flow's 0.54 ns on sign-off's parasitics | `signoff-14` |
+| flow parasitics | correlated with sign-off's | the hold ECO's extraction equals sign-off's on every net at slow and fast (median 0.951 and 1.204 for the flow's own) | `signoff-14` |
+| skew, insertion delay | 0.6 ns, 2.7 ns | 0.404 ns over the 5,901 `clk` pins and 0.127 ns over the 507 `pclk` pins, latest 2.210 ns (`make clock-report`); sign-off's mean `clk` arrival 2.007 ns | `signoff-14` |
+| keep-out | free of cells and of every layer of the block | DEF, GDS and abstract clear (`make check-keepout`, `make views`); nothing of the ECOs in it | `signoff-14` |
 | views against flat timing | at most 2 ps optimistic and 40 ps pessimistic on any arc in three modes, differences above 20 ps explained | +1.4 ps worst optimism, -23.2 ps worst pessimism, 56 output arcs over 20 ps (54) explained by the view's wire derate; no arc padded | `views-09` |
-| clock trunks | Metal4 and Metal5, double width and spacing | 502 trunk nets, none off the rule (`make trunk-report`) | `signoff-13` |
-| routing | no overflow, no DRC or antenna violation | routing and antenna checks pass | `signoff-13` |
-| static IR drop | 3% per rail | 0.030% (0.361 mV), every strap piece fed at four 200 um crossings | `signoff-13` |
-| DRC, LVS | clean | DRC 0 violations (kit deck with extra rules); LVS passes | `signoff-13` |
-| power, tracking | at most 75% of 20.20 mW (15.15 mW), typical corner | 14.731 mW (14.723), goal of `signoff/windows/tracking.toml` passes | `signoff-13` |
-| power, whole workload and acquisition | at most 21.7 mW and 28.05 mW | 16.177 mW (16.169) and 21.581 mW (21.573) | `signoff-13` |
-| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles, also on both netlists | `signoff-13` |
-| throughput | 8 cycles per output | 8.00 | bench `workload`, `signoff-13` |
-| handover | 64 cycles | 51 worst | `signoff-13` |
-| LMS update | error of `n` updates the taps of `n + 2` | every cancelled sample bit-exact against the bench's model | `signoff-13` |
+| clock trunks | Metal4 and Metal5, double width and spacing | 502 trunk nets, none off the rule (`make trunk-report`) | `signoff-14` |
+| routing | no overflow, no DRC or antenna violation | routing and antenna checks pass | `signoff-14` |
+| static IR drop | 3% per rail | 0.030% (0.361 mV), every strap piece fed at four 200 um crossings | `signoff-14` |
+| DRC, LVS | clean | DRC 0 violations (kit deck with extra rules); LVS passes | `signoff-14` |
+| power, tracking | at most 75% of 20.20 mW (15.15 mW), typical corner | 14.731 mW (14.723), goal of `signoff/windows/tracking.toml` passes | `signoff-14` |
+| power, whole workload and acquisition | at most 21.7 mW and 28.05 mW | 16.177 mW (16.169) and 21.581 mW (21.573) | `signoff-14` |
+| latency, `rx_valid` to `can_valid` | 20 cycles | 9 cycles, also on both netlists | `signoff-14` |
+| throughput | 8 cycles per output | 8.00 | bench `workload`, `signoff-14` |
+| handover | 64 cycles | 51 worst | `signoff-14` |
+| LMS update | error of `n` updates the taps of `n + 2` | every cancelled sample bit-exact against the bench's model | `signoff-14` |
 | cancellation | 25 dB within 1,500 samples, over an offset of +/-72.5 kHz (`doc/plan.rst`, *Performance*) | worst of 72 model acquisitions 27.7 dB, 1,088 samples, frequency seed within 2.36 kHz | `model/study_seed.py` |
-| cells | about 57,000 planned at 12 taps (`doc/plan.rst`, *Budgets*; ceiling 64,000) | 57,683 logic cells in 1.4; the functional ECO of 1.5 added 14 cells (3 of them registers) and removed 3, its repair 2 buffers, and its hold ECO 3 cells | `signoff-13`, `eco-04` |
-| utilization | 52% at the floorplan, outline frozen | 59.0% placed, 60.1% final (60.0%) | `signoff-13` |
-| frozen layout | the ECO keeps the 1.4 layout but for the cells listed | ports, pins, pin order, outline, clock tree, placement and base layers unchanged but for the 1,721 cells listed, most of them fill | `signoff-13` |
-| RTL of record | `rtl/` is the released RTL | the 1.2, 1.2.1, 1.3 and 1.4 DEFs rebuild byte for byte from it (`make layout-check`); a patch that no longer reverses stops the build (`tests/reverse_patches_test.sh`) | `signoff-13`, CI |
-| keep-out at placement, pin sides and pitch, macro orientation, chains | as planned | all pass (`make check-floorplan`); chains of 1,597, 1,597, 1,597 and 1,600 flops shift bit for bit (`make scan-sim`); scan rules pass (`make check-scan`); 64 capture patterns match (`make scan-capture`) | `signoff-13` |
-| no unknown output after reset | four-state | none on the final netlist and on `rtl/` (`make reset-sim`) | `signoff-13` |
-| equivalence | equal | placed netlist proved equal to the reversed RTL; final netlist passes sign-off's equiv and rtl checks | `signoff-13` |
-| coverage, mutants, faults | 90% lines and branches; 26 of 30 and 14 of 20 mutants; every planted fault caught | 98.5% and 98.4%; **25 of 30** (26) and 20 of 20 caught, so the mutant check fails; 4 of 4 planted faults caught | `signoff-13` |
-| bench time | 40 s for the twelve runs | 40.1 s (33.1) | `signoff-13` |
+| cells | about 57,000 planned at 12 taps (`doc/plan.rst`, *Budgets*; ceiling 64,000) | 57,683 logic cells in 1.4; the functional ECO of 1.5 added 14 cells (3 of them registers) and removed 3, its repair 2 buffers, and its hold ECO 3 cells | `signoff-14`, `eco-04` |
+| utilization | 52% at the floorplan, outline frozen | 59.0% placed, 60.1% final (60.0%) | `signoff-14` |
+| frozen layout | the ECO keeps the 1.4 layout but for the cells listed | ports, pins, pin order, outline, clock tree, placement and base layers unchanged but for the 1,721 cells listed, most of them fill | `signoff-14` |
+| RTL of record | `rtl/` is the released RTL | the 1.2, 1.2.1, 1.3 and 1.4 DEFs rebuild byte for byte from it (`make layout-check`); a patch that no longer reverses stops the build (`tests/reverse_patches_test.sh`) | `signoff-14`, CI |
+| keep-out at placement, pin sides and pitch, macro orientation, chains | as planned | all pass (`make check-floorplan`); chains of 1,597, 1,597, 1,597 and 1,600 flops shift bit for bit (`make scan-sim`); scan rules pass (`make check-scan`); 64 capture patterns match (`make scan-capture`) | `signoff-14` |
+| no unknown output after reset | four-state | none on the final netlist and on `rtl/` (`make reset-sim`) | `signoff-14` |
+| equivalence | equal | placed netlist proved equal to the reversed RTL; final netlist passes sign-off's equiv and rtl checks | `signoff-14` |
+| coverage, mutants, faults | 90% lines and branches; 26 of 30 and 14 of 20 mutants; every planted fault caught | 98.5% and 98.4%; 26 of 30 and 20 of 20 caught; 4 of 4 planted faults caught | `signoff-14` |
+| bench time | 40 s for the twelve runs | 44 s (33.1); sign-off notes that over 40 s slows gatesim and mutants | `signoff-14` |
 
 ## Power
 
@@ -97,7 +96,7 @@ gives release 1.1 (`power-01`) to release 1.2 (`signoff-08`) in mW. Release
 1.4 gives 16.169, 21.573 and 14.723 mW (`signoff-12`), 0.04, 0.03 and
 0.06 mW above release 1.3, mostly in the delay cells on the status copy,
 which the status handshake clocks in tracking too. Release 1.5 gives
-16.177, 21.581 and 14.731 mW (`signoff-13`), and the workload's events keep
+16.177, 21.581 and 14.731 mW (`signoff-13`, `signoff-14`), and the workload's events keep
 their times.
 
 | row | whole | acquisition | tracking |
@@ -273,15 +272,18 @@ whose patches `rtl/` now holds.
 
 ## Open items
 
-- The mutant check fails: five mutants of the draw survive, one over the
-  bar (`tb/README.rst`, *Mutants that no run can catch*): 0 and 5, which no
+- Four mutants of the draw survive, the most that the bar allows
+  (`tb/README.rst`, *Mutants that no run can catch*): 0 and 5, which no
   input reaches; 10, which since the `apb_up` handshake of 1.5 shows only
   when `rst_n` and `presetn` pulse without spanning an edge of their own
   clock while `pclk` runs several edges per `clk` period, outside every mode
   of the block (`tests/formal/mutant10/run.sh` finds it with free clocks and
-  resets, and stays undecided under the modes' rules); 16, whose difference the `STATUS[3]`
-  window hides; and 23, which with the scan chaining of 1.3 changes no
-  decision (reasoned from the RTL, not proved).
+  resets, and stays undecided under the modes' rules); and 23, which with
+  the scan chaining of 1.3 changes no decision (reasoned from the RTL, not
+  proved).
+- The bench's twelve runs took 44 s of CPU in `signoff-14`, over the 40 s
+  that the sign-off command asks for, on a machine whose speed varies by up
+  to 40%.
 - The bench leaves out what `tb/README.rst` lists under *Not checked*.
 - The first status round after `presetn` now starts at `pclk` edge 6
   instead of 3, and the copy lands by edge 12 only with `pclk` at no more
