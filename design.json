@@ -77,6 +77,9 @@
       "+test=walk_earlier",
       "+test=walk_upper",
       "+test=decide"
+    ],
+    "defines": [
+      "PCEC_APB_UP_DELAY_NS=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -40,10 +40,23 @@ module pcec_cdc
   logic [2:0] command_sync;
   logic status_sync;
 
+  // PCEC_APB_UP_DELAY_NS, which only the bench defines, makes apb_up reach
+  // its synchronizer that many ns late, as when the reset tree reaches
+  // apb_up and the core reset's echo a little apart. A presetn that falls
+  // in that time before a clk edge then reaches reset_echo a cycle before
+  // apb_active.
+  logic apb_up_arrival;
+
+`ifdef PCEC_APB_UP_DELAY_NS
+  assign #(`PCEC_APB_UP_DELAY_NS) apb_up_arrival = apb_up;
+`else
+  assign apb_up_arrival = apb_up;
+`endif
+
   pcec_sync u_apb_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .d(apb_up),
+    .d(apb_up_arrival),
     .q(apb_active)
   );
 
