@@ -890,6 +890,149 @@
     test_mode = 1'b0;
   endtask
 
+  // rst_n followed by presetn in function mode
+  localparam int ECHO_KINDS = 3;
+  localparam int ECHO_LAST_EDGE = 18;
+  localparam logic [31:0] ECHO_BASE = 32'd260;
+  // The bench build delays apb_up by 1 ns at its synchronizer, so a presetn
+  // that falls 0.5 ns before a clk edge reaches reset_echo a cycle earlier.
+  localparam realtime ECHO_BEFORE_NS = 0.5;
+  localparam realtime ECHO_PHASE_NS [4] = '{1.3, 3.1, 5.2, 7.4};
+  localparam realtime ECHO_HOLD_NS [4] = '{1.0, 13.7, 31.0, 60.0};
+  localparam realtime ECHO_OTHER_NS [4] = '{0.2, 2.2, 4.3, 7.9};
+
+  int echo_trials;
+  int echo_taken;
+
+  // rst_n of 1 ns, then of half a clk cycle to three cycles
+  function automatic realtime echo_width(int index);
+    if (index == 0)
+      return 1.0;
+    return period_ns * (index == 1 ? 0.5 : real'(index - 1));
+  endfunction
+
+  // Write UPDATE of BASE 260, START from kind 1 on and ABORT in kind 2,
+  // each once since a clearing presetn. rst_n then falls phase_ns after a
+  // clk edge for width_ns, and presetn falls before_ns ahead of the edges-th
+  // clk edge from there, for hold_ns. No command from before rst_n may be
+  // taken, the state must be IDLE and START must carry the reset BASE.
+  task automatic core_then_apb(int kind, realtime phase_ns, realtime width_ns, int edges, realtime before_ns,
+                               realtime hold_ns);
+    logic [31:0] data;
+    longint reset_edge;
+    int apb_edges;
+    int requests_before;
+    realtime apb_delay;
+    string commands;
+    string what;
+    bit kept;
+
+    // Clear the command toggles first. A command written twice since the
+    // last presetn leaves its toggle as it was, and a stale one would not show.
+    presetn = 1'b0;
+    irq_events = 1'b0;
+    #20.0;
+    presetn = 1'b1;
+    repeat (2) @(posedge pclk);
+    wait_register(STATUS, 32'hF, 32'h0, 5, "presetn before the commands");
+
+    // send the commands once each
+    write_register(BASE_DELAY, ECHO_BASE);
+    write_register(CTRL, UPDATE);
+    wait_register(STATUS, 32'h4, 32'h0, 20, "UPDATE of BASE 260");
+    active_base = ECHO_BASE;
+    commands = "UPDATE";
+    if (kind > 0) begin
+      start_acquisition(0);
+      commands = "UPDATE and START";
+    end
+    if (kind > 1) begin
+      wait_cycles(20 + 10 * (edges % 5));
+      write_register(CTRL, ABORT);
+      commands = "UPDATE, START and ABORT";
+    end
+    wait_register(STATUS, 32'h7, 32'h0, 20, {commands, " before rst_n"});
+    wait_cycles(20);
+
+    // pulse rst_n, then presetn
+    @(posedge clk);
+    #(phase_ns);
+    handover_active = 1'b0;
+    acq_pending = 1'b0;
+    expect_no_ready = 1'b0;
+    rst_n = 1'b0;
+    reset_edge = apb_edge_count;
+    requests_before = requests;
+    apb_delay = edges * period_ns - before_ns - phase_ns;
+    fork
+      begin
+        #(width_ns);
+        rst_n = 1'b1;
+        reset_active_config();
+      end
+      begin
+        #(apb_delay);
+        presetn = 1'b0;
+        apb_edges = int'(apb_edge_count - reset_edge);
+        #(hold_ns);
+        presetn = 1'b1;
+      end
+    join
+    what = $sformatf("presetn %0.2f ns (pclk edge %0d) after rst_n of %0.2f ns, %0.1f ns long, after %s", apb_delay,
+                     apb_edges, width_ns, hold_ns, commands);
+
+    // check that nothing from before rst_n is taken
+    repeat (2) @(posedge pclk);
+    wait_register(STATUS, 32'hF, 32'h0, 5, what);
+    kept = requests == requests_before;
+    if (!kept)
+      fail($sformatf("request %0d after %s", dly_value, what));
+    read_register(CORE_STATE, data);
+    if (data[8:0] != 9'(IDLE)) begin
+      fail($sformatf("CORE_STATE reads %h after %s, expected IDLE", data, what));
+      kept = 1'b0;
+    end
+    if (!kept)
+      abort_to_idle();
+
+    // show the reset BASE through START
+    start_acquisition(0);
+    if (dly_value !== 24'(68 - ACQ_LEAD)) begin
+      fail($sformatf("acquisition request %0d after %s, expected %0d", dly_value, what, 68 - ACQ_LEAD));
+      kept = 1'b0;
+    end
+    abort_to_idle();
+    echo_trials++;
+    if (!kept)
+      echo_taken++;
+    else
+      note($sformatf("nothing taken after %s", what));
+  endtask
+
+  // Sweep presetn from the first clk edge after rst_n to the 18th, about 8
+  // pclk cycles, with each kind of command, then at other phases of clk.
+  task automatic core_then_apb_cases();
+    int trial;
+
+    note("rst_n followed by presetn in function mode");
+    echo_trials = 0;
+    echo_taken = 0;
+    rx_on = 1'b0;
+    trial = 0;
+    for (int edges = 1; edges <= ECHO_LAST_EDGE; edges++)
+      for (int kind = 0; kind < ECHO_KINDS; kind++) begin
+        core_then_apb(kind, ECHO_PHASE_NS[trial % 4], echo_width(trial % 5), edges, ECHO_BEFORE_NS,
+                      ECHO_HOLD_NS[(trial / 4) % 4]);
+        trial++;
+      end
+    foreach (ECHO_OTHER_NS[index])
+      core_then_apb(1, ECHO_PHASE_NS[0], 1.0, 4 + index, ECHO_OTHER_NS[index], ECHO_HOLD_NS[index]);
+    note($sformatf("rst_n followed by presetn: %0d trials, %0d took a command from before rst_n", echo_trials,
+                   echo_taken));
+    preroll_request = 1'b1;
+    rx_on = 1'b1;
+  endtask
+
   task automatic resets_cases(string test_name);
     if (test_name != "resets")
       return;
@@ -910,5 +1053,6 @@
     for (int trial = 0; trial < 14; trial++)
       core_pulse_pair(36.0 + 8.0 * trial);
     tester_resets();
+    core_then_apb_cases();
     write_register(IRQ_ENABLE, 32'h3);
   endtask
