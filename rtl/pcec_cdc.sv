@@ -106,12 +106,26 @@ module pcec_cdc
     end
   end
 
+  // presetn clears apb_up and the core reset's echo together, and their two
+  // synchronizers may take the change a cycle apart. The link therefore
+  // stays down for one cycle after the echo has fallen, so that it never
+  // comes up on the echo while apb_active has still to fall.
+  logic reset_echo_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_echo_last <= 1'b0;
+    end else begin
+      reset_echo_last <= reset_echo;
+    end
+  end
+
   // Requests are taken only while the link is up. While the APB side is down,
   // acknowledges follow the requests so that nothing is taken afterwards.
   logic link_up;
   logic absorb;
 
-  assign link_up = apb_active & ~core_reset_flag & ~reset_echo;
+  assign link_up = apb_active & ~core_reset_flag & ~reset_echo & ~reset_echo_last;
   assign absorb = ~apb_active & ~core_reset_flag;
 
   // An UPDATE that arrives while a START waits for a request under way is
