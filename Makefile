@@ -78,7 +78,7 @@ endef
 # newest first, and a patch that no longer reverses stops the build. The
 # layout of release 1.2, which the ECOs start from, is built from the copy in
 # build/base/rtl.
-ECO_RELEASES = 1.2.1 1.3 1.4 1.5
+ECO_RELEASES = 1.2.1 1.3 1.4 1.5 1.6
 reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
 release_patches = $(sort $(wildcard $(foreach release,$(1),eco/$(release)/*.patch)))
 ECO_PATCHES = $(call release_patches,$(ECO_RELEASES))
@@ -245,7 +245,7 @@ FIX_RTL_FILES = $(foreach unit,$(RTL_UNITS),$(FIX_DIR)/rtl/$(unit).sv)
 FIX_NETLIST = $(FIX_DIR)/synth/$(TOP).v
 FIX_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/fix
 FIX_FINAL_DIR = $(FIX_DIR)/final
-FIX_LATER_PATCHES = $(call release_patches,1.3 1.4 1.5)
+FIX_LATER_PATCHES = $(call release_patches,1.3 1.4 1.5 1.6)
 
 $(FIX_DIR)/hash/rtl.sha: FORCE
 	$(call input_hash,$(RTL_SOURCES) design.json flow/eco_design.py $(FIX_LATER_PATCHES),$(FIX_LATER_PATCHES))
@@ -284,7 +284,7 @@ $(FIX_RESULTS)/6_final.gds: $(FIX_DIR)/hash/fix.sha
 eco-function: $(FIX_RESULTS)/6_final.gds
 
 # Functional ECO of release 1.3 on the routed database of release 1.2.1, in
-# the same way. Its RTL is rtl/ with the patches of releases 1.4 and 1.5 reversed, in
+# the same way. Its RTL is rtl/ with the patches of releases 1.4 to 1.6 reversed, in
 # build/eco13/rtl, and eco/1.3/registers.txt lists the
 # registers that the patches of eco/1.3 change. The cone script also writes
 # the netlist of 1.2.1 with the new cones in it, which sign-off's equivalence
@@ -294,7 +294,7 @@ R13_DIR = build/eco13
 R13_NETLIST = $(R13_DIR)/synth/$(TOP).v
 R13_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/fix13
 R13_FINAL_DIR = $(R13_DIR)/final
-R13_LATER_PATCHES = $(call release_patches,1.4 1.5)
+R13_LATER_PATCHES = $(call release_patches,1.4 1.5 1.6)
 R13_RTL_FILES = $(foreach unit,$(RTL_UNITS),$(R13_DIR)/rtl/$(unit).sv)
 
 $(R13_DIR)/hash/rtl.sha: FORCE
@@ -365,15 +365,15 @@ $(KEEPOUT_RESULTS)/6_final.gds: $(KEEPOUT_DIR)/hash/keepout.sha
 
 keepout: $(KEEPOUT_RESULTS)/6_final.gds
 
-# The layouts of releases 1.2, 1.2.1, 1.3 and 1.4, which the functional ECOs start from,
+# The layouts of releases 1.2 to 1.5, which the functional ECOs start from,
 # must come out of the flow byte for byte as released
 .PHONY: layout-check
 layout-check: $(FIX_RESULTS)/6_final.gds $(KEEPOUT_RESULTS)/6_final.gds
 	sha256sum -c eco/layouts.sha256
 
 # Functional ECO of release 1.4 on the routed database of release 1.3 (that
-# of the keep-out change), in the same way. Its RTL is rtl/ itself, and
-# eco/1.4/registers.txt lists the registers that the patches of eco/1.4
+# of the keep-out change), in the same way. Its RTL is rtl/ with the
+# patches of releases 1.5 and 1.6 reversed, and eco/1.4/registers.txt lists the registers that the patches of eco/1.4
 # change. The cone script starts from the netlist of release 1.3, whose
 # names the layout holds, and writes it with the new cones for sign-off's
 # equivalence check.
@@ -382,7 +382,7 @@ R14_NETLIST = $(R14_DIR)/synth/$(TOP).v
 R14_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/fix14
 R14_FINAL_DIR = $(R14_DIR)/final
 R14_SYNTH_SDC = constraints/pcec_eco_synth.sdc
-R14_LATER_PATCHES = $(call release_patches,1.5)
+R14_LATER_PATCHES = $(call release_patches,1.5 1.6)
 R14_RTL_FILES = $(foreach unit,$(RTL_UNITS),$(R14_DIR)/rtl/$(unit).sv)
 
 $(R14_DIR)/hash/rtl.sha: FORCE
@@ -482,19 +482,28 @@ frozen-table: $(HOLD_RESULTS)/6_final.gds
 	python3 flow/frozen_table.py $(HOLD_DIR)/changed_cells.txt signoff/$(TOP)_hold.toml
 
 # Functional ECO of release 1.5 on the routed database of release 1.4 (that
-# of the hold ECO), in the same way. Its RTL is rtl/ itself, and
-# eco/1.5/registers.txt lists the registers that the patch of eco/1.5
-# changes and the three that it adds. The cone script starts from the
-# netlist of release 1.4 and writes it with the new cones and registers.
+# of the hold ECO), in the same way. Its RTL is rtl/ with the patch of
+# release 1.6 reversed, and eco/1.5/registers.txt lists the registers that
+# the patch of eco/1.5 changes and the three that it adds. The cone script
+# starts from the netlist of release 1.4 and writes it with the new cones
+# and registers.
 R15_DIR = build/eco15
 R15_NETLIST = $(R15_DIR)/synth/$(TOP).v
 R15_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/fix15
 R15_FINAL_DIR = $(R15_DIR)/final
+R15_LATER_PATCHES = $(call release_patches,1.6)
+R15_RTL_FILES = $(foreach unit,$(RTL_UNITS),$(R15_DIR)/rtl/$(unit).sv)
+
+$(R15_DIR)/hash/rtl.sha: FORCE
+	$(call input_hash,$(RTL_SOURCES) design.json flow/eco_design.py $(R15_LATER_PATCHES),$(R15_LATER_PATCHES))
+
+$(R15_DIR)/rtl/.reversed: $(R15_DIR)/hash/rtl.sha
+	$(call reversed_rtl,$(R15_DIR),$(call reverse,$(R15_LATER_PATCHES)))
 
 ifndef FIX_SYNTHESIS
-$(R15_NETLIST): FORCE
+$(R15_NETLIST): FORCE $(R15_DIR)/rtl/.reversed
 	$(MAKE) --no-print-directory FIX_SYNTHESIS=1 SYNTH_DIR=$(R15_DIR)/synth HASHES=$(R15_DIR)/hash \
-	  RTL_FILES="$(RTL_SOURCES)" RTL_READY= FUNC_SDC=$(R14_SYNTH_SDC) $(R15_NETLIST)
+	  RTL_FILES="$(R15_RTL_FILES)" RTL_READY=$(R15_DIR)/rtl/.reversed FUNC_SDC=$(R14_SYNTH_SDC) $(R15_NETLIST)
 endif
 
 eco-synth-15: $(R15_NETLIST)
@@ -550,6 +559,7 @@ $(HOLD15_RESULTS)/6_final.gds: $(HOLD15_DIR)/hash/hold.sha
 	  $(LAYOUT_RUN) flow/trunk_report.tcl
 
 hold-15: $(HOLD15_RESULTS)/6_final.gds
+layout-check: $(HOLD15_RESULTS)/6_final.gds
 
 # The names that the frozen comparison of release 1.5 excepts, against the
 # DEF of release 1.4
@@ -558,12 +568,95 @@ frozen-table-15: $(HOLD15_RESULTS)/6_final.gds
 	  --names $(HOLD15_DIR)/changed_cells.txt
 	python3 flow/frozen_table.py $(HOLD15_DIR)/changed_cells.txt signoff/$(TOP)_echo.toml
 
+# Functional ECO of release 1.6 on the routed database of release 1.5 (that
+# of its hold ECO), in the same way. Its RTL is rtl/ itself, and
+# eco/1.6/registers.txt lists the registers and clock gate enables that the
+# patch of eco/1.6 changes and the register that it adds. The cone script
+# starts from the netlist of release 1.5 and writes it with the new cones
+# and register.
+R16_DIR = build/eco16
+R16_NETLIST = $(R16_DIR)/synth/$(TOP).v
+R16_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/fix16
+R16_FINAL_DIR = $(R16_DIR)/final
+
+ifndef FIX_SYNTHESIS
+$(R16_NETLIST): FORCE
+	$(MAKE) --no-print-directory FIX_SYNTHESIS=1 SYNTH_DIR=$(R16_DIR)/synth HASHES=$(R16_DIR)/hash \
+	  RTL_FILES="$(RTL_SOURCES)" RTL_READY= FUNC_SDC=$(R14_SYNTH_SDC) $(R16_NETLIST)
+endif
+
+.PHONY: eco-synth-16 eco-function-16 frozen-table-16
+eco-synth-16: $(R16_NETLIST)
+
+$(R16_DIR)/hash/fix.sha: FORCE $(HOLD15_RESULTS)/6_final.gds $(R16_NETLIST)
+	$(call input_hash,$(HOLD15_DIR)/hash/hold.sha $(R15_DIR)/netlist/$(TOP).v $(R16_NETLIST) eco/1.6/registers.txt flow/eco_cone.py flow/eco_function.tcl flow/clock_nets.tcl flow/write_final.tcl,)
+
+$(R16_RESULTS)/6_final.gds: $(R16_DIR)/hash/fix.sha
+	@mkdir -p $(R16_DIR)/netlist
+	python3 flow/eco_cone.py --old $(R15_DIR)/netlist/$(TOP).v --new $(R16_NETLIST) --registers eco/1.6/registers.txt \
+	  --prefix eco16 --out $(R16_DIR)/cone.tcl --netlist-out $(R16_DIR)/netlist/$(TOP).v
+	@rm -f $(R16_RESULTS)/6_1_fill.odb
+	$(LATE_FLOW) FLOW_VARIANT=fix16 RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=6_0_fix \
+	  ECO_PREFIX=eco16 ECO_SOURCE=$(CURDIR)/$(HOLD15_RESULTS)/6_final.odb ECO_CONE=$(CURDIR)/$(R16_DIR)/cone.tcl run
+	@test -f $(R16_RESULTS)/6_1_fill.odb || { echo "The functional ECO wrote no database"; exit 1; }
+	$(LATE_FLOW) FLOW_VARIANT=fix16 do-6_report
+	$(LATE_FLOW) FLOW_VARIANT=fix16 do-gds
+	@mkdir -p $(R16_FINAL_DIR)
+	DATABASE=$(R16_RESULTS)/6_final.odb DEF=$(R16_FINAL_DIR)/$(TOP).def $(LAYOUT_RUN) flow/write_final.tcl
+	cp $(R16_RESULTS)/6_final.v $(R16_FINAL_DIR)/$(TOP).v
+	cp $@ $(R16_FINAL_DIR)/$(TOP).gds
+	$(VIEW_ENV) DEF=$(R16_FINAL_DIR)/$(TOP).def REPORT=$(R16_DIR)/clock_trunks.rpt \
+	  $(LAYOUT_RUN) flow/trunk_report.tcl
+
+eco-function-16: $(R16_RESULTS)/6_final.gds
+
+# Hold ECO of release 1.6 on its functional ECO, in the same way. The
+# functional ECO repairs its nets as the flow extracts them, which left one
+# long tap net of release 1.2.1 3 to 5 ps over the 0.6 ns transition limit
+# as sign-off extracts it, and 28 more data nets, most of them new, inside
+# the slew margin. This ECO buffers them and adds no delay cells.
+HOLD16_SOURCE = $(R16_RESULTS)/6_final.odb
+HOLD16_DIR = build/hold16
+HOLD16_RESULTS = $(BUILD)/results/ihp-sg13g2/$(TOP)/hold16
+HOLD16_REPORTS = $(BUILD)/reports/ihp-sg13g2/$(TOP)/hold16
+HOLD16_FINAL_DIR = $(HOLD16_DIR)/final
+
+$(HOLD16_DIR)/hash/hold.sha: FORCE $(HOLD16_SOURCE:.odb=.gds)
+	$(call input_hash,$(HOLD16_SOURCE) $(HOLD_SCRIPTS) $(CAPTURE_SDC) $(SHIFT_SDC) $(FUNC_SDC) constraints/pcec_interfaces.sdc,$(HOLD16_SOURCE) $(HOLD_TARGET) $(HOLD_ROUNDS))
+
+$(HOLD16_RESULTS)/6_final.gds: $(HOLD16_DIR)/hash/hold.sha
+	@rm -f $(HOLD16_RESULTS)/6_1_fill.odb $(HOLD16_RESULTS)/hold_unrepaired.odb
+	$(LATE_FLOW) FLOW_VARIANT=hold16 RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold \
+	  HOLD_SOURCE=$(abspath $(HOLD16_SOURCE)) HOLD_TARGET=$(HOLD_TARGET) HOLD_ROUNDS=$(HOLD_ROUNDS) \
+	  BUFFER_PORTS= CAPTURE_SDC_FILE=$(CURDIR)/$(CAPTURE_SDC) SHIFT_SDC_FILE=$(CURDIR)/$(SHIFT_SDC) \
+	  EXTRACT_EXE=$(EXTRACT_EXE) $(EXTRACT_ENV) run
+	@test -f $(HOLD16_RESULTS)/6_1_fill.odb || { echo "The hold ECO wrote no database"; exit 1; }
+	$(LATE_FLOW) FLOW_VARIANT=hold16 do-6_report
+	$(LATE_FLOW) FLOW_VARIANT=hold16 do-gds
+	@mkdir -p $(HOLD16_FINAL_DIR)
+	DATABASE=$(HOLD16_RESULTS)/6_final.odb DEF=$(HOLD16_FINAL_DIR)/$(TOP).def $(LAYOUT_RUN) flow/write_final.tcl
+	cp $(HOLD16_RESULTS)/6_final.v $(HOLD16_FINAL_DIR)/$(TOP).v
+	cp $@ $(HOLD16_FINAL_DIR)/$(TOP).gds
+	cp $(HOLD16_REPORTS)/hold_eco.rpt $(HOLD16_REPORTS)/hold_frozen.txt $(HOLD16_DIR)/
+	$(VIEW_ENV) DEF=$(HOLD16_FINAL_DIR)/$(TOP).def REPORT=$(HOLD16_DIR)/clock_trunks.rpt \
+	  $(LAYOUT_RUN) flow/trunk_report.tcl
+
+.PHONY: hold-16
+hold-16: $(HOLD16_RESULTS)/6_final.gds
+
+# The names that the frozen comparison of release 1.6 excepts, against the
+# DEF of release 1.5
+frozen-table-16: $(HOLD16_RESULTS)/6_final.gds
+	python3 flow/def_changes.py $(HOLD15_FINAL_DIR)/$(TOP).def $(HOLD16_FINAL_DIR)/$(TOP).def \
+	  --names $(HOLD16_DIR)/changed_cells.txt
+	python3 flow/frozen_table.py $(HOLD16_DIR)/changed_cells.txt signoff/$(TOP)_link.toml
+
 # The released layout, which the targets below read: that of the hold ECO
-# of release 1.5
-RELEASE_GDS = $(HOLD15_RESULTS)/6_final.gds
-RELEASE_DIR = $(HOLD15_FINAL_DIR)
-RELEASE_DATABASE = $(HOLD15_RESULTS)/6_final.odb
-RELEASE_NETLIST = $(R15_DIR)/netlist/$(TOP).v
+# of release 1.6
+RELEASE_GDS = $(HOLD16_RESULTS)/6_final.gds
+RELEASE_DIR = $(HOLD16_FINAL_DIR)
+RELEASE_DATABASE = $(HOLD16_RESULTS)/6_final.odb
+RELEASE_NETLIST = $(R16_DIR)/netlist/$(TOP).v
 
 # Clock trunk report of the final layout: layers, width and spacing of every
 # net from the clock root to the last buffer level
@@ -1030,7 +1123,7 @@ final-picture: $(RELEASE_GDS)
 # Sign-off's early checks on the placed DEF, under the configuration of the
 # release, whose modes the locked limits name
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/$(TOP)_echo.toml --early $(RESULTS)/3_place.def --out build/flow/early
+	signoff run signoff/$(TOP)_link.toml --early $(RESULTS)/3_place.def --out build/flow/early
 
 # Checks of every landing
 ci:
@@ -1046,7 +1139,7 @@ ci-flow:
 
 # Sign-off's parasitics, which the capture timing of make signoff, the
 # parasitics comparison and the transition list read
-SIGNOFF_DIR = build/signoff/$(TOP)_echo
+SIGNOFF_DIR = build/signoff/$(TOP)_link
 # Options of the whole sign-off run, such as --record for the run that
 # writes a new configuration's row into runs/signoff.csv
 SIGNOFF_OPTIONS ?=
@@ -1057,7 +1150,7 @@ SIGNOFF_SPEF_fast = $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
 # Whole sign-off from a clean checkout: the flow to GDS, its ECO, the
 # functional ECOs, the keep-out change and the hold ECOs, with the checks that
 # the layouts they start from rebuild as released and that the frozen tables
-# of releases 1.3 and 1.4 still hold, the own checks that sign-off does not make, the
+# of releases 1.3 to 1.5 still hold, the own checks that sign-off does not make, the
 # sign-off command itself on the released layout, and the power goals of the
 # workload's windows
 signoff:
@@ -1074,6 +1167,9 @@ signoff:
 	signoff run signoff/$(TOP)_hold.toml --only frozen --out build/signoff/$(TOP)_hold
 	$(MAKE) eco-function-15
 	$(MAKE) hold-15
+	signoff run signoff/$(TOP)_echo.toml --only frozen --out build/signoff/$(TOP)_echo
+	$(MAKE) eco-function-16
+	$(MAKE) hold-16
 	$(MAKE) test-keepout-checks
 	$(MAKE) power-sources
 	$(MAKE) trunk-report
@@ -1083,7 +1179,7 @@ signoff:
 	$(MAKE) scan-capture
 	$(MAKE) reset-sim
 	$(MAKE) views
-	signoff run signoff/$(TOP)_echo.toml $(SIGNOFF_OPTIONS) --out $(SIGNOFF_DIR)
+	signoff run signoff/$(TOP)_link.toml $(SIGNOFF_OPTIONS) --out $(SIGNOFF_DIR)
 	$(MAKE) capture-timing $(foreach corner,$(CAPTURE_CORNERS),CAPTURE_SPEF_$(corner)=$(SIGNOFF_SPEF_$(corner)))
 	$(MAKE) test-capture-timing
 	$(MAKE) correlation

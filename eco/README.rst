@@ -35,7 +35,11 @@ file                                   content
                                        no status request leaves before it
 ``1.5/registers.txt``                  the registers that the patch of release 1.5 changes and the
                                        three that it adds
-``layouts.sha256``                     checksums of the DEFs of releases 1.2, 1.2.1, 1.3 and 1.4
+``1.6/link_after_echo.patch``          the ``clk`` side's link stays down for a cycle after the
+                                       core reset's echo falls
+``1.6/registers.txt``                  the registers and clock gate enables that the patch of
+                                       release 1.6 changes and the register that it adds
+``layouts.sha256``                     checksums of the DEFs of releases 1.2, 1.2.1, 1.3, 1.4 and 1.5
 =====================================  ==========================================================
 
 The defects
@@ -114,6 +118,25 @@ function the first status request after ``presetn`` leaves at ``pclk`` edge
 6, three edges later than in release 1.4, and the copy still lands by edge 12. The
 ECO adds three ``pclk`` registers (the flag and its echo synchronizer).
 
+Release 1.6 mends a defect of function mode. ``presetn`` clears ``apb_up``
+and the ``pclk`` side's copy of the core reset flag at the same instant, and
+the ``clk`` side sees them through two synchronizers (``apb_active`` and
+``reset_echo``). After ``rst_n`` the core reset flag is already clear while
+``reset_echo`` is 1, so a ``presetn`` at that time, about one ``pclk`` cycle
+after ``STATUS[3]`` rises, let the link come up for one ``clk`` cycle when
+``reset_echo`` fell a cycle before ``apb_active``. The command toggles
+written before ``rst_n`` were still in ``command_seen`` then, so a START or
+UPDATE from before ``rst_n`` was taken after both resets (design review N7).
+The link now also waits for a register that holds ``reset_echo`` for one
+cycle. Two synchronizers of one change differ by one cycle at most, so
+``apb_active`` has fallen before the link could come up. The patch also
+adds the bench's option ``PCEC_APB_UP_DELAY_NS``, which delays ``apb_up`` on
+its way to the synchronizer in simulation only, and synthesis reads the plain
+wire. The ECO adds one ``clk`` register, in the scan chain of
+``u_apb_regs.u_cdc.u_reset_echo_sync.stage1``. Its cones take in the status
+snapshot's compare, because ``link_up`` gates every load of the holding
+register, so the ECO replaces 341 cells with 367.
+
 Which RTL each step reads
 -------------------------
 
@@ -129,21 +152,26 @@ Which RTL each step reads
        first (``make base-rtl``)
    * - ECO of release 1.2.1 (``make eco-function``),
        ``signoff/pcec_eco.toml``
-     - ``build/eco/rtl``: ``rtl/`` with the patches of releases 1.3 and 1.4
+     - ``build/eco/rtl``: ``rtl/`` with the patches of releases 1.3 to 1.6
        reversed (``make eco-rtl``)
    * - ECO of release 1.3 (``make eco-function-13``)
-     - ``build/eco13/rtl``: ``rtl/`` with the patches of release 1.4 reversed
+     - ``build/eco13/rtl``: ``rtl/`` with the patches of releases 1.4 to 1.6
+       reversed
    * - ECO of release 1.4 (``make eco-function-14``), the hold ECO,
        ``signoff/pcec_hold.toml``, ``signoff/pcec_metal.toml``
-     - ``build/eco14/rtl``: ``rtl/`` with the patch of release 1.5 reversed
+     - ``build/eco14/rtl``: ``rtl/`` with the patches of releases 1.5 and 1.6
+       reversed
    * - ECO of release 1.5 (``make eco-function-15``), its hold ECO,
-       ``signoff/pcec_echo.toml``, CI's function checks, ``make reset-sim``
+       ``signoff/pcec_echo.toml``
+     - ``build/eco15/rtl``: ``rtl/`` with the patch of release 1.6 reversed
+   * - ECO of release 1.6 (``make eco-function-16``),
+       ``signoff/pcec_link.toml``, CI's function checks, ``make reset-sim``
      - ``rtl/``
 
 A patch that no longer reverses on ``rtl/`` stops the build with "does not
 reverse on rtl/", and ``tests/reverse_patches_test.sh`` (in CI) shows it on a
-changed line. ``make layout-check`` compares the DEFs of releases 1.2, 1.2.1,
-1.3 and 1.4, as make rebuilds them, with ``layouts.sha256``.
+changed line. ``make layout-check`` compares the DEFs of releases 1.2 to
+1.5, as make rebuilds them, with ``layouts.sha256``.
 
 How make applies an ECO
 -----------------------
@@ -158,12 +186,14 @@ starts from the database of ``make eco`` (release 1.2) and
    through the new netlist to registers and ports, and writes the cells of
    those cones as database edits. Registers keep their names in both
    netlists, so the cones connect to the placed registers' outputs. New cells
-   and nets take a prefix of their release (``eco``, ``eco13``, ``eco14`` and
-   ``eco15``). A line ``+NAME beside OTHER`` adds a register that only the new
+   and nets take a prefix of their release (``eco`` and ``eco13`` to
+   ``eco16``). A line ``+NAME beside OTHER`` adds a register that only the new
    netlist has. It takes the placed cell type, clock net, reset net and scan
    enable of ``OTHER``, which must have the same cell, clock and reset in the
    new netlist, and it follows ``OTHER`` in its scan chain
-   (``tests/eco_cone_test.sh``).
+   (``tests/eco_cone_test.sh``). It also joins the clock leaf of ``OTHER``,
+   so choose one whose leaf drives fewer than 8 pins, the library's fanout
+   limit.
 2. ``flow/eco_function.tcl`` adds the cells, moves the D pins onto them,
    removes every cell that then drives nothing, places the new cells beside
    the cells that they connect to, and added registers beside their

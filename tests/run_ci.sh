@@ -37,11 +37,11 @@ mkdir -p build/ci
 step model python3 model/test_model.py
 step reverse-patches tests/reverse_patches_test.sh build/ci/reverse
 step eco-cone tests/eco_cone_test.sh build/ci/eco_cone
-step signoff-function signoff_partial signoff/pcec_echo.toml build/ci/function --only lock,design,bench,coverage,mutants
+step signoff-function signoff_partial signoff/pcec_link.toml build/ci/function --only lock,design,bench,coverage,mutants
 step flow make ci-flow
 step own-checks make test-checks
 step power-report tests/power_report_test.sh build/ci/power_report
-step signoff-early signoff_partial signoff/pcec_echo.toml build/ci/early --early build/pcec/results/ihp-sg13g2/pcec/base/3_place.def
+step signoff-early signoff_partial signoff/pcec_link.toml build/ci/early --early build/pcec/results/ihp-sg13g2/pcec/base/3_place.def
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
