@@ -575,3 +575,20 @@ release between 22.5 and 30 ns after the edge meets them at every corner.
 The reset trees take up to about 6 ns at the slow corner. Sign-off's capture
 mode times recovery and removal from the reset ports at that release point
 (``constraints/pcec_capture.sdc``).
+
+With both test clocks from the tester's 40 ns source, the crossings take a
+fixed number of edges, so ``STATUS[3]`` also has a lower bound after
+``rst_n`` alone. Number the rising edges after the release of the last
+``rst_n`` pulse 1, 2, 3 and so on, as for ``presetn`` in *Resets*. Where
+the ``pclk`` side has seen the reset by the release, the ``clk`` side takes
+that view of it at edges 1 and 2 and clears its flag at edge 3. The ``pclk``
+side sees the flag fall at edge 5 and starts the first round of the status
+handshake at edge 6. The ``clk`` side keeps its link down until edge 8,
+takes the request at edge 9, and its acknowledge passes the ``pclk``
+synchronizer at edges 10 and 11, so the copy lands at edge 12. A pulse that
+ends before the ``pclk`` side has seen it delays each step by up to two
+edges. ``STATUS[3]`` therefore reads 1 in every access whose setup phase is
+sampled at edge 3 to 12, after a single pulse of any length and after a
+pulse that follows an earlier one before its copy has landed. An access
+sampled at edge 1 or 2 can still come before ``STATUS[3]`` rises
+(*Resets*).

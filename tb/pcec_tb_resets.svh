@@ -781,6 +781,62 @@
   localparam int PAIR_EVENTS = 4;
   localparam int EVENT_EDGES = 14;
 
+  // STATUS[3] after the last rst_n release at the tester's clocks. A read
+  // with its setup phase at pclk edge 1 or 2 may still come before the
+  // assertion reaches the pclk side, so the lower bound starts at edge 3.
+  localparam int HELD_FIRST_EDGE = 3;
+  localparam int HELD_LAST_EDGE = 12;
+  localparam int CLEAR_LATEST_EDGE = 16;
+  localparam int CLEAR_READS = 10;
+  localparam int SINGLE_OFFSETS = 8;
+  int clear_earliest = -1;
+  int clear_latest = -1;
+
+  // Read STATUS with no idle cycle from the release, counted from
+  // release_count, with the first setup phase at edge 3, or at edge 4 when
+  // late is set. Bit 3 must read 1 up to HELD_LAST_EDGE and 0 from
+  // CLEAR_LATEST_EDGE on.
+  task automatic status_after_release(longint release_count, bit late, string what);
+    logic [31:0] values [$];
+    bit errors_seen [$];
+    longint setup_edges [$];
+    longint edge_number;
+    int cleared;
+
+    if (late) begin
+      @(negedge pclk);
+      #1;
+    end
+    read_burst(STATUS, CLEAR_READS, values, errors_seen, setup_edges);
+    if (setup_edges.size() > 0 && setup_edges[0] - release_count != HELD_FIRST_EDGE + late)
+      fail($sformatf("bench: first STATUS read at pclk edge %0d after %s, aimed at %0d",
+                     setup_edges[0] - release_count, what, HELD_FIRST_EDGE + late));
+
+    // judge each read
+    cleared = -1;
+    foreach (values[index]) begin
+      edge_number = setup_edges[index] - release_count;
+      if (errors_seen[index])
+        fail($sformatf("STATUS at pclk edge %0d after %s ended with pslverr", edge_number, what));
+      if (values[index][3] !== 1'b1 && edge_number <= HELD_LAST_EDGE)
+        fail($sformatf("STATUS[3] clear at pclk edge %0d after %s, expected 1 up to edge %0d", edge_number, what,
+                       HELD_LAST_EDGE));
+      if (values[index][3] !== 1'b0 && edge_number >= CLEAR_LATEST_EDGE)
+        fail($sformatf("STATUS[3] still 1 at pclk edge %0d after %s", edge_number, what));
+      if (values[index][3] === 1'b0 && cleared < 0)
+        cleared = int'(edge_number);
+    end
+
+    // keep the range of first clear reads
+    if (cleared >= 0) begin
+      if (clear_earliest < 0 || cleared < clear_earliest)
+        clear_earliest = cleared;
+      if (cleared > clear_latest)
+        clear_latest = cleared;
+    end
+    note($sformatf("STATUS[3] first reads 0 at pclk edge %0d after %s", cleared, what));
+  endtask
+
   // Assert rst_n 23 ns after a clk edge and release it release_ns after
   // the edges-th edge from there, or in the same low phase.
   task automatic tester_core_pulse(int edges, realtime release_ns);
@@ -804,6 +860,7 @@
   task automatic core_pulse_events(int offset, int first_edges, int gap);
     logic [31:0] data;
     longint shown_edge;
+    longint release_count;
     int saved_latency;
     string first;
     string what;
@@ -819,9 +876,10 @@
     tester_core_pulse(first_edges, 26.0 + 1.0 * (offset % 4));
     repeat (gap - 1) @(posedge clk);
     tester_core_pulse(0, 29.5 - 1.0 * (gap % 4));
+    release_count = apb_edge_count;
 
     // check the outcome of rst_n alone
-    repeat (4) @(posedge pclk);
+    status_after_release(release_count, (gap + first_edges + offset / 2) % 2 == 1, what);
     wait_register(STATUS, 32'hF, 32'h0, 5, what);
     expect_register(IRQ_STATUS, 32'h4, 32'h4, {"IRQ_STATUS[2] after ", what});
     expect_register(CORE_STATE, 32'h1FF, IDLE, {"CORE_STATE after ", what});
@@ -854,6 +912,22 @@
     note($sformatf("error events after %s checked", what));
   endtask
 
+  // One rst_n pulse over edges clk edges, offset cycles after STATUS reads 0
+  task automatic core_pulse_single(int edges, int offset, bit late);
+    longint release_count;
+    string what;
+
+    what = $sformatf("rst_n over %0d clk edges, offset %0d", edges, offset);
+    if (edges == 0)
+      what = $sformatf("rst_n inside a low phase, offset %0d", offset);
+    wait_register(STATUS, 32'hF, 32'h0, 5, {"STATUS before ", what});
+    wait_cycles(offset);
+    tester_core_pulse(edges, 26.0 + 0.5 * offset);
+    release_count = apb_edge_count;
+    status_after_release(release_count, late, what);
+    wait_register(STATUS, 32'hF, 32'h0, 5, what);
+  endtask
+
   // START then ABORT in IDLE, ABORT then START into tracking, and START,
   // ABORT and START into tracking again, each followed by short pulses
   task automatic tester_resets();
@@ -878,6 +952,15 @@
     pulse_in_tracking(0, 23.0, 29.0, "START, ABORT and START");
     abort_to_idle();
 
+    // check STATUS[3] after single rst_n pulses
+    for (int edges = 0; edges < 3; edges++)
+      for (int offset = 0; offset < SINGLE_OFFSETS; offset++)
+        for (int late = 0; late < 2; late++)
+          core_pulse_single(edges, offset, late[0]);
+    write_register(IRQ_STATUS, 32'h7);
+    expect_register(CORE_STATE, 32'h1FF, IDLE, "CORE_STATE after single rst_n pulses");
+    note("single rst_n pulses checked");
+
     // check error events after rst_n pairs
     write_register(IRQ_ENABLE, 32'h2);
     for (int offset = 0; offset < 2 * PAIR_OFFSETS; offset += 2)
@@ -885,6 +968,8 @@
         for (int edges = 0; edges < 2; edges++)
           core_pulse_events(offset, edges, gap);
     abort_to_idle();
+    note($sformatf("STATUS[3] first read 0 at pclk edges %0d to %0d after the last rst_n", clear_earliest,
+                   clear_latest));
 
     use_tester_clocks(1'b0);
     test_mode = 1'b0;
