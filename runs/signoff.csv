@@ -63,6 +63,22 @@ pcec_hold,setup_slack_ns,0.446424
 pcec_hold,synth_cells,59356
 pcec_hold,timed_endpoints,44014
 pcec_hold,wire_length_um,3.4499e+06
+pcec_link,bench_cycles_per_output,8
+pcec_link,bench_handover_cycles,51
+pcec_link,bench_latency_cycles,9
+pcec_link,cell_area_um2,1.0177e+06
+pcec_link,core_area_um2,3.28193e+06
+pcec_link,die_area_um2,3.32861e+06
+pcec_link,excepted_endpoints,681
+pcec_link,exceptions,15
+pcec_link,hold_slack_ns,0.069658
+pcec_link,max_delays_ns,28
+pcec_link,period_ns,8.62
+pcec_link,power_mw,16.1898
+pcec_link,setup_slack_ns,0.446346
+pcec_link,synth_cells,59737
+pcec_link,timed_endpoints,44047
+pcec_link,wire_length_um,3.50255e+06
 pcec_metal,bench_cycles_per_output,8
 pcec_metal,bench_handover_cycles,51
 pcec_metal,bench_latency_cycles,9
