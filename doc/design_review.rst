@@ -552,12 +552,12 @@ event but those of N7.
        ``clk`` cycle with stale command toggles, and a START, ABORT or UPDATE
        from before ``rst_n`` is taken (51 of 600 directed trials on release
        1.4, 54 on 1.5; never in test mode).
-     - Open. Holding the link down for one ``clk`` cycle after the core
-       reset's echo falls, one more register, removed every case in the
-       reader's simulation. It is not in release 1.5, which mends the test
-       mode defect alone.
-     - The reader's simulation with a delay per synchronizer bit. The bench
-       gives every synchronizer the same delay and cannot show it.
+     - Fixed in release 1.6: the link stays down for one ``clk`` cycle after
+       the core reset's echo falls (``reset_echo_last``,
+       ``eco/1.6/link_after_echo.patch``).
+     - Run ``resets``, with ``apb_up`` 1 ns late at its synchronizer in the
+       bench build: fails in 6 of 58 trials on the RTL of 1.5 and passes on
+       1.6 (``tb/README.rst``). The review of 1.6 below.
    * - N8
      - low
      - ``doc/interface.rst`` said the copy lands by ``pclk`` edge 12 after
@@ -586,6 +586,104 @@ event but those of N7.
        not specified, and software writes it again after the copy lands.
      - The reader's simulation. The bench checks only a ``presetn`` before
        the toggle leaves (``tb/README.rst``, *Not checked*).
+
+Review of the release 1.6 change
+--------------------------------
+
+Release 1.6 holds the ``clk`` side's link down for one cycle after the core
+reset's echo falls (N7 above, ``runs/eco-05.rst``). One reader who had no
+part in the change worked it through in simulation of the register file with
+the scratch bench of the 1.5 review extended: every synchronizer bit took
+each change at the usual edge or one edge later, drawn per change or forced
+per instance and per pair, and each reset's assertion reached its flops up
+to 1 ns apart in function and 3 ns in test mode. About 561,000 sequences ran
+on the RTL of 1.6 and 421,000 on that of 1.5, with ``rst_n`` and ``presetn``
+alone, together and 0 to 10 ``pclk`` cycles apart in either order, commands
+in every phase and events around the resets, at ``pclk`` rates from 5 to 116
+MHz and in test mode. On the RTL of 1.5 a command from before ``rst_n`` was
+taken in 348 of 24,000 sequences at 50 MHz, and on 1.6 in 3 (N12). The
+reader found N11 to N15, none of which the change brings in. Each is open in
+release 1.6 (``doc/release.rst``).
+
+The late capture is drawn for any change, also one that arrived long before
+the edge, which a synchronizer does not do, so the model is harsher than the
+silicon. In the layout of 1.6 ``presetn``'s clear reaches
+``u_apb_reset_sync.stage1`` 0.78 ns (slow corner) and 0.32 ns (fast corner)
+before it reaches ``u_reset_echo_sync.stage1``, whose path holds a delay cell
+of the 1.4 hold ECO, as the open tool's timer reads it on sign-off's
+parasitics. ``apb_active`` therefore falls at the same edge as
+``reset_echo`` or earlier, unless its first stage resolves late, and that
+one-edge split is what the change covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 26 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - N11
+     - low
+     - ``presetn`` alone while a status request is in flight, with
+       ``status_sync`` and ``status_ack_sync`` both one edge late: the status
+       handshake restarts one round out of step, so later copies can be
+       taken while the snapshot reloads and events can be lost or doubled.
+       Seen only with ``pclk`` at 97 MHz or more, above the 50 MHz of
+       ``doc/interface.rst``, and in test mode only under the late capture
+       of changes that arrived long before the edge. Present in 1.5 too.
+     - Open. The reader's sketch echoes to the ``pclk`` side a flag that
+       falls only after every handshake register of the ``clk`` side has
+       held its reset value for three cycles, which moves the copy after
+       ``presetn`` to edge 14 at 50 MHz.
+     - The reader's simulation.
+   * - N12
+     - low
+     - The change covers a split of one edge between ``reset_echo`` and
+       ``apb_active``. A split of two edges, which needs ``presetn``'s clear
+       to reach ``u_apb_reset_sync`` about a ``clk`` period after it reaches
+       ``u_reset_echo_sync``, still lets a START from before ``rst_n``
+       through (3 of 24,000 sequences under the late model).
+     - Open. In the 1.6 layout the clear reaches ``u_apb_reset_sync``
+       first (above). The reader suggests clearing ``u_apb_reset_sync``
+       from ``apb_up`` asynchronously.
+     - The reader's simulation; the arrival figures above, from a scratch
+       timing run that is not part of ``make signoff``.
+   * - N13
+     - low
+     - ``presetn`` alone while a command toggle is in flight: the clear of
+       ``command_request`` is itself a toggle, and the extra stage of
+       ``command_seen`` covers one edge of split against ``apb_active``. A
+       clear that reaches the two synchronizers on either side of an edge,
+       with ``apb_active`` then one edge late, takes an ABORT a second time.
+       Present in 1.5 too.
+     - Open, with N12.
+     - The reader's simulation.
+   * - N14
+     - medium
+     - ``rst_n``, then ``presetn`` in the ``pclk`` cycle after
+       ``core_reset_seen`` rises: the ``clk`` side has already taken the
+       echo and cleared ``core_reset_flag``, and ``presetn`` clears
+       ``IRQ_STATUS[2]``, so after both resets ``IRQ_STATUS[2]`` reads 0
+       (586 of 12,000 sequences at delays of 1 to 2 ``pclk`` cycles, without
+       any late capture). Present in 1.5 too.
+     - Open. *Resets* does not say whether ``presetn`` after ``rst_n`` keeps
+       the bit. The reader suggests clearing ``core_reset_flag`` on the echo
+       of a ``pclk`` flag that is set with ``IRQ_STATUS[2]``.
+     - The reader's simulation.
+   * - N15
+     - low
+     - Under the late model some bounds of *Resets* are exceeded:
+       ``STATUS[3]`` cleared 17.95 ``pclk`` cycles after ``rst_n`` with
+       ``pclk`` at 116 MHz (16 stated), the copy after ``presetn`` landed up
+       to edge 16 in test mode (12 stated), and events just outside the
+       unspecified windows were lost. Without late captures every bound held
+       (14.0, 13.4 and 12.5 ``pclk`` cycles for ``STATUS[3]`` at 116 MHz, in
+       test mode and at 50 MHz).
+     - Open. The bounds would have to be stated in ``pclk`` and ``clk``
+       cycles, or for single late captures.
+     - The reader's simulation.
 
 Cases completed in release 1.2.1
 --------------------------------

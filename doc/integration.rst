@@ -7,15 +7,16 @@ TopMetal1, and TopMetal2 is left to the chip. Its function, ports and
 registers are in ``doc/plan.rst`` and ``doc/interface.rst``, and its
 floorplan in ``doc/floorplan.rst``.
 
-The released layout is that of release 1.5: the placed and routed layout of
-release 1.2, changed by the functional ECOs of releases 1.2.1, 1.3, 1.4 and
-1.5, by the metal change that opens the monitor's keep-out and by the hold
-ECOs that let scan capture tolerate 0.3 ns of skew between the clock pins
+The released layout is that of release 1.6: the placed and routed layout of
+release 1.2, changed by the functional ECOs of releases 1.2.1 to 1.6, by the
+metal change that opens the monitor's keep-out and by the hold ECOs that let
+scan capture tolerate 0.3 ns of skew between the clock pins
 (``eco/README.rst``, ``doc/floorplan.rst``). The netlist implements the RTL
-in ``rtl/``. The figures below come from run ``views-09``, which wrote the
-views from that layout, and from sign-off run ``signoff-13``, unless another
-run is named. Earlier releases' figures are in their run records
-(``doc/release.rst``).
+in ``rtl/``. The views, port timing and clock figures below come from run
+``views-10`` and sign-off run ``signoff-15`` of release 1.6. Figures that
+name ``views-09`` or ``signoff-13`` are those of release 1.5, whose layout
+release 1.6 changes only in the register file. Earlier releases' figures are
+in their run records (``doc/release.rst``).
 
 Views
 -----
@@ -139,7 +140,7 @@ arc of ``rx_valid``, of the slow shift view without the setup arc of
 
 An arc that flat timing shows to be more than 2 ps optimistic is padded by
 exactly that much (*Views against flat timing*), and a padded view lists its
-padded arcs in comments below its first line. In release 1.5 no arc needs
+padded arcs in comments below its first line. In release 1.6 no arc needs
 it.
 
 Parasitics
@@ -275,7 +276,7 @@ block, where the arcs time it once. The hold ECO of release 1.4 puts a
 ``sg13g2_buf_4`` beside each of these pins, and beside those of
 ``pwdata[0]`` and ``pwdata[2]``, whose wires the functional ECO of 1.4 ran
 to its tap buffers (7.5 and 6.7 ps optimistic before their buffers). On the
-release 1.5 layout (run ``views-09``) no arc is more than 2 ps optimistic
+release 1.6 layout (run ``views-10``) no arc is more than 2 ps optimistic
 and none is padded. The largest differences, view minus flat, in ps, are
 given below for the functional views. The shift and capture views agree with
 them within 0.1 ps, and for the resets the sides are recovery and removal.
@@ -283,27 +284,27 @@ them within 0.1 ps, and for the resets the sides are recovery and removal.
 ==================  =======  ======  ======  ======  =====================
 interface           side     slow    typ     fast    port at slow
 ==================  =======  ======  ======  ======  =====================
-received samples    setup    -1.7    -1.3    -0.9    ``rx_i[4]``
-received samples    hold     +1.4    +1.2    +0.8    ``rx_i[4]``
-replica             setup    -17.6   -2.4    -1.7    ``rep_ready``
-replica             hold     +1.3    +1.2    +0.9    ``rep_valid``
-delay request       setup    -23.2   -4.0    -2.1    ``dly_valid``
+received samples    setup    -1.7    -1.3    -0.9    ``rx_q[0]``
+received samples    hold     +1.4    +1.1    +0.8    ``rx_i[4]``
+replica             setup    -17.9   -2.4    -1.7    ``rep_ready``
+replica             hold     +1.4    +1.1    +0.8    ``rep_q[0]``
+delay request       setup    -23.6   -4.0    -2.1    ``dly_valid``
 delay request       hold     -2.9    -1.2    -1.4    ``dly_value[22]``
-cancelled samples   setup    -19.3   -2.7    -2.0    ``can_i[5]``
+cancelled samples   setup    -19.6   -2.8    -2.0    ``can_i[5]``
 cancelled samples   hold     -1.2    -0.9    -0.3    ``can_i[7]``
-APB                 setup    -12.4   -1.5    -1.1    ``prdata[22]``
-APB                 hold     -2.3    -1.0    -0.3    ``prdata[18]``
-scan                setup    -22.9   -2.9    -2.1    ``scan_out[3]``
-scan                hold     -0.5    -0.5    -0.5    ``scan_out[3]``
-resets              setup    -1.0    -0.8    -0.5    ``rst_n``
-resets              hold     +0.8    +0.6    +0.5    ``rst_n``
+APB                 setup    -12.5   -1.4    -1.1    ``prdata[22]``
+APB                 hold     -2.3    -1.0    -0.4    ``prdata[18]``
+scan                setup    -23.3   -3.0    -2.1    ``scan_out[3]``
+scan                hold     -0.5    -0.5    -0.4    ``scan_out[2]``
+resets              setup    -1.1    -0.9    -0.6    ``rst_n``
+resets              hold     +0.9    +0.8    +0.6    ``rst_n``
 ==================  =======  ======  ======  ======  =====================
 
 The views are at most 1.4 ps optimistic (``rx_i[4]`` hold at the slow
-corner). 56 arcs differ by more than 20 ps, all of them setup of an output
-at the slow corner, 18 ports in the functional mode and 19 in shift and in
-capture (``dly_valid``, 14 or 15 bits of ``dly_value`` and ``scan_out[1]``
-to ``scan_out[3]``), 20.0 to 23.2 ps pessimistic. The late cell derate of
+corner). 60 arcs differ by more than 20 ps, all of them setup of an output
+at the slow corner, the same 20 ports in each mode (``dly_valid``, 16 bits
+of ``dly_value`` and ``scan_out[1]`` to ``scan_out[3]``), 20.0 to 23.6 ps
+pessimistic. The late cell derate of
 1.12, which the view applies to the wire delays of the clock tree and the
 output path where flat timing applies the net derate of 1.05, accounts for
 15.2 to 20.4 ps of each, and the change of the registers' setup time with
@@ -370,7 +371,7 @@ no macro covers.
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
-The table gives the worst arc of each interface in the ``views-09`` views, at
+The table gives the worst arc of each interface in the ``views-10`` views, at
 the smallest slew and load of each table, as ``flow/check_timing_views.py``
 lists them. Setup and hold are times before and after the clock edge at the
 block's clock pin. Clock to output counts from that edge, late for your setup
@@ -380,39 +381,39 @@ and early for your hold. The reset rows of capture give the worst of
 =========================  ======  =======================  =========  =========  =========
 interface                  clock   arc                      slow (ns)  typ (ns)   fast (ns)
 =========================  ======  =======================  =========  =========  =========
-received samples           clk     setup                    0.250      0.018      -0.044
-received samples           clk     hold                     1.420      0.868      0.613
-replica                    clk     setup                    0.567      0.200      0.065
-replica                    clk     hold                     1.352      0.822      0.571
-replica (``rep_ready``)    clk     clock to output, late    3.004      1.760      1.165
-replica (``rep_ready``)    clk     clock to output, early   2.506      1.564      1.040
-delay request              clk     clock to output, late    3.830      2.232      1.461
-delay request              clk     clock to output, early   2.521      1.586      1.062
-cancelled samples          clk     clock to output, late    3.427      1.992      1.306
-cancelled samples          clk     clock to output, early   2.460      1.554      1.040
-APB inputs                 pclk    setup                    4.764      2.481      1.461
-APB inputs                 pclk    hold                     1.267      0.776      0.567
-APB outputs                pclk    clock to output, late    3.251      1.894      1.257
-APB outputs                pclk    clock to output, early   2.313      1.469      0.998
-scan inputs                clk     setup                    4.316      2.391      1.472
-scan inputs                clk     hold                     1.427      0.885      0.637
-scan inputs                pclk    setup                    2.770      1.467      0.862
-scan inputs                pclk    hold                     1.068      0.656      0.496
-``scan_out``               clk     clock to output, late    4.250      2.430      1.553
-``scan_out``               clk     clock to output, early   2.667      1.668      1.105
-``rst_n``                  clk     recovery                 -1.246     -0.837     -0.595
-``rst_n``                  clk     removal                  1.583      0.983      0.695
-``presetn``                pclk    recovery                 -1.161     -0.766     -0.548
-``presetn``                pclk    removal                  1.495      0.904      0.642
-resets, capture            clk     recovery                 4.845      2.696      1.657
-resets, capture            clk     removal                  1.583      0.983      0.695
-resets, capture            pclk    recovery                 3.528      1.935      1.162
-resets, capture            pclk    removal                  1.495      0.904      0.642
+received samples           clk     setup                    0.245      0.014      -0.047
+received samples           clk     hold                     1.436      0.879      0.620
+replica                    clk     setup                    0.555      0.191      0.059
+replica                    clk     hold                     1.366      0.831      0.577
+replica (``rep_ready``)    clk     clock to output, late    3.018      1.769      1.171
+replica (``rep_ready``)    clk     clock to output, early   2.518      1.572      1.045
+delay request              clk     clock to output, late    3.852      2.245      1.470
+delay request              clk     clock to output, early   2.534      1.595      1.068
+cancelled samples          clk     clock to output, late    3.441      2.000      1.312
+cancelled samples          clk     clock to output, early   2.472      1.562      1.046
+APB inputs                 pclk    setup                    4.788      2.493      1.467
+APB inputs                 pclk    hold                     1.278      0.780      0.569
+APB outputs                pclk    clock to output, late    3.269      1.904      1.263
+APB outputs                pclk    clock to output, early   2.320      1.473      1.001
+scan inputs                clk     setup                    4.373      2.425      1.485
+scan inputs                clk     hold                     1.444      0.896      0.644
+scan inputs                pclk    setup                    2.796      1.486      0.873
+scan inputs                pclk    hold                     1.036      0.635      0.482
+``scan_out``               clk     clock to output, late    4.248      2.429      1.553
+``scan_out``               clk     clock to output, early   2.702      1.687      1.117
+``rst_n``                  clk     recovery                 -1.264     -0.849     -0.603
+``rst_n``                  clk     removal                  1.604      0.996      0.704
+``presetn``                pclk    recovery                 -1.165     -0.769     -0.550
+``presetn``                pclk    removal                  1.499      0.907      0.644
+resets, capture            clk     recovery                 4.913      2.730      1.674
+resets, capture            clk     removal                  1.604      0.996      0.704
+resets, capture            pclk    recovery                 3.541      1.940      1.165
+resets, capture            pclk    removal                  1.499      0.907      0.644
 =========================  ======  =======================  =========  =========  =========
 
 The buffers at 26 input pins add one cell to their paths, which costs the
-received samples about 0.4 ns of setup at the slow corner (+0.250 ns with it)
-and the APB inputs about 0.3 ns (4.764 ns), and gives back about 0.07 ns of
+received samples about 0.4 ns of setup at the slow corner (+0.245 ns with it)
+and the APB inputs about 0.3 ns (4.788 ns), and gives back about 0.07 ns of
 hold. The
 port budgets count from the clock at the block's registers, not from the pin
 (*Clocks*), and sign-off holds every port to its budget on its own
@@ -438,22 +439,23 @@ between them is synchronized inside the block.
 ==============================  ==============  ==============  ==============
 figure                          slow            typical         fast
 ==============================  ==============  ==============  ==============
-``clk`` insertion, min to max   1.378 to 2.136  0.889 to 1.286  0.612 to 0.888
-``pclk`` insertion, min to max  1.544 to 2.005  1.000 to 1.232  0.694 to 0.849
-``clk`` sign-off arrival        2.007           1.248           0.843
-``pclk`` sign-off arrival       1.964           1.213           0.830
+``clk`` insertion, min to max   1.382 to 2.141  0.891 to 1.301  0.613 to 0.898
+``pclk`` insertion, min to max  1.547 to 2.013  1.002 to 1.237  0.695 to 0.852
+``clk`` sign-off arrival        2.018           1.254           0.847
+``pclk`` sign-off arrival       1.972           1.218           0.834
 ==============================  ==============  ==============  ==============
 
 All figures are in ns. The insertion delays are the views' clock tree arcs at
 the smallest input slew, on sign-off's parasitics. The sign-off arrivals are
 sign-off's mean clock arrivals at each clock's registers in the functional
-mode, derates included, on the layout of release 1.5. At the slow corner
-``make clock-report`` measured a skew of 0.404 ns over the 5,901 clock pins of
-``clk`` (16 of them SRAMs), and 0.127 ns over the 507 of ``pclk``, with the
-latest late arrival at 2.210 ns. The earliest ``clk`` pin is an accumulator
+mode, derates included, on the layout of release 1.6. At the slow corner
+``make clock-report`` measured a skew of 0.404 ns over the 5,902 clock pins of
+``clk`` (16 of them SRAMs), and 0.132 ns over the 507 of ``pclk``, with the
+latest late arrival at 2.215 ns. The earliest ``clk`` pin is an accumulator
 SRAM, which is clocked about one stage ahead of its registers. The limits
 are 0.6 ns and 2.7 ns. The ECOs left the clock tree as it was, but for the
-three registers that release 1.5 adds to one ``pclk`` leaf.
+three registers that release 1.5 adds to one ``pclk`` leaf and the one that
+release 1.6 adds to one ``clk`` leaf.
 The views' insertion delays are 0.03 to 0.09 ns smaller than those of release
 1.3, because their parasitics now come from sign-off's extractor, which
 reads the wires lighter than the layout tool's did.
@@ -502,13 +504,13 @@ come from one tester clock with one waveform, because chain 3 passes from
 in                 out                 flops  order
 =================  ==================  =====  ==========================================
 ``scan_in[0]``     ``scan_out[0]``     1,597  ``clk`` flops
-``scan_in[1]``     ``scan_out[1]``     1,597  ``clk`` flops
+``scan_in[1]``     ``scan_out[1]``     1,598  ``clk`` flops
 ``scan_in[2]``     ``scan_out[2]``     1,597  ``clk`` flops
 ``scan_in[3]``     ``scan_out[3]``     1,600  506 ``pclk`` flops, a lockup latch, then
                                               ``clk`` flops
 =================  ==================  =====  ==========================================
 
-The lengths are traced from the final netlist of release 1.5 by
+The lengths are traced from the final netlist of release 1.6 by
 ``tests/scan_chains.tcl`` and by ``make check-scan``. Every chain ends on a ``clk`` flop, so
 ``scan_in[3]`` is timed against ``pclk`` and the other scan ports against
 ``clk``.

@@ -41,8 +41,12 @@ other's reset through a flag that the reset sets at once and that clears only
 after the other domain has echoed it through a synchronizer
 (``core_reset_flag`` for ``rst_n``, ``apb_up`` low for ``presetn``), so a reset of
 any length, even one that no clock edge samples, brings the command and status
-handshakes back into step before either restarts. What each reset does alone
-is given in ``doc/interface.rst``.
+handshakes back into step before either restarts. ``presetn`` clears
+``apb_up`` and the ``pclk`` side's copy of ``core_reset_flag`` together, and
+their two synchronizers into ``clk`` may take the change a cycle apart. The
+``clk`` side therefore keeps its link down for one cycle after the copy's echo
+has fallen, so that ``apb_up``'s fall has arrived before the link could come
+up. What each reset does alone is given in ``doc/interface.rst``.
 
 Sample timing
 -------------

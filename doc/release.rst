@@ -3,9 +3,89 @@ Releases
 
 ``pcec`` is delivered as a hard macro that the chip team places. Each release
 below names the commit from which ``make signoff`` rebuilds it, the whole
-sign-off run that judged it, and what it leaves open. Releases 1.0 to 1.4
+sign-off run that judged it, and what it leaves open. Releases 1.0 to 1.5
 rebuild from their own commits (``9f5e4d1``, ``6bd33eb``, ``5e7d635``,
-``bf8b084``, ``2ab1625`` and ``db07508``).
+``bf8b084``, ``2ab1625``, ``db07508`` and ``022a7e2``).
+
+Release 1.6
+-----------
+
+Release 1.6 mends a defect of function mode (design review N7). ``presetn``
+clears ``apb_up`` and the ``pclk`` side's copy of the core reset flag
+together, and the ``clk`` side sees them through two synchronizers. A
+``presetn`` about one ``pclk`` cycle after ``STATUS[3]`` rose for ``rst_n``
+could let the link come up for one ``clk`` cycle when those synchronizers
+took the change a cycle apart, and a START or UPDATE written before
+``rst_n`` was then taken after both resets. The link now stays down for a
+cycle after the core reset's echo falls. Its layout is that of release 1.5
+with a fifth functional ECO, which adds the register ``reset_echo_last`` to
+scan chain 1, and a third hold ECO, which buffers the data nets near the
+transition limit (``runs/eco-05.rst``). ``make signoff`` rebuilds it from
+commit ``300a02b`` and judges it with ``signoff/pcec_link.toml``.
+
+Verdict
+~~~~~~~
+
+Release 1.6 is signed off. ``make signoff SIGNOFF_OPTIONS=--record`` on
+commit ``300a02b`` ended in SIGNOFF PASS with 31 checks passed and an empty
+pending list, and wrote the configuration's row into ``runs/signoff.csv``
+(``runs/signoff-15.rst``). The mutant check catches 26 of 30 (survivors 0,
+5, 10 and 23) and 20 of 20 in control logic. The capture timing met 0.3 ns
+of skew at every corner, the parasitics comparison and the scan, reset and
+capture simulations passed, and the power windows met their goal. CI
+(``.ci/run`` from a clean clone of ``300a02b`` with an empty HOME) passed its
+8 steps in 21 minutes. The release run at the release bars was not made for
+1.6.
+
+=====================  =============  =============  =============
+figure                 1.5            1.6            target
+=====================  =============  =============  =============
+setup slack            +0.446 ns      +0.446 ns      0
+hold slack             +0.071 ns      +0.070 ns      +0.05 ns
+capture hold, fast     +0.071 ns      +0.070 ns      0, with 0.3 ns
+                                                     of skew
+test clock skew, fast  0.385 ns       0.370 ns       0.3 ns
+worst transition       0.540 ns       under 0.54 ns  0.6 ns
+mutants, all           26 of 30       26 of 30       26 of 30
+bench CPU              44 s           48 s           40 s
+tracking power         14.731 mW      14.744 mW      15.15 mW
+=====================  =============  =============  =============
+
+What 1.6 changes
+~~~~~~~~~~~~~~~~
+
+- The ``clk`` side's link also waits for ``reset_echo_last``, which holds the
+  core reset's echo for one cycle. Two synchronizers of one change differ by
+  one edge at most, so ``apb_active`` has fallen before the link could come
+  up. After ``rst_n`` the first copy lands one ``clk`` cycle later than in
+  1.5.
+- The bench build delays ``apb_up`` by 1 ns on its way to its synchronizer
+  (``PCEC_APB_UP_DELAY_NS``, simulation only), and run ``resets`` sends
+  ``rst_n`` and then ``presetn`` with a command written before, with
+  ``presetn`` falling inside that nanosecond before a ``clk`` edge. The
+  check fails on the RTL of 1.5 and passes on 1.6. Run ``resets`` also holds ``STATUS[3]`` at 1 from ``pclk`` edge 3 to 12
+  after each ``rst_n`` release at the tester's clocks, the bound that
+  ``doc/interface.rst`` (*Test mode*) now gives, which catches mutant 16.
+- The ECO of release 1.5 now synthesizes ``rtl/`` with the patch of 1.6
+  reversed, and ``make layout-check`` holds the 1.5 DEF as well.
+- The change got a review of its own (``doc/design_review.rst``, N11 to
+  N15).
+
+What stays open in 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Design review N11 to N15, found by the review of the change under a model
+  of late captures that is harsher than the silicon: a status handshake out
+  of step after ``presetn`` with ``pclk`` near the ``clk`` rate (N11), a
+  split of two edges (N12) and a second take of a command in flight at
+  ``presetn`` (N13), both of which the 1.6 layout's arrival order rules out
+  for the first edge, ``IRQ_STATUS[2]`` cleared by a ``presetn`` right after
+  ``rst_n`` (N14), and bounds of *Resets* that hold only for single late
+  captures (N15). N11, N13 and N14 were in 1.5 too.
+- Four mutants survive, the most that the bar allows: 0, 5, 10 and 23.
+  The bench's twelve runs took 48 s of CPU in ``signoff-15``, over the 40 s
+  that the sign-off command asks for.
+- The items of 1.5 below, but for N7.
 
 Release 1.5
 -----------

@@ -64,6 +64,7 @@ views-09        204391d     views           --         --         --     --     
 signoff-13      204391d     whole sign-off  +0.446     0          +18.4  +0.071    0      0             SIGNOFF FAIL on mutants (25 of 30), all else passes
 signoff-14      022a7e2     whole sign-off  +0.446     0          +18.4  +0.071    0      0             SIGNOFF PASS, release 1.5, 26 of 30
 release-07      022a7e2     release         +0.446     0          +18.4  +0.071    0      0             SIGNOFF PASS at the release bars
+signoff-15      300a02b     whole sign-off  +0.446     0          +18.4  +0.070    0      0             SIGNOFF PASS, release 1.6, 26 of 30
 ==============  ==========  ==============  =========  =========  =====  ========  =====  ============  =====================================
 
 Runs power-01 and power-02 are the sign-off power check in three windows of
@@ -147,3 +148,6 @@ Records
 - ``signoff-13.rst``: release 1.5 from a clean clone, every check but the mutant bar.
 - ``signoff-14.rst``: release 1.5 signs off, with the bench's ``rst_n`` pairs that catch mutant 16.
 - ``release-07.rst``: the release run of 1.5.
+- ``eco-05.rst``: the functional ECO of release 1.6 and its hold ECO on the routed layout of 1.5.
+- ``views-10.rst``: the hand-off views of the release 1.6 layout.
+- ``signoff-15.rst``: release 1.6 signs off, recording its configuration's row.

@@ -13,38 +13,42 @@ at 116 MHz (`clk`) with an APB register file at 50 MHz (`pclk`).
 
 ![Routed layout](doc/pcec_routed.png)
 
-The picture shows the routed layout of release 1.5 (`make final-picture`
-on the layout of layout commit `a66529d`, whose DEF `signoff-14` rebuilt
-byte for byte): the layout of release 1.2 with the functional ECOs of 1.2.1,
-1.3, 1.4 and 1.5, the metal change that clears the process monitor's
-keep-out of every layer (the empty square left of centre) and the hold ECOs
-of 1.4 and 1.5, the eight SRAMs in four rows around it, the lanes in the
-channels between them, the canceller and the seed unit in the eastern
-third, and the pins spread along their edges.
+The picture shows the routed layout of release 1.6 (`make final-picture`
+on the layout of layout commit `3e32e55`, in the build of `signoff-15`):
+the layout of release 1.2 with the functional ECOs of 1.2.1 to 1.6, the
+metal change that clears the process monitor's keep-out of every layer (the
+empty square left of centre) and the hold ECOs of 1.4 to 1.6, the eight
+SRAMs in four rows around it, the lanes in the channels between them, the
+canceller and the seed unit in the eastern third, and the pins spread along
+their edges.
 
-**Status: release 1.5, signed off.** `make signoff` on commit `022a7e2`
-ended in SIGNOFF PASS with an empty pending list (`runs/signoff-14.rst`), and
-the release run passed at the release bars (`runs/release-07.rst`). Release
-1.5 mends a defect of test mode: a `presetn` pulse that spanned one `pclk`
-edge, or none, made the block take a START or ABORT that nobody wrote and
-could lose interrupt events. `presetn` now clears a flag that rises again
-only after the `clk` side has echoed it, which a fourth functional ECO adds
-to the 1.4 layout with three new registers, and a second hold ECO gives the
-two new crossings their delay (`runs/eco-04.rst`). The bench checks short
-`presetn` pulses and pairs of short `rst_n` pulses in test mode at the
-tester's clocks. The `presetn` checks fail on the RTL of 1.4, and the `rst_n`
-pairs catch mutant 16, so the mutant check reaches 26 of 30. Mutant 10
-(`core_reset_flag` in `absorb`) shows at the outputs only with reset pulses
-and clock ratios that the block never sees in its modes (a formal
-counterexample with free clocks and resets, `tests/formal/mutant10`), so it
-survives with 0, 5 and 23 (`doc/design_review.rst`, N6 to N10).
-`doc/release.rst` describes the releases.
+**Status: release 1.6, signed off.** `make signoff` on commit `300a02b`
+ended in SIGNOFF PASS with an empty pending list (`runs/signoff-15.rst`).
+Release 1.6 mends a defect of function mode: `rst_n` and then `presetn`
+about one `pclk` cycle after `STATUS[3]` rose could let the `clk` side's
+link come up for one cycle when two synchronizers took `presetn`'s clears a
+cycle apart, so a START or UPDATE written before `rst_n` was taken after
+both resets (design review N7). The link now waits a cycle after the core
+reset's echo falls, which a fifth functional ECO adds to the 1.5 layout with
+one register, and a third hold ECO buffers the nets near the transition
+limit (`runs/eco-05.rst`). The bench delays `apb_up` by 1 ns in simulation
+to split the synchronizers and fails on the RTL of 1.5, and it holds
+`STATUS[3]` to its new lower bound in test mode, which keeps the mutant
+check at 26 of 30. A review of the change found N11 to N15, which stay open
+(`doc/design_review.rst`). `doc/release.rst` describes the releases.
 
 ## Targets and results
 
-Figures are sign-off's own, from the whole run `signoff-14` on the build of
-`make signoff` at commit `022a7e2` (layout commit `a66529d`), unless the row
-names another run. Release 1.4's figures
+Figures are sign-off's own, from the whole run `signoff-14` of release 1.5
+on the build of `make signoff` at commit `022a7e2` (layout commit
+`a66529d`), unless the row names another run. `signoff-15` of release 1.6
+(layout commit `3e32e55`) passed every check again: setup +0.446 ns, hold
++0.070 ns, capture skew tolerated 0.370 / 0.376 ns at the fast corner, no
+data net above 0.54 ns, tracking power 14.744 mW (16.190 and 21.594 mW for
+the whole workload and acquisition), skew 0.404 ns and 0.132 ns with the
+latest arrival at 2.215 ns, mutants 26 of 30 and 20 of 20, chains of 1,597,
+1,598, 1,597 and 1,600 flops, and a bench time of 48 s
+(`runs/signoff-15.rst`). Release 1.4's figures
 (`signoff-12`) are given in parentheses where they changed.
 
 | target | limit | measured (1.4 in parentheses) | run |
@@ -139,7 +143,7 @@ The test command, which CI runs on every landing, is:
 It runs the model's self-checks, the test of the patch reversal
 (`tests/reverse_patches_test.sh`), the test of the cone script's added
 registers (`tests/eco_cone_test.sh`), the sign-off function checks on `rtl/`
-(`signoff run signoff/pcec_echo.toml --only
+(`signoff run signoff/pcec_link.toml --only
 lock,design,bench,coverage,mutants`), the flow
 through global placement with its checks (`make ci-flow`: synthesis, floorplan,
 placement, the placed-design checks in both modes, the equivalence proof of the
@@ -176,11 +180,16 @@ the layout of release 1.4 that `signoff/pcec_hold.toml` judges (`make
 frozen-table` writes the cells that differ from the 1.3 DEF into its
 `[frozen]` table, and `make layout-check` holds its DEF too). `make
 eco-function-15` applies the functional ECO of release 1.5 to it, from
-`rtl/`, adding three registers, and `make hold-15` makes a hold ECO on that,
-writing `build/hold15/final`, the released layout that
-`signoff/pcec_echo.toml` judges and the targets below read. `make
-frozen-table-15` writes the cells that differ from the 1.4 DEF into that
-configuration's `[frozen]` table. `make
+`rtl/` with the patch of 1.6 reversed, adding three registers, and `make
+hold-15` makes a hold ECO on that, writing `build/hold15/final`, the layout
+of release 1.5 that `signoff/pcec_echo.toml` judges (`make layout-check`
+holds its DEF too). `make eco-function-16` applies the functional ECO of
+release 1.6 to it, from `rtl/`, adding one register, and `make hold-16`
+buffers the data nets near the transition limit, writing
+`build/hold16/final`, the released layout that `signoff/pcec_link.toml`
+judges and the targets below read. `make frozen-table-15` and `make
+frozen-table-16` write the cells that differ from the DEF of the release
+before into the `[frozen]` table of each configuration. `make
 check-keepout` holds it to the keep-out on every layer, and `make
 test-keepout-checks` shows that check failing on planted shapes. On the final layout, `make trunk-report` writes the clock trunk
 report (`build/pcec/reports/clock_trunks.rpt`), `make clock-report` checks skew
@@ -227,9 +236,9 @@ broken inputs.
 1.1 at its ports (`tests/README.rst`, about 5 minutes).
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the ECO,
-the four functional ECOs, the keep-out change and the two hold ECOs, checks
-that the layouts of 1.2, 1.2.1, 1.3 and 1.4 rebuild as released and that the
-frozen tables of 1.3 and 1.4 still hold, runs these scripts, writes the
+the five functional ECOs, the keep-out change and the three hold ECOs, checks
+that the layouts of 1.2 to 1.5 rebuild as released and that the frozen
+tables of 1.3 to 1.5 still hold, runs these scripts, writes the
 views, runs the whole sign-off (`SIGNOFF_OPTIONS=--record` writes a new
 configuration's row into `runs/signoff.csv`), times capture and compares the
 parasitics on its output, and then runs the three power windows and their
@@ -249,7 +258,7 @@ survive a fresh checkout.
 - `doc/floorplan.rst`: the floorplan, derived from the first synthesis, and the clock tree, routing and ECO.
 - `doc/design_review.rst`: the review findings and the test or run for each.
 - `doc/integration.rst`: how to place the block: pins, supply, clocks, resets, scan, views.
-- `doc/release.rst`: what releases 1.4, 1.3, 1.2.1, 1.2, 1.1 and 1.0 hold and what stays open.
+- `doc/release.rst`: what releases 1.0 to 1.6 hold and what stays open.
 - `eco/README.rst`: the functional ECOs and which RTL each step reads.
 - `model/README.rst`: the reference model and its studies.
 - `tb/README.rst`: the testbench runs.
